@@ -1,0 +1,90 @@
+# =============================================================================
+# Makefile : build, test and implementation targets
+# =============================================================================
+
+BUILD      ?= build
+TOP        := switch_top
+SEED       ?= 1
+RTL        := $(shell flow/rtl_files.sh)
+SIM_MODELS := $(wildcard rtl/mac/sim/*.sv) $(wildcard tb/sim/*.sv)
+LPF        := rtl/top/switch.lpf
+DEVICE     := --85k --package CABGA756 --speed 8
+SYNTH_JSON := $(BUILD)/synth/$(TOP).json
+STAGE      := python3 flow/stage.py
+PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
+
+.PHONY: test lint unit model-test sim-short sim-long synth pnr pnr-ci pnr-seeds pack model clean
+
+# -----------------------------------------------------------------------------
+# CI entry: every check in parallel, one summary line
+# -----------------------------------------------------------------------------
+test:
+	python3 flow/run_checks.py
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
+	  -DSYNTHESIS $(RTL) $(SIM_MODELS)
+
+unit:
+	@set -e; for d in tb/unit/*/; do $(MAKE) -C $$d test; done
+
+model-test:
+	python3 -m pytest -q model/tests
+
+sim-short:
+	python3 tb/top/run_suite.py --tag short
+
+sim-long:
+	python3 tb/top/run_suite.py --tag long -j 8
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+synth:
+	mkdir -p $(BUILD)/synth
+	$(STAGE) $(BUILD)/synth/stamp $(SYNTH_JSON) -i $(RTL) flow/synth.tcl -- \
+	  env RTL="$(RTL)" OUT=$(SYNTH_JSON) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	python3 flow/report_util.py synth $(BUILD)/synth/yosys.log | tee $(BUILD)/synth/summary.txt
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+# Sign-off run: every clock must be met, so nextpnr fails otherwise.
+pnr: synth
+	mkdir -p $(PNR_DIR)
+	$(STAGE) $(PNR_DIR)/stamp $(PNR_DIR)/$(TOP).config -i $(SYNTH_JSON) $(LPF) -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
+	    --placer static --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
+	    --textcfg $(PNR_DIR)/$(TOP).config -l $(PNR_DIR)/nextpnr.log
+	python3 flow/report_util.py pnr $(PNR_DIR) | tee $(PNR_DIR)/summary.txt
+
+# Pack check for CI: the bitstream must build; timing is reported, not required.
+pnr-ci: synth
+	mkdir -p $(BUILD)/pnr/ci
+	$(STAGE) $(BUILD)/pnr/ci/stamp $(BUILD)/pnr/ci/$(TOP).config -i $(SYNTH_JSON) $(LPF) -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
+	    --placer static --timing-allow-fail --report $(BUILD)/pnr/ci/report.json \
+	    --textcfg $(BUILD)/pnr/ci/$(TOP).config -l $(BUILD)/pnr/ci/nextpnr.log
+	-python3 flow/report_util.py pnr $(BUILD)/pnr/ci
+
+pnr-seeds: synth
+	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+
+pnr-seed-%:
+	-$(MAKE) pnr SEED=$*
+
+pack:
+	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+	test -s $(PNR_DIR)/$(TOP).bit
+
+# -----------------------------------------------------------------------------
+# Protocol models, outside CI
+# -----------------------------------------------------------------------------
+model:
+	$(MAKE) -C murphi model
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/ci

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# =============================================================================
+# run_checks.py : run every CI check in parallel and summarize
+# =============================================================================
+import concurrent.futures
+import os
+import subprocess
+import sys
+import time
+
+BUILD = os.environ.get("BUILD", "build")
+LOGS = os.path.join(BUILD, "ci")
+
+# name, command; a chain runs its steps in order and stops at the first failure
+CHECKS = [
+    ("lint",          [["make", "lint"]]),
+    ("unit",          [["make", "unit"]]),
+    ("model-test",    [["make", "model-test"]]),
+    ("sim-short",     [["make", "sim-short"]]),
+    ("synth-pnr-pack", [["make", "synth"],
+                        ["make", "pnr-ci"],
+                        ["make", "pack", "PNR_DIR=" + BUILD + "/pnr/ci"]]),
+]
+
+
+def run(name, steps):
+    log_path = os.path.join(LOGS, name + ".log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        for step in steps:
+            log.write("$ " + " ".join(step) + "\n")
+            log.flush()
+            result = subprocess.run(step, stdout=log, stderr=subprocess.STDOUT)
+            if result.returncode != 0:
+                return name, False, time.time() - start, log_path
+    return name, True, time.time() - start, log_path
+
+
+def tail(path, lines=25):
+    with open(path, errors="replace") as f:
+        return "".join(f.readlines()[-lines:])
+
+
+def main():
+    os.makedirs(LOGS, exist_ok=True)
+    only = sys.argv[1:]
+    checks = [c for c in CHECKS if not only or c[0] in only]
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(len(checks)) as pool:
+        futures = [pool.submit(run, name, steps) for name, steps in checks]
+        for future in concurrent.futures.as_completed(futures):
+            name, ok, seconds, log_path = future.result()
+            results.append((name, ok))
+            print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {seconds:7.1f} s  {log_path}", flush=True)
+            if not ok:
+                print(tail(log_path), flush=True)
+            else:
+                print(tail(log_path, 6), flush=True)
+
+    passed = sum(ok for _, ok in results)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,14 @@
+# =============================================================================
+# synth.tcl : synthesize the whole design for the LFE5U-85F
+# =============================================================================
+yosys -import
+
+# sources
+read_verilog -lib +/ecp5/cells_bb.v
+read_slang -D SYNTHESIS --top switch_top {*}$::env(RTL)
+
+# map
+synth_ecp5 -top switch_top -nowidelut -json $::env(OUT)
+
+# report
+tee -o [file dirname $::env(OUT)]/stat.txt stat

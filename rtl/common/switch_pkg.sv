@@ -1,0 +1,192 @@
+// =============================================================================
+// switch_pkg.sv : shared sizes, formats and interface structs
+// =============================================================================
+
+package switch_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int NUM_PORTS      = 8;
+  localparam int PORT_W         = 3;
+  localparam int SIDE_PORTS     = 4;
+
+  localparam int NUM_CELLS      = 2048;
+  localparam int CELL_W         = 11;
+  localparam int CELL_BYTES     = 64;
+  localparam int BEAT_BYTES     = 16;
+  localparam int BEATS_PER_CELL = 4;
+  localparam int BEAT_ADDR_W    = CELL_W + 2;
+  localparam int MAX_CELLS      = 24;      // 1,522-byte frame
+  localparam int NCELLS_W       = 5;
+
+  localparam int HR_CELLS       = 256;     // headroom cells a side
+  localparam int HCELL_W        = 8;
+  localparam int HR_BEAT_ADDR_W = HCELL_W + 2;
+
+  localparam int LEN_W          = 11;      // frame bytes without FCS, 60..1522
+  localparam int MIN_FRAME      = 60;
+  localparam int MAX_FRAME      = 1522;
+  localparam int HDR_BYTES      = 48;      // bytes given to classifier and engines
+  localparam int HLEN_W         = 6;
+
+  localparam int FLOW_ENTRIES   = 1024;
+  localparam int FLOW_SETS      = 256;
+  localparam int RULE_GROUPS    = 128;
+  localparam int GROUP_W        = 7;
+  localparam int RULE_W         = 144;
+  localparam int NUM_CLASSES    = 4;
+  localparam int CLASS_W        = 2;
+
+  localparam int RD_TAG_W         = 24;
+  localparam int PAYLOAD_LATENCY  = 7;
+  localparam int HEADROOM_LATENCY = 4;
+  localparam int PK_HDR_DEPTH     = 8;
+  localparam int PK_PAY_DEPTH     = 16;
+
+  // ---------------------------------------------------------------------------
+  // FIFO words
+  // ---------------------------------------------------------------------------
+  // Byte k of a word is at bits 8k+7:8k, first byte on the wire in lane 0.
+  typedef struct packed {
+    logic [1:0]  last_lane;   // valid bytes - 1, on the eof word only
+    logic        eof;
+    logic        sof;
+    logic [31:0] data;
+  } rx_word_t;                // 36 bits
+
+  typedef struct packed {
+    logic        bad;         // eof word only: send with inverted FCS
+    logic        eof;
+    logic [1:0]  last_lane;   // valid bytes - 1, on the eof word only
+    logic [31:0] data;
+  } tx_word_t;                // 36 bits
+
+  // ---------------------------------------------------------------------------
+  // Classifier
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [NUM_PORTS-1:0] mask;        // ingress port already removed
+    logic [GROUP_W-1:0]   group;
+    logic [CLASS_W-1:0]   tclass;
+    logic                 flood;       // miss, broadcast or multicast
+    logic [1:0]           ntags;       // VLAN tags found, 0..2
+    logic                 ipv4;        // version 4, IHL >= 5, after the tags
+    logic [7:0]           ttl;
+  } cls_result_t;
+
+  // Flow table entry as written by the host (76 bits)
+  typedef struct packed {
+    logic                 valid;
+    logic [11:0]          vid;
+    logic [47:0]          dmac;
+    logic [NUM_PORTS-1:0] mask;
+    logic [GROUP_W-1:0]   group;
+  } flow_entry_t;
+
+  // ---------------------------------------------------------------------------
+  // Writer to admission, one per received frame
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    END_GOOD    = 2'd0,
+    END_NO_CELL = 2'd1,       // allocation failed, chain so far is freed
+    END_ABORT   = 2'd2        // ingress port went down mid-frame
+  } frame_end_t;
+
+  typedef struct packed {
+    frame_end_t                 reason;
+    logic [PORT_W-1:0]          port;
+    logic [CELL_W-1:0]          head;
+    logic [CELL_W-1:0]          tail;
+    logic [NCELLS_W-1:0]        ncells;   // 0 when nothing was allocated
+    logic [LEN_W-1:0]           length;
+    cls_result_t                cls;      // valid when reason is END_GOOD
+    logic [HDR_BYTES*8-1:0]     hdr;      // byte 0 at bits 7:0
+  } commit_t;
+
+  // ---------------------------------------------------------------------------
+  // Admission to cell manager and edit engines
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [CELL_W-1:0]   head;
+    logic [CELL_W-1:0]   tail;
+    logic [2:0]          count;           // 1..7 admitted copies
+  } ft_commit_t;
+
+  typedef struct packed {
+    logic [CELL_W-1:0]   head;
+    logic [CELL_W-1:0]   tail;
+    logic [NCELLS_W-1:0] ncells;          // 1..24
+  } chain_free_t;
+
+  typedef struct packed {
+    logic [SIDE_PORTS-1:0]  local_mask;   // admitted ports of this side
+    logic [GROUP_W-1:0]     group;
+    logic [CLASS_W-1:0]     tclass;
+    logic [CELL_W-1:0]      head;
+    logic [LEN_W-1:0]       length;
+    logic [NCELLS_W-1:0]    ncells;
+    logic [1:0]             ntags;
+    logic                   ipv4;
+    logic [HDR_BYTES*8-1:0] hdr;
+  } copy_req_t;
+
+  // ---------------------------------------------------------------------------
+  // Egress descriptor, one per queued copy, stored at its headroom cell
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [HCELL_W-1:0]  hcell;
+    logic [CELL_W-1:0]   head;
+    logic [HLEN_W-1:0]   hlen_old;        // H, payload starts at byte H
+    logic [HLEN_W-1:0]   hlen_new;        // H', header at 64 - H'
+    logic [LEN_W-1:0]    length;          // original frame bytes
+    logic [NCELLS_W-1:0] ncells;
+    logic [CLASS_W-1:0]  tclass;
+  } copy_desc_t;
+
+  // ---------------------------------------------------------------------------
+  // Copy retirement, one bus for all walkers
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [PORT_W-1:0]   port;
+    logic [CELL_W-1:0]   head;
+    logic [NCELLS_W-1:0] ncells;
+    logic [HCELL_W-1:0]  hcell;
+    logic                bad;             // link error: frame keeps its cells
+    logic                drained;         // released without being sent
+  } retire_t;
+
+  // ---------------------------------------------------------------------------
+  // Beats into a packer
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [127:0] data;                   // byte k at bits 8k+7:8k
+    logic [3:0]   first;                  // first valid lane
+    logic [3:0]   last;                   // last valid lane
+    logic         empty;                  // no valid byte, marker only
+    logic         eoc;                    // last beat of the copy
+    logic         err;                    // uncorrectable data or link word
+  } pk_beat_t;
+
+  // ---------------------------------------------------------------------------
+  // Rule (144 bits), one per rule group and egress port
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [2:0]  reserved;                // zero; later images use these bits
+    logic        mpls_reserved;           // zero in this image
+    logic        set_dmac;
+    logic        set_smac;
+    logic        ttl_dec;
+    logic [1:0]  pop_count;               // 0..2 outer tags removed
+    logic        translate;               // rewrite VID of the outer tag left
+    logic        translate_tpid;          // translate also sets TPID from tpid_a
+    logic [1:0]  push_count;              // 0..2 tags pushed
+    logic        tpid_a;                  // outer TPID: 0 = 0x8100, 1 = 0x88A8
+    logic [1:0]  reserved2;
+    logic [15:0] tci_a;                   // pushed outer TCI, VID for translate
+    logic [15:0] tci_b;                   // pushed inner TCI (TPID 0x8100)
+    logic [47:0] dmac;
+    logic [47:0] smac;
+  } rule_t;
+
+endpackage

@@ -3,9 +3,9 @@
 # =============================================================================
 yosys -import
 
-# sources
-read_verilog -lib +/ecp5/cells_bb.v
-read_slang -D SYNTHESIS --top switch_top {*}$::env(RTL)
+# sources, with the ECP5 primitives as a library so their parameters are known
+set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
+read_slang -D SYNTHESIS --top switch_top -v $cells {*}$::env(RTL)
 
 # map
 synth_ecp5 -top switch_top -nowidelut -json $::env(OUT)

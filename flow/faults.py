@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# =============================================================================
+# faults.py : draw planted faults and check that CI catches them
+# =============================================================================
+import argparse
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import concurrent.futures
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "flow", "faults.tsv")
+COLUMNS = ["id", "file", "operator", "status", "line"]
+COPY_DIRS = ["rtl", "tb", "model", "tests", "flow", "doc"]
+COPY_FILES = ["Makefile"]
+
+# -----------------------------------------------------------------------------
+# Operators, fixed list: name -> (file kind, pattern, replacement function)
+# -----------------------------------------------------------------------------
+def _invert_if(m):
+    return m.group(1) + "(!(" + m.group(2) + "))"
+
+
+OPERATORS = {
+    "cond_invert": ("sv",  re.compile(r"(\bif\s*)\((.+)\)(?=\s*(begin)?\s*$)"), _invert_if),
+    "eq_swap":     ("sv",  re.compile(r"==|!="), lambda m: "!=" if m.group(0) == "==" else "=="),
+    "logic_swap":  ("sv",  re.compile(r"&&|\|\|"), lambda m: "||" if m.group(0) == "&&" else "&&"),
+    "const_off":   ("sv",  re.compile(r"(?<![\w'.])(\d+)'d(\d+)\b"),
+                    lambda m: f"{m.group(1)}'d{int(m.group(2)) + 1}"),
+    "arith_swap":  ("sv",  re.compile(r" \+ | - "), lambda m: " - " if m.group(0) == " + " else " + "),
+    "bit_swap":    ("sv",  re.compile(r" & | \| "), lambda m: " | " if m.group(0) == " & " else " & "),
+    "iotype_swap": ("lpf", re.compile(r"LVCMOS25|LVCMOS33"),
+                    lambda m: "LVCMOS33" if m.group(0) == "LVCMOS25" else "LVCMOS25"),
+    "freq_halve":  ("lpf", re.compile(r"(FREQUENCY\s+\w+\s+\"[^\"]+\"\s+)([\d.]+)"),
+                    lambda m: m.group(1) + f"{float(m.group(2)) / 2:g}"),
+}
+
+CHECKS = {
+    "sv":  [["make", "lint"], ["python3", "tb/top/run_suite.py", "--tag", "fault", "-j", "3"]],
+    "lpf": [["python3", "flow/check_pins.py"]],
+}
+
+
+def kind_of(path):
+    return "lpf" if path.endswith(".lpf") else "sv"
+
+
+def skip_line(text):
+    body = text.strip()
+    return (not body or body.startswith("//") or body.startswith("#")
+            or "assert" in body or "$display" in body or "$error" in body)
+
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    rows = []
+    for raw in open(TABLE):
+        if raw.startswith("#") or not raw.strip():
+            continue
+        fields = raw.rstrip("\n").split("\t")
+        if len(fields) != len(COLUMNS):
+            sys.exit(f"faults: malformed table row: {raw!r}")
+        rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w") as f:
+        f.write("# Planted faults, drawn by flow/faults.py draw; rows are only ever added.\n")
+        f.write("# status: active, or equivalent with its reason\n")
+        f.write("#" + "\t".join(COLUMNS) + "\n")
+        for row in rows:
+            f.write("\t".join(row[c] for c in COLUMNS) + "\n")
+
+
+# -----------------------------------------------------------------------------
+# Apply: the fault follows its line when the line moves or is edited
+# -----------------------------------------------------------------------------
+def locate(lines, anchor):
+    stripped = [l.strip() for l in lines]
+    if anchor in stripped:
+        return stripped.index(anchor)
+    close = difflib.get_close_matches(anchor, stripped, n=1, cutoff=0.75)
+    return stripped.index(close[0]) if close else None
+
+
+def apply_fault(tree, row):
+    path = os.path.join(tree, row["file"])
+    lines = open(path).read().split("\n")
+    index = locate(lines, row["line"])
+    if index is None:
+        return f"line not found in {row['file']}"
+    _, pattern, replace = OPERATORS[row["operator"]]
+    new, count = pattern.subn(replace, lines[index], count=1)
+    if count == 0 or new == lines[index]:
+        return f"operator {row['operator']} no longer applies to line {index + 1}"
+    lines[index] = new
+    open(path, "w").write("\n".join(lines))
+    return None
+
+
+# -----------------------------------------------------------------------------
+# Draw
+# -----------------------------------------------------------------------------
+def candidates():
+    files = []
+    for dirpath, _, names in os.walk(os.path.join(ROOT, "rtl")):
+        if os.sep + "sim" in dirpath:
+            continue
+        files += [os.path.join(dirpath, n) for n in names if n.endswith((".sv", ".lpf"))]
+    found = []
+    for path in sorted(files):
+        rel = os.path.relpath(path, ROOT)
+        for text in open(path).read().split("\n"):
+            if skip_line(text):
+                continue
+            for name, (kind, pattern, _) in OPERATORS.items():
+                if kind == kind_of(rel) and pattern.search(text):
+                    found.append((rel, name, text.strip()))
+    return found
+
+
+def draw(count, seed, need_lpf):
+    rows = read_table()
+    taken = {(r["file"], r["line"], r["operator"]) for r in rows}
+    pool = [c for c in candidates() if c not in taken]
+    rng = random.Random(seed)
+    rng.shuffle(pool)
+    picked = []
+    if need_lpf and not any(kind_of(r["file"]) == "lpf" for r in rows):
+        lpf = [c for c in pool if kind_of(c[0]) == "lpf"]
+        if not lpf:
+            sys.exit("faults: no constraint line to draw from")
+        picked.append(lpf[0])
+    for c in pool:
+        if len(picked) >= count:
+            break
+        if c not in picked and kind_of(c[0]) == "sv":
+            picked.append(c)
+    next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
+    for rel, operator, line in picked:
+        rows.append({"id": f"F{next_id}", "file": rel, "operator": operator, "status": "active", "line": line})
+        print(f"F{next_id}\t{rel}\t{operator}\t{line}")
+        next_id += 1
+    write_table(rows)
+
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+def make_tree(base, row):
+    tree = os.path.join(base, row["id"])
+    shutil.rmtree(tree, ignore_errors=True)
+    os.makedirs(tree)
+    for d in COPY_DIRS:
+        if os.path.isdir(os.path.join(ROOT, d)):
+            shutil.copytree(os.path.join(ROOT, d), os.path.join(tree, d),
+                            ignore=shutil.ignore_patterns("__pycache__"))
+    for f in COPY_FILES:
+        shutil.copy(os.path.join(ROOT, f), tree)
+    os.makedirs(os.path.join(tree, "build"))
+    return tree
+
+
+def run_row(base, row):
+    tree = make_tree(base, row)
+    problem = apply_fault(tree, row)
+    if problem:
+        return row, "error", problem
+    log_path = os.path.join(tree, "build", "fault.log")
+    with open(log_path, "w") as log:
+        for step in CHECKS[kind_of(row["file"])]:
+            log.write("$ " + " ".join(step) + "\n")
+            log.flush()
+            result = subprocess.run(step, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
+                                    env=dict(os.environ, BUILD="build"))
+            if result.returncode != 0:
+                return row, "caught", " ".join(step)
+    return row, "missed", log_path
+
+
+def run(jobs):
+    rows = read_table()
+    if not rows:
+        sys.exit("faults: the table is empty")
+    active = [r for r in rows if r["status"] == "active"]
+    for r in rows:
+        if r["status"] != "active":
+            print(f"{r['id']:<5} listed      {r['status']}")
+    base = os.path.join(ROOT, os.environ.get("BUILD", "build"), "faults")
+    bad = 0
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        for row, verdict, detail in pool.map(lambda r: run_row(base, r), active):
+            bad += verdict != "caught"
+            print(f"{row['id']:<5} {verdict:<11} {row['operator']:<12} {row['file']}: {detail}")
+    print(f"{len(active) - bad} passed, {bad} failed")
+    sys.exit(1 if bad else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    d = sub.add_parser("draw")
+    d.add_argument("--count", type=int, default=3)
+    d.add_argument("--seed", type=int, required=True)
+    r = sub.add_parser("run")
+    r.add_argument("-j", "--jobs", type=int, default=3)
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args.count, args.seed, need_lpf=True)
+    else:
+        run(args.jobs)
+
+
+if __name__ == "__main__":
+    main()

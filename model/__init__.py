@@ -1,0 +1,8 @@
+# =============================================================================
+# __init__.py : reference model of the switch data plane
+# =============================================================================
+
+from model.packet import parse, crc32_fcs, pad60, build
+from model.tables import (rule_encode, rule_decode, rule_words, flow_set, flow_encode, flow_decode,
+                          table_write, check_package)
+from model.edit import edit, ttl_checksum_update, ipv4_checksum, splice, headroom_cell, egress_bytes

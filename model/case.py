@@ -1,0 +1,181 @@
+# =============================================================================
+# case.py : case loading, configuration defaults, traffic expansion
+# =============================================================================
+
+import json
+import random
+
+from model.packet import build, to_int, mac_int
+from model.tables import RULE_BITS, PORT_RESET, rule_encode, rule_decode
+
+NUM_PORTS = 8
+FCS_FLAGS = ("good", "badfcs", "nofcs")
+STEP_OPS = ("frame", "wait", "idle", "ipg", "ppm", "hold_rx", "link", "rxclk", "port_enable", "set_port",
+            "inject", "rd", "poll", "counters", "core_reset")
+
+
+class CaseError(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Configuration
+# -----------------------------------------------------------------------------
+def port_mask(value):
+    if isinstance(value, list):
+        mask = 0
+        for port in value:
+            mask |= 1 << to_int(port)
+        return mask
+    return to_int(value)
+
+
+def port_settings(entry, base):
+    settings = dict(base)
+    for key, value in entry.items():
+        if key in ("flood_mask",):
+            settings[key] = port_mask(value)
+        elif key in ("vid", "class", "group", "class_map", "cell_limit", "hr_quota"):
+            settings[key] = to_int(value)
+        else:
+            raise CaseError(f"unknown port setting {key}")
+    return settings
+
+
+def reset_port():
+    cfg = PORT_RESET["PORT_CFG"]
+    return {"vid": cfg & 0xFFF, "class": (cfg >> 12) & 3, "group": (cfg >> 16) & 0x7F,
+            "class_map": PORT_RESET["CLASS_MAP"], "flood_mask": PORT_RESET["FLOOD_MASK"],
+            "cell_limit": PORT_RESET["CELL_LIMIT"], "hr_quota": PORT_RESET["HR_QUOTA"]}
+
+
+def load_config(raw):
+    ports_raw = raw.get("ports", {})
+    common = port_settings(ports_raw.get("all", {}), reset_port())
+    ports = [port_settings(ports_raw.get(str(p), {}), common) for p in range(NUM_PORTS)]
+
+    flows = []
+    for entry in raw.get("flows", []):
+        flows.append({"vid": to_int(entry.get("vid", 1)), "dmac": mac_int(entry["dmac"]),
+                      "mask": port_mask(entry["mask"]), "group": to_int(entry.get("group", 0)),
+                      "way": entry.get("way"), "valid": int(entry.get("valid", 1))})
+
+    rules = {}
+    for entry in raw.get("rules", []):
+        fields = {k: v for k, v in entry.items() if k in RULE_BITS}
+        unknown = set(entry) - set(RULE_BITS) - {"group", "port", "ports"}
+        if unknown:
+            raise CaseError(f"unknown rule fields {sorted(unknown)}")
+        targets = entry.get("ports", [entry.get("port")])
+        for port in targets:
+            rules[(to_int(entry.get("group", 0)), to_int(port))] = rule_decode(rule_encode(fields))
+
+    return {
+        "ports": ports,
+        "flows": flows,
+        "rules": rules,
+        "port_enable": to_int(raw.get("port_enable", 0xFF)),
+        "link_down": [to_int(p) for p in raw.get("link_down", [])],
+        "ppm": {int(p): to_int(v) for p, v in raw.get("ppm", {}).items()},
+    }
+
+
+# -----------------------------------------------------------------------------
+# Traffic
+# -----------------------------------------------------------------------------
+def by_port(value, port):
+    if isinstance(value, dict):
+        if "by_port" in value:
+            return value["by_port"][port]
+        return {key: by_port(item, port) for key, item in value.items()}
+    if isinstance(value, list):
+        return [by_port(item, port) for item in value]
+    return value
+
+
+def frame_lengths(spec, rng):
+    length = spec.get("len")
+    if isinstance(length, dict):
+        return [rng.randint(to_int(length["min"]), to_int(length["max"]))]
+    if isinstance(length, list):
+        return [to_int(item) for item in length]
+    return [length]
+
+
+def split_flags(text):
+    flags = [flag.strip() for flag in text.split(",") if flag.strip()]
+    fcs = [flag for flag in flags if flag in FCS_FLAGS]
+    extra = [flag for flag in flags if flag not in FCS_FLAGS]
+    if len(fcs) > 1 or any(flag != "rxer" for flag in extra):
+        raise CaseError(f"bad frame flags {text!r}")
+    return (fcs[0] if fcs else "good"), "rxer" in extra
+
+
+def ports_of(spec):
+    if "ports" in spec:
+        ports = spec["ports"]
+        return list(range(NUM_PORTS)) if ports == "all" else [to_int(p) for p in ports]
+    return [to_int(spec["port"])]
+
+
+def expand_frames(spec, state):
+    rng = state.setdefault("rng", random.Random(to_int(spec.get("seed", 1))))
+    if "seed" in spec:
+        rng.seed(to_int(spec["seed"]))
+    fcs, rxer = split_flags(spec.get("flags", "good"))
+    steps = []
+    for _ in range(to_int(spec.get("repeat", 1))):
+        for length in frame_lengths(spec, rng):
+            for port in ports_of(spec):
+                builder = by_port({k: v for k, v in spec.items()
+                                   if k not in ("port", "ports", "repeat", "flags", "seed")}, port)
+                if length is not None:
+                    builder["len"] = length
+                state["serial"] += 1
+                steps.append({"op": "frame", "port": port, "fcs": fcs, "rxer": rxer,
+                              "data": build(builder, port, state["serial"]), "serial": state["serial"]})
+    return steps
+
+
+def expand_step(step, state):
+    if len(step) != 1 or next(iter(step)) not in STEP_OPS:
+        raise CaseError(f"bad traffic step {step}")
+    op, arg = next(iter(step.items()))
+    if op == "frame":
+        return expand_frames(arg, state)
+    if op in ("wait", "idle"):
+        return [{"op": op, "ns": to_int(arg)}]
+    if op in ("ipg", "ppm", "hold_rx"):
+        key = {"ipg": "bytes", "ppm": "value", "hold_rx": "bytes"}[op]
+        return [{"op": op, "port": port, key: to_int(arg[key])} for port in ports_of(arg)]
+    if op in ("link", "rxclk"):
+        return [{"op": op, "port": port, "state": arg["state"]} for port in ports_of(arg)]
+    if op == "port_enable":
+        return [{"op": op, "mask": port_mask(arg)}]
+    if op == "set_port":
+        settings = {k: v for k, v in arg.items() if k not in ("port", "ports")}
+        return [{"op": op, "port": port, "settings": settings} for port in ports_of(arg)]
+    if op == "inject":
+        return [{"op": op, "target": arg["target"], "double": bool(arg.get("double", False))}]
+    if op == "rd":
+        return [{"op": op, "addr": to_int(arg["addr"]), "label": arg["label"], "expect": arg.get("expect")}]
+    if op == "poll":
+        return [{"op": op, "addr": to_int(arg["addr"]), "mask": to_int(arg["mask"]),
+                 "value": to_int(arg["value"]), "timeout": to_int(arg.get("timeout", 1000000))}]
+    if op == "counters":
+        return [{"op": op, "prefix": str(arg)}]
+    return [{"op": op, "mid_traffic": bool(isinstance(arg, dict) and arg.get("mid_traffic"))}]
+
+
+def load(path):
+    with open(path) as handle:
+        raw = json.load(handle)
+    for key in ("name", "description", "tags", "config", "traffic"):
+        if key not in raw:
+            raise CaseError(f"{path}: missing {key}")
+    state = {"serial": 0}
+    steps = []
+    for step in raw["traffic"]:
+        steps.extend(expand_step(step, state))
+    return {"name": raw["name"], "description": raw["description"], "tags": list(raw["tags"]),
+            "config": load_config(raw["config"]), "steps": steps, "require": raw.get("require", [])}

@@ -1,0 +1,249 @@
+# =============================================================================
+# compare.py : check a testbench result against the model
+# =============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+from model.case import load, NUM_PORTS
+from model.switch import run_case, LOSS_COUNTERS
+
+ORDER_GUARD = 2000
+TX_LINE = re.compile(r"^tx ([0-7]) (\d+(?:\.\d+)?) (good|badfcs) ((?:[0-9a-fA-F]{2})*)$")
+RD_LINE = re.compile(r"^rd (\S+) (0x[0-9a-fA-F]+|\d+) (0x[0-9a-fA-F]+|\d+)$")
+
+
+# -----------------------------------------------------------------------------
+# Result file
+# -----------------------------------------------------------------------------
+def parse_result(path, errors):
+    tx = {p: [] for p in range(NUM_PORTS)}
+    reads = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines:
+        errors.append("empty result")
+    done = False
+    for number, line in enumerate(lines, 1):
+        if done:
+            errors.append(f"line {number}: text after done: {line[:60]!r}")
+            break
+        match = TX_LINE.match(line)
+        if match:
+            tx[int(match.group(1))].append({"line": number, "bad": match.group(3) == "badfcs",
+                                            "hex": match.group(4).lower()})
+            continue
+        match = RD_LINE.match(line)
+        if match:
+            if match.group(1) in reads:
+                errors.append(f"line {number}: read {match.group(1)} reported twice")
+            reads[match.group(1)] = int(match.group(3), 0)
+            continue
+        if line == "done":
+            done = True
+            continue
+        errors.append(f"line {number}: unparsed: {line[:80]!r}")
+    if lines and not done:
+        errors.append("result has no done line")
+    return tx, reads
+
+
+# -----------------------------------------------------------------------------
+# Egress matching
+# -----------------------------------------------------------------------------
+def precedes(a, b):
+    if a["class"] != b["class"]:
+        return False
+    if (a["epoch"], a["seg"]) != (b["epoch"], b["seg"]):
+        return (a["epoch"], a["seg"]) < (b["epoch"], b["seg"])
+    if a["ingress"] == b["ingress"]:
+        return a["pos"] < b["pos"]
+    return a["t"][1] + ORDER_GUARD < b["t"][0]
+
+
+def bit_distance(x, y):
+    return sum(bin(a ^ b).count("1") for a, b in zip(bytes.fromhex(x), bytes.fromhex(y)))
+
+
+def same(copy, line):
+    if copy["bad"] != line["bad"]:
+        return False
+    if copy["fuzzy"]:
+        return len(copy["hex"]) == len(line["hex"]) and bit_distance(copy["hex"], line["hex"]) <= copy["fuzzy"]
+    return copy["hex"] == line["hex"]
+
+
+def first_difference(expected, actual):
+    x, y = bytes.fromhex(expected), bytes.fromhex(actual)
+    for i in range(min(len(x), len(y))):
+        if x[i] != y[i]:
+            return i
+    return min(len(x), len(y))
+
+
+def describe_diff(copy, line):
+    at = first_difference(copy["hex"], line["hex"])
+    lo = max(0, at - 4)
+    return (f"    expected copy {copy['id']} (frame {copy['frame']}, class {copy['class']}, "
+            f"{len(copy['hex']) // 2} bytes, {'badfcs' if copy['bad'] else 'good'})\n"
+            f"    first difference at byte {at}\n"
+            f"      expected [{lo}:] {copy['hex'][2 * lo:2 * at + 16]}\n"
+            f"      actual   [{lo}:] {line['hex'][2 * lo:2 * at + 16]}")
+
+
+def match_port(port, copies, lines, cut_allowed, errors, report):
+    pending = sorted(copies, key=lambda c: (c["epoch"], c["seg"], c["t"][0], c["pos"]))
+    matched, missing, cuts = [], [], []
+    for line in lines:
+        chosen = next((copy for copy in pending if same(copy, line)), None)
+        if chosen is None:
+            prefix = [c for c in pending if c["status"] == "maybe" and c["hex"].startswith(line["hex"])]
+            if cut_allowed and line["bad"] and prefix:
+                cuts.append((line, prefix[0]))
+                continue
+            errors.append(f"port {port}: unexpected frame at result line {line['line']} "
+                          f"({len(line['hex']) // 2} bytes, {'badfcs' if line['bad'] else 'good'})")
+            if pending:
+                nearest = max(pending[:64], key=lambda c: (first_difference(c["hex"], line["hex"]),
+                                                           len(c["hex"]) == len(line["hex"])))
+                report.append(describe_diff(nearest, line))
+            continue
+        for other in [o for o in pending if o is not chosen and precedes(o, chosen)]:
+            pending.remove(other)
+            missing.append(other)
+        pending.remove(chosen)
+        matched.append((line, chosen))
+    for copy in pending:
+        missing.append(copy)
+    for copy in missing:
+        if copy["status"] == "sent":
+            errors.append(f"port {port}: missing or out of order: copy {copy['id']} of frame {copy['frame']} "
+                          f"(class {copy['class']}, {len(copy['hex']) // 2} bytes)")
+    return matched, [c for c in missing if c["status"] == "maybe"], cuts
+
+
+# -----------------------------------------------------------------------------
+# Register reads and counter reconciliation
+# -----------------------------------------------------------------------------
+def check_reads(expect, reads, errors):
+    for label, entry in expect["reads"].items():
+        if label not in reads:
+            errors.append(f"read {label} missing from result")
+            continue
+        value = reads[label]
+        kind = entry["kind"]
+        if kind == "counter" and not entry["lo"] <= value <= entry["hi"]:
+            want = entry["lo"] if entry["lo"] == entry["hi"] else f"{entry['lo']}..{entry['hi']}"
+            errors.append(f"{label} = {value}, expected {want}")
+        elif kind == "mask" and value & entry["mask"] != entry["value"]:
+            errors.append(f"{label} = {value:#010x}, expected {entry['value']:#x} under mask {entry['mask']:#x}")
+        elif kind == "free" and entry["base"] in reads:
+            total = lambda v: (v & 0xFFF) + ((v >> 16) & 0xFFF)
+            delta = total(value) - total(reads[entry["base"]])
+            if not entry["lo"] <= delta <= entry["hi"]:
+                errors.append(f"{label}: free cells changed by {delta}, expected {entry['lo']}..{entry['hi']}")
+    for label in reads:
+        if label not in expect["reads"]:
+            errors.append(f"read {label} was not requested")
+    for rule in expect.get("require", []):
+        values = [reads.get(label) for label in rule["sum"]]
+        if None in values or sum(values) < rule["min"]:
+            errors.append(f"sum of {', '.join(rule['sum'])} is {values}, expected at least {rule['min']}")
+
+
+def reconcile(expect, reads, outcome, errors):
+    frames = expect["frames"]
+    proven = {copy["frame"] for port in outcome for _, copy in outcome[port]["matched"]}
+    for item in expect["epochs"]:
+        epoch, prefix = item["epoch"], item["prefix"]
+        # a missing read is already an error, so the checks below go on without it
+        value = lambda name: reads.get(prefix + name, bound(name)["lo"])
+        bound = lambda name: expect["reads"][prefix + name]
+        for port in range(NUM_PORTS):
+            result = outcome[port]
+            matched = [line for line, copy in result["matched"] if copy["epoch"] == epoch]
+            missing = [copy for copy in result["missing"] if copy["epoch"] == epoch]
+            cuts = [line for line, copy in result["cuts"] if copy["epoch"] == epoch]
+            tx = value(f"p{port}.TX_FRAMES")
+            bad = value(f"p{port}.TX_BAD")
+            octets = value(f"p{port}.TX_OCTETS")
+            seen_octets = sum(len(line["hex"]) // 2 + 4 for line in matched)
+            seen_bad = sum(1 for line in matched if line["bad"])
+            if port in expect["cut_ports"]:
+                if not len(matched) <= tx <= len(matched) + len(cuts) + len(missing):
+                    errors.append(f"{prefix}p{port}.TX_FRAMES = {tx} with {len(matched)} frames seen")
+                if octets < seen_octets or bad < seen_bad:
+                    errors.append(f"{prefix}p{port}: TX_OCTETS or TX_BAD below the frames seen")
+                extra = tx - len(matched)
+            else:
+                if tx != len(matched) or bad != seen_bad or octets != seen_octets:
+                    errors.append(f"{prefix}p{port}: TX_FRAMES/TX_BAD/TX_OCTETS = {tx}/{bad}/{octets}, "
+                                  f"frames seen give {len(matched)}/{seen_bad}/{seen_octets}")
+                extra = 0
+            accounted = extra + sum(value(f"p{port}.{n}") - bound(f"p{port}.{n}")["lo"] for n in LOSS_COUNTERS)
+            received = sum(1 for c in missing if c["frame"] in proven or frames[c["frame"]]["status"] == "in")
+            if not received <= accounted <= len(missing):
+                errors.append(f"{prefix}p{port}: {len(missing)} timing-dependent copies missing "
+                              f"({received} of received frames), counters account for {accounted}")
+
+            maybe = [f for f in frames if f["epoch"] == epoch and f["port"] == port and f["status"] == "maybe"]
+            got = value(f"p{port}.RX_FRAMES") - bound(f"p{port}.RX_FRAMES")["lo"]
+            seen = sum(1 for f in maybe if f["id"] in proven)
+            lost = sum(value(f"p{port}.{n}") - bound(f"p{port}.{n}")["lo"]
+                       for n in ("RX_NO_CELL", "RX_ABORT", "RX_OVERFLOW"))
+            if not seen <= got <= len(maybe) - lost:
+                errors.append(f"{prefix}p{port}: RX_FRAMES excess {got}, {seen} of {len(maybe)} "
+                              f"timing-dependent frames were forwarded")
+
+
+# -----------------------------------------------------------------------------
+# Entry point
+# -----------------------------------------------------------------------------
+def compare(expect, result_path):
+    errors, report = [], []
+    tx, reads = parse_result(result_path, errors)
+    outcome = {}
+    for port in range(NUM_PORTS):
+        copies = [c for c in expect["copies"] if c["port"] == port]
+        matched, missing, cuts = match_port(port, copies, tx[port], port in expect["cut_ports"], errors, report)
+        outcome[port] = {"matched": matched, "missing": missing, "cuts": cuts}
+    check_reads(expect, reads, errors)
+    reconcile(expect, reads, outcome, errors)
+    return errors, report
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.compare")
+    parser.add_argument("case")
+    parser.add_argument("result")
+    parser.add_argument("--expect", help="expectation written by model.stim instead of recomputing it")
+    args = parser.parse_args(argv)
+    name = args.case
+    try:
+        if args.expect:
+            with open(args.expect) as handle:
+                expect = json.load(handle)
+        else:
+            expect = run_case(load(args.case)).expectation()
+        name = expect["case"]
+        errors, report = compare(expect, args.result)
+    except Exception as error:
+        print(f"FAIL {name}: {type(error).__name__}: {error}")
+        return 1
+    if errors:
+        for line in errors[:40]:
+            print("  " + line)
+        if len(errors) > 40:
+            print(f"  ... {len(errors) - 40} more")
+        for line in report[:10]:
+            print(line)
+        print(f"FAIL {name}: {errors[0]}" + (f" (+{len(errors) - 1} more)" if len(errors) > 1 else ""))
+        return 1
+    print(f"PASS {name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

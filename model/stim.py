@@ -1,0 +1,40 @@
+# =============================================================================
+# stim.py : compile a case into testbench stimulus and expectation
+# =============================================================================
+
+import argparse
+import json
+import sys
+
+from model.case import load, CaseError
+from model.switch import run_case
+
+
+def expect_path(stim_path):
+    base = stim_path[:-5] if stim_path.endswith(".stim") else stim_path
+    return base + ".expect.json"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.stim")
+    parser.add_argument("case")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args(argv)
+    try:
+        model = run_case(load(args.case))
+    except (CaseError, ValueError, KeyError) as error:
+        print(f"FAIL {args.case}: {error}", file=sys.stderr)
+        return 1
+    with open(args.output, "w") as handle:
+        handle.write(f"# {model.name}\n")
+        handle.write("\n".join(model.lines) + "\n")
+    with open(expect_path(args.output), "w") as handle:
+        json.dump(model.expectation(), handle, indent=1)
+    sent = sum(1 for copy in model.copies if copy["status"] == "sent")
+    print(f"{model.name}: {len(model.lines)} lines, {sent} expected copies, "
+          f"{len(model.copies) - sent} timing-dependent")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

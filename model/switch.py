@@ -1,0 +1,852 @@
+# =============================================================================
+# switch.py : forwarding model, timing bounds and stimulus emission
+# =============================================================================
+
+from model.case import NUM_PORTS, CaseError
+from model.edit import edit, rule_fields
+from model.packet import (parse, pad60, crc32_fcs, ETHERTYPE_MAC_CONTROL, PAUSE_DMAC)
+from model.tables import (rule_encode, rule_words, flow_encode, flow_set, table_write, port_reg,
+                          port_counter, global_counter, port_cfg_value, PORT_COUNTERS, GLOBAL_COUNTERS,
+                          TABLE_FLOW, TABLE_RULE, FLOW_WAYS, PORT_RESET, INJECT_TARGETS, CONTROL, STATUS,
+                          PORT_ENABLE, LINK_STATUS, CORE_STATUS, FREE_COUNT, ERR_INJECT)
+
+# -----------------------------------------------------------------------------
+# Timing bounds, ns
+# -----------------------------------------------------------------------------
+BYTE_NS      = 8.0
+DRIFT        = 2e-4      # receive and transmit clocks, both signs
+SPI_LO       = 4000      # one SPI transfer at 12.5 MHz or slower
+SPI_HI       = 50000
+COMMIT_HI    = 3000      # end of frame to commit
+TX_START_HI  = 3000      # commit to first byte on an idle port
+TX_BUFFER_NS = 2600 * BYTE_NS   # TX FIFO and packer queues can run ahead of the wire
+RETIRE_SLACK = 1000
+QUANTUM_NS   = 512.0
+SYNC_TIMEOUT = 5000000
+STORE_CELLS  = 2040      # usable payload cells, less a margin for the two anchors
+SIDE_HR      = 256
+MAX_FRAME_NS = 13000
+LOSS_COUNTERS = ("DROP_DOWN", "DROP_TTL", "DROP_LIMIT", "DROP_QUOTA", "DRAINED")
+
+
+def side(port):
+    return port // 4
+
+
+def wire_ns(octets):
+    return (octets + 8) * BYTE_NS
+
+
+# -----------------------------------------------------------------------------
+# Counters with a definite count and a possible extra
+# -----------------------------------------------------------------------------
+class Counters:
+    def __init__(self):
+        self.lo, self.hi = {}, {}
+
+    def add(self, label, count=1, maybe=False):
+        if not maybe:
+            self.lo[label] = self.lo.get(label, 0) + count
+        self.hi[label] = self.hi.get(label, 0) + count
+
+    def range(self, label):
+        return self.lo.get(label, 0), self.hi.get(label, 0)
+
+
+class Phy:
+    def __init__(self, ipg=12):
+        self.free = [0.0, 0.0]
+        self.ipg = ipg
+        self.stopped = False
+        self.deferred = 0.0
+        self.held_free = 0.0
+
+
+# -----------------------------------------------------------------------------
+# Model
+# -----------------------------------------------------------------------------
+class Model:
+    def __init__(self, case):
+        self.case = case
+        self.name = case["name"]
+        self.congested = "congested" in case["tags"]
+        cfg = case["config"]
+        self.rules = cfg["rules"]
+        self.flows = cfg["flows"]
+        self.ports = [dict(p) for p in cfg["ports"]]
+        self.up = {p: {"enable": bool(cfg["port_enable"] >> p & 1), "link": p not in cfg["link_down"],
+                       "clock": True} for p in range(NUM_PORTS)}
+        self.lines, self.reads, self.copies, self.frames = [], {}, [], []
+        self.notes = []
+        self.epoch, self.epoch_prefix = 0, []
+        self.counters = Counters()
+        self.free_delta = [0, 0]
+        self.cut_ports = set()
+        self.pauses = {p: [] for p in range(NUM_PORTS)}
+        self.phy = [Phy() for _ in range(NUM_PORTS)]
+        self.list_corrupt = False
+        self.inject_pending = False
+        self.injected = False
+        self.pos = 0
+        self.seg = 0
+        self.snapshots = 0
+        self.begin_segment()
+
+    # -------------------------------------------------------------------------
+    # Stimulus lines and script time
+    # -------------------------------------------------------------------------
+    def emit(self, line):
+        self.lines.append(line)
+
+    def advance(self, lo, hi):
+        self.t = [self.t[0] + lo, self.t[1] + hi]
+
+    def cfg(self, addr, data):
+        self.emit(f"cfg 0x{addr:04X} 0x{data:08X}")
+        self.advance(SPI_LO, SPI_HI)
+
+    def poll(self, addr, mask, value, timeout):
+        self.emit(f"poll 0x{addr:04X} 0x{mask:08X} 0x{value:08X} {timeout}")
+        self.advance(SPI_LO, timeout + SPI_HI)
+
+    def rd(self, label, addr, expect):
+        if label in self.reads:
+            raise CaseError(f"read label {label} used twice")
+        self.emit(f"rd 0x{addr:04X} {label}")
+        self.advance(SPI_LO, SPI_HI)
+        self.reads[label] = dict(expect, addr=addr)
+
+    def ambiguous(self, text):
+        self.notes.append(text)
+
+    # -------------------------------------------------------------------------
+    # Port state
+    # -------------------------------------------------------------------------
+    def port_is_up(self, port):
+        return all(self.up[port].values())
+
+    def up_bits(self):
+        return sum(1 << p for p in range(NUM_PORTS) if self.port_is_up(p))
+
+    def state_at(self, port, pos, lo, hi):
+        """True, False or None (ambiguous) for the port over [lo, hi] seen by step pos."""
+        result = True
+        for kind in ("enable", "link", "clock"):
+            value = self.base_up[port][kind]
+            for change in self.changes[port]:
+                if change["kind"] != kind:
+                    continue
+                if pos > change["pos"]:
+                    value = change["value"]
+                elif hi < change["lo"]:
+                    break
+                elif lo > change["hi"]:
+                    value = change["value"]
+                else:
+                    value = None
+                    break
+            if value is False:
+                return False
+            if value is None:
+                result = None
+        return result
+
+    def may_go_down(self, port, pos, lo, hi):
+        for change in self.changes[port]:
+            if pos < change["pos"] and not change["value"] and change["lo"] <= hi and change["hi"] >= lo:
+                return True
+        return False
+
+    def change(self, port, kind, value, lo):
+        self.up[port][kind] = value
+        self.changes[port].append({"kind": kind, "value": value, "lo": lo, "hi": self.t[1], "pos": self.pos})
+        if not value:
+            self.cut_ports.add(port)
+
+    # -------------------------------------------------------------------------
+    # Configuration
+    # -------------------------------------------------------------------------
+    def port_writes(self, port, settings, all_registers=False):
+        values = {
+            "PORT_CFG": port_cfg_value(settings["vid"], settings["class"], settings["group"]),
+            "CLASS_MAP": settings["class_map"],
+            "FLOOD_MASK": settings["flood_mask"],
+            "CELL_LIMIT": settings["cell_limit"],
+            "HR_QUOTA": settings["hr_quota"],
+        }
+        for name, value in values.items():
+            if all_registers or value != PORT_RESET[name]:
+                self.cfg(port_reg(name, port), value)
+
+    def table_ops(self, ops):
+        for op in ops:
+            if op[0] == "cfg":
+                self.cfg(op[1], op[2])
+            else:
+                self.poll(*op[1:])
+
+    def lookup_sets(self):
+        sets = set()
+        for step in self.case["steps"]:
+            if step["op"] == "frame" and len(step["data"]) >= 14:
+                p = parse(step["data"].ljust(48, b"\0"))
+                if not p["multicast"]:
+                    vid = p["vid"] if p["ntags"] else self.ports[step["port"]]["vid"]
+                    sets.add(flow_set(vid, p["dmac"]))
+        return sets
+
+    def write_tables(self):
+        entries = {}
+        for flow in self.flows:
+            index_set = flow_set(flow["vid"], flow["dmac"])
+            way = flow["way"]
+            if way is None:
+                way = next(w for w in range(FLOW_WAYS) if index_set * 4 + w not in entries)
+            index = index_set * 4 + int(way)
+            if index in entries:
+                raise CaseError(f"flow entry {index} written twice")
+            flow["index"] = index
+            entries[index] = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"])
+        for index_set in self.lookup_sets() | {e // 4 for e in entries}:
+            for way in range(FLOW_WAYS):
+                entries.setdefault(index_set * 4 + way, flow_encode(0, 0, 0, 0, 0))
+        for index in sorted(entries):
+            self.table_ops(table_write(TABLE_FLOW, index, entries[index]))
+
+        groups = {p["group"] for p in self.ports} | {f["group"] for f in self.flows}
+        groups |= {g for g, _ in self.rules}
+        for group in sorted(groups):
+            for port in range(NUM_PORTS):
+                value = rule_encode(self.rules.get((group, port), {}))
+                self.table_ops(table_write(TABLE_RULE, group * 8 + port, rule_words(value)))
+
+    def prologue(self):
+        self.emit("reset")
+        for port, value in sorted(self.case["config"]["ppm"].items()):
+            self.emit(f"ppm {port} {value}")
+        for port in self.case["config"]["link_down"]:
+            self.emit(f"link {port} down")
+        self.poll(STATUS, 1, 1, 2000000)
+        links = sum(1 << p for p in range(NUM_PORTS) if self.up[p]["link"])
+        self.poll(LINK_STATUS, 0xFF0000, links << 16, SYNC_TIMEOUT)
+        self.configure()
+        self.rd("free_start", FREE_COUNT, {"kind": "any"})
+        self.begin_segment()
+
+    def configure(self):
+        for port in range(NUM_PORTS):
+            self.port_writes(port, self.ports[port])
+        if self.epoch == 0:
+            self.write_tables()
+        enable = sum(1 << p for p in range(NUM_PORTS) if self.up[p]["enable"])
+        if enable != 0xFF:
+            self.cfg(PORT_ENABLE, enable)
+        self.poll(LINK_STATUS, 0xFF0000, self.up_bits() << 16, SYNC_TIMEOUT)
+
+    # -------------------------------------------------------------------------
+    # Steps
+    # -------------------------------------------------------------------------
+    def run(self):
+        self.prologue()
+        for step in self.case["steps"]:
+            self.pos += 1
+            getattr(self, "step_" + step["op"])(step)
+        self.pos += 1
+        self.close_segment(20000)
+        self.snapshot("")
+        self.emit("end")
+        return self
+
+    def step_wait(self, step):
+        self.emit(f"wait {step['ns']}")
+        self.advance(step["ns"], step["ns"])
+
+    def step_idle(self, step):
+        self.close_segment(step["ns"])
+
+    def step_ipg(self, step):
+        self.emit(f"ipg {step['port']} {step['bytes']}")
+        self.phy[step["port"]].ipg = step["bytes"]
+
+    def step_ppm(self, step):
+        if abs(step["value"]) > 100:
+            raise CaseError("ppm outside -100..100")
+        self.emit(f"ppm {step['port']} {step['value']}")
+
+    def step_hold_rx(self, step):
+        self.emit(f"hold_rx {step['port']} {step['bytes']}")
+        self.queue(step, "garbage", b"", step["bytes"] - 8)
+
+    def step_link(self, step):
+        port, value = step["port"], step["state"] == "up"
+        lo = self.t[0]
+        self.emit(f"link {port} {step['state']}")
+        self.up[port]["link"] = value
+        mask = (1 << port) | (1 << (16 + port))
+        self.poll(LINK_STATUS, mask, (int(value) << port) | (int(self.port_is_up(port)) << (16 + port)),
+                  SYNC_TIMEOUT)
+        self.change(port, "link", value, lo)
+
+    def step_rxclk(self, step):
+        port, value = step["port"], step["state"] == "run"
+        lo = self.t[0]
+        self.emit(f"rxclk {port} {step['state']}")
+        self.up[port]["clock"] = value
+        phy = self.phy[port]
+        phy.stopped = not value
+        if value:
+            phy.free = [max(phy.free[0], self.t[0]), max(phy.held_free, self.t[1] + SYNC_TIMEOUT) + phy.deferred]
+            phy.deferred = 0.0
+        else:
+            phy.held_free = phy.free[1]
+        mask = (1 << (8 + port)) | (1 << (16 + port))
+        self.poll(LINK_STATUS, mask, (int(value) << (8 + port)) | (int(self.port_is_up(port)) << (16 + port)),
+                  SYNC_TIMEOUT)
+        self.change(port, "clock", value, lo)
+
+    def step_port_enable(self, step):
+        lo = self.t[0]
+        before = {p: self.up[p]["enable"] for p in range(NUM_PORTS)}
+        for port in range(NUM_PORTS):
+            self.up[port]["enable"] = bool(step["mask"] >> port & 1)
+        self.cfg(PORT_ENABLE, step["mask"])
+        self.poll(LINK_STATUS, 0xFF0000, self.up_bits() << 16, SYNC_TIMEOUT)
+        for port in range(NUM_PORTS):
+            if before[port] != self.up[port]["enable"]:
+                self.change(port, "enable", self.up[port]["enable"], lo)
+
+    def step_set_port(self, step):
+        from model.case import port_settings
+        self.ports = [dict(p) for p in self.ports]
+        self.ports[step["port"]] = port_settings(step["settings"], self.ports[step["port"]])
+        self.port_writes(step["port"], self.ports[step["port"]], all_registers=True)
+
+    def step_inject(self, step):
+        if step["target"] not in INJECT_TARGETS:
+            raise CaseError(f"unknown injection target {step['target']}")
+        value = INJECT_TARGETS[step["target"]] | (int(step["double"]) << 4) | (1 << 8)
+        self.cfg(ERR_INJECT, value)
+        self.injects.append(dict(step, pos=self.pos))
+        self.inject_pending = True
+        self.injected = True
+
+    def step_rd(self, step):
+        expect = step["expect"]
+        if expect is None:
+            entry = {"kind": "any"}
+        elif isinstance(expect, list):
+            entry = {"kind": "counter", "lo": int(expect[0]), "hi": int(expect[1])}
+        elif isinstance(expect, dict):
+            entry = {"kind": "mask", "mask": int(str(expect["mask"]), 0), "value": int(str(expect["value"]), 0)}
+        else:
+            entry = {"kind": "counter", "lo": int(str(expect), 0), "hi": int(str(expect), 0)}
+        self.rd(step["label"], step["addr"], entry)
+
+    def step_poll(self, step):
+        self.poll(step["addr"], step["mask"], step["value"], step["timeout"])
+
+    def step_counters(self, step):
+        self.close_segment(20000)
+        self.snapshot(step["prefix"] + ".")
+
+    def step_core_reset(self, step):
+        if step.get("mid_traffic"):
+            self.cfg(CONTROL, 1)
+            self.reset_cut()
+        else:
+            self.close_segment(20000)
+            self.snapshot(f"e{self.epoch}.")
+            self.cfg(CONTROL, 1)
+        self.emit("wait 1000")
+        self.cfg(CONTROL, 0)
+        self.poll(STATUS, 1, 1, 2000000)
+        if step.get("mid_traffic"):
+            self.check_drained()
+            self.seg += 1
+        self.epoch += 1
+        self.counters = Counters()
+        self.free_delta = [0, 0]
+        self.list_corrupt = False
+        self.inject_pending = False
+        self.injected = False
+        self.pauses = {p: [] for p in range(NUM_PORTS)}
+        self.configure()
+        self.begin_segment()
+
+    def step_frame(self, step):
+        flags = step["fcs"] + (",rxer" if step["rxer"] else "")
+        self.emit(f"frame {step['port']} {flags} {step['data'].hex()}")
+        data = step["data"]
+        if step["fcs"] == "nofcs":
+            if len(data) < 4:
+                raise CaseError("nofcs frame shorter than its FCS")
+            stored, wire = data[:-4], len(data)
+            fcs_ok = crc32_fcs(stored) == data[-4:]
+        else:
+            stored, wire = data, len(data) + 4
+            fcs_ok = step["fcs"] == "good"
+        fcs_ok = fcs_ok and not step["rxer"]
+        if wire < 64 or wire > 1526:
+            kind = "len"
+        elif not fcs_ok:
+            kind = "fcs"
+        elif int.from_bytes(stored[12:14], "big") == ETHERTYPE_MAC_CONTROL:
+            is_pause = int.from_bytes(stored[0:6], "big") == PAUSE_DMAC and stored[14:16] == b"\x00\x01"
+            kind = "pause" if is_pause else "ctrl"
+        else:
+            kind = "good"
+        frame = self.queue(step, kind, stored, wire)
+        frame["serial"] = step["serial"]
+        if kind == "pause":
+            frame["quanta"] = int.from_bytes(stored[16:18], "big")
+
+    def queue(self, step, kind, stored, wire):
+        phy = self.phy[step["port"]]
+        duration = wire_ns(wire)
+        start = [max(self.t[0], phy.free[0]), max(self.t[1], phy.free[1])]
+        if phy.stopped:
+            start[1] = float("inf")
+            phy.deferred += (duration + phy.ipg * BYTE_NS) * (1 + DRIFT)
+        end = [start[0] + duration * (1 - DRIFT), start[1] + duration * (1 + DRIFT)]
+        gap = phy.ipg * BYTE_NS
+        phy.free = [end[0] + gap * (1 - DRIFT), end[1] + gap * (1 + DRIFT)]
+        frame = {"pos": self.pos, "port": step["port"], "kind": kind, "data": stored, "wire": wire,
+                 "start": start, "end": end, "ports": self.ports, "copies": []}
+        self.seg_frames.append(frame)
+        return frame
+
+    def reset_cut(self):
+        # Every frame of the segment may be cut or lost by the reset, and every port may cut a frame.
+        for frame in self.seg_frames:
+            frame["forced_maybe"] = True
+        self.cut_ports.update(range(NUM_PORTS))
+        self.ambiguous("core reset in mid-traffic")
+        self.reset_at = self.t[0]
+
+    def check_drained(self):
+        self.evaluate(0)
+        for frame in self.seg_frames:
+            if frame["end"][1] + COMMIT_HI > self.reset_at + 1000 + SPI_LO:
+                raise CaseError(f"frame {frame.get('serial')} may still arrive after the core reset")
+
+    # -------------------------------------------------------------------------
+    # Segments
+    # -------------------------------------------------------------------------
+    def begin_segment(self):
+        self.seg_frames, self.injects = [], []
+        self.changes = {p: [] for p in range(NUM_PORTS)}
+        self.base_up = {p: dict(self.up[p]) for p in range(NUM_PORTS)}
+        self.t = [0.0, 0.0]
+        for phy in self.phy:
+            phy.free = [0.0, float("inf")] if phy.stopped else [0.0, 0.0]
+
+    def close_segment(self, idle_ns):
+        self.emit(f"idle {idle_ns}")
+        self.evaluate(idle_ns)
+        self.seg += 1
+        horizon = self.t[0]
+        for port in range(NUM_PORTS):
+            self.pauses[port] = [{"s": [0.0, 0.0], "e": [0.0, w["e"][1] - horizon]}
+                                 for w in self.pauses[port] if w["e"][1] > horizon]
+        self.begin_segment()
+
+    def snapshot(self, prefix):
+        self.epoch_prefix.append((self.epoch, prefix))
+        for port in range(NUM_PORTS):
+            for name in PORT_COUNTERS:
+                lo, hi = self.counters.range(f"p{port}.{name}")
+                self.rd(f"{prefix}p{port}.{name}", port_counter(port, name), {"kind": "counter", "lo": lo, "hi": hi})
+        for name in GLOBAL_COUNTERS:
+            lo, hi = self.counters.range(f"g.{name}")
+            self.rd(f"{prefix}g.{name}", global_counter(name), {"kind": "counter", "lo": lo, "hi": hi})
+        self.rd(f"{prefix}free_end", FREE_COUNT, {"kind": "free", "base": "free_start",
+                                                  "lo": self.free_delta[0], "hi": self.free_delta[1]})
+        for port in range(NUM_PORTS):
+            quota = self.ports[port]["hr_quota"]
+            self.rd(f"{prefix}p{port}.HR_STATE", port_reg("HR_STATE", port),
+                    {"kind": "mask", "mask": 0x01FF01FF, "value": quota & 0x1FF})
+            state = (int(not self.port_is_up(port)) << 16) | (int(not self.up[port]["clock"]) << 17)
+            self.rd(f"{prefix}p{port}.PORT_STATE", port_reg("PORT_STATE", port),
+                    {"kind": "mask", "mask": 0x00030FFF, "value": state})
+        if self.list_corrupt:
+            self.rd(f"{prefix}core_status", CORE_STATUS, {"kind": "mask", "mask": 0x1, "value": 0x1})
+        else:
+            self.rd(f"{prefix}core_status", CORE_STATUS, {"kind": "mask", "mask": 0x7, "value": 0x1})
+        if self.injected:
+            armed = 0x100 if self.inject_pending else 0
+            self.rd(f"{prefix}err_inject", ERR_INJECT, {"kind": "mask", "mask": 0x100, "value": armed})
+
+        # nothing is in flight after the idle, so time restarts after the reads
+        if not self.seg_frames and not any(self.changes.values()):
+            self.t = [0.0, 0.0]
+
+    # -------------------------------------------------------------------------
+    # Evaluation of one segment
+    # -------------------------------------------------------------------------
+    def evaluate(self, idle_ns):
+        self.receive()
+        self.apply_pauses()
+        self.admit_all()
+        self.check_idle(idle_ns)
+
+    def receive(self):
+        c = self.counters
+        for frame in self.seg_frames:
+            port = frame["port"]
+            state = self.state_at(port, frame["pos"], frame["start"][0], frame["end"][1] + COMMIT_HI)
+            if frame.get("forced_maybe") or frame["end"][1] == float("inf") and state is True:
+                state = None if state is not False else state
+            frame["status"] = {True: "in", False: "lost", None: "maybe"}[state]
+            frame["rx"] = frame["status"]
+            if state is False:
+                continue
+            maybe = state is None
+            if maybe:
+                self.ambiguous(f"frame {frame.get('serial')} on port {port} meets a port state change")
+                for name in ("RX_FCS_ERR", "RX_LEN_ERR", "RX_ABORT"):
+                    c.add(f"p{port}.{name}", 1, maybe=True)
+            kind = frame["kind"]
+            if kind == "garbage":
+                frame["status"] = "lost"
+                for name in ("RX_FCS_ERR", "RX_LEN_ERR"):
+                    c.add(f"p{port}.{name}", 1, maybe=True)
+            elif kind == "len":
+                c.add(f"p{port}.RX_LEN_ERR", 1, maybe)
+            elif kind == "fcs":
+                c.add(f"p{port}.RX_FCS_ERR", 1, maybe)
+            elif kind == "pause":
+                c.add(f"p{port}.RX_PAUSE", 1, maybe)
+            elif kind == "ctrl":
+                c.add(f"p{port}.RX_MAC_CTRL", 1, maybe)
+            if kind != "good":
+                frame["status"] = "lost" if frame["status"] == "in" else frame["status"]
+                frame["consumed"] = True
+
+    def apply_pauses(self):
+        for frame in self.seg_frames:
+            if frame["kind"] != "pause" or frame["rx"] == "lost":
+                continue
+            windows = self.pauses[frame["port"]]
+            a, b = frame["end"]
+            if frame["quanta"] == 0:
+                for w in windows:
+                    w["e"] = [min(w["e"][0], a), min(w["e"][1], b + RETIRE_SLACK)]
+            else:
+                span = frame["quanta"] * QUANTUM_NS
+                windows.append({"s": [a, b + RETIRE_SLACK], "e": [a + span, b + span + RETIRE_SLACK]})
+
+        # a port reset ends any PAUSE
+        for port in range(NUM_PORTS):
+            for change in self.changes[port]:
+                if change["value"]:
+                    continue
+                for w in self.pauses[port]:
+                    if w["s"][0] < change["hi"]:
+                        w["e"] = [min(w["e"][0], change["lo"]), min(w["e"][1], change["hi"])]
+
+    def paused_start(self, port, start, bound):
+        for w in self.pauses[port]:
+            if bound == 1 and w["s"][0] <= start < w["e"][1]:
+                start = w["e"][1]
+            if bound == 0 and w["s"][1] <= start < w["e"][0]:
+                start = w["e"][0]
+        return start
+
+    def classify(self, frame):
+        data = frame["data"]
+        p = parse(data)
+        settings = frame["ports"][frame["port"]]
+        vid = p["vid"] if p["ntags"] else settings["vid"]
+        hit = None
+        if not p["multicast"]:
+            for flow in self.flows:
+                if flow["valid"] and flow["vid"] == vid and flow["dmac"] == p["dmac"]:
+                    if hit is None or flow["index"] < hit["index"]:
+                        hit = flow
+        mask, group = (hit["mask"], hit["group"]) if hit else (settings["flood_mask"], settings["group"])
+        mask &= ~(1 << frame["port"]) & 0xFF
+        tclass = (settings["class_map"] >> (2 * p["pcp"])) & 3 if p["ntags"] else settings["class"]
+        frame.update(parsed=p, mask=mask, group=group, tclass=tclass, flood=hit is None,
+                     ncells=(len(data) + 63) // 64)
+
+    def admit_all(self):
+        c = self.counters
+        good = [f for f in self.seg_frames if f["kind"] == "good" and f["status"] != "lost"]
+        for frame in good:
+            self.classify(frame)
+        good.sort(key=lambda f: (f["end"][0], f["pos"]))
+        egress = {p: {"free": [0.0, 0.0], "held": []} for p in range(NUM_PORTS)}
+        done = []
+        inject_frames = self.injection_targets(good)
+
+        for index, frame in enumerate(good):
+            port = frame["port"]
+            commit = [frame["end"][0], frame["end"][1] + COMMIT_HI]
+            if self.list_corrupt or self.store_may_fill(frame, done, good[index + 1:]):
+                if frame["status"] == "in":
+                    self.ambiguous(f"frame {frame.get('serial')} may find no free cell")
+                frame["status"] = "maybe"
+                c.add(f"p{port}.RX_NO_CELL", 1, maybe=True)
+            maybe_frame = frame["status"] == "maybe"
+            c.add(f"p{port}.RX_FRAMES", 1, maybe_frame)
+            c.add(f"p{port}.RX_OCTETS", frame["wire"], maybe_frame)
+
+            admitted_any, maybe_any = False, False
+            for e in range(NUM_PORTS):
+                if not frame["mask"] >> e & 1:
+                    continue
+                copy = self.admit(frame, e, commit, egress, good[index + 1:])
+                if copy is None:
+                    continue
+                frame["copies"].append(copy)
+                admitted_any |= copy["status"] == "sent"
+                maybe_any |= copy["status"] == "maybe"
+            if not admitted_any:
+                c.add(f"p{port}.RX_NO_COPY", 1, maybe_any or maybe_frame)
+            self.inject_effects(frame, inject_frames)
+            retires = [copy["retire"][1] for copy in frame["copies"]] or [commit[1]]
+            frame["retire_hi"] = max(retires)
+            done.append(frame)
+
+        for frame in good:
+            self.publish(frame)
+
+    def store_may_fill(self, frame, done, later):
+        lo, hi = frame["start"][0], frame["end"][1]
+        done[:] = [f for f in done if f["retire_hi"] > frame["end"][0] - MAX_FRAME_NS]
+        used = sum(f["ncells"] for f in done if f["start"][0] <= hi and f["retire_hi"] > lo)
+        for f in later:
+            if f["end"][0] - MAX_FRAME_NS > hi:
+                break
+            if f["start"][0] <= hi:
+                used += f["ncells"]
+        return used + frame["ncells"] > STORE_CELLS
+
+    def admit(self, frame, e, commit, egress, later):
+        c = self.counters
+        rule = self.rules.get((frame["group"], e), {})
+        settings = frame["ports"][e]
+        reasons, definite = [], None
+
+        # port down
+        state = self.state_at(e, frame["pos"], commit[0], commit[1])
+        if state is False:
+            definite = "DROP_DOWN"
+        elif state is None:
+            reasons.append("DROP_DOWN")
+
+        # TTL
+        p = frame["parsed"]
+        if definite is None and rule_fields(rule)["ttl_dec"] and p["ipv4"] and p["ttl"] <= 1:
+            definite = "DROP_TTL"
+
+        # payload-cell limit and headroom quota
+        held = egress[e]["held"]
+        held[:] = [h for h in held if h["retire"][1] > commit[0]]
+        window = []
+        for f in later:
+            if f["end"][0] > commit[1]:
+                break
+            window.append(f)
+        pending = [f for f in window if f["mask"] >> e & 1]
+        certain = lambda h: h["status"] == "sent" and h["commit"][1] < commit[0] and h["retire"][0] > commit[1]
+        possible = lambda h: h["retire"][1] > commit[0]
+        if definite is None:
+            cells_min = sum(h["ncells"] for h in held if certain(h))
+            cells_max = sum(h["ncells"] for h in held if possible(h)) + sum(f["ncells"] for f in pending)
+            limit = settings["cell_limit"]
+            if cells_min + frame["ncells"] > limit:
+                definite = "DROP_LIMIT"
+            elif cells_max + frame["ncells"] > limit:
+                reasons.append("DROP_LIMIT")
+        if definite is None:
+            quota = settings["hr_quota"]
+            copies_min = sum(1 for h in held if certain(h))
+            copies_max = sum(1 for h in held if possible(h)) + len(pending)
+            others = [q for q in range(NUM_PORTS) if side(q) == side(e) and q != e]
+            side_min = copies_min + sum(1 for q in others for h in egress[q]["held"] if certain(h))
+            # a port never holds more than its own quota, so the side bound is capped per port
+            side_max = min(copies_max, quota) + sum(
+                min(settings_q["hr_quota"], sum(1 for h in egress[q]["held"] if possible(h))
+                    + sum(1 for f in window if f["mask"] >> q & 1))
+                for q in others for settings_q in [frame["ports"][q]])
+            if copies_min >= quota or side_min + 1 > SIDE_HR:
+                definite = "DROP_QUOTA"
+            elif copies_max >= quota or side_max + 1 > SIDE_HR:
+                reasons.append("DROP_QUOTA")
+
+        maybe_frame = frame["status"] == "maybe"
+        if definite and not reasons:
+            c.add(f"p{e}.{definite}", 1, maybe_frame)
+            return None
+        if definite:
+            reasons.append(definite)
+
+        # egress timing bounds
+        new_header, original, new_length = edit(frame["data"], rule)
+        body = new_header + frame["data"][original:]
+        octets = max(len(body), 60) + 4
+        eg = egress[e]
+        start_lo = self.paused_start(e, max(commit[0], eg["free"][0]), 0)
+        start_hi = self.paused_start(e, max(commit[1] + TX_START_HI, eg["free"][1]), 1)
+        end = [start_lo + wire_ns(octets) * (1 - DRIFT), start_hi + wire_ns(octets + 12) * (1 + DRIFT)]
+        if not reasons and not maybe_frame:
+            eg["free"][0] = end[0]
+        eg["free"][1] = end[1]
+        retire = [max(commit[0], end[0] - TX_BUFFER_NS), end[1] + RETIRE_SLACK]
+        if self.may_go_down(e, frame["pos"], commit[0], retire[1]):
+            reasons.append("DRAINED")
+
+        status = "maybe" if reasons or maybe_frame else "sent"
+        if reasons:
+            self.ambiguous(f"copy of frame {frame.get('serial')} to port {e}: {', '.join(reasons)}")
+        for reason in reasons:
+            c.add(f"p{e}.{reason}", 1, maybe=True)
+        copy = {"port": e, "tclass": frame["tclass"], "body": body, "bad": False, "fuzzy": 0,
+                "status": status, "reasons": reasons, "commit": commit, "retire": retire,
+                "ncells": frame["ncells"], "H": original, "Hn": new_length, "start": [start_lo, start_hi]}
+        held.append(copy)
+        return copy
+
+    def publish(self, frame):
+        c = self.counters
+        frame_id = len(self.frames)
+        record = {"id": frame_id, "port": frame["port"], "serial": frame.get("serial"),
+                  "status": frame["status"], "epoch": self.epoch, "copies": []}
+        for copy in frame["copies"]:
+            data = pad60(copy["body"])
+            maybe = copy["status"] == "maybe"
+            e = copy["port"]
+            c.add(f"p{e}.TX_FRAMES", 1, maybe)
+            c.add(f"p{e}.TX_OCTETS", len(data) + 4, maybe)
+            if copy["bad"]:
+                c.add(f"p{e}.TX_BAD", 1, maybe)
+            copy_id = len(self.copies)
+            record["copies"].append(copy_id)
+            self.copies.append({"id": copy_id, "frame": frame_id, "port": e, "class": copy["tclass"],
+                                "hex": data.hex(), "bad": copy["bad"], "fuzzy": copy["fuzzy"],
+                                "status": copy["status"], "reasons": copy["reasons"], "ingress": frame["port"],
+                                "pos": frame["pos"], "seg": self.seg, "epoch": self.epoch,
+                                "t": [frame["end"][0], 1e18 if frame["rx"] == "maybe" else min(frame["end"][1], 1e18)]})
+        self.frames.append(record)
+
+    def check_idle(self, idle_ns):
+        for port in range(NUM_PORTS):
+            for w in self.pauses[port]:
+                if w["e"][0] - w["s"][1] <= idle_ns or w["e"][1] <= self.t[0]:
+                    continue
+                for frame in self.seg_frames:
+                    for copy in frame.get("copies", []):
+                        if copy["port"] == port and copy["status"] == "sent" and copy["start"][1] >= w["s"][0] \
+                                and copy["start"][0] <= w["e"][1]:
+                            raise CaseError(f"idle may return while port {port} is paused with queued copies")
+
+    # -------------------------------------------------------------------------
+    # Error injection
+    # -------------------------------------------------------------------------
+    def injection_targets(self, good):
+        targets = {}
+        for inject in self.injects:
+            later = [f for f in sorted(self.seg_frames, key=lambda f: f["pos"])
+                     if f["pos"] > inject["pos"] and f["kind"] == "good" and f["status"] != "lost"]
+            if not later:
+                self.ambiguous(f"injection into {inject['target']} meets no write in its segment")
+                self.inject_pending = True
+                continue
+            target = later[0]
+            rivals = [f for f in self.seg_frames if f is not target and f["kind"] == "good"
+                      and f["status"] != "lost" and f["end"][1] >= target["start"][0] and f["pos"] > inject["pos"]]
+            if rivals or target["status"] == "maybe":
+                self.ambiguous(f"injection into {inject['target']} has no single next write")
+            targets.setdefault(id(target), []).append(inject)
+            self.inject_pending = False
+        return targets
+
+    def inject_effects(self, frame, targets):
+        c = self.counters
+        for inject in targets.get(id(frame), []):
+            kind = "DBE" if inject["double"] else "SBE"
+            live = [copy for copy in frame["copies"]]
+            target = inject["target"]
+            if target == "payload":
+                for copy in live:
+                    if copy["H"] < 16:
+                        self.flip(copy, kind, "PAYLOAD")
+            elif target.startswith("headroom"):
+                local = [copy for copy in live if side(copy["port"]) == int(target[-1])]
+                if local:
+                    copy = local[0]
+                    if copy["Hn"] < 34:
+                        self.ambiguous("headroom injection into a header shorter than 34 bytes")
+                        c.add(f"g.HEADROOM_{kind}", 1, maybe=True)
+                    else:
+                        self.flip(copy, kind, "HEADROOM")
+            elif target == "link":
+                if frame["ncells"] > 1 and live:
+                    for copy in live:
+                        if kind == "DBE":
+                            copy["body"] = copy["body"][:64 - copy["H"] + copy["Hn"]]
+                        self.flip(copy, kind, "LINK")
+                    if kind == "SBE":
+                        c.add("g.LINK_SBE", 1, maybe=True)
+                    else:
+                        sure = any(copy["status"] == "sent" for copy in live)
+                        c.add("g.CELLS_LOST", frame["ncells"], maybe=not sure)
+                        self.free_delta[0] -= frame["ncells"]
+                        if sure:
+                            self.free_delta[1] -= frame["ncells"]
+                else:
+                    self.free_list_error(kind)
+            elif target == "ftable":
+                if inject["double"]:
+                    raise CaseError("double frame-table errors are not modeled")
+                c.add("g.FTABLE_SBE", len(live) + 1, maybe=True)
+
+    def flip(self, copy, kind, memory):
+        maybe = copy["status"] == "maybe"
+        self.counters.add(f"g.{memory}_{kind}", 1, maybe)
+        if kind == "DBE":
+            copy["bad"] = True
+            copy["fuzzy"] = 0 if memory == "LINK" else 2
+
+    def free_list_error(self, kind):
+        c = self.counters
+        if kind == "SBE":
+            c.add("g.LINK_SBE", 1, maybe=True)
+            return
+        self.ambiguous("double error in a free-list link: later allocations depend on timing")
+        self.list_corrupt = True
+        c.add("g.LINK_DBE", 1, maybe=True)
+        c.add("g.LISTS_RETIRED", 1, maybe=True)
+        c.add("g.CELLS_LOST", 1024, maybe=True)
+        self.free_delta[0] -= 1024
+
+    # -------------------------------------------------------------------------
+    # Expectation
+    # -------------------------------------------------------------------------
+    def expectation(self):
+        egress = {}
+        for copy in self.copies:
+            if copy["status"] == "sent":
+                egress.setdefault(str(copy["port"]), {}).setdefault(str(copy["class"]), []).append(
+                    ("bad " if copy["bad"] else "") + copy["hex"])
+        return {
+            "case": self.name,
+            "congested": self.congested,
+            "egress": egress,
+            "copies": self.copies,
+            "frames": self.frames,
+            "reads": self.reads,
+            "epochs": [{"epoch": e, "prefix": p} for e, p in self.epoch_prefix],
+            "cut_ports": sorted(self.cut_ports),
+            "require": self.case["require"],
+            "ambiguities": self.notes,
+        }
+
+
+def run_case(case):
+    model = Model(case).run()
+    if model.notes and not model.congested:
+        raise CaseError(f"{case['name']}: outcome depends on timing but the case is not tagged congested: "
+                        + "; ".join(model.notes[:4]))
+    return model

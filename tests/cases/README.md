@@ -1,0 +1,164 @@
+# Test Cases
+
+## 1 Design
+
+A case is one JSON file that holds a configuration and an ordered script of frames and events. The
+reference model in `model/` turns a case into a testbench stimulus and into the expected egress of
+every port, byte for byte, with every counter. Frames are described by builders, so a case stays
+small, and every built frame carries its ingress port and a serial number in its payload, so no two
+frames are alike.
+
+The model predicts exactly what does not depend on timing. Where an outcome depends on timing (a
+limit reached under congestion, a link lost in mid-stream, a reset in mid-traffic) the copy is
+marked timing-dependent, and the case must carry the tag `congested`. The model refuses to compile
+an untagged case whose outcome it cannot predict.
+
+## 2 Tools
+
+The tools are given in the following table. Each exits nonzero on any failure.
+
+| Command | Result |
+|---|---|
+| `python3 -m model.stim CASE.json -o OUT.stim` | stimulus, and `OUT.expect.json` with expected egress per port and class and every expected read |
+| `python3 -m model.compare CASE.json RESULT.out` | `PASS name`, or a diff and `FAIL name: reason` |
+| `python3 -m model.result CASE.json -o RESULT.out` | the result a faithful design gives, for checking the comparator |
+
+The comparator recomputes the expectation from the case unless `--expect FILE` is given.
+
+## 3 Case file
+
+The top-level keys are given in the following table.
+
+| Key | Content |
+|---|---|
+| `name` | case name, equal to the file name |
+| `description` | what the case shows, in one or two sentences |
+| `tags` | `short` (CI), `long` (full-length runs), `congested` (timing-dependent outcome), and topic tags |
+| `config` | port settings, flow entries, rules, port enables, link state, receive clock offsets |
+| `traffic` | list of steps, each an object with one key |
+| `require` | optional list of `{"sum": [labels], "min": n}`: the reads must add up to at least n |
+
+The configuration keys are given in the following table. Omitted settings keep their reset values.
+
+| Key | Content |
+|---|---|
+| `ports` | `"all"` and `"0"` to `"7"`: `vid`, `class`, `group`, `class_map`, `flood_mask` (mask or port list), `cell_limit`, `hr_quota` |
+| `flows` | entries `{vid, dmac, mask, group, way, valid}`; the way defaults to the lowest free one of the set |
+| `rules` | entries `{group, port or ports, <rule_t field>: value}`; other rules are all zero |
+| `port_enable` | PORT_ENABLE value, 0xFF by default |
+| `link_down` | ports whose PHY reports no link at the start |
+| `ppm` | receive clock offset of each port, -100 to 100 |
+
+Every flow set that a frame of the case can look up is written in full, unused ways invalid, and
+every rule of every reachable group is written, so the result never depends on table contents left
+from before.
+
+## 4 Traffic steps
+
+The steps are given in the following table. `port` may be replaced by `ports` (a list, or `"all"`).
+
+| Step | Argument | Stimulus |
+|---|---|---|
+| `frame` | builder, see section 5 | one `frame` line a frame |
+| `wait` | ns | `wait` |
+| `idle` | ns | `idle`, a barrier: all earlier traffic is finished |
+| `ipg`, `ppm`, `hold_rx` | `{port, bytes}` or `{port, value}` | the same command |
+| `link` | `{port, state: up or down}` | `link`, then a poll of LINK_STATUS until the port follows |
+| `rxclk` | `{port, state: stop or run}` | `rxclk`, then a poll of LINK_STATUS until the port follows |
+| `port_enable` | mask | PORT_ENABLE write, then a poll of LINK_STATUS |
+| `set_port` | `{port, <port setting>}` | writes of the port registers |
+| `inject` | `{target, double}` | ERR_INJECT write; target `payload`, `headroom0`, `headroom1`, `link`, `ftable` |
+| `rd` | `{addr, label, expect}` | `rd`; expect is a value, `[lo, hi]` or `{mask, value}` |
+| `poll` | `{addr, mask, value, timeout}` | `poll` |
+| `counters` | label prefix | `idle 20000`, then reads of every counter and state register |
+| `core_reset` | `true` or `{"mid_traffic": true}` | CONTROL writes, STATUS poll, port registers again |
+
+A `core_reset` without `mid_traffic` first waits for idle and reads every counter with the prefix
+`eN.` (N counts the resets). A mid-traffic reset makes every frame of the current segment
+timing-dependent, and the model checks that no such frame can still arrive after the reset ends.
+
+## 5 Frame builders
+
+A frame is built from the keys of the following table. `len` is the length with FCS.
+
+| Key | Content |
+|---|---|
+| `eth` | `dst`, `src`, `type` (innermost EtherType; 0x0800 with `ipv4`, 0x88B5 otherwise) |
+| `vlan` | list of tags, outermost first: `tpid` (0x8100), `pcp`, `dei`, `vid`, or `tci` |
+| `ipv4` | `ttl`, `proto`, `src`, `dst`, `ihl`, `version`, `tos`, `checksum` (`auto` or a value) |
+| `payload` | hex bytes after the headers; the rest up to `len` is the serial pattern |
+| `len` | value, list (one frame each), or `{min, max}` drawn from a generator seeded by `seed` |
+| `pause` | MAC control frame to 01-80-C2-00-00-01 with these quanta; `opcode` 1 by default |
+| `hex` | raw frame bytes without FCS, instead of the builder |
+| `flags` | `good`, `badfcs` or `nofcs`, optionally with `rxer` |
+| `repeat` | number of copies of the step |
+
+A value given as `{"by_port": [...]}` is taken from the list by ingress port.
+
+## 6 Timing and reconciliation
+
+The model keeps each time as an interval. A register access takes 4 to 50 µs of SPI time, and a
+poll up to its timeout. A frame occupies its PHY for preamble, frame and gap, with clocks within
+200 ppm. An `idle` step starts a new segment in which all earlier copies are retired. A port-state
+change counts from its command to the end of its poll.
+
+Within one port and class, the comparator requires the model's order between two frames of one
+ingress port, between frames of different segments, and between frames of different ingress ports
+whose arrivals are more than 2 µs apart. Other pairs may come in either order.
+
+A timing-dependent copy may be missing. On each egress port, the missing copies of frames known to
+be received must be accounted for by DROP_DOWN, DROP_TTL, DROP_LIMIT, DROP_QUOTA and DRAINED above
+their definite counts (plus copies counted by TX_FRAMES but cut by a port reset), and that excess
+may not be larger than all missing copies. On each ingress port, RX_FRAMES above its definite
+count must lie between the timing-dependent frames seen at egress and those that were not counted
+lost. A port that goes down in a case may show one truncated frame with a bad FCS per lost copy.
+Outside those rules a missing, extra, reordered or altered frame, an unparsed result line, a missing
+read or an empty result is a failure.
+
+## 7 Error injection
+
+The armed error goes into the next write of the target memory after the `inject` step, which the
+model takes to be the next good frame of the script. For the payload store this is beat 0 of the
+frame, which is read only by copies with an original header of 14 bytes. A headroom error is
+predicted exactly only in a 34-byte new header, whose three beats are all read. A link error lands
+in the head cell's link of a frame of two or more cells, or, for a one-cell frame, in the free-list
+link written when the frame is released. A double payload or headroom error may flip up to two
+bits of the copy, which is sent with an inverted FCS.
+
+## 8 Case list
+
+The cases are given in the following table.
+
+| Case | Tags | Shows |
+|---|---|---|
+| unicast_pairs | short | unicast between every pair of ports |
+| flood_edits | short | broadcast, unknown unicast and multicast floods with a different rule per copy |
+| headroom_matrix | short | all 18 reachable (H, H') pairs on both sides at seven lengths |
+| cell_beats | short | frame ends on the first and last lanes of the first and last beats of cells 0, 1, 2, 23 |
+| cell_beats_all | long | the same for every cell 0 to 23 |
+| ttl_rules | short | TTL 0, 1, 2 on unicast and mixed-rule floods, non-IPv4 look-alikes, checksum edges |
+| broadcast_release | short | seven copies released together, then whole free lists |
+| rx_acceptance | short | FCS, RX_ER, length, PAUSE and MAC control filtering |
+| drop_reasons | short | DROP_DOWN, DROP_LIMIT, DROP_QUOTA and RX_NO_COPY without congestion |
+| lookup_classes | short | lookup keys, ways, multicast, flood masks and class maps |
+| pause_one_port | short | PAUSE on one port, and a long PAUSE ended by zero quanta |
+| payload_errors | short | single and double payload-store errors |
+| headroom_errors | short | single and double headroom-store errors |
+| link_errors | short | single and double link errors in a chain, recovery by core reset |
+| cell_exhaustion | short, congested | store exhaustion with RX_NO_CELL counted |
+| link_loss_mid_chain | short, congested | link loss in mid-stream on an egress port |
+| rxclk_loss_mid_frame | short, congested | receive clock lost in mid-frame |
+| r3_link_loss_repeat | long, congested | five link losses with a full queue, then no leak |
+| r6_pause_clock_loss | short, congested | clock loss of a paused port, drain within 10 ms |
+| r7_free_list_error | short, congested | double error in a free-list link, list retired, recovery |
+| r8_resets | short, congested | port reset and core reset in mid-traffic |
+| r10_paused_side | short, congested | paused port takes no headroom from its side |
+| ttl1_stream | long | 3,000 TTL-1 frames refused with no leak |
+| full_64 | long | back-to-back 64-byte frames on all ports |
+| full_1526 | long | back-to-back 1,526-byte frames on all ports |
+| full_mixed | long | back-to-back mixed lengths up to 1,526 bytes on all ports |
+
+The design-review findings are covered as follows: R1 by full_1526, R2 by ttl_rules and
+ttl1_stream, R3 by r3_link_loss_repeat, R4 by broadcast_release, R6 by r6_pause_clock_loss, R7 by
+link_errors and r7_free_list_error, R8 by r8_resets and R10 by r10_paused_side. R5 (frame-table
+width) and R9 (SPI timing) cannot be shown by a top-level case.

@@ -14,6 +14,7 @@ LOGS = os.path.join(BUILD, "ci")
 # name, command; a chain runs its steps in order and stops at the first failure
 CHECKS = [
     ("lint",          [["make", "lint"]]),
+    ("pins",          [["python3", "flow/check_pins.py"]]),
     ("unit",          [["make", "unit"]]),
     ("model-test",    [["make", "model-test"]]),
     ("sim-short",     [["make", "sim-short"]]),

@@ -1,0 +1,697 @@
+// =============================================================================
+// core_regs.sv : core registers, table access, statistics, IRQ
+// =============================================================================
+
+module core_regs
+  import switch_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic stats_rst,
+  // bridged bus from reg_bus
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_done,
+  output logic [31:0] bus_rdata,
+  output logic        regs_ready,
+  // classifier configuration and flow table
+  output logic [7:0][11:0] cfg_default_vid,
+  output logic [7:0][1:0]  cfg_default_class,
+  output logic [7:0][15:0] cfg_class_map,
+  output logic [7:0][7:0]  cfg_flood_mask,
+  output logic [7:0][6:0]  cfg_default_group,
+  output logic             ft_host_we,
+  output logic             ft_host_re,
+  output logic [9:0]       ft_host_index,
+  output flow_entry_t      ft_host_wdata,
+  input  flow_entry_t      ft_host_rdata,
+  // admission configuration, state and TTL-edit bits
+  output logic [7:0][11:0] cfg_cell_limit,
+  output logic [7:0][8:0]  cfg_hr_quota,
+  input  logic [7:0][8:0]  hr_quota_eff,
+  input  logic [7:0][8:0]  hr_held,
+  input  logic [7:0][11:0] cells_held,
+  output logic             adm_rule_we,
+  output logic [9:0]       adm_rule_index,
+  output logic             adm_rule_ttl_dec,
+  // rule RAMs of the edit engines, index = group * 4 + local port
+  output logic [1:0]       rule_we,
+  output logic [1:0]       rule_re,
+  output logic [8:0]       rule_index,
+  output rule_t            rule_wdata,
+  input  rule_t [1:0]      rule_rdata,
+  // port state
+  input  logic [7:0]       port_down,
+  input  logic [7:0]       rx_alive,
+  // cell manager status
+  input  logic             init_done,
+  input  logic [11:0]      free_count [2],
+  input  logic [1:0]       list_retired,
+  // error injection
+  output logic             inj_double,
+  output logic             inj_payload_arm,
+  output logic [1:0]       inj_hr_arm,
+  output logic             inj_link_arm,
+  output logic             inj_ft_arm,
+  input  logic             inj_payload_done,
+  input  logic [1:0]       inj_hr_done,
+  input  logic             inj_link_done,
+  input  logic             inj_ft_done,
+  // memory error events
+  input  logic             ev_payload_sbe,
+  input  logic             ev_payload_dbe,
+  input  logic [1:0]       ev_hr_sbe,
+  input  logic [1:0]       ev_hr_dbe,
+  input  logic             ev_link_sbe,
+  input  logic             ev_link_dbe,
+  input  logic             ev_ft_sbe,
+  input  logic             ev_ft_dbe,
+  input  logic             ev_cells_lost,
+  input  logic [NCELLS_W-1:0] ev_cells_lost_n,
+  // cell writer events
+  input  logic             ev_rx_frame,
+  input  logic [PORT_W-1:0] ev_rx_port,
+  input  logic [LEN_W-1:0] ev_rx_length,
+  // admission events
+  input  logic             adm_ev_valid,
+  input  logic [PORT_W-1:0] adm_ev_in_port,
+  input  logic             adm_ev_no_cell,
+  input  logic             adm_ev_abort,
+  input  logic             adm_ev_no_copy,
+  input  logic [7:0]       adm_ev_drop_down,
+  input  logic [7:0]       adm_ev_drop_ttl,
+  input  logic [7:0]       adm_ev_drop_limit,
+  input  logic [7:0]       adm_ev_drop_quota,
+  // packer events
+  input  logic [7:0]       ev_tx_frame,
+  input  logic [7:0][LEN_W-1:0] ev_tx_length,
+  input  logic [7:0]       ev_tx_bad,
+  // retire bus
+  input  logic             retire_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  retire_t          retire,           // only port and drained are counted
+  /* verilator lint_on UNUSEDSIGNAL */
+  // MAC Gray counters, synchronized into core_clk
+  input  logic [7:0][7:0]  mac_fcs_err,
+  input  logic [7:0][7:0]  mac_len_err,
+  input  logic [7:0][7:0]  mac_overflow,
+  input  logic [7:0][7:0]  mac_pause,
+  input  logic [7:0][7:0]  mac_mac_ctrl,
+  // interrupt and LED activity
+  output logic             core_irq,
+  output logic [7:0]       rx_toggle
+);
+
+  localparam int PORT_COUNTERS   = 18;
+  localparam int GLOBAL_COUNTERS = 10;
+  localparam int GRAY_FIRST      = 2;            // RX_FCS_ERR .. RX_MAC_CTRL
+  localparam int GRAY_COUNTERS   = 5;
+  localparam int DELTA_W         = 12;
+
+  // ---------------------------------------------------------------------------
+  // Event inputs, registered
+  // ---------------------------------------------------------------------------
+  logic                   rx_frame_q;
+  logic [PORT_W-1:0]      rx_port_q;
+  logic [LEN_W-1:0]       rx_length_q;
+  logic                   adm_valid_q;
+  logic [PORT_W-1:0]      adm_port_q;
+  logic                   adm_no_cell_q, adm_abort_q, adm_no_copy_q;
+  logic [7:0]             drop_down_q, drop_ttl_q, drop_limit_q, drop_quota_q;
+  logic [7:0]             tx_frame_q, tx_bad_q;
+  logic [7:0][LEN_W-1:0]  tx_length_q;
+  logic                   drained_q;
+  logic [PORT_W-1:0]      drained_port_q;
+  logic [GLOBAL_COUNTERS-1:0][DELTA_W-1:0] global_inc;
+  logic [1:0]             list_retired_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rx_frame_q        <= 1'b0;
+      rx_port_q         <= '0;
+      rx_length_q       <= '0;
+      adm_valid_q       <= 1'b0;
+      adm_port_q        <= '0;
+      adm_no_cell_q     <= 1'b0;
+      adm_abort_q       <= 1'b0;
+      adm_no_copy_q     <= 1'b0;
+      drop_down_q       <= '0;
+      drop_ttl_q        <= '0;
+      drop_limit_q      <= '0;
+      drop_quota_q      <= '0;
+      tx_frame_q        <= '0;
+      tx_bad_q          <= '0;
+      tx_length_q       <= '0;
+      drained_q         <= 1'b0;
+      drained_port_q    <= '0;
+      global_inc        <= '0;
+      list_retired_last <= '0;
+      rx_toggle         <= '0;
+    end else begin
+      rx_frame_q     <= ev_rx_frame;
+      rx_port_q      <= ev_rx_port;
+      rx_length_q    <= ev_rx_length;
+      adm_valid_q    <= adm_ev_valid;
+      adm_port_q     <= adm_ev_in_port;
+      adm_no_cell_q  <= adm_ev_no_cell;
+      adm_abort_q    <= adm_ev_abort;
+      adm_no_copy_q  <= adm_ev_no_copy;
+      drop_down_q    <= adm_ev_valid ? adm_ev_drop_down  : 8'h00;
+      drop_ttl_q     <= adm_ev_valid ? adm_ev_drop_ttl   : 8'h00;
+      drop_limit_q   <= adm_ev_valid ? adm_ev_drop_limit : 8'h00;
+      drop_quota_q   <= adm_ev_valid ? adm_ev_drop_quota : 8'h00;
+      tx_frame_q     <= ev_tx_frame;
+      tx_bad_q       <= ev_tx_frame & ev_tx_bad;
+      tx_length_q    <= ev_tx_length;
+      drained_q      <= retire_valid & retire.drained;
+      drained_port_q <= retire.port;
+      list_retired_last <= list_retired;
+
+      global_inc[0] <= DELTA_W'(ev_payload_sbe);
+      global_inc[1] <= DELTA_W'(ev_payload_dbe);
+      global_inc[2] <= DELTA_W'(ev_hr_sbe[0]) + DELTA_W'(ev_hr_sbe[1]);
+      global_inc[3] <= DELTA_W'(ev_hr_dbe[0]) + DELTA_W'(ev_hr_dbe[1]);
+      global_inc[4] <= DELTA_W'(ev_link_sbe);
+      global_inc[5] <= DELTA_W'(ev_link_dbe);
+      global_inc[6] <= DELTA_W'(ev_ft_sbe);
+      global_inc[7] <= DELTA_W'(ev_ft_dbe);
+      global_inc[8] <= ev_cells_lost ? DELTA_W'(ev_cells_lost_n) : '0;
+      global_inc[9] <= DELTA_W'(list_retired[0] && !list_retired_last[0])
+                     + DELTA_W'(list_retired[1] && !list_retired_last[1]);
+
+      for (int p = 0; p < 8; p++)
+        if (ev_rx_frame && ev_rx_port == PORT_W'(p))
+          rx_toggle[p] <= ~rx_toggle[p];
+    end
+
+  // ---------------------------------------------------------------------------
+  // Counter sweep
+  // ---------------------------------------------------------------------------
+  // Every counter has a small delta register that collects its events. One
+  // counter a cycle is visited in turn: its delta is taken and cleared, and
+  // the 32-bit count in RAM is read, added to and written back two cycles
+  // later. A full sweep is 154 cycles, well inside the time any delta needs
+  // to fill. RAM index = {global, port, k}. A count is written three cycles
+  // after it was read, long before the sweep comes back to it.
+  logic       sweep_global;
+  logic [2:0] sweep_port;
+  logic [4:0] sweep_k;
+  logic       clearing;
+  logic [8:0] sweep_index;
+
+  assign sweep_index = {sweep_global, sweep_port, sweep_k};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_global <= 1'b0;
+      sweep_port   <= '0;
+      sweep_k      <= '0;
+      clearing     <= 1'b1;
+    end else if (sweep_global) begin
+      if (sweep_k == 5'(GLOBAL_COUNTERS - 1)) begin
+        sweep_global <= 1'b0;
+        sweep_k      <= '0;
+        clearing     <= 1'b0;
+      end else
+        sweep_k <= sweep_k + 5'd1;
+    end else if (sweep_k == 5'(PORT_COUNTERS - 1)) begin
+      sweep_k    <= '0;
+      sweep_port <= sweep_port + 3'd1;
+      if (sweep_port == 3'd7)
+        sweep_global <= 1'b1;
+    end else
+      sweep_k <= sweep_k + 5'd1;
+
+  // Per-counter increments
+  logic [7:0][PORT_COUNTERS-1:0][DELTA_W-1:0] port_inc;
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      port_inc[p] = '0;
+      if (rx_frame_q && rx_port_q == PORT_W'(p)) begin
+        port_inc[p][0] = DELTA_W'(1);
+        port_inc[p][1] = DELTA_W'(rx_length_q) + DELTA_W'(4);
+      end
+      if (adm_valid_q && adm_port_q == PORT_W'(p)) begin
+        port_inc[p][7] = DELTA_W'(adm_no_cell_q);
+        port_inc[p][8] = DELTA_W'(adm_abort_q);
+        port_inc[p][9] = DELTA_W'(adm_no_copy_q);
+      end
+      if (tx_frame_q[p]) begin
+        port_inc[p][10] = DELTA_W'(1);
+        port_inc[p][11] = (tx_length_q[p] < LEN_W'(MIN_FRAME) ? DELTA_W'(MIN_FRAME)
+                                                               : DELTA_W'(tx_length_q[p])) + DELTA_W'(4);
+      end
+      port_inc[p][12] = DELTA_W'(tx_bad_q[p]);
+      port_inc[p][13] = DELTA_W'(drop_down_q[p]);
+      port_inc[p][14] = DELTA_W'(drop_ttl_q[p]);
+      port_inc[p][15] = DELTA_W'(drop_limit_q[p]);
+      port_inc[p][16] = DELTA_W'(drop_quota_q[p]);
+      port_inc[p][17] = DELTA_W'(drained_q && drained_port_q == PORT_W'(p));
+    end
+
+  // Delta registers. Octet and global deltas are 12 bits, the others 8.
+  logic [7:0][PORT_COUNTERS-1:0][DELTA_W-1:0] port_delta;
+  logic [GLOBAL_COUNTERS-1:0][DELTA_W-1:0]    global_delta;
+
+  for (genvar p = 0; p < 8; p++) begin : g_port_delta
+    for (genvar k = 0; k < PORT_COUNTERS; k++) begin : g_k
+      localparam int W = (k == 1 || k == 11) ? DELTA_W : 8;
+      logic [W-1:0] delta;
+
+      if (k >= GRAY_FIRST && k < GRAY_FIRST + GRAY_COUNTERS) begin : g_gray
+        assign delta = '0;
+      end else begin : g_event
+        logic visit;
+        assign visit = ~sweep_global && sweep_port == 3'(p) && sweep_k == 5'(k);
+
+        always_ff @(posedge clk or posedge rst)
+          if (rst)
+            delta <= '0;
+          else
+            delta <= (visit ? W'(0) : delta) + W'(port_inc[p][k]);
+      end
+
+      assign port_delta[p][k] = DELTA_W'(delta);
+    end
+  end
+
+  for (genvar g = 0; g < GLOBAL_COUNTERS; g++) begin : g_global_delta
+    logic visit;
+    assign visit = sweep_global && sweep_k == 5'(g);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        global_delta[g] <= '0;
+      else
+        global_delta[g] <= (visit ? DELTA_W'(0) : global_delta[g]) + global_inc[g];
+  end
+
+  // MAC counters are 8-bit Gray counts. The last value taken is kept per
+  // counter. During a core reset it follows the input every cycle, so after
+  // the reset counting starts from the current value without a burst.
+  logic [7:0][GRAY_COUNTERS-1:0][7:0] gray_now, gray_taken;
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      gray_now[p][0] = mac_fcs_err[p];
+      gray_now[p][1] = mac_len_err[p];
+      gray_now[p][2] = mac_overflow[p];
+      gray_now[p][3] = mac_pause[p];
+      gray_now[p][4] = mac_mac_ctrl[p];
+    end
+
+  logic in_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_reset <= 1'b1;
+    else
+      in_reset <= 1'b0;
+
+  always_ff @(posedge clk or posedge stats_rst)
+    if (stats_rst)
+      gray_taken <= '0;
+    else
+      for (int p = 0; p < 8; p++)
+        for (int c = 0; c < GRAY_COUNTERS; c++)
+          if (in_reset || (!sweep_global && sweep_port == 3'(p) && sweep_k == 5'(GRAY_FIRST + c)))
+            gray_taken[p][c] <= gray_now[p][c];
+
+  function automatic logic [7:0] gray_to_binary(logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  // Stage A: select k for every port, address the RAM
+  logic [7:0][DELTA_W-1:0] a_delta;
+  logic [7:0][7:0]         a_gray_now, a_gray_taken;
+  logic [DELTA_W-1:0]      a_global;
+  logic                    a_valid, a_is_gray, a_global_sel, a_clearing;
+  logic [2:0]              a_port;
+  logic [8:0]              a_index;
+  logic [2:0]              gray_sel;
+
+  assign gray_sel = 3'(sweep_k - 5'(GRAY_FIRST));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      a_delta      <= '0;
+      a_gray_now   <= '0;
+      a_gray_taken <= '0;
+      a_global     <= '0;
+      a_valid      <= 1'b0;
+      a_is_gray    <= 1'b0;
+      a_global_sel <= 1'b0;
+      a_clearing   <= 1'b0;
+      a_port       <= '0;
+      a_index      <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        a_delta[p]      <= port_delta[p][sweep_k];
+        a_gray_now[p]   <= gray_now[p][gray_sel];
+        a_gray_taken[p] <= gray_taken[p][gray_sel];
+      end
+      a_global     <= global_delta[sweep_k[3:0]];
+      a_valid      <= 1'b1;
+      a_is_gray    <= ~sweep_global && sweep_k >= 5'(GRAY_FIRST) && sweep_k < 5'(GRAY_FIRST + GRAY_COUNTERS);
+      a_global_sel <= sweep_global;
+      a_clearing   <= clearing;
+      a_port       <= sweep_port;
+      a_index      <= sweep_index;
+    end
+
+  // Stage B: select the port, take the RAM word
+  logic [31:0] count_ram [512];
+  logic [31:0] ram_count, b_count, b_add;
+  logic        b_valid, b_clearing;
+  logic [8:0]  b_index;
+  logic [7:0]  b_gray_diff;
+
+  assign b_gray_diff = gray_to_binary(a_gray_now[a_port]) - gray_to_binary(a_gray_taken[a_port]);
+
+  always_ff @(posedge clk)
+    ram_count <= count_ram[sweep_index];
+
+  // Stage C: add, then write back
+  logic [31:0] c_count;
+  logic [8:0]  c_index;
+  logic        c_write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      b_count    <= '0;
+      b_add      <= '0;
+      b_valid    <= 1'b0;
+      b_clearing <= 1'b0;
+      b_index    <= '0;
+      c_count    <= '0;
+      c_index    <= '0;
+      c_write    <= 1'b0;
+    end else begin
+      b_count    <= ram_count;
+      b_valid    <= a_valid;
+      b_clearing <= a_clearing;
+      b_index    <= a_index;
+      if (a_global_sel)
+        b_add <= 32'(a_global);
+      else if (a_is_gray)
+        b_add <= 32'(b_gray_diff);
+      else
+        b_add <= 32'(a_delta[a_port]);
+
+      c_write <= b_valid;
+      c_index <= b_index;
+      c_count <= (b_clearing ? 32'd0 : b_count) + b_add;
+    end
+
+  always_ff @(posedge clk)
+    if (c_write)
+      count_ram[c_index] <= c_count;
+
+  // ---------------------------------------------------------------------------
+  // Host access
+  // ---------------------------------------------------------------------------
+  localparam logic [15:0] A_CORE_STATUS     = 16'h0200;
+  localparam logic [15:0] A_FREE_COUNT      = 16'h0204;
+  localparam logic [15:0] A_CORE_IRQ_STATUS = 16'h0210;
+  localparam logic [15:0] A_CORE_IRQ_ENABLE = 16'h0214;
+  localparam logic [15:0] A_ERR_INJECT      = 16'h0220;
+  localparam logic [15:0] A_TBL_ADDR        = 16'h0300;
+  localparam logic [15:0] A_TBL_CMD         = 16'h0304;
+
+  logic        port_reg, tbl_data_reg, error_count_reg, port_count_reg;
+  logic [2:0]  reg_port;
+  logic [2:0]  tbl_word;
+
+  assign port_reg        = (bus_addr[15:8] == 8'h01) && (bus_addr[4:0] <= 5'h18) && (bus_addr[1:0] == 2'b00);
+  assign reg_port        = bus_addr[7:5];
+  assign tbl_data_reg    = (bus_addr >= 16'h0310) && (bus_addr <= 16'h0320) && (bus_addr[1:0] == 2'b00);
+  assign tbl_word        = 3'(bus_addr[5:2] - 4'h4);
+  assign error_count_reg = (bus_addr[15:6] == 10'h010) && (bus_addr[5:2] < 4'(GLOBAL_COUNTERS)) && (bus_addr[1:0] == 2'b00);
+  assign port_count_reg  = (bus_addr[15:10] == 6'b000100) && (bus_addr[6:2] < 5'(PORT_COUNTERS)) && (bus_addr[1:0] == 2'b00);
+
+  logic bus_wr;
+  assign bus_wr = bus_valid & bus_write;
+
+  // Port configuration
+  logic [7:0][8:0] cfg_hr_quota_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      for (int p = 0; p < 8; p++) begin
+        cfg_default_vid[p]   <= 12'd1;
+        cfg_default_class[p] <= 2'd0;
+        cfg_default_group[p] <= 7'd0;
+        cfg_class_map[p]     <= 16'hFA50;
+        cfg_flood_mask[p]    <= 8'hFF;
+        cfg_cell_limit[p]    <= 12'h0C0;
+        cfg_hr_quota_q[p]    <= 9'h040;
+      end
+    else if (bus_wr && port_reg)
+      case (bus_addr[4:0])
+        5'h00: begin
+                 cfg_default_vid[reg_port]   <= bus_wdata[11:0];
+                 cfg_default_class[reg_port] <= bus_wdata[13:12];
+                 cfg_default_group[reg_port] <= bus_wdata[22:16];
+               end
+        5'h04: cfg_class_map[reg_port]  <= bus_wdata[15:0];
+        5'h08: cfg_flood_mask[reg_port] <= bus_wdata[7:0];
+        5'h0C: cfg_cell_limit[reg_port] <= bus_wdata[11:0];
+        5'h10: cfg_hr_quota_q[reg_port] <= bus_wdata[8:0];
+        default: ;
+      endcase
+
+  assign cfg_hr_quota = cfg_hr_quota_q;
+
+  // Core interrupts
+  logic [5:0] core_irq_status, core_irq_enable, core_irq_set, core_irq_clear;
+
+  assign core_irq_set = {ev_cells_lost, ev_ft_dbe, ev_link_dbe, |ev_hr_dbe, ev_payload_dbe,
+                         |(list_retired & ~list_retired_last)};
+  assign core_irq_clear = (bus_wr && bus_addr == A_CORE_IRQ_STATUS) ? bus_wdata[5:0] : 6'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      core_irq_status <= '0;
+      core_irq_enable <= '0;
+      core_irq        <= 1'b0;
+    end else begin
+      core_irq_status <= (core_irq_status & ~core_irq_clear) | core_irq_set;
+      if (bus_wr && bus_addr == A_CORE_IRQ_ENABLE)
+        core_irq_enable <= bus_wdata[5:0];
+      core_irq <= |(core_irq_status & core_irq_enable);
+    end
+
+  // Error injection
+  logic [2:0] inj_target;
+  logic       inj_arm;
+  logic       inj_done_any;
+
+  assign inj_payload_arm = inj_arm && inj_target == 3'd1;
+  assign inj_hr_arm[0]   = inj_arm && inj_target == 3'd2;
+  assign inj_hr_arm[1]   = inj_arm && inj_target == 3'd3;
+  assign inj_link_arm    = inj_arm && inj_target == 3'd4;
+  assign inj_ft_arm      = inj_arm && inj_target == 3'd5;
+  assign inj_done_any    = (inj_payload_arm & inj_payload_done) | (inj_hr_arm[0] & inj_hr_done[0])
+                         | (inj_hr_arm[1] & inj_hr_done[1]) | (inj_link_arm & inj_link_done)
+                         | (inj_ft_arm & inj_ft_done)
+                         | (inj_arm && (inj_target == 3'd0 || inj_target > 3'd5));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inj_target <= '0;
+      inj_double <= 1'b0;
+      inj_arm    <= 1'b0;
+    end else if (bus_wr && bus_addr == A_ERR_INJECT) begin
+      inj_target <= bus_wdata[2:0];
+      inj_double <= bus_wdata[4];
+      inj_arm    <= bus_wdata[8];
+    end else if (inj_done_any)
+      inj_arm <= 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Table access
+  // ---------------------------------------------------------------------------
+  localparam logic [3:0] TABLE_FLOW = 4'd0;
+  localparam logic [3:0] TABLE_RULE = 4'd1;
+
+  logic [3:0]        tbl_table;
+  logic [9:0]        tbl_index;
+  logic [4:0][31:0]  tbl_data;
+  logic              tbl_error;
+  logic [2:0]        tbl_wait;           // read in flight, one bit a cycle
+  logic              tbl_side;
+  logic              tbl_is_rule;
+  logic              cmd_write_reg, cmd_read, cmd_write, cmd_good;
+  flow_entry_t       flow_wdata;
+  rule_t             rule_wdata_q;
+
+  assign cmd_write_reg = bus_wr && bus_addr == A_TBL_CMD;
+  assign cmd_read      = bus_wdata == 32'd1;
+  assign cmd_write     = bus_wdata == 32'd2;
+  assign cmd_good      = (cmd_read || cmd_write) && (tbl_table == TABLE_FLOW || tbl_table == TABLE_RULE);
+
+  assign flow_wdata.valid = tbl_data[1][31];
+  assign flow_wdata.vid   = tbl_data[1][27:16];
+  assign flow_wdata.dmac  = {tbl_data[1][15:0], tbl_data[0]};
+  assign flow_wdata.mask  = tbl_data[2][7:0];
+  assign flow_wdata.group = tbl_data[2][14:8];
+  assign rule_wdata_q     = {tbl_data[4][15:0], tbl_data[3], tbl_data[2], tbl_data[1], tbl_data[0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tbl_table        <= '0;
+      tbl_index        <= '0;
+      tbl_data         <= '0;
+      tbl_error        <= 1'b0;
+      tbl_wait         <= '0;
+      tbl_side         <= 1'b0;
+      tbl_is_rule      <= 1'b0;
+      ft_host_we       <= 1'b0;
+      ft_host_re       <= 1'b0;
+      ft_host_index    <= '0;
+      ft_host_wdata    <= '0;
+      rule_we          <= '0;
+      rule_re          <= '0;
+      rule_index       <= '0;
+      rule_wdata       <= '0;
+      adm_rule_we      <= 1'b0;
+      adm_rule_index   <= '0;
+      adm_rule_ttl_dec <= 1'b0;
+    end else begin
+      ft_host_we  <= 1'b0;
+      ft_host_re  <= 1'b0;
+      rule_we     <= '0;
+      rule_re     <= '0;
+      adm_rule_we <= 1'b0;
+      tbl_wait    <= {tbl_wait[1:0], 1'b0};
+
+      if (bus_wr && bus_addr == A_TBL_ADDR) begin
+        tbl_table <= bus_wdata[31:28];
+        tbl_index <= bus_wdata[9:0];
+      end
+      if (bus_wr && tbl_data_reg)
+        tbl_data[tbl_word] <= bus_wdata;
+
+      // Rule index group * 8 + port goes to side port / 4, entry group * 4 + port % 4
+      if (cmd_write_reg && tbl_wait == '0) begin
+        tbl_error      <= ~cmd_good;
+        ft_host_index  <= tbl_index;
+        ft_host_wdata  <= flow_wdata;
+        rule_index     <= {tbl_index[9:3], tbl_index[1:0]};
+        rule_wdata     <= rule_wdata_q;
+        adm_rule_index <= tbl_index;
+        adm_rule_ttl_dec <= rule_wdata_q.ttl_dec;
+        tbl_side       <= tbl_index[2];
+        tbl_is_rule    <= (tbl_table == TABLE_RULE);
+        if (cmd_good) begin
+          if (tbl_table == TABLE_FLOW) begin
+            ft_host_we <= cmd_write;
+            ft_host_re <= cmd_read;
+          end else begin
+            rule_we[tbl_index[2]] <= cmd_write;
+            rule_re[tbl_index[2]] <= cmd_read;
+            adm_rule_we           <= cmd_write;
+          end
+          if (cmd_read)
+            tbl_wait <= 3'b001;
+        end
+      end else if (cmd_write_reg)
+        tbl_error <= 1'b1;
+
+      // Read data is valid two cycles after the read strobe
+      if (tbl_wait[2]) begin
+        if (tbl_is_rule)
+          tbl_data <= {16'd0, rule_rdata[tbl_side][143:128], rule_rdata[tbl_side][127:96],
+                       rule_rdata[tbl_side][95:64], rule_rdata[tbl_side][63:32], rule_rdata[tbl_side][31:0]};
+        else
+          tbl_data <= {32'd0, 32'd0,
+                       {17'd0, ft_host_rdata.group, ft_host_rdata.mask},
+                       {ft_host_rdata.valid, 3'd0, ft_host_rdata.vid, ft_host_rdata.dmac[47:32]},
+                       ft_host_rdata.dmac[31:0]};
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Reads
+  // ---------------------------------------------------------------------------
+  logic [31:0] host_count;
+  logic [8:0]  host_index;
+  logic        r_valid, r_write, r_port_reg, r_tbl_data, r_counter;
+  logic [15:0] r_addr;
+  logic [31:0] r_data;
+
+  assign host_index = error_count_reg ? {1'b1, 3'd0, 1'b0, bus_addr[5:2]}
+                                      : {1'b0, bus_addr[9:7], bus_addr[6:2]};
+
+  always_ff @(posedge clk)
+    host_count <= count_ram[host_index];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      r_valid    <= 1'b0;
+      r_write    <= 1'b0;
+      r_port_reg <= 1'b0;
+      r_tbl_data <= 1'b0;
+      r_counter  <= 1'b0;
+      r_addr     <= '0;
+    end else begin
+      r_valid    <= bus_valid;
+      r_write    <= bus_write;
+      r_port_reg <= port_reg;
+      r_tbl_data <= tbl_data_reg;
+      r_counter  <= error_count_reg | port_count_reg;
+      r_addr     <= bus_addr;
+    end
+
+  logic [2:0] r_port;
+  assign r_port = r_addr[7:5];
+
+  always_comb begin
+    r_data = '0;
+    if (r_counter)
+      r_data = host_count;
+    else if (r_tbl_data)
+      r_data = tbl_data[3'(r_addr[5:2] - 4'h4)];
+    else if (r_port_reg)
+      case (r_addr[4:0])
+        5'h00: r_data = {9'd0, cfg_default_group[r_port], 2'd0, cfg_default_class[r_port], cfg_default_vid[r_port]};
+        5'h04: r_data = {16'd0, cfg_class_map[r_port]};
+        5'h08: r_data = {24'd0, cfg_flood_mask[r_port]};
+        5'h0C: r_data = {20'd0, cfg_cell_limit[r_port]};
+        5'h10: r_data = {23'd0, cfg_hr_quota_q[r_port]};
+        5'h14: r_data = {7'd0, hr_held[r_port], 7'd0, hr_quota_eff[r_port]};
+        5'h18: r_data = {14'd0, ~rx_alive[r_port], port_down[r_port], 4'd0, cells_held[r_port]};
+        default: r_data = '0;
+      endcase
+    else
+      case (r_addr)
+        A_CORE_STATUS:     r_data = {29'd0, list_retired, init_done};
+        A_FREE_COUNT:      r_data = {4'd0, free_count[1], 4'd0, free_count[0]};
+        A_CORE_IRQ_STATUS: r_data = {26'd0, core_irq_status};
+        A_CORE_IRQ_ENABLE: r_data = {26'd0, core_irq_enable};
+        A_ERR_INJECT:      r_data = {23'd0, inj_arm, 3'd0, inj_double, 1'b0, inj_target};
+        A_TBL_ADDR:        r_data = {tbl_table, 18'd0, tbl_index};
+        A_TBL_CMD:         r_data = {|tbl_wait, tbl_error, 30'd0};
+        default:           r_data = '0;
+      endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bus_done  <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_done  <= r_valid;
+      bus_rdata <= r_write ? 32'd0 : r_data;
+    end
+
+  assign regs_ready = init_done & ~clearing;
+
+endmodule

@@ -1,0 +1,26 @@
+// =============================================================================
+// host_sync.sv : two-flop level synchronizer
+// =============================================================================
+
+module host_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+
+endmodule

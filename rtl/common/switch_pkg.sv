@@ -4,6 +4,8 @@
 
 package switch_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
@@ -188,5 +190,7 @@ package switch_pkg;
     logic [47:0] dmac;
     logic [47:0] smac;
   } rule_t;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,7 @@
+`verilator_config
+// =============================================================================
+// lint.vlt : lint waivers for the port unit
+// =============================================================================
+
+// The shared package holds sizes for every unit, and a port uses few of them.
+lint_off -rule UNUSEDPARAM -file "*/switch_pkg.sv"

@@ -1,0 +1,302 @@
+// =============================================================================
+// admission.sv : per-copy admission, quotas and copy dispatch
+// =============================================================================
+
+module admission
+  import switch_pkg::*;
+(
+  input  logic clk, rst,
+  input  logic    commit_valid,
+  input  commit_t commit,
+  output logic    commit_ready,
+  // cell manager
+  output logic        ftc_valid,  output ft_commit_t  ftc,   input logic ftc_ready,
+  output logic        free_valid, output chain_free_t free,  input logic free_ready,
+  // edit engines, side 0 = ports 0..3, side 1 = ports 4..7
+  output logic [1:0]      copy_valid,
+  output copy_req_t [1:0] copy,
+  input  logic [1:0]      copy_ready,
+  // retire bus from the reader
+  input  logic    retire_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  retire_t retire,                       // port and ncells only
+  /* verilator lint_on UNUSEDSIGNAL */
+  // configuration and state
+  input  logic [7:0]        port_down,
+  input  logic [7:0][11:0]  cfg_cell_limit,
+  input  logic [7:0][8:0]   cfg_hr_quota,
+  output logic [7:0][8:0]   hr_quota_eff,
+  output logic [7:0][8:0]   hr_held,
+  output logic [7:0][11:0]  cells_held,
+  // TTL-edit bits, written with every rule
+  input  logic         rule_we,
+  input  logic [9:0]   rule_index,
+  input  logic         rule_ttl_dec,
+  // statistics, one pulse a frame, masks by egress port
+  output logic              ev_valid,
+  output logic [PORT_W-1:0] ev_in_port,
+  output logic              ev_no_cell,
+  output logic              ev_abort,
+  output logic              ev_no_copy,
+  output logic [7:0]        ev_drop_down,
+  output logic [7:0]        ev_drop_ttl,
+  output logic [7:0]        ev_drop_limit,
+  output logic [7:0]        ev_drop_quota
+);
+
+  // ---------------------------------------------------------------------------
+  // Frame sequence
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    S_IDLE, S_PREPARE, S_DECIDE, S_DISPATCH, S_COMMIT, S_COPY, S_FREE
+  } state_t;
+
+  state_t  state;
+  commit_t frame;
+
+  logic [NUM_PORTS-1:0] admit, admit_q;
+  logic [2:0]           admit_count, admit_count_q;
+  logic [1:0]           copy_pending;
+
+  // A rule write holds off the commit, so that the TTL-edit row is never read
+  // in the cycle in which its other EBR port writes it.
+  assign commit_ready = !rst && state == S_IDLE && !rule_we;
+
+  always_ff @(posedge clk) begin
+    if (commit_valid && commit_ready)
+      frame <= commit;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state        <= S_IDLE;
+      copy_pending <= '0;
+    end else begin
+      case (state)
+        S_IDLE:    if (commit_valid && commit_ready) state <= S_PREPARE;
+        S_PREPARE: state <= S_DECIDE;
+        S_DECIDE:  state <= S_DISPATCH;
+        S_DISPATCH: begin
+          if (admit_count_q != '0)
+            state <= S_COMMIT;
+          else if (frame.ncells != '0)
+            state <= S_FREE;
+          else
+            state <= S_IDLE;
+          copy_pending <= {|admit_q[7:4], |admit_q[3:0]};
+        end
+        S_COMMIT:  if (ftc_ready) state <= S_COPY;
+        S_COPY: begin
+          copy_pending <= copy_pending & ~copy_ready;
+          if ((copy_pending & ~copy_ready) == '0)
+            state <= S_IDLE;
+        end
+        S_FREE:    if (free_ready) state <= S_IDLE;
+        default:   state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // TTL-edit bits
+  // ---------------------------------------------------------------------------
+  // Kept through a core reset like the rule RAMs they mirror.
+  (* no_rw_check *) logic [NUM_PORTS-1:0] ttl_edit [RULE_GROUPS];
+
+  initial
+    for (int g = 0; g < RULE_GROUPS; g++)
+      ttl_edit[g] = '0;
+
+  logic [NUM_PORTS-1:0] ttl_read;
+
+  always_ff @(posedge clk) begin
+    if (rule_we)
+      ttl_edit[rule_index[9:3]][rule_index[2:0]] <= rule_ttl_dec;
+    ttl_read <= ttl_edit[commit.cls.group];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks against held counts
+  // ---------------------------------------------------------------------------
+  // Taken one cycle before the decision. Only retires can move the counts in
+  // between, and they only lower them, so a check can be pessimistic by one
+  // retire at most.
+  logic                 good;
+  logic [NUM_PORTS-1:0] ttl_row;
+  logic                 ttl_expired;
+  logic [NUM_PORTS-1:0] limit_ok;
+  logic [NUM_PORTS-1:0] quota_ok;
+  logic [1:0][2:0]      side_room;
+  logic [1:0][8:0]      side_held;
+
+  always_ff @(posedge clk) begin
+    if (state == S_PREPARE) begin
+      good        <= frame.reason == END_GOOD;
+      ttl_row     <= ttl_read;
+      ttl_expired <= frame.cls.ipv4 && frame.cls.ttl <= 8'd1;
+      for (int e = 0; e < NUM_PORTS; e++) begin
+        limit_ok[e] <= 13'(cells_held[e]) + 13'(frame.ncells) <= 13'(cfg_cell_limit[e]);
+        // a lowered request applies at once, a raise only through the register
+        quota_ok[e] <= hr_held[e] < hr_quota_eff[e] && hr_held[e] < cfg_hr_quota[e];
+      end
+      for (int s = 0; s < 2; s++)
+        side_room[s] <= side_held[s] >= 9'(HR_CELLS) ? 3'd0 :
+                        side_held[s] >= 9'(HR_CELLS - SIDE_PORTS) ? 3'(9'(HR_CELLS) - side_held[s]) :
+                        3'd4;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+  logic [NUM_PORTS-1:0] offered, drop_down, drop_ttl, drop_limit, drop_quota, candidate;
+
+  always_comb begin
+    offered    = good ? frame.cls.mask : '0;
+    drop_down  = offered & port_down;
+    drop_ttl   = offered & ~port_down & (ttl_expired ? ttl_row : '0);
+    drop_limit = offered & ~port_down & ~drop_ttl & ~limit_ok;
+    candidate  = offered & ~port_down & ~drop_ttl & limit_ok & quota_ok;
+
+    // side pool, in ascending port order
+    admit = '0;
+    for (int s = 0; s < 2; s++) begin
+      logic [2:0] taken;
+      taken = '0;
+      for (int p = 0; p < SIDE_PORTS; p++)
+        if (candidate[s*SIDE_PORTS + p] && taken < side_room[s]) begin
+          admit[s*SIDE_PORTS + p] = 1'b1;
+          taken = taken + 3'd1;
+        end
+    end
+
+    drop_quota = offered & ~port_down & ~drop_ttl & limit_ok & ~admit;
+
+    admit_count = '0;
+    for (int e = 0; e < NUM_PORTS; e++)
+      admit_count = admit_count + 3'(admit[e]);
+  end
+
+  logic decide;
+  assign decide = state == S_DECIDE;
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      admit_q       <= admit;
+      admit_count_q <= admit_count;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) ev_valid <= 1'b0;
+    else     ev_valid <= decide;
+  end
+
+  always_ff @(posedge clk) begin
+    ev_in_port    <= frame.port;
+    ev_no_cell    <= frame.reason == END_NO_CELL;
+    ev_abort      <= frame.reason == END_ABORT;
+    ev_no_copy    <= good && admit_count == '0;
+    ev_drop_down  <= drop_down;
+    ev_drop_ttl   <= drop_ttl;
+    ev_drop_limit <= drop_limit;
+    ev_drop_quota <= drop_quota;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held counts
+  // ---------------------------------------------------------------------------
+  logic [NUM_PORTS-1:0] admitted;
+  assign admitted = state == S_DISPATCH ? admit_q : '0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cells_held <= '0;
+      hr_held    <= '0;
+      side_held  <= '0;
+    end else begin
+      for (int e = 0; e < NUM_PORTS; e++) begin
+        logic leave;
+        leave = retire_valid && retire.port == PORT_W'(e);
+        cells_held[e] <= cells_held[e] + (admitted[e] ? 12'(frame.ncells) : 12'd0)
+                                       - (leave ? 12'(retire.ncells) : 12'd0);
+        hr_held[e]    <= hr_held[e] + 9'(admitted[e]) - 9'(leave);
+      end
+      for (int s = 0; s < 2; s++) begin
+        logic [2:0] added;
+        added = '0;
+        for (int p = 0; p < SIDE_PORTS; p++)
+          added = added + 3'(admitted[s*SIDE_PORTS + p]);
+        side_held[s] <= side_held[s] + 9'(added)
+                      - 9'(retire_valid && retire.port[2] == 1'(s));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Effective quotas
+  // ---------------------------------------------------------------------------
+  // A raise waits until no port of the side holds more than it asked for, so
+  // the side never holds more than the sum of the new quotas.
+  logic [1:0] raise_ok;
+
+  always_comb begin
+    raise_ok = 2'b11;
+    for (int e = 0; e < NUM_PORTS; e++)
+      if (hr_held[e] > cfg_hr_quota[e])
+        raise_ok[e / SIDE_PORTS] = 1'b0;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int e = 0; e < NUM_PORTS; e++)
+        hr_quota_eff[e] <= 9'(HR_CELLS / SIDE_PORTS);
+    end else begin
+      for (int e = 0; e < NUM_PORTS; e++)
+        if (cfg_hr_quota[e] <= hr_quota_eff[e] || raise_ok[e / SIDE_PORTS])
+          hr_quota_eff[e] <= cfg_hr_quota[e];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs to the cell manager and engines
+  // ---------------------------------------------------------------------------
+  assign ftc_valid  = state == S_COMMIT;
+  assign ftc.head   = frame.head;
+  assign ftc.tail   = frame.tail;
+  assign ftc.count  = admit_count_q;
+
+  assign free_valid  = state == S_FREE;
+  assign free.head   = frame.head;
+  assign free.tail   = frame.tail;
+  assign free.ncells = frame.ncells;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      copy_valid[s]      = state == S_COPY && copy_pending[s];
+      copy[s].local_mask = admit_q[s*SIDE_PORTS +: SIDE_PORTS];
+      copy[s].group      = frame.cls.group;
+      copy[s].tclass     = frame.cls.tclass;
+      copy[s].head       = frame.head;
+      copy[s].length     = frame.length;
+      copy[s].ncells     = frame.ncells;
+      copy[s].ntags      = frame.cls.ntags;
+      copy[s].ipv4       = frame.cls.ipv4;
+      copy[s].hdr        = frame.hdr;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  retire_held: assert property (@(posedge clk) disable iff (rst)
+    retire_valid |-> hr_held[retire.port] != '0 && cells_held[retire.port] >= 12'(retire.ncells))
+    else $error("admission: retire of port %0d with nothing held", retire.port);
+
+  side_limit: assert property (@(posedge clk) disable iff (rst)
+    side_held[0] <= 9'(HR_CELLS) && side_held[1] <= 9'(HR_CELLS))
+    else $error("admission: a side holds more than %0d headroom cells", HR_CELLS);
+`endif
+
+endmodule

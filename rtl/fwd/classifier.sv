@@ -1,0 +1,357 @@
+// =============================================================================
+// classifier.sv : header parser, flow-table lookup and class map
+// =============================================================================
+
+module classifier
+  import switch_pkg::*;
+(
+  input  logic clk, rst,
+  input  logic                   req_valid,
+  input  logic [PORT_W-1:0]      req_port,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [HDR_BYTES*8-1:0] req_hdr,       // bytes 32 and up are not parsed
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                   req_ready,
+  output logic                   rsp_valid,
+  output logic [PORT_W-1:0]      rsp_port,
+  output cls_result_t            rsp,
+  // per-port configuration
+  input  logic [7:0][11:0] cfg_default_vid,
+  input  logic [7:0][1:0]  cfg_default_class,
+  input  logic [7:0][15:0] cfg_class_map,
+  input  logic [7:0][7:0]  cfg_flood_mask,
+  input  logic [7:0][6:0]  cfg_default_group,
+  // host access to the flow table (entry index = set * 4 + way)
+  input  logic         ft_host_we,
+  input  logic         ft_host_re,
+  input  logic [9:0]   ft_host_index,
+  input  flow_entry_t  ft_host_wdata,
+  output flow_entry_t  ft_host_rdata
+);
+
+  localparam int ENTRY_W = $bits(flow_entry_t);
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+  logic                 in_valid;
+  logic [PORT_W-1:0]    in_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0][7:0]     in_byte;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A lookup holds the key stage for two flow-table reads, and a host read
+  // takes the read port first, so the stages up to the key stage can stall.
+  logic k_valid, k_phase, k_free, p_free, in_free;
+  logic p_valid;
+
+  assign in_free   = !in_valid || p_free;
+  assign req_ready = !rst && in_free;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          in_valid <= 1'b0;
+    else if (in_free) in_valid <= req_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid && req_ready) begin
+      in_port <= req_port;
+      in_byte <= req_hdr[255:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parse
+  // ---------------------------------------------------------------------------
+  logic        outer_tag, inner_tag;
+  logic [15:0] ethertype;
+  logic [7:0]  ip_first, ip_ttl;
+
+  assign outer_tag = {in_byte[12], in_byte[13]} == 16'h8100 ||
+                     {in_byte[12], in_byte[13]} == 16'h88A8;
+  assign inner_tag = outer_tag && {in_byte[16], in_byte[17]} == 16'h8100;
+
+  always_comb begin
+    if (inner_tag) begin
+      ethertype = {in_byte[20], in_byte[21]};
+      ip_first  = in_byte[22];
+      ip_ttl    = in_byte[30];
+    end else if (outer_tag) begin
+      ethertype = {in_byte[16], in_byte[17]};
+      ip_first  = in_byte[18];
+      ip_ttl    = in_byte[26];
+    end else begin
+      ethertype = {in_byte[12], in_byte[13]};
+      ip_first  = in_byte[14];
+      ip_ttl    = in_byte[22];
+    end
+  end
+
+  logic [PORT_W-1:0]    p_port;
+  logic                 p_tagged;
+  logic [1:0]           p_ntags;
+  logic [2:0]           p_pcp;
+  logic [11:0]          p_vid;
+  logic [11:0]          p_default_vid;
+  logic [47:0]          p_dmac;
+  logic                 p_ipv4;
+  logic [7:0]           p_ttl;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)         p_valid <= 1'b0;
+    else if (p_free) p_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_free) begin
+      p_port        <= in_port;
+      p_tagged      <= outer_tag;
+      p_ntags       <= {inner_tag, outer_tag && !inner_tag};
+      p_pcp         <= in_byte[14][7:5];
+      p_vid         <= {in_byte[14][3:0], in_byte[15]};
+      p_default_vid <= cfg_default_vid[in_port];
+      p_dmac        <= {in_byte[0], in_byte[1], in_byte[2], in_byte[3], in_byte[4], in_byte[5]};
+      p_ipv4        <= ethertype == 16'h0800 && ip_first[7:4] == 4'd4 && ip_first[3:0] >= 4'd5;
+      p_ttl         <= ip_ttl;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Key, set and class
+  // ---------------------------------------------------------------------------
+  logic [11:0] key_vid;
+  logic [59:0] key;
+  logic [7:0]  key_set;
+
+  assign key_vid = p_tagged ? p_vid : p_default_vid;
+  assign key     = {key_vid, p_dmac};
+  assign key_set = key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24] ^
+                   key[39:32] ^ key[47:40] ^ key[55:48] ^ {4'd0, key[59:56]};
+
+  logic [PORT_W-1:0]    k_port;
+  logic [59:0]          k_key;
+  logic [7:0]           k_set;
+  logic                 k_multicast;
+  logic [CLASS_W-1:0]   k_class;
+  logic [1:0]           k_ntags;
+  logic                 k_ipv4;
+  logic [7:0]           k_ttl;
+
+  logic read_first, read_second;
+
+  assign read_first  = k_valid && !k_phase && !ft_host_re;
+  assign read_second = k_valid &&  k_phase && !ft_host_re;
+  assign k_free      = !k_valid || read_second;
+  assign p_free      = !p_valid || k_free;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      k_valid <= 1'b0;
+      k_phase <= 1'b0;
+    end else if (k_free) begin
+      k_valid <= p_valid;
+      k_phase <= 1'b0;
+    end else if (read_first) begin
+      k_phase <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (k_free) begin
+      k_port      <= p_port;
+      k_key       <= key;
+      k_set       <= key_set;
+      k_multicast <= p_dmac[40];
+      k_class     <= p_tagged ? cfg_class_map[p_port][2*p_pcp +: 2] : cfg_default_class[p_port];
+      k_ntags     <= p_ntags;
+      k_ipv4      <= p_ipv4;
+      k_ttl       <= p_ipv4 ? p_ttl : 8'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flow table
+  // ---------------------------------------------------------------------------
+  // Ways 0 and 2 live in the even array and ways 1 and 3 in the odd one, at
+  // word set * 2 + way[1], so a lookup reads two ways a cycle for two cycles.
+  // Each array has one read port, shared by lookups and host reads, and one
+  // write port for the host.
+  (* no_rw_check *) logic [ENTRY_W-1:0] table_even [2*FLOW_SETS];
+  (* no_rw_check *) logic [ENTRY_W-1:0] table_odd  [2*FLOW_SETS];
+
+  logic [8:0] host_addr, read_addr;
+  logic       host_odd;
+
+  assign host_addr = {ft_host_index[9:2], ft_host_index[1]};
+  assign host_odd  = ft_host_index[0];
+  assign read_addr = ft_host_re ? host_addr : {k_set, k_phase};
+
+  logic [ENTRY_W-1:0] look_even, look_odd;
+
+  always_ff @(posedge clk) begin
+    if (ft_host_we && !host_odd)
+      table_even[host_addr] <= ft_host_wdata;
+    look_even <= table_even[read_addr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (ft_host_we && host_odd)
+      table_odd[host_addr] <= ft_host_wdata;
+    look_odd <= table_odd[read_addr];
+  end
+
+  // Collision bypass: a read of the word that the host writes in the same
+  // cycle takes the written entry, because the EBR returns undefined data on
+  // a read of the address that its other port writes.
+  logic               bypass_even, bypass_odd;
+  logic [ENTRY_W-1:0] bypass_data;
+
+  always_ff @(posedge clk) begin
+    bypass_even <= ft_host_we && !host_odd && host_addr == read_addr;
+    bypass_odd  <= ft_host_we &&  host_odd && host_addr == read_addr;
+    bypass_data <= ft_host_wdata;
+  end
+
+  logic [ENTRY_W-1:0] read_even, read_odd;
+  assign read_even = bypass_even ? bypass_data : look_even;
+  assign read_odd  = bypass_odd  ? bypass_data : look_odd;
+
+  // host read data
+  logic host_read, host_read_odd;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) host_read <= 1'b0;
+    else     host_read <= ft_host_re;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ft_host_re)
+      host_read_odd <= host_odd;
+    if (host_read)
+      ft_host_rdata <= host_read_odd ? flow_entry_t'(read_odd) : flow_entry_t'(read_even);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read stages
+  // ---------------------------------------------------------------------------
+  // A request moves on with its second read. Ways 0 and 1 are taken one
+  // cycle after the first read returns, and hold until the next request's
+  // first read returns, which is after this request has compared them.
+  logic first_back;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) first_back <= 1'b0;
+    else     first_back <= read_first;
+  end
+
+  // compare stage, ways 2 and 3 on the read port
+  logic                 a_valid;
+  logic [PORT_W-1:0]    a_port;
+  logic [59:0]          a_key;
+  logic                 a_multicast;
+  logic [CLASS_W-1:0]   a_class;
+  logic [1:0]           a_ntags;
+  logic                 a_ipv4;
+  logic [7:0]           a_ttl;
+  flow_entry_t          a_way0, a_way1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) a_valid <= 1'b0;
+    else     a_valid <= read_second;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_second) begin
+      a_port      <= k_port;
+      a_key       <= k_key;
+      a_multicast <= k_multicast;
+      a_class     <= k_class;
+      a_ntags     <= k_ntags;
+      a_ipv4      <= k_ipv4;
+      a_ttl       <= k_ttl;
+    end
+    if (first_back) begin
+      a_way0 <= read_even;
+      a_way1 <= read_odd;
+    end
+  end
+
+  // compare ways 0 and 1, register ways 2 and 3
+  logic a_hit0, a_hit1;
+  assign a_hit0 = a_way0.valid && {a_way0.vid, a_way0.dmac} == a_key;
+  assign a_hit1 = a_way1.valid && {a_way1.vid, a_way1.dmac} == a_key;
+
+  logic                 b_valid;
+  logic [PORT_W-1:0]    b_port;
+  logic [59:0]          b_key;
+  logic                 b_multicast;
+  logic [CLASS_W-1:0]   b_class;
+  logic [1:0]           b_ntags;
+  logic                 b_ipv4;
+  logic [7:0]           b_ttl;
+  logic                 b_hit01;
+  logic [NUM_PORTS-1:0] b_mask01;
+  logic [GROUP_W-1:0]   b_group01;
+  flow_entry_t          b_way2, b_way3;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) b_valid <= 1'b0;
+    else     b_valid <= a_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    b_port      <= a_port;
+    b_key       <= a_key;
+    b_multicast <= a_multicast;
+    b_class     <= a_class;
+    b_ntags     <= a_ntags;
+    b_ipv4      <= a_ipv4;
+    b_ttl       <= a_ttl;
+    b_hit01     <= a_hit0 || a_hit1;
+    b_mask01    <= a_hit0 ? a_way0.mask  : a_way1.mask;
+    b_group01   <= a_hit0 ? a_way0.group : a_way1.group;
+    b_way2      <= read_even;
+    b_way3      <= read_odd;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result
+  // ---------------------------------------------------------------------------
+  logic b_hit2, b_hit3, hit;
+  logic [NUM_PORTS-1:0] hit_mask;
+  logic [GROUP_W-1:0]   hit_group;
+
+  assign b_hit2 = b_way2.valid && {b_way2.vid, b_way2.dmac} == b_key;
+  assign b_hit3 = b_way3.valid && {b_way3.vid, b_way3.dmac} == b_key;
+  assign hit    = !b_multicast && (b_hit01 || b_hit2 || b_hit3);
+
+  always_comb begin
+    if (b_hit01) begin
+      hit_mask  = b_mask01;
+      hit_group = b_group01;
+    end else if (b_hit2) begin
+      hit_mask  = b_way2.mask;
+      hit_group = b_way2.group;
+    end else begin
+      hit_mask  = b_way3.mask;
+      hit_group = b_way3.group;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rsp_valid <= 1'b0;
+    else     rsp_valid <= b_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_port   <= b_port;
+    rsp.mask   <= (hit ? hit_mask : cfg_flood_mask[b_port]) & ~(NUM_PORTS'(1) << b_port);
+    rsp.group  <= hit ? hit_group : cfg_default_group[b_port];
+    rsp.tclass <= b_class;
+    rsp.flood  <= !hit;
+    rsp.ntags  <= b_ntags;
+    rsp.ipv4   <= b_ipv4;
+    rsp.ttl    <= b_ttl;
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+# =============================================================================
+# Makefile : top-level testbench builds and runs
+# =============================================================================
+
+PYTHON ?= python3
+TAG    ?= short
+JOBS   ?= 4
+
+.PHONY: build build-standin harness-check suite coverage case
+
+build:
+	$(PYTHON) tbbuild.py
+
+build-standin:
+	$(PYTHON) tbbuild.py --standin
+
+# harness self-check on the stand-in top level
+harness-check:
+	$(PYTHON) standin/check_harness.py
+
+suite:
+	$(PYTHON) run_suite.py --tag $(TAG) -j $(JOBS)
+
+coverage:
+	$(PYTHON) run_suite.py --tag $(TAG) -j $(JOBS) --coverage
+
+# make case CASE=../../tests/cases/NAME.json
+case:
+	$(PYTHON) run_case.py $(CASE)

@@ -1,6 +1,6 @@
-=============================
+===============================
 Pins, Host Interface, Registers
-=============================
+===============================
 
 1 Top-level ports
 =================
@@ -22,12 +22,12 @@ Port                Dir    Width  Function
 ``phy_rst_n``       out    8      PHY reset of port i, active low
 ``mdc``             out    2      MDIO clock, 0 = left (ports 0..3), 1 = right
 ``mdio``            inout  2      MDIO data, 0 = left, 1 = right
-``phy_int_n``       in     2      PHY interrupt of a side, active low
+``phy_int_n``       in     2      PHY interrupt of a side, active low, not used
 ``spi_sck``         in     1      SPI clock, mode 0, at most 12.5 MHz
 ``spi_cs_n``        in     1      SPI chip select, active low
 ``spi_mosi``        in     1      SPI data in
 ``spi_miso``        out    1      SPI data out, driven while ``spi_cs_n`` is low
-``irq_n``           out    1      host interrupt, active low, open level
+``irq_n``           out    1      host interrupt, active low level, push-pull
 ``led_link``        out    8      link LED of port i, active high
 ``led_act``         out    8      activity LED of port i, active high
 ==================  =====  =====  ==============================================
@@ -36,7 +36,7 @@ Port                Dir    Width  Function
 ===============
 
 A transfer starts with ``spi_cs_n`` falling and ends with it rising. Bits are
-sent MSB first in mode 0: both sides sample on the rising edge of
+sent MSB first in mode 0, so both sides sample on the rising edge of
 ``spi_sck`` and change data after the falling edge. The transfers are given in
 the following table.
 
@@ -47,9 +47,42 @@ Write      0x02     address (2), data (4)
 Read       0x03     address (2), dummy (1), data (4) on MISO
 =========  =======  =============================================================
 
-A transfer with another command code, or one that ends early, has no effect.
-A write takes effect after its last data bit. Registers are 32 bits wide at
-byte addresses that are multiples of 4.
+A transfer with another command code, or one that ends early, has no effect,
+and bits after the last one of a transfer are ignored. Registers are 32 bits
+wide at byte addresses that are multiples of 4. MISO is low from the start of
+a transfer until the first read data bit.
+
+A read is issued to the registers on the last address bit (bit 24 of the
+transfer) and its data must be ready by the last dummy bit (bit 32). A local
+register answers in two ``reg_clk`` cycles. A register at 0x0100 or above
+answers through the bridge, which took at most 160 ns in the host unit
+testbench, against the 640 ns available at 12.5 MHz. A read that is not
+answered in time returns 0 and sets IRQ_STATUS.BUS_ERROR. A write is issued
+on its last data bit (bit 56). It takes effect within 80 ns of the rising SCK
+edge of that bit in a local register, and within 300 ns in a bridged one.
+
+2.1 Transfer timing
+-------------------
+
+The timing required at the device pins is given in the following table. The
+budget behind it is derived in ``doc/specification.rst``.
+
+==============================================  ========  ========
+Parameter                                       Min       Max
+==============================================  ========  ========
+SCK frequency                                             12.5 MHz
+SCK high time and low time                      36 ns
+CS_N falling to the first SCK rising edge       40 ns
+last SCK rising edge to CS_N rising             40 ns
+CS_N high between transfers                     40 ns
+MOSI setup before the SCK rising edge           21 ns
+MOSI hold after the SCK rising edge             1 ns
+MISO valid after the SCK rising edge                      67 ns
+MISO hold after the SCK rising edge             43 ns
+==============================================  ========  ========
+
+MISO is driven while CS_N is low and released while it is high, through a
+pad enable taken from the CS_N pin without a register.
 
 3 Register map
 ==============
@@ -66,24 +99,24 @@ Address   Name                Type  Reset         Fields
 0x0004    VERSION             RO    0x00010000    image version 1.0
 0x0008    SCRATCH             RW    0x00000000    [31:0] free use
 0x000C    CONTROL             RW    0x00000000    [0] CORE_RESET, 1 holds core_clk logic in reset
-0x0010    STATUS              RO    -             [0] CORE_READY, core out of reset and free lists built
+0x0010    STATUS              RO    -             [0] CORE_READY, core out of reset, lists built, counters cleared
 0x0014    IRQ_STATUS          W1C   0x00000000    [0] BUS_ERROR, [1] MDIO_DONE, [2] LINK_CHANGE, [8] CORE_IRQ (RO level)
 0x0018    IRQ_ENABLE          RW    0x00000000    same bits as IRQ_STATUS
 0x0020    PORT_ENABLE         RW    0x000000FF    [7:0] port enable
 0x0024    LINK_STATUS         RO    -             [7:0] PHY link, [15:8] receive clock present, [23:16] port up
 0x0028    PHY_RESET           RW    0x00000000    [7:0] 1 holds the PHY of port i in reset
 0x002C    MDIO_CMD            RW    0x00000000    [31] BUSY (RO), [30] READ, [29] BUS, [25:21] PHY, [20:16] REG, [15:0] write data
-0x0030    MDIO_DATA           RO    0x00000000    [15:0] last read data
+0x0030    MDIO_DATA           RO    0x00000000    [15:0] data of the last host MDIO frame
 0x0034    MDIO_POLL           RW    0x00000001    [0] poll enable, [12:8] left PHY base, [20:16] right PHY base
 0x0100    PORT_CFG(p)         RW    0x00000001    [11:0] default VID, [13:12] default class, [22:16] default rule group
 0x0104    CLASS_MAP(p)        RW    0x0000FA50    [2k+1:2k] class of PCP k
 0x0108    FLOOD_MASK(p)       RW    0x000000FF    [7:0] flood mask
-0x010C    CELL_LIMIT(p)       RW    0x00000200    [11:0] payload-cell limit
+0x010C    CELL_LIMIT(p)       RW    0x000000C0    [11:0] payload-cell limit
 0x0110    HR_QUOTA(p)         RW    0x00000040    [8:0] requested headroom quota
 0x0114    HR_STATE(p)         RO    -             [8:0] effective quota, [24:16] held copies
 0x0118    PORT_STATE(p)       RO    -             [11:0] held payload cells, [16] down, [17] rx clock lost
 0x0200    CORE_STATUS         RO    -             [0] init done, [1] list 0 retired, [2] list 1 retired
-0x0204    FREE_COUNT          RO    -             [11:0] list 0 free cells, [27:16] list 1 free cells
+0x0204    FREE_COUNT          RO    -             [11:0] list 0 cells, [27:16] list 1 cells, anchors included, prefetched cells not
 0x0210    CORE_IRQ_STATUS     W1C   0x00000000    [0] LIST_RETIRED, [1] PAYLOAD_DBE, [2] HEADROOM_DBE, [3] LINK_DBE, [4] FTABLE_DBE, [5] CELLS_LOST
 0x0214    CORE_IRQ_ENABLE     RW    0x00000000    same bits as CORE_IRQ_STATUS
 0x0220    ERR_INJECT          RW    0x00000000    [2:0] target, [4] double, [8] ARM (clears when done)
@@ -96,8 +129,9 @@ Address   Name                Type  Reset         Fields
 
 The per-port registers of port p are at the base address plus 0x20 p.
 Port counters and global counters are 32 bits, wrap, and are cleared by a
-core reset. The host tables (flow table and rule RAMs) are kept through a
-core reset.
+core reset. Every other register at 0x0100 and above returns to its reset
+value at a core reset. The host tables (flow table and rule RAMs) are kept
+through a core reset. Reads have no side effects.
 
 3.1 Tables
 ----------
@@ -117,10 +151,32 @@ Code   Table       Index    Entry layout in TBL_DATA
 3.2 Error injection
 -------------------
 
-ERR_INJECT targets are 1 = payload store, 2 = headroom store of side 0,
-3 = headroom store of side 1, 4 = link RAM, 5 = frame table. With ARM set,
-the next write to the target memory flips codeword bit 0, and bit 1 too when
-``double`` is set. ARM clears when the flip has been written.
+ERR_INJECT plants one error in the next write to a chosen memory. The
+targets, and the codeword that each next write flips, are given in the
+following table.
+
+======  ========================  ==============================================================
+Target  Memory                    Codeword flipped
+======  ========================  ==============================================================
+0       none                      ARM clears at once
+1       payload store             the word holding lanes 0 to 7 of the next beat written
+2       headroom store, side 0    the word holding lanes 0 to 7 of the lowest beat of the next
+                                  header written by engine 0
+3       headroom store, side 1    as target 2, engine 1
+4       link RAM                  the next link word written (a writer link or the append link
+                                  of a freed chain)
+5       frame table               the next frame-table word written
+6, 7    none                      ARM clears at once
+======  ========================  ==============================================================
+
+A write of ERR_INJECT sets the target, ``double`` and ARM together. While ARM
+is set, the first write of the target that reaches its encoder flips bit 0 of
+that codeword, and bit 1 too when ``double`` is set, and ARM clears two
+cycles after that write. A write already past the encoder when ARM is set is written
+clean. A new write of ERR_INJECT replaces the previous arming, and a write
+with ARM = 0 disarms. The flipped word stays wrong until it is written again,
+and every read of it is corrected and counted, or reported as uncorrectable,
+as ``doc/specification.rst`` gives. A core reset clears ERR_INJECT.
 
 3.3 Counters
 ------------
@@ -140,7 +196,7 @@ k    Name             Counts
 7    RX_NO_CELL       frames dropped for lack of a free cell
 8    RX_ABORT         frames cut by a port reset
 9    RX_NO_COPY       good frames with no admitted copy
-10   TX_FRAMES        copies sent
+10   TX_FRAMES        copies passed whole to the TX FIFO
 11   TX_OCTETS        their bytes, padding and FCS included
 12   TX_BAD           copies sent with an inverted FCS
 13   DROP_DOWN        copies refused because the egress port was down
@@ -166,3 +222,162 @@ k    Name             Counts
 8    CELLS_LOST       payload cells kept out of the free lists
 9    LISTS_RETIRED    free lists retired
 ===  ===============  ===========================================================
+
+4 Table access
+==============
+
+The flow table and the rule RAMs are reached through TBL_ADDR, TBL_CMD and
+TBL_DATA0 to TBL_DATA4. An entry is written with these steps:
+
+1. Write the entry into TBL_DATA0 to TBL_DATA4 as section 3.1 gives. Words
+   that the table does not use are ignored.
+2. Write TBL_ADDR with the table and the index.
+3. Write TBL_CMD = 2. The entry is written in one cycle, at most four
+   ``core_clk`` cycles after the command reaches the core. A rule and its
+   TTL-edit bit at admission are written in the same cycle.
+
+An entry is read with these steps:
+
+1. Write TBL_ADDR with the table and the index.
+2. Write TBL_CMD = 1. The entry replaces TBL_DATA0 to TBL_DATA4 four
+   ``core_clk`` cycles after the command reaches the core, long before the
+   next host access can arrive. Bits that the table does not hold read 0.
+3. Read TBL_DATA0 to TBL_DATA4.
+
+TBL_CMD.BUSY is set while a read is in flight. TBL_CMD.ERROR is set by a
+command whose value is not exactly 1 or 2, by a table code other than 0 or 1,
+or by a command during a read in flight, and such a command does nothing. The
+next good command clears ERROR. TBL_ADDR and TBL_DATA keep their values
+between commands, so a run of entries can be written by changing only the
+index and the data that differ. A host access to a table delays the lookup or
+the copy edit that wanted the same RAM port by one cycle.
+
+5 MDIO
+======
+
+Each MDIO bus serves four PHYs, the left bus (0) ports 0 to 3 and the right
+bus (1) ports 4 to 7. MDC runs continuously at 2.5 MHz on both buses, and
+every frame is a clause 22 frame of 32 preamble bits, start, opcode, PHY
+address, register address, turnaround and 16 data bits, which occupies 66 MDC
+periods (26.4 us) with the idle periods around it.
+
+A host command is started by a write of MDIO_CMD while MDIO_CMD.BUSY is 0,
+with READ, BUS, PHY, REG and, for a write, the data. BUSY is set at once. The
+frame starts on the chosen bus when the frame in progress there has ended, so
+a command completes within 54 us. When it ends, BUSY clears and
+IRQ_STATUS.MDIO_DONE is set. MDIO_DATA then holds the 16 data bits seen on the
+line, which for a read are the PHY's data and for a write the data sent. It
+holds 0xFFFF when no PHY drove the turnaround bit low. A write of MDIO_CMD
+while BUSY is 1 is ignored.
+
+While MDIO_POLL[0] is 1, each bus reads register 1 (BMSR) of PHY addresses
+base to base + 3 in turn, where the base is MDIO_POLL[12:8] on the left bus
+and MDIO_POLL[20:16] on the right. PHY base + k serves port k on the left and
+port 4 + k on the right. Bit 2 of a read with a good turnaround sets the
+port's LINK_STATUS bit, and any other result clears it. A host command is
+sent between two poll frames, never twice in a row while polling. With the
+poll off, LINK_STATUS[7:0] keeps its last value. After a board reset the link
+bits are 0 until the first poll of each PHY. A PHY held in reset by PHY_RESET
+answers no poll, so its port goes down. The PHY interrupt pins are not used,
+because the poll finds every link change.
+
+6 Interrupts
+============
+
+``irq_n`` is low while any bit of IRQ_STATUS[2:0] is set with its enable, or
+while IRQ_STATUS.CORE_IRQ is set with IRQ_ENABLE[8]. The interrupt sources are
+given in the following table.
+
+==================  ===========================================================
+Bit                 Set when
+==================  ===========================================================
+BUS_ERROR           an access at 0x0100 or above is refused or ended by a core
+                    reset, or a read answer misses its deadline
+MDIO_DONE           a host MDIO frame ends
+LINK_CHANGE         any bit of LINK_STATUS changes
+CORE_IRQ            (level) any bit of CORE_IRQ_STATUS is set with its enable
+LIST_RETIRED        a free list is retired
+PAYLOAD_DBE         a payload-store read is uncorrectable
+HEADROOM_DBE        a headroom-store read on either side is uncorrectable
+LINK_DBE            a link-RAM read is uncorrectable
+FTABLE_DBE          a frame-table read is uncorrectable
+CELLS_LOST          the cells of a bad frame are kept out of the free lists
+==================  ===========================================================
+
+IRQ_STATUS and CORE_IRQ_STATUS bits are cleared by writing 1 to them. A core
+reset clears CORE_IRQ_STATUS and CORE_IRQ_ENABLE. ``irq_n`` follows a
+``reg_clk`` event two cycles later and a core event within three ``core_clk``
+and three ``reg_clk`` cycles.
+
+7 LEDs
+======
+
+``led_link[p]`` is high while port p is up. ``led_act[p]`` is high for 29 to 30
+ms after each good frame received into the core or each frame sent on port p.
+
+8 Concurrent requests
+=====================
+
+Wherever two requests can meet on one address or resource, the outcome, or
+the fact that the order is free, is given in the following table.
+
+==================================  ==========================================================
+Requests                            Outcome
+==================================  ==========================================================
+host write of a flow entry while a  The lookup sees the whole old or the whole new entry,
+lookup reads its set                because each entry is one word. A lookup reads ways 0 and 1
+                                    in one cycle and ways 2 and 3 in the next, so it can see
+                                    the write in one way of the set and not in another. A read
+                                    of the word written in the same cycle returns the new entry.
+host write of a rule while a copy   The engine reads the whole rule once a copy, in one cycle,
+under that rule is edited           so each copy is edited under the whole old or the whole new
+                                    rule, and the copies of one frame read their rules in
+                                    consecutive cycles. Admission takes a rule's TTL-edit bit
+                                    when it accepts the frame, so a copy accepted before a
+                                    write that sets ``ttl_dec`` can be edited under the new
+                                    rule, and with TTL 0 or 1 it leaves with TTL 255 or 0. The
+                                    host therefore changes the rules of a group in use only
+                                    by writing a new group and then pointing the flow entries
+                                    or PORT_CFG at it.
+host table access and a lookup or   The host access takes the RAM port, and the lookup or the
+copy issue on the same RAM          copy waits one cycle.
+rule write and a commit             Admission holds the commit for the cycle of the write.
+releases of one frame in            Each release takes the copy count from the newest pending
+consecutive cycles                  update of the same head (frame-table bypass), so the count
+                                    reaches zero once and the chain is freed once.
+retire and admission on one port    Both apply to the held counts in the same cycle.
+in one cycle
+admission to a port that is going   Admission reads the port state in its decision cycle.
+down                                Copies admitted before it reads down are queued, drained and
+                                    counted in DRAINED, and later ones are counted in DROP_DOWN.
+frame received while its port goes  A frame in the RX FIFO is lost without a count, a frame
+down                                being written into cells is counted in RX_ABORT.
+enqueue to a queue whose last       The new entry becomes the head, and the order is kept.
+entry is being popped
+access at 0x0100 or above during a  It ends at once with read data 0 and sets BUS_ERROR. An
+core reset                          access pending when the reset starts ends the same way and
+                                    is never replayed. Local registers answer normally.
+two bridged accesses                The second ends with an error while the first is pending.
+                                    Through SPI at 12.5 MHz this cannot happen, because the
+                                    next request comes at least 1.96 us after a write's request
+                                    and a read is answered within 640 ns.
+TBL_CMD during a table read         ERROR is set and the command does nothing. Through the
+                                    bridge the read ends first.
+quota change while copies are held  Held copies stay. A lowered quota is effective at once, a
+                                    raised one when every port of the side holds no more than
+                                    its requested quota. A new CELL_LIMIT applies from the next
+                                    admission.
+MDIO host command during a poll     The command waits for the end of the poll frame and goes
+                                    before the next poll. A write of MDIO_CMD while BUSY is set
+                                    is ignored.
+ERR_INJECT arm while a write of     The flip goes into the first write that reaches the
+the target is in flight             target's encoder after ARM is set. A write already past the
+                                    encoder is written clean.
+interrupt clear and a new event in  The event wins and the bit stays set.
+the same cycle
+counter read during its update      The read returns the value before or after the update.
+PAUSE while the previous one is     The newer quanta are delivered after the previous ones.
+handed to ``tx_clk``
+headroom cell return and take in    The order is free.
+one cycle
+==================================  ==========================================================

@@ -1,0 +1,146 @@
+==============
+Design Review
+==============
+
+1 Review table
+==============
+
+Before design work the plan was worked through concrete cases against the
+requirements, and every fault that could be shown with a failing case was
+fixed in the plan. The findings are given in the following table. R1 to R10
+come from that review of the plan, C1 to C5 are further failing cases found
+against the plan, and F1 to F7 were found while the specification was checked
+against the RTL. Case names refer to ``tests/cases/``, and names beginning
+with ``tb_`` refer to the unit testbenches under ``tb/unit/``.
+
+====  ==================================================  ========  ============================================  ==================================
+No.   Failing case                                        Severity  Fix, or reason for none                       Covered by
+====  ==================================================  ========  ============================================  ==================================
+R1    Drain of the RX FIFOs. One 32-bit word a cycle,     high      Each port has its own 32-to-128 assembler     full_1526 (no RX_OVERFLOW, no
+      taken in turn from the eight FIFOs, moves 93.75 M             that reads its FIFO every cycle, and the      drop), tb_mac_port line-rate tests
+      words/s against the 246 M words/s of 1,526-byte               round robin serves only complete beats into
+      frames on every port, so each FIFO overflows about            the write port, at most 62.5 M beats/s.
+      27 us into such a burst.
+R2    Copies dropped after the commit are never           high      Every per-copy drop (port down, payload       ttl_rules, ttl1_stream,
+      released. A TTL-1 frame under a TTL rule gets a               limit, headroom quota, TTL expiry) is         tb_admission drop_reasons
+      copy count of 1, the engine drops the copy and no             decided at admission before the count is
+      walker releases it. At 69-byte frames on one port             written, with the TTL-edit bit of each rule
+      the store is empty in under 1.4 ms. Per-copy                  kept beside admission. Engines never drop.
+      releases from the engines would also overrun the
+      frame-table rate under a TTL-1 broadcast.
+R3    Drained copies never return their headroom cells.   high      The walker returns the headroom cell of       r3_link_loss_repeat, tb_reader
+      Only the packer freed a cell, after reading it,               every copy on its retire, drained or sent.    drain with a full queue and five
+      and a drained copy is never read, so four link                                                              link losses
+      losses with 64 queued copies each empty a side's
+      pool.
+R4    Lost decrements on the frame table. The seven       high      A release or commit on a head with an update  broadcast_release,
+      copies of a broadcast release in consecutive                  in flight takes the count from the newest     murphi/ft_pipeline.m
+      cycles, each read-modify-write spans about four               pending write (bypass).
+      cycles, so several read a count of 7 and the count
+      never reaches 0.
+R5    The frame table does not fit two EBR. An 11-bit     medium    Three 2048 x 9 EBR (27 bits) hold the tail,   synthesis utilization report
+      tail and a 3-bit count need 6 SECDED check bits,              the count, the bad mark and 6 check bits.
+      20 bits in all.
+R6    A down port waits out PAUSE. A port paused for      high      A down port is held in port reset, which      r6_pause_clock_loss, tb_mac_port
+      0xFFFF quanta (33.5 ms) has its walker stalled on             ends any PAUSE, and its walker releases the   pause test (a port reset ends a
+      credit in mid-copy, then loses RXC, and the copy              copy in progress without further reads.       pause)
+      cannot be released before the pause ends, which
+      misses the 10 ms drain bound.
+R7    An uncorrectable link word corrupts a free list. A  high      A failing link word is never followed. The    link_errors, r7_free_list_error,
+      double upset in a chain's link is appended to a               walker ends the copy with an inverted FCS     tb_reader link errors mid-chain
+      free list with the chain, the list then follows               and marks the frame, so its last release
+      garbage and can hand out a cell still in use,                 frees nothing. A pop that meets such a word
+      which is later sent with a good FCS.                          retires its list and interrupts. A core
+                                                                    reset recovers, and lost cells are counted.
+R8    Resetting one domain alone breaks the crossing      high      Each crossing FIFO is reset as one unit,      r8_resets, rxclk_loss_mid_frame,
+      FIFOs. A core reset zeroes the TX FIFO write                  both sides at once, each released through     tb_mac_port port reset, tb_reader
+      pointer while tx_clk runs, and the MAC sends 924              its own synchronizer. A core reset asserts    port reset alone mid-traffic
+      stale words with a good FCS. A port reset in                  every port reset, a port reset aborts its
+      mid-frame glues the next frame onto the old chain.            writer context, and RX words carry a
+                                                                    start-of-frame mark.
+R9    SPI MISO is late at 12.5 MHz. Changed after the     medium    MISO is launched on the detected rising edge  SPI budget (specification section
+      synchronized falling edge, MISO moves 45 to 65 ns             that samples the previous bit.                10.3), tb_host reads at 12.5 MHz
+      after that edge, past the host's sample 40 ns                                                               with the host sampling on the
+      later.                                                                                                      rising edge
+R10   A paused port takes its side's headroom pool. Port  medium    Headroom cells are reserved at admission      r10_paused_side, tb_admission
+      1, held by PAUSE, receives line-rate copies until             against per-port quotas whose sum per side    side_pool_limit
+      it holds all 256 cells of engine 0, and then the              is at most 256 (64 by default), with a side
+      traffic of port 0 stalls the engine and the                   pool check.
+      commit.
+C1    Link loss with a copy half sent. The packer holds   high      The walker is the only owner of a popped      r3_link_loss_repeat, tb_reader
+      the last header beat of a copy when port 1 loses              copy and its headroom cell from the pop to    every copy and headroom cell
+      its link and the walker drains. If the packer                 the retire, and it frees both in the retire   retired exactly once,
+      frees the headroom cell after its read and the                cycle.                                        murphi/cell_messages.m
+      walker frees it on the drain, the cell is freed
+      twice and later given to two copies. If each
+      leaves it to the other, it is never freed and the
+      pool shrinks at every loss.
+C2    An endless or oversize frame. A PHY that holds      high      The MAC ends the frame at byte 1,527 as a     rx_acceptance (1,527 bytes,
+      RX_CTL high, or a 9,000-byte frame, keeps the                 length error and discards its input until     oversized), tb_mac_port receive
+      writer allocating until one frame holds every                 RX_CTL falls, and the RX FIFO publishes only  errors
+      payload cell and all other ports drop with                    good frames.
+      RX_NO_CELL.
+C3    Append meets pop on a one-cell list. List 0 holds   high      The anchor cell of a list is never popped,    murphi/ft_pipeline.m and its
+      one cell X. A pop reads link[X] while a release               and an appended chain counts as free only     no-anchor variant,
+      appends a chain by writing link[X], so the pop                after its link write.                         broadcast_release, cell_exhaustion
+      returns X with a stale next pointer, and the
+      appended chain is lost or handed out while in use.
+C4    Handshakes and Gray counters with one side reset    high      The bridge is reset with the core, a pending  tb_host bridge during a core reset
+      alone. A core reset with a bridge request                     access ends with an error and is not          and Gray counter across a core
+      outstanding leaves the reg_clk toggle set while               replayed. The statistics Gray counters are    reset, tb_mac_port statistics
+      the core acknowledge restarts at 0, so the access             kept out of port and core resets, and the     reset, r8_resets
+      is replayed on a reset core. A port reset that                core side follows them while in reset.
+      clears an rx_clk statistics counter makes the core
+      see the count step back, which it adds as 255
+      events.
+C5    Quota change under traffic. Ports 0 and 1 each      medium    A lowered quota applies at once, a raised     tb_admission quota_change and
+      hold 64 copies when the host lowers port 1 to 16              one only when every port of the side holds    side_pool_limit, drop_reasons
+      and raises port 0 to 176. Applied at once, the                no more than its requested quota, and
+      raise lets port 0 take 112 more while ports 1 to 3            admission also refuses a copy that would
+      still hold 64 each, 368 in all against 256 cells,             take the side past 256.
+      and the engine meets an empty pool.
+F1    RGMII receive capture. RXC reaches the IDDRX1F      high      A fixed input delay on RXD and RX_CTL that    RGMII receive budget
+      through the primary clock network 2.6 to 3.6 ns               matches the clock insertion (DELAYG, SCLK     (specification section 10.1), not
+      after the pin, while the PHY's data is valid only             centered mode), of 2.3 to 2.8 ns. The         yet checked on a routed design
+      1.1 ns either side of the edge at the pins, so the            receive I/O cells do not have it yet.
+      capture lands in the transition and fails on hold
+      by 2.3 ns.
+F2    TTL edit under a rule rewrite. Admission takes the  medium    The host rewrites rules only through a new    none yet
+      TTL-edit bit when it accepts a frame, the engine              group and then repoints the flow entries
+      reads the rule later. A host write that sets                  (``doc/interface.rst`` section 8). The
+      ttl_dec in between lets a TTL-1 copy leave with               engine could also skip the TTL edit when the
+      TTL 0 and a good FCS.                                         TTL is below 2.
+F3    RX FIFO store and forward. The writer cannot start  low       The writer drains a port at 46.9 M words/s    full_1526, tb_mac_port overflow
+      a frame before its end, so the FIFO must hold a               or more, 1.5 times the line, so occupancy     and line-rate tests
+      whole 1,522-byte frame (381 words) plus what                  peaks at publication and 131 words (4.2 us)
+      arrives while it drains.                                      remain for any stall.
+F4    Clock drift of 200 ppm. An ingress port 100 ppm     low       None. A store-and-forward switch that keeps   none, the full-length runs last
+      fast sending at full rate to an egress port 100               the standard gap cannot avoid it, and the     milliseconds
+      ppm slow builds a backlog of 25 kB/s and reaches              refused copies are counted in DROP_LIMIT.
+      the default limit of 192 cells in about 0.5 s.
+F5    Copies lost in the packer at a port reset. A copy   medium    Not fixed yet. The packer could report the    link_loss_mid_chain,
+      is retired when its last read is issued, and its              copies that its reset discards, to be         rxclk_loss_mid_frame (counter
+      beats reach the packer later. A port reset in                 counted in DRAINED. Copies already in the TX  reconciliation)
+      between loses the copy with no count in TX_FRAMES             FIFO are counted in TX_FRAMES and lost, as
+      or DRAINED, at most the packer's 8 header and 16              specified.
+      payload beats.
+F6    Unknown table contents in simulation. The flow      medium    Clear both tables with an initial block, as   four-state run at release (not yet
+      table and the rule RAMs have no initial value, so             admission already does for its TTL-edit       run)
+      a four-state run reads X from every entry not yet             bits.
+      written, while the device starts with zeros.
+F7    Engine without a wait on an empty headroom list.    low       Add the wait to the edit engine, or keep the  cell_messages.m variant without
+      The protocol requires the engine to hold                      same-cycle return as a written rule of the    the wait (fails as required),
+      copy_ready low while its free list is empty,                  reader. The same-cycle return is what the     headroom_return_race (not yet
+      because a headroom return may trail the retire                RTL does now.                                 written)
+      that admission counts. The edit engine has no such
+      wait and relies on the reader returning the cell
+      in the retire cycle, so a later change of the
+      return path would let a copy meet an empty pool.
+====  ==================================================  ========  ============================================  ==================================
+
+2 Status
+========
+
+Whether each covering case or test has been run is given in
+``doc/test_plan.rst``. F1, F2, F5, F6 and F7 need RTL changes that have not been
+made.

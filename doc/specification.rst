@@ -1,0 +1,924 @@
+==========================================
+Eight-Port Access Switch Data Plane
+==========================================
+
+1 Overview
+==========
+
+The design is the data plane of an eight-port gigabit demarcation switch on a
+Lattice LFE5U-85F-8BG756. Eight RGMII PHYs attach at 2.5 V, four on the left
+edge and four on the right, and a host processor manages the device over SPI.
+
+Every received frame is checked in its port's MAC and written once into a
+central payload store as a chain of 64-byte cells with SECDED protection. The
+classifier picks the egress ports and a rule group, admission decides every
+copy, and each admitted copy gets its own headroom cell, into which the edit
+engine of its side writes the new header right-aligned against the payload.
+The reader of each egress port sends the headroom bytes from the copy's
+offset, then the payload from the first byte past the original header, packs
+them into 32-bit words and hands them to its MAC. The cells of a frame return
+to a free list when its last copy has left.
+
+The units and their interfaces are given in ``doc/units.rst``, the ports and
+registers in ``doc/interface.rst``, the ball plan in ``doc/pins.rst``, the
+cell ownership protocol in ``doc/cell_protocol.rst``, the review findings in
+``doc/design_review.rst`` and the verification map in ``doc/test_plan.rst``.
+
+2 Clocks
+========
+
+All internal clocks come from one EHXPLLL fed by the 25 MHz board reference.
+The PLL settings are given in the following table.
+
+==============  ======  =====================================================
+Setting         Value   Result
+==============  ======  =====================================================
+CLKI_DIV        1       phase detector at 25 MHz
+CLKFB_DIV       5       feedback from CLKOP, so CLKOP = 5 x 25 MHz
+CLKOP_DIV       6       CLKOP 125 MHz, VCO 750 MHz
+CLKOS_DIV       8       CLKOS 93.75 MHz
+CLKOS2_DIV      15      CLKOS2 50 MHz
+==============  ======  =====================================================
+
+The clock domains are given in the following table.
+
+================  =============  ============  =================================
+Domain            Frequency      Source        Contents
+================  =============  ============  =================================
+``tx_clk``        125 MHz        CLKOP         TX MACs, TX FIFO read sides, TXC
+``core_clk``      93.75 MHz      CLKOS         cell writer, classifier,
+                                               admission, cell manager, payload
+                                               store, edit engines, queues,
+                                               reader, packers, core registers
+``reg_clk``       50 MHz         CLKOS2        SPI slave, local registers,
+                                               MDIO masters, LEDs
+``rx_clk[i]``     125 MHz        RXC of port   RX MAC, RX FIFO write side
+                  ±100 ppm       i
+================  =============  ============  =================================
+
+``tx_clk`` and ``core_clk`` come from one VCO and have no frequency offset,
+but no path relies on their phase, and every path between them goes through a
+crossing of section 9, as between every other pair of domains. No clock is
+divided in fabric. The eleven internal clocks use eleven of the sixteen
+primary clock lines.
+
+3 Frame path
+============
+
+3.1 Receive
+-----------
+
+The RX MAC takes RXD and RX_CTL through IDDRX1F cells clocked by RXC. The
+PHY's internal RX delay is on, so RXC arrives centered in its data. The
+rising-edge sample gives the low nibble and RX_DV, and the falling-edge sample
+the high nibble and RX_DV XOR RX_ER. The MAC accepts zero to seven preamble
+bytes before the SFD and discards a frame with an eighth. It checks the FCS
+and the length and strips the FCS.
+
+A frame is written into the core only when all of the following hold: its FCS
+is good, its length with FCS is 64 to 1,526 bytes, RX_ER was never asserted
+during its data, it is not a MAC control frame (EtherType 0x8808 at byte 12),
+and the RX FIFO had room for it. The RX FIFO publishes its write pointer only
+at the end of a good frame and rewinds it over a rejected one, so the core
+never sees a partial or bad frame. A frame that reaches 1,527 bytes is ended
+there with a length error, and the MAC discards its input until RX_CTL falls,
+so a stuck PHY can never hold a buffer. A rejected frame is counted once,
+under the first of these reasons: length, FCS or RX_ER, PAUSE, other MAC
+control, RX FIFO full.
+
+A PAUSE frame (destination 01-80-C2-00-00-01, opcode 0x0001) with a good FCS
+and length passes its 16-bit quanta to the TX MAC of the same port. Every MAC
+control frame is consumed and counted. A tagged frame with EtherType 0x8808
+behind its tag is an ordinary frame and is forwarded.
+
+3.2 Cell writer
+---------------
+
+Each port has its own 32-to-128 assembler, which reads its RX FIFO on every
+cycle in which it has room. A round robin over the ports with a complete beat
+gives the payload store's write port one beat a cycle. The first beat of each
+cell takes a free cell, and the link of the previous cell is written in the
+same cycle. The first 48 bytes of each frame go to the classifier as soon as
+they are written. At the end of a frame the writer hands the frame, with its
+classifier result, to admission.
+
+A frame for which no free cell is offered when it needs one is ended with
+``END_NO_CELL``, and its remaining words are read and discarded. A port reset
+ends a frame in progress with ``END_ABORT``. Both are freed by admission and
+counted.
+
+3.3 Classification
+------------------
+
+The parser recognizes an outer VLAN tag with TPID 0x8100 or 0x88A8 at byte 12
+and, behind it, an inner tag with TPID 0x8100. The L2 header length is
+l2 = 14 + 4 x (number of tags), and the inner EtherType is at byte l2 - 2. The
+frame is IPv4 when that EtherType is 0x0800 and byte l2 has version 4 and an
+IHL of 5 or more. TTL is byte l2 + 8 and the header checksum bytes l2 + 10 to
+l2 + 11.
+
+The lookup key is the outer VID (or the ingress port's default VID when the
+frame is untagged) and the destination MAC. The flow table holds 1,024
+host-written entries in 256 sets of four ways. The set of a key is the XOR of
+the eight bytes of the 60-bit key {VID, DMAC}, taken from bit 0 upwards, the
+last byte holding key bits 59:56. A hit needs a valid entry whose VID and DMAC
+both equal the key, and the lowest hitting way wins. A hit gives the egress
+port mask and the rule group. A miss, and every multicast or broadcast frame
+(bit 0 of the first DMAC byte set), uses the ingress port's flood mask and
+default rule group. The ingress port is always removed from the mask, so a
+frame has at most seven copies. There is no hardware learning.
+
+The traffic class of a tagged frame is CLASS_MAP[PCP] of its ingress port,
+with PCP taken from the outer tag. An untagged frame gets the port's default
+class. Frames of one ingress port keep their arrival order within a class.
+
+3.4 Admission
+-------------
+
+Every per-copy decision is made at admission, before the copy count is
+written, so an edit engine never drops a copy and never meets an empty
+headroom pool. The reasons are checked in the order of the following table,
+and a dropped copy is counted once, under the first reason that applies, on
+its egress port.
+
+=====  ====================================================  ===============
+Order  Condition for egress port e                           Counter
+=====  ====================================================  ===============
+1      port e is down                                        DROP_DOWN
+2      the rule of (group, e) edits the TTL, the frame is    DROP_TTL
+       IPv4 and its TTL is 0 or 1
+3      cells held by e + cells of the frame > CELL_LIMIT(e)  DROP_LIMIT
+4      copies held by e >= effective quota of e, or the      DROP_QUOTA
+       side would hold more than 256 headroom cells
+=====  ====================================================  ===============
+
+A frame has ceil(L / 64) cells, where L is its length without FCS. A port
+holds a copy, its cells and its headroom cell from admission until the copy
+is retired. When the side pool cannot take every copy of a frame that passes
+the other checks on that side, the lower-numbered ports of the side are
+admitted first. The held counts used by a decision are those of the cycle
+before it, so a decision can be pessimistic by one retire. A good frame with
+no admitted copy is counted in RX_NO_COPY and freed at once. The TTL-edit bit
+of every rule is kept beside admission and is written with the rule.
+
+A lowered headroom quota takes effect at once. A raised quota takes effect
+only when every port of that side holds no more copies than its requested
+quota, so a port that held more than its new quota when its quota was lowered
+can never let the side promise more cells than it has.
+
+The frame-table commit with the copy count is accepted before any copy
+request leaves admission, so no copy can be released before its frame's
+count exists.
+
+3.5 Header edit
+---------------
+
+Each edit engine serves one side (engine 0 for ports 0 to 3, engine 1 for
+ports 4 to 7) and holds a rule RAM of 128 rule groups with one 144-bit rule
+per local egress port. The rule fields are given in the following table.
+
+==================  ================  ==============================================
+Field               Bits              Function
+==================  ================  ==============================================
+``smac``            47:0              new source MAC
+``dmac``            95:48             new destination MAC
+``tci_b``           111:96            TCI of the second pushed tag (TPID 0x8100)
+``tci_a``           127:112           TCI of the first pushed tag, VID for translate
+``tpid_a``          130               TPID of the first pushed or translated tag,
+                                      0 = 0x8100, 1 = 0x88A8
+``push_count``      132:131           tags pushed, 0 to 2 (3 acts as 2)
+``translate_tpid``  133               translate also replaces the TPID
+``translate``       134               replace the VID of the outer tag left after
+                                      popping
+``pop_count``       136:135           outer tags removed, 0 to 2 (3 acts as 2)
+``ttl_dec``         137               decrement the IPv4 TTL
+``set_smac``        138               replace the source MAC
+``set_dmac``        139               replace the destination MAC
+reserved            143:140, 129:128  zero, later images use bits 143:140
+==================  ================  ==============================================
+
+An all-zero rule forwards the frame unchanged. The tag operations are applied
+to the frame's tag stack in this order:
+
+1. Pop removes the outermost min(pop_count, tags) tags.
+2. Translate replaces the VID of the outermost remaining tag with
+   ``tci_a[11:0]``, keeping its PCP and DEI. With ``translate_tpid`` set, its
+   TPID becomes the one selected by ``tpid_a``. Without a remaining tag,
+   translate does nothing.
+3. Push adds n = min(push_count, 2 - remaining tags) tags on the outside.
+   With n = 1 the tag is (``tpid_a``, ``tci_a``). With n = 2 the outer tag is
+   (``tpid_a``, ``tci_a``) and the inner one (0x8100, ``tci_b``). A frame
+   therefore never leaves with more than two tags.
+
+The MAC addresses are replaced as their set bits say. The TTL edit is active
+when ``ttl_dec`` is set and the frame is IPv4. It writes TTL - 1 and updates
+the header checksum by equation 3 of RFC 1624, HC' = ~(~HC + ~m + m'), in
+16-bit one's-complement arithmetic, where m is the word {TTL, protocol} and m'
+is {TTL - 1, protocol}. Admission has already dropped every copy whose TTL
+would reach 0, so the engine sees TTL 2 or more. Equation 3 gives the same
+checksum as a full recompute for every valid header, including the cases in
+which the sum passes through 0x0000 or 0xFFFF.
+
+The original header length is H = l2, plus 12 when the TTL edit is active, so
+H is 14, 18, 22, 26, 30 or 34. The new header holds the destination MAC, the
+source MAC, the resulting tags, the inner EtherType and, when the TTL edit is
+active, bytes 0 to 11 of the IPv4 header with the new TTL and checksum. Its
+length H' is 14 + 4 x (tags out), plus 12 with the TTL edit, so H' <= 34 in
+this image and H' <= 46 after the MPLS upgrade.
+
+The egress frame is the new header followed by the original bytes H to L - 1,
+so its length is L' = L - H + H'. The TX MAC pads it with zeros to 60 bytes
+when it is shorter and appends a new FCS.
+
+3.6 Headroom and splice
+-----------------------
+
+Each side has 256 headroom cells of 64 bytes. The engine takes a cell from its
+free list for every copy and writes the new header at bytes 64 - H' to 63, so
+the header ends exactly where the payload takes over. The offset 64 - H' lies
+between 30 and 50 in this image and at 18 or more after the upgrade, so a
+header always lies in beats 1 to 3 of its cell and beat 0 is never used.
+
+The reader of the egress port sends the headroom bytes from offset 64 - H' to
+63, then the payload bytes H to L - 1. Byte H always lies in the frame's head
+cell because H <= 34. Beat b of the k-th cell of a chain holds frame bytes
+64k + 16b to 64k + 16b + 15. The header beats start at lane (64 - H') mod 16
+and the payload at lane H mod 16, and the last payload beat ends at lane
+(L - 1) mod 16. The packer joins the valid lanes of both streams through a
+128-bit byte rotator into 32-bit words for the TX FIFO.
+
+3.7 Egress queues and transmit
+------------------------------
+
+Each port has four class queues served in strict priority, class 3 first,
+kept as linked lists through headroom cell numbers, so a queue needs no
+storage of its own beyond a next pointer and a descriptor per headroom cell.
+
+The TX MAC starts a frame only when the whole frame is in its FIFO, sends
+seven bytes 0x55 and the SFD, the frame, padding to 60 bytes, the FCS and a
+gap of at least 12 bytes, and drives TXD, TX_CTL and TXC through ODDRX1F
+cells. The PHY's internal TX delay is on, so TXC leaves edge-aligned with its
+data. A copy that met an uncorrectable error is sent with its FCS inverted.
+A PAUSE timer of quanta x 512 bit times (64 ``tx_clk`` cycles a quantum)
+stops new frames after the current one, and quanta 0 ends it.
+
+4 Sizes and margins
+===================
+
+4.1 Rates
+---------
+
+A frame of L bytes without FCS takes L + 24 bytes of wire time (FCS, preamble
+with SFD, and gap), at 125 MB/s. The loads on the shared resources at line
+rate on all eight ports are given in the following table.
+
+==========================  ==============================  ========  =========
+Resource                    Worst case                      Load      Capacity
+==========================  ==============================  ========  =========
+Payload store write port    ceil(L/16) beats per L + 24     62.5 M/s  93.75 M/s
+                            bytes, bound 125e6/16 a port
+Payload store read port     ceil((L - H)/16) + 1 beats per  65 M/s    93.75 M/s
+                            egress frame
+Link RAM reads              allocations and next-cell       45 M/s    93.75 M/s
+                            lookups
+Cell allocation             2 cells per 89 bytes (L = 65)   22.5 M/s  62.5 M/s
+Frame table operations      commits and releases            23.8 M/s  93.75 M/s
+Flow table lookups          one a frame, two reads each     11.9 M/s  46.9 M/s
+Admission                   one frame in 6 cycles or more   11.9 M/s  15.6 M/s
+Edit engine, one side       one copy a cycle                5.95 M/s  93.75 M/s
+Headroom reads, one side    3 beats a copy                  17.9 M/s  93.75 M/s
+Retire bus                  one copy a cycle                11.9 M/s  93.75 M/s
+==========================  ==============================  ========  =========
+
+The payload write bound is 7.81 M beats/s a port (at L = 1,505, 95 beats per
+1,529 bytes give 7.77 M/s), 62.5 M/s for eight ports, or two thirds of the
+write port. A single round robin of one 32-bit word a cycle over the eight
+RX FIFOs would give only 93.75 M words/s against the 250 M words/s needed,
+which is why every port has its own assembler.
+
+Allocation peaks at L = 65, where a frame needs two cells every 89 bytes of
+wire time, 2.81 M cells/s a port and 22.5 M cells/s in all. The required
+allocation rate is 30 M cells/s. A pop registers its link-RAM address, reads
+the EBR and registers the corrected word, and the list head holds it three
+cycles after the pop was issued, when the next pop of that list can issue.
+With the two lists taken in turn this gives two cells in three cycles,
+62.5 M cells/s. A prefetch FIFO of popped cells feeds the writer, and pops
+share the link-RAM read port with the reader's next-cell lookups.
+
+Admission takes a frame, prepares and decides it, commits its count and hands
+its copy requests over in six cycles at best, which leaves 31 % above the
+11.9 M frames/s of eight ports of minimum-size frames. An engine issues the
+copies of a request in one cycle each, at most four, so it is free again
+before the next request arrives.
+
+4.2 Buffers
+-----------
+
+The RX FIFO of 512 words of 36 bits holds one frame of up to 1,522 bytes
+(381 words). Its reader drains a port at 46.9 M words/s or more even when all
+eight ports compete, against 31.25 M words/s written, so the occupancy is
+highest when a frame is published and falls afterwards. The margin of 131
+words is 4.2 us of line rate. A clock offset of ±100 ppm changes the write
+rate by 3 k words/s and does not change this.
+
+The TX FIFO of 512 words holds the largest egress frame, 1,530 bytes (an
+untagged 1,522-byte frame with two tags pushed), in 383 words. Because the TX
+MAC starts a frame only when the whole frame is in the FIFO, underrun is
+impossible, and because the packer writes up to 375 MB/s against 125 MB/s
+read, the next frame is complete before the gap after the current one ends.
+``tx_clk`` and ``core_clk`` share the VCO, so no drift accumulates between
+them.
+
+An ingress port whose clock is 100 ppm fast, sending at full line rate to an
+egress port on our 100 ppm slow reference, delivers 200 ppm more than the
+egress can send, 25 kB/s. The port's payload-cell limit absorbs this for
+about half a second at the default limit, after which copies are dropped and
+counted in DROP_LIMIT. This holds for any store-and-forward switch that keeps
+the standard gap.
+
+4.3 Limits and quotas
+---------------------
+
+The store has 2,048 cells, of which the two list anchors (section 5.2) are
+never allocated, leaving 2,046. A frame being received holds up to 24 cells,
+and one waiting for admission up to 24 more, so at most 384 cells are in
+flight. The default payload-cell limit of 192 cells a port keeps
+8 x 192 + 384 = 1,920 cells below 2,046, so queued copies can never exhaust
+the store with the default settings. A host that raises the limits accepts
+that an ingress frame can find no free cell, in which case it is dropped and
+counted in RX_NO_CELL.
+
+The default headroom quota is 64 copies a port, 256 for the four ports of a
+side, which equals the side's pool. Admission also refuses any copy that
+would take a side past 256 held cells, so the pool can never run empty
+whatever quotas the host writes.
+
+4.4 Drain time
+--------------
+
+A port is down when the host disables it, its PHY reports no link at an MDIO
+poll, or its receive clock has been missing for 2 us (188 ``core_clk``
+cycles). A poll frame takes 66 MDC periods (26.4 us), so each of the four
+PHYs of a bus is read every 105.6 us, or every 211.2 us while host MDIO
+commands are queued, because a host command is sent at most once between two
+polls. A down port holds at most 256 copies, the one in progress included.
+The reader retires each with a queue pop and one retire-bus cycle, under 8
+cycles a copy, so a drain takes under 2,100 cycles (22 us). The whole
+sequence from link or clock loss to free cells therefore takes under 0.25 ms,
+well inside the 10 ms bound. Because a down port is held in port reset, which
+ends any PAUSE, a paused port drains as fast.
+
+5 Memories
+==========
+
+5.1 Organization
+----------------
+
+Every memory is inferred from plain RTL, so a testbench can reach its
+contents. The memories are given in the following table.
+
+==================  ===============================  ======================  ============
+Memory              Organization                     Protection              Owner
+==================  ===============================  ======================  ============
+Payload store       8,192 x 144 (2,048 cells x 4)    two (72,64) SECDED      payload_store
+                                                     words a beat
+Link RAM            2,048 x 16                       (16,11) SECDED          cell_manager
+Frame table         2,048 x 21 (tail, count, bad)    (21,15) SECDED          cell_manager
+Headroom store      256 cells x 3 beats x 144 a      two (72,64) SECDED      edit_engine
+                    side                             words a beat
+Rule RAM            512 x 144 a side                 none                    edit_engine
+Flow table          256 sets x 4 ways x 76           none                    classifier
+Queue links         256 x 8 and 256 descriptors a    none                    egress_queues
+                    side
+Counters            512 x 32                         none                    core_regs
+RX and TX FIFOs     512 x 36 a direction a port      none                    mac_port
+==================  ===============================  ======================  ============
+
+The host tables (flow table and rule RAMs) are written only by the host and
+keep their contents through a core reset. They are zero after configuration,
+so a switch that has not been set up floods every frame unchanged.
+
+5.2 Free lists
+--------------
+
+The free cells form two linked lists in the link RAM, taken in turn, so a
+whole chain is freed with one link write and allocation is not limited by one
+link-RAM loop. The last cell of each list is its anchor and is never
+allocated, so an append, which writes the link of the list's last cell, never
+writes a word that a pop is reading. An appended chain counts as free only
+from the cycle after its link write. A chain goes to the list with fewer free
+cells. The rules that verification needs are summarized in section 11.
+
+6 Errors
+========
+
+Single-bit errors are corrected and counted once for every read that corrects
+them, so a corrected word read by seven copies adds seven. The effect of an
+uncorrectable error in each memory is given in the following table.
+
+==================  ============================================  ========================  ==============
+Memory              Effect of an uncorrectable word               Counters                  Interrupt bits
+==================  ============================================  ========================  ==============
+Payload store       the copy is sent to its end with its FCS      PAYLOAD_DBE, TX_BAD       PAYLOAD_DBE
+                    inverted
+Headroom store      the copy is sent with its FCS inverted        HEADROOM_DBE, TX_BAD      HEADROOM_DBE
+Link RAM, in a      the reader never follows the word, ends the   LINK_DBE, TX_BAD,         LINK_DBE,
+frame's chain       copy after the last cell it knows with its    CELLS_LOST at the last    CELLS_LOST
+                    FCS inverted and marks the frame bad, so the  release
+                    frame's last release frees nothing
+Link RAM, in a      the pop that meets it retires that free       LINK_DBE, LISTS_RETIRED   LIST_RETIRED
+free list           list, and allocation goes on from the other
+                    list
+Frame table         the frame is treated as bad and its cells     FTABLE_DBE, CELLS_LOST    FTABLE_DBE,
+                    are kept out of the free lists                                          CELLS_LOST
+==================  ============================================  ========================  ==============
+
+Cells kept out by an error come back at the next core reset, which rebuilds
+both lists. A copy is never sent with a good FCS over data that failed its
+check. Errors are planted through ERR_INJECT, whose rules are given in
+``doc/interface.rst``.
+
+7 Resets
+========
+
+7.1 Reset sources
+-----------------
+
+Every reset is asserted asynchronously and released through a synchronizer
+of the domain that it clears. The resets are given in the following table.
+
+=================  ==============================  ===================================  ====================================
+Reset              Asserted by                     Released                             Clears
+=================  ==============================  ===================================  ====================================
+board              ``rst_n`` low                   with ``rst_n`` high, through the     every reset below, and holds every
+                                                   resets below                         ``phy_rst_n`` low
+``reg_rst``        board reset, PLL not locked     3 ``reg_clk`` flops                  SPI slave, registers 0x0000 to
+                                                                                        0x00FF, bridge ``reg_clk`` side,
+                                                                                        MDIO masters, LEDs, and sets
+                                                                                        ``core_hold``
+``core_rst``       ``core_hold`` (``reg_rst`` or   3 ``core_clk`` flops, once           every ``core_clk`` unit, registers
+                   CONTROL.CORE_RESET, held until  ``core_hold`` is clear               0x0100 and above, every counter,
+                   the bridge is idle), board                                           free lists (rebuilt), frame table,
+                   reset, PLL not locked                                                queues, and every port reset
+``port_rst[p]``    port p down, ``core_rst``       at least 32 ``core_clk`` cycles,     RX MAC, both sides of the RX and TX
+                                                   ending 32 cycles after port p is     FIFOs, TX MAC, PAUSE handshake and
+                                                   up                                   timer, packer p, writer context p
+``stats_rst``      board reset only                3 ``core_clk`` flops, then 2 flops   MAC statistics counters and their
+                                                   in each ``rx_clk``                   synchronizers, receive clock
+                                                                                        divider and timer
+``phy_rst_n[p]``   board reset, PHY_RESET bit p    first ``reg_clk`` edge after         the PHY of port p
+=================  ==============================  ===================================  ====================================
+
+A core reset keeps the flow table, the rule RAMs and the TTL-edit bits, the
+registers in ``reg_clk``, the MAC statistics counters and the PHYs. A port
+reset keeps the held counts, the queue of the port, the statistics counters
+and every register. The queued copies of the port are drained by its walker
+(section 8.2), which is the only path by which they and their cells return.
+
+Each clock domain is reset alone as the following table gives. No reset
+clears one side of a crossing without the other, except the statistics
+counters and the receive clock divider, which are kept out of port and core
+resets and are tracked by their receivers.
+
+===============  ========================================  ==============================================
+Domain           Reset of that domain alone                Effect across its crossings
+===============  ========================================  ==============================================
+``reg_clk``      none, ``reg_rst`` always comes with a     none beyond the core reset
+                 core reset
+``core_clk``     core reset (CONTROL.CORE_RESET)           every port reset is asserted, so every FIFO
+                                                           is cleared on both sides, and the bridge
+                                                           handshake is cleared at both ends
+``tx_clk``       port reset of the port, which holds the   the TX FIFO of the port is cleared on both
+                 TX FIFO read side and TX MAC              sides, and the rest of the port with it
+``rx_clk[p]``    port reset of port p (disable, link       the RX FIFO of port p is cleared on both
+                 loss or receive clock loss)               sides, and the rest of the port with it
+===============  ========================================  ==============================================
+
+7.2 Interfaces in reset
+-----------------------
+
+No interface accepts a transfer while the logic behind it is in reset. The
+behavior of each interface during reset is given in the following table.
+
+=================================  ==============================================================
+Interface                          Behavior while the logic behind it is in reset
+=================================  ==============================================================
+RX FIFO write side                 reports full, so the RX MAC (itself in reset) writes nothing
+RX FIFO read side                  ``rx_valid`` low
+TX FIFO write side                 reports full, so ``tx_ready`` is low
+TX FIFO read side, TX MAC          FIFO empty, TX_CTL low, TXC keeps running
+Packer                             in reset with its port, no credit and no word, and the reader
+                                   holds its beats off during the port reset and for 8 cycles
+                                   after (the longest read latency plus one)
+Core units                         every ready output is low while ``core_rst`` is high
+                                   (``commit_ready``, ``req_ready``, ``copy_ready``)
+Bridge                             while the core is in reset, or has not yet built its lists and
+                                   cleared its counters, every access at 0x0100 and above ends at
+                                   once with read data 0 and IRQ_STATUS.BUS_ERROR
+SPI slave                          no request, MISO low while selected
+MDIO masters                       MDC low, MDIO released
+=================================  ==============================================================
+
+7.3 Crossings under reset
+-------------------------
+
+Each RX and TX FIFO is reset as one unit by its port reset. The reset clears
+both sides asynchronously at once, including every pointer, the published
+pointer and both Gray synchronizers, and each side is released through its
+own two-flop synchronizer in its own clock. While one side is released and
+the other is not, both still hold zero pointers, so neither side ever sees a
+pointer jump, and no stale word can be read after the reset.
+
+The bridge handshake is reset together with the core. While the core is in
+reset the ``reg_clk`` side forces its request toggle to the reset value of the
+``core_clk`` acknowledge, and ``core_hold`` is cleared only once that has
+happened. An access pending when the reset starts ends at once with an error
+(read data 0, IRQ_STATUS.BUS_ERROR) and is never replayed.
+
+Both ends of the PAUSE handshake are cleared by the port reset, in their own
+clocks. The MAC statistics counters run in ``rx_clk`` as 8-bit Gray counters
+that only ``stats_rst`` clears. The core side keeps the last value that it
+took for each and, during a core reset, follows the input every cycle, so
+after the reset counting resumes from the current value without a burst, and
+events during the reset are not counted.
+
+7.4 First cycle after each reset
+--------------------------------
+
+The state of the design in the first cycles after each reset ends is given in
+the following table.
+
+=============  ==================================================================
+Reset          After its release
+=============  ==================================================================
+port reset     Counting ``core_clk`` edges from the one at which ``port_rst``
+               falls, the packer runs from the first, the FIFO core sides from
+               the second, and ``tx_ready`` rises at the third. The port counts
+               as up from the first, so admission takes copies for it from then
+               on. The walker resumes at the second, and its beats pass to the
+               packer from the ninth, after the quiet time. The RX MAC and the
+               TX MAC leave reset
+               two cycles of their own clocks after ``port_rst`` falls, both idle.
+               A frame already in progress on RX_CTL is discarded to its end (or,
+               when its byte at the release is 0x55 or 0xD5, taken as a frame that
+               then fails its FCS). A frame whose preamble starts after the
+               release is received whole.
+core reset     Admission, the classifier and the edit engines are ready in the
+               first cycle. The cell manager rebuilds its lists by writing every
+               link word in 2,048 cycles (21.8 us), while the counter RAM is
+               cleared in one 154-cycle sweep, and STATUS.CORE_READY reads 1 a few
+               ``reg_clk`` cycles after both have finished. The first access after
+               CORE_READY reads 1 is accepted. Every port
+               stays in port reset for at least 32 cycles after the core reset
+               ends, and then follows its enable, link and clock.
+board reset    The PHY resets end at the first ``reg_clk`` edge after ``rst_n``
+               rises. ``reg_rst`` ends three ``reg_clk`` edges after ``rst_n`` is
+               high and the PLL is locked, ``core_hold`` clears at the next edge,
+               and the core reset follows as above. Every port stays down until
+               an MDIO poll reads link from its PHY (up to 105.6 us) and its
+               receive clock is seen.
+stats reset    The statistics counters count from zero in the first cycle of
+               their clocks.
+=============  ==================================================================
+
+7.5 Core reset by the host
+--------------------------
+
+The host writes CONTROL.CORE_RESET = 1, then 0, polls STATUS.CORE_READY until
+it reads 1, and writes the port registers again. The flow table and the rule
+RAMs keep their contents and need not be rewritten.
+
+8 Port state, PAUSE, exhaustion and quotas
+==========================================
+
+8.1 Port down
+-------------
+
+A port is up when it is enabled, its PHY reports link and its receive clock
+runs, and its port reset has ended. The causes of a port going down and the
+time until the core acts on them are given in the following table.
+
+===========================  ===============================================  ================
+Cause                        Acted on after                                   LINK_STATUS bit
+===========================  ===============================================  ================
+PORT_ENABLE bit cleared      three ``core_clk`` cycles after the register     [23:16] only
+                             changes
+PHY reports no link          the next poll of that PHY, at most 105.6 us      [7:0]
+                             (211.2 us with host MDIO commands queued)
+receive clock missing        188 ``core_clk`` cycles (2.0 us) without a       [15:8]
+                             toggle of its 64 ns divider
+===========================  ===============================================  ================
+
+A down port is held in port reset and is shown in PORT_STATE[16] (and
+PORT_STATE[17] when its receive clock is lost). Its port reset ends 33
+``core_clk`` cycles after the core last sees a cause, and the port counts as
+up one cycle later. Every change of a LINK_STATUS bit sets
+IRQ_STATUS.LINK_CHANGE.
+
+8.2 Drain
+---------
+
+A walker is the only owner of a popped copy and of its headroom cell from the
+pop to the retire. The retire releases the copy's payload reference to the
+frame table and returns its headroom cell in the same cycle, and nothing else
+ever frees either, so neither can be freed twice or lost when the port
+resets. A walker retires a copy only after its last payload read has been
+issued and no link lookup of the copy is pending.
+
+While its port is down the walker stops reading, retires the copy in progress
+and then pops and retires every queued copy with ``drained`` set, without
+reading it. Copies that admission took before it saw the port down are
+queued after the drain has begun and are drained in the same way. Every copy
+to a port that goes down is therefore counted once, in TX_FRAMES, DROP_DOWN or
+DRAINED, with one exception. A copy that the walker had retired before the
+port reset, but whose beats were still in the packer, is lost without a count.
+At most the packer's queues (8 header and 16 payload beats) are lost this
+way. The drain takes under 22 us (section 4.4), after which HR_STATE and
+PORT_STATE show no held copy and no held cell.
+
+The port reset also clears the packer and the TX FIFO. A copy that the packer
+had already written whole into the TX FIFO was counted in TX_FRAMES and is
+lost with the FIFO, and a frame in transmission is cut, so the PHY sees a
+frame without a valid FCS. Frames in the RX FIFO of the port are lost without
+a count, and a frame being written into cells is ended with ``END_ABORT`` and
+counted in RX_ABORT.
+
+8.3 PAUSE
+---------
+
+A PAUSE frame loads the TX MAC's timer with its quanta once the frame has
+passed its checks, a few cycles after its last byte. A nonzero value stops
+new frames after the frame in transmission, a new PAUSE replaces the time
+left, and quanta 0 ends the pause at once. A port reset ends any pause. If a
+second PAUSE arrives while the first is being handed to ``tx_clk``, the newer
+quanta are delivered after it. A paused port keeps accepting copies until its
+payload-cell limit or headroom quota is reached, after which further copies
+to it are counted in DROP_LIMIT or DROP_QUOTA on that port only.
+
+8.4 Cell exhaustion
+-------------------
+
+A frame whose writer context needs a cell when none is offered is ended with
+``END_NO_CELL``, its remaining words are discarded, the cells that it already
+took are freed with one link write, and RX_NO_CELL of its ingress port
+counts it. FREE_COUNT shows the free cells of each list.
+
+8.5 Limits and quotas
+---------------------
+
+CELL_LIMIT(p) and HR_QUOTA(p) are checked at every admission against the held
+counts of section 3.4. A change never evicts a held copy. A lowered limit or
+quota refuses new copies until the held count falls below it. A raised quota
+becomes effective only under the rule of section 3.4, and HR_STATE shows the
+effective quota and the held copies.
+
+8.6 What the host sees
+----------------------
+
+The counters and registers that show each of these conditions are given in
+the following table. Counters are defined in ``doc/interface.rst``.
+
+===========================  ===================================================================
+Condition                    Counters and registers
+===========================  ===================================================================
+port down                    LINK_STATUS and IRQ_STATUS.LINK_CHANGE, PORT_STATE[16] and [17],
+                             DROP_DOWN and DRAINED of the port, RX_ABORT for a cut ingress frame
+PAUSE                        RX_PAUSE of the receiving port, then HR_STATE and PORT_STATE held
+                             counts, DROP_QUOTA and DROP_LIMIT of the paused port
+cell exhaustion              RX_NO_CELL of the ingress port, FREE_COUNT
+limit or quota reached       DROP_LIMIT or DROP_QUOTA of the egress port, HR_STATE, PORT_STATE
+TTL expiry                   DROP_TTL of the egress port
+no admitted copy             RX_NO_COPY of the ingress port
+===========================  ===================================================================
+
+Events reach the counter RAM through one delta register a counter, visited
+once in a sweep of 154 ``core_clk`` cycles, so a counter read shows every
+event that happened at least 170 cycles (1.8 us) before the read reached the
+core. A read that meets the update of its counter returns the value before or
+after it.
+
+9 Clock crossings
+=================
+
+Every crossing of the design is given in the following table. The bound is
+the constraint that the routed design must meet on the data path between the
+source register and the first destination register. Gray pointers and
+counters can change in every source cycle, so their bits are bounded by the
+shorter of the two periods. Held data is loaded before its toggle changes and
+is read at least two destination cycles after the toggle is seen, so one
+destination period is enough. A two-flop synchronizer needs its input path
+under one destination period.
+
+====  ========================================  ==============  ==============  ====================  ==================
+No.   Signal (module)                           From            To              Circuit               Bound
+====  ========================================  ==============  ==============  ====================  ==================
+1     RX FIFO published write pointer, 10 bits  ``rx_clk[p]``   ``core_clk``    Gray, two flops a     skew < 8.0 ns
+      (``frame_fifo``)                                                          bit
+2     RX FIFO read pointer, 10 bits             ``core_clk``    ``rx_clk[p]``   Gray, two flops a     skew < 8.0 ns
+                                                                                bit
+3     RX FIFO storage, 512 x 36                 ``rx_clk[p]``   ``core_clk``    dual-clock EBR        no fabric path
+4     TX FIFO published write pointer, 10 bits  ``core_clk``    ``tx_clk``      Gray, two flops a     skew < 8.0 ns
+                                                                                bit
+5     TX FIFO read pointer, 10 bits             ``tx_clk``      ``core_clk``    Gray, two flops a     skew < 8.0 ns
+                                                                                bit
+6     TX FIFO storage, 512 x 36                 ``core_clk``    ``tx_clk``      dual-clock EBR        no fabric path
+7     port reset into the RX FIFO write side    ``core_clk``    ``rx_clk[p]``   reset synchronizer,   release < 8.0 ns
+      and RX MAC (``mac_reset_sync``)                                           2 flops
+8     port reset into the TX FIFO read side     ``core_clk``    ``tx_clk``      reset synchronizer,   release < 8.0 ns
+      and TX MAC                                                                2 flops
+9     PAUSE request toggle (``mac_port``)       ``rx_clk[p]``   ``tx_clk``      toggle, two flops     < 8.0 ns
+10    PAUSE quanta, 16 bits                     ``rx_clk[p]``   ``tx_clk``      held data             < 8.0 ns
+11    PAUSE acknowledge toggle                  ``tx_clk``      ``rx_clk[p]``   toggle, two flops     < 8.0 ns
+12    MAC statistics, five 8-bit counters       ``rx_clk[p]``   ``core_clk``    Gray +1, two flops a  skew < 8.0 ns
+                                                                                bit
+13    receive clock divider toggle              ``rx_clk[p]``   ``core_clk``    toggle, two flops     < 10.67 ns
+14    TX frame toggle                           ``tx_clk``      ``core_clk``    toggle, two flops     < 10.67 ns
+15    statistics reset                          ``core_clk``    ``rx_clk[p]``   reset synchronizer,   release < 8.0 ns
+                                                                                2 flops
+16    bridge request toggle (``reg_bus``)       ``reg_clk``     ``core_clk``    toggle, two flops     < 10.67 ns
+17    bridge write flag, address and data, 49   ``reg_clk``     ``core_clk``    held data             < 10.67 ns
+      bits
+18    bridge acknowledge toggle                 ``core_clk``    ``reg_clk``     toggle, two flops     < 20 ns
+19    bridge read data, 32 bits                 ``core_clk``    ``reg_clk``     held data             < 20 ns
+20    core reset, core ready, core interrupt    ``core_clk``    ``reg_clk``     levels, two flops     < 20 ns
+21    ``rx_alive[7:0]``, ``port_down[7:0]``     ``core_clk``    ``reg_clk``     levels, two flops     < 20 ns
+22    ``rx_toggle[7:0]``, ``tx_active[7:0]``    ``core_clk``    ``reg_clk``     toggles, two flops    < 20 ns
+      (``led_driver``)
+23    ``port_enable[7:0]``, ``phy_link[7:0]``   ``reg_clk``     ``core_clk``    levels, two flops     < 10.67 ns
+      (``clock_reset``)
+24    ``core_hold``                             ``reg_clk``     ``core_clk``    reset synchronizer,   release < 10.67 ns
+                                                                                3 flops
+25    board reset, PLL lock                     pin, PLL        ``reg_clk``,    reset synchronizers,  release < one period
+                                                                ``core_clk``    3 flops
+26    ``spi_sck``, ``spi_cs_n``, ``spi_mosi``   pin             ``reg_clk``     two flops, SCK three  section 10.3
+27    ``mdio[1:0]``                             pin             ``reg_clk``     two flops             section 10.4
+====  ========================================  ==============  ==============  ====================  ==================
+
+The bits of each level bus in rows 20 to 23 are independent, so they may be
+seen one cycle apart. The LED toggles of row 22 may merge, which only shortens
+the activity count. A script that reads these bounds from the routed design
+does not exist yet.
+
+10 External timing budgets
+==========================
+
+10.1 RGMII receive
+------------------
+
+The PHY drives RXD and RX_CTL with its internal clock delay on. The receive
+budget for one edge of RXC, in ns at the FPGA pins, is given in the following
+table. Figures marked assumed are not taken from a stored data sheet.
+
+=============================================================  ==============  ===========================
+Item                                                           Value (ns)      Source
+=============================================================  ==============  ===========================
+RXC period, data on both edges                                 8.0, UI 4.0     RGMII v2.0
+data valid before the RXC edge at the PHY (TsetupT)            1.2 min         RGMII v2.0, timing specifics
+data valid after the RXC edge at the PHY (TholdT)              1.2 min         RGMII v2.0, timing specifics
+board skew of RXD and RX_CTL against RXC                       ±0.1            assumed
+data valid window at the FPGA pins                             -1.1 to +1.1    derived
+RXC pad through the PCLKT input and primary clock network to   2.6 to 3.6      assumed
+the IDDRX1F
+RXD pad to the IDDRX1F without a delay cell                    0.5 to 0.8      assumed
+IDDRX1F setup and hold                                         0.1 and 0.3     assumed
+data delay needed at the IDDRX1F inputs                        2.3 to 2.8      derived
+=============================================================  ==============  ===========================
+
+The IDDRX1F needs its data stable from 2.5 to 3.9 ns after the RXC edge at the
+pins, because the clock reaches it through the primary clock network. Without
+a delay on the data the window at the cell ends 1.6 ns after the pin edge at
+the earliest, so the capture would fail on hold by 2.3 ns. RXD and RX_CTL
+therefore need a fixed input delay that matches the clock insertion delay (a
+DELAYG in its SCLK centered mode). With its variation included it must lie
+between 2.3 and 2.8 ns, which leaves 0.5 ns for the delay element itself. The
+method follows the ECP5 and ECP5-5G High-Speed I/O Interface technical note,
+in its section on timing analysis of generic DDR interfaces, and the assumed
+figures must be replaced by the generic DDRX1 receive figures of the ECP5 and
+ECP5-5G Family Data Sheet, section External Switching Characteristics, before
+sign-off.
+
+10.2 RGMII transmit
+-------------------
+
+TXC leaves through an ODDRX1F with D0 = 1 and D1 = 0, in the same DQ group as
+its TXD and TX_CTL and from the same ``tx_clk``, so the rising TXC edge leaves
+with the low nibble and TX_EN. The PHY adds its internal clock delay and then
+needs TsetupR and TholdR of 1.0 ns at its flops (RGMII v2.0), which it
+guarantees for inputs within TskewT. The transmit budget is given in the
+following table.
+
+=============================================================  ==============  ===========================
+Item                                                           Value (ns)      Source
+=============================================================  ==============  ===========================
+TXC period, data on both edges                                 8.0, UI 4.0     RGMII v2.0
+allowed data to clock skew at the PHY pins, edge-aligned       ±0.5            RGMII v2.0, timing specifics
+transmitter (TskewT)
+skew of TXD and TX_CTL against TXC leaving the ODDRX1F cells   ±0.25           assumed
+of one port (aligned DDRX1 transmit, tDIA and tDIB)
+board skew of TXD and TX_CTL against TXC                       ±0.1            assumed
+skew at the PHY pins                                           ±0.35           derived
+margin                                                         0.15            derived
+=============================================================  ==============  ===========================
+
+10.3 SPI
+--------
+
+SCK, CS_N and MOSI are sampled in ``reg_clk`` (20 ns). A rising SCK edge is
+acted on 40 to 60 ns after it reaches the pins. MISO for bit n + 1 is launched
+on the detected rising edge that samples bit n, and MOSI is taken from the
+sample one ``reg_clk`` cycle older than the SCK sample that shows the edge.
+The budget at 12.5 MHz is given in the following table.
+
+=============================================================  ==============  ===========================
+Item                                                           Value (ns)      Source
+=============================================================  ==============  ===========================
+SCK period                                                     80              12.5 MHz maximum
+SCK high and low time                                          36 min          assumed (45 % duty)
+skew between the SCK, CS_N and MOSI input paths                ±1              assumed
+detected SCK rising edge after the pin edge                    40 to 60        two flops and edge register
+``reg_clk`` edge to MISO at the pad                            3 to 7          assumed
+board delay                                                    1               assumed
+MISO change at the host after the SCK rising edge              44 to 68        40 + 3 + 1, 60 + 7 + 1
+host MISO setup and hold                                       5 and 5         assumed
+MISO setup margin at the next rising edge                      7               80 - 68 - 5
+MISO hold margin                                               39              44 - 5
+MOSI sampling window at the pins, around the SCK rising edge   -21 to +1       derived
+host MOSI change after the SCK falling edge                    0 to 10         assumed
+MOSI setup margin                                              5               36 - 10 - 21
+MOSI hold margin                                               35              36 - 1
+=============================================================  ==============  ===========================
+
+A read is issued on the detected edge of the last address bit and its data
+must be loaded by the detected edge of the last dummy bit, eight SCK periods
+(640 ns) later. The longest bridged read measured in the host unit testbench
+takes 160 ns. A read that is still missing then is sent as 0 and sets
+IRQ_STATUS.BUS_ERROR. The requirements on the host are given in
+``doc/interface.rst``.
+
+10.4 MDIO
+---------
+
+MDC runs continuously at 2.5 MHz, 200 ns high and 200 ns low, on both buses.
+The MDIO budget is given in the following table.
+
+=============================================================  ==============  ===========================
+Item                                                           Value (ns)      Source
+=============================================================  ==============  ===========================
+MDIO driven low or released after MDC falls (one ``reg_clk``)  20              design
+skew between the MDC and MDIO output paths and the board       ±5              assumed
+rise of a released line to VIH (1.5 kohm, 50 pF)               90              assumed
+setup at the PHY, driven or released bit                       175 or 85       against 10, IEEE 802.3
+                                                                               clause 22
+hold at the PHY after MDC rises                                215             against 10, clause 22
+PHY read data valid after its MDC rising edge                  300 max         IEEE 802.3 clause 22
+pad sample before the next MDC rising edge at the pin          25              one ``reg_clk`` cycle and
+                                                                               the MDC output delay
+read setup margin                                              73              400 - 25 - 300 - 2 (board)
+read hold margin                                               25              PHY hold 0 min
+=============================================================  ==============  ===========================
+
+A frame occupies 66 MDC periods (26.4 us). A read whose turnaround bit is not
+driven low by a PHY returns 0xFFFF and, in a poll, counts as no link.
+
+11 Cell ownership protocol
+==========================
+
+The full protocol, its Murphi models (``murphi/cell_messages.m`` for the
+messages, ``murphi/ft_pipeline.m`` for the frame-table and free-list pipeline)
+and what they leave out are given in ``doc/cell_protocol.rst``. ``make model``
+runs both, and also variants without the engine wait, without the bypass and
+without the anchor, each of which must fail. The rules that verification
+checks are these:
+
+1. Every payload cell is at any time in exactly one of these states: in free
+   list 0 or 1 (its anchor included), in the allocation prefetch FIFO, owned
+   by the writer or admission until its frame is committed or freed, part of
+   a committed frame, or lost. The states add up to 2,048 cells.
+2. A pop never returns an anchor. An appended chain becomes free only in the
+   cycle after its link write, and a chain is appended with exactly one link
+   write.
+3. The copy count of a frame is written before any copy of the frame is
+   requested. Each retire decrements it once, a retire or commit on a head
+   with an update in flight takes the count from the newest pending write,
+   and the release that brings it to zero frees the chain (good frame) or
+   reports its cells lost (bad frame). No chain is freed twice.
+4. A frame that ended with ``END_NO_CELL`` or ``END_ABORT``, or has no
+   admitted copy, is freed by admission with one link write and never reaches
+   the frame table.
+5. A headroom cell is reserved at admission, taken by the engine, owned by
+   its queue, then by the walker from pop to retire, and then returned to
+   the engine. The reader returns it in the cycle in which the retire lowers
+   the held count at admission, and the engine takes a cell at least five
+   cycles after the decision that reserved it. An engine that finds its free
+   list empty holds ``copy_ready`` low until a cell returns. A side never
+   holds more than 256 copies, and at idle its engine's free list holds all
+   256 headroom cells.
+6. A retire follows the copy's last payload read and no pending link lookup.
+   A drained copy is retired without reads and returns its headroom cell the
+   same way.
+7. A free list whose pop meets an uncorrectable link word is retired and not
+   used again until the next core reset, which rebuilds both lists.
+
+At idle, after every copy has been retired and with no uncorrectable error
+since the last core reset, FREE_COUNT equals its value after that reset, and
+every HR_STATE and PORT_STATE shows no held copy and no held cell.

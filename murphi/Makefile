@@ -1,0 +1,112 @@
+# =============================================================================
+# Makefile : rumur runs of the cell ownership models
+# =============================================================================
+
+BUILD       ?= $(abspath ../build/murphi)
+RUMUR       ?= rumur
+CC          ?= cc
+LIMIT       ?= 300
+
+RUMUR_FLAGS := --threads 2 --pack-state off --deadlock-detection stuttering
+MODEL_CFLAGS := -O2 -mcx16
+
+.PHONY: all model check-tools clean FORCE
+.DELETE_ON_ERROR:
+
+all: model
+
+model: check-tools $(BUILD)/cell_messages.pass $(BUILD)/ft_pipeline.pass \
+       $(BUILD)/cell_messages_engine_no_wait.fail \
+       $(BUILD)/ft_pipeline_no_bypass.fail \
+       $(BUILD)/ft_pipeline_no_bypass_gap.fail \
+       $(BUILD)/ft_pipeline_no_anchor.fail
+	@echo "model: all models pass and all bad variants fail"
+	@grep -H "states, " $(BUILD)/*.log
+
+check-tools:
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt package rumur)"; exit 1; }
+	@command -v timeout > /dev/null || { echo "model: timeout not found"; exit 1; }
+
+$(BUILD):
+	mkdir -p $@
+
+# -----------------------------------------------------------------------------
+# Build and run one model: $(1) name, $(2) source
+# -----------------------------------------------------------------------------
+
+define compile
+	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$(1).c $(2)
+	$(CC) $(MODEL_CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+endef
+
+# A timeout, a crash or a missing summary fails the run.
+define expect_pass
+	rm -f $@
+	$(call compile,$(1),$(2))
+	status=0; timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$(1): cut off after $(LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "$(1): verifier exit $$status"; tail -40 $(BUILD)/$(1).log; exit 1; fi; \
+	grep -q "No error found" $(BUILD)/$(1).log || { echo "$(1): no 'No error found'"; exit 1; }; \
+	grep -q "states, .* rules fired" $(BUILD)/$(1).log || { echo "$(1): no state count"; exit 1; }
+	@echo "$(1): pass"
+	@touch $@
+endef
+
+# A bad variant must stop with the expected error, and within the limit.
+define expect_fail
+	rm -f $@
+	$(call compile,$(1),$(2))
+	status=0; timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$(1): cut off after $(LIMIT) s"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "$(1): bad variant passed"; exit 1; fi; \
+	grep -q "error(s) found" $(BUILD)/$(1).log || { echo "$(1): verifier failed without a counterexample"; exit 1; }; \
+	grep -q $(3) $(BUILD)/$(1).log || { echo "$(1): counterexample is not the expected one"; exit 1; }
+	@echo "$(1): counterexample found as expected"
+	@touch $@
+endef
+
+# Make a variant by rewriting constants; fails if a constant is not found.
+define variant
+	cp $(2) $(BUILD)/$(1).m
+	for edit in $(3); do \
+	  name=$${edit%%=*}; value=$${edit#*=}; \
+	  grep -q "^  $$name *: " $(BUILD)/$(1).m || { echo "$(1): constant $$name not found"; exit 1; }; \
+	  sed -i "s/^\(  $$name *: *\)[^;]*;/\1$$value;/" $(BUILD)/$(1).m; \
+	  grep -q "^  $$name *: *$$value;" $(BUILD)/$(1).m || { echo "$(1): $$name not set"; exit 1; }; \
+	done
+endef
+
+# -----------------------------------------------------------------------------
+# Models
+# -----------------------------------------------------------------------------
+
+$(BUILD)/cell_messages.pass: cell_messages.m FORCE | $(BUILD)
+	$(call expect_pass,cell_messages,cell_messages.m)
+
+$(BUILD)/ft_pipeline.pass: ft_pipeline.m FORCE | $(BUILD)
+	$(call expect_pass,ft_pipeline,ft_pipeline.m)
+
+# -----------------------------------------------------------------------------
+# Bad variants
+# -----------------------------------------------------------------------------
+
+$(BUILD)/cell_messages_engine_no_wait.fail: cell_messages.m FORCE | $(BUILD)
+	$(call variant,cell_messages_engine_no_wait,cell_messages.m,ENGINE_WAITS=false)
+	$(call expect_fail,cell_messages_engine_no_wait,$(BUILD)/cell_messages_engine_no_wait.m,"engine met an empty headroom pool")
+
+$(BUILD)/ft_pipeline_no_bypass.fail: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_no_bypass,ft_pipeline.m,BYPASS=false)
+	$(call expect_fail,ft_pipeline_no_bypass,$(BUILD)/ft_pipeline_no_bypass.m,"release on a head whose count is 0")
+
+$(BUILD)/ft_pipeline_no_bypass_gap.fail: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_no_bypass_gap,ft_pipeline.m,BYPASS=false RELEASE_GAP=3)
+	$(call expect_fail,ft_pipeline_no_bypass_gap,$(BUILD)/ft_pipeline_no_bypass_gap.m,"count lost")
+
+$(BUILD)/ft_pipeline_no_anchor.fail: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_no_anchor,ft_pipeline.m,ANCHOR=false)
+	$(call expect_fail,ft_pipeline_no_anchor,$(BUILD)/ft_pipeline_no_anchor.m,'invariant "free lists whole" failed')
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,606 @@
+-- =============================================================================
+-- ft_pipeline.m : cycle model of frame-table and free-list updates
+-- =============================================================================
+
+const
+  CELLS        : 6;
+  FRAMES       : 2;
+  MAX_LEN      : 2;
+  MAX_COPIES   : 3;
+  PREFETCH     : 2;
+  APPEND_DEPTH : 2;
+  BAD_RELEASES : 1;
+
+  -- cycles from a commit to the first release of its frame; 0 leaves them free
+  RELEASE_GAP  : 0;
+
+  -- design switches, both true in the design
+  BYPASS       : true;
+  ANCHOR       : true;
+
+type
+  cell_t    : scalarset(CELLS);
+  list_t    : 0..1;
+  frame_t   : 0..FRAMES-1;
+  count_t   : 0..7;
+  cells_t   : 0..CELLS;
+  len_t     : 1..MAX_LEN;
+  copies_t  : 1..MAX_COPIES;
+
+  ft_word_t : record
+    count : count_t;
+    tail  : cell_t;
+    bad   : boolean;
+  end;
+
+  op_kind_t : enum { COMMIT, RELEASE };
+  op_t : record
+    kind   : op_kind_t;
+    head   : cell_t;
+    tail   : cell_t;
+    count  : copies_t;
+    ncells : len_t;
+    bad    : boolean;
+    expect : count_t;
+  end;
+
+  read_stage_t : record
+    valid : boolean;
+    op    : op_t;
+    data  : ft_word_t;
+  end;
+
+  write_stage_t : record
+    valid : boolean;
+    head  : cell_t;
+    value : ft_word_t;
+  end;
+
+  free_list_t : record
+    head      : cell_t;
+    tail      : cell_t;
+    count     : cells_t;
+    pop_busy  : boolean;
+    pop_age   : 0..1;
+    pop_value : cell_t;
+  end;
+
+  chain_t : record
+    head   : cell_t;
+    tail   : cell_t;
+    ncells : len_t;
+  end;
+
+  owner_kind_t : enum { FREE, PREFETCHED, FRAME, RELEASED, LOST };
+  owner_t : record
+    kind : owner_kind_t;
+    list : list_t;
+    head : cell_t;
+  end;
+
+  frame_phase_t : enum { F_IDLE, F_BUILD, F_LIVE };
+  frame_state_t : record
+    phase  : frame_phase_t;
+    head   : cell_t;
+    tail   : cell_t;
+    ncells : len_t;
+    copies : 0..MAX_COPIES;
+    age    : 0..3;
+  end;
+
+var
+  -- frame-table pipeline
+  ftram    : array[cell_t] of ft_word_t;
+  s1       : read_stage_t;
+  s2       : read_stage_t;
+  s3       : write_stage_t;
+  w1       : write_stage_t;
+  w2       : write_stage_t;
+
+  -- link RAM and free lists
+  link     : array[cell_t] of cell_t;
+  lists    : array[list_t] of free_list_t;
+  turn     : list_t;
+  prefetch : array[0..PREFETCH-1] of cell_t;
+  prefetch_n : 0..PREFETCH;
+  appends  : array[0..APPEND_DEPTH-1] of chain_t;
+  appends_n : 0..APPEND_DEPTH;
+  lost     : cells_t;
+
+  -- environment: writers, admission and walkers as frame slots
+  frames   : array[frame_t] of frame_state_t;
+  bad_left : 0..BAD_RELEASES;
+
+  -- ghost ownership
+  owner    : array[cell_t] of owner_t;
+
+-- =============================================================================
+-- Helpers
+-- =============================================================================
+
+procedure set_owner(c : cell_t; k : owner_kind_t);
+begin
+  undefine owner[c];
+  owner[c].kind := k;
+end;
+
+procedure set_frame(c : cell_t; head : cell_t; k : owner_kind_t);
+begin
+  undefine owner[c];
+  owner[c].kind := k;
+  owner[c].head := head;
+end;
+
+-- walk a closed chain, move it from one owner state to another
+procedure move_chain(head : cell_t; tail : cell_t; n : len_t;
+                     src : owner_kind_t; dst : owner_kind_t; j : list_t);
+var c : cell_t;
+var next : cell_t;
+begin
+  c := head;
+  for i := 1 to n do
+    if owner[c].kind != src then
+      error "double free: chain cell not owned by its frame";
+    elsif owner[c].head != head then
+      error "double free: chain cell owned by another frame";
+    end;
+    if i < n then
+      if isundefined(link[c]) then
+        error "chain broken: unwritten link inside a frame";
+      end;
+      next := link[c];
+    end;
+    if dst = FREE then
+      undefine owner[c];
+      owner[c].kind := FREE;
+      owner[c].list := j;
+    elsif dst = FRAME | dst = RELEASED then
+      set_frame(c, head, dst);
+    else
+      set_owner(c, dst);
+    end;
+    if i < n then
+      c := next;
+    else
+      if c != tail then
+        error "chain does not end at its tail";
+      end;
+    end;
+  end;
+end;
+
+function list_whole(j : list_t) : boolean;
+var c : cell_t;
+var n : cells_t;
+begin
+  alias l : lists[j] do
+    n := 0;
+    for x : cell_t do
+      if owner[x].kind = FREE then
+        if owner[x].list = j then n := n + 1; end;
+      end;
+    end;
+    if n != l.count then return false; end;
+    if l.count = 0 then return true; end;
+    if l.pop_busy then
+      if isundefined(l.pop_value) then return false; end;
+      c := l.pop_value;
+    else
+      c := l.head;
+    end;
+    for k := 1 to l.count do
+      if owner[c].kind != FREE then return false; end;
+      if owner[c].list != j then return false; end;
+      if k < l.count then
+        if isundefined(link[c]) then return false; end;
+        c := link[c];
+      end;
+    end;
+    if c != l.tail then return false; end;
+    return isundefined(link[c]);
+  end;
+end;
+
+function cells_held() : cells_t;
+var n : cells_t;
+begin
+  n := 0;
+  for c : cell_t do
+    if owner[c].kind = FRAME | owner[c].kind = RELEASED then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function can_pop(j : list_t) : boolean;
+begin
+  if lists[j].pop_busy then return false; end;
+  if ANCHOR then
+    return lists[j].count >= 2;
+  else
+    return lists[j].count >= 1;
+  end;
+end;
+
+function quiescent() : boolean;
+begin
+  return !s1.valid & !s2.valid & !s3.valid & appends_n = 0
+       & !lists[0].pop_busy & !lists[1].pop_busy
+       & (forall f : frame_t do frames[f].phase = F_IDLE end);
+end;
+
+-- newest pending write of this head, else the RAM data
+procedure s2_old(var v : ft_word_t);
+begin
+  v := s2.data;
+  if BYPASS then
+    if w2.valid then
+      if w2.head = s2.op.head then v := w2.value; end;
+    end;
+    if w1.valid then
+      if w1.head = s2.op.head then v := w1.value; end;
+    end;
+    if s3.valid then
+      if s3.head = s2.op.head then v := s3.value; end;
+    end;
+  end;
+end;
+
+-- =============================================================================
+-- Start: half the cells in each list, tables idle
+-- =============================================================================
+
+startstate
+var j : list_t;
+begin
+  undefine ftram;
+  for c : cell_t do
+    ftram[c].count := 0;
+  end;
+  undefine s1; s1.valid := false;
+  undefine s2; s2.valid := false;
+  undefine s3; s3.valid := false;
+  undefine w1; w1.valid := false;
+  undefine w2; w2.valid := false;
+
+  undefine link;
+  undefine lists;
+  undefine owner;
+  for l : list_t do
+    lists[l].count := 0;
+    lists[l].pop_busy := false;
+  end;
+  for c : cell_t do
+    if lists[0].count < CELLS / 2 then j := 0; else j := 1; end;
+    owner[c].kind := FREE;
+    owner[c].list := j;
+    if lists[j].count = 0 then
+      lists[j].head := c;
+    else
+      link[lists[j].tail] := c;
+    end;
+    lists[j].tail := c;
+    lists[j].count := lists[j].count + 1;
+  end;
+  turn := 0;
+  undefine prefetch;
+  prefetch_n := 0;
+  undefine appends;
+  appends_n := 0;
+  lost := 0;
+
+  undefine frames;
+  for f : frame_t do
+    frames[f].phase := F_IDLE;
+  end;
+  bad_left := BAD_RELEASES;
+end;
+
+-- =============================================================================
+-- One clock cycle
+-- =============================================================================
+
+-- op: 0 idle, 1 COMMIT, 2 RELEASE; take: 0 none, else frame take-1 gets a
+-- cell; free: 0 none, else frame free-1 is aborted and its chain freed.
+ruleset op : 0..2; f : frame_t; copies : copies_t; bad : boolean;
+        take : 0..FRAMES; free : 0..FRAMES do
+rule "cycle"
+  -- op port
+  (op = 0 -> (f = 0 & copies = 1 & !bad))
+  & (op = 1 -> (frames[f].phase = F_BUILD & !bad & take != f + 1 & free = 0))
+  & (op = 2 -> (frames[f].phase = F_LIVE & copies = 1 & (!bad | bad_left > 0)
+                & (RELEASE_GAP = 0 | frames[f].age >= RELEASE_GAP)))
+  -- allocation port
+  & (take != 0 ->
+       (prefetch_n > 0
+        & (frames[take - 1].phase = F_IDLE
+           | (frames[take - 1].phase = F_BUILD & frames[take - 1].ncells < MAX_LEN))))
+  -- chain free from admission; ready is low while a release is in S2
+  & (free != 0 ->
+       (frames[free - 1].phase = F_BUILD & take != free
+        & appends_n < APPEND_DEPTH & !(s2.valid & s2.op.kind = RELEASE)))
+==>
+var old : ft_word_t;
+var new : ft_word_t;
+var emit : boolean;
+var emitted : chain_t;
+var in_op : op_t;
+var in_valid : boolean;
+var read_data : ft_word_t;
+var link_write : boolean;
+var link_cell : cell_t;
+var link_next : cell_t;
+var c : cell_t;
+var j : list_t;
+var pop_list : list_t;
+var pop_issue : boolean;
+var a : chain_t;
+var start_count : array[list_t] of cells_t;
+begin
+  for l : list_t do
+    start_count[l] := lists[l].count;
+  end;
+
+  -- age of live frames, for RELEASE_GAP only
+  for g : frame_t do
+    if RELEASE_GAP > 0 & frames[g].phase = F_LIVE then
+      if frames[g].age < RELEASE_GAP then frames[g].age := frames[g].age + 1; end;
+    end;
+  end;
+
+  -- S0: op from admission or the retire bus
+  in_valid := op != 0;
+  undefine in_op;
+  if op = 1 then
+    alias fr : frames[f] do
+      in_op.kind   := COMMIT;
+      in_op.head   := fr.head;
+      in_op.tail   := fr.tail;
+      in_op.count  := copies;
+      in_op.expect := copies;
+      move_chain(fr.head, fr.tail, fr.ncells, FRAME, FRAME, 0);
+      fr.phase  := F_LIVE;
+      fr.copies := copies;
+      if RELEASE_GAP > 0 then fr.age := 0; end;
+    end;
+  elsif op = 2 then
+    alias fr : frames[f] do
+      in_op.kind   := RELEASE;
+      in_op.head   := fr.head;
+      in_op.ncells := fr.ncells;
+      in_op.bad    := bad;
+      in_op.expect := fr.copies - 1;
+      if bad then bad_left := bad_left - 1; end;
+      fr.copies := fr.copies - 1;
+      if fr.copies = 0 then
+        undefine fr;
+        fr.phase := F_IDLE;
+      end;
+    end;
+  end;
+
+  -- S2: check and compute with bypass
+  emit := false;
+  undefine emitted;
+  undefine new;
+  if s2.valid then
+    s2_old(old);
+    if s2.op.kind = COMMIT then
+      if old.count != 0 then
+        error "commit on a head whose count is not 0";
+      end;
+      new.count := s2.op.count;
+      new.tail  := s2.op.tail;
+      new.bad   := false;
+    else
+      if old.count = 0 then
+        error "release on a head whose count is 0";
+      end;
+      new.count := old.count - 1;
+      new.tail  := old.tail;
+      new.bad   := old.bad | s2.op.bad;
+    end;
+    if new.count != s2.op.expect then
+      error "count lost: frame-table count differs from outstanding copies";
+    end;
+    if s2.op.kind = RELEASE & new.count = 0 then
+      if new.bad then
+        move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, LOST, 0);
+        lost := lost + s2.op.ncells;
+      else
+        emit := true;
+        emitted.head   := s2.op.head;
+        emitted.tail   := new.tail;
+        emitted.ncells := s2.op.ncells;
+        move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, RELEASED, 0);
+      end;
+      undefine new.tail;
+      undefine new.bad;
+    end;
+  end;
+
+  -- link RAM write port: writer link first, then an append
+  link_write := false;
+  undefine link_cell;
+  undefine link_next;
+  undefine c;
+  if take != 0 then
+    c := prefetch[0];
+    for i := 0 to PREFETCH - 1 do
+      if i + 1 < prefetch_n then prefetch[i] := prefetch[i + 1]; else undefine prefetch[i]; end;
+    end;
+    prefetch_n := prefetch_n - 1;
+    if owner[c].kind != PREFETCHED then
+      error "writer took a cell that the prefetch FIFO does not own";
+    end;
+    alias fr : frames[take - 1] do
+      if fr.phase = F_IDLE then
+        fr.phase := F_BUILD;
+        fr.head := c;
+        fr.tail := c;
+        fr.ncells := 1;
+      else
+        if owner[fr.tail].kind != FRAME | owner[fr.tail].head != fr.head then
+          error "link write on a cell the writer does not own";
+        end;
+        link_write := true;
+        link_cell := fr.tail;
+        link_next := c;
+        fr.tail := c;
+        fr.ncells := fr.ncells + 1;
+      end;
+      set_frame(c, fr.head, FRAME);
+    end;
+  end;
+
+  -- free-list pop, sampled before this cycle's link write
+  pop_issue := false;
+  undefine pop_list;
+  if prefetch_n < PREFETCH then
+    if can_pop(turn) then
+      pop_issue := true;
+      pop_list := turn;
+    elsif can_pop(1 - turn) then
+      pop_issue := true;
+      pop_list := 1 - turn;
+    end;
+  end;
+
+  -- pop returns: head takes the word read three cycles earlier
+  for l : list_t do
+    alias fl : lists[l] do
+      if fl.pop_busy then
+        if fl.pop_age = 1 then
+          if isundefined(fl.pop_value) then
+            error "free-list head taken from a link word that was never written";
+          end;
+          fl.head := fl.pop_value;
+          undefine fl.pop_value;
+          undefine fl.pop_age;
+          fl.pop_busy := false;
+        else
+          fl.pop_age := 1;
+        end;
+      end;
+    end;
+  end;
+
+  if pop_issue then
+    alias fl : lists[pop_list] do
+      c := fl.head;
+      if owner[c].kind != FREE | owner[c].list != pop_list then
+        error "pop of a cell that its list does not own";
+      end;
+      if isundefined(link[c]) then
+        undefine fl.pop_value;
+      else
+        fl.pop_value := link[c];
+      end;
+      undefine link[c];
+      fl.pop_busy := true;
+      fl.pop_age := 0;
+      fl.count := fl.count - 1;
+      set_owner(c, PREFETCHED);
+      prefetch[prefetch_n] := c;
+      prefetch_n := prefetch_n + 1;
+      turn := 1 - pop_list;
+    end;
+  end;
+
+  if link_write then
+    if !isundefined(link[link_cell]) then
+      error "link write on a cell whose link is already set";
+    end;
+    link[link_cell] := link_next;
+  elsif appends_n > 0 then
+    -- appended cells count as free from the next cycle
+    a := appends[0];
+    for i := 0 to APPEND_DEPTH - 1 do
+      if i + 1 < APPEND_DEPTH then appends[i] := appends[i + 1]; else undefine appends[i]; end;
+    end;
+    appends_n := appends_n - 1;
+    if start_count[0] <= start_count[1] then j := 0; else j := 1; end;
+    move_chain(a.head, a.tail, a.ncells, RELEASED, FREE, j);
+    if !ANCHOR & start_count[j] = 0 then
+      lists[j].head := a.head;
+    else
+      if !isundefined(link[lists[j].tail]) then
+        error "append to a list tail whose link is already set";
+      end;
+      link[lists[j].tail] := a.head;
+    end;
+    lists[j].tail := a.tail;
+    lists[j].count := lists[j].count + a.ncells;
+  end;
+
+  -- append queue input: a last release first, then a chain free
+  if emit then
+    if appends_n = APPEND_DEPTH then
+      error "append queue overflow";
+    end;
+    appends[appends_n] := emitted;
+    appends_n := appends_n + 1;
+  end;
+  if free != 0 then
+    alias fr : frames[free - 1] do
+      move_chain(fr.head, fr.tail, fr.ncells, FRAME, RELEASED, 0);
+      appends[appends_n].head   := fr.head;
+      appends[appends_n].tail   := fr.tail;
+      appends[appends_n].ncells := fr.ncells;
+      appends_n := appends_n + 1;
+      undefine fr;
+      fr.phase := F_IDLE;
+    end;
+  end;
+
+  -- frame-table RAM: read sampled before this edge's write
+  if in_valid then
+    read_data := ftram[in_op.head];
+  else
+    undefine read_data;
+  end;
+  if s3.valid then
+    ftram[s3.head] := s3.value;
+  end;
+
+  -- pipeline registers
+  w2 := w1;
+  w1 := s3;
+  if s2.valid then
+    s3.valid := true;
+    s3.head  := s2.op.head;
+    s3.value := new;
+  else
+    undefine s3;
+    s3.valid := false;
+  end;
+  s2 := s1;
+  if in_valid then
+    s1.valid := true;
+    s1.op    := in_op;
+    s1.data  := read_data;
+  else
+    undefine s1;
+    s1.valid := false;
+  end;
+end;
+end;
+
+-- =============================================================================
+-- Properties
+-- =============================================================================
+
+invariant "free lists whole"
+  list_whole(0) & list_whole(1);
+
+invariant "every cell accounted"
+  lists[0].count + lists[1].count + prefetch_n + lost + cells_held() = CELLS;
+
+invariant "no leak at quiescence"
+  quiescent() ->
+    (forall c : cell_t do
+       owner[c].kind = FREE | owner[c].kind = PREFETCHED | owner[c].kind = LOST
+     end)
+    & (forall c : cell_t do ftram[c].count = 0 end);
+
+liveness "quiescence reachable"
+  quiescent();

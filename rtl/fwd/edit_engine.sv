@@ -77,7 +77,11 @@ module edit_engine
   // The rule read waits out a host access: a host read takes the read port,
   // and the EBR returns undefined data on a read of the address that its
   // other port writes.
-  assign issue      = todo != '0 && !rule_we && !rule_re;
+  // A copy issues only against a headroom cell that no earlier copy holds,
+  // because admission can count a retired copy's cell before it is back here.
+  logic [HCELL_W:0] cells_unpromised;
+
+  assign issue      = todo != '0 && !rule_we && !rule_re && cells_unpromised != '0;
   assign copy_ready = !rst && (todo == '0 || (issue && (todo & ~next_bit) == '0));
 
   fields_t incoming;
@@ -106,6 +110,13 @@ module edit_engine
     incoming.length    = copy.length;
     incoming.ncells    = copy.ncells;
     incoming.tclass    = copy.tclass;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      cells_unpromised <= (HCELL_W+1)'(HR_CELLS);
+    else
+      cells_unpromised <= cells_unpromised + (HCELL_W+1)'(hfree_valid) - (HCELL_W+1)'(issue);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -243,7 +254,8 @@ module edit_engine
     endcase
 
     // TTL and checksum, one's-complement sums with end-around carry
-    ttl_active   = b_rule.ttl_dec && b_fields.ipv4;
+    // A rule rewritten after admission must not wrap a TTL that admission let through
+    ttl_active   = b_rule.ttl_dec && b_fields.ipv4 && b_fields.ip[3] >= 8'd2;
     ttl_word_new = {b_fields.ip[3] - 8'd1, b_fields.ip[2]};
     sum_b        = {1'b0, b_fold} + {1'b0, ttl_word_new};
     checksum_new = ~(sum_b[15:0] + 16'(sum_b[16]));

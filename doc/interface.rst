@@ -204,6 +204,7 @@ k    Name             Counts
 15   DROP_LIMIT       copies refused by the payload-cell limit
 16   DROP_QUOTA       copies refused by the headroom quota or pool
 17   DRAINED          queued copies released by a port-down drain
+18   TX_FLUSHED       copies retired for sending but discarded by a port reset before the TX FIFO
 ===  ===============  ===========================================================
 
 The global counters are given in the following table.

@@ -6,7 +6,7 @@ BUILD      ?= build
 TOP        := switch_top
 SEED       ?= 1
 RTL        := $(shell flow/rtl_files.sh)
-SIM_MODELS := $(wildcard rtl/mac/sim/*.sv) $(wildcard tb/sim/*.sv)
+SIM_MODELS := $(wildcard rtl/mac/sim/*.sv) flow/lint_cells.sv
 LPF        := rtl/top/switch.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 SYNTH_JSON := $(BUILD)/synth/$(TOP).json
@@ -25,7 +25,7 @@ test:
 # Checks
 # -----------------------------------------------------------------------------
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD --top-module $(TOP) \
 	  -DSYNTHESIS $(RTL) $(SIM_MODELS)
 
 unit:

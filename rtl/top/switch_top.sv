@@ -199,7 +199,7 @@ module switch_top
   logic [PORT_W-1:0]     adm_ev_in_port;
   logic [7:0]            adm_ev_drop_down, adm_ev_drop_ttl, adm_ev_drop_limit, adm_ev_drop_quota;
 
-  admission admit (
+  admission admission_unit (
     .clk            (core_clk),
     .rst            (core_rst),
     .commit_valid   (commit_valid),

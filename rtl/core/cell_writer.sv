@@ -1,0 +1,678 @@
+// =============================================================================
+// cell_writer.sv : per-port beat assembly, cell chains and frame commits
+// =============================================================================
+
+module cell_writer
+  import switch_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [7:0]             port_rst,
+  input  rx_word_t [7:0]         rx_word,
+  input  logic [7:0]             rx_valid,
+  output logic [7:0]             rx_ready,
+  input  logic                   alloc_valid,
+  input  logic [CELL_W-1:0]      alloc_cell,
+  output logic                   alloc_ready,
+  output logic                   link_wr_valid,
+  output logic [CELL_W-1:0]      link_wr_cell,
+  output logic [CELL_W-1:0]      link_wr_next,
+  output logic                   pw_valid,
+  output logic [BEAT_ADDR_W-1:0] pw_addr,
+  output logic [127:0]           pw_data,
+  output logic                   cls_req_valid,
+  output logic [PORT_W-1:0]      cls_req_port,
+  output logic [HDR_BYTES*8-1:0] cls_req_hdr,
+  input  logic                   cls_req_ready,
+  input  logic                   cls_rsp_valid,
+  input  logic [PORT_W-1:0]      cls_rsp_port,
+  input  cls_result_t            cls_rsp,
+  output logic                   commit_valid,
+  output commit_t                commit,
+  input  logic                   commit_ready,
+  output logic                   ev_rx_frame,
+  output logic [PORT_W-1:0]      ev_rx_port,
+  output logic [LEN_W-1:0]       ev_rx_length
+);
+
+  localparam int P          = NUM_PORTS;
+  localparam int SLOTS      = 2 * P;
+  localparam int SLOT_W     = 4;
+  localparam int BEAT_NO_W  = 7;
+  localparam int ALLOC_WAIT = 16;
+
+  // ===========================================================================
+  // Assemblers
+  // ===========================================================================
+  // Each port has two beat entries. Words are written straight into the entry
+  // at the tail, which is pushed when its fourth word or the eof word lands.
+  // An entry is either a data beat or an abort marker.
+  logic [127:0] entry_data   [P][2];
+  logic         entry_marker [P][2];
+  logic         entry_sof    [P][2];
+  logic         entry_eof    [P][2];
+  logic [3:0]   entry_last   [P][2];
+
+  logic [1:0] entry_count [P];
+  logic       entry_head  [P];
+  logic       entry_tail  [P];
+  logic [1:0] asm_words   [P];
+  logic       asm_sof     [P];
+  logic       in_frame    [P];
+  logic       abort_wait  [P];
+  logic [P-1:0] entry_pop;
+
+  for (genvar p = 0; p < P; p++) begin : g_asm
+    logic     take;
+    rx_word_t word;
+    logic     push;
+
+    // A start mark inside a frame needs an empty pair: one entry for the
+    // marker that ends the old frame and one for the new frame.
+    assign rx_ready[p] = !rst && !port_rst[p] && !abort_wait[p] && entry_count[p] != 2'd2
+                         && !(rx_word[p].sof && in_frame[p] && entry_count[p] != 2'd0);
+    assign take        = rx_valid[p] && rx_ready[p];
+    assign word        = rx_word[p];
+
+    logic [1:0] lane;
+    logic       complete;
+    assign lane     = word.sof ? 2'd0 : asm_words[p];
+    assign complete = (word.sof || in_frame[p]) && (word.eof || lane == 2'd3);
+
+    always_comb begin
+      push = 1'b0;
+      if (port_rst[p])
+        push = 1'b0;
+      else if (abort_wait[p])
+        push = entry_count[p] != 2'd2;
+      else if (take)
+        push = (word.sof && in_frame[p]) || complete;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_count[p] <= '0;
+        entry_head[p]  <= 1'b0;
+        entry_tail[p]  <= 1'b0;
+        asm_words[p]   <= '0;
+        asm_sof[p]     <= 1'b0;
+        in_frame[p]    <= 1'b0;
+        abort_wait[p]  <= 1'b0;
+      end else begin
+        entry_count[p] <= entry_count[p] + 2'(push) - 2'(entry_pop[p]);
+        if (push)
+          entry_tail[p] <= !entry_tail[p];
+        if (entry_pop[p])
+          entry_head[p] <= !entry_head[p];
+
+        // port reset: cut the frame being read, mark it for the write side
+        if (port_rst[p]) begin
+          asm_words[p] <= '0;
+          asm_sof[p]   <= 1'b0;
+          in_frame[p]  <= 1'b0;
+          if (in_frame[p])
+            abort_wait[p] <= 1'b1;
+        end else if (abort_wait[p]) begin
+          if (push)
+            abort_wait[p] <= 1'b0;
+        end else if (take && (word.sof || in_frame[p])) begin
+          // a one-word frame right after a cut one is dropped
+          if (word.sof && in_frame[p] && word.eof) begin
+            in_frame[p]  <= 1'b0;
+            asm_words[p] <= '0;
+            asm_sof[p]   <= 1'b0;
+          end else begin
+            in_frame[p]  <= !word.eof;
+            asm_words[p] <= complete ? 2'd0 : lane + 2'd1;
+            asm_sof[p]   <= !complete && (word.sof || asm_sof[p]);
+          end
+        end
+      end
+    end
+
+    // entry contents
+    logic glue;
+    logic wslot;
+    assign glue  = take && word.sof && in_frame[p];
+    assign wslot = glue ? !entry_tail[p] : entry_tail[p];
+
+    always_ff @(posedge clk) begin
+      if (!port_rst[p] && abort_wait[p] && push) begin
+        entry_marker[p][entry_tail[p]] <= 1'b1;
+        entry_eof[p][entry_tail[p]]    <= 1'b0;
+        entry_sof[p][entry_tail[p]]    <= 1'b0;
+      end else if (take) begin
+        if (glue) begin
+          entry_marker[p][entry_tail[p]] <= 1'b1;
+          entry_eof[p][entry_tail[p]]    <= 1'b0;
+          entry_sof[p][entry_tail[p]]    <= 1'b0;
+        end
+        if ((word.sof || in_frame[p]) && !(glue && word.eof)) begin
+          entry_data[p][wslot][{lane, 5'd0} +: 32] <= word.data;
+          entry_marker[p][wslot] <= 1'b0;
+          entry_sof[p][wslot]    <= word.sof || asm_sof[p];
+          entry_eof[p][wslot]    <= word.eof;
+          entry_last[p][wslot]   <= {lane, word.last_lane};
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Cell holding pair
+  // ===========================================================================
+  // Two cells are taken ahead from the allocator so that a grant never waits
+  // on its handshake.
+  logic [CELL_W-1:0] hold_cell [2];
+  logic [1:0]        hold_count;
+  logic              hold_pop;
+  logic              hold_push;
+  logic [4:0]        dry_count;
+  logic              dry;
+
+  assign alloc_ready = !rst && hold_count != 2'd2;
+  assign hold_push   = alloc_valid && alloc_ready;
+  assign dry         = dry_count == 5'(ALLOC_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_count <= '0;
+      dry_count  <= '0;
+    end else begin
+      hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop);
+      if (hold_push || hold_count != 2'd0)
+        dry_count <= '0;
+      else if (!dry)
+        dry_count <= dry_count + 5'd1;
+    end
+    case ({hold_push, hold_pop})
+      2'b10: hold_cell[hold_count[0]] <= alloc_cell;
+      2'b11: begin
+        hold_cell[0] <= hold_count == 2'd2 ? hold_cell[1] : alloc_cell;
+        if (hold_count == 2'd2) hold_cell[1] <= alloc_cell;
+      end
+      2'b01: hold_cell[0] <= hold_cell[1];
+      default: ;
+    endcase
+  end
+
+  // ===========================================================================
+  // Write-side port state and slots
+  // ===========================================================================
+  // Every frame holds one of its port's two slots from its first beat until
+  // its commit leaves. Slots are claimed and released in order per port.
+  logic                 active   [P];
+  logic                 dropping [P];
+  logic [BEAT_NO_W-1:0] beat_no  [P];
+  logic [CELL_W-1:0]    cur_cell [P];
+  logic [CELL_W-1:0]    head     [P];
+  logic [NCELLS_W-1:0]  ncells   [P];
+  logic [LEN_W-1:0]     length   [P];
+  logic [1:0]           slot_busy [P];
+  logic                 slot_wr   [P];
+  logic                 slot_rd   [P];
+  logic                 cur_slot  [P];
+  logic [P-1:0]         slot_release;
+
+  // head entry view
+  logic [P-1:0] have, marker, sof, eof, need_slot, need_cell, discard, request, cell_ok;
+  logic [3:0]   last_lane [P];
+
+  for (genvar p = 0; p < P; p++) begin : g_view
+    assign have[p]      = entry_count[p] != 2'd0;
+    assign marker[p]    = entry_marker[p][entry_head[p]];
+    assign sof[p]       = entry_sof[p][entry_head[p]];
+    assign eof[p]       = entry_eof[p][entry_head[p]];
+    assign last_lane[p] = entry_last[p][entry_head[p]];
+
+    // discarded without a grant: rest of a failed frame, stray beats
+    assign discard[p]   = have[p] && (dropping[p] || (!marker[p] && !sof[p] && !active[p]));
+    assign need_slot[p] = !active[p] && !dropping[p] && (sof[p] || marker[p]);
+    assign need_cell[p] = !marker[p] && (sof[p] || beat_no[p][1:0] == 2'd0);
+    assign request[p]   = have[p] && !discard[p]
+                          && (!need_slot[p] || !slot_busy[p][slot_wr[p]]);
+    assign cell_ok[p]   = !need_cell[p] || hold_count != 2'd0 || dry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat grant, round robin
+  // ---------------------------------------------------------------------------
+  // Requests are registered, and a port granted in one cycle does not request
+  // in the next, since its state is changing. Whether a cell is at hand is
+  // checked after the pick: a port picked without one loses its turn.
+  logic [P-1:0]      request_q;
+  logic [P-1:0]      pick;
+  logic [P-1:0]      grant;
+  logic [PORT_W-1:0] pick_port;
+  logic              pick_any;
+  logic [PORT_W-1:0] rr_last;
+
+  always_ff @(posedge clk)
+    if (rst)
+      request_q <= '0;
+    else
+      request_q <= request & ~grant & ~entry_pop;
+
+  always_comb begin
+    logic [P-1:0] upper;
+    logic [P-1:0] first_upper, first_any;
+    upper       = request_q & ~((P'(2) << rr_last) - P'(1));
+    first_upper = upper & (~upper + P'(1));
+    first_any   = request_q & (~request_q + P'(1));
+    pick        = upper != '0 ? first_upper : first_any;
+    pick_any    = request_q != '0;
+    pick_port   = '0;
+    for (int k = 0; k < P; k++)
+      if (pick[k])
+        pick_port = PORT_W'(k);
+  end
+
+  assign grant = pick & cell_ok;
+
+  always_ff @(posedge clk)
+    if (rst)
+      rr_last <= PORT_W'(P - 1);
+    else if (pick_any)
+      rr_last <= pick_port;
+
+  assign hold_pop = |(grant & need_cell) && hold_count != 2'd0;
+
+  for (genvar p = 0; p < P; p++) begin : g_pop
+    assign entry_pop[p] = grant[p] || discard[p];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant decision, registered for the write stage
+  // ---------------------------------------------------------------------------
+  // Every port works out its own operation in parallel. The grant picks one
+  // of them a cycle later, which keeps the round robin out of the arithmetic.
+  typedef struct packed {
+    logic                 valid;
+    logic [PORT_W-1:0]    port;
+    logic                 entry;        // entry index to read the beat from
+    logic                 write;        // payload beat write
+    logic [BEAT_ADDR_W-1:0] addr;
+    logic                 link;         // link[prev] = use_cell
+    logic [CELL_W-1:0]    prev;
+    logic [CELL_W-1:0]    use_cell;     
+    logic [SLOT_W-1:0]    slot;
+    logic [1:0]           hdr_beat;
+    logic                 hdr_write;
+    logic                 set_request;
+    logic                 finish;
+    frame_end_t           reason;
+    logic [CELL_W-1:0]    head;
+    logic [NCELLS_W-1:0]  ncells;
+    logic [LEN_W-1:0]     length;
+  } grant_op_t;
+
+  grant_op_t        cand [P];
+  grant_op_t        cand_q [P];
+  logic [P-1:0]     grant_q;
+  grant_op_t        op_q;
+
+  for (genvar p = 0; p < P; p++) begin : g_cand
+    logic                 new_cell;
+    logic                 slot_sel;
+    logic [CELL_W-1:0]    use_cell;
+    logic [NCELLS_W-1:0]  cells_now;
+    logic [LEN_W-1:0]     length_now;
+    logic [BEAT_NO_W-1:0] beat_now;
+
+    assign new_cell   = need_cell[p];
+    assign slot_sel   = active[p] ? cur_slot[p] : slot_wr[p];
+    assign use_cell   = new_cell ? hold_cell[0] : cur_cell[p];
+    assign cells_now  = active[p] ? ncells[p] : '0;
+    assign length_now = active[p] ? length[p] : '0;
+    assign beat_now   = active[p] ? beat_no[p] : '0;
+
+    always_comb begin
+      cand[p]          = '0;
+      cand[p].valid    = 1'b1;
+      cand[p].port     = PORT_W'(p);
+      cand[p].entry    = entry_head[p];
+      cand[p].slot     = {PORT_W'(p), slot_sel};
+      cand[p].prev     = cur_cell[p];
+      cand[p].use_cell = use_cell;
+      cand[p].addr     = {use_cell, beat_now[1:0]};
+      cand[p].hdr_beat = beat_now[1:0];
+      cand[p].head     = (active[p] || !new_cell) ? head[p] : use_cell;
+
+      if (marker[p]) begin
+        cand[p].finish   = 1'b1;
+        cand[p].reason   = END_ABORT;
+        cand[p].ncells   = cells_now;
+        cand[p].length   = length_now;
+        cand[p].use_cell = cur_cell[p];
+        if (!active[p]) begin
+          cand[p].head     = '0;
+          cand[p].use_cell = '0;
+        end
+      end else if (new_cell && hold_count == 2'd0) begin
+        cand[p].finish   = 1'b1;
+        cand[p].reason   = END_NO_CELL;
+        cand[p].ncells   = cells_now;
+        cand[p].length   = length_now;
+        cand[p].use_cell = cur_cell[p];
+        cand[p].head     = active[p] ? head[p] : '0;
+      end else begin
+        cand[p].write       = 1'b1;
+        cand[p].link        = new_cell && active[p];
+        cand[p].ncells      = cells_now + NCELLS_W'(new_cell);
+        cand[p].length      = length_now + (eof[p] ? LEN_W'(last_lane[p]) + LEN_W'(1) : LEN_W'(16));
+        cand[p].hdr_write   = beat_now < BEAT_NO_W'(3);
+        cand[p].set_request = beat_now == BEAT_NO_W'(2) || (eof[p] && beat_now < BEAT_NO_W'(2));
+        cand[p].finish      = eof[p];
+        cand[p].reason      = END_GOOD;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      grant_q <= '0;
+    else
+      grant_q <= grant;
+    cand_q <= cand;
+  end
+
+  always_comb begin
+    op_q = '0;
+    for (int p = 0; p < P; p++)
+      if (grant_q[p])
+        op_q = op_q | cand_q[p];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port state update at the grant
+  // ---------------------------------------------------------------------------
+  for (genvar p = 0; p < P; p++) begin : g_state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        active[p]    <= 1'b0;
+        dropping[p]  <= 1'b0;
+        slot_busy[p] <= '0;
+        slot_wr[p]   <= 1'b0;
+        slot_rd[p]   <= 1'b0;
+        cur_slot[p]  <= 1'b0;
+      end else begin
+        if (discard[p] && (marker[p] || eof[p]))
+          dropping[p] <= 1'b0;
+
+        if (grant[p]) begin
+          if (need_slot[p]) begin
+            slot_wr[p]  <= !slot_wr[p];
+            cur_slot[p] <= slot_wr[p];
+          end
+          active[p]   <= cand[p].write && !eof[p];
+          dropping[p] <= cand[p].reason == END_NO_CELL && cand[p].finish && !eof[p] && !marker[p];
+        end
+
+        // slot ring
+        if (slot_release[p])
+          slot_rd[p] <= !slot_rd[p];
+        for (int s = 0; s < 2; s++)
+          if (grant[p] && need_slot[p] && slot_wr[p] == s[0])
+            slot_busy[p][s] <= 1'b1;
+          else if (slot_release[p] && slot_rd[p] == s[0])
+            slot_busy[p][s] <= 1'b0;
+      end
+    end
+
+    // frame counters, used only while the frame is active
+    always_ff @(posedge clk)
+      if (grant[p]) begin
+        beat_no[p] <= active[p] ? beat_no[p] + 1'b1 : BEAT_NO_W'(1);
+        ncells[p]  <= cand[p].ncells;
+        length[p]  <= cand[p].length;
+        if (cand[p].write && need_cell[p])
+          cur_cell[p] <= cand[p].use_cell;
+        if (!active[p])
+          head[p] <= cand[p].head;
+      end
+  end
+
+  // ===========================================================================
+  // Write stage: payload, link, header copy, frame end
+  // ===========================================================================
+  logic [127:0] beat_data;
+  assign beat_data = entry_data[op_q.port][op_q.entry];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pw_valid      <= 1'b0;
+      link_wr_valid <= 1'b0;
+    end else begin
+      pw_valid      <= op_q.valid && op_q.write;
+      link_wr_valid <= op_q.valid && op_q.link;
+    end
+    pw_addr      <= op_q.addr;
+    pw_data      <= beat_data;
+    link_wr_cell <= op_q.prev;
+    link_wr_next <= op_q.use_cell;
+  end
+
+  // header copies, one memory per beat and reader
+  logic [127:0] hdr_req    [3];
+  logic [127:0] hdr_commit [3];
+  logic [SLOT_W-1:0] load_slot, sel_slot;
+  logic [SLOT_W-1:0] commit_slot;
+
+  for (genvar b = 0; b < 3; b++) begin : g_hdr
+    logic [127:0] copy_req    [SLOTS];
+    logic [127:0] copy_commit [SLOTS];
+
+    always_ff @(posedge clk)
+      if (op_q.valid && op_q.hdr_write && op_q.hdr_beat == b[1:0]) begin
+        copy_req[op_q.slot]    <= beat_data;
+        copy_commit[op_q.slot] <= beat_data;
+      end
+
+    assign hdr_req[b]    = copy_req[sel_slot];
+    assign hdr_commit[b] = copy_commit[commit_slot];
+  end
+
+  // frame records
+  typedef struct packed {
+    frame_end_t          reason;
+    logic [CELL_W-1:0]   head;
+    logic [CELL_W-1:0]   tail;
+    logic [NCELLS_W-1:0] ncells;
+    logic [LEN_W-1:0]    length;
+  } frame_rec_t;
+
+  frame_rec_t frame_mem [SLOTS];
+
+  always_ff @(posedge clk)
+    if (op_q.valid && op_q.finish)
+      frame_mem[op_q.slot] <= '{reason: op_q.reason, head: op_q.head, tail: op_q.use_cell,
+                                ncells: op_q.ncells, length: op_q.length};
+
+  // end order queue
+  logic [SLOT_W-1:0] end_queue [SLOTS];
+  logic [SLOT_W-1:0] end_wr, end_rd;
+  logic [SLOT_W:0]   end_count;
+  logic              end_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_wr    <= '0;
+      end_rd    <= '0;
+      end_count <= '0;
+    end else begin
+      end_count <= end_count + (SLOT_W+1)'(op_q.valid && op_q.finish) - (SLOT_W+1)'(end_pop);
+      if (op_q.valid && op_q.finish)
+        end_wr <= end_wr + 1'b1;
+      if (end_pop)
+        end_rd <= end_rd + 1'b1;
+    end
+    if (op_q.valid && op_q.finish)
+      end_queue[end_wr] <= op_q.slot;
+  end
+
+  // ===========================================================================
+  // Classifier requests and responses
+  // ===========================================================================
+  logic [SLOTS-1:0] req_pending, req_out;
+  logic [P-1:0]     req_cand;
+  logic [SLOT_W-1:0] req_slot [P];
+  logic             req_load;
+  logic [PORT_W-1:0] req_port, req_rr;
+  logic             req_any;
+
+  for (genvar p = 0; p < P; p++) begin : g_req
+    logic [SLOT_W-1:0] older, younger;
+    assign older       = {PORT_W'(p), slot_rd[p]};
+    assign younger     = {PORT_W'(p), !slot_rd[p]};
+    assign req_cand[p] = req_pending[older] || req_pending[younger];
+    assign req_slot[p] = req_pending[older] ? older : younger;
+  end
+
+  always_comb begin
+    req_any  = 1'b0;
+    req_port = '0;
+    for (int k = 1; k <= P; k++) begin
+      logic [PORT_W-1:0] q;
+      q = PORT_W'(req_rr + PORT_W'(k));
+      if (!req_any && req_cand[q]) begin
+        req_any  = 1'b1;
+        req_port = q;
+      end
+    end
+  end
+
+  // The choice is registered before the header is read, to keep the slot
+  // flags out of the header path.
+  logic              sel_valid, sel_move;
+  logic [PORT_W-1:0] sel_port;
+
+  assign sel_move  = sel_valid && (!cls_req_valid || cls_req_ready);
+  assign req_load  = req_any && (!sel_valid || sel_move);
+  assign load_slot = req_slot[req_port];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_valid <= 1'b0;
+      req_rr    <= PORT_W'(P - 1);
+    end else begin
+      if (req_load) begin
+        sel_valid <= 1'b1;
+        req_rr    <= req_port;
+      end else if (sel_move)
+        sel_valid <= 1'b0;
+    end
+    if (req_load) begin
+      sel_slot <= load_slot;
+      sel_port <= req_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cls_req_valid <= 1'b0;
+    else if (sel_move)
+      cls_req_valid <= 1'b1;
+    else if (cls_req_ready)
+      cls_req_valid <= 1'b0;
+    if (sel_move) begin
+      cls_req_port <= sel_port;
+      cls_req_hdr  <= {hdr_req[2], hdr_req[1], hdr_req[0]};
+    end
+  end
+
+  // responses, registered, to the older outstanding slot of their port
+  logic              rsp_valid_q;
+  logic [PORT_W-1:0] rsp_port_q;
+  cls_result_t       rsp_q;
+  logic [SLOT_W-1:0] rsp_slot;
+  cls_result_t       cls_mem [SLOTS];
+
+  always_ff @(posedge clk) begin
+    rsp_valid_q <= cls_rsp_valid && !rst;
+    rsp_port_q  <= cls_rsp_port;
+    rsp_q       <= cls_rsp;
+  end
+
+  assign rsp_slot = req_out[{rsp_port_q, slot_rd[rsp_port_q]}] ? {rsp_port_q, slot_rd[rsp_port_q]}
+                                                               : {rsp_port_q, !slot_rd[rsp_port_q]};
+
+  always_ff @(posedge clk)
+    if (rsp_valid_q)
+      cls_mem[rsp_slot] <= rsp_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_pending <= '0;
+      req_out     <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (op_q.valid && op_q.set_request && op_q.slot == SLOT_W'(s))
+          req_pending[s] <= 1'b1;
+        else if (req_load && load_slot == SLOT_W'(s))
+          req_pending[s] <= 1'b0;
+        if (req_load && load_slot == SLOT_W'(s))
+          req_out[s] <= 1'b1;
+        else if (rsp_valid_q && rsp_slot == SLOT_W'(s))
+          req_out[s] <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Commit
+  // ===========================================================================
+  // The frame at the head of the end queue is chosen a cycle before its
+  // record is read. Its slot is released only when the record is loaded.
+  logic              commit_load;
+  logic              choose, chosen;
+  logic [SLOT_W-1:0] head_slot;
+  frame_rec_t        rec;
+
+  assign head_slot   = end_queue[end_rd];
+  assign commit_load = chosen && (!commit_valid || commit_ready);
+  assign choose        = end_count != '0 && !req_pending[head_slot] && !req_out[head_slot]
+                       && (!chosen || commit_load);
+  assign end_pop     = choose;
+  assign rec         = frame_mem[commit_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      chosen <= 1'b0;
+    else if (choose)
+      chosen <= 1'b1;
+    else if (commit_load)
+      chosen <= 1'b0;
+    if (choose)
+      commit_slot <= head_slot;
+  end
+
+  for (genvar p = 0; p < P; p++) begin : g_release
+    assign slot_release[p] = commit_load && commit_slot[SLOT_W-1:1] == PORT_W'(p);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_valid <= 1'b0;
+      ev_rx_frame  <= 1'b0;
+    end else begin
+      if (commit_load)
+        commit_valid <= 1'b1;
+      else if (commit_ready)
+        commit_valid <= 1'b0;
+      ev_rx_frame <= commit_valid && commit_ready && commit.reason == END_GOOD;
+    end
+    ev_rx_port   <= commit.port;
+    ev_rx_length <= commit.length;
+    if (commit_load) begin
+      commit.reason <= rec.reason;
+      commit.port   <= commit_slot[SLOT_W-1:1];
+      commit.head   <= rec.head;
+      commit.tail   <= rec.tail;
+      commit.ncells <= rec.ncells;
+      commit.length <= rec.length;
+      commit.cls    <= cls_mem[commit_slot];
+      commit.hdr    <= {hdr_commit[2], hdr_commit[1], hdr_commit[0]};
+    end
+  end
+
+endmodule

@@ -224,6 +224,27 @@ module core_regs
     end else
       sweep_k <= sweep_k + 5'd1;
 
+  // Copies retired for sending that the packer has not finished. A port reset
+  // discards them with the packer's queues, so they are counted as flushed.
+  logic [7:0][8:0] in_packer;
+  logic [7:0][8:0] flushed;
+  logic [7:0][8:0] finished_left;
+  logic [7:0]      retired_to_send;
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      retired_to_send[p] = retire_valid && !retire.drained && retire.port == PORT_W'(p);
+      finished_left[p]   = in_packer[p] - 9'(ev_tx_frame[p]);
+      flushed[p]         = port_down[p] ? finished_left[p] : 9'd0;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_packer <= '0;
+    else
+      for (int p = 0; p < 8; p++)
+        in_packer[p] <= (port_down[p] ? 9'd0 : finished_left[p]) + 9'(retired_to_send[p]);
+
   // Per-counter increments
   logic [7:0][PORT_COUNTERS-1:0][DELTA_W-1:0] port_inc;
 
@@ -252,27 +273,6 @@ module core_regs
       port_inc[p][17] = DELTA_W'(drained_q && drained_port_q == PORT_W'(p));
       port_inc[p][18] = DELTA_W'(flushed[p]);
     end
-
-  // Copies retired for sending that the packer has not finished. A port reset
-  // discards them with the packer's queues, so they are counted as flushed.
-  logic [7:0][8:0] in_packer;
-  logic [7:0][8:0] flushed;
-  logic [7:0][8:0] finished_left;
-  logic [7:0]      retired_to_send;
-
-  always_comb
-    for (int p = 0; p < 8; p++) begin
-      retired_to_send[p] = retire_valid && !retire.drained && retire.port == PORT_W'(p);
-      finished_left[p]   = in_packer[p] - 9'(ev_tx_frame[p]);
-      flushed[p]         = port_down[p] ? finished_left[p] : 9'd0;
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      in_packer <= '0;
-    else
-      for (int p = 0; p < 8; p++)
-        in_packer[p] <= (port_down[p] ? 9'd0 : finished_left[p]) + 9'(retired_to_send[p]);
 
   // Delta registers. Octet and global deltas are 12 bits, the others 8.
   logic [7:0][PORT_COUNTERS-1:0][DELTA_W-1:0] port_delta;

@@ -27,7 +27,7 @@ test:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD --top-module $(TOP) \
 	  -DSYNTHESIS $(RTL) $(SIM_MODELS)
-	yosys -q -p "read_slang --lint-only -D SYNTHESIS --top $(TOP) -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL)"
+	yosys -q -p "read_slang -D SYNTHESIS --top $(TOP) -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL); hierarchy -check -top $(TOP)"
 
 unit:
 	@set -e; for d in tb/unit/*/; do $(MAKE) -C $$d test; done

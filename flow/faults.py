@@ -25,12 +25,18 @@ def _invert_if(m):
     return m.group(1) + "(!(" + m.group(2) + "))"
 
 
+def _const_off(m):
+    # one up, or one down where one up does not fit the width
+    width, value = int(m.group(1)), int(m.group(2))
+    value = value + 1 if value + 1 < (1 << width) else value - 1
+    return f"{width}'d{value}"
+
+
 OPERATORS = {
     "cond_invert": ("sv",  re.compile(r"(\bif\s*)\((.+)\)(?=\s*(begin)?\s*$)"), _invert_if),
     "eq_swap":     ("sv",  re.compile(r"==|!="), lambda m: "!=" if m.group(0) == "==" else "=="),
     "logic_swap":  ("sv",  re.compile(r"&&|\|\|"), lambda m: "||" if m.group(0) == "&&" else "&&"),
-    "const_off":   ("sv",  re.compile(r"(?<![\w'.])(\d+)'d(\d+)\b"),
-                    lambda m: f"{m.group(1)}'d{int(m.group(2)) + 1}"),
+    "const_off":   ("sv",  re.compile(r"(?<![\w'.])(\d+)'d(\d+)\b"), _const_off),
     "arith_swap":  ("sv",  re.compile(r" \+ | - "), lambda m: " - " if m.group(0) == " + " else " + "),
     "bit_swap":    ("sv",  re.compile(r" & | \| "), lambda m: " | " if m.group(0) == " & " else " & "),
     "iotype_swap": ("lpf", re.compile(r"LVCMOS25|LVCMOS33"),
@@ -40,7 +46,7 @@ OPERATORS = {
 }
 
 CHECKS = {
-    "sv":  [["make", "lint"], ["python3", "tb/top/run_suite.py", "--tag", "fault", "-j", "3"]],
+    "sv":  [["make", "lint"], ["python3", "tb/top/run_suite.py", "--tag", "short", "-j", "4"]],
     "lpf": [["python3", "flow/check_pins.py"]],
 }
 

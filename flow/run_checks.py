@@ -15,13 +15,21 @@ LOGS = os.path.join(BUILD, "ci")
 CHECKS = [
     ("lint",          [["make", "lint"]]),
     ("pins",          [["python3", "flow/check_pins.py"]]),
-    ("unit",          [["make", "unit"]]),
     ("model-test",    [["make", "model-test"]]),
     ("sim-short",     [["make", "sim-short"]]),
+    ("faults",        [["python3", "flow/faults.py", "run", "-j", "3"]]),
     ("synth-pnr-pack", [["make", "synth"],
                         ["make", "pnr-ci"],
                         ["make", "pack", "PNR_DIR=" + BUILD + "/pnr/ci"]]),
 ]
+
+
+# one check per unit testbench folder
+for folder in sorted(os.listdir("tb/unit")):
+    if os.path.exists(os.path.join("tb/unit", folder, "Makefile")):
+        CHECKS.append(("unit-" + folder, [["make", "-C", os.path.join("tb/unit", folder), "test"]]))
+    else:
+        CHECKS.append(("unit-" + folder, [["false"]]))
 
 
 def run(name, steps):

@@ -11,7 +11,8 @@ from model.tables import RULE_BITS, PORT_RESET, rule_encode, rule_decode
 NUM_PORTS = 8
 FCS_FLAGS = ("good", "badfcs", "nofcs")
 STEP_OPS = ("frame", "wait", "idle", "ipg", "ppm", "hold_rx", "link", "rxclk", "port_enable", "set_port",
-            "inject", "rd", "poll", "counters", "core_reset")
+            "inject", "rd", "write", "poll", "counters", "core_reset", "board_reset")
+ACCESS_OPS = ("rd", "write", "poll", "wait")
 
 
 class CaseError(Exception):
@@ -159,12 +160,30 @@ def expand_step(step, state):
         return [{"op": op, "target": arg["target"], "double": bool(arg.get("double", False))}]
     if op == "rd":
         return [{"op": op, "addr": to_int(arg["addr"]), "label": arg["label"], "expect": arg.get("expect")}]
+    if op == "write":
+        return [{"op": op, "addr": to_int(arg["addr"]), "value": to_int(arg["value"])}]
     if op == "poll":
         return [{"op": op, "addr": to_int(arg["addr"]), "mask": to_int(arg["mask"]),
                  "value": to_int(arg["value"]), "timeout": to_int(arg.get("timeout", 1000000))}]
     if op == "counters":
         return [{"op": op, "prefix": str(arg)}]
-    return [{"op": op, "mid_traffic": bool(isinstance(arg, dict) and arg.get("mid_traffic"))}]
+    options = arg if isinstance(arg, dict) else {}
+    unknown = set(options) - {"mid_traffic", "during", "first"}
+    if unknown or (op == "board_reset" and "during" in options):
+        raise CaseError(f"bad {op} options {sorted(options)}")
+    return [{"op": op, "mid_traffic": bool(options.get("mid_traffic")),
+             "during": access_steps(options.get("during", []), state),
+             "first": access_steps(options.get("first", []), state)}]
+
+
+def access_steps(raw, state):
+    """Register accesses placed inside a reset sequence."""
+    steps = []
+    for step in raw:
+        if len(step) != 1 or next(iter(step)) not in ACCESS_OPS:
+            raise CaseError(f"only {', '.join(ACCESS_OPS)} may be placed in a reset: {step}")
+        steps.extend(expand_step(step, state))
+    return steps
 
 
 def load(path):

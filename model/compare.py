@@ -139,6 +139,12 @@ def check_reads(expect, reads, errors):
             errors.append(f"{label} = {value}, expected {want}")
         elif kind == "mask" and value & entry["mask"] != entry["value"]:
             errors.append(f"{label} = {value:#010x}, expected {entry['value']:#x} under mask {entry['mask']:#x}")
+        elif kind == "fields":
+            for lsb, width, lo, hi in entry["fields"]:
+                field = (value >> lsb) & ((1 << width) - 1)
+                if not lo <= field <= hi:
+                    errors.append(f"{label} = {value:#010x}, bits {lsb + width - 1}:{lsb} = {field}, "
+                                  f"expected {lo}..{hi}")
         elif kind == "free" and entry["base"] in reads:
             total = lambda v: (v & 0xFFF) + ((v >> 16) & 0xFFF)
             delta = total(value) - total(reads[entry["base"]])
@@ -158,14 +164,16 @@ def reconcile(expect, reads, outcome, errors):
     proven = {copy["frame"] for port in outcome for _, copy in outcome[port]["matched"]}
     for item in expect["epochs"]:
         epoch, prefix = item["epoch"], item["prefix"]
+        # a snapshot counts the segments of its epoch that ended before it
+        covered = lambda entry: entry["epoch"] == epoch and entry.get("seg", -1) < item.get("seg", 1 << 30)
         # a missing read is already an error, so the checks below go on without it
         value = lambda name: reads.get(prefix + name, bound(name)["lo"])
         bound = lambda name: expect["reads"][prefix + name]
         for port in range(NUM_PORTS):
             result = outcome[port]
-            matched = [line for line, copy in result["matched"] if copy["epoch"] == epoch]
-            missing = [copy for copy in result["missing"] if copy["epoch"] == epoch]
-            cuts = [line for line, copy in result["cuts"] if copy["epoch"] == epoch]
+            matched = [line for line, copy in result["matched"] if covered(copy)]
+            missing = [copy for copy in result["missing"] if covered(copy)]
+            cuts = [line for line, copy in result["cuts"] if covered(copy)]
             tx = value(f"p{port}.TX_FRAMES")
             bad = value(f"p{port}.TX_BAD")
             octets = value(f"p{port}.TX_OCTETS")
@@ -188,7 +196,7 @@ def reconcile(expect, reads, outcome, errors):
                 errors.append(f"{prefix}p{port}: {len(missing)} timing-dependent copies missing "
                               f"({received} of received frames), counters account for {accounted}")
 
-            maybe = [f for f in frames if f["epoch"] == epoch and f["port"] == port and f["status"] == "maybe"]
+            maybe = [f for f in frames if covered(f) and f["port"] == port and f["status"] == "maybe"]
             got = value(f"p{port}.RX_FRAMES") - bound(f"p{port}.RX_FRAMES")["lo"]
             seen = sum(1 for f in maybe if f["id"] in proven)
             lost = sum(value(f"p{port}.{n}") - bound(f"p{port}.{n}")["lo"]

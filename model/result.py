@@ -22,19 +22,23 @@ def ideal_result(expect):
 
     extra = {}
     bump = lambda label: extra.__setitem__(label, extra.get(label, 0) + 1)
-    prefixes = {p["epoch"]: p["prefix"] for p in expect["epochs"]}
+    # every snapshot of the epoch taken after the item's segment counts it
+    covering = lambda item: [p["prefix"] for p in expect["epochs"]
+                             if p["epoch"] == item["epoch"] and item["seg"] < p.get("seg", item["seg"] + 1)]
     for frame in expect["frames"]:
-        if frame["status"] == "maybe" and frame["epoch"] in prefixes:
-            prefix = f"{prefixes[frame['epoch']]}p{frame['port']}."
+        if frame["status"] != "maybe":
+            continue
+        for snapshot in covering(frame):
+            prefix = f"{snapshot}p{frame['port']}."
             reads = expect["reads"]
             reason = next((n for n in ("RX_NO_CELL", "RX_ABORT") if reads[prefix + n]["hi"] > reads[prefix + n]["lo"]),
                           "RX_ABORT")
             bump(prefix + reason)
     for copy in expect["copies"]:
         frame = expect["frames"][copy["frame"]]
-        if copy["status"] == "maybe" and copy["reasons"] and frame["status"] != "maybe" \
-                and copy["epoch"] in prefixes:
-            bump(f"{prefixes[copy['epoch']]}p{copy['port']}.{copy['reasons'][0]}")
+        if copy["status"] == "maybe" and copy["reasons"] and frame["status"] != "maybe":
+            for snapshot in covering(copy):
+                bump(f"{snapshot}p{copy['port']}.{copy['reasons'][0]}")
     for rule in expect.get("require", []):
         label = rule["sum"][0]
         extra[label] = max(extra.get(label, 0), rule["min"] - expect["reads"][label]["lo"])
@@ -44,6 +48,8 @@ def ideal_result(expect):
             value = min(entry["lo"] + extra.get(label, 0), entry["hi"])
         elif kind == "mask":
             value = entry["value"]
+        elif kind == "fields":
+            value = sum(lo << lsb for lsb, _, lo, _ in entry["fields"])
         elif kind == "free":
             value = FREE_IDLE - ((-entry["hi"]) if entry["hi"] < 0 else 0)
         else:

@@ -8,7 +8,7 @@ from model.packet import (parse, pad60, crc32_fcs, ETHERTYPE_MAC_CONTROL, PAUSE_
 from model.tables import (rule_encode, rule_words, flow_encode, flow_set, table_write, port_reg,
                           port_counter, global_counter, port_cfg_value, PORT_COUNTERS, GLOBAL_COUNTERS,
                           TABLE_FLOW, TABLE_RULE, FLOW_WAYS, PORT_RESET, INJECT_TARGETS, CONTROL, STATUS,
-                          PORT_ENABLE, LINK_STATUS, CORE_STATUS, FREE_COUNT, ERR_INJECT)
+                          PORT_ENABLE, LINK_STATUS, CORE_STATUS, FREE_COUNT, ERR_INJECT, TBL_CMD)
 
 # -----------------------------------------------------------------------------
 # Timing bounds, ns
@@ -27,6 +27,10 @@ STORE_CELLS  = 2040      # usable payload cells, less a margin for the two ancho
 SIDE_HR      = 256
 MAX_FRAME_NS = 13000
 LOSS_COUNTERS = ("DROP_DOWN", "DROP_TTL", "DROP_LIMIT", "DROP_QUOTA", "DRAINED")
+
+# written only by their own steps
+PHY_RESET     = 0x0028
+MDIO_POLL     = 0x0034
 
 
 def side(port):
@@ -87,9 +91,12 @@ class Model:
         self.list_corrupt = False
         self.inject_pending = False
         self.injected = False
+        self.tables_lost = False
         self.pos = 0
         self.seg = 0
         self.snapshots = 0
+        self.free_base = "free_start"
+        self.board_resets = 0
         self.begin_segment()
 
     # -------------------------------------------------------------------------
@@ -230,14 +237,15 @@ class Model:
         links = sum(1 << p for p in range(NUM_PORTS) if self.up[p]["link"])
         self.poll(LINK_STATUS, 0xFF0000, links << 16, SYNC_TIMEOUT)
         self.configure()
-        self.rd("free_start", FREE_COUNT, {"kind": "any"})
+        self.rd(self.free_base, FREE_COUNT, {"kind": "any"})
         self.begin_segment()
 
     def configure(self):
         for port in range(NUM_PORTS):
             self.port_writes(port, self.ports[port])
-        if self.epoch == 0:
+        if self.epoch == 0 or self.tables_lost:
             self.write_tables()
+            self.tables_lost = False
         enable = sum(1 << p for p in range(NUM_PORTS) if self.up[p]["enable"])
         if enable != 0xFF:
             self.cfg(PORT_ENABLE, enable)
@@ -317,9 +325,65 @@ class Model:
 
     def step_set_port(self, step):
         from model.case import port_settings
+        port = step["port"]
+        before = self.ports[port]
         self.ports = [dict(p) for p in self.ports]
-        self.ports[step["port"]] = port_settings(step["settings"], self.ports[step["port"]])
-        self.port_writes(step["port"], self.ports[step["port"]], all_registers=True)
+        self.ports[port] = port_settings(step["settings"], before)
+        lo = self.t[0]
+        self.port_writes(port, self.ports[port], all_registers=True)
+        self.setting_changes[port].append({"lo": lo, "hi": self.t[1], "pos": self.pos,
+                                           "before": before, "after": self.ports[port]})
+
+    def settings_at(self, port, pos, lo, hi):
+        """Every setting of the port that a decision over [lo, hi] by step pos may see."""
+        values = [self.base_ports[port]]
+        for change in self.setting_changes[port]:
+            if pos > change["pos"] or lo > change["hi"]:
+                values = [change["after"]]
+            elif hi < change["lo"]:
+                break
+            else:
+                values.append(change["after"])
+        return values
+
+    def changes_before(self, port, pos, hi):
+        return [c for c in self.setting_changes[port] if pos > c["pos"] or c["lo"] <= hi]
+
+    def settings_before(self, port, pos, hi):
+        """Every setting of the port in force at some time up to hi in this segment."""
+        return [self.base_ports[port]] + [c["after"] for c in self.changes_before(port, pos, hi)]
+
+    def side_busy(self, port, change, egress, later):
+        """True when a copy to the port's side may be held while the change is written."""
+        ports = [q for q in range(NUM_PORTS) if side(q) == side(port)]
+        if any(h["pos"] < change["pos"] and h["retire"][1] > change["lo"] for q in ports for h in egress[q]["held"]):
+            return True
+        mask = sum(1 << q for q in ports)
+        return any(f["pos"] < change["pos"] and f["mask"] & mask for f in later)
+
+    def admission_bounds(self, e, frame, commit, egress, later):
+        """Payload limit and headroom quota bounds of port e for one admission.
+
+        A raised quota takes effect only once every port of the side holds no more than its
+        requested quota. The model does not follow the held counts that far, so a raise
+        written while the side may hold any copy leaves every earlier quota of the segment
+        possibly in force.
+        """
+        now = self.settings_at(e, frame["pos"], commit[0], commit[1])
+        limits = [s["cell_limit"] for s in now]
+        quotas = [s["hr_quota"] for s in now]
+        history = [self.base_ports[e]["hr_quota"]]
+        pending = False
+        for change in self.changes_before(e, frame["pos"], commit[1]):
+            if change["after"]["hr_quota"] > change["before"]["hr_quota"] and \
+                    self.side_busy(e, change, egress, later):
+                pending = True
+            history.append(change["after"]["hr_quota"])
+        quota_lo = min(quotas + history) if pending else min(quotas)
+        return min(limits), max(limits), quota_lo, max(quotas)
+
+    def quota_cap(self, port, frame, commit):
+        return max(s["hr_quota"] for s in self.settings_before(port, frame["pos"], commit[1]))
 
     def step_inject(self, step):
         if step["target"] not in INJECT_TARGETS:
@@ -336,11 +400,23 @@ class Model:
             entry = {"kind": "any"}
         elif isinstance(expect, list):
             entry = {"kind": "counter", "lo": int(expect[0]), "hi": int(expect[1])}
+        elif isinstance(expect, dict) and "fields" in expect:
+            fields = [[int(str(v), 0) for v in field] for field in expect["fields"]]
+            if any(len(field) != 4 or field[2] > field[3] for field in fields):
+                raise CaseError(f"read {step['label']}: fields are [lsb, width, lo, hi]")
+            entry = {"kind": "fields", "fields": fields}
         elif isinstance(expect, dict):
             entry = {"kind": "mask", "mask": int(str(expect["mask"]), 0), "value": int(str(expect["value"]), 0)}
         else:
             entry = {"kind": "counter", "lo": int(str(expect), 0), "hi": int(str(expect), 0)}
         self.rd(step["label"], step["addr"], entry)
+
+    def step_write(self, step):
+        # registers that change forwarding, ports or tables have their own steps
+        if step["addr"] in (CONTROL, PORT_ENABLE, PHY_RESET, MDIO_POLL, ERR_INJECT, TBL_CMD) \
+                or 0x0100 <= step["addr"] < 0x0300:
+            raise CaseError(f"write of 0x{step['addr']:04X} needs its own step, the model tracks it")
+        self.cfg(step["addr"], step["value"])
 
     def step_poll(self, step):
         self.poll(step["addr"], step["mask"], step["value"], step["timeout"])
@@ -358,8 +434,20 @@ class Model:
             self.snapshot(f"e{self.epoch}.")
             self.cfg(CONTROL, 1)
         self.emit("wait 1000")
+        self.advance(1000, 1000)
+        self.accesses(step.get("during", []))
         self.cfg(CONTROL, 0)
         self.poll(STATUS, 1, 1, 2000000)
+        self.accesses(step.get("first", []))
+        self.new_epoch(step)
+        self.configure()
+        self.begin_segment()
+
+    def accesses(self, steps):
+        for step in steps:
+            getattr(self, "step_" + step["op"])(step)
+
+    def new_epoch(self, step):
         if step.get("mid_traffic"):
             self.check_drained()
             self.seg += 1
@@ -370,7 +458,33 @@ class Model:
         self.inject_pending = False
         self.injected = False
         self.pauses = {p: [] for p in range(NUM_PORTS)}
+
+    def step_board_reset(self, step):
+        # A board reset clears the core, the statistics and the reg_clk registers, so the
+        # whole prologue is repeated and every count starts again from zero.
+        if step.get("mid_traffic"):
+            self.reset_cut()
+        else:
+            self.close_segment(20000)
+            self.snapshot(f"e{self.epoch}.")
+        self.emit("reset")
+        self.advance(1000, 1000)
+        self.poll(STATUS, 1, 1, 2000000)
+        self.accesses(step.get("first", []))
+        self.new_epoch(step)
+        self.board_resets += 1
+        self.tables_lost = True
+        self.free_base = f"b{self.board_resets}.free_start"
+
+        # PORT_ENABLE is back at 0xFF until the prologue writes the case's value
+        enable = self.case["config"]["port_enable"]
+        for port in range(NUM_PORTS):
+            self.up[port]["enable"] = True
+        self.poll(LINK_STATUS, 0xFF0000, self.up_bits() << 16, SYNC_TIMEOUT)
+        for port in range(NUM_PORTS):
+            self.up[port]["enable"] = bool(enable >> port & 1)
         self.configure()
+        self.rd(self.free_base, FREE_COUNT, {"kind": "any"})
         self.begin_segment()
 
     def step_frame(self, step):
@@ -435,6 +549,8 @@ class Model:
     def begin_segment(self):
         self.seg_frames, self.injects = [], []
         self.changes = {p: [] for p in range(NUM_PORTS)}
+        self.setting_changes = {p: [] for p in range(NUM_PORTS)}
+        self.base_ports = [dict(p) for p in self.ports]
         self.base_up = {p: dict(self.up[p]) for p in range(NUM_PORTS)}
         self.t = [0.0, 0.0]
         for phy in self.phy:
@@ -451,7 +567,7 @@ class Model:
         self.begin_segment()
 
     def snapshot(self, prefix):
-        self.epoch_prefix.append((self.epoch, prefix))
+        self.epoch_prefix.append((self.epoch, prefix, self.seg))
         for port in range(NUM_PORTS):
             for name in PORT_COUNTERS:
                 lo, hi = self.counters.range(f"p{port}.{name}")
@@ -459,7 +575,7 @@ class Model:
         for name in GLOBAL_COUNTERS:
             lo, hi = self.counters.range(f"g.{name}")
             self.rd(f"{prefix}g.{name}", global_counter(name), {"kind": "counter", "lo": lo, "hi": hi})
-        self.rd(f"{prefix}free_end", FREE_COUNT, {"kind": "free", "base": "free_start",
+        self.rd(f"{prefix}free_end", FREE_COUNT, {"kind": "free", "base": self.free_base,
                                                   "lo": self.free_delta[0], "hi": self.free_delta[1]})
         for port in range(NUM_PORTS):
             quota = self.ports[port]["hr_quota"]
@@ -553,6 +669,13 @@ class Model:
         return start
 
     def classify(self, frame):
+        port = frame["port"]
+        for change in self.setting_changes[port]:
+            keys = ("vid", "class", "group", "class_map", "flood_mask")
+            if any(change["before"][k] != change["after"][k] for k in keys) and frame["pos"] < change["pos"] \
+                    and frame["end"][1] + COMMIT_HI >= change["lo"]:
+                raise CaseError(f"frame {frame.get('serial')} on port {port} may be classified under either "
+                                f"setting of its port")
         data = frame["data"]
         p = parse(data)
         settings = frame["ports"][frame["port"]]
@@ -625,7 +748,6 @@ class Model:
     def admit(self, frame, e, commit, egress, later):
         c = self.counters
         rule = self.rules.get((frame["group"], e), {})
-        settings = frame["ports"][e]
         reasons, definite = [], None
 
         # port down
@@ -651,28 +773,27 @@ class Model:
         pending = [f for f in window if f["mask"] >> e & 1]
         certain = lambda h: h["status"] == "sent" and h["commit"][1] < commit[0] and h["retire"][0] > commit[1]
         possible = lambda h: h["retire"][1] > commit[0]
+        limit_lo, limit_hi, quota_lo, quota_hi = self.admission_bounds(e, frame, commit, egress, later)
         if definite is None:
             cells_min = sum(h["ncells"] for h in held if certain(h))
             cells_max = sum(h["ncells"] for h in held if possible(h)) + sum(f["ncells"] for f in pending)
-            limit = settings["cell_limit"]
-            if cells_min + frame["ncells"] > limit:
+            if cells_min + frame["ncells"] > limit_hi:
                 definite = "DROP_LIMIT"
-            elif cells_max + frame["ncells"] > limit:
+            elif cells_max + frame["ncells"] > limit_lo:
                 reasons.append("DROP_LIMIT")
         if definite is None:
-            quota = settings["hr_quota"]
             copies_min = sum(1 for h in held if certain(h))
             copies_max = sum(1 for h in held if possible(h)) + len(pending)
             others = [q for q in range(NUM_PORTS) if side(q) == side(e) and q != e]
             side_min = copies_min + sum(1 for q in others for h in egress[q]["held"] if certain(h))
-            # a port never holds more than its own quota, so the side bound is capped per port
-            side_max = min(copies_max, quota) + sum(
-                min(settings_q["hr_quota"], sum(1 for h in egress[q]["held"] if possible(h))
+            # a port never holds more than the highest quota it had, so the side bound is capped per port
+            side_max = min(copies_max, self.quota_cap(e, frame, commit)) + sum(
+                min(self.quota_cap(q, frame, commit), sum(1 for h in egress[q]["held"] if possible(h))
                     + sum(1 for f in window if f["mask"] >> q & 1))
-                for q in others for settings_q in [frame["ports"][q]])
-            if copies_min >= quota or side_min + 1 > SIDE_HR:
+                for q in others)
+            if copies_min >= quota_hi or side_min + 1 > SIDE_HR:
                 definite = "DROP_QUOTA"
-            elif copies_max >= quota or side_max + 1 > SIDE_HR:
+            elif copies_max >= quota_lo or side_max + 1 > SIDE_HR:
                 reasons.append("DROP_QUOTA")
 
         maybe_frame = frame["status"] == "maybe"
@@ -693,7 +814,10 @@ class Model:
         if not reasons and not maybe_frame:
             eg["free"][0] = end[0]
         eg["free"][1] = end[1]
-        retire = [max(commit[0], end[0] - TX_BUFFER_NS), end[1] + RETIRE_SLACK]
+        # A paused port still fills its TX FIFO and packer, so a copy can retire while the
+        # wire stands still; the paused time is taken off its earliest retire.
+        paused_ns = sum(max(0.0, min(w["e"][1], end[1]) - max(w["s"][0], commit[0])) for w in self.pauses[e])
+        retire = [max(commit[0], end[0] - TX_BUFFER_NS - paused_ns), end[1] + RETIRE_SLACK]
         if self.may_go_down(e, frame["pos"], commit[0], retire[1]):
             reasons.append("DRAINED")
 
@@ -703,7 +827,7 @@ class Model:
         for reason in reasons:
             c.add(f"p{e}.{reason}", 1, maybe=True)
         copy = {"port": e, "tclass": frame["tclass"], "body": body, "bad": False, "fuzzy": 0,
-                "status": status, "reasons": reasons, "commit": commit, "retire": retire,
+                "status": status, "reasons": reasons, "commit": commit, "retire": retire, "pos": frame["pos"],
                 "ncells": frame["ncells"], "H": original, "Hn": new_length, "start": [start_lo, start_hi]}
         held.append(copy)
         return copy
@@ -712,7 +836,7 @@ class Model:
         c = self.counters
         frame_id = len(self.frames)
         record = {"id": frame_id, "port": frame["port"], "serial": frame.get("serial"),
-                  "status": frame["status"], "epoch": self.epoch, "copies": []}
+                  "status": frame["status"], "epoch": self.epoch, "seg": self.seg, "copies": []}
         for copy in frame["copies"]:
             data = pad60(copy["body"])
             maybe = copy["status"] == "maybe"
@@ -837,7 +961,7 @@ class Model:
             "copies": self.copies,
             "frames": self.frames,
             "reads": self.reads,
-            "epochs": [{"epoch": e, "prefix": p} for e, p in self.epoch_prefix],
+            "epochs": [{"epoch": e, "prefix": p, "seg": g} for e, p, g in self.epoch_prefix],
             "cut_ports": sorted(self.cut_ports),
             "require": self.case["require"],
             "ambiguities": self.notes,

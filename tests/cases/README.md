@@ -68,14 +68,19 @@ The steps are given in the following table. `port` may be replaced by `ports` (a
 | `port_enable` | mask | PORT_ENABLE write, then a poll of LINK_STATUS |
 | `set_port` | `{port, <port setting>}` | writes of the port registers |
 | `inject` | `{target, double}` | ERR_INJECT write; target `payload`, `headroom0`, `headroom1`, `link`, `ftable` |
-| `rd` | `{addr, label, expect}` | `rd`; expect is a value, `[lo, hi]` or `{mask, value}` |
+| `rd` | `{addr, label, expect}` | `rd`; expect is a value, `[lo, hi]`, `{mask, value}` or `{fields: [[lsb, width, lo, hi], ...]}` |
+| `write` | `{addr, value}` | `cfg`; registers with a step of their own, and those that change ports or tables, are refused |
 | `poll` | `{addr, mask, value, timeout}` | `poll` |
 | `counters` | label prefix | `idle 20000`, then reads of every counter and state register |
-| `core_reset` | `true` or `{"mid_traffic": true}` | CONTROL writes, STATUS poll, port registers again |
+| `core_reset` | `true` or `{mid_traffic, during, first}` | CONTROL writes, STATUS poll, port registers again |
+| `board_reset` | `true` or `{mid_traffic, first}` | `reset`, then the prologue again with the tables |
 
-A `core_reset` without `mid_traffic` first waits for idle and reads every counter with the prefix
-`eN.` (N counts the resets). A mid-traffic reset makes every frame of the current segment
-timing-dependent, and the model checks that no such frame can still arrive after the reset ends.
+A `core_reset` or `board_reset` without `mid_traffic` first waits for idle and reads every counter
+with the prefix `eN.` (N counts the resets). A mid-traffic reset makes every frame of the current
+segment timing-dependent, and the model checks that no such frame can still arrive after the reset
+ends. The accesses listed in `during` (`rd`, `write`, `poll`, `wait`) are placed between the two
+CONTROL writes, and those in `first` right after STATUS.CORE_READY reads 1, before any other access.
+After a board reset the free-cell check is taken against a new base read, `bN.free_start`.
 
 ## 5 Frame builders
 
@@ -105,6 +110,13 @@ change counts from its command to the end of its poll.
 Within one port and class, the comparator requires the model's order between two frames of one
 ingress port, between frames of different segments, and between frames of different ingress ports
 whose arrivals are more than 2 µs apart. Other pairs may come in either order.
+
+A `set_port` in mid-traffic takes effect, for the frames whose admission may fall within its
+writes, under either setting. A raised headroom quota written while the side may hold copies can
+stay unapplied for the rest of the segment, as the specification allows, so the model then keeps
+every earlier quota of the segment possible. A change of an ingress setting that a frame in flight
+may see is refused. A `counters` snapshot covers the segments of its reset epoch that ended before
+it, so several snapshots may be taken between resets.
 
 A timing-dependent copy may be missing. On each egress port, the missing copies of frames known to
 be received must be accounted for by DROP_DOWN, DROP_TTL, DROP_LIMIT, DROP_QUOTA and DRAINED above
@@ -157,8 +169,19 @@ The cases are given in the following table.
 | full_64 | long | back-to-back 64-byte frames on all ports |
 | full_1526 | long | back-to-back 1,526-byte frames on all ports |
 | full_mixed | long | back-to-back mixed lengths up to 1,526 bytes on all ports |
+| stuck_rx_ctl | short | a PHY holds RX_CTL high after a preamble and with noise, other ports lose nothing |
+| quota_change_traffic | short, congested | quota lowered and raised under traffic, effective quotas in HR_STATE |
+| broadcast_release_burst | short | broadcasts and two- to four-copy floods to idle ports, releases in a burst |
+| anchor_collision | short, congested | releases appended while the store is exhausted, lists never below one cell |
+| headroom_return_race | short, congested | two-copy frames admitted at the edge of a side's headroom pool |
+| resets_first_access | short, congested | core, port, receive clock and board resets in mid-traffic, each followed by an access |
+| r9_spi_stream | short | back-to-back register writes and read-backs at 12.5 MHz while all ports forward |
 
 The design-review findings are covered as follows: R1 by full_1526, R2 by ttl_rules and
-ttl1_stream, R3 by r3_link_loss_repeat, R4 by broadcast_release, R6 by r6_pause_clock_loss, R7 by
-link_errors and r7_free_list_error, R8 by r8_resets and R10 by r10_paused_side. R5 (frame-table
-width) and R9 (SPI timing) cannot be shown by a top-level case.
+ttl1_stream, R3 by r3_link_loss_repeat, R4 by broadcast_release and broadcast_release_burst, R6 by
+r6_pause_clock_loss, R7 by link_errors and r7_free_list_error, R8 by r8_resets and
+resets_first_access, R9 by r9_spi_stream, R10 by r10_paused_side, C2 by stuck_rx_ctl, C3 by
+anchor_collision, C5 by quota_change_traffic and F7 by headroom_return_race. R5 (frame-table width)
+cannot be shown by a top-level case. The counterexamples of the cell ownership protocol are covered
+by broadcast_release_burst, anchor_collision and headroom_return_race. The fourth,
+commit_release_adjacent, cannot be reached at top level.

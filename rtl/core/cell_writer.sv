@@ -38,7 +38,6 @@ module cell_writer
   localparam int P          = NUM_PORTS;
   localparam int SLOTS      = 2 * P;
   localparam int SLOT_W     = 4;
-  localparam int BEAT_NO_W  = 7;
   localparam int ALLOC_WAIT = 16;
 
   // ===========================================================================
@@ -51,7 +50,7 @@ module cell_writer
   logic         entry_marker [P][2];
   logic         entry_sof    [P][2];
   logic         entry_eof    [P][2];
-  logic [3:0]   entry_last   [P][2];
+  logic [4:0]   entry_bytes  [P][2];
 
   logic [1:0] entry_count [P];
   logic       entry_head  [P];
@@ -152,7 +151,7 @@ module cell_writer
           entry_marker[p][wslot] <= 1'b0;
           entry_sof[p][wslot]    <= word.sof || asm_sof[p];
           entry_eof[p][wslot]    <= word.eof;
-          entry_last[p][wslot]   <= {lane, word.last_lane};
+          entry_bytes[p][wslot]  <= word.eof ? {1'b0, lane, word.last_lane} + 5'd1 : 5'd16;
         end
       end
     end
@@ -203,7 +202,8 @@ module cell_writer
   // its commit leaves. Slots are claimed and released in order per port.
   logic                 active   [P];
   logic                 dropping [P];
-  logic [BEAT_NO_W-1:0] beat_no  [P];
+  logic [1:0]           beat_no  [P];    // beat within the cell
+  logic                 hdr_done [P];    // the three header beats are written
   logic [CELL_W-1:0]    cur_cell [P];
   logic [CELL_W-1:0]    head     [P];
   logic [NCELLS_W-1:0]  ncells   [P];
@@ -216,64 +216,71 @@ module cell_writer
 
   // head entry view
   logic [P-1:0] have, marker, sof, eof, need_slot, need_cell, discard, request, cell_ok;
-  logic [3:0]   last_lane [P];
+  logic [4:0]   beat_bytes [P];
 
   for (genvar p = 0; p < P; p++) begin : g_view
-    assign have[p]      = entry_count[p] != 2'd0;
-    assign marker[p]    = entry_marker[p][entry_head[p]];
-    assign sof[p]       = entry_sof[p][entry_head[p]];
-    assign eof[p]       = entry_eof[p][entry_head[p]];
-    assign last_lane[p] = entry_last[p][entry_head[p]];
+    assign have[p]       = entry_count[p] != 2'd0;
+    assign marker[p]     = entry_marker[p][entry_head[p]];
+    assign sof[p]        = entry_sof[p][entry_head[p]];
+    assign eof[p]        = entry_eof[p][entry_head[p]];
+    assign beat_bytes[p] = entry_bytes[p][entry_head[p]];
 
     // discarded without a grant: rest of a failed frame, stray beats
     assign discard[p]   = have[p] && (dropping[p] || (!marker[p] && !sof[p] && !active[p]));
     assign need_slot[p] = !active[p] && !dropping[p] && (sof[p] || marker[p]);
-    assign need_cell[p] = !marker[p] && (sof[p] || beat_no[p][1:0] == 2'd0);
+    assign need_cell[p] = !marker[p] && (sof[p] || beat_no[p] == 2'd0);
     assign request[p]   = have[p] && !discard[p]
                           && (!need_slot[p] || !slot_busy[p][slot_wr[p]]);
     assign cell_ok[p]   = !need_cell[p] || hold_count != 2'd0 || dry;
   end
 
+  // round robin: lowest request after the last pick, else lowest request
+  function automatic logic [P-1:0] first_request(logic [P-1:0] requests, logic [P-1:0] after_last);
+    logic [P-1:0] upper;
+    upper = requests & after_last;
+    for (int k = 0; k < P; k++)
+      first_request[k] = upper != '0 ? upper[k] && (upper & ((P'(1) << k) - P'(1))) == '0
+                                     : requests[k] && (requests & ((P'(1) << k) - P'(1))) == '0;
+  endfunction
+
+  function automatic logic [P-1:0] upper_mask(logic [P-1:0] one_hot);
+    for (int k = 0; k < P; k++)
+      upper_mask[k] = (one_hot & ((P'(1) << k) - P'(1))) != '0;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Beat grant, round robin
   // ---------------------------------------------------------------------------
-  // Requests are registered, and a port granted in one cycle does not request
-  // in the next, since its state is changing. Whether a cell is at hand is
-  // checked after the pick: a port picked without one loses its turn.
-  logic [P-1:0]      request_q;
-  logic [P-1:0]      pick;
-  logic [P-1:0]      grant;
-  logic [PORT_W-1:0] pick_port;
-  logic              pick_any;
-  logic [PORT_W-1:0] rr_last;
+  // The pick is made on registered requests and registered itself, and the
+  // picked port is granted and updates its state in the next cycle. A port
+  // therefore sits out the two cycles after its pick, since its state is not
+  // yet current. Whether a cell is at hand is checked at the grant: a port
+  // picked without one loses its turn.
+  logic [P-1:0] request_q;
+  logic [P-1:0] pick;
+  logic [P-1:0] pick_q;
+  logic [P-1:0] grant;
+  logic [P-1:0] rr_upper;       // ports after the last pick
 
   always_ff @(posedge clk)
     if (rst)
       request_q <= '0;
     else
-      request_q <= request & ~grant & ~entry_pop;
+      request_q <= request & ~pick_q;
 
-  always_comb begin
-    logic [P-1:0] upper;
-    logic [P-1:0] first_upper, first_any;
-    upper       = request_q & ~((P'(2) << rr_last) - P'(1));
-    first_upper = upper & (~upper + P'(1));
-    first_any   = request_q & (~request_q + P'(1));
-    pick        = upper != '0 ? first_upper : first_any;
-    pick_any    = request_q != '0;
-    pick_port   = '0;
-    for (int k = 0; k < P; k++)
-      if (pick[k])
-        pick_port = PORT_W'(k);
-  end
-
-  assign grant = pick & cell_ok;
+  assign pick = first_request(request_q & ~pick_q, rr_upper);
 
   always_ff @(posedge clk)
-    if (rst)
-      rr_last <= PORT_W'(P - 1);
-    else if (pick_any)
-      rr_last <= pick_port;
+    if (rst) begin
+      pick_q   <= '0;
+      rr_upper <= '0;
+    end else begin
+      pick_q <= pick;
+      if (pick != '0)
+        rr_upper <= upper_mask(pick);
+    end
+
+  assign grant = pick_q & cell_ok;
 
   assign hold_pop = |(grant & need_cell) && hold_count != 2'd0;
 
@@ -284,8 +291,8 @@ module cell_writer
   // ---------------------------------------------------------------------------
   // Grant decision, registered for the write stage
   // ---------------------------------------------------------------------------
-  // Every port works out its own operation in parallel. The grant picks one
-  // of them a cycle later, which keeps the round robin out of the arithmetic.
+  // Every port works out its own operation in parallel, and the registered
+  // pick selects one of them, so only a one-hot select follows the arithmetic.
   typedef struct packed {
     logic                 valid;
     logic [PORT_W-1:0]    port;
@@ -307,8 +314,7 @@ module cell_writer
   } grant_op_t;
 
   grant_op_t        cand [P];
-  grant_op_t        cand_q [P];
-  logic [P-1:0]     grant_q;
+  grant_op_t        op;
   grant_op_t        op_q;
 
   for (genvar p = 0; p < P; p++) begin : g_cand
@@ -317,7 +323,8 @@ module cell_writer
     logic [CELL_W-1:0]    use_cell;
     logic [NCELLS_W-1:0]  cells_now;
     logic [LEN_W-1:0]     length_now;
-    logic [BEAT_NO_W-1:0] beat_now;
+    logic [1:0]           beat_now;
+    logic                 in_header;
 
     assign new_cell   = need_cell[p];
     assign slot_sel   = active[p] ? cur_slot[p] : slot_wr[p];
@@ -325,6 +332,7 @@ module cell_writer
     assign cells_now  = active[p] ? ncells[p] : '0;
     assign length_now = active[p] ? length[p] : '0;
     assign beat_now   = active[p] ? beat_no[p] : '0;
+    assign in_header  = !active[p] || !hdr_done[p];
 
     always_comb begin
       cand[p]          = '0;
@@ -334,8 +342,8 @@ module cell_writer
       cand[p].slot     = {PORT_W'(p), slot_sel};
       cand[p].prev     = cur_cell[p];
       cand[p].use_cell = use_cell;
-      cand[p].addr     = {use_cell, beat_now[1:0]};
-      cand[p].hdr_beat = beat_now[1:0];
+      cand[p].addr     = {use_cell, beat_now};
+      cand[p].hdr_beat = beat_now;
       cand[p].head     = (active[p] || !new_cell) ? head[p] : use_cell;
 
       if (marker[p]) begin
@@ -359,28 +367,27 @@ module cell_writer
         cand[p].write       = 1'b1;
         cand[p].link        = new_cell && active[p];
         cand[p].ncells      = cells_now + NCELLS_W'(new_cell);
-        cand[p].length      = length_now + (eof[p] ? LEN_W'(last_lane[p]) + LEN_W'(1) : LEN_W'(16));
-        cand[p].hdr_write   = beat_now < BEAT_NO_W'(3);
-        cand[p].set_request = beat_now == BEAT_NO_W'(2) || (eof[p] && beat_now < BEAT_NO_W'(2));
+        cand[p].length      = length_now + LEN_W'(beat_bytes[p]);
+        cand[p].hdr_write   = in_header;
+        cand[p].set_request = in_header && (beat_now == 2'd2 || (eof[p] && beat_now != 2'd3));
         cand[p].finish      = eof[p];
         cand[p].reason      = END_GOOD;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      grant_q <= '0;
-    else
-      grant_q <= grant;
-    cand_q <= cand;
+  always_comb begin
+    op = '0;
+    for (int p = 0; p < P; p++)
+      if (pick_q[p])
+        op = op | cand[p];
+    op.valid = grant != '0;
   end
 
-  always_comb begin
-    op_q = '0;
-    for (int p = 0; p < P; p++)
-      if (grant_q[p])
-        op_q = op_q | cand_q[p];
+  always_ff @(posedge clk) begin
+    op_q <= op;
+    if (rst)
+      op_q.valid <= 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -422,9 +429,10 @@ module cell_writer
     // frame counters, used only while the frame is active
     always_ff @(posedge clk)
       if (grant[p]) begin
-        beat_no[p] <= active[p] ? beat_no[p] + 1'b1 : BEAT_NO_W'(1);
-        ncells[p]  <= cand[p].ncells;
-        length[p]  <= cand[p].length;
+        beat_no[p]  <= active[p] ? beat_no[p] + 2'd1 : 2'd1;
+        hdr_done[p] <= active[p] && (hdr_done[p] || beat_no[p] == 2'd2);
+        ncells[p]   <= cand[p].ncells;
+        length[p]   <= cand[p].length;
         if (cand[p].write && need_cell[p])
           cur_cell[p] <= cand[p].use_cell;
         if (!active[p])
@@ -513,57 +521,57 @@ module cell_writer
   // ===========================================================================
   // Classifier requests and responses
   // ===========================================================================
-  logic [SLOTS-1:0] req_pending, req_out;
-  logic [P-1:0]     req_cand;
-  logic [SLOT_W-1:0] req_slot [P];
-  logic             req_load;
-  logic [PORT_W-1:0] req_port, req_rr;
-  logic             req_any;
+  logic [SLOTS-1:0]  req_pending, req_out;
+  logic [P-1:0]      req_cand, req_pick;
+  logic [P-1:0]      req_upper;     // ports after the last request
+  logic [SLOTS-1:0]  req_take;
+  logic              req_load;
+  logic              req_any;
 
+  // The older slot of a port goes first, and the choice stays one-hot all the
+  // way to the flag updates to keep an encode and a decode out of the loop.
   for (genvar p = 0; p < P; p++) begin : g_req
-    logic [SLOT_W-1:0] older, younger;
-    assign older       = {PORT_W'(p), slot_rd[p]};
-    assign younger     = {PORT_W'(p), !slot_rd[p]};
-    assign req_cand[p] = req_pending[older] || req_pending[younger];
-    assign req_slot[p] = req_pending[older] ? older : younger;
-  end
-
-  always_comb begin
-    req_any  = 1'b0;
-    req_port = '0;
-    for (int k = 1; k <= P; k++) begin
-      logic [PORT_W-1:0] q;
-      q = PORT_W'(req_rr + PORT_W'(k));
-      if (!req_any && req_cand[q]) begin
-        req_any  = 1'b1;
-        req_port = q;
-      end
+    logic older_pending;
+    assign older_pending = req_pending[{PORT_W'(p), slot_rd[p]}];
+    assign req_cand[p]   = req_pending[2*p] || req_pending[2*p+1];
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      assign req_take[2*p+s] = req_pick[p] && req_pending[2*p+s]
+                               && (slot_rd[p] == s[0] || !older_pending);
     end
   end
+
+  assign req_pick = first_request(req_cand, req_upper);
+  assign req_any  = req_cand != '0;
 
   // The choice is registered before the header is read, to keep the slot
   // flags out of the header path.
   logic              sel_valid, sel_move;
   logic [PORT_W-1:0] sel_port;
 
-  assign sel_move  = sel_valid && (!cls_req_valid || cls_req_ready);
-  assign req_load  = req_any && (!sel_valid || sel_move);
-  assign load_slot = req_slot[req_port];
+  assign sel_move = sel_valid && (!cls_req_valid || cls_req_ready);
+  assign req_load = req_any && (!sel_valid || sel_move);
+
+  always_comb begin
+    load_slot = '0;
+    for (int s = 0; s < SLOTS; s++)
+      if (req_take[s])
+        load_slot = SLOT_W'(s);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sel_valid <= 1'b0;
-      req_rr    <= PORT_W'(P - 1);
+      req_upper <= '0;
     end else begin
       if (req_load) begin
         sel_valid <= 1'b1;
-        req_rr    <= req_port;
+        req_upper <= upper_mask(req_pick);
       end else if (sel_move)
         sel_valid <= 1'b0;
     end
     if (req_load) begin
       sel_slot <= load_slot;
-      sel_port <= req_port;
+      sel_port <= load_slot[SLOT_W-1:1];
     end
   end
 
@@ -608,9 +616,9 @@ module cell_writer
       for (int s = 0; s < SLOTS; s++) begin
         if (op_q.valid && op_q.set_request && op_q.slot == SLOT_W'(s))
           req_pending[s] <= 1'b1;
-        else if (req_load && load_slot == SLOT_W'(s))
+        else if (req_load && req_take[s])
           req_pending[s] <= 1'b0;
-        if (req_load && load_slot == SLOT_W'(s))
+        if (req_load && req_take[s])
           req_out[s] <= 1'b1;
         else if (rsp_valid_q && rsp_slot == SLOT_W'(s))
           req_out[s] <= 1'b0;

@@ -9,8 +9,8 @@ is released, and is then appended to a free list with one link write. A
 headroom cell is owned by the edit engine's free list, by a queued copy from
 admission to pop, and by the walker from pop to retire. The protocol and the
 frame-table pipeline that carries it are model-checked in Murphi
-(``murphi/cell_messages.m`` and ``murphi/ft_pipeline.m``) with ``make -C murphi
-model``.
+(``murphi/cell_messages.m``, ``murphi/ft_pipeline.m`` and
+``murphi/append_queue.m``) with ``make -C murphi model``.
 
 1 Protocol
 ==========
@@ -25,8 +25,9 @@ following table.
 Owner              Entered by                    Left by
 =================  ============================  =============================
 free list j        append, chain free            pop (never the list's anchor)
-prefetch FIFO      pop                           allocate to a writer
-writer w           allocate                      frame end
+prefetch FIFO      pop                           allocate to the writer
+writer, held       allocate                      grant to a port's frame
+writer w           grant                         frame end
 frame (head h)     frame end                     last release, chain free
 lost               last release of a bad frame   core reset (not modeled)
 =================  ============================  =============================
@@ -97,9 +98,23 @@ the bypass needs exactly these three entries. The newest matching entry
 wins (S3, then W1, then W2, then the RAM data).
 
 When a RELEASE takes the count to 0, the frame's chain (head, the tail from
-the table and the cell count from the release) is pushed into the append
-queue. If the frame is marked bad, nothing is appended and the cells are
-reported lost.
+the table and the cell count from the release) is registered and pushed into
+the append queue in the next cycle, while the release is in S3. If the frame
+is marked bad, nothing is appended and the cells are reported lost. A RELEASE
+that finds a count of 0 changes nothing and writes the word back.
+
+A word that S2 cannot correct, and that no pending write covers, is taken as
+bad with the count and tail bits read from the RAM. Its frame therefore frees
+nothing. When the count bits are intact the last release reports the cells
+lost. When the error hit the count bits, the count reaches 0 too early, which
+reports the cells lost, or never, which keeps them out of the free lists
+without a count (section 5).
+
+The append queue holds 16 chains. ``free_ready`` is low while a RELEASE is in
+S3 or the queue holds 8 chains or more, so a chain free never meets a chain
+from a release. A chain from a release is never held back, which leaves 8
+entries for the releases that can arrive while writer link writes keep the
+link-RAM write port from the queue.
 
 2.2 Free lists
 --------------
@@ -109,16 +124,29 @@ in the link RAM. Its last cell is the anchor and is never popped, so a list
 pops only while it holds at least two cells. Because of the two anchors,
 at most 2,046 of the 2,048 cells can be in use.
 
-A pop issued in cycle t registers the read of ``link[head]`` at the end of
-cycle t, loads the corrected word at the end of cycle t + 2, and the list
-head holds it from cycle t + 3, when the next pop of that list can issue.
-With the lists taken in turn this gives up to two cells in three cycles
-(62.5 M cells/s), against the 30 M cells/s required.
+A pop issued in cycle t registers the list head as the read address at the
+end of cycle t. The EBR takes it at the end of cycle t + 1, so the read sees
+every link write up to cycle t. The EBR output register and the corrected
+word follow at the ends of cycles t + 2 and t + 3, and in cycle t + 4 the word
+is the list head, from which the next pop of that list can issue in the same
+cycle. Each list thus pops once in four cycles, and the two lists taken in
+turn give two cells in four cycles (46.9 M cells/s), against the 30 M cells/s
+required. Pops share the read pipeline with the reader's next-cell lookups. A
+pop goes first while the prefetch FIFO (8 cells) holds fewer than 4 cells,
+and a lookup goes first otherwise.
 
 An append of chain C to D writes ``link[tail] = C`` and sets the tail to D
 in one cycle, and the count grows at the end of that cycle. A pop in the
 next cycle registers its read one edge after the write and sees the new
 link.
+
+The writer takes cells from the prefetch FIFO ahead of need and holds up to
+two. A port that needs a cell while none is held loses its turn, and ends its
+frame with ``END_NO_CELL`` only after 16 cycles in which no cell was offered.
+A writer link ``link[prev] = next`` is written two cycles after the grant that
+used ``next``. FREE_COUNT is the list count plus the cells in the prefetch
+FIFO taken from that list, so at idle it reads 2,046, the two held cells not
+included.
 
 3 Decisions
 ===========
@@ -138,13 +166,16 @@ D3   An append goes to the list with fewer cells, compared on the counts at
      the start of the cycle. A tie goes to list 0.
 D4   The pop decrements the count in its issue cycle, and the popped cell
      enters the prefetch FIFO at the same edge. The count includes the
-     anchor and excludes the prefetch FIFO.
+     anchor and excludes the prefetch FIFO. FREE_COUNT adds the prefetch
+     FIFO and leaves out the two cells held by the writer.
 D5   Writer link writes have priority on the link-RAM write port, and the
-     append waits. A writer writes the link of a popped cell two cycles
-     after the pop at the earliest, after the pop's read is registered.
-D6   The edit engine holds ``copy_ready`` low while its headroom free list is
-     empty. Admission counts a headroom cell free when it sees the retire,
-     and the return to the engine can arrive later (test headroom_return_race).
+     append waits. A writer link is written two cycles after the grant, and
+     a popped cell reaches a grant two cycles after its pop at the earliest,
+     so no writer link can meet the read of a pop.
+D6   The edit engine issues a copy only against a headroom cell that no
+     earlier copy has been promised (``cells_unpromised``). Admission counts
+     a headroom cell free when it sees the retire, and the return to the
+     engine can arrive later (test headroom_return_race).
 D7   Copy requests leave admission only after the frame-table commit is
      accepted, so a release never finds a count of 0.
 D8   A release carries the frame's cell count, and the last release appends
@@ -152,13 +183,20 @@ D8   A release carries the frame's cell count, and the last release appends
 D9   A COMMIT writes count, tail and a clear bad mark without using the old
      value. A count of 0 marks an idle entry, and its tail and bad mark are
      don't-care.
-D10  ``free_ready`` of the chain-free input is low while a RELEASE is in S2
-     or the append queue is full. An append from a last release never waits,
-     so the queue must always have room for it.
+D10  The chain of a last release is registered and enters the append queue
+     while the release is in S3. ``free_ready`` is low while a RELEASE is in
+     S3 or the queue holds 8 of its 16 chains. A chain from a release never
+     waits, so the queue must always have room for it. The RTL does not meet
+     this (section 5, append_queue_overflow).
 D11  A copy whose link word fails is retired with ``bad`` set. The frame's
      last release frees nothing and its cells are counted lost.
 D12  A down port's walker retires the copy in progress and then every queued
      copy without reads. Each returns its headroom cell at retire.
+D13  A frame-table word that S2 cannot correct is taken as bad with its raw
+     count and tail, and a RELEASE that finds count 0 is dropped. The frame
+     never frees its chain.
+D14  A pop goes ahead of a reader lookup only while the prefetch FIFO is less
+     than half full.
 ===  ==========================================================================
 
 4 Model Checking
@@ -168,28 +206,36 @@ D12  A down port's walker retires the copy in progress and then every queued
 ----------
 
 The message model moves whole messages atomically in any order the
-protocol allows. The pipeline model advances all registers of the frame
-table, the link RAM and the free lists once per rule, with the writers,
-admission and walkers as a nondeterministic environment. Payload cells are
-a scalarset, so runs use symmetry reduction. Idle fields are undefined. The
-sizes are given in the following table.
+protocol allows. The pipeline model advances every register of the frame
+table, the link-RAM read and write ports, the free lists, the prefetch FIFO,
+the writer's held cells and the append queue once per rule, with the writer
+grants, admission, the walkers and the reader lookups as a nondeterministic
+environment. Payload cells are a scalarset, so runs use symmetry reduction.
+Idle fields are undefined. The third model, ``append_queue``, follows the
+append queue alone, cycle by cycle, through a drain of seven ports while the
+eighth port writes links. The sizes are given in the following table.
 
-========================  ===============  ===============
-Parameter                 cell_messages    ft_pipeline
-========================  ===============  ===============
-payload cells             6 (3 + 3)        6 (3 + 3)
-cells a frame             1 or 2           1 or 2
-writers or live frames    2 writers        2 frames
-egress ports              2                not modeled
-copies a frame            0 to 2           1 to 3
-headroom cells            2                not modeled
-prefetch FIFO             2                2
-queued frame ends         1                not modeled
-queued copy requests      1                not modeled
-retires in flight         1                one a cycle
-append queue              atomic           2
-link-word failures        1                1 bad release
-========================  ===============  ===============
+========================  ===============  ===============  ===============
+Parameter                 cell_messages    ft_pipeline      RTL
+========================  ===============  ===============  ===============
+payload cells             5 (2 + 3)        5 (2 + 3)        2,048
+cells a frame             1 or 2           1 or 2           1 to 24
+writers or live frames    2 writers        2 frames         8 ports
+egress ports              2                not modeled      8
+copies a frame            0 to 2           1 or 2           0 to 7
+headroom cells            2                not modeled      256 a side
+prefetch FIFO             2                2                8
+cells held by the writer  2                2                2
+queued frame ends         1                not modeled      2 a port
+queued copy requests      1                not modeled      1 a side
+retires in flight         1                one a cycle      one a cycle
+append queue              atomic           2                16, frees to 8
+frames lost to an error   1                1                any
+========================  ===============  ===============  ===============
+
+At the model size the append queue never holds more chains than there are
+frames, so a depth of 2 behaves as the real 16 with frees stopping at 8. The
+depth is checked in ``append_queue`` with its real values.
 
 4.2 Properties
 --------------
@@ -199,15 +245,19 @@ The properties checked are given in the following table.
 =================  ===========================================================
 Property           Check
 =================  ===========================================================
-ownership          every allocate, link, read, append and pop finds the cell
-                   with the owner it expects (no use after free)
+ownership          every allocate, grant, link, read, append and pop finds the
+                   cell with the owner it expects (no use after free)
 double free        every appended cell is owned by the frame being freed, and
                    each list walks from head to tail through exactly its count
-no leak            at quiescence every cell is free, prefetched or lost, every
-                   headroom cell is free and every frame-table count is 0
+no leak            at quiescence every cell is free, prefetched, held by the
+                   writer or lost, every headroom cell is free, every
+                   frame-table count is 0, and FREE_COUNT is 2,046 less the
+                   lost cells at full size
 data               a walker reads only cells tagged by its frame's writer
 order              copies of one port are popped in commit order
-counts             the S2 result equals the copies still outstanding
+counts             the S2 result equals the copies still outstanding, unless
+                   the frame's word failed
+append queue       no chain is pushed into a full queue
 headroom           reservations equal queued, walked and pending copies
 deadlock           rumur stuttering detection, and quiescence reachable from
                    every state (liveness)
@@ -216,23 +266,30 @@ deadlock           rumur stuttering detection, and quiescence reachable from
 4.3 Results
 -----------
 
-Both models pass. The figures of the recorded ``make model`` run are given
-in the following table (rumur v2025.02.02, two threads, ``-O2 -mcx16``).
+The figures of the recorded ``make model`` run are given in the following
+table (rumur v2025.02.02, two threads, ``-O2 -mcx16``). The message model and
+the pipeline model pass. Two runs that describe the RTL as built fail, and
+stay in the target as listed misses until the RTL is changed.
 
-===============  =========  ===========  ========  ============
-Model            States     Rules fired  Time      Result
-===============  =========  ===========  ========  ============
-cell_messages    913,504    4,410,150    130 s     no error
-ft_pipeline      488,275    2,240,117    184 s     no error
-===============  =========  ===========  ========  ============
+=====================  =========  ===========  ======  ==============================
+Model                  States     Rules fired  Time    Result
+=====================  =========  ===========  ======  ==============================
+cell_messages          173,104    762,038      10 s    no error
+ft_pipeline            123,261    478,912      42 s    no error
+ft_pipeline_raw_count  30,104     50,141       2 s     no leak at quiescence failed
+append_queue           51,823     54,792       0 s     append queue overflow
+=====================  =========  ===========  ======  ==============================
 
-The state search takes about 50 s in each model. The rest is the liveness
-pass, which runs on one thread. A model that runs past five minutes fails
-the target and must be cut down further.
+``ft_pipeline_raw_count`` is ``ft_pipeline`` with double errors allowed in
+the count bits of a frame-table word. The time of ``ft_pipeline`` is mostly
+the liveness pass, which runs on one thread. A model that runs past five
+minutes fails the target and must be cut down further.
 
-No counterexample was found against the rules of section 2 as stated. The
-only failure in the design rules was the headroom race of D6, which the
-contract of the edit engine did not cover.
+The frame-table bypass, the anchor rule, the four-cycle pop, the registered
+release chain and the writer's held cells hold at the model size. The RTL
+fails in two places, both given in section 5. A drain of seven ports can
+overflow the append queue, and a frame-table word whose count bits fail can
+keep its frame's cells out of the free lists without counting them lost.
 
 4.4 Left out
 ------------
@@ -247,23 +304,30 @@ The models were cut to stay under five minutes and leave out the following:
   Admission picks any subset of the ports that are up and fit the pool.
 * Only port 0 of the message model goes down, and it comes back up only
   after its drain has finished.
-* The reader's next-cell lookups, which share the pointer-chase pipeline
-  with the pops.
-* Seven copies. The count never passes 3, which fills the three-entry
-  bypass window with a commit and three back-to-back releases.
-* The depth of the append queue at line rate. Two entries never overflow at
-  model size, and the real depth must come from the rate calculation.
+* Five payload cells instead of six, so with both anchors, two prefetched
+  and two held cells the lists hold only their anchors at idle. Six cells
+  with the held cells took over ten minutes.
+* Three or more copies. The count never passes 2, so each bypass entry and
+  the newer of two matching entries are checked, but never three matches
+  at once.
+* The 16-cycle wait before ``END_NO_CELL``. A port reset ends a frame in any
+  cycle, so the pipeline environment already frees a building frame at any
+  time.
+* The reader lookups only take the read port from a pop. Their own results
+  and link errors are in the message model.
 * The data tag identifies the writer only. Reuse of a cell by the same
   writer is caught by the ownership check, not by the tag.
 * The pipeline environment may release a copy one cycle after its commit,
   which is more than the real copy path allows.
+* ``append_queue`` starts the drain of all seven ports in one cycle with an
+  empty queue and no chain frees, and counts only port 7's link writes.
 
 5 Counterexamples and Tests
 ===========================
 
-Each design switch was turned off once to see the checks fail. The
-counterexamples and the tests that follow from them are given in the
-following table.
+Each design switch was turned off once to see the checks fail, and two runs
+of the RTL as built fail on their own. The counterexamples and the tests that
+follow from them are given in the following table.
 
 =======================  ==========================  ==========================
 Test                     Stimulus                    Expected result
@@ -283,14 +347,15 @@ broadcast_release_burst  Without the bypass and      A 64-byte broadcast to
                          The second reads 2 and      prefetch FIFO hold every
                          writes 1, so the count      cell, CELLS_LOST stays 0.
                          never reaches 0.
-anchor_collision         Without the anchor rule,    Cell exhaustion on all
-                         list 0 holds one cell X. A  ports with a last release
-                         pop of X registers its      landing while a list holds
-                         read of ``link[X]`` at the  its anchor only. No list
-                         same edge as an abort       goes below one cell, every
-                         writes ``link[X] = C``,     egress frame matches the
-                         and the head is loaded      model, and the lists are
-                         from the old word.          whole after.
+anchor_collision         Without the anchor rule, a  Cell exhaustion on all
+                         pop takes the last cell of  ports with a last release
+                         a list. A one-cell chain    landing while a list holds
+                         freed before the pop        its anchor only. No list
+                         returns becomes the head    goes below one cell, every
+                         of the empty list, and the  egress frame matches the
+                         returning pop overwrites    model, and the lists are
+                         it with a never written     whole after.
+                         link.
 headroom_return_race     With the engine not         A side's headroom pool
                          waiting, a copy retires,    filled to its last cell
                          admission counts its        under pause, one copy
@@ -300,4 +365,38 @@ headroom_return_race     With the engine not         A side's headroom pool
                          the pool empty before the   copies are sent, no
                          return arrives.             DROP_QUOTA, and the pool
                                                      is whole after.
+ft_word_count_error      Raw count case: a count-1   Cell manager testbench.
+                         frame of two cells, its     A double error planted in
+                         release reads an            the count bits of a live
+                         uncorrectable word whose    entry. Listed miss until
+                         count bits read 0. The      the RTL decides: the cells
+                         release is dropped and the  must be counted in
+                         two cells stay out of the   CELLS_LOST, or FREE_COUNT
+                         lists with no CELLS_LOST.   is short without a count.
+append_queue_overflow    Ports 0 to 6 go down in     Top level. Ports 0 to 6
+                         one cycle with 64 queued    paused with 64 unicast
+                         unicast copies each. Their  64-byte copies each from
+                         walkers retire one copy a   port 7, then disabled in
+                         cycle, each the last        one PORT_ENABLE write
+                         release of its frame, and   while port 7 receives
+                         port 7 writes a link every  1,522-byte frames. No
+                         16 cycles. Each link write  chain may be lost or
+                         costs the queue one pop,    appended twice, the lists
+                         and at the 17th, in cycle   are whole after. Listed
+                         259, a chain is pushed      miss until the RTL is
+                         into the full queue.        changed.
 =======================  ==========================  ==========================
+
+The append queue fills because a drained copy needs no payload read. A
+walker of a down port pops, waits four cycles for the descriptor, spends one
+cycle in setup and retires in the seventh, so seven draining walkers keep
+the retire bus busy in every cycle, and with unicast copies every retire
+frees a chain. Commits and chain frees wait meanwhile, but the writer of the
+one port still up goes on with its frame and writes a link every 16 cycles at
+the most, and each link write costs the queue one pop. At the default quota
+the drain lasts 448 cycles, which would take 28 link writes, and 17 are
+enough to push a chain into the full queue. The write pointer then passes the
+read pointer, so the oldest chain is never freed and the newest is appended
+twice. A retire must therefore wait while the queue is nearly full (the retire
+arbiter has an enable for this), or appends must go ahead of writer links
+once the queue passes its free limit.

@@ -2,26 +2,35 @@
 # Makefile : rumur runs of the cell ownership models
 # =============================================================================
 
-BUILD       ?= $(abspath ../build/murphi)
+BUILD       ?= $(abspath ../build/murphi2)
 RUMUR       ?= rumur
 CC          ?= cc
 LIMIT       ?= 300
 
-RUMUR_FLAGS := --threads 2 --pack-state off --deadlock-detection stuttering
+RUMUR_FLAGS := --threads 2 --pack-state off
+EXTRA_FLAGS := --deadlock-detection stuttering
 MODEL_CFLAGS := -O2 -mcx16
 
-.PHONY: all model check-tools clean FORCE
+.PHONY: all model runs check-tools clean FORCE
 .DELETE_ON_ERROR:
 
 all: model
 
-model: check-tools $(BUILD)/cell_messages.pass $(BUILD)/ft_pipeline.pass \
+# Every run goes ahead when one fails. The last two are listed misses of
+# the RTL and fail until it is fixed.
+model: check-tools
+	@status=0; $(MAKE) --no-print-directory -k runs || status=$$?; \
+	grep -H "states, " $(BUILD)/*.log; \
+	if [ $$status -ne 0 ]; then echo "model: a run failed"; exit 1; fi
+	@echo "model: all models pass and all bad variants fail"
+
+runs: $(BUILD)/cell_messages.pass $(BUILD)/ft_pipeline.pass \
        $(BUILD)/cell_messages_engine_no_wait.fail \
        $(BUILD)/ft_pipeline_no_bypass.fail \
        $(BUILD)/ft_pipeline_no_bypass_gap.fail \
-       $(BUILD)/ft_pipeline_no_anchor.fail
-	@echo "model: all models pass and all bad variants fail"
-	@grep -H "states, " $(BUILD)/*.log
+       $(BUILD)/ft_pipeline_no_anchor.fail \
+       $(BUILD)/ft_pipeline_raw_count.pass \
+       $(BUILD)/append_queue.pass
 
 check-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt package rumur)"; exit 1; }
@@ -35,7 +44,7 @@ $(BUILD):
 # -----------------------------------------------------------------------------
 
 define compile
-	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$(1).c $(2)
+	$(RUMUR) $(RUMUR_FLAGS) $(EXTRA_FLAGS) --output $(BUILD)/$(1).c $(2)
 	$(CC) $(MODEL_CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 endef
 
@@ -85,6 +94,16 @@ $(BUILD)/cell_messages.pass: cell_messages.m FORCE | $(BUILD)
 
 $(BUILD)/ft_pipeline.pass: ft_pipeline.m FORCE | $(BUILD)
 	$(call expect_pass,ft_pipeline,ft_pipeline.m)
+
+# a double error may hit the count field of a frame-table word
+$(BUILD)/ft_pipeline_raw_count.pass: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_raw_count,ft_pipeline.m,FT_RAW_CHOICES=MAX_COPIES+2)
+	$(call expect_pass,ft_pipeline_raw_count,$(BUILD)/ft_pipeline_raw_count.m)
+
+# The drain run ends in a fixed state, which is not a deadlock.
+$(BUILD)/append_queue.pass: EXTRA_FLAGS := --deadlock-detection off
+$(BUILD)/append_queue.pass: append_queue.m FORCE | $(BUILD)
+	$(call expect_pass,append_queue,append_queue.m)
 
 # -----------------------------------------------------------------------------
 # Bad variants

@@ -3,12 +3,13 @@
 -- =============================================================================
 
 const
-  CELLS         : 6;
+  CELLS         : 5;
   MAX_LEN       : 2;
   WRITERS       : 2;
   PORTS         : 2;
   HR_CELLS      : 2;
   PREFETCH      : 2;
+  HOLD          : 2;
   END_DEPTH     : 1;
   REQ_DEPTH     : 1;
   RETIRE_DEPTH  : 1;
@@ -38,7 +39,7 @@ type
   mask_t     : array[port_t] of boolean;
 
   -- ghost ownership
-  owner_kind_t : enum { FREE, PREFETCHED, WRITING, FRAME, LOST };
+  owner_kind_t : enum { FREE, PREFETCHED, HELD, WRITING, FRAME, LOST };
   owner_t : record
     kind   : owner_kind_t;
     list   : list_t;
@@ -134,6 +135,8 @@ var
   turn       : list_t;
   prefetch   : array[0..PREFETCH-1] of cell_t;
   prefetched : 0..PREFETCH;
+  hold       : array[0..HOLD-1] of cell_t;
+  held       : 0..HOLD;
   ftable     : array[cell_t] of frame_entry_t;
   lost       : count_t;
 
@@ -383,6 +386,8 @@ begin
   turn := 0;
   undefine prefetch;
   prefetched := 0;
+  undefine hold;
+  held := 0;
   lost := 0;
 
   undefine writers;
@@ -448,24 +453,43 @@ end;
 -- Writers
 -- =============================================================================
 
+-- The writer takes cells ahead, up to two, shared by all ports.
+rule "writer holds a cell"
+  prefetched > 0 & held < HOLD
+==>
+var c : cell_t;
+begin
+  c := prefetch[0];
+  for i := 0 to PREFETCH - 1 do
+    if i + 1 < prefetched then prefetch[i] := prefetch[i + 1]; else undefine prefetch[i]; end;
+  end;
+  prefetched := prefetched - 1;
+  if owner[c].kind != PREFETCHED then
+    error "writer took a cell that the prefetch FIFO does not own";
+  end;
+  set_kind(c, HELD);
+  hold[held] := c;
+  held := held + 1;
+end;
+
 ruleset w : writer_t do
   alias wr : writers[w] do
 
   rule "writer takes a cell"
-    prefetched > 0
+    held > 0
     & (wr.phase = W_IDLE
        | (wr.phase = W_RECEIVING & wr.ncells < MAX_LEN & isundefined(wr.next)))
   ==>
   var c : cell_t;
   begin
-    c := prefetch[0];
-    for i := 0 to PREFETCH - 1 do
-      if i + 1 < prefetched then prefetch[i] := prefetch[i + 1]; else undefine prefetch[i]; end;
+    c := hold[0];
+    for i := 0 to HOLD - 1 do
+      if i + 1 < held then hold[i] := hold[i + 1]; else undefine hold[i]; end;
     end;
-    prefetched := prefetched - 1;
+    held := held - 1;
 
-    if owner[c].kind != PREFETCHED then
-      error "writer took a cell that the prefetch FIFO does not own";
+    if owner[c].kind != HELD then
+      error "writer used a cell that it does not hold";
     end;
     undefine owner[c];
     owner[c].kind := WRITING;
@@ -828,7 +852,7 @@ invariant "free lists whole"
   list_whole(0) & list_whole(1);
 
 invariant "every cell accounted"
-  lists[0].count + lists[1].count + prefetched + lost + cells_in_use() = CELLS;
+  lists[0].count + lists[1].count + prefetched + held + lost + cells_in_use() = CELLS;
 
 invariant "headroom reservations match"
   hr_held = pending_copies() + headroom_in_use();
@@ -836,7 +860,8 @@ invariant "headroom reservations match"
 invariant "no leak at quiescence"
   quiescent() ->
     (forall c : cell_t do
-       owner[c].kind = FREE | owner[c].kind = PREFETCHED | owner[c].kind = LOST
+       owner[c].kind = FREE | owner[c].kind = PREFETCHED | owner[c].kind = HELD
+       | owner[c].kind = LOST
      end)
     & (forall h : hcell_t do hr_owner[h].kind = H_FREE end)
     & hr_held = 0

@@ -3,13 +3,24 @@
 -- =============================================================================
 
 const
-  CELLS        : 6;
+  CELLS        : 5;
   FRAMES       : 2;
   MAX_LEN      : 2;
-  MAX_COPIES   : 3;
+  MAX_COPIES   : 2;
   PREFETCH     : 2;
+  HOLD         : 2;
   APPEND_DEPTH : 2;
+  APPEND_ROOM  : 2;
+  -- one frame lost, by a link error or an uncorrectable frame-table word
   BAD_RELEASES : 1;
+
+  -- reader lookups that can take the link-RAM read port from a pop
+  LOOKUPS      : true;
+
+  -- An uncorrectable frame-table word keeps its raw count. With 1 the double
+  -- errors stay outside the count field, as ERR_INJECT plants them, and with
+  -- MAX_COPIES + 2 the raw count can take any value.
+  FT_RAW_CHOICES : 1;
 
   -- cycles from a commit to the first release of its frame; 0 leaves them free
   RELEASE_GAP  : 0;
@@ -51,9 +62,10 @@ type
   end;
 
   write_stage_t : record
-    valid : boolean;
-    head  : cell_t;
-    value : ft_word_t;
+    valid   : boolean;
+    release : boolean;
+    head    : cell_t;
+    value   : ft_word_t;
   end;
 
   free_list_t : record
@@ -61,7 +73,7 @@ type
     tail      : cell_t;
     count     : cells_t;
     pop_busy  : boolean;
-    pop_age   : 0..1;
+    pop_age   : 0..3;
     pop_value : cell_t;
   end;
 
@@ -71,7 +83,19 @@ type
     ncells : len_t;
   end;
 
-  owner_kind_t : enum { FREE, PREFETCHED, FRAME, RELEASED, LOST };
+  emit_stage_t : record
+    valid : boolean;
+    chain : chain_t;
+  end;
+
+  link_stage_t : record
+    valid : boolean;
+    frame : frame_t;
+    cell  : cell_t;
+    next  : cell_t;
+  end;
+
+  owner_kind_t : enum { FREE, PREFETCHED, HELD, FRAME, RELEASED, LOST };
   owner_t : record
     kind : owner_kind_t;
     list : list_t;
@@ -97,22 +121,30 @@ var
   w1       : write_stage_t;
   w2       : write_stage_t;
 
-  -- link RAM and free lists
+  -- link RAM, free lists, prefetch FIFO and append queue
   link     : array[cell_t] of cell_t;
   lists    : array[list_t] of free_list_t;
   turn     : list_t;
   prefetch : array[0..PREFETCH-1] of cell_t;
   prefetch_n : 0..PREFETCH;
+  emit_q   : emit_stage_t;
   appends  : array[0..APPEND_DEPTH-1] of chain_t;
   appends_n : 0..APPEND_DEPTH;
   lost     : cells_t;
+
+  -- writer: cells taken ahead, link writes two cycles behind the grant
+  hold     : array[0..HOLD-1] of cell_t;
+  hold_n   : 0..HOLD;
+  lw_a     : link_stage_t;
+  lw_b     : link_stage_t;
 
   -- environment: writers, admission and walkers as frame slots
   frames   : array[frame_t] of frame_state_t;
   bad_left : 0..BAD_RELEASES;
 
-  -- ghost ownership
+  -- ghost ownership, and heads whose frame-table word failed
   owner    : array[cell_t] of owner_t;
+  failed   : array[cell_t] of boolean;
 
 -- =============================================================================
 -- Helpers
@@ -169,6 +201,8 @@ begin
   end;
 end;
 
+-- A pop in flight has taken the head cell. Before its read is registered the
+-- rest of the list starts at link[head], afterwards at the word read.
 function list_whole(j : list_t) : boolean;
 var c : cell_t;
 var n : cells_t;
@@ -183,8 +217,13 @@ begin
     if n != l.count then return false; end;
     if l.count = 0 then return true; end;
     if l.pop_busy then
-      if isundefined(l.pop_value) then return false; end;
-      c := l.pop_value;
+      if l.pop_age = 0 then
+        if isundefined(link[l.head]) then return false; end;
+        c := link[l.head];
+      else
+        if isundefined(l.pop_value) then return false; end;
+        c := l.pop_value;
+      end;
     else
       c := l.head;
     end;
@@ -221,11 +260,24 @@ begin
   end;
 end;
 
+function link_pending(f : frame_t) : boolean;
+begin
+  return (lw_a.valid & lw_a.frame = f) | (lw_b.valid & lw_b.frame = f);
+end;
+
 function quiescent() : boolean;
 begin
-  return !s1.valid & !s2.valid & !s3.valid & appends_n = 0
+  return !s1.valid & !s2.valid & !s3.valid & !emit_q.valid & appends_n = 0
+       & !lw_a.valid & !lw_b.valid
        & !lists[0].pop_busy & !lists[1].pop_busy
        & (forall f : frame_t do frames[f].phase = F_IDLE end);
+end;
+
+function s2_bypassed() : boolean;
+begin
+  if !BYPASS then return false; end;
+  return (w2.valid & w2.head = s2.op.head) | (w1.valid & w1.head = s2.op.head)
+       | (s3.valid & s3.head = s2.op.head);
 end;
 
 -- newest pending write of this head, else the RAM data
@@ -284,40 +336,59 @@ begin
   turn := 0;
   undefine prefetch;
   prefetch_n := 0;
+  undefine emit_q; emit_q.valid := false;
   undefine appends;
   appends_n := 0;
   lost := 0;
+
+  undefine hold;
+  hold_n := 0;
+  undefine lw_a; lw_a.valid := false;
+  undefine lw_b; lw_b.valid := false;
 
   undefine frames;
   for f : frame_t do
     frames[f].phase := F_IDLE;
   end;
   bad_left := BAD_RELEASES;
+  for c : cell_t do
+    failed[c] := false;
+  end;
 end;
 
 -- =============================================================================
 -- One clock cycle
 -- =============================================================================
 
--- op: 0 idle, 1 COMMIT, 2 RELEASE; take: 0 none, else frame take-1 gets a
--- cell; free: 0 none, else frame free-1 is aborted and its chain freed.
-ruleset op : 0..2; f : frame_t; copies : copies_t; bad : boolean;
-        take : 0..FRAMES; free : 0..FRAMES do
+-- op: 0 idle, 1..MAX_COPIES a COMMIT of that count, then a RELEASE and a
+-- RELEASE with a link error. take: 0 none, else frame take-1 gets a held
+-- cell. free: 0 none, else frame free-1 is aborted and its chain freed.
+-- lookup: a reader lookup wants the link-RAM read port. ferr: 0 clean, 1 the
+-- S2 word is uncorrectable with its count intact, k >= 2 with raw count k-2.
+ruleset op : 0..MAX_COPIES + 2; f : frame_t; take : 0..FRAMES; free : 0..FRAMES;
+        lookup : boolean; ferr : 0..FT_RAW_CHOICES do
 rule "cycle"
   -- op port
-  (op = 0 -> (f = 0 & copies = 1 & !bad))
-  & (op = 1 -> (frames[f].phase = F_BUILD & !bad & take != f + 1 & free = 0))
-  & (op = 2 -> (frames[f].phase = F_LIVE & copies = 1 & (!bad | bad_left > 0)
-                & (RELEASE_GAP = 0 | frames[f].age >= RELEASE_GAP)))
-  -- allocation port
+  (op = 0 -> f = 0)
+  & ((op >= 1 & op <= MAX_COPIES) ->
+       (frames[f].phase = F_BUILD & !link_pending(f) & take != f + 1 & free = 0))
+  & (op > MAX_COPIES ->
+       (frames[f].phase = F_LIVE & (op = MAX_COPIES + 1 | bad_left > 0)
+        & (RELEASE_GAP = 0 | frames[f].age >= RELEASE_GAP)))
+  -- allocation port, from the writer's held cells
   & (take != 0 ->
-       (prefetch_n > 0
+       (hold_n > 0
         & (frames[take - 1].phase = F_IDLE
            | (frames[take - 1].phase = F_BUILD & frames[take - 1].ncells < MAX_LEN))))
-  -- chain free from admission; ready is low while a release is in S2
+  -- chain free from admission; ready is low while a release is in S3
   & (free != 0 ->
-       (frames[free - 1].phase = F_BUILD & take != free
-        & appends_n < APPEND_DEPTH & !(s2.valid & s2.op.kind = RELEASE)))
+       (frames[free - 1].phase = F_BUILD & take != free & !link_pending(free - 1)
+        & appends_n < APPEND_ROOM & !(s3.valid & s3.release)))
+  -- a lookup matters only where it takes the port from a pop
+  & (lookup -> (LOOKUPS & prefetch_n >= PREFETCH / 2))
+  -- an uncorrectable word is seen by a release that no pending write covers
+  & (ferr != 0 ->
+       (bad_left > 0 & op != MAX_COPIES + 2 & s2.valid & s2.op.kind = RELEASE & !s2_bypassed()))
 ==>
 var old : ft_word_t;
 var new : ft_word_t;
@@ -329,16 +400,27 @@ var read_data : ft_word_t;
 var link_write : boolean;
 var link_cell : cell_t;
 var link_next : cell_t;
+var new_link : link_stage_t;
 var c : cell_t;
 var j : list_t;
 var pop_list : list_t;
 var pop_issue : boolean;
 var a : chain_t;
 var start_count : array[list_t] of cells_t;
+var start_prefetch : 0..PREFETCH;
+var start_hold : 0..HOLD;
+var start_appends : 0..APPEND_DEPTH;
+var hold_in : boolean;
+var hold_cell : cell_t;
+var push : boolean;
+var pushed : chain_t;
 begin
   for l : list_t do
     start_count[l] := lists[l].count;
   end;
+  start_prefetch := prefetch_n;
+  start_hold := hold_n;
+  start_appends := appends_n;
 
   -- age of live frames, for RELEASE_GAP only
   for g : frame_t do
@@ -350,26 +432,26 @@ begin
   -- S0: op from admission or the retire bus
   in_valid := op != 0;
   undefine in_op;
-  if op = 1 then
+  if op >= 1 & op <= MAX_COPIES then
     alias fr : frames[f] do
       in_op.kind   := COMMIT;
       in_op.head   := fr.head;
       in_op.tail   := fr.tail;
-      in_op.count  := copies;
-      in_op.expect := copies;
+      in_op.count  := op;
+      in_op.expect := op;
       move_chain(fr.head, fr.tail, fr.ncells, FRAME, FRAME, 0);
       fr.phase  := F_LIVE;
-      fr.copies := copies;
+      fr.copies := op;
       if RELEASE_GAP > 0 then fr.age := 0; end;
     end;
-  elsif op = 2 then
+  elsif op > MAX_COPIES then
     alias fr : frames[f] do
       in_op.kind   := RELEASE;
       in_op.head   := fr.head;
       in_op.ncells := fr.ncells;
-      in_op.bad    := bad;
+      in_op.bad    := op = MAX_COPIES + 2;
       in_op.expect := fr.copies - 1;
-      if bad then bad_left := bad_left - 1; end;
+      if in_op.bad then bad_left := bad_left - 1; end;
       fr.copies := fr.copies - 1;
       if fr.copies = 0 then
         undefine fr;
@@ -384,6 +466,13 @@ begin
   undefine new;
   if s2.valid then
     s2_old(old);
+    if ferr != 0 then
+      -- uncorrectable: the frame counts as bad and keeps the raw count
+      bad_left := bad_left - 1;
+      failed[s2.op.head] := true;
+      old.bad := true;
+      if ferr >= 2 then old.count := ferr - 2; end;
+    end;
     if s2.op.kind = COMMIT then
       if old.count != 0 then
         error "commit on a head whose count is not 0";
@@ -391,46 +480,47 @@ begin
       new.count := s2.op.count;
       new.tail  := s2.op.tail;
       new.bad   := false;
-    else
-      if old.count = 0 then
+    elsif old.count = 0 then
+      -- a release that finds count 0 is dropped
+      if !failed[s2.op.head] then
         error "release on a head whose count is 0";
       end;
+      new := old;
+    else
       new.count := old.count - 1;
       new.tail  := old.tail;
       new.bad   := old.bad | s2.op.bad;
-    end;
-    if new.count != s2.op.expect then
-      error "count lost: frame-table count differs from outstanding copies";
-    end;
-    if s2.op.kind = RELEASE & new.count = 0 then
-      if new.bad then
-        move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, LOST, 0);
-        lost := lost + s2.op.ncells;
-      else
-        emit := true;
-        emitted.head   := s2.op.head;
-        emitted.tail   := new.tail;
-        emitted.ncells := s2.op.ncells;
-        move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, RELEASED, 0);
+      if !failed[s2.op.head] & new.count != s2.op.expect then
+        error "count lost: frame-table count differs from outstanding copies";
       end;
-      undefine new.tail;
-      undefine new.bad;
+      if new.count = 0 then
+        if new.bad then
+          move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, LOST, 0);
+          lost := lost + s2.op.ncells;
+        else
+          emit := true;
+          emitted.head   := s2.op.head;
+          emitted.tail   := new.tail;
+          emitted.ncells := s2.op.ncells;
+          move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, RELEASED, 0);
+        end;
+        undefine new.tail;
+        undefine new.bad;
+      end;
     end;
   end;
 
-  -- link RAM write port: writer link first, then an append
-  link_write := false;
-  undefine link_cell;
-  undefine link_next;
-  undefine c;
+  -- writer grant: a held cell, its link written two cycles later
+  undefine new_link;
+  new_link.valid := false;
   if take != 0 then
-    c := prefetch[0];
-    for i := 0 to PREFETCH - 1 do
-      if i + 1 < prefetch_n then prefetch[i] := prefetch[i + 1]; else undefine prefetch[i]; end;
+    c := hold[0];
+    for i := 0 to HOLD - 1 do
+      if i + 1 < hold_n then hold[i] := hold[i + 1]; else undefine hold[i]; end;
     end;
-    prefetch_n := prefetch_n - 1;
-    if owner[c].kind != PREFETCHED then
-      error "writer took a cell that the prefetch FIFO does not own";
+    hold_n := hold_n - 1;
+    if owner[c].kind != HELD then
+      error "writer used a cell that it does not hold";
     end;
     alias fr : frames[take - 1] do
       if fr.phase = F_IDLE then
@@ -439,12 +529,10 @@ begin
         fr.tail := c;
         fr.ncells := 1;
       else
-        if owner[fr.tail].kind != FRAME | owner[fr.tail].head != fr.head then
-          error "link write on a cell the writer does not own";
-        end;
-        link_write := true;
-        link_cell := fr.tail;
-        link_next := c;
+        new_link.valid := true;
+        new_link.frame := take - 1;
+        new_link.cell  := fr.tail;
+        new_link.next  := c;
         fr.tail := c;
         fr.ncells := fr.ncells + 1;
       end;
@@ -452,10 +540,57 @@ begin
     end;
   end;
 
-  -- free-list pop, sampled before this cycle's link write
+  -- allocation: the writer takes one cell a cycle while it holds fewer than two
+  hold_in := start_prefetch > 0 & start_hold < HOLD;
+  undefine hold_cell;
+  if hold_in then
+    hold_cell := prefetch[0];
+    for i := 0 to PREFETCH - 1 do
+      if i + 1 < prefetch_n then prefetch[i] := prefetch[i + 1]; else undefine prefetch[i]; end;
+    end;
+    prefetch_n := prefetch_n - 1;
+    if owner[hold_cell].kind != PREFETCHED then
+      error "writer took a cell that the prefetch FIFO does not own";
+    end;
+    set_owner(hold_cell, HELD);
+    hold[hold_n] := hold_cell;
+    hold_n := hold_n + 1;
+  end;
+
+  -- pop pipeline: address, EBR, EBR register, corrected word. The word
+  -- returns in the fourth cycle after the issue, and a pop of the same list
+  -- can issue in that cycle from the returned head.
+  for l : list_t do
+    alias fl : lists[l] do
+      if fl.pop_busy then
+        if fl.pop_age = 3 then
+          if isundefined(fl.pop_value) then
+            error "free-list head taken from a link word that was never written";
+          end;
+          fl.head := fl.pop_value;
+          undefine fl.pop_value;
+          undefine fl.pop_age;
+          fl.pop_busy := false;
+        elsif fl.pop_age = 0 then
+          -- EBR read, before this cycle's link write
+          if isundefined(link[fl.head]) then
+            undefine fl.pop_value;
+          else
+            fl.pop_value := link[fl.head];
+          end;
+          undefine link[fl.head];
+          fl.pop_age := 1;
+        else
+          fl.pop_age := fl.pop_age + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- pop issue; a lookup takes the port once the prefetch FIFO is half full
   pop_issue := false;
   undefine pop_list;
-  if prefetch_n < PREFETCH then
+  if start_prefetch < PREFETCH & !(lookup & start_prefetch >= PREFETCH / 2) then
     if can_pop(turn) then
       pop_issue := true;
       pop_list := turn;
@@ -465,37 +600,12 @@ begin
     end;
   end;
 
-  -- pop returns: head takes the word read three cycles earlier
-  for l : list_t do
-    alias fl : lists[l] do
-      if fl.pop_busy then
-        if fl.pop_age = 1 then
-          if isundefined(fl.pop_value) then
-            error "free-list head taken from a link word that was never written";
-          end;
-          fl.head := fl.pop_value;
-          undefine fl.pop_value;
-          undefine fl.pop_age;
-          fl.pop_busy := false;
-        else
-          fl.pop_age := 1;
-        end;
-      end;
-    end;
-  end;
-
   if pop_issue then
     alias fl : lists[pop_list] do
       c := fl.head;
       if owner[c].kind != FREE | owner[c].list != pop_list then
         error "pop of a cell that its list does not own";
       end;
-      if isundefined(link[c]) then
-        undefine fl.pop_value;
-      else
-        fl.pop_value := link[c];
-      end;
-      undefine link[c];
       fl.pop_busy := true;
       fl.pop_age := 0;
       fl.count := fl.count - 1;
@@ -506,19 +616,29 @@ begin
     end;
   end;
 
+  -- link RAM write port: writer link first, then an append
+  link_write := lw_b.valid;
+  undefine link_cell;
+  undefine link_next;
   if link_write then
+    link_cell := lw_b.cell;
+    link_next := lw_b.next;
+    if owner[link_cell].kind != FRAME | owner[link_next].kind != FRAME
+       | owner[link_cell].head != owner[link_next].head then
+      error "link write on a cell the writer does not own";
+    end;
     if !isundefined(link[link_cell]) then
       error "link write on a cell whose link is already set";
     end;
     link[link_cell] := link_next;
-  elsif appends_n > 0 then
+  elsif start_appends > 0 then
     -- appended cells count as free from the next cycle
     a := appends[0];
     for i := 0 to APPEND_DEPTH - 1 do
       if i + 1 < APPEND_DEPTH then appends[i] := appends[i + 1]; else undefine appends[i]; end;
     end;
     appends_n := appends_n - 1;
-    if start_count[0] <= start_count[1] then j := 0; else j := 1; end;
+    if start_count[1] < start_count[0] then j := 1; else j := 0; end;
     move_chain(a.head, a.tail, a.ncells, RELEASED, FREE, j);
     if !ANCHOR & start_count[j] = 0 then
       lists[j].head := a.head;
@@ -531,26 +651,40 @@ begin
     lists[j].tail := a.tail;
     lists[j].count := lists[j].count + a.ncells;
   end;
+  lw_b := lw_a;
+  lw_a := new_link;
 
-  -- append queue input: a last release first, then a chain free
-  if emit then
-    if appends_n = APPEND_DEPTH then
-      error "append queue overflow";
-    end;
-    appends[appends_n] := emitted;
-    appends_n := appends_n + 1;
+  -- append queue input: the registered chain of a last release, else a free
+  push := false;
+  undefine pushed;
+  if emit_q.valid then
+    push := true;
+    pushed := emit_q.chain;
   end;
   if free != 0 then
     alias fr : frames[free - 1] do
+      if push then
+        error "chain free accepted in the cycle of a release chain";
+      end;
       move_chain(fr.head, fr.tail, fr.ncells, FRAME, RELEASED, 0);
-      appends[appends_n].head   := fr.head;
-      appends[appends_n].tail   := fr.tail;
-      appends[appends_n].ncells := fr.ncells;
-      appends_n := appends_n + 1;
+      push := true;
+      pushed.head   := fr.head;
+      pushed.tail   := fr.tail;
+      pushed.ncells := fr.ncells;
       undefine fr;
       fr.phase := F_IDLE;
     end;
   end;
+  if push then
+    if appends_n = APPEND_DEPTH then
+      error "append queue overflow";
+    end;
+    appends[appends_n] := pushed;
+    appends_n := appends_n + 1;
+  end;
+  undefine emit_q;
+  emit_q.valid := emit;
+  if emit then emit_q.chain := emitted; end;
 
   -- frame-table RAM: read sampled before this edge's write
   if in_valid then
@@ -565,10 +699,12 @@ begin
   -- pipeline registers
   w2 := w1;
   w1 := s3;
+  undefine w1.release;
   if s2.valid then
-    s3.valid := true;
-    s3.head  := s2.op.head;
-    s3.value := new;
+    s3.valid   := true;
+    s3.release := s2.op.kind = RELEASE;
+    s3.head    := s2.op.head;
+    s3.value   := new;
   else
     undefine s3;
     s3.valid := false;
@@ -593,14 +729,17 @@ invariant "free lists whole"
   list_whole(0) & list_whole(1);
 
 invariant "every cell accounted"
-  lists[0].count + lists[1].count + prefetch_n + lost + cells_held() = CELLS;
+  lists[0].count + lists[1].count + prefetch_n + hold_n + lost + cells_held() = CELLS;
 
+-- FREE_COUNT holds the lists and the prefetch FIFO, not the writer's cells
 invariant "no leak at quiescence"
   quiescent() ->
     (forall c : cell_t do
-       owner[c].kind = FREE | owner[c].kind = PREFETCHED | owner[c].kind = LOST
+       owner[c].kind = FREE | owner[c].kind = PREFETCHED | owner[c].kind = HELD
+       | owner[c].kind = LOST
      end)
-    & (forall c : cell_t do ftram[c].count = 0 end);
+    & (forall c : cell_t do ftram[c].count = 0 end)
+    & lists[0].count + lists[1].count + prefetch_n = CELLS - hold_n - lost;
 
 liveness "quiescence reachable"
   quiescent();

@@ -1,6 +1,90 @@
 # Model check of the cell ownership protocol
 
-Command, from a clean build folder:
+## Run at 606013d: models brought into line with the RTL
+
+Command, from an empty build folder (`build/murphi2`):
+
+    make -C murphi model
+
+Tool: rumur v2025.02.02-1, verifiers compiled with `cc -O2 -mcx16 ...
+-lpthread`, two threads, `--pack-state off`, stuttering deadlock detection
+(off for `append_queue`, whose drain ends in a fixed state), liveness
+(quiescence reachable) and a 300 s limit per verifier. The target now runs
+every model with `make -k` and took 2 min 20 s. It exits 2, because the two
+listed misses below fail.
+
+The pipeline model was changed to the RTL as built: a pop returns its head in
+the fourth cycle after the issue and reads the link RAM one cycle later than
+modeled before, reader lookups can take the read port from a pop once the
+prefetch FIFO is half full, the writer holds two cells taken ahead and writes
+a link two cycles after its grant, the chain of a last release is registered
+before it enters the append queue and chain frees wait while a release is in
+S3, the append queue has its real limits, and an uncorrectable frame-table
+word is taken as bad with its raw count while a release that finds count 0 is
+dropped. The message model gained the writer's held cells. The edit engine's
+`cells_unpromised` is what the message model already checked as its engine
+rule. A new model, `append_queue.m`, follows the append queue through a drain.
+
+With the held cells both models ran past ten minutes at six payload cells and
+three copies (2.4 M states in 318 s of search for the pipeline model alone),
+so both now use five cells and the pipeline model at most two copies.
+
+| Model or variant | Expected | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| cell_messages | pass | 173,104 | 762,038 | 10 s | No error found |
+| ft_pipeline | pass | 123,261 | 478,912 | 42 s | No error found |
+| cell_messages, ENGINE_WAITS = false | fail | 18,563 | 62,602 | 0 s | engine met an empty headroom pool |
+| ft_pipeline, BYPASS = false | fail | 457 | 739 | 0 s | release on a head whose count is 0 |
+| ft_pipeline, BYPASS = false, RELEASE_GAP = 3 | fail | 6,924 | 12,550 | 0 s | count lost |
+| ft_pipeline, ANCHOR = false | fail | 331 | 493 | 0 s | invariant "free lists whole" failed |
+| ft_pipeline, FT_RAW_CHOICES = MAX_COPIES+2 | pass | 30,104 | 50,141 | 2 s | **fails**: invariant "no leak at quiescence" |
+| append_queue | pass | 51,823 | 54,792 | 0 s | **fails**: append queue overflow |
+
+Lines from the logs:
+
+    cell_messages.log:          173104 states, 762038 rules fired in 10s.
+    ft_pipeline.log:            123261 states, 478912 rules fired in 42s.
+    ft_pipeline_raw_count.log:  invariant "no leak at quiescence" failed
+    append_queue.log:           append queue overflow
+
+### Listed misses
+
+Append queue overflow, 259 cycles. Ports 0 to 6 go down together with 64
+unicast copies queued each. Each walker drains a copy in seven cycles (pop,
+four cycles to the descriptor, setup, retire), so the seven keep the retire
+bus busy in every cycle and every retire is a last release. Port 7 writes a
+link every 16 cycles, and each link write takes the link-RAM write port from
+the append queue for a cycle. From an empty queue, the 17th link write comes
+with a chain while 16 are queued. In the RTL the write pointer then passes
+the read pointer, so one chain is never freed and another is appended twice,
+which puts its cells into a free list twice. Fix needed in the RTL: hold the
+retire arbiter (its enable input) while the queue is near full, or let
+appends go ahead of writer links above the free limit.
+
+Frame-table count bits, 14 cycles. A two-cell frame is committed with count
+1, and its release reads an uncorrectable word whose count bits read 0. The
+release is dropped, and the two cells stay out of the free lists with no
+CELLS_LOST count. A raw count above the true one strands the cells the same
+way. ERR_INJECT flips codeword bits 0 and 1, which are tail bits, so the
+planted errors keep the count and pass.
+
+The bad variants still fail as they should. Without the anchor the trace is
+new: a pop takes the last cell of list 0, and a one-cell chain freed before
+the pop returns is appended to the empty list as its head. The list no longer
+walks from the word the pop will return, which would overwrite that head.
+
+### Not checked
+
+SECDED and list retirement, core reset, strict priority between classes,
+the second engine and per-port quotas, counts of three or more copies, six or
+more payload cells, the 16-cycle `END_NO_CELL` wait (a port reset can end a
+frame in any cycle, which covers it), and the results of reader lookups in
+the pipeline model. `append_queue` starts all seven drains in one cycle from
+an empty queue. The overflow has not been reproduced in RTL simulation.
+
+## Earlier run: models as first written, before the RTL
+
+Command, from a clean build folder (`build/murphi`):
 
     make -C murphi model
 
@@ -11,7 +95,7 @@ and a 300 s limit per verifier. The machine was shared, with a load average
 near 5 on 15 cores during the run. The whole target took 6 min 23 s and
 exited 0.
 
-## Results
+### Results
 
 | Model or variant | Expected | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
@@ -30,7 +114,7 @@ Lines from the logs:
     cell_messages.log:  913504 states, 4410150 rules fired in 130s.
     ft_pipeline.log:    488275 states, 2240117 rules fired in 184s.
 
-## Counterexamples
+### Counterexamples
 
 Bypass off, 6 cycles: a COMMIT of count 1 in cycle 3 and its RELEASE in
 cycle 4. In cycle 6 the release is in S2 with the commit in S3, and the RAM
@@ -53,7 +137,7 @@ cell free at once and admits frame B with two copies. The engine takes the
 one free cell for the first copy and finds the pool empty for the second,
 because the return of A's cell is still in flight.
 
-## Cause and fix
+### Cause and fix
 
 The frame-table bypass and the anchor rule as specified hold at the model
 size. The edit engine contract said only that admission guarantees a free
@@ -61,7 +145,7 @@ headroom cell, which is false while a return is in flight. The engine must
 hold `copy_ready` low until its free list has a cell. The models run with
 that rule.
 
-## Not checked
+### Not checked
 
 SECDED and list retirement, core reset, strict priority between classes,
 the second engine and per-port quotas, seven-copy counts, the append queue

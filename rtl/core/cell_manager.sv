@@ -90,15 +90,17 @@ module cell_manager
   logic                   append_go;
   logic                   append_to;          // list taking the chain
   logic                   append_lost;
-  chain_t                 append_head;
+  chain_t                 append_head;        // registered front entry
+  logic                   append_head_valid;
+  logic [NCELLS_W-1:0]    append_head_less_one;
+  logic [4:0]             append_stored;      // entries behind the front
 
   logic [CELL_W-1:0]      list_head [2];
   logic [CELL_W-1:0]      list_tail [2];
   logic [11:0]            list_count [2];
   logic [1:0]             retired;
 
-  assign append_head = append_q[append_rd];
-  assign append_go   = !init_busy && !link_wr_valid && append_count != '0;
+  assign append_go = !init_busy && !link_wr_valid && append_head_valid;
 
   // list with fewer cells, counts taken before this cycle's pops
   always_comb begin
@@ -185,18 +187,18 @@ module cell_manager
   // returning pops update their list head in the same cycle as a new issue
   logic              ret_valid;
   rd_kind_t          ret_kind;
-  logic              ret_list;
   logic [CELL_W-1:0] ret_data;
   logic              ret_sbe, ret_dbe;
+  logic [1:0]        ret_pop;            // pop returning, one bit a list
   logic [CELL_W-1:0] head_now [2];
   logic [1:0]        retire_now;
 
   for (genvar j = 0; j < 2; j++) begin : g_head
     logic returning;
-    assign returning     = ret_valid && ret_kind == RD_POP && ret_list == j[0];
+    assign returning     = ret_pop[j];
     assign head_now[j]   = returning ? ret_data : list_head[j];
     assign retire_now[j] = retired[j] || (returning && ret_dbe);
-    assign can_pop[j]    = !init_busy && !retire_now[j] && list_count[j] >= 12'd2
+    assign can_pop[j]    = !init_busy && !retire_now[j] && list_count[j][11:1] != '0
                            && !(pop_busy[j] && !returning);
   end
 
@@ -218,9 +220,11 @@ module cell_manager
   assign pop_first    = prefetch_count < 4'(PREFETCH / 2);
   assign lk_req_ready = !rst && !init_busy && !(pop_go && pop_first);
 
+  // pop_issue is written without lk_req_ready, which it would otherwise
+  // pass through twice
   logic              pop_issue, lk_issue;
   assign lk_issue  = lk_req_valid && lk_req_ready;
-  assign pop_issue = pop_go && !lk_issue;
+  assign pop_issue = pop_go && (pop_first || !lk_req_valid);
 
   // stage 1: address
   logic              r1_valid;
@@ -280,8 +284,8 @@ module cell_manager
 
   always_ff @(posedge clk) begin
     ret_valid <= !rst && r3_valid;
+    ret_pop   <= {2{!rst && r3_valid && r3_kind == RD_POP}} & {r3_list, !r3_list};
     ret_kind  <= r3_kind;
-    ret_list  <= r3_list;
     ret_data  <= r3_fixed;
     ret_sbe   <= r3_sbe;
     ret_dbe   <= r3_dbe;
@@ -305,6 +309,24 @@ module cell_manager
 
   logic [3:0] prefetch_from [2];
 
+  // Both count results are formed before the pop decision arrives, so the
+  // pop only selects one of them.
+  logic [1:0]          append_here;
+  logic [11:0]         count_keep [2];
+  logic [11:0]         count_pop  [2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_count_next
+    logic [11:0] count_added;
+    logic [11:0] count_added_less_one;
+    logic [11:0] count_less_one;
+    assign append_here[j]       = append_go && !append_lost && append_to == j[0];
+    assign count_added          = list_count[j] + 12'(append_head.ncells);
+    assign count_added_less_one = list_count[j] + 12'(append_head_less_one);
+    assign count_less_one       = list_count[j] - 12'd1;
+    assign count_keep[j]        = append_here[j] ? count_added : list_count[j];
+    assign count_pop[j]         = append_here[j] ? count_added_less_one : count_less_one;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       list_head[0]  <= '0;
@@ -323,24 +345,18 @@ module cell_manager
       prefetch_from[1] <= '0;
     end else begin
       for (int j = 0; j < 2; j++) begin
-        logic [11:0] count;
-        count = list_count[j];
         list_head[j] <= head_now[j];
-        if (ret_valid && ret_kind == RD_POP && ret_list == j[0])
+        if (ret_pop[j])
           pop_busy[j] <= 1'b0;
-        if (pop_issue && pop_list == j[0]) begin
+        if (pop_issue && pop_list == j[0])
           pop_busy[j] <= 1'b1;
-          count = count - 12'd1;
-        end
-        if (append_go && !append_lost && append_to == j[0]) begin
+        if (append_here[j])
           list_tail[j] <= append_head.tail;
-          count = count + 12'(append_head.ncells);
-        end
         if (retire_now[j]) begin
-          retired[j] <= 1'b1;
-          count = '0;
-        end
-        list_count[j] <= count;
+          retired[j]    <= 1'b1;
+          list_count[j] <= '0;
+        end else
+          list_count[j] <= (pop_issue && pop_list == j[0]) ? count_pop[j] : count_keep[j];
         prefetch_from[j] <= prefetch_from[j]
                             + 4'(pop_issue && pop_list == j[0])
                             - 4'(alloc_take && prefetch_list[prefetch_rd] == j[0]);
@@ -359,9 +375,10 @@ module cell_manager
     end
   end
 
-  for (genvar j = 0; j < 2; j++) begin : g_count
-    assign free_count[j] = retired[j] ? 12'd0 : list_count[j] + 12'(prefetch_from[j]);
-  end
+  // status for the host, a cycle late
+  always_ff @(posedge clk)
+    for (int j = 0; j < 2; j++)
+      free_count[j] <= retired[j] ? 12'd0 : list_count[j] + 12'(prefetch_from[j]);
 
   // ===========================================================================
   // Frame table read-modify-write pipeline
@@ -542,19 +559,39 @@ module cell_manager
   assign append_push = emit_q || (free_valid && free_ready);
   assign append_in   = emit_q ? emit_chain : '{head: free.head, tail: free.tail, ncells: free.ncells};
 
+  // The front entry is held in registers to keep the queue RAM out of the
+  // list count update. A push into an empty queue goes straight to the front,
+  // so an entry is still seen in the cycle after its push.
+  logic   append_load, append_from_queue, append_to_queue;
+  chain_t append_next;
+
+  assign append_load       = !append_head_valid || append_go;
+  assign append_from_queue = append_load && append_stored != '0;
+  assign append_to_queue   = append_push && !(append_load && append_stored == '0);
+  assign append_next       = append_from_queue ? append_q[append_rd] : append_in;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      append_rd    <= '0;
-      append_wr    <= '0;
-      append_count <= '0;
+      append_rd         <= '0;
+      append_wr         <= '0;
+      append_count      <= '0;
+      append_stored     <= '0;
+      append_head_valid <= 1'b0;
     end else begin
-      append_count <= append_count + 5'(append_push) - 5'(append_go);
-      if (append_push)
+      append_count  <= append_count + 5'(append_push) - 5'(append_go);
+      append_stored <= append_stored + 5'(append_to_queue) - 5'(append_from_queue);
+      if (append_to_queue)
         append_wr <= append_wr + 1'b1;
-      if (append_go)
+      if (append_from_queue)
         append_rd <= append_rd + 1'b1;
+      if (append_load)
+        append_head_valid <= append_from_queue || append_push;
     end
-    if (append_push)
+    if (append_load) begin
+      append_head          <= append_next;
+      append_head_less_one <= append_next.ncells - 1'b1;
+    end
+    if (append_to_queue)
       append_q[append_wr] <= append_in;
   end
 

@@ -132,8 +132,21 @@ module cell_writer
     // entry contents
     logic glue;
     logic wslot;
+    logic lane_free;
     assign glue  = take && word.sof && in_frame[p];
     assign wslot = glue ? !entry_tail[p] : entry_tail[p];
+
+    // The data lanes are written whenever the word would land on a free
+    // position, taken or not, to keep the handshake out of their wide enables.
+    // A word that is not taken is written again when it is.
+    logic data_slot;
+    assign lane_free = rx_valid[p] && (word.sof || in_frame[p]) && entry_count[p] != 2'd2
+                       && !(word.sof && in_frame[p] && entry_count[p] != 2'd0);
+    assign data_slot = (word.sof && in_frame[p]) ? !entry_tail[p] : entry_tail[p];
+
+    always_ff @(posedge clk)
+      if (lane_free)
+        entry_data[p][data_slot][{lane, 5'd0} +: 32] <= word.data;
 
     always_ff @(posedge clk) begin
       if (!port_rst[p] && abort_wait[p] && push) begin
@@ -147,7 +160,6 @@ module cell_writer
           entry_sof[p][entry_tail[p]]    <= 1'b0;
         end
         if ((word.sof || in_frame[p]) && !(glue && word.eof)) begin
-          entry_data[p][wslot][{lane, 5'd0} +: 32] <= word.data;
           entry_marker[p][wslot] <= 1'b0;
           entry_sof[p][wslot]    <= word.sof || asm_sof[p];
           entry_eof[p][wslot]    <= word.eof;
@@ -518,6 +530,18 @@ module cell_writer
       end_queue[end_wr] <= op_q.slot;
   end
 
+  // The front slot is read a cycle ahead into a register, with the entry
+  // being written passed around the queue RAM.
+  logic [SLOT_W-1:0] end_rd_next;
+  logic [SLOT_W-1:0] head_slot;
+  assign end_rd_next = end_rd + SLOT_W'(end_pop);
+
+  always_ff @(posedge clk)
+    if (op_q.valid && op_q.finish && end_wr == end_rd_next)
+      head_slot <= op_q.slot;
+    else
+      head_slot <= end_queue[end_rd_next];
+
   // ===========================================================================
   // Classifier requests and responses
   // ===========================================================================
@@ -633,10 +657,8 @@ module cell_writer
   // record is read. Its slot is released only when the record is loaded.
   logic              commit_load;
   logic              choose, chosen;
-  logic [SLOT_W-1:0] head_slot;
   frame_rec_t        rec;
 
-  assign head_slot   = end_queue[end_rd];
   assign commit_load = chosen && (!commit_valid || commit_ready);
   assign choose        = end_count != '0 && !req_pending[head_slot] && !req_out[head_slot]
                        && (!chosen || commit_load);

@@ -115,13 +115,15 @@ module core_regs
   // ---------------------------------------------------------------------------
   logic                   rx_frame_q;
   logic [PORT_W-1:0]      rx_port_q;
-  logic [LEN_W-1:0]       rx_length_q;
+  logic [DELTA_W-1:0]     rx_octets_q;
   logic                   adm_valid_q;
   logic [PORT_W-1:0]      adm_port_q;
   logic                   adm_no_cell_q, adm_abort_q, adm_no_copy_q;
   logic [7:0]             drop_down_q, drop_ttl_q, drop_limit_q, drop_quota_q;
   logic [7:0]             tx_frame_q, tx_bad_q;
-  logic [7:0][LEN_W-1:0]  tx_length_q;
+  logic [7:0][DELTA_W-1:0] tx_octets_q;
+  logic [7:0]             retired_to_send_q;
+  logic [5:0]             core_irq_set;
   logic                   drained_q;
   logic [PORT_W-1:0]      drained_port_q;
   logic [GLOBAL_COUNTERS-1:0][DELTA_W-1:0] global_inc;
@@ -131,7 +133,7 @@ module core_regs
     if (rst) begin
       rx_frame_q        <= 1'b0;
       rx_port_q         <= '0;
-      rx_length_q       <= '0;
+      rx_octets_q       <= '0;
       adm_valid_q       <= 1'b0;
       adm_port_q        <= '0;
       adm_no_cell_q     <= 1'b0;
@@ -143,7 +145,9 @@ module core_regs
       drop_quota_q      <= '0;
       tx_frame_q        <= '0;
       tx_bad_q          <= '0;
-      tx_length_q       <= '0;
+      tx_octets_q       <= '0;
+      retired_to_send_q <= '0;
+      core_irq_set      <= '0;
       drained_q         <= 1'b0;
       drained_port_q    <= '0;
       global_inc        <= '0;
@@ -152,7 +156,7 @@ module core_regs
     end else begin
       rx_frame_q     <= ev_rx_frame;
       rx_port_q      <= ev_rx_port;
-      rx_length_q    <= ev_rx_length;
+      rx_octets_q    <= DELTA_W'(ev_rx_length) + DELTA_W'(4);
       adm_valid_q    <= adm_ev_valid;
       adm_port_q     <= adm_ev_in_port;
       adm_no_cell_q  <= adm_ev_no_cell;
@@ -164,7 +168,13 @@ module core_regs
       drop_quota_q   <= adm_ev_valid ? adm_ev_drop_quota : 8'h00;
       tx_frame_q     <= ev_tx_frame;
       tx_bad_q       <= ev_tx_frame & ev_tx_bad;
-      tx_length_q    <= ev_tx_length;
+      for (int p = 0; p < 8; p++) begin
+        tx_octets_q[p] <= (ev_tx_length[p] < LEN_W'(MIN_FRAME) ? DELTA_W'(MIN_FRAME)
+                                                               : DELTA_W'(ev_tx_length[p])) + DELTA_W'(4);
+        retired_to_send_q[p] <= retire_valid && !retire.drained && retire.port == PORT_W'(p);
+      end
+      core_irq_set   <= {ev_cells_lost, ev_ft_dbe, ev_link_dbe, |ev_hr_dbe, ev_payload_dbe,
+                         |(list_retired & ~list_retired_last)};
       drained_q      <= retire_valid & retire.drained;
       drained_port_q <= retire.port;
       list_retired_last <= list_retired;
@@ -182,9 +192,27 @@ module core_regs
                      + DELTA_W'(list_retired[1] && !list_retired_last[1]);
 
       for (int p = 0; p < 8; p++)
-        if (ev_rx_frame && ev_rx_port == PORT_W'(p))
+        if (rx_frame_q && rx_port_q == PORT_W'(p))
           rx_toggle[p] <= ~rx_toggle[p];
     end
+
+  // Status inputs registered
+  logic [7:0][8:0]  hr_quota_eff_q, hr_held_q;
+  logic [7:0][11:0] cells_held_q;
+  logic [7:0]       port_down_q, rx_alive_q;
+  logic [11:0]      free_count_q [2];
+  logic             init_done_q;
+
+  always_ff @(posedge clk) begin
+    hr_quota_eff_q  <= hr_quota_eff;
+    hr_held_q       <= hr_held;
+    cells_held_q    <= cells_held;
+    port_down_q     <= port_down;
+    rx_alive_q      <= rx_alive;
+    free_count_q[0] <= free_count[0];
+    free_count_q[1] <= free_count[1];
+    init_done_q     <= init_done;
+  end
 
   // ---------------------------------------------------------------------------
   // Counter sweep
@@ -203,39 +231,61 @@ module core_regs
 
   assign sweep_index = {sweep_global, sweep_port, sweep_k};
 
+  logic       next_global;
+  logic [2:0] next_port;
+  logic [4:0] next_k;
+
+  always_comb begin
+    next_global = sweep_global;
+    next_port   = sweep_port;
+    next_k      = sweep_k + 5'd1;
+    if (sweep_global) begin
+      if (sweep_k == 5'(GLOBAL_COUNTERS - 1)) begin
+        next_global = 1'b0;
+        next_k      = '0;
+      end
+    end else if (sweep_k == 5'(PORT_COUNTERS - 1)) begin
+      next_k    = '0;
+      next_port = sweep_port + 3'd1;
+      if (sweep_port == 3'd7)
+        next_global = 1'b1;
+    end
+  end
+
+  // The visited counter is also kept decoded, port and k one-hot, since the
+  // sweep position fans out to every delta register.
+  logic [7:0]               visit_port;
+  logic [PORT_COUNTERS-1:0] visit_k;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sweep_global <= 1'b0;
       sweep_port   <= '0;
       sweep_k      <= '0;
       clearing     <= 1'b1;
-    end else if (sweep_global) begin
-      if (sweep_k == 5'(GLOBAL_COUNTERS - 1)) begin
-        sweep_global <= 1'b0;
-        sweep_k      <= '0;
-        clearing     <= 1'b0;
-      end else
-        sweep_k <= sweep_k + 5'd1;
-    end else if (sweep_k == 5'(PORT_COUNTERS - 1)) begin
-      sweep_k    <= '0;
-      sweep_port <= sweep_port + 3'd1;
-      if (sweep_port == 3'd7)
-        sweep_global <= 1'b1;
-    end else
-      sweep_k <= sweep_k + 5'd1;
+      visit_port   <= 8'd1;
+      visit_k      <= PORT_COUNTERS'(1);
+    end else begin
+      sweep_global <= next_global;
+      sweep_port   <= next_port;
+      sweep_k      <= next_k;
+      if (sweep_global && !next_global)
+        clearing <= 1'b0;
+      visit_port <= next_global ? 8'd0 : 8'd1 << next_port;
+      visit_k    <= PORT_COUNTERS'(1) << next_k;
+    end
 
   // Copies retired for sending that the packer has not finished. A port reset
   // discards them with the packer's queues, so they are counted as flushed.
   logic [7:0][8:0] in_packer;
   logic [7:0][8:0] flushed;
   logic [7:0][8:0] finished_left;
-  logic [7:0]      retired_to_send;
 
+  // All three inputs are taken registered, so they keep their order.
   always_comb
     for (int p = 0; p < 8; p++) begin
-      retired_to_send[p] = retire_valid && !retire.drained && retire.port == PORT_W'(p);
-      finished_left[p]   = in_packer[p] - 9'(ev_tx_frame[p]);
-      flushed[p]         = port_down[p] ? finished_left[p] : 9'd0;
+      finished_left[p] = in_packer[p] - 9'(tx_frame_q[p]);
+      flushed[p]       = port_down_q[p] ? finished_left[p] : 9'd0;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -243,7 +293,7 @@ module core_regs
       in_packer <= '0;
     else
       for (int p = 0; p < 8; p++)
-        in_packer[p] <= (port_down[p] ? 9'd0 : finished_left[p]) + 9'(retired_to_send[p]);
+        in_packer[p] <= (port_down_q[p] ? 9'd0 : finished_left[p]) + 9'(retired_to_send_q[p]);
 
   // Per-counter increments
   logic [7:0][PORT_COUNTERS-1:0][DELTA_W-1:0] port_inc;
@@ -253,7 +303,7 @@ module core_regs
       port_inc[p] = '0;
       if (rx_frame_q && rx_port_q == PORT_W'(p)) begin
         port_inc[p][0] = DELTA_W'(1);
-        port_inc[p][1] = DELTA_W'(rx_length_q) + DELTA_W'(4);
+        port_inc[p][1] = rx_octets_q;
       end
       if (adm_valid_q && adm_port_q == PORT_W'(p)) begin
         port_inc[p][7] = DELTA_W'(adm_no_cell_q);
@@ -262,8 +312,7 @@ module core_regs
       end
       if (tx_frame_q[p]) begin
         port_inc[p][10] = DELTA_W'(1);
-        port_inc[p][11] = (tx_length_q[p] < LEN_W'(MIN_FRAME) ? DELTA_W'(MIN_FRAME)
-                                                               : DELTA_W'(tx_length_q[p])) + DELTA_W'(4);
+        port_inc[p][11] = tx_octets_q[p];
       end
       port_inc[p][12] = DELTA_W'(tx_bad_q[p]);
       port_inc[p][13] = DELTA_W'(drop_down_q[p]);
@@ -287,7 +336,7 @@ module core_regs
         assign delta = '0;
       end else begin : g_event
         logic visit;
-        assign visit = ~sweep_global && sweep_port == 3'(p) && sweep_k == 5'(k);
+        assign visit = visit_port[p] && visit_k[k];
 
         always_ff @(posedge clk or posedge rst)
           if (rst)
@@ -302,7 +351,7 @@ module core_regs
 
   for (genvar g = 0; g < GLOBAL_COUNTERS; g++) begin : g_global_delta
     logic visit;
-    assign visit = sweep_global && sweep_k == 5'(g);
+    assign visit = sweep_global && visit_k[g];
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
@@ -316,13 +365,13 @@ module core_regs
   // the reset counting starts from the current value without a burst.
   logic [7:0][GRAY_COUNTERS-1:0][7:0] gray_now, gray_taken;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int p = 0; p < 8; p++) begin
-      gray_now[p][0] = mac_fcs_err[p];
-      gray_now[p][1] = mac_len_err[p];
-      gray_now[p][2] = mac_overflow[p];
-      gray_now[p][3] = mac_pause[p];
-      gray_now[p][4] = mac_mac_ctrl[p];
+      gray_now[p][0] <= mac_fcs_err[p];
+      gray_now[p][1] <= mac_len_err[p];
+      gray_now[p][2] <= mac_overflow[p];
+      gray_now[p][3] <= mac_pause[p];
+      gray_now[p][4] <= mac_mac_ctrl[p];
     end
 
   logic in_reset;
@@ -352,7 +401,7 @@ module core_regs
 
   // Stage A: select k for every port, address the RAM
   logic [7:0][DELTA_W-1:0] a_delta;
-  logic [7:0][7:0]         a_gray_now, a_gray_taken;
+  logic [7:0][7:0]         a_binary_now, a_binary_taken;
   logic [DELTA_W-1:0]      a_global;
   logic                    a_valid, a_is_gray, a_global_sel, a_clearing;
   logic [2:0]              a_port;
@@ -364,8 +413,8 @@ module core_regs
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       a_delta      <= '0;
-      a_gray_now   <= '0;
-      a_gray_taken <= '0;
+      a_binary_now   <= '0;
+      a_binary_taken <= '0;
       a_global     <= '0;
       a_valid      <= 1'b0;
       a_is_gray    <= 1'b0;
@@ -376,8 +425,8 @@ module core_regs
     end else begin
       for (int p = 0; p < 8; p++) begin
         a_delta[p]      <= port_delta[p][sweep_k];
-        a_gray_now[p]   <= gray_now[p][gray_sel];
-        a_gray_taken[p] <= gray_taken[p][gray_sel];
+        a_binary_now[p]   <= gray_to_binary(gray_now[p][gray_sel]);
+        a_binary_taken[p] <= gray_to_binary(gray_taken[p][gray_sel]);
       end
       a_global     <= global_delta[sweep_k[3:0]];
       a_valid      <= 1'b1;
@@ -395,7 +444,7 @@ module core_regs
   logic [8:0]  b_index;
   logic [7:0]  b_gray_diff;
 
-  assign b_gray_diff = gray_to_binary(a_gray_now[a_port]) - gray_to_binary(a_gray_taken[a_port]);
+  assign b_gray_diff = a_binary_now[a_port] - a_binary_taken[a_port];
 
   always_ff @(posedge clk)
     ram_count <= count_ram[sweep_index];
@@ -447,19 +496,38 @@ module core_regs
   localparam logic [15:0] A_TBL_ADDR        = 16'h0300;
   localparam logic [15:0] A_TBL_CMD         = 16'h0304;
 
+  // Bus inputs are registered. The bridge waits for bus_done, so the extra
+  // cycles of latency are free.
+  logic        bus_valid_q, bus_write_q;
+  logic [15:0] bus_addr_q;
+  logic [31:0] bus_wdata_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bus_valid_q <= 1'b0;
+      bus_write_q <= 1'b0;
+      bus_addr_q  <= '0;
+      bus_wdata_q <= '0;
+    end else begin
+      bus_valid_q <= bus_valid;
+      bus_write_q <= bus_write;
+      bus_addr_q  <= bus_addr;
+      bus_wdata_q <= bus_wdata;
+    end
+
   logic        port_reg, tbl_data_reg, error_count_reg, port_count_reg;
   logic [2:0]  reg_port;
   logic [2:0]  tbl_word;
 
-  assign port_reg        = (bus_addr[15:8] == 8'h01) && (bus_addr[4:0] <= 5'h18) && (bus_addr[1:0] == 2'b00);
-  assign reg_port        = bus_addr[7:5];
-  assign tbl_data_reg    = (bus_addr >= 16'h0310) && (bus_addr <= 16'h0320) && (bus_addr[1:0] == 2'b00);
-  assign tbl_word        = 3'(bus_addr[5:2] - 4'h4);
-  assign error_count_reg = (bus_addr[15:6] == 10'h010) && (bus_addr[5:2] < 4'(GLOBAL_COUNTERS)) && (bus_addr[1:0] == 2'b00);
-  assign port_count_reg  = (bus_addr[15:10] == 6'b000100) && (bus_addr[6:2] < 5'(PORT_COUNTERS)) && (bus_addr[1:0] == 2'b00);
+  assign port_reg        = (bus_addr_q[15:8] == 8'h01) && (bus_addr_q[4:0] <= 5'h18) && (bus_addr_q[1:0] == 2'b00);
+  assign reg_port        = bus_addr_q[7:5];
+  assign tbl_data_reg    = (bus_addr_q >= 16'h0310) && (bus_addr_q <= 16'h0320) && (bus_addr_q[1:0] == 2'b00);
+  assign tbl_word        = 3'(bus_addr_q[5:2] - 4'h4);
+  assign error_count_reg = (bus_addr_q[15:6] == 10'h010) && (bus_addr_q[5:2] < 4'(GLOBAL_COUNTERS)) && (bus_addr_q[1:0] == 2'b00);
+  assign port_count_reg  = (bus_addr_q[15:10] == 6'b000100) && (bus_addr_q[6:2] < 5'(PORT_COUNTERS)) && (bus_addr_q[1:0] == 2'b00);
 
   logic bus_wr;
-  assign bus_wr = bus_valid & bus_write;
+  assign bus_wr = bus_valid_q & bus_write_q;
 
   // Port configuration
   logic [7:0][8:0] cfg_hr_quota_q;
@@ -476,27 +544,25 @@ module core_regs
         cfg_hr_quota_q[p]    <= 9'h040;
       end
     else if (bus_wr && port_reg)
-      case (bus_addr[4:0])
+      case (bus_addr_q[4:0])
         5'h00: begin
-                 cfg_default_vid[reg_port]   <= bus_wdata[11:0];
-                 cfg_default_class[reg_port] <= bus_wdata[13:12];
-                 cfg_default_group[reg_port] <= bus_wdata[22:16];
+                 cfg_default_vid[reg_port]   <= bus_wdata_q[11:0];
+                 cfg_default_class[reg_port] <= bus_wdata_q[13:12];
+                 cfg_default_group[reg_port] <= bus_wdata_q[22:16];
                end
-        5'h04: cfg_class_map[reg_port]  <= bus_wdata[15:0];
-        5'h08: cfg_flood_mask[reg_port] <= bus_wdata[7:0];
-        5'h0C: cfg_cell_limit[reg_port] <= bus_wdata[11:0];
-        5'h10: cfg_hr_quota_q[reg_port] <= bus_wdata[8:0];
+        5'h04: cfg_class_map[reg_port]  <= bus_wdata_q[15:0];
+        5'h08: cfg_flood_mask[reg_port] <= bus_wdata_q[7:0];
+        5'h0C: cfg_cell_limit[reg_port] <= bus_wdata_q[11:0];
+        5'h10: cfg_hr_quota_q[reg_port] <= bus_wdata_q[8:0];
         default: ;
       endcase
 
   assign cfg_hr_quota = cfg_hr_quota_q;
 
   // Core interrupts
-  logic [5:0] core_irq_status, core_irq_enable, core_irq_set, core_irq_clear;
+  logic [5:0] core_irq_status, core_irq_enable, core_irq_clear;
 
-  assign core_irq_set = {ev_cells_lost, ev_ft_dbe, ev_link_dbe, |ev_hr_dbe, ev_payload_dbe,
-                         |(list_retired & ~list_retired_last)};
-  assign core_irq_clear = (bus_wr && bus_addr == A_CORE_IRQ_STATUS) ? bus_wdata[5:0] : 6'd0;
+  assign core_irq_clear = (bus_wr && bus_addr_q == A_CORE_IRQ_STATUS) ? bus_wdata_q[5:0] : 6'd0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -505,8 +571,8 @@ module core_regs
       core_irq        <= 1'b0;
     end else begin
       core_irq_status <= (core_irq_status & ~core_irq_clear) | core_irq_set;
-      if (bus_wr && bus_addr == A_CORE_IRQ_ENABLE)
-        core_irq_enable <= bus_wdata[5:0];
+      if (bus_wr && bus_addr_q == A_CORE_IRQ_ENABLE)
+        core_irq_enable <= bus_wdata_q[5:0];
       core_irq <= |(core_irq_status & core_irq_enable);
     end
 
@@ -530,10 +596,10 @@ module core_regs
       inj_target <= '0;
       inj_double <= 1'b0;
       inj_arm    <= 1'b0;
-    end else if (bus_wr && bus_addr == A_ERR_INJECT) begin
-      inj_target <= bus_wdata[2:0];
-      inj_double <= bus_wdata[4];
-      inj_arm    <= bus_wdata[8];
+    end else if (bus_wr && bus_addr_q == A_ERR_INJECT) begin
+      inj_target <= bus_wdata_q[2:0];
+      inj_double <= bus_wdata_q[4];
+      inj_arm    <= bus_wdata_q[8];
     end else if (inj_done_any)
       inj_arm <= 1'b0;
 
@@ -554,9 +620,9 @@ module core_regs
   flow_entry_t       flow_wdata;
   rule_t             rule_wdata_q;
 
-  assign cmd_write_reg = bus_wr && bus_addr == A_TBL_CMD;
-  assign cmd_read      = bus_wdata == 32'd1;
-  assign cmd_write     = bus_wdata == 32'd2;
+  assign cmd_write_reg = bus_wr && bus_addr_q == A_TBL_CMD;
+  assign cmd_read      = bus_wdata_q == 32'd1;
+  assign cmd_write     = bus_wdata_q == 32'd2;
   assign cmd_good      = (cmd_read || cmd_write) && (tbl_table == TABLE_FLOW || tbl_table == TABLE_RULE);
 
   assign flow_wdata.valid = tbl_data[1][31];
@@ -594,12 +660,12 @@ module core_regs
       adm_rule_we <= 1'b0;
       tbl_wait    <= {tbl_wait[1:0], 1'b0};
 
-      if (bus_wr && bus_addr == A_TBL_ADDR) begin
-        tbl_table <= bus_wdata[31:28];
-        tbl_index <= bus_wdata[9:0];
+      if (bus_wr && bus_addr_q == A_TBL_ADDR) begin
+        tbl_table <= bus_wdata_q[31:28];
+        tbl_index <= bus_wdata_q[9:0];
       end
       if (bus_wr && tbl_data_reg)
-        tbl_data[tbl_word] <= bus_wdata;
+        tbl_data[tbl_word] <= bus_wdata_q;
 
       // Rule index group * 8 + port goes to side port / 4, entry group * 4 + port % 4
       if (cmd_write_reg && tbl_wait == '0) begin
@@ -643,75 +709,88 @@ module core_regs
   // ---------------------------------------------------------------------------
   // Reads
   // ---------------------------------------------------------------------------
+  // Stage 1: RAM read, register groups selected
   logic [31:0] host_count;
   logic [8:0]  host_index;
   logic        r_valid, r_write, r_port_reg, r_tbl_data, r_counter;
-  logic [15:0] r_addr;
-  logic [31:0] r_data;
+  logic [31:0] r_port_data, r_tbl_word, r_core_data;
 
-  assign host_index = error_count_reg ? {1'b1, 3'd0, 1'b0, bus_addr[5:2]}
-                                      : {1'b0, bus_addr[9:7], bus_addr[6:2]};
+  assign host_index = error_count_reg ? {1'b1, 3'd0, 1'b0, bus_addr_q[5:2]}
+                                      : {1'b0, bus_addr_q[9:7], bus_addr_q[6:2]};
 
   always_ff @(posedge clk)
     host_count <= count_ram[host_index];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      r_valid    <= 1'b0;
-      r_write    <= 1'b0;
-      r_port_reg <= 1'b0;
-      r_tbl_data <= 1'b0;
-      r_counter  <= 1'b0;
-      r_addr     <= '0;
+      r_valid     <= 1'b0;
+      r_write     <= 1'b0;
+      r_port_reg  <= 1'b0;
+      r_tbl_data  <= 1'b0;
+      r_counter   <= 1'b0;
+      r_port_data <= '0;
+      r_tbl_word  <= '0;
+      r_core_data <= '0;
     end else begin
-      r_valid    <= bus_valid;
-      r_write    <= bus_write;
+      r_valid    <= bus_valid_q;
+      r_write    <= bus_write_q;
       r_port_reg <= port_reg;
       r_tbl_data <= tbl_data_reg;
       r_counter  <= error_count_reg | port_count_reg;
-      r_addr     <= bus_addr;
+      r_tbl_word <= tbl_data[tbl_word];
+
+      case (bus_addr_q[4:0])
+        5'h00: r_port_data <= {9'd0, cfg_default_group[reg_port], 2'd0,
+                               cfg_default_class[reg_port], cfg_default_vid[reg_port]};
+        5'h04: r_port_data <= {16'd0, cfg_class_map[reg_port]};
+        5'h08: r_port_data <= {24'd0, cfg_flood_mask[reg_port]};
+        5'h0C: r_port_data <= {20'd0, cfg_cell_limit[reg_port]};
+        5'h10: r_port_data <= {23'd0, cfg_hr_quota_q[reg_port]};
+        5'h14: r_port_data <= {7'd0, hr_held_q[reg_port], 7'd0, hr_quota_eff_q[reg_port]};
+        5'h18: r_port_data <= {14'd0, ~rx_alive_q[reg_port], port_down_q[reg_port], 4'd0,
+                               cells_held_q[reg_port]};
+        default: r_port_data <= '0;
+      endcase
+
+      case (bus_addr_q)
+        A_CORE_STATUS:     r_core_data <= {29'd0, list_retired_last, init_done_q};
+        A_FREE_COUNT:      r_core_data <= {4'd0, free_count_q[1], 4'd0, free_count_q[0]};
+        A_CORE_IRQ_STATUS: r_core_data <= {26'd0, core_irq_status};
+        A_CORE_IRQ_ENABLE: r_core_data <= {26'd0, core_irq_enable};
+        A_ERR_INJECT:      r_core_data <= {23'd0, inj_arm, 3'd0, inj_double, 1'b0, inj_target};
+        A_TBL_ADDR:        r_core_data <= {tbl_table, 18'd0, tbl_index};
+        A_TBL_CMD:         r_core_data <= {|tbl_wait, tbl_error, 30'd0};
+        default:           r_core_data <= '0;
+      endcase
     end
 
-  logic [2:0] r_port;
-  assign r_port = r_addr[7:5];
+  // Stage 2: one source kept
+  logic        r2_valid, r2_write, r2_counter;
+  logic [31:0] r2_count, r2_data;
 
-  always_comb begin
-    r_data = '0;
-    if (r_counter)
-      r_data = host_count;
-    else if (r_tbl_data)
-      r_data = tbl_data[3'(r_addr[5:2] - 4'h4)];
-    else if (r_port_reg)
-      case (r_addr[4:0])
-        5'h00: r_data = {9'd0, cfg_default_group[r_port], 2'd0, cfg_default_class[r_port], cfg_default_vid[r_port]};
-        5'h04: r_data = {16'd0, cfg_class_map[r_port]};
-        5'h08: r_data = {24'd0, cfg_flood_mask[r_port]};
-        5'h0C: r_data = {20'd0, cfg_cell_limit[r_port]};
-        5'h10: r_data = {23'd0, cfg_hr_quota_q[r_port]};
-        5'h14: r_data = {7'd0, hr_held[r_port], 7'd0, hr_quota_eff[r_port]};
-        5'h18: r_data = {14'd0, ~rx_alive[r_port], port_down[r_port], 4'd0, cells_held[r_port]};
-        default: r_data = '0;
-      endcase
-    else
-      case (r_addr)
-        A_CORE_STATUS:     r_data = {29'd0, list_retired, init_done};
-        A_FREE_COUNT:      r_data = {4'd0, free_count[1], 4'd0, free_count[0]};
-        A_CORE_IRQ_STATUS: r_data = {26'd0, core_irq_status};
-        A_CORE_IRQ_ENABLE: r_data = {26'd0, core_irq_enable};
-        A_ERR_INJECT:      r_data = {23'd0, inj_arm, 3'd0, inj_double, 1'b0, inj_target};
-        A_TBL_ADDR:        r_data = {tbl_table, 18'd0, tbl_index};
-        A_TBL_CMD:         r_data = {|tbl_wait, tbl_error, 30'd0};
-        default:           r_data = '0;
-      endcase
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      r2_valid   <= 1'b0;
+      r2_write   <= 1'b0;
+      r2_counter <= 1'b0;
+      r2_count   <= '0;
+      r2_data    <= '0;
+    end else begin
+      r2_valid   <= r_valid;
+      r2_write   <= r_write;
+      r2_counter <= r_counter;
+      r2_count   <= host_count;
+      r2_data    <= r_tbl_data ? r_tbl_word : r_port_reg ? r_port_data : r_core_data;
+    end
 
+  // Stage 3: response
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       bus_done  <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_done  <= r_valid;
-      bus_rdata <= r_write ? 32'd0 : r_data;
+      bus_done  <= r2_valid;
+      bus_rdata <= r2_write ? 32'd0 : r2_counter ? r2_count : r2_data;
     end
 
   assign regs_ready = init_done & ~clearing;

@@ -33,6 +33,7 @@ module cell_manager
   /* verilator lint_off UNUSEDSIGNAL */
   input  retire_t             retire,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic                retire_hold,
   output logic [11:0]         free_count [2],
   output logic [1:0]          list_retired,
   output logic                ev_link_sbe,
@@ -54,6 +55,7 @@ module cell_manager
   localparam int PREFETCH     = 8;
   localparam int APPEND_DEPTH = 16;
   localparam int APPEND_ROOM  = 8;
+  localparam int APPEND_HOLD  = 6;
   localparam int HALF         = NUM_CELLS / 2;
 
   // ===========================================================================
@@ -474,12 +476,14 @@ module cell_manager
     else if (match_w2)
       s2_old = w2_value;
     else if (s2_dbe)
-      s2_old = '{bad: 1'b1, count: s2_code[CELL_W +: 3], tail: s2_code[CELL_W-1:0]};
+      s2_old = '{bad: 1'b1, count: 3'd0, tail: s2_code[CELL_W-1:0]};
     else
       s2_old = s2_fixed;
   end
 
-  logic s2_zero, s2_emit, s2_lost;
+  // An uncorrectable word gives no trustworthy count, so its frame is given up
+  // at once: the cells are reported lost now and later releases find count 0.
+  logic s2_zero, s2_emit, s2_lost, s2_dead;
 
   always_comb begin
     s2_new  = s2_old;
@@ -494,7 +498,8 @@ module cell_manager
       s2_zero      = s2_old.count == 3'd1;
     end
     s2_emit = s2_valid && s2_op.release_op && s2_zero && !s2_new.bad;
-    s2_lost = s2_valid && s2_op.release_op && s2_zero && s2_new.bad;
+    s2_dead = s2_valid && s2_op.release_op && !s2_bypass && s2_dbe;
+    s2_lost = (s2_valid && s2_op.release_op && s2_zero && s2_new.bad) || s2_dead;
   end
 
   always_ff @(posedge clk) begin
@@ -553,6 +558,12 @@ module cell_manager
   logic s3_release;
   always_ff @(posedge clk)
     s3_release <= s2_valid && s2_op.release_op;
+
+  // Retires stop while the append queue fills, because writer links can hold
+  // the write port while every walker drains at once. Up to seven retires are
+  // still in flight when the hold is seen, so it rises well below the depth.
+  always_ff @(posedge clk)
+    retire_hold <= !rst && append_count >= 5'(APPEND_HOLD);
 
   assign free_ready  = !rst && !init_busy && !(s3_valid && s3_release)
                        && append_count < 5'(APPEND_ROOM);

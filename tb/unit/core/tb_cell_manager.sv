@@ -35,6 +35,7 @@ module tb_cell_manager;
   retire_t             retire = '0;
   logic [11:0]         free_count [2];
   logic [1:0]          list_retired;
+  logic                retire_hold;
   logic                ev_link_sbe, ev_link_dbe, ev_ft_sbe, ev_ft_dbe, ev_cells_lost;
   logic [NCELLS_W-1:0] ev_cells_lost_n;
   logic                inj_link_arm = 1'b0, inj_ft_arm = 1'b0, inj_double = 1'b0;
@@ -327,6 +328,26 @@ module tb_cell_manager;
     release_frame(0, 3, 1'b0);
     settle();
     check(n_ft_dbe == 1 && n_lost == 3, $sformatf("ft dbe %0d, lost %0d", n_ft_dbe, n_lost));
+
+    // a double error on a frame with copies left: lost once, at the first release
+    do_reset();
+    n_lost = 0;
+    n_ft_dbe = 0;
+    take(3);
+    link_chain(0, 3);
+    inj_ft_arm <= 1'b1; inj_double <= 1'b1;
+    commit_frame(0, 3, 2);
+    wait (inj_ft_done);
+    inj_ft_arm <= 1'b0;
+    settle();
+    release_frame(0, 3, 1'b0);
+    settle();
+    check(n_ft_dbe == 1 && n_lost == 3, $sformatf("two copies: ft dbe %0d, lost %0d after one release", n_ft_dbe, n_lost));
+    release_frame(0, 3, 1'b0);
+    settle();
+    check(n_lost == 3, $sformatf("two copies: lost %0d after the second release", n_lost));
+    check(free_count[0] + free_count[1] == 12'(NUM_CELLS) - 12'(hand.size()),
+          $sformatf("two copies: free %0d + %0d with %0d held", free_count[0], free_count[1], hand.size()));
 
     if (errors == 0) $display("TEST tb_cell_manager PASS");
     else             $display("TEST tb_cell_manager FAIL (%0d errors)", errors);

@@ -45,17 +45,49 @@ module admission
 );
 
   // ---------------------------------------------------------------------------
+  // Inputs from other units
+  // ---------------------------------------------------------------------------
+  // Port state, configuration and retires are taken through a register. The
+  // retire lands on the held counts one cycle later, which only makes a
+  // decision more pessimistic, and a quota change still acts in full.
+  logic [7:0]          port_down_q;
+  logic [7:0][11:0]    cell_limit;
+  logic [7:0][8:0]     hr_quota;
+  logic                leave_valid;
+  logic [PORT_W-1:0]   leave_port;
+  logic [NCELLS_W-1:0] leave_ncells;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) leave_valid <= 1'b0;
+    else     leave_valid <= retire_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    port_down_q  <= port_down;
+    cell_limit   <= cfg_cell_limit;
+    hr_quota     <= cfg_hr_quota;
+    leave_port   <= retire.port;
+    leave_ncells <= retire.ncells;
+  end
+
+  // ---------------------------------------------------------------------------
   // Frame sequence
   // ---------------------------------------------------------------------------
-  typedef enum logic [2:0] {
-    S_IDLE, S_PREPARE, S_DECIDE, S_DISPATCH, S_COMMIT, S_COPY, S_FREE
+  typedef enum logic [6:0] {
+    S_IDLE     = 7'b0000001,
+    S_PREPARE  = 7'b0000010,
+    S_DECIDE   = 7'b0000100,
+    S_DISPATCH = 7'b0001000,
+    S_COMMIT   = 7'b0010000,
+    S_COPY     = 7'b0100000,
+    S_FREE     = 7'b1000000
   } state_t;
 
   state_t  state;
   commit_t frame;
 
   logic [NUM_PORTS-1:0] admit, admit_q;
-  logic [2:0]           admit_count, admit_count_q;
+  logic [2:0]           admit_count_q;
   logic [1:0]           copy_pending;
 
   // A rule write holds off the commit, so that the TTL-edit row is never read
@@ -71,13 +103,14 @@ module admission
     if (rst) begin
       state        <= S_IDLE;
       copy_pending <= '0;
+      copy_valid   <= '0;
     end else begin
       case (state)
         S_IDLE:    if (commit_valid && commit_ready) state <= S_PREPARE;
         S_PREPARE: state <= S_DECIDE;
         S_DECIDE:  state <= S_DISPATCH;
         S_DISPATCH: begin
-          if (admit_count_q != '0)
+          if (admit_q != '0)
             state <= S_COMMIT;
           else if (frame.ncells != '0)
             state <= S_FREE;
@@ -85,10 +118,14 @@ module admission
             state <= S_IDLE;
           copy_pending <= {|admit_q[7:4], |admit_q[3:0]};
         end
-        S_COMMIT:  if (ftc_ready) state <= S_COPY;
+        S_COMMIT:
+          if (ftc_ready) begin
+            state      <= S_COPY;
+            copy_valid <= copy_pending;
+          end
         S_COPY: begin
-          copy_pending <= copy_pending & ~copy_ready;
-          if ((copy_pending & ~copy_ready) == '0)
+          copy_valid <= copy_valid & ~copy_ready;
+          if ((copy_valid & ~copy_ready) == '0)
             state <= S_IDLE;
         end
         S_FREE:    if (free_ready) state <= S_IDLE;
@@ -119,72 +156,76 @@ module admission
   // Checks against held counts
   // ---------------------------------------------------------------------------
   // Taken one cycle before the decision. Only retires can move the counts in
-  // between, and they only lower them, so a check can be pessimistic by one
-  // retire at most.
+  // between, and they only lower them, so with the retire register a check
+  // can be pessimistic by two retires at most.
   logic                 good;
-  logic [NUM_PORTS-1:0] ttl_row;
-  logic                 ttl_expired;
+  logic [NUM_PORTS-1:0] offered;
   logic [NUM_PORTS-1:0] limit_ok;
   logic [NUM_PORTS-1:0] quota_ok;
-  logic [1:0][2:0]      side_room;
+  logic [1:0][3:0]      room_above;        // bit k: room for more than k copies
   logic [1:0][8:0]      side_held;
+
+  // The TTL row leaves its EBR late in the cycle, so it is registered alone
+  // and meets the other terms in the decision.
+  logic [NUM_PORTS-1:0] drop_down, up, expiring, ttl_row;
+
+  always_comb
+    offered = frame.reason == END_GOOD ? frame.cls.mask : '0;
 
   always_ff @(posedge clk) begin
     if (state == S_PREPARE) begin
-      good        <= frame.reason == END_GOOD;
-      ttl_row     <= ttl_read;
-      ttl_expired <= frame.cls.ipv4 && frame.cls.ttl <= 8'd1;
+      good      <= frame.reason == END_GOOD;
+      drop_down <= offered & port_down_q;
+      up        <= offered & ~port_down_q;
+      expiring  <= frame.cls.ipv4 && frame.cls.ttl <= 8'd1 ? offered & ~port_down_q : '0;
+      ttl_row   <= ttl_read;
       for (int e = 0; e < NUM_PORTS; e++) begin
-        limit_ok[e] <= 13'(cells_held[e]) + 13'(frame.ncells) <= 13'(cfg_cell_limit[e]);
+        limit_ok[e] <= 13'(cells_held[e]) + 13'(frame.ncells) <= 13'(cell_limit[e]);
         // a lowered request applies at once, a raise only through the register
-        quota_ok[e] <= hr_held[e] < hr_quota_eff[e] && hr_held[e] < cfg_hr_quota[e];
+        quota_ok[e] <= hr_held[e] < hr_quota_eff[e] && hr_held[e] < hr_quota[e];
       end
       for (int s = 0; s < 2; s++)
-        side_room[s] <= side_held[s] >= 9'(HR_CELLS) ? 3'd0 :
-                        side_held[s] >= 9'(HR_CELLS - SIDE_PORTS) ? 3'(9'(HR_CELLS) - side_held[s]) :
-                        3'd4;
+        for (int k = 0; k < SIDE_PORTS; k++)
+          room_above[s][k] <= side_held[s] < 9'(HR_CELLS - k);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Decision
   // ---------------------------------------------------------------------------
-  logic [NUM_PORTS-1:0] offered, drop_down, drop_ttl, drop_limit, drop_quota, candidate;
+  logic [NUM_PORTS-1:0] drop_ttl, passed, drop_limit, drop_quota, candidate;
+  logic                 no_copy;
 
   always_comb begin
-    offered    = good ? frame.cls.mask : '0;
-    drop_down  = offered & port_down;
-    drop_ttl   = offered & ~port_down & (ttl_expired ? ttl_row : '0);
-    drop_limit = offered & ~port_down & ~drop_ttl & ~limit_ok;
-    candidate  = offered & ~port_down & ~drop_ttl & limit_ok & quota_ok;
+    drop_ttl   = expiring & ttl_row;
+    passed     = up & ~drop_ttl;
+    drop_limit = passed & ~limit_ok;
+    candidate  = passed & limit_ok & quota_ok;
 
     // side pool, in ascending port order
     admit = '0;
     for (int s = 0; s < 2; s++) begin
-      logic [2:0] taken;
+      logic [1:0] taken;
       taken = '0;
-      for (int p = 0; p < SIDE_PORTS; p++)
-        if (candidate[s*SIDE_PORTS + p] && taken < side_room[s]) begin
-          admit[s*SIDE_PORTS + p] = 1'b1;
-          taken = taken + 3'd1;
-        end
+      for (int p = 0; p < SIDE_PORTS; p++) begin
+        admit[s*SIDE_PORTS + p] = candidate[s*SIDE_PORTS + p] && room_above[s][taken];
+        taken = taken + 2'(candidate[s*SIDE_PORTS + p]);
+      end
     end
 
-    drop_quota = offered & ~port_down & ~drop_ttl & limit_ok & ~admit;
-
-    admit_count = '0;
-    for (int e = 0; e < NUM_PORTS; e++)
-      admit_count = admit_count + 3'(admit[e]);
+    drop_quota = passed & limit_ok & ~admit;
+    no_copy    = good && (candidate[3:0] == '0 || !room_above[0][0])
+                      && (candidate[7:4] == '0 || !room_above[1][0]);
   end
 
   logic decide;
   assign decide = state == S_DECIDE;
 
   always_ff @(posedge clk) begin
-    if (decide) begin
-      admit_q       <= admit;
-      admit_count_q <= admit_count;
-    end
+    if (decide)
+      admit_q <= admit;
+    if (state == S_DISPATCH)
+      admit_count_q <= 3'($countones(admit_q));
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -196,7 +237,7 @@ module admission
     ev_in_port    <= frame.port;
     ev_no_cell    <= frame.reason == END_NO_CELL;
     ev_abort      <= frame.reason == END_ABORT;
-    ev_no_copy    <= good && admit_count == '0;
+    ev_no_copy    <= no_copy;
     ev_drop_down  <= drop_down;
     ev_drop_ttl   <= drop_ttl;
     ev_drop_limit <= drop_limit;
@@ -216,11 +257,11 @@ module admission
       side_held  <= '0;
     end else begin
       for (int e = 0; e < NUM_PORTS; e++) begin
-        logic leave;
-        leave = retire_valid && retire.port == PORT_W'(e);
+        logic gone;
+        gone = leave_valid && leave_port == PORT_W'(e);
         cells_held[e] <= cells_held[e] + (admitted[e] ? 12'(frame.ncells) : 12'd0)
-                                       - (leave ? 12'(retire.ncells) : 12'd0);
-        hr_held[e]    <= hr_held[e] + 9'(admitted[e]) - 9'(leave);
+                                       - (gone ? 12'(leave_ncells) : 12'd0);
+        hr_held[e]    <= hr_held[e] + 9'(admitted[e]) - 9'(gone);
       end
       for (int s = 0; s < 2; s++) begin
         logic [2:0] added;
@@ -228,7 +269,7 @@ module admission
         for (int p = 0; p < SIDE_PORTS; p++)
           added = added + 3'(admitted[s*SIDE_PORTS + p]);
         side_held[s] <= side_held[s] + 9'(added)
-                      - 9'(retire_valid && retire.port[2] == 1'(s));
+                      - 9'(leave_valid && leave_port[2] == 1'(s));
       end
     end
   end
@@ -243,7 +284,7 @@ module admission
   always_comb begin
     raise_ok = 2'b11;
     for (int e = 0; e < NUM_PORTS; e++)
-      if (hr_held[e] > cfg_hr_quota[e])
+      if (hr_held[e] > hr_quota[e])
         raise_ok[e / SIDE_PORTS] = 1'b0;
   end
 
@@ -253,27 +294,26 @@ module admission
         hr_quota_eff[e] <= 9'(HR_CELLS / SIDE_PORTS);
     end else begin
       for (int e = 0; e < NUM_PORTS; e++)
-        if (cfg_hr_quota[e] <= hr_quota_eff[e] || raise_ok[e / SIDE_PORTS])
-          hr_quota_eff[e] <= cfg_hr_quota[e];
+        if (hr_quota[e] <= hr_quota_eff[e] || raise_ok[e / SIDE_PORTS])
+          hr_quota_eff[e] <= hr_quota[e];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Outputs to the cell manager and engines
   // ---------------------------------------------------------------------------
-  assign ftc_valid  = state == S_COMMIT;
+  assign ftc_valid  = state[4];
   assign ftc.head   = frame.head;
   assign ftc.tail   = frame.tail;
   assign ftc.count  = admit_count_q;
 
-  assign free_valid  = state == S_FREE;
+  assign free_valid  = state[6];
   assign free.head   = frame.head;
   assign free.tail   = frame.tail;
   assign free.ncells = frame.ncells;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      copy_valid[s]      = state == S_COPY && copy_pending[s];
       copy[s].local_mask = admit_q[s*SIDE_PORTS +: SIDE_PORTS];
       copy[s].group      = frame.cls.group;
       copy[s].tclass     = frame.cls.tclass;
@@ -291,8 +331,8 @@ module admission
   // Checks
   // ---------------------------------------------------------------------------
   retire_held: assert property (@(posedge clk) disable iff (rst)
-    retire_valid |-> hr_held[retire.port] != '0 && cells_held[retire.port] >= 12'(retire.ncells))
-    else $error("admission: retire of port %0d with nothing held", retire.port);
+    leave_valid |-> hr_held[leave_port] != '0 && cells_held[leave_port] >= 12'(leave_ncells))
+    else $error("admission: retire of port %0d with nothing held", leave_port);
 
   side_limit: assert property (@(posedge clk) disable iff (rst)
     side_held[0] <= 9'(HR_CELLS) && side_held[1] <= 9'(HR_CELLS))

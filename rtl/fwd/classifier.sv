@@ -32,6 +32,24 @@ module classifier
   localparam int ENTRY_W = $bits(flow_entry_t);
 
   // ---------------------------------------------------------------------------
+  // Configuration
+  // ---------------------------------------------------------------------------
+  // Held in local registers, so a change lands one cycle after the host's.
+  logic [7:0][11:0] default_vid;
+  logic [7:0][1:0]  default_class;
+  logic [7:0][15:0] class_map;
+  logic [7:0][7:0]  flood_mask;
+  logic [7:0][6:0]  default_group;
+
+  always_ff @(posedge clk) begin
+    default_vid   <= cfg_default_vid;
+    default_class <= cfg_default_class;
+    class_map     <= cfg_class_map;
+    flood_mask    <= cfg_flood_mask;
+    default_group <= cfg_default_group;
+  end
+
+  // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
   logic                 in_valid;
@@ -109,7 +127,7 @@ module classifier
       p_ntags       <= {inner_tag, outer_tag && !inner_tag};
       p_pcp         <= in_byte[14][7:5];
       p_vid         <= {in_byte[14][3:0], in_byte[15]};
-      p_default_vid <= cfg_default_vid[in_port];
+      p_default_vid <= default_vid[in_port];
       p_dmac        <= {in_byte[0], in_byte[1], in_byte[2], in_byte[3], in_byte[4], in_byte[5]};
       p_ipv4        <= ethertype == 16'h0800 && ip_first[7:4] == 4'd4 && ip_first[3:0] >= 4'd5;
       p_ttl         <= ip_ttl;
@@ -162,7 +180,7 @@ module classifier
       k_key       <= key;
       k_set       <= key_set;
       k_multicast <= p_dmac[40];
-      k_class     <= p_tagged ? cfg_class_map[p_port][2*p_pcp +: 2] : cfg_default_class[p_port];
+      k_class     <= p_tagged ? class_map[p_port][2*p_pcp +: 2] : default_class[p_port];
       k_ntags     <= p_ntags;
       k_ipv4      <= p_ipv4;
       k_ttl       <= p_ipv4 ? p_ttl : 8'd0;
@@ -212,36 +230,72 @@ module classifier
     bypass_data <= ft_host_wdata;
   end
 
-  logic [ENTRY_W-1:0] read_even, read_odd;
-  assign read_even = bypass_even ? bypass_data : look_even;
-  assign read_odd  = bypass_odd  ? bypass_data : look_odd;
-
-  // host read data
-  logic host_read, host_read_odd;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) host_read <= 1'b0;
-    else     host_read <= ft_host_re;
-  end
+  // The EBR outputs go straight to flops, because their clock-to-output time
+  // leaves no room for the bypass select in the same cycle.
+  logic [ENTRY_W-1:0] held_even, held_odd, held_bypass_data;
+  logic               held_bypass_even, held_bypass_odd;
 
   always_ff @(posedge clk) begin
-    if (ft_host_re)
-      host_read_odd <= host_odd;
-    if (host_read)
-      ft_host_rdata <= host_read_odd ? flow_entry_t'(read_odd) : flow_entry_t'(read_even);
+    held_even        <= look_even;
+    held_odd         <= look_odd;
+    held_bypass_even <= bypass_even;
+    held_bypass_odd  <= bypass_odd;
+    held_bypass_data <= bypass_data;
   end
+
+  logic [ENTRY_W-1:0] read_even, read_odd;
+  assign read_even = held_bypass_even ? held_bypass_data : held_even;
+  assign read_odd  = held_bypass_odd  ? held_bypass_data : held_odd;
+
+  // Host read data are selected from the held EBR outputs, two cycles after
+  // the read strobe, when the host samples them. A host read never meets a
+  // host write, so it needs no bypass.
+  logic [1:0] host_read_odd;
+
+  always_ff @(posedge clk)
+    host_read_odd <= {host_read_odd[0], host_odd};
+
+  assign ft_host_rdata = host_read_odd[1] ? flow_entry_t'(held_odd) : flow_entry_t'(held_even);
 
   // ---------------------------------------------------------------------------
   // Read stages
   // ---------------------------------------------------------------------------
-  // A request moves on with its second read. Ways 0 and 1 are taken one
-  // cycle after the first read returns, and hold until the next request's
-  // first read returns, which is after this request has compared them.
-  logic first_back;
+  // A request moves on with its second read and waits one cycle for the
+  // held EBR output. Ways 0 and 1 are taken one cycle after the first read is
+  // held, and hold until the next request's first read is held, which is
+  // after this request has compared them.
+  logic first_back, first_held, second_back;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) first_back <= 1'b0;
-    else     first_back <= read_first;
+    if (rst) begin
+      first_back  <= 1'b0;
+      first_held  <= 1'b0;
+      second_back <= 1'b0;
+    end else begin
+      first_back  <= read_first;
+      first_held  <= first_back;
+      second_back <= read_second;
+    end
+  end
+
+  logic [PORT_W-1:0]    r_port;
+  logic [59:0]          r_key;
+  logic                 r_multicast;
+  logic [CLASS_W-1:0]   r_class;
+  logic [1:0]           r_ntags;
+  logic                 r_ipv4;
+  logic [7:0]           r_ttl;
+
+  always_ff @(posedge clk) begin
+    if (read_second) begin
+      r_port      <= k_port;
+      r_key       <= k_key;
+      r_multicast <= k_multicast;
+      r_class     <= k_class;
+      r_ntags     <= k_ntags;
+      r_ipv4      <= k_ipv4;
+      r_ttl       <= k_ttl;
+    end
   end
 
   // compare stage, ways 2 and 3 on the read port
@@ -257,20 +311,20 @@ module classifier
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) a_valid <= 1'b0;
-    else     a_valid <= read_second;
+    else     a_valid <= second_back;
   end
 
   always_ff @(posedge clk) begin
-    if (read_second) begin
-      a_port      <= k_port;
-      a_key       <= k_key;
-      a_multicast <= k_multicast;
-      a_class     <= k_class;
-      a_ntags     <= k_ntags;
-      a_ipv4      <= k_ipv4;
-      a_ttl       <= k_ttl;
+    if (second_back) begin
+      a_port      <= r_port;
+      a_key       <= r_key;
+      a_multicast <= r_multicast;
+      a_class     <= r_class;
+      a_ntags     <= r_ntags;
+      a_ipv4      <= r_ipv4;
+      a_ttl       <= r_ttl;
     end
-    if (first_back) begin
+    if (first_held) begin
       a_way0 <= read_even;
       a_way1 <= read_odd;
     end
@@ -289,9 +343,9 @@ module classifier
   logic [1:0]           b_ntags;
   logic                 b_ipv4;
   logic [7:0]           b_ttl;
-  logic                 b_hit01;
-  logic [NUM_PORTS-1:0] b_mask01;
-  logic [GROUP_W-1:0]   b_group01;
+  logic                 b_hit0, b_hit1;
+  logic [NUM_PORTS-1:0] b_mask0, b_mask1;
+  logic [GROUP_W-1:0]   b_group0, b_group1;
   flow_entry_t          b_way2, b_way3;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -307,51 +361,94 @@ module classifier
     b_ntags     <= a_ntags;
     b_ipv4      <= a_ipv4;
     b_ttl       <= a_ttl;
-    b_hit01     <= a_hit0 || a_hit1;
-    b_mask01    <= a_hit0 ? a_way0.mask  : a_way1.mask;
-    b_group01   <= a_hit0 ? a_way0.group : a_way1.group;
+    b_hit0      <= a_hit0;
+    b_hit1      <= a_hit1;
+    b_mask0     <= a_way0.mask;
+    b_mask1     <= a_way1.mask;
+    b_group0    <= a_way0.group;
+    b_group1    <= a_way1.group;
     b_way2      <= read_even;
     b_way3      <= read_odd;
+  end
+
+  // compare ways 2 and 3, settle ways 0 and 1 and the flood choice
+  logic b_hit2, b_hit3;
+  assign b_hit2 = b_way2.valid && {b_way2.vid, b_way2.dmac} == b_key;
+  assign b_hit3 = b_way3.valid && {b_way3.vid, b_way3.dmac} == b_key;
+
+  logic                 c_valid;
+  logic [PORT_W-1:0]    c_port;
+  logic                 c_multicast;
+  logic [CLASS_W-1:0]   c_class;
+  logic [1:0]           c_ntags;
+  logic                 c_ipv4;
+  logic [7:0]           c_ttl;
+  logic                 c_hit01, c_hit2, c_hit3;
+  logic [NUM_PORTS-1:0] c_mask01, c_mask2, c_mask3, c_flood_mask, c_ingress;
+  logic [GROUP_W-1:0]   c_group01, c_group2, c_group3, c_default_group;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) c_valid <= 1'b0;
+    else     c_valid <= b_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    c_port          <= b_port;
+    c_multicast     <= b_multicast;
+    c_class         <= b_class;
+    c_ntags         <= b_ntags;
+    c_ipv4          <= b_ipv4;
+    c_ttl           <= b_ttl;
+    c_hit01         <= b_hit0 || b_hit1;
+    c_hit2          <= b_hit2;
+    c_hit3          <= b_hit3;
+    c_mask01        <= b_hit0 ? b_mask0  : b_mask1;
+    c_group01       <= b_hit0 ? b_group0 : b_group1;
+    c_mask2         <= b_way2.mask;
+    c_mask3         <= b_way3.mask;
+    c_group2        <= b_way2.group;
+    c_group3        <= b_way3.group;
+    c_flood_mask    <= flood_mask[b_port];
+    c_default_group <= default_group[b_port];
+    c_ingress       <= NUM_PORTS'(1) << b_port;
   end
 
   // ---------------------------------------------------------------------------
   // Result
   // ---------------------------------------------------------------------------
-  logic b_hit2, b_hit3, hit;
+  logic                 hit;
   logic [NUM_PORTS-1:0] hit_mask;
   logic [GROUP_W-1:0]   hit_group;
 
-  assign b_hit2 = b_way2.valid && {b_way2.vid, b_way2.dmac} == b_key;
-  assign b_hit3 = b_way3.valid && {b_way3.vid, b_way3.dmac} == b_key;
-  assign hit    = !b_multicast && (b_hit01 || b_hit2 || b_hit3);
+  assign hit = !c_multicast && (c_hit01 || c_hit2 || c_hit3);
 
   always_comb begin
-    if (b_hit01) begin
-      hit_mask  = b_mask01;
-      hit_group = b_group01;
-    end else if (b_hit2) begin
-      hit_mask  = b_way2.mask;
-      hit_group = b_way2.group;
+    if (c_hit01) begin
+      hit_mask  = c_mask01;
+      hit_group = c_group01;
+    end else if (c_hit2) begin
+      hit_mask  = c_mask2;
+      hit_group = c_group2;
     end else begin
-      hit_mask  = b_way3.mask;
-      hit_group = b_way3.group;
+      hit_mask  = c_mask3;
+      hit_group = c_group3;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rsp_valid <= 1'b0;
-    else     rsp_valid <= b_valid;
+    else     rsp_valid <= c_valid;
   end
 
   always_ff @(posedge clk) begin
-    rsp_port   <= b_port;
-    rsp.mask   <= (hit ? hit_mask : cfg_flood_mask[b_port]) & ~(NUM_PORTS'(1) << b_port);
-    rsp.group  <= hit ? hit_group : cfg_default_group[b_port];
-    rsp.tclass <= b_class;
+    rsp_port   <= c_port;
+    rsp.mask   <= (hit ? hit_mask : c_flood_mask) & ~c_ingress;
+    rsp.group  <= hit ? hit_group : c_default_group;
+    rsp.tclass <= c_class;
     rsp.flood  <= !hit;
-    rsp.ntags  <= b_ntags;
-    rsp.ipv4   <= b_ipv4;
-    rsp.ttl    <= b_ttl;
+    rsp.ntags  <= c_ntags;
+    rsp.ipv4   <= c_ipv4;
+    rsp.ttl    <= c_ttl;
   end
 
 endmodule

@@ -79,10 +79,13 @@ module edit_engine
   // other port writes.
   // A copy issues only against a headroom cell that no earlier copy holds,
   // because admission can count a retired copy's cell before it is back here.
+  // Flags for an empty or single-port mask and for a free cell are kept in
+  // registers, to keep the compares off the issue and load-enable paths.
   logic [HCELL_W:0] cells_unpromised;
+  logic             cells_left, todo_empty, todo_single;
 
-  assign issue      = todo != '0 && !rule_we && !rule_re && cells_unpromised != '0;
-  assign copy_ready = !rst && (todo == '0 || (issue && (todo & ~next_bit) == '0));
+  assign issue      = !todo_empty && !rule_we && !rule_re && cells_left;
+  assign copy_ready = !rst && (todo_empty || (issue && todo_single));
 
   fields_t incoming;
   logic [HDR_BYTES-1:0][7:0] in_byte;
@@ -112,24 +115,38 @@ module edit_engine
     incoming.tclass    = copy.tclass;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      cells_unpromised <= (HCELL_W+1)'(HR_CELLS);
+  logic [HCELL_W:0]      unpromised_next;
+  logic [SIDE_PORTS-1:0] todo_next;
+
+  always_comb begin
+    unpromised_next = cells_unpromised + (HCELL_W+1)'(hfree_valid) - (HCELL_W+1)'(issue);
+    if (copy_valid && copy_ready)
+      todo_next = copy.local_mask;
+    else if (issue)
+      todo_next = todo & ~next_bit;
     else
-      cells_unpromised <= cells_unpromised + (HCELL_W+1)'(hfree_valid) - (HCELL_W+1)'(issue);
+      todo_next = todo;
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      todo <= '0;
-    else if (copy_valid && copy_ready)
-      todo <= copy.local_mask;
-    else if (issue)
-      todo <= todo & ~next_bit;
+    if (rst) begin
+      cells_unpromised <= (HCELL_W+1)'(HR_CELLS);
+      cells_left       <= 1'b1;
+      todo             <= '0;
+      todo_empty       <= 1'b1;
+      todo_single      <= 1'b0;
+    end else begin
+      cells_unpromised <= unpromised_next;
+      cells_left       <= unpromised_next != '0;
+      todo             <= todo_next;
+      todo_empty       <= todo_next == '0;
+      todo_single      <= $countones(todo_next) == 1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (copy_valid && copy_ready) begin
+    // loading while no copy is offered is harmless, the mask stays empty
+    if (copy_ready) begin
       request       <= incoming;
       request_group <= copy.group;
     end
@@ -190,7 +207,7 @@ module edit_engine
     else     b_valid <= a_valid;
   end
 
-  // checksum, first sum ~HC + ~m, for every copy
+  // checksum, first sum ~HC + ~m and the new word m', for every copy
   logic [15:0] ttl_word_old, checksum_old, fold_a;
   logic [16:0] sum_a;
 
@@ -201,13 +218,16 @@ module edit_engine
     fold_a       = sum_a[15:0] + 16'(sum_a[16]);
   end
 
-  logic [15:0] b_fold;
+  logic [15:0] b_fold, b_ttl_word;
+  logic        b_ttl_ok;
 
   always_ff @(posedge clk) begin
-    b_port   <= a_port;
-    b_fields <= a_fields;
-    b_rule   <= rule_t'(rule_read);
-    b_fold   <= fold_a;
+    b_port     <= a_port;
+    b_fields   <= a_fields;
+    b_rule     <= rule_t'(rule_read);
+    b_fold     <= fold_a;
+    b_ttl_word <= {a_fields.ip[3] - 8'd1, a_fields.ip[2]};
+    b_ttl_ok   <= a_fields.ipv4 && a_fields.ip[3] >= 8'd2;
   end
 
   // ---------------------------------------------------------------------------
@@ -218,7 +238,7 @@ module edit_engine
   logic [15:0]      tpid_a;
   logic             ttl_active;
   logic [16:0]      sum_b;
-  logic [15:0]      checksum_new, ttl_word_new;
+  logic [15:0]      checksum_new;
 
   always_comb begin
     pop_n  = b_rule.pop_count  == 2'd3 ? 2'd2 : b_rule.pop_count;
@@ -255,9 +275,8 @@ module edit_engine
 
     // TTL and checksum, one's-complement sums with end-around carry
     // A rule rewritten after admission must not wrap a TTL that admission let through
-    ttl_active   = b_rule.ttl_dec && b_fields.ipv4 && b_fields.ip[3] >= 8'd2;
-    ttl_word_new = {b_fields.ip[3] - 8'd1, b_fields.ip[2]};
-    sum_b        = {1'b0, b_fold} + {1'b0, ttl_word_new};
+    ttl_active   = b_rule.ttl_dec && b_ttl_ok;
+    sum_b        = {1'b0, b_fold} + {1'b0, b_ttl_word};
     checksum_new = ~(sum_b[15:0] + 16'(sum_b[16]));
   end
 
@@ -288,7 +307,7 @@ module edit_engine
     c_hlen_old  <= HLEN_W'(14) + HLEN_W'({b_fields.ntags, 2'b00}) + (ttl_active ? HLEN_W'(12) : '0);
     c_hlen_new  <= HLEN_W'(14) + HLEN_W'({tags_out, 2'b00}) + (ttl_active ? HLEN_W'(12) : '0);
     if (ttl_active) begin
-      c_fields.ip[3] <= b_fields.ip[3] - 8'd1;
+      c_fields.ip[3] <= b_ttl_word[15:8];
       c_fields.ip[1] <= checksum_new[15:8];
       c_fields.ip[0] <= checksum_new[7:0];
     end
@@ -486,26 +505,22 @@ module edit_engine
   (* no_rw_check *) logic [WORD_W-1:0] bank3 [HR_CELLS];
   logic [WORD_W-1:0] bank1_out, bank2_out, bank3_out;
 
-  logic                      r_valid;
-  logic [HR_BEAT_ADDR_W-1:0] r_addr;
-  logic [RD_TAG_W-1:0]       r_tag;
-
   always_ff @(posedge clk) begin
     if (e_valid && e_beats[0])
       bank1[e_desc.hcell] <= e_word[0];
-    bank1_out <= bank1[r_addr[HR_BEAT_ADDR_W-1:2]];
+    bank1_out <= bank1[hr_rd_addr[HR_BEAT_ADDR_W-1:2]];
   end
 
   always_ff @(posedge clk) begin
     if (e_valid && e_beats[1])
       bank2[e_desc.hcell] <= e_word[1];
-    bank2_out <= bank2[r_addr[HR_BEAT_ADDR_W-1:2]];
+    bank2_out <= bank2[hr_rd_addr[HR_BEAT_ADDR_W-1:2]];
   end
 
   always_ff @(posedge clk) begin
     if (e_valid && e_beats[2])
       bank3[e_desc.hcell] <= e_word[2];
-    bank3_out <= bank3[r_addr[HR_BEAT_ADDR_W-1:2]];
+    bank3_out <= bank3[hr_rd_addr[HR_BEAT_ADDR_W-1:2]];
   end
 
   assign enq_valid = e_valid;
@@ -515,14 +530,16 @@ module edit_engine
   // ---------------------------------------------------------------------------
   // Headroom read port
   // ---------------------------------------------------------------------------
-  logic                s_valid;
-  logic [1:0]          s_beat;
-  logic [RD_TAG_W-1:0] s_tag;
-  logic [WORD_W-1:0]   s_word;
+  // The walker's address flop feeds the EBR address register directly, which
+  // frees a cycle to split the decoder into syndrome and correction stages.
+  logic                r_valid, q_valid, s_valid;
+  logic [1:0]          r_beat, q_beat, s_beat;
+  logic [RD_TAG_W-1:0] r_tag, q_tag, s_tag;
+  logic [WORD_W-1:0]   q_word;
 
-  logic                q_valid;
-  logic [1:0]          q_beat;
-  logic [RD_TAG_W-1:0] q_tag;
+  if (HEADROOM_LATENCY != 4) begin : g_latency_check
+    $error("edit_engine: the headroom read pipeline has four stages");
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -536,39 +553,59 @@ module edit_engine
     end
   end
 
-  if (HEADROOM_LATENCY != 4) begin : g_latency_check
-    $error("edit_engine: the headroom read pipeline has four stages");
-  end
+  // r: EBR output, q: bank flops, s: syndrome, then correction
+  // The EBR output is slow enough that the bank select waits for the flops.
+  logic [WORD_W-1:0] q_bank1, q_bank2, q_bank3;
 
-  // r: address register, q: EBR output, s: bank select, then decode
   always_ff @(posedge clk) begin
-    r_addr <= hr_rd_addr;
-    r_tag  <= hr_rd_tag;
-    q_beat <= r_addr[1:0];
-    q_tag  <= r_tag;
-    s_beat <= q_beat;
-    s_tag  <= q_tag;
+    r_beat  <= hr_rd_addr[1:0];
+    r_tag   <= hr_rd_tag;
+    q_beat  <= r_beat;
+    q_tag   <= r_tag;
+    q_bank1 <= bank1_out;
+    q_bank2 <= bank2_out;
+    q_bank3 <= bank3_out;
+    s_beat  <= q_beat;
+    s_tag   <= q_tag;
   end
 
   // beat 0 is not stored and reads as zero without error
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (q_beat)
-      2'd1:    s_word <= bank1_out;
-      2'd2:    s_word <= bank2_out;
-      2'd3:    s_word <= bank3_out;
-      default: s_word <= '0;
+      2'd1:    q_word = q_bank1;
+      2'd2:    q_word = q_bank2;
+      2'd3:    q_word = q_bank3;
+      default: q_word = '0;
     endcase
   end
 
-  logic [1:0][63:0] s_data;
-  logic [1:0]       s_sbe, s_dbe;
+  localparam int CHECK_W = secded_pkg::secded_check_w(64);
+
+  logic [1:0][CHECK_W-1:0] q_syndrome, s_syndrome;
+  logic [1:0]              q_parity, s_parity;
+  logic [1:0][63:0]        s_raw, s_data;
+  logic [1:0]              s_sbe, s_dbe;
 
   for (genvar w = 0; w < 2; w++) begin : g_dec
-    secded_dec #(.DATA_W(64)) u_dec (
-      .code (s_word[w*CODE_W +: CODE_W]),
-      .data (s_data[w]),
-      .sbe  (s_sbe[w]),
-      .dbe  (s_dbe[w])
+    secded_syndrome #(.DATA_W(64)) u_syndrome (
+      .code     (q_word[w*CODE_W +: CODE_W]),
+      .syndrome (q_syndrome[w]),
+      .parity   (q_parity[w])
+    );
+
+    always_ff @(posedge clk) begin
+      s_syndrome[w] <= q_syndrome[w];
+      s_parity[w]   <= q_parity[w];
+      s_raw[w]      <= q_word[w*CODE_W +: 64];
+    end
+
+    secded_correct #(.DATA_W(64)) u_correct (
+      .data_in  (s_raw[w]),
+      .syndrome (s_syndrome[w]),
+      .parity   (s_parity[w]),
+      .data     (s_data[w]),
+      .sbe      (s_sbe[w]),
+      .dbe      (s_dbe[w])
     );
   end
 

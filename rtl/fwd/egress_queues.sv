@@ -46,18 +46,27 @@ module egress_queues
   assign request = pop | waiting;
 
   // round robin, starting after the last granted port
+  // The grant of each possible last port is formed from the requests alone
+  // and then selected, which keeps the arbiter two levels deep.
+  logic [SIDE_PORTS-1:0][SIDE_PORTS-1:0] grant_after;
+  logic [SIDE_PORTS-1:0][1:0]            port_after;
+
   always_comb begin
-    grant      = '0;
-    grant_port = '0;
-    for (int k = SIDE_PORTS; k >= 1; k--) begin
-      logic [1:0] p;
-      p = 2'(last_grant + 2'(k));
-      if (request[p]) begin
-        grant      = '0;
-        grant[p]   = 1'b1;
-        grant_port = p;
+    for (int last = 0; last < SIDE_PORTS; last++) begin
+      grant_after[last] = '0;
+      port_after[last]  = '0;
+      for (int k = SIDE_PORTS; k >= 1; k--) begin
+        logic [1:0] p;
+        p = 2'(last + k);
+        if (request[p]) begin
+          grant_after[last]    = '0;
+          grant_after[last][p] = 1'b1;
+          port_after[last]     = p;
+        end
       end
     end
+    grant      = grant_after[last_grant];
+    grant_port = port_after[last_grant];
   end
 
   logic       s_valid;
@@ -70,8 +79,8 @@ module egress_queues
       s_valid    <= 1'b0;
     end else begin
       waiting <= request & ~grant;
-      s_valid <= grant != '0;
-      if (grant != '0)
+      s_valid <= request != '0;
+      if (request != '0)
         last_grant <= grant_port;
     end
   end
@@ -81,16 +90,37 @@ module egress_queues
   end
 
   // strict priority, class 3 first
-  logic [1:0] s_class;
-  logic [3:0] s_queue;
+  // The class and head of every port are registered each cycle, counting an
+  // enqueue of the same cycle, so a pop takes the queue that it would have
+  // seen one cycle later. That queue cannot empty in between because a port
+  // has one pop in flight, and its head cannot move because an enqueue only
+  // sets the head of an empty queue.
+  logic [SIDE_PORTS-1:0][1:0]         top_class;
+  logic [SIDE_PORTS-1:0][3:0]         top_pick;
+  logic [SIDE_PORTS-1:0][HCELL_W-1:0] top_head;
 
-  always_comb begin
-    s_class = '0;
-    for (int c = 0; c < NUM_CLASSES; c++)
-      if (filled[{s_port, 2'(c)}])
-        s_class = 2'(c);
-    s_queue = {s_port, s_class};
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SIDE_PORTS; p++) begin
+      logic [1:0] c;
+      logic       above;
+      c = '0;
+      for (int k = 0; k < NUM_CLASSES; k++)
+        if (filled[p*NUM_CLASSES + k])
+          c = 2'(k);
+      above = enq_valid && enq_port == 2'(p) && enq_desc.tclass > c;
+      top_class[p] <= above ? enq_desc.tclass : c;
+      top_pick[p]  <= 4'(1) << (above ? enq_desc.tclass : c);
+      top_head[p]  <= above ? enq_desc.hcell : head[{2'(p), c}];
+    end
   end
+
+  logic [1:0]         s_class;
+  logic [3:0]         s_queue;
+  logic [HCELL_W-1:0] s_head;
+
+  assign s_class = top_class[s_port];
+  assign s_queue = {s_port, s_class};
+  assign s_head  = top_head[s_port];
 
   // ---------------------------------------------------------------------------
   // Enqueue and pop
@@ -101,7 +131,17 @@ module egress_queues
 
   // An enqueue meeting the pop of the last entry starts a new list, because
   // the pop leaves the head alone when it empties the queue.
-  assign enq_alone = !filled[enq_queue] || (single[enq_queue] && s_valid && s_queue == enq_queue);
+  logic [QUEUES-1:0] enq_hit, pop_hit, alone;
+
+  always_comb
+    for (int q = 0; q < QUEUES; q++) begin
+      enq_hit[q] = enq_valid && enq_queue == 4'(q);
+      pop_hit[q] = s_valid && s_port == 2'(q / NUM_CLASSES) && top_pick[q / NUM_CLASSES][q % NUM_CLASSES];
+      alone[q]   = !filled[q] || (single[q] && pop_hit[q]);
+    end
+
+  assign enq_alone = !filled[enq_queue] ||
+                     (single[enq_queue] && s_valid && s_port == enq_port && top_pick[enq_port][enq_desc.tclass]);
 
   logic       t_valid;
   logic [1:0] t_port;
@@ -117,8 +157,8 @@ module egress_queues
       if (!enq_alone)
         next_ram[tail[enq_queue]] <= enq_desc.hcell;
     end
-    next_out <= next_ram[head[s_queue]];
-    desc_out <= desc_ram[head[s_queue]];
+    next_out <= next_ram[s_head];
+    desc_out <= desc_ram[s_head];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -128,13 +168,16 @@ module egress_queues
       single  <= '0;
       t_valid <= 1'b0;
     end else begin
+      // flags follow the step of the count, not its sum
       for (int q = 0; q < QUEUES; q++) begin
-        logic [HCELL_W:0] next_count;
-        next_count = count[q] + (HCELL_W+1)'(enq_valid && enq_queue == 4'(q))
-                              - (HCELL_W+1)'(s_valid && s_queue == 4'(q));
-        count[q]  <= next_count;
-        filled[q] <= next_count != '0;
-        single[q] <= next_count == (HCELL_W+1)'(1);
+        count[q] <= count[q] + (HCELL_W+1)'(enq_hit[q]) - (HCELL_W+1)'(pop_hit[q]);
+        if (enq_hit[q] && !pop_hit[q]) begin
+          filled[q] <= 1'b1;
+          single[q] <= !filled[q];
+        end else if (pop_hit[q] && !enq_hit[q]) begin
+          filled[q] <= !single[q];
+          single[q] <= count[q] == (HCELL_W+1)'(2);
+        end
       end
       t_valid <= s_valid;
     end
@@ -144,13 +187,13 @@ module egress_queues
     t_port  <= s_port;
     t_queue <= s_queue;
     t_last  <= single[s_queue];
-    if (enq_valid) begin
+    if (enq_valid)
       tail[enq_queue] <= enq_desc.hcell;
-      if (enq_alone)
-        head[enq_queue] <= enq_desc.hcell;
-    end
-    if (t_valid && !t_last)
-      head[t_queue] <= next_out;
+    for (int q = 0; q < QUEUES; q++)
+      if (t_valid && !t_last && t_queue == 4'(q))
+        head[q] <= next_out;
+      else if (enq_hit[q] && alone[q])
+        head[q] <= enq_desc.hcell;
   end
 
   // ---------------------------------------------------------------------------

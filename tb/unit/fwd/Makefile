@@ -14,6 +14,7 @@ VFLAGS  := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 1
 
 .PHONY: test lint ooc
 .SECONDARY:
+.SECONDEXPANSION:
 
 # -----------------------------------------------------------------------------
 # Unit tests
@@ -41,13 +42,19 @@ lint:
 # -----------------------------------------------------------------------------
 # Out-of-context synthesis and place and route, one unit each
 # -----------------------------------------------------------------------------
-ooc: $(addprefix $(BUILD)/ooc/,$(addsuffix .pnr.log,$(UNITS)))
+SEEDS   := 1 2
+OOC_MHZ := 150
+
+ooc: $(foreach s,$(SEEDS),$(addprefix $(BUILD)/ooc/,$(addsuffix .s$(s).pnr.log,$(UNITS))))
 
 $(BUILD)/ooc/%.json: $(COMMON) $(ROOT)/rtl/fwd/%.sv
 	@mkdir -p $(BUILD)/ooc
 	yosys -q -l $(BUILD)/ooc/$*.synth.log -p "read_slang -D SYNTHESIS --top $* $(COMMON) $(ROOT)/rtl/fwd/$*.sv; \
 	  synth_ecp5 -top $* -nowidelut -json $@; tee -o $(BUILD)/ooc/$*.stat.txt stat"
 
-$(BUILD)/ooc/%.pnr.log: $(BUILD)/ooc/%.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125 --seed 1 \
-	  --json $< --report $(BUILD)/ooc/$*.report.json -l $@ > /dev/null 2>&1
+# nextpnr exits with an error when a seed misses OOC_MHZ, and the log of a
+# failed run is renamed so that the next make runs it again.
+$(BUILD)/ooc/%.pnr.log: $(BUILD)/ooc/$$(basename $$*).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(OOC_MHZ) \
+	  --seed $(subst .s,,$(suffix $*)) --json $< --report $(BUILD)/ooc/$*.report.json -l $@ > /dev/null 2>&1 \
+	  || { mv -f $@ $@.failed; exit 1; }

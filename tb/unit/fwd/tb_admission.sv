@@ -158,6 +158,12 @@ module tb_admission;
     retire_valid = 1'b0;
   endtask
 
+  // the retire reaches the held counts one cycle after the bus
+  task automatic retire_settled(int port, int ncells);
+    retire_copy(port, ncells);
+    @(negedge clk);
+  endtask
+
   task automatic write_ttl(int group, int port, bit value);
     rule_we      = 1'b1;
     rule_index   = 10'(group * 8 + port);
@@ -243,7 +249,7 @@ module tb_admission;
     expect_frame(0, 8'b0000_0010, 0, 0, 0, 2, "down before TTL");
     port_down = '0;
     for (int p = 0; p < 8; p++)
-      while (hr_held[p] != 0) retire_copy(p, 2);
+      while (hr_held[p] != 0) retire_settled(p, 2);
 
     // cell limit: equal passes, one more fails, and it comes after TTL
     cfg_cell_limit[3] = 12'd10;
@@ -287,7 +293,7 @@ module tb_admission;
     if (hr_held[0] != 64) fail("port 0 did not reach 64");
     cfg_hr_quota[0] = 9'd16;
     cfg_hr_quota[1] = 9'd112;
-    @(negedge clk);
+    repeat (2) @(negedge clk);
     if (hr_quota_eff[0] != 16) fail("lowered quota not in effect at once");
     for (int i = 0; i < 120; i++) send(END_GOOD, 4, 8'b0000_1110, 1);
     if (hr_quota_eff[1] != 64) fail("raise took effect while port 0 holds more than 16");
@@ -309,7 +315,7 @@ module tb_admission;
     // side pool: requested quotas summing past 256, lowest port first
     mark = errors;
     for (int p = 0; p < 4; p++)
-      while (hr_held[p] != 0) retire_copy(p, 1);
+      while (hr_held[p] != 0) retire_settled(p, 1);
     for (int p = 0; p < 4; p++) cfg_hr_quota[p] = 9'd100;
     repeat (2) @(negedge clk);
     for (int i = 0; i < 63; i++) send(END_GOOD, 4, 8'b0000_1111, 1);
@@ -324,7 +330,7 @@ module tb_admission;
     expect_frame(8'b1000_0011, 0, 0, 0, 8'b0000_1100, 1, "two places, lowest ports first");
     if (max_side_held > 256) fail($sformatf("side held %0d", max_side_held));
     for (int p = 0; p < 8; p++)
-      while (hr_held[p] != 0) retire_copy(p, int'(cells_held[p] / 12'(hr_held[p])));
+      while (hr_held[p] != 0) retire_settled(p, int'(cells_held[p] / 12'(hr_held[p])));
     for (int p = 0; p < 8; p++) cfg_hr_quota[p] = 9'd64;
     report("side_pool_limit", mark);
 

@@ -30,21 +30,23 @@ module packer
   localparam int POS_W   = $clog2(BUF) + 1;
 
   typedef struct packed {
-    logic [127:0] data;
-    logic [3:0]   first;
-    logic [3:0]   last;
-    logic         empty;
-    logic         err;
+    logic [127:0]     data;
+    logic [3:0]       first;
+    logic [4:0]       count;
+    logic [POS_W-2:0] span;
+    logic [15:0]      lanes;                       // bit i set when i < count
+    logic             err;
   } head_entry_t;
 
   typedef struct packed {
-    logic [127:0] data;
-    logic [3:0]   first;
-    logic [3:0]   last;
-    logic         empty;
-    logic         eoc;
-    logic         err;
-    logic [2:0]   headers;                         // header beats of the copy
+    logic [127:0]     data;
+    logic [3:0]       first;
+    logic [4:0]       count;
+    logic [POS_W-2:0] span;
+    logic [15:0]      lanes;
+    logic             eoc;
+    logic             err;
+    logic [2:0]       headers;                     // header beats of the copy
   } pay_entry_t;
 
   // ---------------------------------------------------------------------------
@@ -60,14 +62,27 @@ module packer
   logic [2:0]    head_run;
   logic          pay_starts;
 
+  // Byte count of each beat, and that count less one, taken on entry
+  logic [4:0]       beat_count;
+  logic [POS_W-2:0] beat_span;
+
+  assign beat_count = beat.empty ? 5'd0 : 5'(beat.last) - 5'(beat.first) + 5'd1;
+  assign beat_span  = beat.empty ? '1 : (POS_W-1)'(beat.last) - (POS_W-1)'(beat.first);
+
+  logic [15:0]      beat_lanes;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) beat_lanes[i] = 5'(i) < beat_count;
+  end
+
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
-      head_mem[head_wr[HQ_W-1:0]] <= '{data: beat.data, first: beat.first, last: beat.last,
-                                       empty: beat.empty, err: beat.err};
+      head_mem[head_wr[HQ_W-1:0]] <= '{data: beat.data, first: beat.first, count: beat_count,
+                                       span: beat_span, lanes: beat_lanes, err: beat.err};
     end
     if (pay_valid) begin
-      pay_mem[pay_wr[PQ_W-1:0]] <= '{data: beat.data, first: beat.first, last: beat.last,
-                                     empty: beat.empty, eoc: beat.eoc, err: beat.err,
+      pay_mem[pay_wr[PQ_W-1:0]] <= '{data: beat.data, first: beat.first, count: beat_count,
+                                     span: beat_span, lanes: beat_lanes, eoc: beat.eoc, err: beat.err,
                                      headers: pay_starts ? head_run : 3'd0};
     end
   end
@@ -105,9 +120,10 @@ module packer
   // splice stage beat
   logic          stage_valid;
   logic [127:0]  stage_data;
-  logic [3:0]    stage_first;
   logic [4:0]    stage_count;
+  logic [3:0]    stage_first;
   logic [POS_W-2:0] stage_span;
+  logic [15:0]   stage_lanes;
   logic          stage_eoc;
   logic          stage_err;
 
@@ -168,24 +184,21 @@ module packer
     end
   end
 
-  // Byte count of the selected beat, and that count less one
-  logic [3:0]  next_first, next_last;
-  logic        next_empty;
-  logic [4:0]  next_count;
+  // The stage loads whenever it has room and is marked valid only on a
+  // take, so the wide enable does not wait for the queue state.
+  logic head_phase;
 
-  assign next_first = take_head ? head_out.first : pay_out.first;
-  assign next_last  = take_head ? head_out.last  : pay_out.last;
-  assign next_empty = take_head ? head_out.empty : pay_out.empty;
-  assign next_count = next_empty ? 5'd0 : 5'(next_last) - 5'(next_first) + 5'd1;
+  assign head_phase = phase == HEADER;
 
   always_ff @(posedge clk) begin
-    if (take_head || take_pay) begin
-      stage_data  <= take_head ? head_out.data : pay_out.data;
-      stage_first <= next_first;
-      stage_count <= next_count;
-      stage_span  <= (POS_W-1)'(next_count) - (POS_W-1)'(1);
-      stage_eoc   <= take_pay && pay_out.eoc;
-      stage_err   <= take_head ? head_out.err : pay_out.err;
+    if (stage_room) begin
+      stage_data  <= head_phase ? head_out.data  : pay_out.data;
+      stage_first <= head_phase ? head_out.first : pay_out.first;
+      stage_count <= head_phase ? head_out.count : pay_out.count;
+      stage_span  <= head_phase ? head_out.span  : pay_out.span;
+      stage_lanes <= head_phase ? head_out.lanes : pay_out.lanes;
+      stage_eoc   <= !head_phase && pay_out.eoc;
+      stage_err   <= head_phase ? head_out.err   : pay_out.err;
     end
   end
 
@@ -218,9 +231,22 @@ module packer
     end
   end
 
+  // Buffer byte j is written when lane j mod 16 carries a byte of the beat
+  // and the beat covers the half of the ring that holds j. Both tests come
+  // from wr_pos and the beat's lane mask without an adder.
+  logic [15:0] lane_on;
+  logic [15:0] lane_upper;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      lane_on[k]    = stage_lanes[4'(k) - wr_pos[3:0]];
+      lane_upper[k] = wr_pos[4] ^ (4'(k) < wr_pos[3:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < BUF; j++) begin
-      if (stage_take && (5'(j - int'(wr_pos)) < stage_count)) buffer[j] <= rotated[j % 16];
+      if (stage_take && lane_on[j % 16] && (lane_upper[j % 16] == (j >= 16))) buffer[j] <= rotated[j % 16];
     end
   end
 
@@ -260,13 +286,16 @@ module packer
       for (int i = 0; i < SLOTS; i++) slot_lane[i] <= '0;
     end else begin
       // word out
+      // The word is loaded whenever the output is free, ready or not, so
+      // its wide enable does not wait for word_ready. It matters only while
+      // tx_valid is high.
       if (out_free) begin
         tx_valid <= word_ready;
+        tx_word  <= '{bad:       slot_eof[rd_slot] && slot_bad[rd_slot],
+                      eof:       slot_eof[rd_slot],
+                      last_lane: slot_eof[rd_slot] ? slot_lane[rd_slot] : 2'd0,
+                      data:      word_data};
         if (word_ready) begin
-          tx_word <= '{bad:       slot_eof[rd_slot] && slot_bad[rd_slot],
-                       eof:       slot_eof[rd_slot],
-                       last_lane: slot_eof[rd_slot] ? slot_lane[rd_slot] : 2'd0,
-                       data:      word_data};
           rd_pos            <= rd_pos + POS_W'(4);
           slot_eof[rd_slot] <= 1'b0;
         end

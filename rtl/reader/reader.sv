@@ -67,38 +67,38 @@ module reader
   } read_tag_t;
 
   // Reads issued before a port reset can still return after it, so the
-  // port stays quiet for longer than either read latency.
+  // port stays quiet for longer than either read latency. The port reset is
+  // used as data only through its input register.
   localparam int QUIET   = ((PAYLOAD_LATENCY > HEADROOM_LATENCY) ? PAYLOAD_LATENCY : HEADROOM_LATENCY) + 1;
   localparam int QUIET_W = $clog2(QUIET + 1);
 
   // ---------------------------------------------------------------------------
   // Port state
   // ---------------------------------------------------------------------------
-  logic [7:0]               down_q;
+  // Drain, mute and hold are kept as registers of the values that the
+  // registered port inputs give, so they reach the walkers from flops.
   logic [7:0]               reset_q;
   logic [7:0][QUIET_W-1:0]  quiet;
   logic [7:0]               drain;
   logic [7:0]               mute;
+  logic [7:0]               hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      down_q  <= '1;
       reset_q <= '1;
       quiet   <= '0;
+      drain   <= '1;
+      mute    <= '1;
+      hold    <= '1;
     end else begin
-      down_q  <= port_down;
       reset_q <= port_rst;
       for (int p = 0; p < 8; p++) begin
         if (reset_q[p])          quiet[p] <= QUIET_W'(QUIET);
         else if (quiet[p] != '0) quiet[p] <= quiet[p] - QUIET_W'(1);
+        drain[p] <= port_down[p] || port_rst[p];
+        mute[p]  <= port_rst[p] || reset_q[p] || (quiet[p] > QUIET_W'(1));
+        hold[p]  <= port_down[p] || port_rst[p] || reset_q[p] || (quiet[p] > QUIET_W'(1));
       end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      drain[p] = down_q[p] || reset_q[p];
-      mute[p]  = port_rst[p] || reset_q[p] || (quiet[p] != '0);
     end
   end
 
@@ -124,7 +124,7 @@ module reader
       .clk          (clk),
       .rst          (rst),
       .drain        (drain[p]),
-      .hold         (drain[p] || mute[p]),
+      .hold         (hold[p]),
       .restore      (reset_q[p]),
       .q_nonempty   (q_nonempty[p/4][p%4]),
       .q_pop        (q_pop[p/4][p%4]),
@@ -224,7 +224,6 @@ module reader
   // The grant is registered and the request waits in a three-entry queue
   // whose head is the request register. The arbiter looks only at registers,
   // so lk_req_ready never reaches it or the walkers.
-  logic [7:0]                  granted;
   logic [1:0]                  lk_count;
   logic [CELL_W+PORT_W-1:0]    lk_queue [3];
   logic [CELL_W+PORT_W-1:0]    granted_entry;
@@ -232,32 +231,27 @@ module reader
   logic [1:0]                  lk_after_pop;
 
   reader_arbiter #(.N(8)) lk_arbiter (
-    .clk(clk), .rst(rst), .request(lk_want), .enable(lk_count + 2'(|granted) <= 2'd2),
+    .clk(clk), .rst(rst), .request(lk_want), .enable(lk_count + 2'(|lk_grant) <= 2'd2),
     .grant(lk_grant)
   );
 
   always_comb begin
     granted_entry = '0;
     for (int p = 0; p < 8; p++) begin
-      if (granted[p]) granted_entry |= {lk_cell[p], PORT_W'(p)};
+      if (lk_grant[p]) granted_entry |= {lk_cell[p], PORT_W'(p)};
     end
   end
 
   assign lk_pop       = lk_req_valid && lk_req_ready;
-  assign lk_push      = |granted;
+  assign lk_push      = |lk_grant;
   assign lk_after_pop = lk_count - 2'(lk_pop);
 
   assign lk_req_valid = lk_count != 2'd0;
   assign {lk_req_cell, lk_req_tag} = lk_queue[0];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      granted  <= '0;
-      lk_count <= '0;
-    end else begin
-      granted  <= lk_grant;
-      lk_count <= lk_after_pop + 2'(lk_push);
-    end
+    if (rst) lk_count <= '0;
+    else     lk_count <= lk_after_pop + 2'(lk_push);
   end
 
   always_ff @(posedge clk) begin
@@ -312,19 +306,28 @@ module reader
   for (genvar p = 0; p < 8; p++) begin : g_demux
     localparam int S = p / 4;
     logic pay_hit, head_hit;
+    logic packer_rst;
+    logic hdr_beat_valid, pay_beat_valid;
 
-    assign pay_hit  = pr_rsp_valid    && (pay_tag.port     == PORT_W'(p));
-    assign head_hit = hr_rsp_valid[S] && (head_tag[S].port == PORT_W'(p));
+    assign pay_hit    = pr_rsp_valid    && (pay_tag.port     == PORT_W'(p));
+    assign head_hit   = hr_rsp_valid[S] && (head_tag[S].port == PORT_W'(p));
+    assign packer_rst = rst || port_rst[p];
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        pk_hdr_valid[p] <= 1'b0;
-        pk_pay_valid[p] <= 1'b0;
+    // The beat flags share the packer's own reset. A beat already on its way
+    // when a port reset begins is cleared by it, which the registered mute
+    // would miss after a one-cycle reset.
+    always_ff @(posedge clk or posedge packer_rst) begin
+      if (packer_rst) begin
+        hdr_beat_valid <= 1'b0;
+        pay_beat_valid <= 1'b0;
       end else begin
-        pk_hdr_valid[p] <= head_hit && !mute[p];
-        pk_pay_valid[p] <= pay_hit  && !mute[p];
+        hdr_beat_valid <= head_hit && !mute[p];
+        pay_beat_valid <= pay_hit  && !mute[p];
       end
     end
+
+    assign pk_hdr_valid[p] = hdr_beat_valid;
+    assign pk_pay_valid[p] = pay_beat_valid;
 
     always_ff @(posedge clk) begin
       if (head_hit) begin

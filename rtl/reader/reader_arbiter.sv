@@ -1,5 +1,5 @@
 // =============================================================================
-// reader_arbiter.sv : round-robin arbiter with one-hot grant
+// reader_arbiter.sv : round-robin arbiter with registered one-hot grant
 // =============================================================================
 
 module reader_arbiter #(
@@ -11,6 +11,10 @@ module reader_arbiter #(
   input  logic         enable,
   output logic [N-1:0] grant
 );
+
+  // The grant is a register, so a requester sees it one cycle after its
+  // request and must drop a request that the grant already covers.
+  logic [N-1:0] pick;
 
   // Requesters above the last grant win first
   logic [N-1:0] above;
@@ -26,15 +30,24 @@ module reader_arbiter #(
     end
   end
 
-  assign grant = !enable ? '0 : |upper ? first_upper : first_any;
+  assign pick = !enable ? '0 : |upper ? first_upper : first_any;
+
+  // Next pointer straight from the requests, not through the pick
+  logic [N-1:0] above_next;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      above_next[i] = |upper ? |(upper & N'((1 << i) - 1)) : |(request & N'((1 << i) - 1));
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       above <= '0;
-    end else if (|grant) begin
-      for (int i = 0; i < N; i++) begin
-        above[i] <= |(grant & N'((1 << i) - 1));
-      end
+      grant <= '0;
+    end else begin
+      grant <= pick;
+      if (enable && |request) above <= above_next;
     end
   end
 

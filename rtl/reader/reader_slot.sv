@@ -17,12 +17,13 @@ module reader_slot #(
   output logic [1:0]   held
 );
 
-  // The second entry lets the owner refill from its own registers alone,
-  // so a grant never reaches the owner's state in the same cycle.
+  // The grant is registered and takes the head entry. The second entry
+  // holds the next read while the grant is on its way, so a lone owner can
+  // still issue a read every cycle.
   logic         spare_valid;
   logic [W-1:0] spare_data;
 
-  assign room = !spare_valid;
+  assign room = !spare_valid || grant;
   assign held = 2'(valid) + 2'(spare_valid);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -34,7 +35,7 @@ module reader_slot #(
       spare_valid <= 1'b0;
     end else if (grant) begin
       valid       <= spare_valid || fill;
-      spare_valid <= 1'b0;
+      spare_valid <= spare_valid && fill;
     end else if (!valid) begin
       valid       <= fill;
     end else if (fill) begin
@@ -44,7 +45,7 @@ module reader_slot #(
 
   always_ff @(posedge clk) begin
     if (grant || !valid) data <= spare_valid ? spare_data : fill_data;
-    if (!grant && valid && fill) spare_data <= fill_data;
+    if (spare_valid ? grant : (valid && !grant)) spare_data <= fill_data;
   end
 
 endmodule

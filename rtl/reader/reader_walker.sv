@@ -50,7 +50,8 @@ module reader_walker
   // Sizes
   // ---------------------------------------------------------------------------
   // A header read must not land on the packer bus in the cycle of a payload
-  // beat of the previous copy, so it waits out the latency difference.
+  // beat of the previous copy, so it waits out the latency difference after
+  // the last payload request.
   localparam int HDR_GAP  = (PAYLOAD_LATENCY > HEADROOM_LATENCY) ? PAYLOAD_LATENCY - HEADROOM_LATENCY : 0;
   localparam int PAY_GAP  = (HEADROOM_LATENCY > PAYLOAD_LATENCY) ? HEADROOM_LATENCY - PAYLOAD_LATENCY : 0;
   localparam int GAP_W    = $clog2(HDR_GAP + PAY_GAP + 2);
@@ -59,8 +60,15 @@ module reader_walker
   localparam int BEATS_W  = LEN_W - 4 + 1;
   localparam int AHEAD    = 3;          // current cell and two looked up ahead
 
+  // The states that look up cells share bit 2
   typedef enum logic [2:0] {
-    IDLE, WAIT_DESC, SETUP, HEADER, PAYLOAD, ABORT, RETIRE
+    IDLE      = 3'd0,
+    WAIT_DESC = 3'd1,
+    ABORT     = 3'd2,
+    RETIRE    = 3'd3,
+    SETUP     = 3'd4,
+    HEADER    = 3'd5,
+    PAYLOAD   = 3'd6
   } state_t;
 
   // ---------------------------------------------------------------------------
@@ -160,18 +168,19 @@ module reader_walker
 
   assign q_pop     = pop_pulse;
 
-  assign hdr_req   = head_slot && !hold && (hdr_gap == '0);
+  // Grants arrive a cycle after the request, so a request counts only the
+  // entries that no grant has taken yet.
+  assign hdr_req   = head_slot && (!hdr_grant || head_held[1]) && !hold && (hdr_gap == '0);
   assign {hdr_addr, hdr_first} = head_slot_data;
 
   // The header reads of a copy leave ahead of its payload reads
-  assign pay_req   = pay_slot && !head_slot && !hold && (pay_gap == '0);
+  assign pay_req   = pay_slot && (!pay_grant || pay_held[1]) && !head_slot && !hold && (pay_gap == '0);
   assign {pay_addr, pay_first, pay_last, pay_eoc, pay_abort} = pay_slot_data;
 
-  assign lk_want   = (state == SETUP || state == HEADER || state == PAYLOAD) && !drain && !lk_pending && !lk_bad &&
-                     more_cells && (cell_count < 2'(AHEAD));
+  assign lk_want   = state[2] && !drain && !lk_pending && !lk_grant && more_cells && (cell_count < 2'(AHEAD));
   assign lk_cell   = last_known;
 
-  assign ret_req   = (state == RETIRE) && !lk_pending && !head_slot && !pay_slot;
+  assign ret_req   = (state == RETIRE) && !ret_grant && !lk_pending && !head_slot && !pay_slot;
   assign ret_info  = '{port:    PORT_W'(PORT),
                        head:    desc.head,
                        ncells:  desc.ncells,
@@ -240,7 +249,8 @@ module reader_walker
       if (lk_rsp_valid) begin
         lk_pending <= 1'b0;
         if (lk_rsp_err) begin
-          lk_bad <= 1'b1;
+          lk_bad     <= 1'b1;
+          more_cells <= 1'b0;
         end else begin
           last_known <= lk_rsp_next;
           known      <= known + NCELLS_W'(1);
@@ -346,9 +356,9 @@ module reader_walker
         pay_cred <= (pay_fill || abort_fill) ? pay_cred_in - PCRED_W'(1) : pay_cred_in;
       end
 
-      if (pay_grant)           hdr_gap <= GAP_W'(HDR_GAP);
+      if (pay_req)             hdr_gap <= GAP_W'(HDR_GAP);
       else if (hdr_gap != '0)  hdr_gap <= hdr_gap - GAP_W'(1);
-      if (hdr_grant)           pay_gap <= GAP_W'(PAY_GAP);
+      if (hdr_req)             pay_gap <= GAP_W'(PAY_GAP);
       else if (pay_gap != '0)  pay_gap <= pay_gap - GAP_W'(1);
     end
   end

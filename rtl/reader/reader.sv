@@ -46,6 +46,7 @@ module reader
   input  logic [7:0]                      pk_hdr_credit,
   input  logic [7:0]                      pk_pay_credit,
 
+  input  logic                            retire_hold,      // append queue filling
   output logic                            retire_valid,
   output retire_t                         retire,
   output logic [1:0]                      hfree_valid,
@@ -266,7 +267,7 @@ module reader
   // Retire bus and headroom frees
   // ---------------------------------------------------------------------------
   reader_arbiter #(.N(8)) ret_arbiter (
-    .clk(clk), .rst(rst), .request(ret_req), .enable(1'b1), .grant(ret_grant)
+    .clk(clk), .rst(rst), .request(ret_req), .enable(!retire_hold), .grant(ret_grant)
   );
 
   always_ff @(posedge clk or posedge rst) begin

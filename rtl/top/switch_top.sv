@@ -189,6 +189,7 @@ module switch_top
   logic [1:0]            copy_valid, copy_ready;
   copy_req_t [1:0]       copy;
   logic                  retire_valid;
+  logic                  retire_hold;
   retire_t               retire;
   logic [7:0][11:0]      cfg_cell_limit;
   logic [7:0][8:0]       cfg_hr_quota, hr_quota_eff, hr_held;
@@ -275,6 +276,7 @@ module switch_top
     .free_ready      (free_ready),
     .retire_valid    (retire_valid),
     .retire          (retire),
+    .retire_hold     (retire_hold),
     .free_count      (free_count),
     .list_retired    (list_retired),
     .ev_link_sbe     (ev_link_sbe),
@@ -425,6 +427,7 @@ module switch_top
     .pk_beat       (pk_beat),
     .pk_hdr_credit (pk_hdr_credit),
     .pk_pay_credit (pk_pay_credit),
+    .retire_hold   (retire_hold),
     .retire_valid  (retire_valid),
     .retire        (retire),
     .hfree_valid   (hfree_valid),

@@ -51,6 +51,7 @@ module tb_reader;
   pk_beat_t [7:0]                  pk_beat;
   logic [7:0]                      pk_hdr_credit, pk_pay_credit;
   logic                            retire_valid;
+  logic                            retire_hold = 1'b0;
   retire_t                         retire;
   logic [1:0]                      hfree_valid;
   logic [1:0][HCELL_W-1:0]         hfree_cell;

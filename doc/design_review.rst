@@ -9,8 +9,9 @@ Before design work the plan was worked through concrete cases against the
 requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The findings are given in the following table. R1 to R10
 come from that review of the plan, C1 to C5 are further failing cases found
-against the plan, and F1 to F7 were found while the specification was checked
-against the RTL. Case names refer to ``tests/cases/``, and names beginning
+against the plan, F1 to F7 were found while the specification was checked
+against the RTL, and F8 and F9 were found by the protocol models run against
+the RTL as built. Case names refer to ``tests/cases/``, and names beginning
 with ``tb_`` refer to the unit testbenches under ``tb/unit/``.
 
 ====  ==================================================  ========  ============================================  ==================================
@@ -105,11 +106,11 @@ F1    RGMII receive capture. RXC reaches the IDDRX1F      high      A fixed inpu
       1.1 ns either side of the edge at the pins, so the            receive I/O cells do not have it yet.
       capture lands in the transition and fails on hold
       by 2.3 ns.
-F2    TTL edit under a rule rewrite. Admission takes the  medium    The host rewrites rules only through a new    none yet
-      TTL-edit bit when it accepts a frame, the engine              group and then repoints the flow entries
-      reads the rule later. A host write that sets                  (``doc/interface.rst`` section 8). The
-      ttl_dec in between lets a TTL-1 copy leave with               engine could also skip the TTL edit when the
-      TTL 0 and a good FCS.                                         TTL is below 2.
+F2    TTL edit under a rule rewrite. Admission takes the  medium    The edit engine applies the TTL edit only to  no test yet, because no case or
+      TTL-edit bit when it accepts a frame, the engine              a TTL of 2 or more, so such a copy leaves     unit test writes a rule between
+      reads the rule later. A host write that sets                  with its TTL and checksum unchanged. Fixed.   admission and edit
+      ttl_dec in between lets a TTL-1 copy leave with
+      TTL 0 and a good FCS.
 F3    RX FIFO store and forward. The writer cannot start  low       The writer drains a port at 46.9 M words/s    full_1526, tb_mac_port overflow
       a frame before its end, so the FIFO must hold a               or more, 1.5 times the line, so occupancy     and line-rate tests
       whole 1,522-byte frame (381 words) plus what                  peaks at publication and 131 words (4.2 us)
@@ -118,29 +119,43 @@ F4    Clock drift of 200 ppm. An ingress port 100 ppm     low       None. A stor
       fast sending at full rate to an egress port 100               the standard gap cannot avoid it, and the     milliseconds
       ppm slow builds a backlog of 25 kB/s and reaches              refused copies are counted in DROP_LIMIT.
       the default limit of 192 cells in about 0.5 s.
-F5    Copies lost in the packer at a port reset. A copy   medium    Not fixed yet. The packer could report the    link_loss_mid_chain,
-      is retired when its last read is issued, and its              copies that its reset discards, to be         rxclk_loss_mid_frame (counter
-      beats reach the packer later. A port reset in                 counted in DRAINED. Copies already in the TX  reconciliation)
-      between loses the copy with no count in TX_FRAMES             FIFO are counted in TX_FRAMES and lost, as
-      or DRAINED, at most the packer's 8 header and 16              specified.
-      payload beats.
+F5    Copies lost in the packer at a port reset. A copy   medium    Port counter 18 (TX_FLUSHED) counts the       r3_link_loss_repeat (failed with
+      is retired when its last read is issued, and its              copies retired for sending that a port reset  600 copies missing and 575
+      beats reach the packer later. A port reset in                 discards before the TX FIFO, so every         accounted for until the model took
+      between loses the copy with no count in TX_FRAMES             admitted copy is sent, drained or flushed.    TX_FLUSHED in),
+      or DRAINED, at most the packer's 8 header and 16              Fixed.                                        link_loss_mid_chain,
+      payload beats.                                                                                              rxclk_loss_mid_frame
 F6    Unknown table contents in simulation. The flow      medium    Clear both tables with an initial block, as   four-state run at release (not yet
       table and the rule RAMs have no initial value, so             admission already does for its TTL-edit       run)
       a four-state run reads X from every entry not yet             bits.
       written, while the device starts with zeros.
-F7    Engine without a wait on an empty headroom list.    low       Add the wait to the edit engine, or keep the  cell_messages.m variant without
-      The protocol requires the engine to hold                      same-cycle return as a written rule of the    the wait (fails as required),
-      copy_ready low while its free list is empty,                  reader. The same-cycle return is what the     headroom_return_race (not yet
-      because a headroom return may trail the retire                RTL does now.                                 written)
-      that admission counts. The edit engine has no such
-      wait and relies on the reader returning the cell
+F7    Engine without a wait on an empty headroom list.    low       The engine issues a copy only against a       cell_messages.m and its variant
+      The protocol requires the engine to hold                      headroom cell that no earlier copy has been   without the wait (fails as
+      copy_ready low while its free list is empty,                  promised (``cells_unpromised``), and holds    required), headroom_return_race
+      because a headroom return may trail the retire                ``copy_ready`` low otherwise. Fixed.
+      that admission counts. The edit engine had no such
+      wait and relied on the reader returning the cell
       in the retire cycle, so a later change of the
       return path would let a copy meet an empty pool.
+F8    Uncorrectable frame-table word with copies left. A  medium    A release that meets an uncorrectable word    tb_cell_manager two copies (double
+      two-cell frame of count 1 takes a double error in             that no pending write covers gives the frame  error, lost once at the first
+      its count bits, which then read 0. Its release is             up at once. Its cells are counted in          release), ft_pipeline.m, not yet run
+      dropped, and the two cells stay out of the free               CELLS_LOST, the word is written back with     against the change
+      lists with no count in CELLS_LOST.                            count 0 and the bad mark, and later releases
+                                                                    of the frame find count 0. Fixed.
+F9    Append-queue overflow. Ports 0 to 6 go down in one  high      The cell manager asserts ``retire_hold``      append_queue.m, not yet run with
+      cycle with 64 queued unicast copies each. Their               while its append queue holds 6 or more        the hold, top-level case not yet
+      walkers retire one copy a cycle, each the last                chains, and the reader's retire arbiter       written
+      release of its frame, while the writer of port 7              grants no retire while it is high. The up to
+      takes the link-RAM write port every 16 cycles. At             seven retires already in flight still fit
+      the 17th link write (cycle 259) a chain is pushed             in the 16 entries. Fixed.
+      into the full 16-entry queue, so the oldest chain
+      is never freed and the newest is freed twice.
 ====  ==================================================  ========  ============================================  ==================================
 
 2 Status
 ========
 
-Whether each covering case or test has been run is given in
-``doc/test_plan.rst``. F1, F2, F5, F6 and F7 need RTL changes that have not been
-made.
+Whether each covering case or test has been run is given in the test plan.
+F2, F5, F7, F8 and F9 are fixed in the RTL. F1 and F6 need RTL changes that
+have not been made, and F4 has no fix by design.

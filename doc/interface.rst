@@ -55,8 +55,9 @@ a transfer until the first read data bit.
 A read is issued to the registers on the last address bit (bit 24 of the
 transfer) and its data must be ready by the last dummy bit (bit 32). A local
 register answers in two ``reg_clk`` cycles. A register at 0x0100 or above
-answers through the bridge, which took at most 160 ns in the host unit
-testbench, against the 640 ns available at 12.5 MHz. A read that is not
+answers through the bridge, where the core registers answer four ``core_clk``
+cycles after the request reaches them. The whole bridged read took at most
+180 ns in the host unit testbench, against the 640 ns available at 12.5 MHz. A read that is not
 answered in time returns 0 and sets IRQ_STATUS.BUS_ERROR. A write is issued
 on its last data bit (bit 56). It takes effect within 80 ns of the rising SCK
 edge of that bit in a local register, and within 300 ns in a bridged one.
@@ -65,7 +66,7 @@ edge of that bit in a local register, and within 300 ns in a bridged one.
 -------------------
 
 The timing required at the device pins is given in the following table. The
-budget behind it is derived in ``doc/specification.rst``.
+budget behind it is derived in the specification, section 10.3.
 
 ==============================================  ========  ========
 Parameter                                       Min       Max
@@ -116,7 +117,7 @@ Address   Name                Type  Reset         Fields
 0x0114    HR_STATE(p)         RO    -             [8:0] effective quota, [24:16] held copies
 0x0118    PORT_STATE(p)       RO    -             [11:0] held payload cells, [16] down, [17] rx clock lost
 0x0200    CORE_STATUS         RO    -             [0] init done, [1] list 0 retired, [2] list 1 retired
-0x0204    FREE_COUNT          RO    -             [11:0] list 0 cells, [27:16] list 1 cells, anchors included, prefetched cells not
+0x0204    FREE_COUNT          RO    -             [11:0] list 0 cells, [27:16] list 1 cells, anchors and prefetched cells included
 0x0210    CORE_IRQ_STATUS     W1C   0x00000000    [0] LIST_RETIRED, [1] PAYLOAD_DBE, [2] HEADROOM_DBE, [3] LINK_DBE, [4] FTABLE_DBE, [5] CELLS_LOST
 0x0214    CORE_IRQ_ENABLE     RW    0x00000000    same bits as CORE_IRQ_STATUS
 0x0220    ERR_INJECT          RW    0x00000000    [2:0] target, [4] double, [8] ARM (clears when done)
@@ -132,6 +133,11 @@ Port counters and global counters are 32 bits, wrap, and are cleared by a
 core reset. Every other register at 0x0100 and above returns to its reset
 value at a core reset. The host tables (flow table and rule RAMs) are kept
 through a core reset. Reads have no side effects.
+
+FREE_COUNT counts in each list its cells, its anchor and the cells of the
+prefetch FIFO taken from it, and leaves out the two cells that the cell writer
+holds ahead of need. An idle switch with no uncorrectable error since the last
+core reset therefore reads 2,046 in the sum of both fields.
 
 3.1 Tables
 ----------
@@ -176,7 +182,7 @@ cycles after that write. A write already past the encoder when ARM is set is wri
 clean. A new write of ERR_INJECT replaces the previous arming, and a write
 with ARM = 0 disarms. The flipped word stays wrong until it is written again,
 and every read of it is corrected and counted, or reported as uncorrectable,
-as ``doc/specification.rst`` gives. A core reset clears ERR_INJECT.
+as the specification gives in section 6. A core reset clears ERR_INJECT.
 
 3.3 Counters
 ------------
@@ -220,7 +226,7 @@ k    Name             Counts
 5    LINK_DBE         uncorrectable link words
 6    FTABLE_SBE       corrected frame-table words
 7    FTABLE_DBE       uncorrectable frame-table words
-8    CELLS_LOST       payload cells kept out of the free lists
+8    CELLS_LOST       payload cells kept out of the free lists, once a frame
 9    LISTS_RETIRED    free lists retired
 ===  ===============  ===========================================================
 
@@ -302,7 +308,8 @@ PAYLOAD_DBE         a payload-store read is uncorrectable
 HEADROOM_DBE        a headroom-store read on either side is uncorrectable
 LINK_DBE            a link-RAM read is uncorrectable
 FTABLE_DBE          a frame-table read is uncorrectable
-CELLS_LOST          the cells of a bad frame are kept out of the free lists
+CELLS_LOST          the cells of a bad frame, or of a frame given up at an
+                    uncorrectable frame-table word, are kept out of the free lists
 ==================  ===========================================================
 
 IRQ_STATUS and CORE_IRQ_STATUS bits are cleared by writing 1 to them. A core
@@ -336,21 +343,30 @@ under that rule is edited           so each copy is edited under the whole old o
                                     consecutive cycles. Admission takes a rule's TTL-edit bit
                                     when it accepts the frame, so a copy accepted before a
                                     write that sets ``ttl_dec`` can be edited under the new
-                                    rule, and with TTL 0 or 1 it leaves with TTL 255 or 0. The
-                                    host therefore changes the rules of a group in use only
-                                    by writing a new group and then pointing the flow entries
-                                    or PORT_CFG at it.
+                                    rule. The engine applies the TTL edit only to a TTL of 2
+                                    or more, so a TTL of 0 or 1 leaves unchanged with its
+                                    checksum. The host should change the rules of a group in
+                                    use by writing a new group and then pointing the flow
+                                    entries or PORT_CFG at it.
 host table access and a lookup or   The host access takes the RAM port, and the lookup or the
 copy issue on the same RAM          copy waits one cycle.
 rule write and a commit             Admission holds the commit for the cycle of the write.
 releases of one frame in            Each release takes the copy count from the newest pending
 consecutive cycles                  update of the same head (frame-table bypass), so the count
                                     reaches zero once and the chain is freed once.
-retire and admission on one port    Both apply to the held counts in the same cycle.
-in one cycle
-admission to a port that is going   Admission reads the port state in its decision cycle.
-down                                Copies admitted before it reads down are queued, drained and
+retire and admission on one port    Admission applies a retire to the held counts one cycle
+in one cycle                        after the retire bus carries it. A retire and an admission
+                                    applied in the same cycle both change the count.
+admission to a port that is going   Admission takes the port state through a register, and its
+down                                decision uses the value of two cycles before. Copies
+                                    admitted before it sees down are queued, drained and
                                     counted in DRAINED, and later ones are counted in DROP_DOWN.
+retires while the append queue      The reader grants no retire while the cell manager asserts
+fills                               ``retire_hold`` (6 or more chains queued). Retires are
+                                    delayed and never lost.
+releases of a frame whose           The first release gives the frame up and counts its cells
+frame-table word is uncorrectable   in CELLS_LOST. Later releases find count 0 and change
+                                    nothing.
 frame received while its port goes  A frame in the RX FIFO is lost without a count, a frame
 down                                being written into cells is counted in RX_ABORT.
 enqueue to a queue whose last       The new entry becomes the head, and the order is kept.

@@ -19,10 +19,11 @@ offset, then the payload from the first byte past the original header, packs
 them into 32-bit words and hands them to its MAC. The cells of a frame return
 to a free list when its last copy has left.
 
-The units and their interfaces are given in ``doc/units.rst``, the ports and
-registers in ``doc/interface.rst``, the ball plan in ``doc/pins.rst``, the
-cell ownership protocol in ``doc/cell_protocol.rst``, the review findings in
-``doc/design_review.rst`` and the verification map in ``doc/test_plan.rst``.
+The units and their interfaces are given in Unit Interfaces and Internal
+Formats, the ports and registers in Pins, Host Interface, Registers, the ball
+plan in Pins, Clocks, Resets and Host Timing, the cell ownership protocol in
+Cell Ownership Protocol, the review findings in Design Review and the
+verification map in Test Plan.
 
 2 Clocks
 ========
@@ -156,8 +157,9 @@ A frame has ceil(L / 64) cells, where L is its length without FCS. A port
 holds a copy, its cells and its headroom cell from admission until the copy
 is retired. When the side pool cannot take every copy of a frame that passes
 the other checks on that side, the lower-numbered ports of the side are
-admitted first. The held counts used by a decision are those of the cycle
-before it, so a decision can be pessimistic by one retire. A good frame with
+admitted first. Admission takes retires, port state, limits and quotas
+through a register, and its checks use the held counts of the cycle before
+the decision, so a decision can be pessimistic by two retires. A good frame with
 no admitted copy is counted in RX_NO_COPY and freed at once. The TTL-edit bit
 of every rule is kept beside admission and is written with the rule.
 
@@ -281,7 +283,7 @@ Payload store read port     ceil((L - H)/16) + 1 beats per  65 M/s    93.75 M/s
                             egress frame
 Link RAM reads              allocations and next-cell       45 M/s    93.75 M/s
                             lookups
-Cell allocation             2 cells per 89 bytes (L = 65)   22.5 M/s  62.5 M/s
+Cell allocation             2 cells per 89 bytes (L = 65)   22.5 M/s  46.9 M/s
 Frame table operations      commits and releases            23.8 M/s  93.75 M/s
 Flow table lookups          one a frame, two reads each     11.9 M/s  46.9 M/s
 Admission                   one frame in 6 cycles or more   11.9 M/s  15.6 M/s
@@ -298,12 +300,15 @@ which is why every port has its own assembler.
 
 Allocation peaks at L = 65, where a frame needs two cells every 89 bytes of
 wire time, 2.81 M cells/s a port and 22.5 M cells/s in all. The required
-allocation rate is 30 M cells/s. A pop registers its link-RAM address, reads
-the EBR and registers the corrected word, and the list head holds it three
-cycles after the pop was issued, when the next pop of that list can issue.
-With the two lists taken in turn this gives two cells in three cycles,
-62.5 M cells/s. A prefetch FIFO of popped cells feeds the writer, and pops
-share the link-RAM read port with the reader's next-cell lookups.
+allocation rate is 30 M cells/s. A pop registers its link-RAM address, the
+EBR takes it at the next edge, and the EBR output register and the corrected
+word follow, so the list head holds the next cell four cycles after the pop
+was issued, when the next pop of that list can issue. With the two lists
+taken in turn this gives two cells in four cycles, 2 x 93.75 / 4 =
+46.9 M cells/s (47.3 M cells/s measured over 1,000 cells in the tb_cell_manager
+allocation test, which starts with a full prefetch FIFO). An 8-cell prefetch
+FIFO of popped cells feeds the writer, and pops share the link-RAM read port
+with the reader's next-cell lookups.
 
 Admission takes a frame, prepares and decides it, commits its count and hands
 its copy requests over in six cycles at best, which leaves 31 % above the
@@ -429,14 +434,20 @@ frame's chain       copy after the last cell it knows with its    CELLS_LOST at 
 Link RAM, in a      the pop that meets it retires that free       LINK_DBE, LISTS_RETIRED   LIST_RETIRED
 free list           list, and allocation goes on from the other
                     list
-Frame table         the frame is treated as bad and its cells     FTABLE_DBE, CELLS_LOST    FTABLE_DBE,
-                    are kept out of the free lists                                          CELLS_LOST
+Frame table         the first release that meets the word gives   FTABLE_DBE, CELLS_LOST    FTABLE_DBE,
+                    the frame up, its cells are counted lost      at that release           CELLS_LOST
+                    once and kept out of the free lists, and
+                    later releases of the frame find count 0
 ==================  ============================================  ========================  ==============
 
-Cells kept out by an error come back at the next core reset, which rebuilds
-both lists. A copy is never sent with a good FCS over data that failed its
-check. Errors are planted through ERR_INJECT, whose rules are given in
-``doc/interface.rst``.
+An uncorrectable frame-table word gives no count that can be trusted, so
+its frame is given up at the first release, even when copies are still
+queued. Those copies are still sent, and their releases change nothing. A
+release that takes its count from a pending write (section 11) never meets
+the failed word. Cells kept out by an error come back at the next core reset,
+which rebuilds both lists. A copy is never sent with a good FCS over data that failed its
+check. Errors are planted through ERR_INJECT, whose rules are given in Pins,
+Host Interface, Registers, section 3.2.
 
 7 Resets
 ========
@@ -554,8 +565,8 @@ Reset          After its release
 port reset     Counting ``core_clk`` edges from the one at which ``port_rst``
                falls, the packer runs from the first, the FIFO core sides from
                the second, and ``tx_ready`` rises at the third. The port counts
-               as up from the first, so admission takes copies for it from then
-               on. The walker resumes at the second, and its beats pass to the
+               as up from the first, and admission, which takes the port state
+               through a register, admits copies for it from the second. The walker resumes at the second, and its beats pass to the
                packer from the ninth, after the quiet time. The RX MAC and the
                TX MAC leave reset
                two cycles of their own clocks after ``port_rst`` falls, both idle.
@@ -629,12 +640,12 @@ While its port is down the walker stops reading, retires the copy in progress
 and then pops and retires every queued copy with ``drained`` set, without
 reading it. Copies that admission took before it saw the port down are
 queued after the drain has begun and are drained in the same way. Every copy
-to a port that goes down is therefore counted once, in TX_FRAMES, DROP_DOWN or
-DRAINED, with one exception. A copy that the walker had retired before the
-port reset, but whose beats were still in the packer, is lost without a count.
-At most the packer's queues (8 header and 16 payload beats) are lost this
-way. The drain takes under 22 us (section 4.4), after which HR_STATE and
-PORT_STATE show no held copy and no held cell.
+to a port that goes down is therefore counted once, in TX_FRAMES, DROP_DOWN,
+DRAINED or TX_FLUSHED. TX_FLUSHED counts the copies that the walker had
+retired for sending before the port went down but whose last word had not yet
+reached the TX FIFO, which the port reset discards with the packer's queues
+(8 header and 16 payload beats). The drain takes under 22 us (section 4.4),
+after which HR_STATE and PORT_STATE show no held copy and no held cell.
 
 The port reset also clears the packer and the TX FIFO. A copy that the packer
 had already written whole into the TX FIFO was counted in TX_FRAMES and is
@@ -661,7 +672,9 @@ to it are counted in DROP_LIMIT or DROP_QUOTA on that port only.
 A frame whose writer context needs a cell when none is offered is ended with
 ``END_NO_CELL``, its remaining words are discarded, the cells that it already
 took are freed with one link write, and RX_NO_CELL of its ingress port
-counts it. FREE_COUNT shows the free cells of each list.
+counts it. FREE_COUNT shows the free cells of each list, with the cells of
+the prefetch FIFO taken from that list, and leaves out the two cells that the
+writer holds ahead of need (section 11).
 
 8.5 Limits and quotas
 ---------------------
@@ -676,13 +689,15 @@ effective quota and the held copies.
 ----------------------
 
 The counters and registers that show each of these conditions are given in
-the following table. Counters are defined in ``doc/interface.rst``.
+the following table. Counters are defined in Pins, Host Interface, Registers,
+section 3.3.
 
 ===========================  ===================================================================
 Condition                    Counters and registers
 ===========================  ===================================================================
 port down                    LINK_STATUS and IRQ_STATUS.LINK_CHANGE, PORT_STATE[16] and [17],
-                             DROP_DOWN and DRAINED of the port, RX_ABORT for a cut ingress frame
+                             DROP_DOWN, DRAINED and TX_FLUSHED of the port, RX_ABORT for a cut
+                             ingress frame
 PAUSE                        RX_PAUSE of the receiving port, then HR_STATE and PORT_STATE held
                              counts, DROP_QUOTA and DROP_LIMIT of the paused port
 cell exhaustion              RX_NO_CELL of the ingress port, FREE_COUNT
@@ -850,10 +865,12 @@ MOSI hold margin                                               35              3
 
 A read is issued on the detected edge of the last address bit and its data
 must be loaded by the detected edge of the last dummy bit, eight SCK periods
-(640 ns) later. The longest bridged read measured in the host unit testbench
-takes 160 ns. A read that is still missing then is sent as 0 and sets
-IRQ_STATUS.BUS_ERROR. The requirements on the host are given in
-``doc/interface.rst``.
+(640 ns) later. The core registers answer a bridged read four ``core_clk``
+cycles after the request reaches them, and the longest bridged read measured
+in the host unit testbench (tb_host at commit bfc4064) takes 180 ns. A read
+that is still missing then is sent as 0 and sets IRQ_STATUS.BUS_ERROR. The
+requirements on the host are given in Pins, Host Interface, Registers,
+section 2.1.
 
 10.4 MDIO
 ---------
@@ -884,41 +901,63 @@ driven low by a PHY returns 0xFFFF and, in a poll, counts as no link.
 ==========================
 
 The full protocol, its Murphi models (``murphi/cell_messages.m`` for the
-messages, ``murphi/ft_pipeline.m`` for the frame-table and free-list pipeline)
-and what they leave out are given in ``doc/cell_protocol.rst``. ``make model``
-runs both, and also variants without the engine wait, without the bypass and
-without the anchor, each of which must fail. The rules that verification
-checks are these:
+messages, ``murphi/ft_pipeline.m`` for the frame-table and free-list pipeline,
+``murphi/append_queue.m`` for the append queue) and what they leave out are
+given in Cell Ownership Protocol. ``make model`` runs them, and also variants
+without the engine wait, without the bypass and without the anchor, each of
+which must fail. The rules that verification checks are these:
 
 1. Every payload cell is at any time in exactly one of these states: in free
-   list 0 or 1 (its anchor included), in the allocation prefetch FIFO, owned
-   by the writer or admission until its frame is committed or freed, part of
-   a committed frame, or lost. The states add up to 2,048 cells.
-2. A pop never returns an anchor. An appended chain becomes free only in the
-   cycle after its link write, and a chain is appended with exactly one link
-   write.
-3. The copy count of a frame is written before any copy of the frame is
+   list 0 or 1 (its anchor included), in the 8-cell allocation prefetch
+   FIFO, held by the writer ahead of need (at most two), owned by a writer
+   context or admission until its frame is committed or freed, part of a
+   committed frame, or lost. The states add up to 2,048 cells.
+2. A pop never returns an anchor. A pop of a list issues at most once in
+   four cycles, the two lists are taken in turn, and a pop goes ahead of a
+   reader lookup only while the prefetch FIFO holds fewer than 4 cells. An
+   appended chain becomes free only in the cycle after its link write, and a
+   chain is appended with exactly one link write, to the list with fewer
+   cells (list 0 on a tie).
+3. A writer link is written two cycles after the grant that used its cell,
+   and has priority over an append on the link-RAM write port. A frame ends
+   only after the link of every cell that it took is written. A writer
+   context that needs a cell ends its frame with ``END_NO_CELL`` only after
+   16 cycles in which no cell was offered.
+4. The copy count of a frame is written before any copy of the frame is
    requested. Each retire decrements it once, a retire or commit on a head
    with an update in flight takes the count from the newest pending write,
    and the release that brings it to zero frees the chain (good frame) or
-   reports its cells lost (bad frame). No chain is freed twice.
-4. A frame that ended with ``END_NO_CELL`` or ``END_ABORT``, or has no
+   reports its cells lost (bad frame). A release that finds count 0 changes
+   nothing. No chain is freed twice.
+5. A release that meets an uncorrectable frame-table word that no pending
+   write covers reports the frame's cells lost at once and writes the word
+   back with count 0 and the bad mark, so the cells are counted in
+   CELLS_LOST exactly once and never freed.
+6. The append queue holds 16 chains. Chain frees from admission are refused
+   while a release is in its write stage or the queue holds 8 chains or
+   more, and a chain from a last release is never held back. The cell
+   manager asserts ``retire_hold`` while the queue holds 6 chains or more,
+   and the reader grants no retire while it is asserted, so the chains of the
+   retires already in flight always find room.
+7. A frame that ended with ``END_NO_CELL`` or ``END_ABORT``, or has no
    admitted copy, is freed by admission with one link write and never reaches
    the frame table.
-5. A headroom cell is reserved at admission, taken by the engine, owned by
+8. A headroom cell is reserved at admission, taken by the engine, owned by
    its queue, then by the walker from pop to retire, and then returned to
-   the engine. The reader returns it in the cycle in which the retire lowers
-   the held count at admission, and the engine takes a cell at least five
-   cycles after the decision that reserved it. An engine that finds its free
-   list empty holds ``copy_ready`` low until a cell returns. A side never
+   the engine. Admission counts the cell free one cycle after the retire, and
+   the return can reach the engine later, so the engine issues a copy only
+   while it holds a cell that no earlier copy has been promised
+   (``cells_unpromised``) and otherwise holds ``copy_ready`` low. A side never
    holds more than 256 copies, and at idle its engine's free list holds all
    256 headroom cells.
-6. A retire follows the copy's last payload read and no pending link lookup.
+9. A retire follows the copy's last payload read and no pending link lookup.
    A drained copy is retired without reads and returns its headroom cell the
    same way.
-7. A free list whose pop meets an uncorrectable link word is retired and not
-   used again until the next core reset, which rebuilds both lists.
+10. A free list whose pop meets an uncorrectable link word is retired and not
+    used again until the next core reset, which rebuilds both lists.
 
 At idle, after every copy has been retired and with no uncorrectable error
-since the last core reset, FREE_COUNT equals its value after that reset, and
-every HR_STATE and PORT_STATE shows no held copy and no held cell.
+since the last core reset, FREE_COUNT reads 2,046 in all (both lists with
+their anchors and the prefetch FIFO, without the two cells held by the
+writer), and every HR_STATE and PORT_STATE shows no held copy and no held
+cell.

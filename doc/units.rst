@@ -5,7 +5,7 @@ Unit Interfaces and Internal Formats
 This document fixes the boundaries between the units of the data plane,
 the formats that cross them and the module port lists. The structs named
 here are defined in ``rtl/common/switch_pkg.sv``. The external behaviour is
-given in ``doc/specification.rst`` and ``doc/interface.rst``.
+given in the specification and in Pins, Host Interface, Registers.
 
 1 Conventions
 =============
@@ -32,16 +32,16 @@ released synchronously in the domain that uses them.
 
 The clock domains are given in the following table.
 
-============  ==========  ==================================================
-Domain        Frequency   Units
-============  ==========  ==================================================
-``rx_clk[i]`` 125 MHz     RX MAC, RX FIFO write side, alive divider
-``tx_clk``    125 MHz     TX MACs, TX FIFO read sides
-``core_clk``  93.75 MHz   writer, classifier, admission, cell manager,
-                          payload store, edit engines, queues, walkers,
-                          packers, core registers and statistics
-``reg_clk``   50 MHz      SPI slave, local registers, MDIO, LEDs, IRQ
-============  ==========  ==================================================
+=============  ==========  ==================================================
+Domain         Frequency   Units
+=============  ==========  ==================================================
+``rx_clk[i]``  125 MHz     RX MAC, RX FIFO write side, alive divider
+``tx_clk``     125 MHz     TX MACs, TX FIFO read sides
+``core_clk``   93.75 MHz   writer, classifier, admission, cell manager,
+                           payload store, edit engines, queues, walkers,
+                           packers, core registers and statistics
+``reg_clk``    50 MHz      SPI slave, local registers, MDIO, LEDs, IRQ
+=============  ==========  ==================================================
 
 3 Unit list
 ===========
@@ -219,7 +219,9 @@ the order in which frames end.
 The flow-table set of a key is the XOR of the eight bytes of the 60-bit key
 ``{vid, dmac}`` taken from bit 0 upwards, the last byte holding key bits
 59:56. A hit needs a valid entry whose VID and DMAC both equal the key; the
-lowest hitting way wins. Responses come back in request order.
+lowest hitting way wins. Responses come back in request order. The
+configuration inputs are taken through a register, so a change applies one
+cycle after it reaches the classifier.
 
 5.3 admission
 -------------
@@ -275,6 +277,11 @@ is sent to ``free`` (when it has cells). A lowered quota takes effect at
 once; a raised one takes effect only when every port of the side holds no
 more copies than its requested quota.
 
+``retire``, ``port_down``, ``cfg_cell_limit`` and ``cfg_hr_quota`` are taken
+through a register. A retire lowers the held counts one cycle after it is on
+the bus, and a decision uses the held counts of the cycle before it, so it can
+be pessimistic by two retires.
+
 6 Cell manager and payload store
 ================================
 
@@ -308,6 +315,7 @@ more copies than its requested quota.
      input  logic        free_valid, input chain_free_t free, output logic free_ready,
      input  logic        retire_valid,                     // always accepted
      input  retire_t     retire,
+     output logic        retire_hold,      // append queue holds 6 or more
      // status and errors
      output logic [11:0] free_count [2],
      output logic [1:0]  list_retired,
@@ -328,6 +336,17 @@ and a bad mark per head cell under SECDED; a release on a head with an
 operation in flight takes the count from the newest pending write. The last
 release of a good frame appends its chain to the list with fewer free cells;
 the last release of a bad frame frees nothing and reports its cells as lost.
+A release that meets an uncorrectable frame-table word that no pending write
+covers reports the frame's cells lost at once and writes the word back with
+count 0 and the bad mark, so later releases of the frame change nothing.
+A pop issues at most once in four cycles a list, so the two lists give two
+cells in four cycles. ``free_count`` of a list includes its anchor and the
+prefetched cells taken from it, but not the two cells that the writer holds.
+Chains of last releases and chain frees share a 16-entry append queue.
+``free_ready`` is low while the queue holds 8 chains or more, and
+``retire_hold`` is high, one cycle after the queue reaches 6 chains, until it
+falls below 6. A retire that arrives while ``retire_hold`` is high is still
+accepted, because up to seven can be in flight when the reader sees it.
 ``init_done`` rises after the lists are rebuilt following ``rst``.
 
 6.2 payload_store
@@ -395,7 +414,11 @@ order after a fixed latency given by the parameter ``PAYLOAD_LATENCY``.
 
 The engine takes a cell from its 256-entry free list for each port of
 ``local_mask``, writes the edited header right-aligned at offset 64 - H'
-of that cell and enqueues the descriptor. Admission guarantees a free cell.
+of that cell and enqueues the descriptor. Admission reserves the cell, but
+counts a retired copy's cell free before it is back in the engine, so the
+engine issues a copy only while it holds a cell that no earlier copy has been
+promised (``cells_unpromised``), and holds ``copy_ready`` low otherwise. The
+TTL edit is applied only to a TTL of 2 or more.
 
 7.2 egress_queues
 -----------------
@@ -467,6 +490,7 @@ only while ``nonempty`` is high and no earlier pop of its port is unanswered.
      input  logic [7:0]        pk_hdr_credit,    // one pulse a freed slot
      input  logic [7:0]        pk_pay_credit,
      // retire bus and headroom frees
+     input  logic    retire_hold,                // from the cell manager
      output logic    retire_valid,
      output retire_t retire,
      output logic [1:0]               hfree_valid,
@@ -482,10 +506,17 @@ of its first beat; payload starts at lane H mod 16 and ends at lane
 (L - 1) mod 16 of the last beat, which carries ``eoc``. After the last read of
 a copy leaves the read ports, the walker puts the copy on the retire bus and
 returns its headroom cell; it is the only owner of both from pop to retire.
+The retire arbiter grants no retire while ``retire_hold`` is high, so the
+retire bus is not always free to a walker. The payload, headroom and retire
+arbiters register their grants, so a read or a retire leaves one cycle after
+its request. ``PAYLOAD_LATENCY`` and ``HEADROOM_LATENCY`` count from the
+cycle in which the read leaves.
 A link word that fails its check ends the copy with an ``empty``, ``eoc`` and
 ``err`` beat and retires it with ``bad`` set. While ``port_down`` is high the
 walker stops reading, retires the copy in progress and then every queued
-copy with ``drained`` set. ``port_rst`` restores the packer credits.
+copy with ``drained`` set. ``port_rst`` and ``port_down`` are taken through a
+register. ``port_rst`` restores the packer credits, and beats to the packer are
+held off for 8 cycles after it ends (the longer read latency plus one).
 
 8.2 packer
 ----------
@@ -521,7 +552,9 @@ payload beat marks the end of the header. The last word of a copy carries
 The SPI slave, local registers, MDIO masters and the bridge are in
 ``reg_clk``. Every register at 0x0100 and above is in ``core_clk`` and is
 reached through the bridge, a toggle handshake with held address and data.
-Register map and bit fields are given in ``doc/interface.rst``.
+Register map and bit fields are given in Pins, Host Interface, Registers.
+``core_regs`` registers the bus inputs and answers in ``bus_done`` four cycles
+after ``bus_valid``.
 
 .. code-block:: systemverilog
 

@@ -14,6 +14,7 @@ test: $(BUILD)/Vtb_host
 	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/run.log
 
 $(BUILD)/Vtb_host: $(RTL) $(TB)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
 	  --Mdir $(BUILD) -o Vtb_host $(RTL) $(TB)
 

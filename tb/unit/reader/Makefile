@@ -21,6 +21,7 @@ test: $(BUILD)/Vtb_reader
 	@grep -qE "^[0-9]+ passed, 0 failed" $(BUILD)/test.log
 
 $(BUILD)/Vtb_reader: $(RTL) tb_reader.sv lint.vlt
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_reader -Mdir $(BUILD) lint.vlt $(RTL) tb_reader.sv
 

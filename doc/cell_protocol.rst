@@ -29,7 +29,10 @@ prefetch FIFO      pop                           allocate to the writer
 writer, held       allocate                      grant to a port's frame
 writer w           grant                         frame end
 frame (head h)     frame end                     last release, chain free
-lost               last release of a bad frame   core reset (not modeled)
+lost               last release of a bad frame,  core reset (not modeled)
+                   release meeting an
+                   uncorrectable frame-table
+                   word
 =================  ============================  =============================
 
 The owners of a headroom cell are given in the following table.
@@ -62,7 +65,9 @@ commit          head count is 0           count, tail and bad = 0 written
 copy dispatch   commit accepted           one request per admitted port
 read            cell owned by the copy's  walker checks the data tag and follows
                 frame                     the link unless it is the last cell
-release         head count 1 or more      count decremented, bad ORed in
+release         head count 1 or more, or  count decremented, bad ORed in, or
+                0 once the frame is       dropped at count 0
+                given up
 chain append    chain owned by a frame    list anchor linked to the chain head
                 with count 0
 abort           frame not committed       chain appended as above
@@ -103,18 +108,36 @@ the append queue in the next cycle, while the release is in S3. If the frame
 is marked bad, nothing is appended and the cells are reported lost. A RELEASE
 that finds a count of 0 changes nothing and writes the word back.
 
-A word that S2 cannot correct, and that no pending write covers, is taken as
-bad with the count and tail bits read from the RAM. Its frame therefore frees
-nothing. When the count bits are intact the last release reports the cells
-lost. When the error hit the count bits, the count reaches 0 too early, which
-reports the cells lost, or never, which keeps them out of the free lists
-without a count (section 5).
+A word that S2 cannot correct, and that no pending write covers, gives no
+count that can be trusted, so the RELEASE that meets it gives the frame up.
+Its cells are reported lost at once with the cell count of that release, and
+the word is written back with count 0 and the bad mark. Later releases of the
+frame, from copies still queued, find count 0 and are dropped, so the loss is
+counted exactly once whatever bits the error hit.
 
-The append queue holds 16 chains. ``free_ready`` is low while a RELEASE is in
-S3 or the queue holds 8 chains or more, so a chain free never meets a chain
-from a release. A chain from a release is never held back, which leaves 8
-entries for the releases that can arrive while writer link writes keep the
-link-RAM write port from the queue.
+The append queue holds 16 chains behind a front register, 17 in all.
+``free_ready`` is low while a RELEASE is in S3 or the queue holds 8 chains or
+more, so a chain free never meets a chain from a release. A chain from a
+release is never held back. Instead the cell manager raises ``retire_hold``
+one cycle after the queue count reaches 6 (APPEND_HOLD), and the reader's
+retire arbiter grants nothing while it is high. The retire path behind the
+arbiter is given in the following table, for a retire picked in cycle t.
+
+=====  ==================================================================
+Cycle  Register
+=====  ==================================================================
+t + 1  arbiter grant
+t + 2  ``retire_valid`` and the retire, frame-table S0
+t + 3  S1
+t + 4  S2, last release found
+t + 5  registered chain beside S3, pushed into the queue
+=====  ==================================================================
+
+A count of 6 at cycle t0 raises the hold at t0 + 1, so the arbiter still picks
+in cycle t0. The picks of cycles t0 - 5 to t0 push in cycles t0 to t0 + 5,
+which is six chains after the count that raised the hold. Chain frees stop
+at 8, so the queue holds at most 6 + 6 = 12 chains, 5 fewer than its 17
+places, whatever the writer link writes do.
 
 2.2 Free lists
 --------------
@@ -185,15 +208,16 @@ D9   A COMMIT writes count, tail and a clear bad mark without using the old
      don't-care.
 D10  The chain of a last release is registered and enters the append queue
      while the release is in S3. ``free_ready`` is low while a RELEASE is in
-     S3 or the queue holds 8 of its 16 chains. A chain from a release never
-     waits, so the queue must always have room for it. The RTL does not meet
-     this (section 5, append_queue_overflow).
+     S3 or the queue holds 8 chains. A chain from a release never waits, so
+     retires are held while the queue holds 6 chains or more, and the six
+     retires still in flight then fit.
 D11  A copy whose link word fails is retired with ``bad`` set. The frame's
      last release frees nothing and its cells are counted lost.
 D12  A down port's walker retires the copy in progress and then every queued
      copy without reads. Each returns its headroom cell at retire.
-D13  A frame-table word that S2 cannot correct is taken as bad with its raw
-     count and tail, and a RELEASE that finds count 0 is dropped. The frame
+D13  A RELEASE that meets a frame-table word that S2 cannot correct reports
+     the frame's cells lost with its own cell count and writes count 0 and
+     the bad mark back. A RELEASE that finds count 0 is dropped. The frame
      never frees its chain.
 D14  A pop goes ahead of a reader lookup only while the prefetch FIFO is less
      than half full.
@@ -212,8 +236,11 @@ the writer's held cells and the append queue once per rule, with the writer
 grants, admission, the walkers and the reader lookups as a nondeterministic
 environment. Payload cells are a scalarset, so runs use symmetry reduction.
 Idle fields are undefined. The third model, ``append_queue``, follows the
-append queue alone, cycle by cycle, through a drain of seven ports while the
-eighth port writes links. The sizes are given in the following table.
+append queue at its real size and the retire path of section 2.1 cycle by
+cycle. Retire requests, last releases, writer link writes and chain frees
+come from a free environment, one of each a cycle at the most, so it covers
+every drain and every writer pattern. The sizes of the first two models are
+given in the following table.
 
 ========================  ===============  ===============  ===============
 Parameter                 cell_messages    ft_pipeline      RTL
@@ -229,13 +256,14 @@ cells held by the writer  2                2                2
 queued frame ends         1                not modeled      2 a port
 queued copy requests      1                not modeled      1 a side
 retires in flight         1                one a cycle      one a cycle
-append queue              atomic           2                16, frees to 8
-frames lost to an error   1                1                any
+append queue              atomic           2                16 and front
+frames lost to an error   1                1 (2)            any
 ========================  ===============  ===============  ===============
 
 At the model size the append queue never holds more chains than there are
-frames, so a depth of 2 behaves as the real 16 with frees stopping at 8. The
-depth is checked in ``append_queue`` with its real values.
+frames, so a depth of 2 behaves as the real 17 places with frees stopping at
+8 and the hold at 6. The depth is checked in ``append_queue`` with its real
+values. The figure in parentheses is for ``ft_pipeline_word_error``.
 
 4.2 Properties
 --------------
@@ -257,7 +285,10 @@ data               a walker reads only cells tagged by its frame's writer
 order              copies of one port are popped in commit order
 counts             the S2 result equals the copies still outstanding, unless
                    the frame's word failed
-append queue       no chain is pushed into a full queue
+lost once          the cells of a frame are reported lost at most once, and
+                   at quiescence every cell kept out of the lists was reported
+append queue       no chain is pushed into a full queue, and the queue never
+                   holds more than 6 + 6 chains
 headroom           reservations equal queued, walked and pending copies
 deadlock           rumur stuttering detection, and quiescence reachable from
                    every state (liveness)
@@ -267,29 +298,33 @@ deadlock           rumur stuttering detection, and quiescence reachable from
 -----------
 
 The figures of the recorded ``make model`` run are given in the following
-table (rumur v2025.02.02, two threads, ``-O2 -mcx16``). The message model and
-the pipeline model pass. Two runs that describe the RTL as built fail, and
-stay in the target as listed misses until the RTL is changed.
+table (rumur v2025.02.02, two threads, ``-O2 -mcx16``). Every model of the
+RTL passes, and every variant with a design rule turned off fails with its
+expected counterexample, so the target exits 0.
 
-=====================  =========  ===========  ======  ==============================
-Model                  States     Rules fired  Time    Result
-=====================  =========  ===========  ======  ==============================
-cell_messages          173,104    762,038      10 s    no error
-ft_pipeline            123,261    478,912      42 s    no error
-ft_pipeline_raw_count  30,104     50,141       2 s     no leak at quiescence failed
-append_queue           51,823     54,792       0 s     append queue overflow
-=====================  =========  ===========  ======  ==============================
+======================  =========  ===========  ======  ==========
+Model                   States     Rules fired  Time    Result
+======================  =========  ===========  ======  ==========
+cell_messages           173,104    762,038      9 s     no error
+ft_pipeline             123,261    478,912      38 s    no error
+ft_pipeline_word_error  240,006    1,065,748    136 s   no error
+append_queue            526        6,296        1 s     no error
+======================  =========  ===========  ======  ==========
 
-``ft_pipeline_raw_count`` is ``ft_pipeline`` with double errors allowed in
-the count bits of a frame-table word. The time of ``ft_pipeline`` is mostly
-the liveness pass, which runs on one thread. A model that runs past five
-minutes fails the target and must be cut down further.
+``ft_pipeline_word_error`` is ``ft_pipeline`` with double errors anywhere in
+a frame-table word, its count bits included, and two error events, so a link
+error and a word error can meet on one frame. Two lost frames leave only the
+anchors, an end state that is quiescent but not a deadlock, so that run has
+stuttering detection off and relies on the liveness property. The times of
+the pipeline runs are mostly the liveness pass, which runs on one thread. A
+model that runs past five minutes fails the target and must be cut down
+further.
 
 The frame-table bypass, the anchor rule, the four-cycle pop, the registered
-release chain and the writer's held cells hold at the model size. The RTL
-fails in two places, both given in section 5. A drain of seven ports can
-overflow the append queue, and a frame-table word whose count bits fail can
-keep its frame's cells out of the free lists without counting them lost.
+release chain, the writer's held cells, the give-up on an uncorrectable word
+and the retire hold hold at the model size, and the append queue at its real
+size. The bound of 12 chains is exact, because the variant that allows only
+five chains after the hold fails.
 
 4.4 Left out
 ------------
@@ -319,15 +354,19 @@ The models were cut to stay under five minutes and leave out the following:
   writer is caught by the ownership check, not by the tag.
 * The pipeline environment may release a copy one cycle after its commit,
   which is more than the real copy path allows.
-* ``append_queue`` starts the drain of all seven ports in one cycle with an
-  empty queue and no chain frees, and counts only port 7's link writes.
+* ``append_queue`` leaves out the walkers and the frame table, so a drain
+  is not timed copy by copy, and leaves out the lists' retirement
+  (``append_lost``), which empties the queue in the same way.
+* An uncorrectable word is read at most once. The word written back is
+  encoded afresh, so a second failure needs a second double error in it. If
+  that happens, the next release of the frame reports its cells lost again.
 
 5 Counterexamples and Tests
 ===========================
 
-Each design switch was turned off once to see the checks fail, and two runs
-of the RTL as built fail on their own. The counterexamples and the tests that
-follow from them are given in the following table.
+Each design switch was turned off once to see the checks fail. The
+counterexamples and the tests that follow from them are given in the
+following table.
 
 =======================  ==========================  ==========================
 Test                     Stimulus                    Expected result
@@ -365,38 +404,40 @@ headroom_return_race     With the engine not         A side's headroom pool
                          the pool empty before the   copies are sent, no
                          return arrives.             DROP_QUOTA, and the pool
                                                      is whole after.
-ft_word_count_error      Raw count case: a count-1   Cell manager testbench.
-                         frame of two cells, its     A double error planted in
-                         release reads an            the count bits of a live
-                         uncorrectable word whose    entry. Listed miss until
-                         count bits read 0. The      the RTL decides: the cells
-                         release is dropped and the  must be counted in
-                         two cells stay out of the   CELLS_LOST, or FREE_COUNT
-                         lists with no CELLS_LOST.   is short without a count.
-append_queue_overflow    Ports 0 to 6 go down in     Top level. Ports 0 to 6
-                         one cycle with 64 queued    paused with 64 unicast
-                         unicast copies each. Their  64-byte copies each from
-                         walkers retire one copy a   port 7, then disabled in
-                         cycle, each the last        one PORT_ENABLE write
-                         release of its frame, and   while port 7 receives
-                         port 7 writes a link every  1,522-byte frames. No
-                         16 cycles. Each link write  chain may be lost or
-                         costs the queue one pop,    appended twice, the lists
-                         and at the 17th, in cycle   are whole after. Listed
-                         259, a chain is pushed      miss until the RTL is
-                         into the full queue.        changed.
+ft_word_count_error      With the raw count kept, a  Cell manager testbench,
+                         count-1 frame meets an      two copies. A double error
+                         uncorrectable word whose    planted in a live entry is
+                         count bits read 0, its      counted once as a
+                         release is dropped and the  frame-table DBE, the cells
+                         cell stays out of the       are counted lost at the
+                         lists uncounted. With the   first release and not
+                         loss reported at once but   again at the second, and
+                         the count kept, a count-2   FREE_COUNT is short by
+                         frame is counted lost at    exactly those cells.
+                         its first release and
+                         again at its last.
+drain_seven_ports        Without the hold, retires   Top level. Ports 0 to 6
+                         and writer links in every   paused with 64 unicast
+                         cycle push a chain into     copies each, disabled in
+                         the full queue. With one    one PORT_ENABLE write
+                         chain fewer allowed after   while port 7 receives
+                         the hold, chain frees and   1,522-byte frames. Every
+                         the retires in flight take  copy is drained and
+                         the queue to 12 chains.     counted, and the lists are
+                                                     whole after. The bound of
+                                                     12 chains needs writer
+                                                     links in every cycle,
+                                                     which no top-level case
+                                                     gives.
 =======================  ==========================  ==========================
 
-The append queue fills because a drained copy needs no payload read. A
-walker of a down port pops, waits four cycles for the descriptor, spends one
-cycle in setup and retires in the seventh, so seven draining walkers keep
-the retire bus busy in every cycle, and with unicast copies every retire
-frees a chain. Commits and chain frees wait meanwhile, but the writer of the
-one port still up goes on with its frame and writes a link every 16 cycles at
-the most, and each link write costs the queue one pop. At the default quota
-the drain lasts 448 cycles, which would take 28 link writes, and 17 are
-enough to push a chain into the full queue. The write pointer then passes the
-read pointer, so the oldest chain is never freed and the newest is appended
-twice. A retire must therefore wait while the queue is nearly full (the retire
-arbiter has an enable for this), or appends must go ahead of writer links
-once the queue passes its free limit.
+A drained copy needs no payload read, so a drain is where retires come
+fastest. With the registered grants a walker of a down port pops, receives
+its descriptor four cycles later, spends one cycle in setup, requests the
+retire bus in the next and sees its grant one cycle after that, so it
+retires one copy in eight cycles. Seven draining walkers then use at most 7
+of every 8 retire cycles, while one writer link every 16 cycles leaves the
+queue 15 of every 16 append cycles, so the drain of ``drain_seven_ports``
+is not expected to raise the hold. The queue fills only when writer links
+come closer together than that, for example from several receiving ports,
+and ``append_queue`` covers every such pattern.

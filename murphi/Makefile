@@ -2,7 +2,7 @@
 # Makefile : rumur runs of the cell ownership models
 # =============================================================================
 
-BUILD       ?= $(abspath ../build/murphi2)
+BUILD       ?= $(abspath ../build/murphi3)
 RUMUR       ?= rumur
 CC          ?= cc
 LIMIT       ?= 300
@@ -16,8 +16,7 @@ MODEL_CFLAGS := -O2 -mcx16
 
 all: model
 
-# Every run goes ahead when one fails. The last two are listed misses of
-# the RTL and fail until it is fixed.
+# Every run goes ahead when one fails, and the target fails if any did.
 model: check-tools
 	@status=0; $(MAKE) --no-print-directory -k runs || status=$$?; \
 	grep -H "states, " $(BUILD)/*.log; \
@@ -25,12 +24,16 @@ model: check-tools
 	@echo "model: all models pass and all bad variants fail"
 
 runs: $(BUILD)/cell_messages.pass $(BUILD)/ft_pipeline.pass \
+       $(BUILD)/ft_pipeline_word_error.pass \
+       $(BUILD)/append_queue.pass \
        $(BUILD)/cell_messages_engine_no_wait.fail \
        $(BUILD)/ft_pipeline_no_bypass.fail \
        $(BUILD)/ft_pipeline_no_bypass_gap.fail \
        $(BUILD)/ft_pipeline_no_anchor.fail \
-       $(BUILD)/ft_pipeline_raw_count.pass \
-       $(BUILD)/append_queue.pass
+       $(BUILD)/ft_pipeline_word_error_kept.fail \
+       $(BUILD)/ft_pipeline_count_kept.fail \
+       $(BUILD)/append_queue_no_hold.fail \
+       $(BUILD)/append_queue_in_flight.fail
 
 check-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt package rumur)"; exit 1; }
@@ -95,13 +98,14 @@ $(BUILD)/cell_messages.pass: cell_messages.m FORCE | $(BUILD)
 $(BUILD)/ft_pipeline.pass: ft_pipeline.m FORCE | $(BUILD)
 	$(call expect_pass,ft_pipeline,ft_pipeline.m)
 
-# a double error may hit the count field of a frame-table word
-$(BUILD)/ft_pipeline_raw_count.pass: ft_pipeline.m FORCE | $(BUILD)
-	$(call variant,ft_pipeline_raw_count,ft_pipeline.m,FT_RAW_CHOICES=MAX_COPIES+2)
-	$(call expect_pass,ft_pipeline_raw_count,$(BUILD)/ft_pipeline_raw_count.m)
+# Double errors anywhere in a frame-table word, and a link error on the same
+# frame. Two lost frames leave only the anchors, a quiescent end state that
+# is not a deadlock, so quiescence is checked by the liveness property alone.
+$(BUILD)/ft_pipeline_word_error.pass: EXTRA_FLAGS := --deadlock-detection off
+$(BUILD)/ft_pipeline_word_error.pass: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_word_error,ft_pipeline.m,FT_RAW_CHOICES=MAX_COPIES+2 BAD_RELEASES=2)
+	$(call expect_pass,ft_pipeline_word_error,$(BUILD)/ft_pipeline_word_error.m)
 
-# The drain run ends in a fixed state, which is not a deadlock.
-$(BUILD)/append_queue.pass: EXTRA_FLAGS := --deadlock-detection off
 $(BUILD)/append_queue.pass: append_queue.m FORCE | $(BUILD)
 	$(call expect_pass,append_queue,append_queue.m)
 
@@ -124,6 +128,26 @@ $(BUILD)/ft_pipeline_no_bypass_gap.fail: ft_pipeline.m FORCE | $(BUILD)
 $(BUILD)/ft_pipeline_no_anchor.fail: ft_pipeline.m FORCE | $(BUILD)
 	$(call variant,ft_pipeline_no_anchor,ft_pipeline.m,ANCHOR=false)
 	$(call expect_fail,ft_pipeline_no_anchor,$(BUILD)/ft_pipeline_no_anchor.m,'invariant "free lists whole" failed')
+
+# the word kept as bad with its raw count, as before the give-up
+$(BUILD)/ft_pipeline_word_error_kept.fail: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_word_error_kept,ft_pipeline.m,FT_RAW_CHOICES=MAX_COPIES+2 FT_LOST_AT_ONCE=false FT_COUNT_ZERO=false)
+	$(call expect_fail,ft_pipeline_word_error_kept,$(BUILD)/ft_pipeline_word_error_kept.m,'invariant "no leak at quiescence" failed')
+
+# cells reported lost at once, but the count written back unchanged
+$(BUILD)/ft_pipeline_count_kept.fail: ft_pipeline.m FORCE | $(BUILD)
+	$(call variant,ft_pipeline_count_kept,ft_pipeline.m,FT_COUNT_ZERO=false)
+	$(call expect_fail,ft_pipeline_count_kept,$(BUILD)/ft_pipeline_count_kept.m,"cells lost counted twice")
+
+# the reader as it was, retiring regardless of the hold
+$(BUILD)/append_queue_no_hold.fail: append_queue.m FORCE | $(BUILD)
+	$(call variant,append_queue_no_hold,append_queue.m,HOLD=false IN_FLIGHT=APPEND_DEPTH+1-APPEND_HOLD)
+	$(call expect_fail,append_queue_no_hold,$(BUILD)/append_queue_no_hold.m,"append queue overflow")
+
+# one chain fewer in flight than the retire path can hold: the bound is exact
+$(BUILD)/append_queue_in_flight.fail: append_queue.m FORCE | $(BUILD)
+	$(call variant,append_queue_in_flight,append_queue.m,IN_FLIGHT=5)
+	$(call expect_fail,append_queue_in_flight,$(BUILD)/append_queue_in_flight.m,'invariant "append queue within hold and in-flight chains" failed')
 
 FORCE:
 

@@ -1,146 +1,119 @@
 -- =============================================================================
--- append_queue.m : append queue depth under a seven-port drain
+-- append_queue.m : append queue depth with the retire hold
 -- =============================================================================
 
--- Ports 0 to 6 go down together, each with a queue of unicast copies, so every
--- drained copy is the last release of its frame. Port 7 stays up and writes
--- the cells of a long frame, and each of its link writes takes the link-RAM
--- write port from the append queue.
+-- The append queue and the retire path are followed cycle by cycle. Retire
+-- requests, last releases, writer link writes and chain frees come from a
+-- free environment, so every walker and writer pattern is covered.
 
 const
-  WALKERS      : 7;
-  SIDE0        : 4;
-  COPIES       : 64;
+  -- queue entries behind the front register
   APPEND_DEPTH : 16;
+  APPEND_ROOM  : 8;
+  APPEND_HOLD  : 6;
 
-  -- port 7 reads one word a cycle, so a new cell needs at least 16 cycles
-  LINK_GAP     : 16;
-  LINK_WRITES  : 46;
+  -- chains that can still be pushed after the count reaches APPEND_HOLD
+  IN_FLIGHT    : 6;
+
+  -- cycles from one writer link write to the next; 1 allows every cycle
+  LINK_GAP     : 1;
+
+  -- design switch, true in the design
+  HOLD         : true;
 
 type
-  walker_t : 0..WALKERS-1;
-
-  -- IDLE pops, POP waits for the queue grant, Q1 to Q3 are the queue
-  -- pipeline and the answer, SETUP, then RETIRE until the retire grant
-  phase_t  : enum { IDLE, POP, Q1, Q2, Q3, SETUP, RETIRE };
+  stored_t : 0..APPEND_DEPTH;
 
 var
-  phase      : array[walker_t] of phase_t;
-  left       : array[walker_t] of 0..COPIES;
-  pop_last   : array[0..1] of walker_t;
-  ret_last   : walker_t;
-  ret_any    : boolean;
+  -- reader: registered arbiter grant and retire_valid (S0)
+  grant       : boolean;
+  retire      : boolean;
 
-  -- retire_valid (S0), S1, S2, and S3 with the registered chain
-  s0, s1, s2, s3 : boolean;
+  -- frame table: releases in S1 and S2, the registered chain beside S3
+  s1, s2      : boolean;
+  emit_q      : boolean;
+  s3_release  : boolean;
 
-  link_wait  : 0..LINK_GAP - 1;
-  links_left : 0..LINK_WRITES;
-  queue_n    : 0..APPEND_DEPTH;
+  -- append queue: front register and entries behind it
+  head_valid  : boolean;
+  stored      : stored_t;
+  retire_hold : boolean;
 
-function side(w : walker_t) : 0..1;
+  link_wait   : 0..LINK_GAP - 1;
+
+function append_count() : 0..APPEND_DEPTH + 1;
 begin
-  if w < SIDE0 then return 0; else return 1; end;
-end;
-
--- round robin, the first requester after the last grant
-function pick(s : 0..2; last : walker_t; any : boolean) : 0..WALKERS;
-var best : 0..WALKERS;
-begin
-  best := WALKERS;
-  if any then
-    for k := 1 to WALKERS do
-      if best = WALKERS then
-        alias w : (last + k) % WALKERS do
-          if (s = 2 & phase[w] = RETIRE) | (s < 2 & phase[w] = POP & side(w) = s) then
-            best := w;
-          end;
-        end;
-      end;
-    end;
-  else
-    for w : walker_t do
-      if best = WALKERS & phase[w] = RETIRE then best := w; end;
-    end;
-  end;
-  return best;
+  if head_valid then return stored + 1; else return stored; end;
 end;
 
 startstate
 begin
-  for w : walker_t do
-    phase[w] := IDLE;
-    left[w] := COPIES;
-  end;
-  pop_last[0] := SIDE0 - 1;
-  pop_last[1] := WALKERS - 1;
-  ret_last := 0;
-  ret_any := false;
-  s0 := false; s1 := false; s2 := false; s3 := false;
+  grant := false;
+  retire := false;
+  s1 := false;
+  s2 := false;
+  emit_q := false;
+  s3_release := false;
+  head_valid := false;
+  stored := 0;
+  retire_hold := false;
   link_wait := 0;
-  links_left := LINK_WRITES;
-  queue_n := 0;
 end;
 
-ruleset write : boolean do
+-- request: a walker waits in RETIRE. last: the release in S2 takes the count
+-- to 0. write: a writer link write. free: a chain free is offered.
+ruleset request : boolean; last : boolean; write : boolean; free : boolean do
 rule "cycle"
-  write -> (link_wait = 0 & links_left > 0)
+  (last -> s2)
+  & (write -> link_wait = 0)
 ==>
-var grant : array[0..1] of 0..WALKERS;
-var ret : 0..WALKERS;
-var pop : boolean;
+var go, free_ready, push, load, from_queue, to_queue, pick : boolean;
+var count : 0..APPEND_DEPTH + 1;
 begin
-  -- queue pops, one grant a side
-  for s := 0 to 1 do
-    grant[s] := pick(s, pop_last[s], true);
-  end;
-  ret := pick(2, ret_last, ret_any);
+  count := append_count();
 
-  -- append queue: a link write takes the port, the registered chain enters
-  pop := queue_n > 0 & !write;
-  if s3 & !pop & queue_n = APPEND_DEPTH then
+  -- retire arbiter, disabled while the hold is high
+  pick := request & !(HOLD & retire_hold);
+
+  -- queue input: the chain of a last release, else a chain free
+  free_ready := !s3_release & count < APPEND_ROOM;
+  if emit_q & !s3_release then
+    error "release chain without a release in S3";
+  end;
+  push := emit_q | (free & free_ready);
+
+  -- queue output: a writer link takes the link-RAM write port
+  go := head_valid & !write;
+  load := !head_valid | go;
+  from_queue := load & stored != 0;
+  to_queue := push & !(load & stored = 0);
+  if to_queue & !from_queue & stored = APPEND_DEPTH then
     error "append queue overflow";
   end;
-  if s3 & !pop then queue_n := queue_n + 1; end;
-  if !s3 & pop then queue_n := queue_n - 1; end;
 
-  -- frame table: every drained release is the last of its frame
-  s3 := s2;
+  if to_queue & !from_queue then stored := stored + 1; end;
+  if from_queue & !to_queue then stored := stored - 1; end;
+  if load then head_valid := from_queue | push; end;
+  retire_hold := count >= APPEND_HOLD;
+
+  -- retire path registers
+  emit_q := last;
+  s3_release := s2;
   s2 := s1;
-  s1 := s0;
-  s0 := ret != WALKERS;
+  s1 := retire;
+  retire := grant;
+  grant := pick;
 
-  -- port 7 link writes
   if write then
-    links_left := links_left - 1;
     link_wait := LINK_GAP - 1;
   elsif link_wait > 0 then
     link_wait := link_wait - 1;
   end;
+end;
+end;
 
-  -- walkers
-  for w : walker_t do
-    switch phase[w]
-      case IDLE:
-        if left[w] > 0 then phase[w] := POP; end;
-      case POP:
-        if grant[side(w)] = w then phase[w] := Q1; pop_last[side(w)] := w; end;
-      case Q1:
-        phase[w] := Q2;
-      case Q2:
-        phase[w] := Q3;
-      case Q3:
-        phase[w] := SETUP;
-      case SETUP:
-        phase[w] := RETIRE;
-      case RETIRE:
-        if ret = w then
-          phase[w] := IDLE;
-          left[w] := left[w] - 1;
-          ret_last := w;
-          ret_any := true;
-        end;
-    end;
-  end;
-end;
-end;
+invariant "append queue within hold and in-flight chains"
+  append_count() <= APPEND_HOLD + IN_FLIGHT;
+
+liveness "append queue empties"
+  !head_valid & stored = 0;

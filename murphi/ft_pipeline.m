@@ -17,10 +17,16 @@ const
   -- reader lookups that can take the link-RAM read port from a pop
   LOOKUPS      : true;
 
-  -- An uncorrectable frame-table word keeps its raw count. With 1 the double
-  -- errors stay outside the count field, as ERR_INJECT plants them, and with
+  -- Raw count of an uncorrectable frame-table word. With 1 the double errors
+  -- stay outside the count field, as ERR_INJECT plants them, and with
   -- MAX_COPIES + 2 the raw count can take any value.
   FT_RAW_CHOICES : 1;
+
+  -- The first release that meets an uncorrectable word reports the frame's
+  -- cells lost and writes the word back as bad with count 0. With both false
+  -- the word is taken as bad with its raw count, as the RTL did before.
+  FT_LOST_AT_ONCE : true;
+  FT_COUNT_ZERO   : true;
 
   -- cycles from a commit to the first release of its frame; 0 leaves them free
   RELEASE_GAP  : 0;
@@ -199,6 +205,28 @@ begin
       end;
     end;
   end;
+end;
+
+-- ev_cells_lost: the chain of head, n cells long, leaves the free cells for good
+procedure lose_chain(head : cell_t; n : len_t);
+var c : cell_t;
+begin
+  c := head;
+  for i := 1 to n do
+    if owner[c].kind = LOST then
+      error "cells lost counted twice";
+    elsif owner[c].kind != FRAME | owner[c].head != head then
+      error "lost cell not owned by its frame";
+    end;
+    set_owner(c, LOST);
+    if i < n then
+      if isundefined(link[c]) then
+        error "chain broken: unwritten link inside a frame";
+      end;
+      c := link[c];
+    end;
+  end;
+  lost := lost + n;
 end;
 
 -- A pop in flight has taken the head cell. Before its read is registered the
@@ -386,9 +414,11 @@ rule "cycle"
         & appends_n < APPEND_ROOM & !(s3.valid & s3.release)))
   -- a lookup matters only where it takes the port from a pop
   & (lookup -> (LOOKUPS & prefetch_n >= PREFETCH / 2))
-  -- an uncorrectable word is seen by a release that no pending write covers
+  -- an uncorrectable word is seen by a release that no pending write covers,
+  -- once a word, because the word written back is encoded afresh
   & (ferr != 0 ->
-       (bad_left > 0 & op != MAX_COPIES + 2 & s2.valid & s2.op.kind = RELEASE & !s2_bypassed()))
+       (bad_left > 0 & op != MAX_COPIES + 2 & s2.valid & s2.op.kind = RELEASE & !s2_bypassed()
+        & !failed[s2.op.head]))
 ==>
 var old : ft_word_t;
 var new : ft_word_t;
@@ -467,11 +497,14 @@ begin
   if s2.valid then
     s2_old(old);
     if ferr != 0 then
-      -- uncorrectable: the frame counts as bad and keeps the raw count
       bad_left := bad_left - 1;
       failed[s2.op.head] := true;
       old.bad := true;
-      if ferr >= 2 then old.count := ferr - 2; end;
+      if FT_COUNT_ZERO then
+        old.count := 0;
+      elsif ferr >= 2 then
+        old.count := ferr - 2;
+      end;
     end;
     if s2.op.kind = COMMIT then
       if old.count != 0 then
@@ -486,6 +519,8 @@ begin
         error "release on a head whose count is 0";
       end;
       new := old;
+      undefine new.tail;
+      undefine new.bad;
     else
       new.count := old.count - 1;
       new.tail  := old.tail;
@@ -495,8 +530,9 @@ begin
       end;
       if new.count = 0 then
         if new.bad then
-          move_chain(s2.op.head, new.tail, s2.op.ncells, FRAME, LOST, 0);
-          lost := lost + s2.op.ncells;
+          if !(ferr != 0 & FT_LOST_AT_ONCE) then
+            lose_chain(s2.op.head, s2.op.ncells);
+          end;
         else
           emit := true;
           emitted.head   := s2.op.head;
@@ -508,6 +544,11 @@ begin
         undefine new.bad;
       end;
     end;
+  end;
+
+  -- ev_cells_lost of a release that met an uncorrectable word
+  if ferr != 0 & FT_LOST_AT_ONCE then
+    lose_chain(s2.op.head, s2.op.ncells);
   end;
 
   -- writer grant: a held cell, its link written two cycles later

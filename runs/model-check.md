@@ -1,5 +1,101 @@
 # Model check of the cell ownership protocol
 
+## Run at c33fd62: retire hold and the frame-table give-up
+
+Command, from an empty build folder (`build/murphi3`):
+
+    make -C murphi model
+
+Tool: rumur v2025.02.02-1, verifiers compiled with `cc -O2 -mcx16 ...
+-lpthread`, two threads, `--pack-state off`, liveness (quiescence reachable)
+and a 300 s limit per verifier. Stuttering deadlock detection is on for every
+run except `ft_pipeline_word_error`. The target took 4 min 52 s and exited 0.
+Two runs made while the change was written took 5 min 17 s and 4 min 46 s
+and also exited 0.
+
+The RTL described is `cell_manager.sv` as of 180c756 and `reader.sv` as of
+49b1cbd, where the retire arbiter is enabled by `!retire_hold`. HEAD moved
+from ca742fb to c33fd62 during the run, with changes to testbench Makefiles
+only.
+
+Append queue. The model was rewritten around the retire path. Retire
+requests, last releases, writer link writes and chain frees now come from a
+free environment, one of each a cycle at the most, and the queue has its real
+size: 16 entries behind the front register, frees refused from 8 chains and
+`retire_hold` registered from a count of 6. A retire picked in cycle t has
+its grant registered at t + 1, `retire_valid` (S0) at t + 2, S1 at t + 3, S2
+at t + 4 and its chain pushed from the registered emit at t + 5. The hold
+raised by a count of 6 at t0 stops picks from t0 + 1, so six more chains can
+arrive and the queue holds at most 12 of its 17 places. The model checks that
+bound, and the variant that allows only five more fails, so the count is
+exact. The variant with the hold ignored, which is the reader before 49b1cbd,
+overflows.
+
+Frame-table word. The first release that meets an uncorrectable word now
+reports the frame's cells lost with its own cell count and writes count 0 and
+the bad mark back, as the RTL does. The report of lost cells now fails if it
+meets a cell already lost, and the no-leak invariant still requires every
+cell kept out of the lists to have been reported. `ft_pipeline_raw_count`
+was renamed `ft_pipeline_word_error`. It allows any raw count and two error events, so a
+link error and a word error can meet on one frame. With two lost frames the
+five cells are down to the anchors, an end state that is quiescent but not a
+deadlock, so that run has stuttering detection off. Two new variants show the
+old behaviour failing: the raw count kept strands cells uncounted, and the
+loss reported at once with the count kept counts the cells twice.
+
+| Model or variant | Expected | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| cell_messages | pass | 173,104 | 762,038 | 9 s | No error found |
+| ft_pipeline | pass | 123,261 | 478,912 | 38 s | No error found |
+| ft_pipeline_word_error | pass | 240,006 | 1,065,748 | 136 s | No error found |
+| append_queue | pass | 526 | 6,296 | 1 s | No error found |
+| cell_messages, ENGINE_WAITS = false | fail | 17,935 | 60,190 | 1 s | engine met an empty headroom pool |
+| ft_pipeline, BYPASS = false | fail | 1,452 | 2,832 | 0 s | release on a head whose count is 0 |
+| ft_pipeline, BYPASS = false, RELEASE_GAP = 3 | fail | 7,029 | 12,778 | 0 s | count lost |
+| ft_pipeline, ANCHOR = false | fail | 283 | 381 | 0 s | invariant "free lists whole" failed |
+| ft_pipeline_word_error_kept (raw count kept) | fail | 26,092 | 43,236 | 2 s | invariant "no leak at quiescence" failed |
+| ft_pipeline_count_kept (lost at once, count kept) | fail | 47,450 | 100,358 | 2 s | cells lost counted twice |
+| append_queue_no_hold | fail | 960 | 10,778 | 0 s | append queue overflow |
+| append_queue_in_flight (IN_FLIGHT = 5) | fail | 523 | 3,627 | 0 s | invariant "append queue within hold and in-flight chains" failed |
+
+Before and after, for the two misses of the previous run:
+
+| Run | At 606013d | At c33fd62 |
+|---|---|---|
+| append queue, real depth | overflow after 259 cycles | at most 12 of 17 chains, no error |
+| uncorrectable frame-table word, any raw count | no leak at quiescence failed | no error, loss counted once |
+
+Lines from the logs:
+
+    ft_pipeline_word_error.log:  240006 states, 1065748 rules fired in 136s.
+    append_queue.log:            526 states, 6296 rules fired in 1s.
+    append_queue_in_flight.log:  invariant "append queue within hold and in-flight chains" failed
+    ft_pipeline_count_kept.log:  cells lost counted twice
+
+Counterexamples of the new variants, from this run (their lengths change from
+run to run with two threads). Raw count kept, 14 cycles: a two-cell frame of
+count 1 is released, and its word fails with count bits that read 0, so the
+release is dropped and the cells are neither freed nor counted. Count kept,
+12 cycles: a count-2 frame releases in two consecutive cycles, the first
+release meets the failed word, reports the cell lost and leaves count 1, and
+the second takes the count to 0 with the bad mark and reports the cell again.
+Hold ignored, 24 cycles: retires and writer links in every cycle fill the
+queue past its 17 places. One chain fewer in flight, 13 cycles: chain frees
+fill the queue while retires are picked, and their chains take it to 12.
+
+### Not checked
+
+`append_queue` leaves out the walkers and the frame table, so it gives no
+drain timing. By arithmetic a draining walker retires one copy in eight
+cycles with the registered grants, so seven of them use at most 7 of 8
+retire cycles against 15 of 16 append cycles with one writer linking, and the
+`drain_seven_ports` case is not expected to raise the hold. The cell manager
+testbench connects `retire_hold` but does not check it, so no simulation
+covers the hold yet. A second uncorrectable read of a word already
+written back as count 0 would report the cells again; the models allow one
+uncorrectable read a word. The items not checked by the previous run still
+apply.
+
 ## Run at 606013d: models brought into line with the RTL
 
 Command, from an empty build folder (`build/murphi2`):

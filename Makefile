@@ -2,6 +2,9 @@
 # Makefile : build, test and implementation targets
 # =============================================================================
 
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 BUILD      ?= build
 TOP        := switch_top
 SEED       ?= 1
@@ -61,6 +64,7 @@ pnr: synth
 	    --placer static --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 	    --textcfg $(PNR_DIR)/$(TOP).config -l $(PNR_DIR)/nextpnr.log
 	python3 flow/report_util.py pnr $(PNR_DIR) | tee $(PNR_DIR)/summary.txt
+	python3 flow/check_crossings.py $(PNR_DIR)/nextpnr.log | tee $(PNR_DIR)/crossings.txt
 
 # Pack check for CI: the bitstream must build; timing is reported, not required.
 pnr-ci: synth
@@ -70,9 +74,11 @@ pnr-ci: synth
 	    --placer static --timing-allow-fail --report $(BUILD)/pnr/ci/report.json \
 	    --textcfg $(BUILD)/pnr/ci/$(TOP).config -l $(BUILD)/pnr/ci/nextpnr.log
 	-python3 flow/report_util.py pnr $(BUILD)/pnr/ci
+	python3 flow/check_crossings.py $(BUILD)/pnr/ci/nextpnr.log
 
 pnr-seeds: synth
 	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	python3 flow/seeds_summary.py $(BUILD)/pnr
 
 pnr-seed-%:
 	-$(MAKE) pnr SEED=$*

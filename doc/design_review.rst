@@ -139,15 +139,15 @@ F7    Engine without a wait on an empty headroom list.    low       The engine i
       return path would let a copy meet an empty pool.
 F8    Uncorrectable frame-table word with copies left. A  medium    A release that meets an uncorrectable word    tb_cell_manager two copies (double
       two-cell frame of count 1 takes a double error in             that no pending write covers gives the frame  error, lost once at the first
-      its count bits, which then read 0. Its release is             up at once. Its cells are counted in          release), ft_pipeline.m, not yet run
-      dropped, and the two cells stay out of the free               CELLS_LOST, the word is written back with     against the change
+      its count bits, which then read 0. Its release is             up at once. Its cells are counted in          release), ft_pipeline.m passed      
+      dropped, and the two cells stay out of the free               CELLS_LOST, the word is written back with     
       lists with no count in CELLS_LOST.                            count 0 and the bad mark, and later releases
                                                                     of the frame find count 0. Fixed.
-F9    Append-queue overflow. Ports 0 to 6 go down in one  high      The cell manager asserts ``retire_hold``      append_queue.m, not yet run with
-      cycle with 64 queued unicast copies each. Their               while its append queue holds 6 or more        the hold, top-level case not yet
+F9    Append-queue overflow. Ports 0 to 6 go down in one  high      The cell manager asserts ``retire_hold``      append_queue.m passed with the  
+      cycle with 64 queued unicast copies each. Their               while its append queue holds 6 or more        hold, drain_seven_ports passed  
       walkers retire one copy a cycle, each the last                chains, and the reader's retire arbiter       written
       release of its frame, while the writer of port 7              grants no retire while it is high. The up to
-      takes the link-RAM write port every 16 cycles. At             seven retires already in flight still fit
+      takes the link-RAM write port every 16 cycles. At             six retires already in flight still fit  
       the 17th link write (cycle 259) a chain is pushed             in the 16 entries. Fixed.
       into the full 16-entry queue, so the oldest chain
       is never freed and the newest is freed twice.

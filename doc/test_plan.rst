@@ -110,11 +110,11 @@ F5 copies lost in the packer        r3_link_loss_repeat, link_loss_mid_chain,   
 F6 table contents in simulation     four-state run at release                           not yet run
 F7 engine without a wait            cell_messages.m and its variant without the wait,   variant failed as required,
                                     headroom_return_race                                headroom_return_race passed
-F8 uncorrectable frame-table word   tb_cell_manager two copies, ft_pipeline_raw_count   tb_cell_manager passed,
-with copies left                                                                        ft_pipeline_raw_count not yet run against
-                                                                                        the change
-F9 append-queue overflow            append_queue.m, top-level case                      append_queue.m not yet run with the hold,
-                                    append_queue_overflow                               case not yet written
+F8 uncorrectable frame-table word   tb_cell_manager two copies, ft_pipeline_word_error   tb_cell_manager passed,
+with copies left                                                                        ft_pipeline_word_error passed            
+                                                                                        
+F9 append-queue overflow            append_queue.m, top-level case                      append_queue.m passed with the hold,     
+                                    drain_seven_ports                                   drain_seven_ports passed
 counterexample                      tb_cell_manager commit followed at once by          tb_cell_manager passed
 commit_release_adjacent             releases
 counterexample                      broadcast_release_burst, broadcast_release          cases passed
@@ -163,8 +163,8 @@ make -C tb/unit/mac test            111 passed in Verilator, 9 passed in the Ica
 python3 -m pytest model/tests       295 passed                                          reference model unit tests, on the model
                                                                                         before its later changes
 make model                          cell_messages.m and ft_pipeline.m pass, every bad   figures in Cell Ownership Protocol, section
-                                    variant fails, ft_pipeline_raw_count and            4.3, models of the RTL before the retire
-                                    append_queue fail                                   hold and the frame-table change
+                                    variant fails, and the models of the                4.3, models of the RTL before the retire
+                                    fixed RTL pass                                      hold and the frame-table change
 ==================================  ==================================================  ============================================
 
 r3_link_loss_repeat failed once in the first long run, on port 1, with 600

@@ -342,11 +342,11 @@ count 0 and the bad mark, so later releases of the frame change nothing.
 A pop issues at most once in four cycles a list, so the two lists give two
 cells in four cycles. ``free_count`` of a list includes its anchor and the
 prefetched cells taken from it, but not the two cells that the writer holds.
-Chains of last releases and chain frees share a 16-entry append queue.
+Chains of last releases and chain frees share an append queue of 16 entries behind a front register.
 ``free_ready`` is low while the queue holds 8 chains or more, and
 ``retire_hold`` is high, one cycle after the queue reaches 6 chains, until it
 falls below 6. A retire that arrives while ``retire_hold`` is high is still
-accepted, because up to seven can be in flight when the reader sees it.
+accepted, because up to six can be in flight   when the reader sees it.
 ``init_done`` rises after the lists are rebuilt following ``rst``.
 
 6.2 payload_store

@@ -55,7 +55,8 @@ def edit(frame, ntags, ipv4, rule):
     dmac = rule["dmac"].to_bytes(6, "big") if rule["set_dmac"] else bytes(frame[0:6])
     smac = rule["smac"].to_bytes(6, "big") if rule["set_smac"] else bytes(frame[6:12])
 
-    ttl_active = rule["ttl_dec"] and ipv4
+    # a rule rewritten after admission can meet a TTL that admission let through
+    ttl_active = rule["ttl_dec"] and ipv4 and frame[l2 + 8] >= 2
     header = bytearray(dmac + smac)
     for tpid, tci in tags:
         header += tpid.to_bytes(2, "big") + tci.to_bytes(2, "big")
@@ -120,6 +121,54 @@ def model_check(cases):
         print(f"PASS edit_golden_matches_model")
 
 
+def write_case(out, group, mask, ntags, ipv4, head, length, tclass, frame):
+    ncells = (length + 63) // 64
+    hdr = int.from_bytes(frame, "little")
+    out.write(f"{group:02x} {mask:x} {ntags:x} {ipv4:x} {head:03x} "
+              f"{length:03x} {ncells:02x} {tclass:x} {hdr:096x}\n")
+
+
+def write_copy(out, port, h_old, header):
+    cell = bytearray(48)
+    cell[48 - len(header):] = header
+    image = int.from_bytes(cell, "little")
+    out.write(f"C {port:x} {h_old:02x} {len(header):02x} {image:096x}\n")
+
+
+# -----------------------------------------------------------------------------
+# TTL rules written between admission and edit
+# -----------------------------------------------------------------------------
+# Each request is followed by the four rules that the host writes after the
+# request has been taken. Every rule sets ttl_dec, and the tag operations
+# differ by port so that H' takes several values.
+def rewrite_vectors(rng, out):
+    count = 0
+    group = 120
+    for ttl in (0, 1, 2):
+        for ntags in range(3):
+            for checksum in (rng.choice([0x0000, 0xFFFF, 0x0100]), rng.randrange(1 << 16)):
+                frame = random_frame(rng, ntags, 1, rng.choice([0x8100, 0x88A8]), ttl, checksum)
+                out.write("T ")
+                write_case(out, group, 0xF, ntags, 1, rng.randrange(2048),
+                           rng.randrange(60, 1523), rng.randrange(4), frame)
+                rules = []
+                for port in range(4):
+                    rule = {name: rng.randrange(1 << width) for name, width in RULE_FIELDS}
+                    rule["ttl_dec"] = 1
+                    rule["push_count"] = port if port < 3 else rng.randrange(4)
+                    rule["pop_count"] = rng.randrange(4)
+                    rules.append(rule)
+                    out.write(f"U {group * 4 + port:03x} {pack_rule(rule):036x}\n")
+                for port in range(4):
+                    h_old, header = edit(frame, ntags, 1, rules[port])
+                    if (h_old == 14 + 4 * ntags) != (ttl < 2):
+                        raise SystemExit(f"rewrite vector with TTL {ttl} has H {h_old}")
+                    write_copy(out, port, h_old, header)
+                    count += 1
+                group = 120 + (group - 119) % 8
+    return count
+
+
 def main():
     rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
     out = open(sys.argv[1], "w")
@@ -153,24 +202,20 @@ def main():
                 mask = 0xF if rng.random() < 0.8 else rng.randrange(1, 16)
                 head = rng.randrange(2048)
                 length = rng.randrange(60, 1523)
-                ncells = (length + 63) // 64
                 tclass = rng.randrange(4)
-                hdr = int.from_bytes(frame, "little")
-                out.write(f"R {group:02x} {mask:x} {ntags:x} {ipv4:x} {head:03x} "
-                          f"{length:03x} {ncells:02x} {tclass:x} {hdr:096x}\n")
+                out.write("R ")
+                write_case(out, group, mask, ntags, ipv4, head, length, tclass, frame)
                 for port in range(4):
                     if not mask >> port & 1:
                         continue
                     h_old, header = edit(frame, ntags, ipv4, rules[group * 4 + port])
                     checked.append((frame, rules[group * 4 + port], h_old, header))
-                    cell = bytearray(48)
-                    cell[48 - len(header):] = header
-                    image = int.from_bytes(cell, "little")
-                    out.write(f"C {port:x} {h_old:02x} {len(header):02x} {image:096x}\n")
+                    write_copy(out, port, h_old, header)
                     count += 1
+    rewritten = rewrite_vectors(rng, out)
     out.write("E\n")
     out.close()
-    print(f"edit_golden: {count} copies")
+    print(f"edit_golden: {count} copies, {rewritten} under rewritten TTL rules")
     model_check(checked)
 
 

@@ -151,16 +151,24 @@ module tb_edit_engine;
   } expect_t;
 
   typedef struct {
+    logic [8:0] index;
+    rule_t      value;
+  } rewrite_t;
+
+  typedef struct {
     copy_req_t req;
     expect_t   copies[$];
+    rewrite_t  rewrites[$];
   } case_t;
 
   rule_t rules [512];
   case_t cases[$];
+  case_t rewrite_cases[$];      // rules written after the request is taken
 
   task automatic load(string path);
     int    fd, code;
     string kind;
+    bit    in_rewrite = 1'b0;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -174,7 +182,7 @@ module tb_edit_engine;
         logic [143:0] value;
         code = $fscanf(fd, "%h %h", index, value);
         rules[index] = rule_t'(value);
-      end else if (kind == "R") begin
+      end else if (kind == "R" || kind == "T") begin
         case_t c;
         logic [6:0] group; logic [3:0] mask; logic [1:0] ntags; logic ipv4;
         logic [10:0] head, length; logic [4:0] ncells; logic [1:0] tclass;
@@ -191,29 +199,98 @@ module tb_edit_engine;
         c.req.ntags      = ntags;
         c.req.ipv4       = ipv4;
         c.req.hdr        = hdr;
-        cases.push_back(c);
+        in_rewrite       = kind == "T";
+        if (in_rewrite) rewrite_cases.push_back(c);
+        else            cases.push_back(c);
+      end else if (kind == "U") begin
+        rewrite_t u;
+        logic [143:0] value;
+        code = $fscanf(fd, "%h %h", u.index, value);
+        u.value = rule_t'(value);
+        rewrite_cases[rewrite_cases.size() - 1].rewrites.push_back(u);
       end else if (kind == "C") begin
         expect_t e;
         code = $fscanf(fd, "%h %h %h %h", e.port, e.hlen_old, e.hlen_new, e.image);
-        cases[cases.size() - 1].copies.push_back(e);
+        if (in_rewrite) rewrite_cases[rewrite_cases.size() - 1].copies.push_back(e);
+        else            cases[cases.size() - 1].copies.push_back(e);
+      end else begin
+        fail($sformatf("unknown vector line %s", kind));
+        break;
       end
     end
     $fclose(fd);
   endtask
 
   // ---------------------------------------------------------------------------
+  // Request offers and headroom exhaustion
+  // ---------------------------------------------------------------------------
+  // requests offered in order, one cycle a pass, with an optional cell return
+  // in the first pass
+  copy_req_t offers[$];
+  int        offers_taken = 0;
+
+  task automatic offer_cycles(int cycles, int give_back = -1);
+    for (int t = 0; t < cycles; t++) begin
+      bit ready_now;
+      copy_valid  = offers.size() != 0;
+      copy        = offers.size() != 0 ? offers[0] : copy;
+      hfree_valid = t == 0 && give_back >= 0;
+      hfree_cell  = HCELL_W'(give_back);
+      #1;
+      ready_now = copy_valid && copy_ready;
+      @(negedge clk);
+      if (ready_now) begin
+        void'(offers.pop_front());
+        offers_taken++;
+      end
+    end
+    copy_valid  = 1'b0;
+    hfree_valid = 1'b0;
+  endtask
+
+  // every headroom cell, taken by four-copy requests and kept
+  task automatic take_all_cells(ref enq_t held[$]);
+    bit seen [HR_CELLS];
+    offers.delete();
+    for (int i = 0; i < HR_CELLS / 4; i++) begin
+      copy_req_t c;
+      c = cases[i % cases.size()].req;
+      c.local_mask = 4'hF;
+      offers.push_back(c);
+    end
+    offer_cycles(HR_CELLS + 16);
+    if (offers.size() != 0) fail($sformatf("%0d requests not taken", offers.size()));
+    offers.delete();
+    repeat (12) @(negedge clk);
+    if (enqueued.size() != HR_CELLS) fail($sformatf("%0d copies, %0d expected", enqueued.size(), HR_CELLS));
+    foreach (enqueued[k]) begin
+      if (seen[enqueued[k].desc.hcell]) fail("headroom cell handed out twice");
+      seen[enqueued[k].desc.hcell] = 1'b1;
+    end
+    held = enqueued;
+    enqueued.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Check one batch: enqueued copies against the expected ones, in order
   // ---------------------------------------------------------------------------
   task automatic check_batch(int first, int last);
+    case_t batch[$];
+    for (int i = first; i < last; i++) batch.push_back(cases[i]);
+    check_cases(batch);
+  endtask
+
+  task automatic check_cases(case_t batch[$]);
     expect_t want[$];
     copy_req_t reqs[$];
-    for (int i = first; i < last; i++)
-      foreach (cases[i].copies[k]) begin
-        want.push_back(cases[i].copies[k]);
-        reqs.push_back(cases[i].req);
+    foreach (batch[i])
+      foreach (batch[i].copies[k]) begin
+        want.push_back(batch[i].copies[k]);
+        reqs.push_back(batch[i].req);
       end
     if (enqueued.size() != want.size()) begin
       fail($sformatf("%0d copies enqueued, %0d expected", enqueued.size(), want.size()));
+      foreach (enqueued[k]) free_cell(enqueued[k].desc.hcell);
       enqueued.delete();
       return;
     end
@@ -398,6 +475,107 @@ module tb_edit_engine;
       check_batch(0, 1);
     end
     report("headroom_free_list", mark);
+
+    // TTL rules written after the request is taken
+    mark = errors;
+    if (rewrite_cases.size() == 0) fail("no rewrite vectors");
+    foreach (rewrite_cases[i]) begin
+      int         l2;
+      logic [7:0] ttl;
+      l2  = 14 + 4 * int'(rewrite_cases[i].req.ntags);
+      ttl = rewrite_cases[i].req.hdr[8 * (l2 + 8) +: 8];
+
+      foreach (rewrite_cases[i].rewrites[k]) begin
+        rule_t previous;
+        previous         = rewrite_cases[i].rewrites[k].value;
+        previous.ttl_dec = 1'b0;
+        write_rule(rewrite_cases[i].rewrites[k].index, previous);
+      end
+      send(rewrite_cases[i].req);
+      foreach (rewrite_cases[i].rewrites[k])
+        write_rule(rewrite_cases[i].rewrites[k].index, rewrite_cases[i].rewrites[k].value);
+      repeat (12) @(negedge clk);
+
+      // header lengths, independent of the vectors
+      foreach (enqueued[k]) begin
+        int want_h;
+        want_h = ttl < 8'd2 ? l2 : l2 + 12;
+        if (int'(enqueued[k].desc.hlen_old) != want_h)
+          fail($sformatf("TTL %0d port %0d: H %0d, expected %0d", ttl, enqueued[k].port,
+                         enqueued[k].desc.hlen_old, want_h));
+      end
+      check_cases('{rewrite_cases[i]});
+    end
+    $display("  %0d requests under rewritten TTL rules", rewrite_cases.size());
+    report("ttl_rule_rewrite", mark);
+
+    // no copy issues while every headroom cell is promised
+    mark = errors;
+    begin
+      enq_t               held[$];
+      copy_req_t          first_req, second_req;
+      logic [HCELL_W-1:0] returned_first, returned_second;
+      int                 return_cycle;
+
+      take_all_cells(held);
+
+      // The engine may take one request into its request register, but
+      // copy_ready must then stay low and nothing may be enqueued.
+      first_req             = cases[0].req;
+      first_req.local_mask  = 4'b0001;
+      first_req.head        = 11'h111;
+      second_req            = cases[1].req;
+      second_req.local_mask = 4'b0100;
+      second_req.head       = 11'h222;
+      offers.delete();
+      offers.push_back(first_req);
+      offers.push_back(second_req);
+      offers_taken = 0;
+      offer_cycles(64);
+      $display("  %0d of 2 requests taken with every cell promised", offers_taken);
+      if (enqueued.size() != 0)
+        fail($sformatf("%0d copies enqueued with no headroom cell", enqueued.size()));
+      if (offers_taken > 1)
+        fail("copy_ready high with a request held and no headroom cell");
+
+      // one returned cell, one copy
+      returned_first = held[100].desc.hcell;
+      held.delete(100);
+      return_cycle = int'(cycle);
+      offer_cycles(48, int'(returned_first));
+      if (enqueued.size() != 1)
+        fail($sformatf("%0d copies enqueued after one cell returned", enqueued.size()));
+      else begin
+        $display("  copy enqueued %0d cycles after the cell return", int'(enqueued[0].cycle) - return_cycle);
+        if (enqueued[0].desc.hcell != returned_first || enqueued[0].port != 2'd0 ||
+            enqueued[0].desc.head != first_req.head)
+          fail($sformatf("copy on port %0d head %h cell %0d, expected port 0 head %h cell %0d",
+                         enqueued[0].port, enqueued[0].desc.head, enqueued[0].desc.hcell,
+                         first_req.head, returned_first));
+        if (int'(enqueued[0].cycle) - return_cycle > 12) fail("copy late after the cell return");
+      end
+
+      // the second request waits for the next return
+      returned_second = held[200].desc.hcell;
+      held.delete(200);
+      offer_cycles(48, int'(returned_second));
+      if (offers.size() != 0) fail("second request not taken after the cell return");
+      if (enqueued.size() != 2)
+        fail($sformatf("%0d copies enqueued after two cells returned", enqueued.size()));
+      else if (enqueued[1].desc.hcell != returned_second || enqueued[1].port != 2'd2 ||
+               enqueued[1].desc.head != second_req.head)
+        fail($sformatf("copy on port %0d head %h cell %0d, expected port 2 head %h cell %0d",
+                       enqueued[1].port, enqueued[1].desc.head, enqueued[1].desc.hcell,
+                       second_req.head, returned_second));
+
+      // every cell back, and the pool whole again
+      foreach (held[k]) free_cell(held[k].desc.hcell);
+      foreach (enqueued[k]) free_cell(enqueued[k].desc.hcell);
+      enqueued.delete();
+      take_all_cells(held);
+      foreach (held[k]) free_cell(held[k].desc.hcell);
+    end
+    report("headroom_wait_for_return", mark);
 
     $finish;
   end

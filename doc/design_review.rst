@@ -106,9 +106,9 @@ F1    RGMII receive capture. RXC reaches the IDDRX1F      high      A fixed inpu
       1.1 ns either side of the edge at the pins, so the            receive I/O cells do not have it yet.
       capture lands in the transition and fails on hold
       by 2.3 ns.
-F2    TTL edit under a rule rewrite. Admission takes the  medium    The edit engine applies the TTL edit only to  no test yet, because no case or
-      TTL-edit bit when it accepts a frame, the engine              a TTL of 2 or more, so such a copy leaves     unit test writes a rule between
-      reads the rule later. A host write that sets                  with its TTL and checksum unchanged. Fixed.   admission and edit
+F2    TTL edit under a rule rewrite. Admission takes the  medium    The edit engine applies the TTL edit only to  tb_edit_engine ttl_rule_rewrite
+      TTL-edit bit when it accepts a frame, the engine              a TTL of 2 or more, so such a copy leaves     (fails without the guard)
+      reads the rule later. A host write that sets                  with its TTL and checksum unchanged. Fixed.
       ttl_dec in between lets a TTL-1 copy leave with
       TTL 0 and a good FCS.
 F3    RX FIFO store and forward. The writer cannot start  low       The writer drains a port at 46.9 M words/s    full_1526, tb_mac_port overflow
@@ -132,23 +132,23 @@ F6    Unknown table contents in simulation. The flow      medium    Clear both t
 F7    Engine without a wait on an empty headroom list.    low       The engine issues a copy only against a       cell_messages.m and its variant
       The protocol requires the engine to hold                      headroom cell that no earlier copy has been   without the wait (fails as
       copy_ready low while its free list is empty,                  promised (``cells_unpromised``), and holds    required), headroom_return_race
-      because a headroom return may trail the retire                ``copy_ready`` low otherwise. Fixed.
-      that admission counts. The edit engine had no such
+      because a headroom return may trail the retire                ``copy_ready`` low otherwise. Fixed.          tb_edit_engine
+      that admission counts. The edit engine had no such                                                          headroom_wait_for_return
       wait and relied on the reader returning the cell
       in the retire cycle, so a later change of the
       return path would let a copy meet an empty pool.
 F8    Uncorrectable frame-table word with copies left. A  medium    A release that meets an uncorrectable word    tb_cell_manager two copies (double
       two-cell frame of count 1 takes a double error in             that no pending write covers gives the frame  error, lost once at the first
-      its count bits, which then read 0. Its release is             up at once. Its cells are counted in          release), ft_pipeline.m passed      
-      dropped, and the two cells stay out of the free               CELLS_LOST, the word is written back with     
+      its count bits, which then read 0. Its release is             up at once. Its cells are counted in          release), ft_pipeline.m passed
+      dropped, and the two cells stay out of the free               CELLS_LOST, the word is written back with
       lists with no count in CELLS_LOST.                            count 0 and the bad mark, and later releases
                                                                     of the frame find count 0. Fixed.
-F9    Append-queue overflow. Ports 0 to 6 go down in one  high      The cell manager asserts ``retire_hold``      append_queue.m passed with the  
-      cycle with 64 queued unicast copies each. Their               while its append queue holds 6 or more        hold, drain_seven_ports passed  
-      walkers retire one copy a cycle, each the last                chains, and the reader's retire arbiter       written
+F9    Append-queue overflow. Ports 0 to 6 go down in one  high      The cell manager asserts ``retire_hold``      append_queue.m passed with the
+      cycle with 64 queued unicast copies each. Their               while its append queue holds 6 or more        hold, drain_seven_ports passed
+      walkers retire one copy a cycle, each the last                chains, and the reader's retire arbiter
       release of its frame, while the writer of port 7              grants no retire while it is high. The up to
-      takes the link-RAM write port every 16 cycles. At             six retires already in flight still fit  
-      the 17th link write (cycle 259) a chain is pushed             in the 16 entries. Fixed.
+      takes the link-RAM write port every 16 cycles. At             six retires already in flight still fit
+      the 17th link write (cycle 259) a chain is pushed             in the 17 places. Fixed.
       into the full 16-entry queue, so the oldest chain
       is never freed and the newest is freed twice.
 ====  ==================================================  ========  ============================================  ==================================

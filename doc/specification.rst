@@ -213,7 +213,8 @@ to the frame's tag stack in this order:
    therefore never leaves with more than two tags.
 
 The MAC addresses are replaced as their set bits say. The TTL edit is active
-when ``ttl_dec`` is set and the frame is IPv4. It writes TTL - 1 and updates
+when ``ttl_dec`` is set, the frame is IPv4 and its TTL is 2 or more. It writes
+TTL - 1 and updates
 the header checksum by equation 3 of RFC 1624, HC' = ~(~HC + ~m + m'), in
 16-bit one's-complement arithmetic, where m is the word {TTL, protocol} and m'
 is {TTL - 1, protocol}. Admission has already dropped every copy whose TTL

@@ -101,8 +101,8 @@ reset                               tb_mac_port statistics reset, r8_resets,
 C5 quota change under traffic       tb_admission quota_change and side_pool_limit,      tb_admission passed, cases passed
                                     drop_reasons, quota_change_traffic
 F1 RGMII receive capture            specification section 10.1, routed I/O timing       no check exists
-F2 TTL edit under a rule rewrite    none                                                no check exists, fixed in the edit engine
-                                                                                        without a test
+F2 TTL edit under a rule rewrite    tb_edit_engine ttl_rule_rewrite                     passed, fails on an engine without the   
+                                                                                        guard
 F3 RX FIFO store and forward        full_1526, tb_mac_port overflow test                full_1526 passed, tb_mac_port passed
 F4 200 ppm drift                    none                                                no check exists
 F5 copies lost in the packer        r3_link_loss_repeat, link_loss_mid_chain,           cases passed with TX_FLUSHED reconciled
@@ -124,7 +124,7 @@ counterexample anchor_collision     anchor_collision, cell_exhaustion, tb_cell_m
 counterexample                      headroom_return_race                                passed
 headroom_return_race
 counterexample ft_word_count_error  tb_cell_manager two copies                          passed
-counterexample                      top-level case of ports 0 to 6 draining at once     not yet written
+counterexample                      drain_seven_ports                                   passed         
 append_queue_overflow
 ==================================  ==================================================  ============================================
 

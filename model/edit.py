@@ -46,7 +46,7 @@ def rule_fields(rule):
 
 
 def ttl_active(parsed, rule):
-    return bool(rule_fields(rule)["ttl_dec"]) and parsed["ipv4"]
+    return bool(rule_fields(rule)["ttl_dec"]) and parsed["ipv4"] and parsed["ttl"] >= 2
 
 
 def edit(frame, rule):
@@ -79,7 +79,7 @@ def edit(frame, rule):
     header += p["ethertype"].to_bytes(2, "big")
 
     # TTL
-    active = bool(r["ttl_dec"]) and p["ipv4"]
+    active = bool(r["ttl_dec"]) and p["ipv4"] and p["ttl"] >= 2
     if active:
         l2 = p["l2"]
         ip = bytearray(frame[l2:l2 + 12])

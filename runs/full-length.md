@@ -39,3 +39,11 @@ that latency for its largest frames over a 5 ms run; no frame waited in a queue.
 
 The runs are short against the drift limit of section 4.2 of the specification
 (25 kB/s of backlog at 200 ppm), so that limit is derived, not shown by a run.
+
+## Repeat on the closed design
+
+The six long cases were run again on the RTL of commit 49b1cbd, the one that
+meets every clock on seed 1 (`runs/pnr-closure.md`), with
+`python3 tb/top/run_suite.py --tag long -j 6`: 6 passed, 0 failed. The worst
+port against line rate was 99.971 % (`full_64`), 99.976 % (`full_1526`) and
+99.588 % (`full_mixed`), with no frame lost.

@@ -16,7 +16,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: test lint unit model-test sim-short sim-long synth pnr pnr-ci pnr-seeds pack model clean
+.PHONY: release test lint unit model-test sim-short sim-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist-smoke clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -43,6 +43,9 @@ sim-short:
 
 sim-long:
 	python3 tb/top/run_suite.py --tag long -j 8
+
+fourstate:
+	$(MAKE) -C tb/fourstate test
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -88,10 +91,39 @@ pack:
 	test -s $(PNR_DIR)/$(TOP).bit
 
 # -----------------------------------------------------------------------------
+# Release: every full-size run, outside CI
+# -----------------------------------------------------------------------------
+release:
+	$(MAKE) pnr-seeds
+	$(MAKE) sim-long
+	$(MAKE) coverage
+	$(MAKE) netlist-smoke
+	$(MAKE) fourstate
+	$(MAKE) model
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 model:
 	$(MAKE) -C murphi model
+
+# -----------------------------------------------------------------------------
+# Line coverage of every top-level case, outside CI
+# -----------------------------------------------------------------------------
+coverage:
+	python3 flow/coverage.py --out $(BUILD)/coverage -j 4
+
+# -----------------------------------------------------------------------------
+# Smoke test of the synthesized netlist, outside CI
+# -----------------------------------------------------------------------------
+# The Verilator build of the netlist takes far longer than the RTL one, so the
+# cases are short and a step that exceeds its timeout fails.
+netlist-smoke: synth
+	mkdir -p $(BUILD)/netlist
+	$(STAGE) $(BUILD)/netlist/stamp $(BUILD)/netlist/$(TOP)_sim.v -i $(SYNTH_JSON) flow/netlist_sim.tcl -- \
+	  env IN=$(SYNTH_JSON) OUT=$(BUILD)/netlist/$(TOP)_sim.v yosys -q -l $(BUILD)/netlist/yosys.log -c flow/netlist_sim.tcl
+	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/flood_edits.json
+	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/unicast_pairs.json
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/ci

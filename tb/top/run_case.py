@@ -79,25 +79,27 @@ def run_case(case, args, build=True):
     stim_only = args.stim is not None
     name = args.name or (Path(args.stim).stem if stim_only else case_name(case))
     variant = "coverage" if args.coverage else "trace" if args.trace else "plain"
-    CASES_OUT.mkdir(parents=True, exist_ok=True)
-    log = CASES_OUT / f"{name}.log"
+    netlist = getattr(args, "netlist", None)
+    out_dir = tbbuild.NETLIST_BUILD / "cases" if netlist else CASES_OUT
+    out_dir.mkdir(parents=True, exist_ok=True)
+    log = out_dir / f"{name}.log"
     log.write_text("")
     started = time.monotonic()
 
     if build:
         try:
-            binary = tbbuild.build(args.standin, variant, extra=args.extra)
+            binary = tbbuild.build(args.standin, variant, extra=args.extra, netlist=netlist)
         except RuntimeError as error:
             return False, f"FAIL {name}: build: {str(error).splitlines()[0]}"
     else:
-        binary = tbbuild.obj_dir(args.standin, variant, args.extra) / "Vtb_top"
+        binary = tbbuild.obj_dir(args.standin, variant, args.extra, netlist) / "Vtb_top"
         if not binary.exists():
             return False, f"FAIL {name}: simulator not built ({binary})"
 
     if stim_only:
         stim = Path(args.stim).resolve()
     else:
-        stim = CASES_OUT / f"{name}.stim"
+        stim = out_dir / f"{name}.stim"
         ok, message = run_step([sys.executable, "-m", "model.stim", Path(case).resolve(), "-o", stim],
                                log, args.timeout)
         if not ok:
@@ -105,14 +107,14 @@ def run_case(case, args, build=True):
         if not stim.exists():
             return False, f"FAIL {name}: model.stim wrote no {stim}"
 
-    result = CASES_OUT / f"{name}.out"
+    result = out_dir / f"{name}.out"
     if result.exists():
         result.unlink()
     command = [binary, "--stim", stim, "--out", result, "--max-sim-us", str(args.max_sim_us)]
     if args.trace:
-        command += ["--trace", CASES_OUT / f"{name}.fst", "--trace-from-us", str(args.trace_from_us)]
+        command += ["--trace", out_dir / f"{name}.fst", "--trace-from-us", str(args.trace_from_us)]
     if args.coverage:
-        command += ["--coverage", CASES_OUT / f"{name}.cov.dat"]
+        command += ["--coverage", out_dir / f"{name}.cov.dat"]
     ok, message = run_step(command, log, args.timeout)
     speed = speed_of(log.read_text())
     if not ok:
@@ -153,8 +155,11 @@ def main():
     parser.add_argument("--expect", help="with --stim: expected result file (tx times ignored)")
     parser.add_argument("--name", help="output name under build/tb/cases")
     parser.add_argument("--no-build", action="store_true", help="use the existing simulator")
+    parser.add_argument("--netlist", help="simulate this synthesized Verilog netlist instead of rtl/")
     add_options(parser)
     args = parser.parse_args()
+    if args.netlist and args.standin:
+        parser.error("--netlist replaces the real top level and cannot go with --standin")
     if (args.case is None) == (args.stim is None):
         parser.error("give exactly one of CASE.json or --stim FILE")
     if args.expect and not args.stim:

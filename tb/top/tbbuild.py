@@ -12,10 +12,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 TB_TOP = ROOT / "tb" / "top"
 BUILD = ROOT / "build" / "tb"
+NETLIST_BUILD = ROOT / "build" / "netlist"
 
 PLL_MODEL = ROOT / "tb" / "sim" / "ehxplll_model.sv"
 IO_MODELS = ROOT / "rtl" / "mac" / "sim" / "ecp5_io_models.sv"
 STANDIN = TB_TOP / "standin"
+DP16KD_MODEL = TB_TOP / "dp16kd_model.sv"
 HOST_UNITS = ["rtl/host/host_reset_sync.sv", "rtl/host/host_sync.sv", "rtl/host/spi_slave.sv",
               "rtl/host/reg_bus.sv", "rtl/host/mdio_master.sv"]
 FIRST_FILES = ["rtl/common/switch_pkg.sv", "rtl/common/secded_pkg.sv"]
@@ -35,15 +37,35 @@ VERILATOR_FLAGS = [
     "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2",
 ]
 
+# The library cell models are read from the Yosys installation. Its DP16KD is an
+# empty black box, so the project model is read first and the duplicate ignored.
+# The netlist gives about 128 MB of C++, so it is built on four jobs and at
+# lower optimization. NETLIST_MAKE replaces the value after each named flag.
+NETLIST_FLAGS = ["--no-timing", "-Wno-MODDUP"]
+NETLIST_MAKE = {"-j": "4", "-MAKEFLAGS": "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"}
 
-def design_files(standin):
+
+def yosys_cells():
+    """The ECP5 cell simulation models of the installed Yosys."""
+    try:
+        datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise RuntimeError(f"yosys-config --datdir failed: {error}")
+    return Path(datdir) / "ecp5" / "cells_sim.v"
+
+
+def design_files(standin, netlist=None):
     """Ordered source list: packages, design, ECP5 models, wrapper.
 
     standin is None for the real top level, "loop" for the loopback stand-in
     with its own register file, "host" for the stand-in with the real host units.
+    netlist names a synthesized Verilog netlist of switch_top that replaces rtl/.
     """
     io_model = IO_MODELS
-    if standin == "loop":
+    if netlist:
+        design = [Path(netlist).resolve(), DP16KD_MODEL, yosys_cells()]
+    elif standin == "loop":
         design = [STANDIN / "standin_port.sv", STANDIN / "switch_top.sv"]
     elif standin == "host":
         design = ([ROOT / f for f in FIRST_FILES] + [ROOT / f for f in HOST_UNITS]
@@ -59,9 +81,9 @@ def design_files(standin):
     return design + [io_model, PLL_MODEL, TB_TOP / "tb_top.sv"]
 
 
-def obj_dir(standin, variant, extra=()):
+def obj_dir(standin, variant, extra=(), netlist=None):
     name = "obj_dir" + (f"_standin_{standin}" if standin else "") + ("" if variant == "plain" else "_" + variant)
-    return BUILD / (name + ("_extra" if extra else ""))
+    return (NETLIST_BUILD if netlist else BUILD) / (name + ("_extra" if extra else ""))
 
 
 def _key(files, flags):
@@ -75,27 +97,33 @@ def _key(files, flags):
     return digest.hexdigest()
 
 
-def build(standin=None, variant="plain", quiet=False, extra=()):
+def build(standin=None, variant="plain", quiet=False, extra=(), netlist=None):
     """Build the simulator unless an identical build exists; return its path.
 
     extra names further sources, such as stand-ins for units not yet written.
     """
-    files = design_files(standin) + [Path(p).resolve() for p in extra]
+    files = design_files(standin, netlist) + [Path(p).resolve() for p in extra]
     missing = [str(p) for p in files if not p.exists()]
-    if not standin and not (ROOT / "rtl" / "top" / "switch_top.sv").exists():
+    if not standin and not netlist and not (ROOT / "rtl" / "top" / "switch_top.sv").exists():
         missing.append(str(ROOT / "rtl" / "top" / "switch_top.sv"))
     if missing:
         raise RuntimeError("missing sources: " + ", ".join(missing))
 
-    target = obj_dir(standin, variant, extra)
+    target = obj_dir(standin, variant, extra, netlist)
     flags = VERILATOR_FLAGS + VARIANTS[variant]
+    hashed = files
+    if netlist:
+        cells = files[2]
+        flags = [NETLIST_MAKE.get(previous, flag) for previous, flag in zip([None] + flags, flags)]
+        flags = flags + NETLIST_FLAGS + ["-I" + str(cells.parent)]
+        hashed = files + sorted(cells.parent.glob("*.vh"))
     sources = [TB_TOP / "harness.cpp"] + files
-    key = _key(sources, flags)
+    key = _key([TB_TOP / "harness.cpp"] + hashed, flags)
     stamp = target / ".inputs.sha256"
     binary = target / "Vtb_top"
 
-    BUILD.mkdir(parents=True, exist_ok=True)
-    with open(BUILD / ".build.lock", "w") as lock:
+    target.parent.mkdir(parents=True, exist_ok=True)
+    with open(target.parent / ".build.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         if binary.exists() and stamp.exists() and stamp.read_text().strip() == key:
             return binary
@@ -121,14 +149,17 @@ if __name__ == "__main__":
     parser.add_argument("--standin", choices=["loop", "host"], help="build a stand-in top level")
     parser.add_argument("--variant", choices=sorted(VARIANTS), default="plain")
     parser.add_argument("--extra", action="append", default=[], help="further source file")
+    parser.add_argument("--netlist", help="build on this synthesized Verilog netlist instead of rtl/")
     parser.add_argument("--list", action="store_true", help="print the source list only")
     args = parser.parse_args()
+    if args.standin and args.netlist:
+        parser.error("--netlist replaces the real top level and cannot go with --standin")
     if args.list:
-        for path in design_files(args.standin):
-            print(path.relative_to(ROOT))
+        for path in design_files(args.standin, args.netlist):
+            print(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path)
         sys.exit(0)
     try:
-        print(build(args.standin, args.variant, extra=args.extra))
+        print(build(args.standin, args.variant, extra=args.extra, netlist=args.netlist))
     except RuntimeError as error:
         print("error", error, file=sys.stderr)
         sys.exit(1)

@@ -73,7 +73,7 @@ README except where a line says otherwise.
 | Protocol models | pass | `make model`: message and pipeline models, append queue; bad variants each give their counterexample (`runs/model-check.md`) |
 | Planted faults | caught | 3 of 3 (one constraint, two RTL lines; `flow/faults.tsv`) |
 | Bitstream | packs | `ecppack` in CI |
-| CI | passes | `.ci/run` on a clean clone: 13 checks, about 30 minutes |
+| CI | passes | `.ci/run` on a clean clone: 12 checks, about 30 minutes |
 | Four-state run of the top level | **missed** | Icarus 13 cannot compile the RTL (`runs/fourstate.md`) |
 | Netlist smoke test | pass | `flood_edits` and `unicast_pairs` on the synthesized netlist against the reference model, 14 us/s (`runs/netlist-smoke.md`) |
 
@@ -117,4 +117,10 @@ README except where a line says otherwise.
   therefore stays untested.
 - Line coverage counts statements and branches only (Verilator), not
   continuous assignments; `unicast_pairs` alone reaches 91.5 %.
+- The netlist smoke test uses a block RAM model of the project's own, because
+  the Yosys cell library declares DP16KD without a behaviour; it runs two
+  cases, at 14 us of simulated time a second.
+- The coverage figure was measured on a copy of the working tree whose RTL and
+  cases equal commit 2325907; the testbench scripts then carried the netlist
+  option added right after.
 - Not started: the MPLS upgrade image and the multi-boot flash image.

@@ -60,8 +60,7 @@ README except where a line says otherwise.
 |---|---|---|
 | Whole data path at full size | built | every unit of `doc/units.rst`; 36,690 LUT4, 3,207 CCU2C, 781 DPR16X4, 34,560 FF, 129 DP16KD after synthesis (`runs/pnr-closure.md`) |
 | Place and route, committed seed 1 | met | `core_clk` 102.73 MHz (93.75 required), `tx_clk` 152.65, `reg_clk` 141.94, slowest `rgmii_rxc` 157.95 MHz (`runs/pnr-closure.md`) |
-| Place and route, seeds 3 and 4 | met | `core_clk` 99.86 and 101.09 MHz, every other clock met (`runs/pnr-seeds.md`) |
-| Place and route, seed 2 | not met | its router had not converged after 46 minutes (`runs/pnr-seeds.md`) |
+| Place and route, seeds 2 to 4 | met | `core_clk` 98.29, 99.86 and 101.09 MHz, every other clock met; seed 2 routed in 54 minutes (`runs/pnr-seeds.md`) |
 | Clock crossings | bounded | 36 clock pairs, each worst routed path shorter than a period of the receiving clock (`flow/check_crossings.py`) |
 | Pins | checked | 133 balls against the bank plan and the package database (`flow/check_pins.py`) |
 | Top-level cases, short | pass | 28 of 28 against the reference model, drifting receive clocks, real pins |

@@ -17,20 +17,18 @@ The slowest clock of each kind on each seed is given in the following table
 | Seed | `tx_clk` | `core_clk` | `reg_clk` | `rgmii_rxc` | Crossings | Result |
 |---|---|---|---|---|---|---|
 | 1 | 152.65 | 102.73 | 141.94 | 157.95 | 36 pairs within bound | met |
-| 2 | - | - | - | - | - | routing not finished (below) |
+| 2 | 159.06 | 98.29 | 142.86 | 137.16 | 36 pairs within bound | met |
 | 3 | 157.95 | 99.86 | 142.41 | 159.77 | 36 pairs within bound | met |
 | 4 | 161.81 | 101.09 | 153.19 | 130.11 | 36 pairs within bound | met |
 
-The committed seed and seeds 3 and 4 meet every clock. The placement estimate
+All four seeds meet every clock. The placement estimate
 of `core_clk` before routing was 77.5, 78.2, 67.7 and 65.8 MHz on seeds 1 to 4,
 and routing gained 25 to 35 % on each seed that finished, so the estimate is no
 guide to the routed result here.
 
-Seed 2 placed with a `core_clk` estimate of 78.2 MHz but its router had not
-converged when this record was written: after 46 minutes the overused wires
-had grown from 13,000 to 67,000 and were falling again (42,000 at iteration
-309,000, 2,750 s into routing), where seeds 1, 3 and 4 routed in about 12
-minutes. It is counted as not met.
+Seed 2's router took 54 minutes (3,244 s) against about 12 for the other
+seeds: its overused wires grew from 13,000 to 67,000 before they fell, but it
+converged and met every clock.
 
 The worst `core_clk` path of seeds 3 and 4 is in the cell writer (10.01 ns and
 9.89 ns, about 80 % routing), from a port's frame-entry state to its held

@@ -19,7 +19,7 @@ HOST        := $(addprefix $(ROOT)/rtl/,common/switch_pkg.sv common/secded_pkg.s
                host/led_driver.sv top/clock_reset.sv) $(wildcard $(ROOT)/rtl/mac/*.sv)
 REG_BUS     := $(ROOT)/rtl/host/reg_bus.sv
 
-.PHONY: test selftest elab-errors
+.PHONY: test selftest elab-errors netlist netlist-selftest
 
 # -----------------------------------------------------------------------------
 # Whole top level
@@ -27,17 +27,19 @@ REG_BUS     := $(ROOT)/rtl/host/reg_bus.sv
 # A compile failure, a time-out or a missing closing line counts as a failure.
 define run
 	mkdir -p $(BUILD)/$(1); : > $(BUILD)/$(1)/run.log; \
-	if iverilog $(IVFLAGS) -o $(BUILD)/$(1)/sim.vvp $(2) $(TB) > $(BUILD)/$(1)/compile.log 2>&1; then \
-	  timeout $(WALL) vvp -n $(BUILD)/$(1)/sim.vvp > $(BUILD)/$(1)/run.log 2>&1; status=$$?; \
+	if timeout $(WALL) iverilog $(IVFLAGS) $(3) -o $(BUILD)/$(1)/sim.vvp $(2) $(TB) > $(BUILD)/$(1)/compile.log 2>&1; then \
+	  timeout $(WALL) vvp -n $(BUILD)/$(1)/sim.vvp $(4) 2>&1 | while IFS= read -r line; do \
+	    printf '%(%T)T %s\n' -1 "$$line"; done > $(BUILD)/$(1)/run.log; status=$${PIPESTATUS[0]}; \
 	  cat $(BUILD)/$(1)/run.log; \
 	  [ $$status -eq 124 ] && echo "FAIL wall-clock limit of $(WALL) s"; \
 	else \
 	  status=1; \
+	  [ -s $(BUILD)/$(1)/compile.log ] || echo "FAIL compile stopped by the wall-clock limit of $(WALL) s"; \
 	  grep -v 'sorry: constant selects in always_' $(BUILD)/$(1)/compile.log | sort -u | head -20; \
 	  echo "FAIL compile, $$(grep -c ': error:' $(BUILD)/$(1)/compile.log) errors in $(BUILD)/$(1)/compile.log"; \
 	fi; \
 	awk -v status=$$status \
-	  '/^[0-9]+ passed, [0-9]+ failed$$/ { p = $$1; f = $$3; n++ } \
+	  '{ sub(/^[0-9:]+ /, "") } /^[0-9]+ passed, [0-9]+ failed$$/ { p = $$1; f = $$3; n++ } \
 	   END { if (n != 1 || (status != 0 && f == 0)) f++; \
 	         print p + 0 " passed, " f " failed"; exit (f != 0) }' $(BUILD)/$(1)/run.log
 endef
@@ -75,3 +77,65 @@ elab-errors:
 	grep -v 'sorry: constant selects in always_' $(BUILD)/positional/compile.log \
 	  | grep ': error:\|assert' | sed 's|^.*/positional/||' | sort -t: -k1,1 -k2,2n -u; \
 	echo "iverilog exit status $$status"; exit $$status
+
+# -----------------------------------------------------------------------------
+# Synthesized netlist, with the Yosys ECP5 cell models of the installation
+# -----------------------------------------------------------------------------
+NETLIST     ?= $(ROOT)/build/netlist/switch_top_sim.v
+SYNTH_JSON  := $(ROOT)/build/synth/switch_top.json
+CELLS       := $(shell yosys-config --datdir)/ecp5
+LIBRARY     := $(BUILD)/cells
+CELL_MODELS := $(LIBRARY)/dp16kd_model.sv trellis_ff_ivl.sv $(LIBRARY)/cells_sim.v
+NET_WALL    ?= 1020
+NET_SPAN    ?= 20000
+NET_FLAGS   := -DNO_INCLUDES -I $(LIBRARY) -I $(CELLS)
+NET_ARGS    := +check_ns=$(NET_SPAN) +progress
+
+# Written only when missing, as make netlist-smoke does it
+$(NETLIST): | $(SYNTH_JSON)
+	mkdir -p $(dir $@)
+	cd $(ROOT) && env IN=$(SYNTH_JSON:$(ROOT)/%=%) OUT=$(@:$(ROOT)/%=%) \
+	  yosys -q -l $(dir $(@:$(ROOT)/%=%))yosys.log -c flow/netlist_sim.tcl
+
+# Icarus takes the first declaration of a module as an error, not a choice, so
+# the copy drops the DP16KD black box and TRELLIS_FF, which the project models
+# replace. NO_INCLUDES leaves out the Diamond wrapper cells, which the netlist
+# does not use. TRELLIS_FF of the library also starts at its set or reset
+# value, where the project model starts at X.
+$(LIBRARY)/cells_sim.v: $(CELLS)/cells_sim.v $(CELLS)/common_sim.vh
+	mkdir -p $(LIBRARY)
+	sed '/^(\* blackbox \*)$$/,/^endmodule/d' $(CELLS)/cells_sim.v > $@.tmp
+	sed '/^module TRELLIS_FF(/,/^endmodule/d' $(CELLS)/common_sim.vh > $(LIBRARY)/common_sim.vh
+	test $$(grep -c '^module DP16KD' $@.tmp) -eq 0 -a $$(grep -c '^module DP16KD' $(CELLS)/cells_sim.v) -eq 1
+	test $$(grep -c '^module TRELLIS_FF' $(LIBRARY)/common_sim.vh) -eq 0 -a $$(grep -c '^module TRELLIS_FF' $(CELLS)/common_sim.vh) -eq 1
+	mv $@.tmp $@
+
+# Icarus 13 has no unpacked array parameters, which the block RAM model uses
+$(LIBRARY)/dp16kd_model.sv: $(ROOT)/tb/top/dp16kd_model.sv dp16kd_ivl.py
+	mkdir -p $(LIBRARY)
+	python3 dp16kd_ivl.py $< $@
+
+# Speed is measured from the progress lines, which carry the wall clock.
+netlist: $(NETLIST) $(CELL_MODELS)
+	@$(MAKE) --no-print-directory WALL=$(NET_WALL) netlist-run NAME=netlist NET_FILE=$(NETLIST)
+
+netlist-run:
+	@start=$$(date +%s); \
+	($(call run,$(NAME),$(NET_FILE) $(CELL_MODELS) $(MODELS),$(NET_FLAGS),$(NET_ARGS))); status=$$?; \
+	echo "wall time $$(( $$(date +%s) - start )) s, compile $$(stat -c %Y $(BUILD)/$(NAME)/sim.vvp 2>/dev/null | \
+	  awk -v s=$$start '{ print $$1 - s }') s"; exit $$status
+
+# Bad input: a netlist copy whose irq_n driver is replaced by 1'bx must fail
+# on irq_n
+netlist-selftest: $(NETLIST) $(CELL_MODELS)
+	@mkdir -p $(BUILD)/netlist-bad
+	@sed -e 's/^    \.Z(irq_n)$$/    .Z()/' -e 's/^  wire irq_n;$$/  wire irq_n;\n  assign irq_n = 1'"'"'bx;/' \
+	  $(NETLIST) > $(BUILD)/netlist-bad/switch_top_sim.v
+	@test $$(grep -c "assign irq_n = 1'bx;" $(BUILD)/netlist-bad/switch_top_sim.v) -eq 1 \
+	  -a $$(grep -c '^    \.Z(irq_n)$$' $(BUILD)/netlist-bad/switch_top_sim.v) -eq 0 \
+	  || { echo "FAIL planted fault not applied"; echo "0 passed, 1 failed"; exit 1; }
+	@echo "--- netlist with irq_n tied to X, must fail"
+	@$(MAKE) --no-print-directory WALL=$(NET_WALL) NET_SPAN=16000 netlist-run NAME=netlist-bad \
+	  NET_FILE=$(BUILD)/netlist-bad/switch_top_sim.v; bad=$$?; \
+	grep -q 'FAIL .*irq_n known after reset' $(BUILD)/netlist-bad/run.log; seen=$$?; \
+	passed=$$(( bad != 0 && seen == 0 )); echo "$$passed passed, $$(( 1 - passed )) failed"; [ $$passed -eq 1 ]

@@ -75,6 +75,7 @@ module tb_switch_top_ivl;
       if (bad_samples[index] == 0)
         $display("FAIL %t: %s unknown (txd %h tx_ctl %b txc %b miso %b mdio %b)", $realtime,
                  names[index], rgmii_txd, rgmii_tx_ctl, rgmii_txc, spi_miso, mdio);
+      $fflush();
       bad_samples[index] = bad_samples[index] + 1;
     end
   endtask
@@ -142,10 +143,15 @@ module tb_switch_top_ivl;
   // Sequence
   // ---------------------------------------------------------------------------
   logic [31:0] id;
+  integer      check_ns = int'(CHECK_SPAN);
 
   initial begin
     $timeformat(-9, 2, " ns", 0);
     for (int k = 0; k < SIGNALS; k++) bad_samples[k] = 0;
+
+    // The netlist run takes a shorter window
+    if ($value$plusargs("check_ns=%d", check_ns))
+      $display("check window set to %0d ns", check_ns);
 
     #(RESET_LOW) rst_n = 1'b1;
     #(SETTLE) checking = 1'b1;
@@ -154,7 +160,7 @@ module tb_switch_top_ivl;
     #(SPI_START) spi_read(16'h0000, id);
     $display("DEVICE_ID read 0x%h", id);
 
-    #(RESET_LOW + SETTLE + CHECK_SPAN - $realtime);
+    #(RESET_LOW + SETTLE + check_ns - $realtime);
     checking = 1'b0;
 
     for (int k = 0; k < SIGNALS; k++)
@@ -167,6 +173,14 @@ module tb_switch_top_ivl;
     if (failed != 0) $fatal(1, "four-state run failed");
     $finish;
   end
+
+  // Progress lines, to measure the speed of slow runs
+  initial
+    if ($test$plusargs("progress"))
+      forever begin
+        #1000.0 $display("progress %t", $realtime);
+        $fflush();
+      end
 
   initial begin
     #(SIM_LIMIT);

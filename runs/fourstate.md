@@ -103,3 +103,87 @@ have no reset value. The results are given in the following table.
   window covers idle ports only, and MDIO reads see the pull-up.
 - Outputs during reset and before PLL lock, and glitches shorter than 1 ns
   between two samples.
+
+## 6 Netlist run
+
+Because the RTL does not compile, the same testbench was run on the
+synthesized netlist, which is plain Verilog. The run is described in the
+following table.
+
+| Item | Value |
+|---|---|
+| Design | `build/netlist/switch_top_sim.v` as written by `flow/netlist_sim.tcl` from `build/synth/switch_top.json` (75,459 cells), checkout at commit de7eccf |
+| Command | `make -C tb/fourstate netlist` (`NET_SPAN=20000`, `NET_WALL=1020` by default) |
+| Cell models | `tb/top/dp16kd_model.sv`, `tb/fourstate/trellis_ff_ivl.sv`, `rtl/mac/sim/ecp5_io_models.sv`, `tb/sim/ehxplll_model.sv` (event-driven form), other cells from the Yosys `cells_sim.v` of the installation |
+| Simulator | Icarus Verilog 13.0, `iverilog -g2012 -DSYNTHESIS -DNO_INCLUDES` |
+| Check window | 3 us to 23 us (20 us) by default, and 3 us to 53 us with `NET_SPAN=50000`, the window of the RTL form |
+| Result | 13 passed, 0 failed in both windows (428 s and 756 s of wall time) |
+
+The `test` target still runs the RTL and fails as listed in section 1. The
+netlist run is a separate target and does not replace it.
+
+Three copies are generated in `build/fourstate/cells` at build time, and none
+is kept in the repository:
+
+- `cells_sim.v` of the installation without its empty DP16KD black box, since
+  Icarus reports a second declaration of a module as an error.
+- `common_sim.vh` without TRELLIS_FF. The library flop starts at its set or
+  reset value, as the device does after configuration, which would hide every
+  flop without a reset. `trellis_ff_ivl.sv` models the same modes with `Q`
+  starting at X.
+- `tb/top/dp16kd_model.sv` with its table of initial-value lines turned into a
+  function by `tb/fourstate/dp16kd_ivl.py`, because Icarus 13 does not support
+  unpacked array parameters.
+
+The block RAM and distributed RAM contents and the block RAM output latches
+still start at their configured values, as in the device.
+
+### 6.1 Speed
+
+The first attempt used the library TRELLIS_FF. Icarus spent more than 11 min
+in `PGenerate::elaborate_sig` (99% of the samples of `perf`) and was stopped,
+because the three generate blocks of that model are elaborated in time that
+grows with the square of the 34,560 instances. Without generate blocks the
+netlist compiles in about 1 min. The speed measured from the progress lines is
+given in the following table.
+
+| Step | Wall time |
+|---|---|
+| Compile (`iverilog`, 245 MB of `sim.vvp`) | 44 s to 63 s |
+| Load and 0 us to 2 us | about 60 s |
+| Each further microsecond, idle ports and SPI read | 9 s to 15 s |
+| Whole run, 23 us simulated | 428 s |
+| Whole run, 53 us simulated, one other run beside it | 756 s |
+
+In the first run the microsecond from 2 us to 3 us took 113 s. Two later runs
+took 10 s to 12 s for it, so the delay is taken to be load from other jobs on
+the machine and not the design.
+
+The run ended as follows:
+
+```
+11:47:06 check window opens at 3000.00 ns
+11:49:42 DEVICE_ID read 0x4a455453
+11:50:31 13 passed, 0 failed
+13 passed, 0 failed
+wall time 428 s, compile 63 s
+```
+
+### 6.2 Self-check
+
+`make -C tb/fourstate netlist-selftest` runs a copy of the netlist in which the
+LUT that drives `irq_n` is disconnected and `irq_n` is assigned `1'bx`, with a
+16 us window. The results are given in the following table.
+
+| Design | Result | Expected |
+|---|---|---|
+| netlist | 13 passed, 0 failed | pass |
+| netlist, `irq_n` tied to X | 12 passed, 1 failed (`irq_n` unknown in 52,000 of 52,000 samples) | fail |
+| selftest target | 1 passed, 0 failed | pass |
+
+### 6.3 Not checked
+
+- The RTL itself, and any X that synthesis removed or introduced. The netlist
+  is taken before nextpnr, so packing and routing are not covered.
+- The RAM contents at start-up, which keep their configured values.
+- Every limit of section 5 also applies here.

@@ -73,7 +73,8 @@ README except where a line says otherwise.
 | Planted faults | caught | 3 of 3 (one constraint, two RTL lines; `flow/faults.tsv`) |
 | Bitstream | packs | `ecppack` in CI |
 | CI | passes | `.ci/run` on a clean clone: 12 checks, about 30 minutes |
-| Four-state run of the top level | **missed** | Icarus 13 cannot compile the RTL (`runs/fourstate.md`) |
+| Four-state run, synthesized netlist | pass | Icarus 13, every output known for 50 us after reset, DEVICE_ID read at 12.5 MHz (`runs/fourstate.md`) |
+| Four-state run, RTL | **missed** | Icarus 13 cannot compile the RTL (`runs/fourstate.md`) |
 | Netlist smoke test | pass | `flood_edits` and `unicast_pairs` on the synthesized netlist against the reference model, 14 us/s (`runs/netlist-smoke.md`) |
 
 ## Known issues
@@ -109,11 +110,12 @@ README except where a line says otherwise.
 - The flow table and rule RAMs have no initial value in simulation, so a
   four-state run would see unknowns on unwritten entries; the device starts
   with zeros.
-- The four-state Icarus run of the whole top level does not compile: Icarus
-  13 cannot parse named struct assignment patterns and crashes on several
-  packed-array indexings in the RTL (`runs/fourstate.md`). Only the MAC unit
-  has a four-state run. Review row F6 (unknown table contents in simulation)
-  therefore stays untested.
+- The four-state Icarus run of the RTL of the whole top level does not
+  compile: Icarus 13 cannot parse named struct assignment patterns and
+  crashes on several packed-array indexings (`runs/fourstate.md`). The
+  four-state run passes on the synthesized netlist instead, where RAM
+  contents start at their configured values, so review row F6 (unknown table
+  contents in simulation) stays untested.
 - Line coverage counts statements and branches only (Verilator), not
   continuous assignments; `unicast_pairs` alone reaches 91.5 %.
 - The netlist smoke test uses a block RAM model of the project's own, because

@@ -98,8 +98,9 @@ release:
 	$(MAKE) sim-long
 	$(MAKE) coverage
 	$(MAKE) netlist-smoke
-	$(MAKE) fourstate
+	$(MAKE) -C tb/fourstate netlist
 	$(MAKE) model
+	$(MAKE) fourstate
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: unit-util release test lint unit model-test sim-short sim-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist-smoke clean
+.PHONY: ooc-cell-core unit-util release test lint unit model-test sim-short sim-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist-smoke clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -71,6 +71,8 @@ pnr: synth
 	python3 flow/check_crossings.py $(PNR_DIR)/nextpnr.log | tee $(PNR_DIR)/crossings.txt
 	python3 flow/check_hold.py $(PNR_DIR)/nextpnr.log $(PNR_DIR)/routed.sdf | tee $(PNR_DIR)/hold.txt
 	python3 flow/check_rx_delay.py $(PNR_DIR)/$(TOP).config | tee $(PNR_DIR)/rx_delay.txt
+	python3 flow/setup_paths.py --sdf $(PNR_DIR)/routed.sdf --log $(PNR_DIR)/nextpnr.log --json $(PNR_DIR)/routed.json \
+	  --clock core_clk --top 15 --detail 3 > $(PNR_DIR)/paths.txt
 
 # Pack check for CI: the bitstream must build; timing is reported, not required.
 pnr-ci: synth
@@ -89,6 +91,10 @@ pnr-seeds: synth
 
 pnr-seed-%:
 	-$(MAKE) pnr SEED=$*
+
+# Cell writer and cell manager alone, three seeds, at a third above core_clk
+ooc-cell-core:
+	flow/ooc.sh cell_core_ooc $(BUILD)/ooc/cell_core 125 "1 2 3" flow/ooc/cell_core_ooc.sv
 
 pack:
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit

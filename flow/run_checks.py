@@ -38,6 +38,7 @@ CHECKS = [
     ("model-compat",  [["python3", "flow/check_model_compat.py", "--work", BUILD + "/model-compat", "-j", "4"],
                        ["python3", "flow/check_model_compat.py", "--self-test", "--sample", "3",
                         "--work", BUILD + "/model-compat-selftest", "-j", "4"]]),
+    ("setup-paths-self-test", [["python3", "flow/setup_paths.py", "--selftest"]]),
     ("regmap",        [["python3", "flow/check_regmap.py", "--work", BUILD + "/regmap"],
                        ["python3", "flow/check_regmap.py", "--self-test", "--work", BUILD + "/regmap"]]),
 ]

@@ -644,9 +644,16 @@ module cell_manager
   end
 
   // cells lost: last release of a bad frame, or a chain with no list left
+  // A release loss is reported a cycle after S2, to keep the frame-table
+  // check apart from the append queue.
+  logic                s3_lost;
+  logic [NCELLS_W-1:0] s3_lost_n;
+
   always_ff @(posedge clk) begin
-    ev_cells_lost   <= !rst && (s2_lost || (append_go && append_lost));
-    ev_cells_lost_n <= s2_lost ? s2_op.ncells : append_head.ncells;
+    s3_lost         <= !rst && s2_lost;
+    s3_lost_n       <= s2_op.ncells;
+    ev_cells_lost   <= !rst && (s3_lost || (append_go && append_lost));
+    ev_cells_lost_n <= s3_lost ? s3_lost_n : append_head.ncells;
   end
 
 endmodule

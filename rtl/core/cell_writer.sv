@@ -183,18 +183,21 @@ module cell_writer
 
   assign alloc_ready = !rst && hold_count != 2'd2;
   assign hold_push   = alloc_valid && alloc_ready;
-  assign dry         = dry_count == 5'(ALLOC_WAIT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_count <= '0;
       dry_count  <= '0;
+      dry        <= 1'b0;
     end else begin
       hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop);
-      if (hold_push || hold_count != 2'd0)
+      if (hold_push || hold_count != 2'd0) begin
         dry_count <= '0;
-      else if (!dry)
+        dry       <= 1'b0;
+      end else if (!dry) begin
         dry_count <= dry_count + 5'd1;
+        dry       <= dry_count == 5'(ALLOC_WAIT - 1);
+      end
     end
     case ({hold_push, hold_pop})
       2'b10: hold_cell[hold_count[0]] <= alloc_cell;
@@ -227,7 +230,7 @@ module cell_writer
   logic [P-1:0]         slot_release;
 
   // head entry view
-  logic [P-1:0] have, marker, sof, eof, need_slot, need_cell, discard, request, cell_ok;
+  logic [P-1:0] have, marker, sof, eof, need_slot, need_cell, discard, request;
   logic [4:0]   beat_bytes [P];
 
   for (genvar p = 0; p < P; p++) begin : g_view
@@ -243,7 +246,6 @@ module cell_writer
     assign need_cell[p] = !marker[p] && (sof[p] || beat_no[p] == 2'd0);
     assign request[p]   = have[p] && !discard[p]
                           && (!need_slot[p] || !slot_busy[p][slot_wr[p]]);
-    assign cell_ok[p]   = !need_cell[p] || hold_count != 2'd0 || dry;
   end
 
   // round robin: lowest request after the last pick, else lowest request
@@ -255,9 +257,14 @@ module cell_writer
                                      : requests[k] && (requests & ((P'(1) << k) - P'(1))) == '0;
   endfunction
 
-  function automatic logic [P-1:0] upper_mask(logic [P-1:0] one_hot);
+  // ports after the one that first_request picks, worked out beside the pick
+  // rather than from it
+  function automatic logic [P-1:0] next_upper(logic [P-1:0] requests, logic [P-1:0] after_last);
+    logic [P-1:0] upper;
+    upper = requests & after_last;
     for (int k = 0; k < P; k++)
-      upper_mask[k] = (one_hot & ((P'(1) << k) - P'(1))) != '0;
+      next_upper[k] = upper != '0 ? (upper & ((P'(1) << k) - P'(1))) != '0
+                                  : (requests & ((P'(1) << k) - P'(1))) != '0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -268,33 +275,42 @@ module cell_writer
   // therefore sits out the two cycles after its pick, since its state is not
   // yet current. Whether a cell is at hand is checked at the grant: a port
   // picked without one loses its turn.
+  //
+  // A picked port is neither granted nor discarding in the cycles around its
+  // pick, so its head entry and beat count hold still until the grant. Its
+  // need for a cell is therefore registered at the pick, which keeps the entry
+  // decode out of the holding-pair update (assertion pick_need_current).
   logic [P-1:0] request_q;
   logic [P-1:0] pick;
   logic [P-1:0] pick_q;
+  logic         pick_need;
   logic [P-1:0] grant;
   logic [P-1:0] rr_upper;       // ports after the last pick
 
+  // Both the last pick and the one being made are left out of the registered
+  // requests, so the pick needs no mask of its own.
   always_ff @(posedge clk)
     if (rst)
       request_q <= '0;
     else
-      request_q <= request & ~pick_q;
+      request_q <= request & ~pick_q & ~pick;
 
-  assign pick = first_request(request_q & ~pick_q, rr_upper);
+  assign pick = first_request(request_q, rr_upper);
 
   always_ff @(posedge clk)
     if (rst) begin
-      pick_q   <= '0;
-      rr_upper <= '0;
+      pick_q    <= '0;
+      pick_need <= 1'b0;
+      rr_upper  <= '0;
     end else begin
-      pick_q <= pick;
-      if (pick != '0)
-        rr_upper <= upper_mask(pick);
+      pick_q    <= pick;
+      pick_need <= |(pick & need_cell);
+      if (request_q != '0)
+        rr_upper <= next_upper(request_q, rr_upper);
     end
 
-  assign grant = pick_q & cell_ok;
-
-  assign hold_pop = |(grant & need_cell) && hold_count != 2'd0;
+  assign grant    = (!pick_need || hold_count != 2'd0 || dry) ? pick_q : '0;
+  assign hold_pop = pick_need && hold_count != 2'd0;
 
   for (genvar p = 0; p < P; p++) begin : g_pop
     assign entry_pop[p] = grant[p] || discard[p];
@@ -303,8 +319,10 @@ module cell_writer
   // ---------------------------------------------------------------------------
   // Grant decision, registered for the write stage
   // ---------------------------------------------------------------------------
-  // Every port works out its own operation in parallel, and the registered
-  // pick selects one of them, so only a one-hot select follows the arithmetic.
+  // Every port works out its own operation in parallel, one cycle ahead, and
+  // the registered pick selects one of them. A picked port's inputs hold
+  // still until its grant (assertion decision_current), so only the holding
+  // pair, which other grants and the allocator move, is applied at the grant.
   typedef struct packed {
     logic                 valid;
     logic [PORT_W-1:0]    port;
@@ -313,7 +331,7 @@ module cell_writer
     logic [BEAT_ADDR_W-1:0] addr;
     logic                 link;         // link[prev] = use_cell
     logic [CELL_W-1:0]    prev;
-    logic [CELL_W-1:0]    use_cell;     
+    logic [CELL_W-1:0]    use_cell;
     logic [SLOT_W-1:0]    slot;
     logic [1:0]           hdr_beat;
     logic                 hdr_write;
@@ -325,74 +343,112 @@ module cell_writer
     logic [LEN_W-1:0]     length;
   } grant_op_t;
 
-  grant_op_t        cand [P];
+  // decision of one port before the holding pair is known
+  typedef struct packed {
+    grant_op_t            op;           // as if a cell were at hand
+    logic                 new_cell;
+    logic                 first;        // the new cell starts the chain
+    logic                 marker;
+    logic                 eof;
+    logic [NCELLS_W-1:0]  kept_ncells;  // frame end without a cell
+    logic [LEN_W-1:0]     kept_length;
+    logic [CELL_W-1:0]    kept_head;
+  } decision_t;
+
+  decision_t        decide   [P];
+  decision_t        decide_q [P];
+  decision_t        chosen_decision;
   grant_op_t        op;
   grant_op_t        op_q;
+  logic             no_cell;
 
   for (genvar p = 0; p < P; p++) begin : g_cand
-    logic                 new_cell;
     logic                 slot_sel;
-    logic [CELL_W-1:0]    use_cell;
     logic [NCELLS_W-1:0]  cells_now;
     logic [LEN_W-1:0]     length_now;
     logic [1:0]           beat_now;
     logic                 in_header;
 
-    assign new_cell   = need_cell[p];
     assign slot_sel   = active[p] ? cur_slot[p] : slot_wr[p];
-    assign use_cell   = new_cell ? hold_cell[0] : cur_cell[p];
     assign cells_now  = active[p] ? ncells[p] : '0;
     assign length_now = active[p] ? length[p] : '0;
     assign beat_now   = active[p] ? beat_no[p] : '0;
     assign in_header  = !active[p] || !hdr_done[p];
 
     always_comb begin
-      cand[p]          = '0;
-      cand[p].valid    = 1'b1;
-      cand[p].port     = PORT_W'(p);
-      cand[p].entry    = entry_head[p];
-      cand[p].slot     = {PORT_W'(p), slot_sel};
-      cand[p].prev     = cur_cell[p];
-      cand[p].use_cell = use_cell;
-      cand[p].addr     = {use_cell, beat_now};
-      cand[p].hdr_beat = beat_now;
-      cand[p].head     = (active[p] || !new_cell) ? head[p] : use_cell;
+      decide[p]             = '0;
+      decide[p].new_cell    = need_cell[p];
+      decide[p].first       = need_cell[p] && !active[p];
+      decide[p].marker      = marker[p];
+      decide[p].eof         = eof[p];
+      decide[p].kept_ncells = cells_now;
+      decide[p].kept_length = length_now;
+      decide[p].kept_head   = active[p] ? head[p] : '0;
+
+      decide[p].op.valid    = 1'b1;
+      decide[p].op.port     = PORT_W'(p);
+      decide[p].op.entry    = entry_head[p];
+      decide[p].op.slot     = {PORT_W'(p), slot_sel};
+      decide[p].op.prev     = cur_cell[p];
+      decide[p].op.use_cell = cur_cell[p];
+      decide[p].op.addr     = {cur_cell[p], beat_now};
+      decide[p].op.hdr_beat = beat_now;
+      decide[p].op.head     = head[p];
 
       if (marker[p]) begin
-        cand[p].finish   = 1'b1;
-        cand[p].reason   = END_ABORT;
-        cand[p].ncells   = cells_now;
-        cand[p].length   = length_now;
-        cand[p].use_cell = cur_cell[p];
+        decide[p].op.finish = 1'b1;
+        decide[p].op.reason = END_ABORT;
+        decide[p].op.ncells = cells_now;
+        decide[p].op.length = length_now;
         if (!active[p]) begin
-          cand[p].head     = '0;
-          cand[p].use_cell = '0;
+          decide[p].op.head     = '0;
+          decide[p].op.use_cell = '0;
         end
-      end else if (new_cell && hold_count == 2'd0) begin
-        cand[p].finish   = 1'b1;
-        cand[p].reason   = END_NO_CELL;
-        cand[p].ncells   = cells_now;
-        cand[p].length   = length_now;
-        cand[p].use_cell = cur_cell[p];
-        cand[p].head     = active[p] ? head[p] : '0;
       end else begin
-        cand[p].write       = 1'b1;
-        cand[p].link        = new_cell && active[p];
-        cand[p].ncells      = cells_now + NCELLS_W'(new_cell);
-        cand[p].length      = length_now + LEN_W'(beat_bytes[p]);
-        cand[p].hdr_write   = in_header;
-        cand[p].set_request = in_header && (beat_now == 2'd2 || (eof[p] && beat_now != 2'd3));
-        cand[p].finish      = eof[p];
-        cand[p].reason      = END_GOOD;
+        decide[p].op.write       = 1'b1;
+        decide[p].op.link        = need_cell[p] && active[p];
+        decide[p].op.ncells      = cells_now + NCELLS_W'(need_cell[p]);
+        decide[p].op.length      = length_now + LEN_W'(beat_bytes[p]);
+        decide[p].op.hdr_write   = in_header;
+        decide[p].op.set_request = in_header && (beat_now == 2'd2 || (eof[p] && beat_now != 2'd3));
+        decide[p].op.finish      = eof[p];
+        decide[p].op.reason      = END_GOOD;
       end
     end
+
+    always_ff @(posedge clk)
+      decide_q[p] <= decide[p];
   end
 
   always_comb begin
-    op = '0;
+    chosen_decision = '0;
     for (int p = 0; p < P; p++)
       if (pick_q[p])
-        op = op | cand[p];
+        chosen_decision = chosen_decision | decide_q[p];
+  end
+
+  // the holding pair, applied to the chosen decision
+  assign no_cell = pick_need && hold_count == 2'd0;
+
+  always_comb begin
+    op = chosen_decision.op;
+    if (pick_need)
+      op.addr = {hold_cell[0], chosen_decision.op.hdr_beat};
+    if (no_cell) begin
+      op.write       = 1'b0;
+      op.link        = 1'b0;
+      op.hdr_write   = 1'b0;
+      op.set_request = 1'b0;
+      op.finish      = 1'b1;
+      op.reason      = END_NO_CELL;
+      op.ncells      = chosen_decision.kept_ncells;
+      op.length      = chosen_decision.kept_length;
+      op.head        = chosen_decision.kept_head;
+    end else if (pick_need) begin
+      op.use_cell = hold_cell[0];
+      if (chosen_decision.first)
+        op.head = hold_cell[0];
+    end
     op.valid = grant != '0;
   end
 
@@ -423,8 +479,8 @@ module cell_writer
             slot_wr[p]  <= !slot_wr[p];
             cur_slot[p] <= slot_wr[p];
           end
-          active[p]   <= cand[p].write && !eof[p];
-          dropping[p] <= cand[p].reason == END_NO_CELL && cand[p].finish && !eof[p] && !marker[p];
+          active[p]   <= op.write && !chosen_decision.eof;
+          dropping[p] <= no_cell && !chosen_decision.eof;
         end
 
         // slot ring
@@ -443,12 +499,12 @@ module cell_writer
       if (grant[p]) begin
         beat_no[p]  <= active[p] ? beat_no[p] + 2'd1 : 2'd1;
         hdr_done[p] <= active[p] && (hdr_done[p] || beat_no[p] == 2'd2);
-        ncells[p]   <= cand[p].ncells;
-        length[p]   <= cand[p].length;
-        if (cand[p].write && need_cell[p])
-          cur_cell[p] <= cand[p].use_cell;
+        ncells[p]   <= op.ncells;
+        length[p]   <= op.length;
+        if (op.write && pick_need)
+          cur_cell[p] <= op.use_cell;
         if (!active[p])
-          head[p] <= cand[p].head;
+          head[p] <= op.head;
       end
   end
 
@@ -473,19 +529,32 @@ module cell_writer
   end
 
   // header copies, one memory per beat and reader
+  // The copies are written a cycle after the payload beat, from its data
+  // register, to keep the entry select out of the memory inputs. A header is
+  // read for its request two cycles after its last write at the earliest
+  // (assertion header_written).
   logic [127:0] hdr_req    [3];
   logic [127:0] hdr_commit [3];
   logic [SLOT_W-1:0] load_slot, sel_slot;
   logic [SLOT_W-1:0] commit_slot;
+  logic              hdr_wr;
+  logic [1:0]        hdr_wr_beat;
+  logic [SLOT_W-1:0] hdr_wr_slot;
+
+  always_ff @(posedge clk) begin
+    hdr_wr      <= !rst && op_q.valid && op_q.hdr_write;
+    hdr_wr_beat <= op_q.hdr_beat;
+    hdr_wr_slot <= op_q.slot;
+  end
 
   for (genvar b = 0; b < 3; b++) begin : g_hdr
     logic [127:0] copy_req    [SLOTS];
     logic [127:0] copy_commit [SLOTS];
 
     always_ff @(posedge clk)
-      if (op_q.valid && op_q.hdr_write && op_q.hdr_beat == b[1:0]) begin
-        copy_req[op_q.slot]    <= beat_data;
-        copy_commit[op_q.slot] <= beat_data;
+      if (hdr_wr && hdr_wr_beat == b[1:0]) begin
+        copy_req[hdr_wr_slot]    <= pw_data;
+        copy_commit[hdr_wr_slot] <= pw_data;
       end
 
     assign hdr_req[b]    = copy_req[sel_slot];
@@ -509,7 +578,8 @@ module cell_writer
                                 ncells: op_q.ncells, length: op_q.length};
 
   // end order queue
-  logic [SLOT_W-1:0] end_queue [SLOTS];
+  // kept in registers: as a memory, synthesis folds head_slot into its read
+  logic [SLOTS-1:0][SLOT_W-1:0] end_queue;
   logic [SLOT_W-1:0] end_wr, end_rd;
   logic [SLOT_W:0]   end_count;
   logic              end_pop;
@@ -531,16 +601,29 @@ module cell_writer
   end
 
   // The front slot is read a cycle ahead into a register, with the entry
-  // being written passed around the queue RAM.
-  logic [SLOT_W-1:0] end_rd_next;
+  // being written passed around the queue RAM. The front and the entry after
+  // it are both read from registered addresses, and the pop only selects
+  // between them, so the pop decision stays out of the RAM address.
+  logic [SLOT_W-1:0] end_rd_plus;
+  logic [SLOT_W-1:0] end_front, end_second;
+  logic              end_bypass;
   logic [SLOT_W-1:0] head_slot;
-  assign end_rd_next = end_rd + SLOT_W'(end_pop);
 
   always_ff @(posedge clk)
-    if (op_q.valid && op_q.finish && end_wr == end_rd_next)
+    if (rst)
+      end_rd_plus <= SLOT_W'(1);
+    else if (end_pop)
+      end_rd_plus <= end_rd_plus + 1'b1;
+
+  assign end_front  = end_queue[end_rd];
+  assign end_second = end_queue[end_rd_plus];
+  assign end_bypass = op_q.valid && op_q.finish && (end_pop ? end_wr == end_rd_plus : end_wr == end_rd);
+
+  always_ff @(posedge clk)
+    if (end_bypass)
       head_slot <= op_q.slot;
     else
-      head_slot <= end_queue[end_rd_next];
+      head_slot <= end_pop ? end_second : end_front;
 
   // ===========================================================================
   // Classifier requests and responses
@@ -572,14 +655,25 @@ module cell_writer
   logic              sel_valid, sel_move;
   logic [PORT_W-1:0] sel_port;
 
-  assign sel_move = sel_valid && (!cls_req_valid || cls_req_ready);
-  assign req_load = req_any && (!sel_valid || sel_move);
+  // A slot is taken only when it is picked, so the flag updates need no
+  // test of whether any request is pending.
+  logic load_room;
+  assign sel_move  = sel_valid && (!cls_req_valid || cls_req_ready);
+  assign load_room = !sel_valid || sel_move;
+  assign req_load  = req_any && load_room;
+
+  // port from the pick alone, slot of each port worked out beside it
+  logic [P-1:0] older_first;
+
+  for (genvar p = 0; p < P; p++) begin : g_req_slot
+    assign older_first[p] = req_pending[{PORT_W'(p), slot_rd[p]}] ? slot_rd[p] : !slot_rd[p];
+  end
 
   always_comb begin
     load_slot = '0;
-    for (int s = 0; s < SLOTS; s++)
-      if (req_take[s])
-        load_slot = SLOT_W'(s);
+    for (int p = 0; p < P; p++)
+      if (req_pick[p])
+        load_slot = load_slot | {PORT_W'(p), older_first[p]};
   end
 
   always_ff @(posedge clk) begin
@@ -589,7 +683,7 @@ module cell_writer
     end else begin
       if (req_load) begin
         sel_valid <= 1'b1;
-        req_upper <= upper_mask(req_pick);
+        req_upper <= next_upper(req_cand, req_upper);
       end else if (sel_move)
         sel_valid <= 1'b0;
     end
@@ -654,9 +748,9 @@ module cell_writer
       for (int s = 0; s < SLOTS; s++) begin
         if (op_q.valid && op_q.set_request && op_q.slot == SLOT_W'(s))
           req_pending[s] <= 1'b1;
-        else if (req_load && req_take[s])
+        else if (load_room && req_take[s])
           req_pending[s] <= 1'b0;
-        if (req_load && req_take[s])
+        if (load_room && req_take[s])
           req_out[s] <= 1'b1;
         else if (rsp_valid_q && rsp_slot == SLOT_W'(s))
           req_out[s] <= 1'b0;
@@ -691,6 +785,24 @@ module cell_writer
   end
 
 `ifndef SYNTHESIS
+  pick_need_current: assert property (@(posedge clk) disable iff (rst)
+    pick_need == |(pick_q & need_cell))
+    else $error("cell_writer: the picked port's need for a cell changed after its pick");
+
+  for (genvar p = 0; p < P; p++) begin : g_decision_check
+    decision_current: assert property (@(posedge clk) disable iff (rst)
+      pick_q[p] |-> decide_q[p] == decide[p])
+      else $error("cell_writer: port %0d changed between its pick and its grant", p);
+  end
+
+  dry_flag: assert property (@(posedge clk) disable iff (rst)
+    dry == (dry_count == 5'(ALLOC_WAIT)))
+    else $error("cell_writer: dry flag out of step with its count");
+
+  header_written: assert property (@(posedge clk) disable iff (rst)
+    !(sel_move && hdr_wr && hdr_wr_slot == sel_slot) && !(commit_load && hdr_wr && hdr_wr_slot == commit_slot))
+    else $error("cell_writer: a header copy is read while it is still being written");
+
   result_written: assert property (@(posedge clk) disable iff (rst)
     !(commit_load && mem_write && mem_slot == commit_slot))
     else $error("cell_writer: commit reads a classifier result that is still being written");

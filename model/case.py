@@ -204,16 +204,49 @@ def expand_step(step, state):
 
 
 def table_step(arg):
-    """One flow entry or one rule written through the table registers in mid-traffic."""
-    if not isinstance(arg, dict) or len(arg) != 1 or next(iter(arg)) not in ("flow", "rule"):
-        raise CaseError(f"a table step holds one flow or one rule: {arg}")
+    """One flow entry or one rule written through the table registers in mid-traffic, or one entry read."""
+    if isinstance(arg, dict) and len(arg) == 2 and "words" in arg:
+        kind = next(key for key in arg if key != "words")
+        if kind not in ("flow", "rule"):
+            raise CaseError(f"words goes with a flow or a rule: {arg}")
+        given = set(arg[kind]) - ({"way"} if kind == "flow" else {"group", "port"})
+        return dict(table_step({kind: arg[kind]}), words=data_words(arg["words"], kind), given=sorted(given))
+    if not isinstance(arg, dict) or len(arg) != 1 or next(iter(arg)) not in ("flow", "rule", "read"):
+        raise CaseError(f"a table step holds one flow, one rule or one read: {arg}")
     kind, entry = next(iter(arg.items()))
+    if kind == "read":
+        return {"op": "table", "read": table_read(entry)}
     if kind == "flow":
         return {"op": "table", "flow": flow_entry(entry)}
-    if "ports" in entry or "port" not in entry:
-        raise CaseError(f"a table step writes the rule of one port: {entry}")
-    return {"op": "table", "rule": {"group": to_int(entry.get("group", 0)), "port": to_int(entry["port"]),
-                                    "fields": rule_entry(entry)}}
+    return {"op": "table", "rule": rule_target(entry, fields=rule_entry(entry))}
+
+
+def rule_target(entry, **extra):
+    if not isinstance(entry, dict) or "ports" in entry or "port" not in entry:
+        raise CaseError(f"a table step names the rule of one port: {entry}")
+    return dict({"group": to_int(entry.get("group", 0)), "port": to_int(entry["port"])}, **extra)
+
+
+def data_words(words, kind):
+    """TBL_DATA words written ahead of the command; the others keep what earlier accesses left."""
+    used = (0, 1, 2, 5, 6, 7) if kind == "flow" else (0, 1, 2, 3, 4)
+    if not isinstance(words, list) or any(word not in used for word in words) or len(set(words)) != len(words):
+        raise CaseError(f"words of a {kind} are TBL_DATA{', TBL_DATA'.join(map(str, used))}, each once: {words}")
+    return sorted(words)
+
+
+def table_read(entry):
+    """Flow entry by VID, DMAC and optional way, or rule by group and port."""
+    if not isinstance(entry, dict) or len(entry) != 1 or next(iter(entry)) not in ("flow", "rule"):
+        raise CaseError(f"a table read names one flow or one rule: {entry}")
+    kind, target = next(iter(entry.items()))
+    if kind == "rule":
+        if set(target) - {"group", "port"}:
+            raise CaseError(f"a rule read names a group and a port: {target}")
+        return {"rule": rule_target(target)}
+    if not isinstance(target, dict) or "dmac" not in target or set(target) - {"vid", "dmac", "way"}:
+        raise CaseError(f"a flow read names a VID, a DMAC and optionally a way: {target}")
+    return {"flow": {"vid": to_int(target.get("vid", 1)), "dmac": mac_int(target["dmac"]), "way": target.get("way")}}
 
 
 def access_steps(raw, state):

@@ -5,11 +5,11 @@
 from model.case import NUM_PORTS, CaseError
 from model.edit import edit, rule_fields, label_refused
 from model.packet import (parse, pad60, crc32_fcs, ETHERTYPE_MAC_CONTROL, PAUSE_DMAC)
-from model.tables import (rule_encode, rule_words, flow_encode, flow_set, table_write, port_reg,
-                          port_counter, global_counter, port_cfg_value, PORT_COUNTERS, GLOBAL_COUNTERS,
+from model.tables import (rule_encode, rule_decode, rule_words, flow_encode, flow_decode, flow_set, table_write,
+                          port_reg, port_counter, global_counter, port_cfg_value, PORT_COUNTERS, GLOBAL_COUNTERS,
                           TABLE_FLOW, TABLE_RULE, FLOW_WAYS, PORT_RESET, INJECT_TARGETS, CONTROL, STATUS,
-                          PORT_ENABLE, LINK_STATUS, CORE_STATUS, FREE_COUNT, ERR_INJECT, TBL_CMD, STACK_WORD,
-                          MAX_LABELS)
+                          PORT_ENABLE, LINK_STATUS, CORE_STATUS, FREE_COUNT, ERR_INJECT, TBL_ADDR, TBL_CMD, TBL_DATA,
+                          TBL_READ, TBL_BUSY, RULE_W, STACK_WORD, MAX_LABELS)
 
 # -----------------------------------------------------------------------------
 # Timing bounds, ns
@@ -97,6 +97,7 @@ class Model:
         self.inject_pending = False
         self.injected = False
         self.tables_lost = False
+        self.clear_table_data()
         self.pos = 0
         self.seg = 0
         self.snapshots = 0
@@ -117,6 +118,11 @@ class Model:
     def cfg(self, addr, data):
         self.emit(f"cfg 0x{addr:04X} 0x{data:08X}")
         self.advance(SPI_LO, SPI_HI)
+        if TBL_DATA <= addr < TBL_DATA + 32 and addr % 4 == 0:
+            self.table_data[(addr - TBL_DATA) // 4] = data
+
+    def clear_table_data(self):
+        self.table_data = [0] * 8
 
     def poll(self, addr, mask, value, timeout):
         self.emit(f"poll 0x{addr:04X} 0x{mask:08X} 0x{value:08X} {timeout}")
@@ -244,12 +250,16 @@ class Model:
     def table_steps(self):
         return [step for step in self.case["steps"] if step["op"] == "table"]
 
+    def table_step_entries(self, kind):
+        """Flows or rules that the table steps write or read."""
+        return [step.get(kind) or step.get("read", {}).get(kind) for step in self.table_steps()]
+
     def table_step_sets(self):
-        return {flow_set(step["flow"]["vid"], step["flow"]["dmac"]) for step in self.table_steps() if "flow" in step}
+        return {flow_set(flow["vid"], flow["dmac"]) for flow in self.table_step_entries("flow") if flow}
 
     def table_step_groups(self):
         groups = {step["flow"]["group"] for step in self.table_steps() if "flow" in step}
-        return groups | {step["rule"]["group"] for step in self.table_steps() if "rule" in step}
+        return groups | {rule["group"] for rule in self.table_step_entries("rule") if rule}
 
     def prologue(self):
         self.emit("reset")
@@ -509,29 +519,74 @@ class Model:
     # Table writes in mid-traffic
     # -------------------------------------------------------------------------
     def step_table(self, step):
+        if "read" in step:
+            self.table_read(step["read"])
+            return
         flows, rules = self.flows, self.rules
         if "flow" in step:
-            flow = dict(step["flow"])
-            flow["index"] = self.flow_index(flow)
-            flow["way"] = flow["index"] % FLOW_WAYS
-            # in place, so that a board reset writes every entry into the way it has now
-            flows = [flow if f["index"] == flow["index"] else f for f in self.flows]
-            if all(f["index"] != flow["index"] for f in self.flows):
-                flows.append(flow)
+            flow = step["flow"]
+            index = self.flow_index(dict(flow))
             words = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"], flow["stack"])
-            ops = table_write(TABLE_FLOW, flow["index"], words[:self.flow_words()])
+            ops = table_write(TABLE_FLOW, index, words)
+            chosen = step.get("words", range(self.flow_words()))
         else:
             rule = step["rule"]
-            rules = dict(self.rules)
-            rules[(rule["group"], rule["port"])] = rule["fields"]
-            ops = table_write(TABLE_RULE, rule["group"] * 8 + rule["port"], rule_words(rule_encode(rule["fields"])))
+            index = rule["group"] * 8 + rule["port"]
+            words = rule_words(rule_encode(rule["fields"]))
+            ops = table_write(TABLE_RULE, index, words)
+            chosen = step.get("words", range(len(words)))
+        ops = [op for k, op in enumerate(ops) if k >= len(words) or k in chosen]
 
         # the entry changes between the start of the command write and the end of the busy poll
         self.table_ops(ops[:-2])
         lo = self.t[0]
+        # The entry is what the data words hold at the command, so a word left out keeps what
+        # an earlier write or read put there.
+        if "flow" in step:
+            written = dict(flow_decode(self.table_data), index=index, way=index % FLOW_WAYS)
+            self.check_given(step, flow, written)
+            # in place, so that a board reset writes every entry into the way it has now
+            flows = [written if f["index"] == index else f for f in self.flows]
+            if all(f["index"] != index for f in self.flows):
+                flows.append(written)
+        else:
+            held = sum(word << (32 * k) for k, word in enumerate(self.table_data[:5])) & ((1 << RULE_W) - 1)
+            written = rule_decode(held)
+            self.check_given(step, rule["fields"], written)
+            rules = dict(self.rules)
+            rules[(rule["group"], rule["port"])] = written
         self.table_ops(ops[-2:])
         self.flows, self.rules = flows, rules
         self.table_log.append({"pos": self.pos, "lo": lo, "hi": self.t[1], "flows": flows, "rules": rules})
+
+    def check_given(self, step, wanted, written):
+        """Fields that a step with chosen words names must be what the data words hold."""
+        differ = []
+        for name in step.get("given", []):
+            if name == "labels":
+                differ += [] if wanted["stack"]["labels"] == written["stack"]["labels"] else [name]
+            elif name == "label_ttl":
+                differ += [] if wanted["stack"]["ttl"] == written["stack"]["ttl"] else [name]
+            elif wanted[name] != written[name]:
+                differ.append(name)
+        if differ:
+            raise CaseError(f"table step at {self.pos}: the data words hold other {', '.join(differ)} than it gives")
+
+    def table_read(self, target):
+        """TBL_CMD = 1 and its busy poll; the entry replaces all eight data words."""
+        if "rule" in target:
+            group, port = target["rule"]["group"], target["rule"]["port"]
+            table, index = TABLE_RULE, group * 8 + port
+            words = rule_words(rule_encode(self.rules.get((group, port), {}))) + [0] * 3
+        else:
+            table, index = TABLE_FLOW, self.flow_index(dict(target["flow"]))
+            flow = next((f for f in self.flows if f["index"] == index), None)
+            words = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"],
+                                flow["stack"]) if flow else [0] * 8
+        self.cfg(TBL_ADDR, (table << 28) | index)
+        self.cfg(TBL_CMD, TBL_READ)
+        self.poll(TBL_CMD, TBL_BUSY, 0, 100000)
+        self.table_data = list(words)
 
     def flow_index(self, flow):
         index_set = flow_set(flow["vid"], flow["dmac"])
@@ -583,6 +638,7 @@ class Model:
         self.advance(1000, 1000)
         self.accesses(step.get("during", []))
         self.cfg(CONTROL, 0)
+        self.clear_table_data()
         if step.get("release"):
             self.land_access("core_ready", step["release"])
         self.poll(STATUS, 1, 1, 2000000)
@@ -617,6 +673,7 @@ class Model:
             self.snapshot(f"e{self.epoch}.")
         self.emit("reset")
         self.advance(1000, 1000)
+        self.clear_table_data()
         if step.get("release"):
             self.land_access("reg_rst", step["release"])
         self.poll(STATUS, 1, 1, 2000000)

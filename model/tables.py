@@ -193,6 +193,7 @@ TBL_DATA    = 0x0310
 
 TABLE_FLOW  = 0
 TABLE_RULE  = 1
+TBL_READ    = 1
 TBL_WRITE   = 2
 TBL_BUSY    = 1 << 31
 

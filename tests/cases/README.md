@@ -86,7 +86,7 @@ The steps are given in the following table. `port` may be replaced by `ports` (a
 | `rd` | `{addr, label, expect}` | `rd`; expect is a value, `[lo, hi]`, `{mask, value}` or `{fields: [[lsb, width, lo, hi], ...]}` |
 | `write` | `{addr, value}` | `cfg`; registers with a step of their own, and those that change ports or tables, are refused |
 | `poll` | `{addr, mask, value, timeout}` | `poll` |
-| `table` | `{flow: <flow entry>}` or `{rule: {group, port, <rule_t field>: value}}` | the data words, TBL_ADDR, TBL_CMD = 2 and the busy poll of TBL_CMD, as in the configuration |
+| `table` | `{flow: <flow entry>}` or `{rule: {group, port, <rule_t field>: value}}`, either with an optional `words` list, or `{read: {flow: {vid, dmac, way}}}` or `{read: {rule: {group, port}}}` | the data words, TBL_ADDR, TBL_CMD = 2 and the busy poll of TBL_CMD, as in the configuration, or for a read TBL_ADDR, TBL_CMD = 1 and the busy poll |
 | `counters` | label prefix | `idle 20000`, then reads of every counter and state register (DROP_NON_IP only with the tag `mpls`) |
 | `core_reset` | `true` or `{mid_traffic, during, first, release}` | CONTROL writes, STATUS poll, port registers again |
 | `board_reset` | `true` or `{mid_traffic, first, release}` | `reset`, then the prologue again with the tables |
@@ -98,6 +98,16 @@ the entry of the same VID and DMAC, or the way given in `way`, or else the lowes
 set. A rule names one port, and the fields that it leaves out are zero. The sets and the rule groups
 that table steps name are written in full at the start, like those of the configuration. How the
 model treats the copies that meet a write is given in section 6.
+
+The model keeps the eight data words as the design does. Every access to them updates its copy, a
+read step replaces all eight with the entry read (a rule read leaves TBL_DATA5 to TBL_DATA7 at 0),
+and a core or board reset clears them. A write step with `words` writes only the listed data words
+of its entry (0, 1, 2, 5, 6 and 7 for a flow entry, 0 to 4 for a rule), and an empty list issues the
+command alone. The entry written is then whatever the data words hold at the command, so a flow
+written with `"words": [0, 1, 2]` takes the stack that an earlier write, `write` step or read left
+in TBL_DATA5 to TBL_DATA7. Every field that such a step names must match the data words, or the
+model refuses the case. A read step names a flow entry by its VID, DMAC and optional way, or a rule
+by its group and port, and the case checks the words with `rd` steps.
 
 A `core_reset` or `board_reset` without `mid_traffic` first waits for idle and reads every counter
 with the prefix `eN.` (N counts the resets). A mid-traffic reset makes every frame of the current
@@ -267,6 +277,8 @@ The cases are given in the following table.
 | label_host_write | short, mpls | a stack staged in TBL_DATA5 to TBL_DATA7 without a command, FEATURES, data words cleared by a core reset |
 | label_host_table_write | short, mpls, congested | flow entries and rules written in mid-traffic, each copy under the whole old or whole new entry and rule |
 | label_pause_loss_errors | short, mpls, congested | label copies under store errors, PAUSE of one port and link loss |
+| label_stack_unwritten | short, mpls | flow entries written through TBL_DATA0 to TBL_DATA2 alone take the stack left in TBL_DATA5 to TBL_DATA7 by a write, none after a rule read, the stack of the entry read after a flow-entry read |
+| label_table_readback | short, mpls | a flow entry with three labels and rules with every field set read back word for word, unused bits and words read 0 |
 | label_full_mixed | long, mpls | mixed lengths with labels on all ports at line rate, ARP copies counted in DROP_NON_IP |
 
 The label cases are written by their generators in `tests/cases/generators/`, one script a case, and

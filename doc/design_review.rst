@@ -237,10 +237,10 @@ U9    A release 2.0 configuration on the fallback image.  medium    The specific
       copies leave unlabelled and non-IP copies are not
       refused.
 U10   A stack left in the data words. TBL_DATA keeps its  medium    None in the device, whose data words keep     check_regmap (TBL_DATA5 to
-      words between commands, so a flow entry written               their values as in release 1.0. The           TBL_DATA7 keep what is written);
-      with DATA0 to DATA2 only, after a labelled entry              interface (section 4) requires DATA5 to       no case writes an entry without
-      was written or read, takes that entry's stack,                DATA7 with every flow entry, 0 for none.      them
-      and under a label rule its frames enter another
+      words between commands, so a flow entry written               their values as in release 1.0. The           TBL_DATA7 keep what is written),
+      with DATA0 to DATA2 only, after a labelled entry              interface (section 4) requires DATA5 to       label_stack_unwritten (the stack
+      was written or read, takes that entry's stack,                DATA7 with every flow entry, 0 for none.      of the last write or read is
+      and under a label rule its frames enter another                                                             pushed, zeros after a rule read)
       customer's label path.
 U11   A flow without its stack under a label rule. The    low       None in the device, which pushes a stack as   none, a rule for the host
       count is per rule and the stack per flow, so a                written. The specification (section 3.6)

@@ -196,7 +196,7 @@ DATA4  1:0    ``label_count``, rule bits 129:128
 DATA4  12     ``label_ttl_copy``, rule bit 140
 DATA4  13     ``label_multicast``, rule bit 141
 DATA4  14     ``label_refuse``, rule bit 142
-DATA4  15     reserved, rule bit 143, zero
+DATA4  15     reserved, rule bit 143, written 0, held and read back
 =====  =====  ============================================================
 
 3.2 Error injection
@@ -441,8 +441,10 @@ together with the label count of    the rule write pushes the old stack with the
 its rule                            change both, the host writes the rules of a new group and
                                     then the flow entry with the new stack and the new group,
                                     which reach a lookup together in one word.
-host table access and a lookup or   The host access takes the RAM port, and the lookup or the
-copy issue on the same RAM          copy waits one cycle.
+host table access and a lookup or   A host read of the flow table delays a lookup by one cycle,
+copy issue on the same RAM          and a host read or write of a rule delays the copy issue
+                                    of that side by one cycle. A flow write delays nothing, and
+                                    the lookup sees it as the first row of this table gives.
 rule write and a commit             Admission holds the commit for the cycle of the write.
 releases of one frame in            Each release takes the copy count from the newest pending
 consecutive cycles                  update of the same head (frame-table bypass), so the count

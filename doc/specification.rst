@@ -232,7 +232,7 @@ Field                Bits     Function
 ``label_multicast``  141      EtherType 0x8848 in front of the labels, else 0x8847
 ``label_refuse``     142      refuse at admission a copy that would get labels
                               but whose frame is neither IPv4 nor MPLS
-reserved             143      zero, ignored
+reserved             143      written 0, held and read back, no effect
 ===================  =======  ====================================================
 
 An all-zero rule forwards the frame unchanged, and a rule whose bits 143:140
@@ -253,8 +253,11 @@ The MAC addresses are replaced as their set bits say. The TTL edit is active
 when ``ttl_dec`` is set, the frame is IPv4 and its TTL is 2 or more. It writes
 TTL - 1 and updates the header checksum by equation 3 of RFC 1624,
 HC' = ~(~HC + ~m + m'), in 16-bit one's-complement arithmetic, where m is the
-word {TTL, protocol} and m' is {TTL - 1, protocol}. Admission has already dropped every copy whose TTL
-would reach 0, so the engine sees TTL 2 or more. Equation 3 gives the same
+word {TTL, protocol} and m' is {TTL - 1, protocol}. Admission drops every copy whose TTL
+would reach 0 under the rule it reads. A copy admitted under a rule without
+``ttl_dec`` and edited under one with it can reach the engine with a TTL of
+0 or 1, which the engine leaves unchanged with its checksum (interface
+document, section 8). Equation 3 gives the same
 checksum as a full recompute for every valid header, including the cases in
 which the sum passes through 0x0000 or 0xFFFF.
 
@@ -324,9 +327,10 @@ The label push has these limits, which the host must respect:
   reserved values 0 to 15 of RFC 3032 and a label TTL of 0 leave as written.
 - The count is set per rule and the stack per flow. A flow whose stack was
   written with fewer labels than its rule pushes sends the missing ones with
-  value 0 and TC 0, and an entry written without a stack also has a label
-  TTL of 0. Flows whose stacks differ in depth must use different rule
-  groups.
+  value 0 and TC 0, and an entry written with DATA5 to DATA7 at 0 also has
+  a label TTL of 0. An entry written without DATA5 to DATA7 takes the stack
+  that the data words still hold (interface document, section 4). Flows
+  whose stacks differ in depth must use different rule groups.
 - The flood path never pushes labels and is never refused by the label
   policy, so an unknown unicast, multicast or broadcast frame reaches a port
   in its flood mask without labels. A port whose traffic must be labelled

@@ -183,7 +183,10 @@ toggle handshake with held data. ``port_rst`` resets both ends of it.
 
 Each port has its own 32-to-128 assembler that reads its FIFO on every
 cycle in which it has room. A round robin over the ports with a complete
-beat gives the payload store write port one beat a cycle. The first beat of
+beat gives the payload store write port one beat a cycle. A port is picked
+from registered requests one cycle before its grant, and its operation is
+worked out in the cycle of the pick and registered, so that only the two
+cells held from the allocator are applied at the grant. The first beat of
 every cell takes a cell from ``alloc``; a port that needs a cell when none is
 offered ends the frame with ``END_NO_CELL`` and discards the rest of it. The
 link of the previous cell is written in the same cycle as the first beat of
@@ -360,7 +363,8 @@ from the cycle after its link write. The frame table holds tail, copy count
 and a bad mark per head cell under SECDED; a release on a head with an
 operation in flight takes the count from the newest pending write. The last
 release of a good frame appends its chain to the list with fewer free cells;
-the last release of a bad frame frees nothing and reports its cells as lost.
+the last release of a bad frame frees nothing and reports its cells as lost,
+one cycle after the frame-table check.
 A release that meets an uncorrectable frame-table word that no pending write
 covers reports the frame's cells lost at once and writes the word back with
 count 0, the bad mark and a given-up mark outside the code word, so later

@@ -808,9 +808,12 @@ module cell_writer
     else $error("cell_writer: commit reads a classifier result that is still being written");
 `endif
 
-  for (genvar p = 0; p < P; p++) begin : g_release
-    assign slot_release[p] = commit_load && commit_slot[SLOT_W-1:1] == PORT_W'(p);
-  end
+  // A slot is released in the cycle after its record is loaded. The commit
+  // handshake comes from admission, and the slot state of every port lies
+  // too far from it for the same cycle.
+  always_ff @(posedge clk)
+    for (int p = 0; p < P; p++)
+      slot_release[p] <= !rst && commit_load && commit_slot[SLOT_W-1:1] == PORT_W'(p);
 
   always_ff @(posedge clk) begin
     if (rst) begin

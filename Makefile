@@ -137,6 +137,8 @@ netlist-smoke: synth
 	  env IN=$(SYNTH_JSON) OUT=$(BUILD)/netlist/$(TOP)_sim.v yosys -q -l $(BUILD)/netlist/yosys.log -c flow/netlist_sim.tcl
 	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/flood_edits.json
 	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/unicast_pairs.json
+	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/label_push_matrix.json
+	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/label_netlist_matrix.json
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/ci

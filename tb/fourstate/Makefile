@@ -89,7 +89,8 @@ CELL_MODELS := $(LIBRARY)/dp16kd_model.sv trellis_ff_ivl.sv $(LIBRARY)/cells_sim
 NET_WALL    ?= 1020
 NET_SPAN    ?= 20000
 NET_FLAGS   := -DNO_INCLUDES -I $(LIBRARY) -I $(CELLS)
-NET_ARGS    := +check_ns=$(NET_SPAN) +progress
+NET_ARGS    = +check_ns=$(NET_SPAN) +progress $(NET_EXTRA)
+LABEL_WALL  ?= 5400
 
 # Written only when missing, as make netlist-smoke does it
 $(NETLIST): | $(SYNTH_JSON)
@@ -115,9 +116,18 @@ $(LIBRARY)/dp16kd_model.sv: $(ROOT)/tb/top/dp16kd_model.sv dp16kd_ivl.py
 	mkdir -p $(LIBRARY)
 	python3 dp16kd_ivl.py $< $@
 
-# Speed is measured from the progress lines, which carry the wall clock.
+# Speed is measured from the progress lines, which carry the wall clock. The
+# label run goes beside the idle one and has its own limit, because it waits
+# about 120 us for the ports and the tables before its frame.
 netlist: $(NETLIST) $(CELL_MODELS)
-	@$(MAKE) --no-print-directory WALL=$(NET_WALL) netlist-run NAME=netlist NET_FILE=$(NETLIST)
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory WALL=$(LABEL_WALL) netlist-run NAME=netlist-label NET_FILE=$(NETLIST) \
+	  NET_EXTRA=+frame=label > $(BUILD)/netlist-label.out 2>&1 & label=$$!; \
+	echo "--- netlist, idle"; \
+	$(MAKE) --no-print-directory WALL=$(NET_WALL) netlist-run NAME=netlist NET_FILE=$(NETLIST); idle=$$?; \
+	wait $$label; label=$$?; \
+	echo "--- netlist, label frame"; cat $(BUILD)/netlist-label.out; \
+	passed=$$(( (idle == 0) + (label == 0) )); echo "$$passed passed, $$(( 2 - passed )) failed"; [ $$passed -eq 2 ]
 
 netlist-run:
 	@start=$$(date +%s); \
@@ -147,7 +157,7 @@ netlist-selftest: $(NETLIST) $(CELL_MODELS)
 RTL_ROOT    ?= $(ROOT)
 RTL_BUILD   := $(ROOT)/build/fourstate_rtl
 ELAB        := $(RTL_BUILD)/switch_top_elab.v
-FRAMES      ?= none unicast broadcast
+FRAMES      ?= none unicast broadcast label
 TABLES      := table_even table_odd rule_ram
 
 # A memory that the written Verilog starts at a value the RTL does not give
@@ -187,8 +197,10 @@ $(ELAB): $(RTL_STAMP) $(ROOT)/flow/elab_rtl.tcl
 	mv $@.tmp $@
 
 # One run per entry of FRAMES: none leaves every port idle, unicast and
-# broadcast send one frame once the ports are up. Each run leaves the values
-# of every signal at the end of its window in snapshot.vcd.
+# broadcast send one frame once the ports are up, and label writes a flow
+# entry and two rules first and checks the bytes of both label copies. Each
+# run leaves the values of every signal at the end of its window in
+# snapshot.vcd.
 rtl: $(ELAB)
 	@$(MAKE) --no-print-directory rtl-run NAME=rtl ELAB_FILE=$(ELAB)
 
@@ -221,8 +233,9 @@ rtl-zero-tables: $(ZERO)
 # Self-check of the RTL run
 # -----------------------------------------------------------------------------
 # Bad inputs: a copy whose irq_n is tied to X must fail the idle run on irq_n,
-# and the initial-value check must refuse a copy in which the queue link RAMs,
-# which the RTL leaves unset, are cleared.
+# the initial-value check must refuse a copy in which the queue link RAMs,
+# which the RTL leaves unset, are cleared, and a label run that writes one
+# wrong label bit into the flow table must fail the byte compare of both copies.
 rtl-selftest: $(ELAB)
 	@mkdir -p $(RTL_BUILD)/irq-x $(RTL_BUILD)/cleared
 	@sed 's/^  assign irq_n = ~ irq;$$/  assign irq_n = 1'"'"'bx;/' $(ELAB) > $(RTL_BUILD)/irq-x/switch_top_elab.v
@@ -236,5 +249,10 @@ rtl-selftest: $(ELAB)
 	grep -q 'FAIL .*irq_n known after reset' $(RTL_BUILD)/irq-x/none/run.log; seen=$$?; \
 	echo "--- initial values of a copy with cleared queue link RAMs, must fail"; \
 	$(call initial_values,$(RTL_BUILD)/cleared/switch_top_elab.v); cleared=$$?; \
-	passed=$$(( (bad != 0 && seen == 0) + (cleared != 0) )); \
-	echo "$$passed passed, $$(( 2 - passed )) failed"; [ $$passed -eq 2 ]
+	echo "--- elaborated RTL, label frame with a wrong label bit in the table, must fail"; \
+	$(MAKE) --no-print-directory rtl-run NAME=wrong-label ELAB_FILE=$(ELAB) FRAMES=label RUN_ARGS=+wrong_label; \
+	wrong=$$?; log=$(RTL_BUILD)/wrong-label/label/run.log; \
+	compared=$$(grep -c 'FAIL .*port [15] sends the .* bytes of the label copy' $$log); \
+	others=$$(grep -c 'FAIL ' $$log); \
+	passed=$$(( (bad != 0 && seen == 0) + (cleared != 0) + (wrong != 0 && compared == 2 && others == 2) )); \
+	echo "$$passed passed, $$(( 3 - passed )) failed"; [ $$passed -eq 3 ]

@@ -12,15 +12,38 @@ module tb_switch_top_ivl;
   localparam realtime CHECK_SPAN  = 50000.0;
   localparam realtime SPI_START   = 10000.0;   // after the check window opens
   localparam realtime SPI_HALF    = 40.0;      // 12.5 MHz
+  localparam realtime SPI_GAP     = 80.0;      // chip select high between transfers
   localparam realtime SIM_LIMIT   = 200000.0;
   localparam realtime FRAME_SPAN  = 20000.0;   // window after the frame starts
   localparam realtime MDIO_DELAY  = 100.0;     // PHY clock to out
   localparam int      FRAME_PORT  = 0;
   localparam int      FRAME_BYTES = 64;        // FCS included
+  localparam int      FRAME_MAX   = 128;
 
   localparam logic [31:0] DEVICE_ID          = 32'h4A45_5453;
   localparam logic [15:0] FREE_COUNT_ADDRESS = 16'h0204;
+  localparam logic [15:0] FEATURES_ADDRESS   = 16'h0038;
+  localparam logic [15:0] TBL_ADDR_ADDRESS   = 16'h0300;
+  localparam logic [15:0] TBL_CMD_ADDRESS    = 16'h0304;
+  localparam logic [15:0] TBL_DATA_ADDRESS   = 16'h0310;
   localparam logic [47:0] SOURCE_MAC         = 48'h02_00_00_00_00_10;
+
+  // Label frame: two tags and IPv4 to a flow entry with three labels. The
+  // rules of both egress ports pop both tags and push two, edit the TTL and
+  // push the three labels, so the new header is 46 bytes, the largest.
+  localparam int          LABEL_BYTES     = 100;              // FCS included
+  localparam int          LABEL_OUT_BYTES = LABEL_BYTES + 12;
+  localparam logic [47:0] LABEL_DMAC      = 48'h02_00_00_00_00_05;
+  localparam logic [15:0] LABEL_OUTER_TCI = 16'hA064;         // VID 100, the lookup VID
+  localparam logic [15:0] LABEL_INNER_TCI = 16'h00C8;
+  localparam logic [7:0]  LABEL_IP_TTL    = 8'd64;
+  localparam logic [7:0]  LABEL_MASK      = 8'b0010_0010;
+  localparam logic [6:0]  LABEL_GROUP     = 7'd9;
+  localparam logic [7:0]  LABEL_TTL       = 8'd200;
+  localparam logic [59:0] LABEL_VALUES    = {20'hFEDCB, 20'h12345, 20'hABCDE};  // label 0 in bits 19:0
+  localparam logic [8:0]  LABEL_TCS       = {3'd7, 3'd2, 3'd5};
+  localparam logic [15:0] RULE_TCI_A      = 16'h6ABC;
+  localparam logic [15:0] RULE_TCI_B      = 16'h2123;
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -52,15 +75,23 @@ module tb_switch_top_ivl;
   // ---------------------------------------------------------------------------
   // +frame=unicast or +frame=broadcast sends one frame on FRAME_PORT once
   // every port is up, so the flow table and the rule RAMs are read.
-  string frame_kind = "";
-  logic  traffic    = 1'b0;
+  // +frame=label first writes a flow entry and two rules, and the frame must
+  // leave ports 1 and 5 with the labels. +wrong_label writes label 2 with its
+  // lowest value bit inverted and leaves the expected bytes as they are.
+  string frame_kind  = "";
+  logic  traffic     = 1'b0;
+  logic  labelled    = 1'b0;
+  logic  wrong_label = 1'b0;
 
-  initial
+  initial begin
     if ($value$plusargs("frame=%s", frame_kind)) begin
-      if (frame_kind != "unicast" && frame_kind != "broadcast")
-        $fatal(1, "+frame=%s: unicast or broadcast expected", frame_kind);
-      traffic = 1'b1;
+      if (frame_kind != "unicast" && frame_kind != "broadcast" && frame_kind != "label")
+        $fatal(1, "+frame=%s: unicast, broadcast or label expected", frame_kind);
+      traffic  = 1'b1;
+      labelled = frame_kind == "label";
     end
+    wrong_label = $test$plusargs("wrong_label");
+  end
 
   switch_top dut (.*);
 
@@ -209,6 +240,81 @@ module tb_switch_top_ivl;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     data = in_bits[31:0];
+    #(SPI_GAP);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [55:0] out_bits;
+    out_bits = {8'h02, address, data};
+    spi_cs_n = 1'b0;
+    for (int b = 55; b >= 0; b--) begin
+      spi_mosi = out_bits[b];
+      #(SPI_HALF);
+      spi_sck = 1'b1;
+      #(SPI_HALF);
+      spi_sck = 1'b0;
+    end
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_GAP);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tables
+  // ---------------------------------------------------------------------------
+  // The data words are written before the call, which writes TBL_ADDR and the
+  // write command and reads TBL_CMD until BUSY clears.
+  task automatic table_write(input logic [3:0] table_code, input logic [9:0] index, input string name);
+    logic [31:0] status;
+    int          polls = 0;
+    spi_write(TBL_ADDR_ADDRESS, {table_code, 18'd0, index});
+    spi_write(TBL_CMD_ADDRESS, 32'd2);
+    do begin
+      spi_read(TBL_CMD_ADDRESS, status);
+      polls++;
+    end while (status[31] !== 1'b0 && polls < 4);
+    check(status[31:30] === 2'b00, $sformatf("%s written (TBL_CMD 0x%h after %0d reads)", name, status, polls));
+  endtask
+
+  // Set of a flow key: XOR of the eight bytes of {VID, DMAC}
+  function automatic logic [7:0] flow_set(input logic [11:0] vid, input logic [47:0] dmac);
+    logic [63:0] key = {4'd0, vid, dmac};
+    logic [7:0]  set = '0;
+    for (int i = 0; i < 8; i++) set ^= key[8*i +: 8];
+    return set;
+  endfunction
+
+  // Rule of one egress port, TBL_DATA4 down to TBL_DATA0
+  function automatic logic [159:0] label_rule(input logic ttl_copy, input logic multicast);
+    logic [143:0] rule = '0;
+    rule[127:112] = RULE_TCI_A;
+    rule[111:96]  = RULE_TCI_B;
+    rule[129:128] = 2'd3;          // label_count
+    rule[130]     = 1'b1;          // tpid_a, 0x88A8
+    rule[132:131] = 2'd2;          // push_count
+    rule[136:135] = 2'd2;          // pop_count
+    rule[137]     = 1'b1;          // ttl_dec
+    rule[140]     = ttl_copy;
+    rule[141]     = multicast;
+    return {16'd0, rule};
+  endfunction
+
+  task automatic write_rule(input int port, input logic ttl_copy, input logic multicast);
+    logic [159:0] words = label_rule(ttl_copy, multicast);
+    for (int w = 0; w < 5; w++) spi_write(TBL_DATA_ADDRESS + 16'(4 * w), words[32*w +: 32]);
+    table_write(4'd1, {LABEL_GROUP, 3'(port)}, $sformatf("rule of group %0d, port %0d", LABEL_GROUP, port));
+  endtask
+
+  task automatic write_label_flow();
+    logic [19:0] last = LABEL_VALUES[59:40] ^ 20'(wrong_label);
+    spi_write(TBL_DATA_ADDRESS + 16'h00, LABEL_DMAC[31:0]);
+    spi_write(TBL_DATA_ADDRESS + 16'h04, {1'b1, 3'd0, LABEL_OUTER_TCI[11:0], LABEL_DMAC[47:32]});
+    spi_write(TBL_DATA_ADDRESS + 16'h08, {17'd0, LABEL_GROUP, LABEL_MASK});
+    spi_write(TBL_DATA_ADDRESS + 16'h14, {LABEL_TTL, 1'b0, LABEL_TCS[2:0], LABEL_VALUES[19:0]});
+    spi_write(TBL_DATA_ADDRESS + 16'h18, {9'd0, LABEL_TCS[5:3], LABEL_VALUES[39:20]});
+    spi_write(TBL_DATA_ADDRESS + 16'h1C, {9'd0, LABEL_TCS[8:6], last});
+    table_write(4'd0, {flow_set(LABEL_OUTER_TCI[11:0], LABEL_DMAC), 2'd0}, "flow entry with three labels");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -216,33 +322,67 @@ module tb_switch_top_ivl;
   // ---------------------------------------------------------------------------
   // Each nibble is set a quarter period ahead of the edge that takes it, low
   // nibble and DV for the rising edge, high nibble and DV for the falling one.
-  logic [7:0] frame_byte [FRAME_BYTES + 8];
+  logic [7:0] frame_byte [FRAME_MAX + 8];
+  int         frame_length;
+
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
+    crc = crc ^ {24'd0, data};
+    for (int k = 0; k < 8; k++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    return crc;
+  endfunction
 
   function automatic logic [31:0] crc32(input int first, input int last);
     logic [31:0] crc = 32'hFFFF_FFFF;
-    for (int i = first; i <= last; i++) begin
-      crc = crc ^ {24'd0, frame_byte[i]};
-      for (int k = 0; k < 8; k++)
-        crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-    end
+    for (int i = first; i <= last; i++) crc = crc_step(crc, frame_byte[i]);
     return ~crc;
   endfunction
 
-  task automatic send_frame(input logic [47:0] destination);
-    logic [31:0] fcs;
+  // Header checksum of the 20 bytes from first, taken with the checksum field zero
+  function automatic logic [15:0] ip_checksum(input int first);
+    logic [16:0] sum = '0;
+    for (int i = 0; i < 20; i += 2)
+      if (i != 10) begin
+        sum = sum + {frame_byte[first + i], frame_byte[first + i + 1]};
+        sum = sum[15:0] + 17'(sum[16]);
+      end
+    return ~sum[15:0];
+  endfunction
+
+  // Frame bytes from index 8 on, behind the preamble. The label frame is
+  // two-tagged IPv4 with a valid header checksum.
+  task automatic build_frame(input logic [47:0] destination);
+    logic [15:0] checksum;
     for (int i = 0; i < 7; i++) frame_byte[i] = 8'h55;
     frame_byte[7] = 8'hD5;
     for (int i = 0; i < 6; i++) begin
       frame_byte[8 + i]  = destination[47 - 8*i -: 8];
       frame_byte[14 + i] = SOURCE_MAC[47 - 8*i -: 8];
     end
-    frame_byte[20] = 8'h88;
-    frame_byte[21] = 8'hB5;
-    for (int i = 22; i < FRAME_BYTES + 4; i++) frame_byte[i] = 8'(i);
-    fcs = crc32(8, FRAME_BYTES + 3);
-    for (int i = 0; i < 4; i++) frame_byte[FRAME_BYTES + 4 + i] = fcs[8*i +: 8];
+    for (int i = 20; i < frame_length + 4; i++) frame_byte[i] = 8'(i);
+    if (!labelled) begin
+      frame_byte[20] = 8'h88;
+      frame_byte[21] = 8'hB5;
+    end else begin
+      {frame_byte[20], frame_byte[21], frame_byte[22], frame_byte[23]} = {16'h88A8, LABEL_OUTER_TCI};
+      {frame_byte[24], frame_byte[25], frame_byte[26], frame_byte[27]} = {16'h8100, LABEL_INNER_TCI};
+      {frame_byte[28], frame_byte[29]} = 16'h0800;
+      {frame_byte[30], frame_byte[31], frame_byte[32], frame_byte[33]} = {8'h45, 8'h00, 16'(frame_length - 4 - 22)};
+      {frame_byte[34], frame_byte[35], frame_byte[36], frame_byte[37]} = 32'h1234_4000;
+      {frame_byte[38], frame_byte[39], frame_byte[40], frame_byte[41]} = {LABEL_IP_TTL, 8'd17, 16'h0000};
+      {frame_byte[42], frame_byte[43], frame_byte[44], frame_byte[45]} = 32'h0A00_0001;
+      {frame_byte[46], frame_byte[47], frame_byte[48], frame_byte[49]} = 32'h0A00_0005;
+      checksum = ip_checksum(30);
+      {frame_byte[40], frame_byte[41]} = checksum;
+    end
+  endtask
 
-    for (int i = 0; i < FRAME_BYTES + 8; i++) begin
+  task automatic send_frame();
+    logic [31:0] fcs;
+    fcs = crc32(8, frame_length + 3);
+    for (int i = 0; i < 4; i++) frame_byte[frame_length + 4 + i] = fcs[8*i +: 8];
+
+    for (int i = 0; i < frame_length + 8; i++) begin
       @(negedge rgmii_rxc[FRAME_PORT]) #2.0;
       rgmii_rxd[4*FRAME_PORT +: 4] = frame_byte[i][3:0];
       rgmii_rx_ctl[FRAME_PORT]     = 1'b1;
@@ -252,6 +392,102 @@ module tb_switch_top_ivl;
     @(negedge rgmii_rxc[FRAME_PORT]) #2.0;
     rgmii_rxd[4*FRAME_PORT +: 4] = 4'h0;
     rgmii_rx_ctl[FRAME_PORT]     = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Egress capture
+  // ---------------------------------------------------------------------------
+  // The first frame of each port is kept with its preamble, taken 1 ns after
+  // each TXC edge, low nibble on the rising edge.
+  localparam int EGRESS_MAX = FRAME_MAX + 8 + 20;
+
+  logic [7:0] egress_byte   [8 * EGRESS_MAX];
+  integer     egress_length [8];
+
+  for (genvar p = 0; p < 8; p++) begin : g_capture
+    logic [3:0] low;
+    logic       active = 1'b0;
+    integer     count  = 0;
+
+    initial egress_length[p] = -1;
+
+    always @(posedge rgmii_txc[p]) begin
+      #1.0;
+      if (rgmii_tx_ctl[p] === 1'b1) begin
+        low    = rgmii_txd[4*p +: 4];
+        active = 1'b1;
+      end else if (active) begin
+        active = 1'b0;
+        if (egress_length[p] < 0) egress_length[p] = count;
+      end
+    end
+
+    always @(negedge rgmii_txc[p]) begin
+      #1.0;
+      if (active && egress_length[p] < 0) begin
+        if (count < EGRESS_MAX) egress_byte[p * EGRESS_MAX + count] = {rgmii_txd[4*p +: 4], low};
+        count = count + 1;
+      end
+    end
+  end
+
+  // Expected label copy with preamble and FCS: the new header of 46 bytes,
+  // then the received bytes from 34 on. Port 1 copies the edited IPv4 TTL
+  // into the labels under 0x8847, port 5 takes the flow's TTL under 0x8848.
+  logic [7:0] expect_byte [EGRESS_MAX];
+
+  task automatic build_expected(input int port);
+    logic [7:0]   ip_ttl    = LABEL_IP_TTL - 8'd1;
+    logic [7:0]   label_ttl = port == 5 ? LABEL_TTL : ip_ttl;
+    logic [175:0] words;
+    logic [31:0]  fcs = 32'hFFFF_FFFF;
+    logic [15:0]  checksum;
+    int           n;
+
+    // MACs, tags, EtherType and labels
+    words = {16'h88A8, RULE_TCI_A, 16'h8100, RULE_TCI_B, 16'h8800 | (port == 5 ? 16'h48 : 16'h47),
+             LABEL_VALUES[19:0], LABEL_TCS[2:0], 1'b0, label_ttl,
+             LABEL_VALUES[39:20], LABEL_TCS[5:3], 1'b0, label_ttl,
+             LABEL_VALUES[59:40], LABEL_TCS[8:6], 1'b1, label_ttl};
+    for (int i = 0; i < 20; i++) expect_byte[i] = frame_byte[i];
+    for (int i = 0; i < 22; i++) expect_byte[20 + i] = words[175 - 8*i -: 8];
+    n = 42;
+
+    // IPv4 bytes 0 to 11, the checksum recomputed in full
+    for (int i = 30; i < 50; i++) expect_byte[n + i - 30] = frame_byte[i];
+    frame_byte[38] = ip_ttl;
+    checksum = ip_checksum(30);
+    frame_byte[38] = LABEL_IP_TTL;
+    expect_byte[n + 8] = ip_ttl;
+    {expect_byte[n + 10], expect_byte[n + 11]} = checksum;
+    n = n + 12;
+
+    // received bytes from H = 34 on, then the FCS
+    for (int i = 42; i < frame_length + 4; i++) begin
+      expect_byte[n] = frame_byte[i];
+      n = n + 1;
+    end
+    for (int i = 8; i < n; i++) fcs = crc_step(fcs, expect_byte[i]);
+    fcs = ~fcs;
+    for (int i = 0; i < 4; i++) expect_byte[n + i] = fcs[8*i +: 8];
+  endtask
+
+  // Byte compare of the first frame of a port, with the first difference
+  task automatic check_label_copy(input int port);
+    int    first_bad = -1;
+    string text      = "";
+    build_expected(port);
+    for (int i = 0; i < egress_length[port] && i < EGRESS_MAX; i++)
+      text = {text, $sformatf("%h", egress_byte[port * EGRESS_MAX + i])};
+    $display("port %0d: %s", port, text);
+    for (int i = 0; i < LABEL_OUT_BYTES + 8 && i < egress_length[port]; i++)
+      if (first_bad < 0 && egress_byte[port * EGRESS_MAX + i] !== expect_byte[i]) first_bad = i;
+    if (first_bad >= 0)
+      $display("port %0d: byte %0d is 0x%h, 0x%h expected", port, first_bad,
+               egress_byte[port * EGRESS_MAX + first_bad], expect_byte[first_bad]);
+    check(egress_length[port] == LABEL_OUT_BYTES + 8 && first_bad < 0,
+          $sformatf("port %0d sends the %0d bytes of the label copy (%0d bytes with preamble, first difference at %0d)",
+                    port, LABEL_OUT_BYTES, egress_length[port], first_bad));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -278,9 +514,14 @@ module tb_switch_top_ivl;
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
-  logic [31:0] id;
-  logic [31:0] free_before, free_after;
-  integer      check_ns = int'(CHECK_SPAN);
+  logic [31:0]  id, features;
+  logic [31:0]  free_before, free_after;
+  logic [159:0] rule_words;
+  integer       check_ns = int'(CHECK_SPAN);
+
+  function automatic logic [12:0] free_cells(input logic [31:0] free_count);
+    return 13'(free_count[11:0]) + 13'(free_count[27:16]);
+  endfunction
 
   initial begin
     $timeformat(-9, 2, " ns", 0);
@@ -297,12 +538,27 @@ module tb_switch_top_ivl;
     #(SPI_START) spi_read(16'h0000, id);
     $display("DEVICE_ID read 0x%h", id);
 
+    // The tables are written while the ports come up
+    if (labelled) begin
+      spi_read(FEATURES_ADDRESS, features);
+      check(features[0] === 1'b1, $sformatf("FEATURES.MPLS_PUSH set (0x%h)", features));
+      write_rule(1, 1'b1, 1'b0);
+      rule_words = label_rule(1'b0, 1'b1);
+      spi_write(TBL_DATA_ADDRESS + 16'h10, rule_words[159:128]);
+      table_write(4'd1, {LABEL_GROUP, 3'd5}, $sformatf("rule of group %0d, port 5", LABEL_GROUP));
+      write_label_flow();
+      $display("tables written at %t%s", $realtime, wrong_label ? ", label 2 with a wrong bit" : "");
+    end
+
     if (traffic) begin
       wait (led_link === 8'hFF);
       $display("every port up at %t", $realtime);
       spi_read(FREE_COUNT_ADDRESS, free_before);
       $display("FREE_COUNT 0x%h, %s frame on port %0d", free_before, frame_kind, FRAME_PORT);
-      send_frame(frame_kind == "unicast" ? 48'h02_00_00_00_00_01 : 48'hFF_FF_FF_FF_FF_FF);
+      frame_length = labelled ? LABEL_BYTES : FRAME_BYTES;
+      build_frame(frame_kind == "unicast"   ? 48'h02_00_00_00_00_01 :
+                  frame_kind == "broadcast" ? 48'hFF_FF_FF_FF_FF_FF : LABEL_DMAC);
+      send_frame();
       check_ns = int'($realtime + FRAME_SPAN - RESET_LOW - SETTLE);
       #(FRAME_SPAN / 2) spi_read(FREE_COUNT_ADDRESS, free_after);
       $display("FREE_COUNT 0x%h after the frame", free_after);
@@ -322,9 +578,19 @@ module tb_switch_top_ivl;
     if (traffic) begin
       for (int p = 0; p < 8; p++)
         $display("port %0d: %0d egress frames", p, egress_frames[p]);
-      check(egress_total == 7 && egress_frames[FRAME_PORT] == 0,
-            $sformatf("frame flooded to the seven other ports (%0d egress frames)", egress_total));
-      check(free_after === free_before, $sformatf("FREE_COUNT back to 0x%h (0x%h)", free_before, free_after));
+      if (!labelled)
+        check(egress_total == 7 && egress_frames[FRAME_PORT] == 0,
+              $sformatf("frame flooded to the seven other ports (%0d egress frames)", egress_total));
+      else begin
+        check(egress_total == 2 && egress_frames[1] == 1 && egress_frames[5] == 1,
+              $sformatf("label frame sent once on ports 1 and 5 only (%0d egress frames)", egress_total));
+        check_label_copy(1);
+        check_label_copy(5);
+      end
+      // A freed chain goes to the list with fewer cells, so only the sum is kept.
+      check(free_cells(free_after) === free_cells(free_before),
+            $sformatf("FREE_COUNT back to %0d cells in both lists (0x%h before, 0x%h after)",
+                      free_cells(free_before), free_before, free_after));
     end
 
     $display("%0d passed, %0d failed", passed, failed);

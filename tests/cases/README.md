@@ -268,7 +268,8 @@ The cases are given in the following table.
 | first_cycle_resets | short, congested | an access landed in exactly the first cycle after board, core and every port's receive and transmit resets |
 | tx_fifo_link_loss | short, congested | link loss with a full TX FIFO, on a paused and on a congested port, counted in TX_FIFO_FLUSHED |
 | drift_full_load | long | receive clocks 100 ppm fast, reference 100 ppm slow, full load for 81 ms, no loss, growth in PORT_STATE |
-| label_push_matrix | short, mpls | zero to three labels with zero to two tags out, with and without the TTL edit, in both TTL modes and under both EtherTypes, every H' from 14 to 46 bytes over every lane |
+| label_push_matrix | short, mpls | zero to three labels with zero to two tags out, with and without the TTL edit, in both TTL modes and under both EtherTypes, every H' from 14 to 46 bytes, the end lanes covered over all H' together |
+| label_netlist_matrix | short, mpls | H' = 46 on every copy (two tags out, three labels, TTL edit) from H = 26, 30 and 34 on all eight ports, the last byte in every lane and beat of the second cell for each port and H; run on the synthesized netlist too |
 | label_mpls_received | short, mpls | received MPLS frames with zero to two tags get S = 0 and the top label's TTL, never a TTL edit or drop |
 | label_arp_ipv6_policy | short, mpls | ARP, IPv6, three-tag and look-alike frames sent without labels or refused in DROP_NON_IP, in the order of the admission checks |
 | label_flood_stacks | short, mpls | zero to three labels a copy of one frame, and flooded frames never labelled or refused |

@@ -719,8 +719,14 @@ module cell_writer
     rsp_q       <= cls_rsp;
   end
 
-  assign rsp_slot = req_out[{rsp_port_q, slot_rd[rsp_port_q]}] ? {rsp_port_q, slot_rd[rsp_port_q]}
-                                                               : {rsp_port_q, !slot_rd[rsp_port_q]};
+  // slot of each port that its next response goes to
+  logic [P-1:0] rsp_older;
+
+  for (genvar p = 0; p < P; p++) begin : g_rsp_slot
+    assign rsp_older[p] = req_out[{PORT_W'(p), slot_rd[p]}] ? slot_rd[p] : !slot_rd[p];
+  end
+
+  assign rsp_slot = {rsp_port_q, rsp_older[rsp_port_q]};
 
   // The result is written a cycle late, so the slot select does not drive the
   // write port of the wide result memory. A commit reads a slot two cycles
@@ -752,7 +758,7 @@ module cell_writer
           req_pending[s] <= 1'b0;
         if (load_room && req_take[s])
           req_out[s] <= 1'b1;
-        else if (rsp_valid_q && rsp_slot == SLOT_W'(s))
+        else if (rsp_valid_q && rsp_port_q == PORT_W'(s / 2) && rsp_older[s / 2] == s[0])
           req_out[s] <= 1'b0;
       end
     end

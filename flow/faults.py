@@ -46,7 +46,7 @@ OPERATORS = {
 }
 
 CHECKS = {
-    "sv":  [["make", "lint"], ["python3", "tb/top/run_suite.py", "--tag", "short", "-j", "4"]],
+    "sv":  [["make", "lint"], ["python3", "flow/fault_cases.py", "-j", "4"]],
     "lpf": [["python3", "flow/check_pins.py"]],
 }
 

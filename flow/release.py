@@ -31,6 +31,8 @@ STEPS = [
     ("fourstate-netlist", [["make", "-C", "tb/fourstate", "netlist"]], ["synth"]),
     ("fourstate-rtl",  [["make", "-C", "tb/fourstate", "rtl"]], []),
     ("model",          [["make", "model"]], []),
+    ("ooc-cell-core",  [["make", "ooc-cell-core"]], []),
+    ("rule-race-faults", [["make", "-C", "tb/unit/rule_race", "selftest"]], []),
 
     # release 1.0 kept: allowance, compatibility, fallback and flash images
     ("unit-util",      [["make", "unit-util"]], []),

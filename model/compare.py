@@ -3,6 +3,7 @@
 # =============================================================================
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -11,7 +12,7 @@ from model.case import load, NUM_PORTS
 from model.switch import run_case, LOSS_COUNTERS
 
 ORDER_GUARD = 2000
-TX_LINE = re.compile(r"^tx ([0-7]) (\d+(?:\.\d+)?) (good|badfcs) ((?:[0-9a-fA-F]{2})*)$")
+TX_LINE = re.compile(r"^tx ([0-7]) (\d+(?:\.\d+)?) (good|badfcs) ([0-9a-fA-F]*)$")
 RD_LINE = re.compile(r"^rd (\S+) (0x[0-9a-fA-F]+|\d+) (0x[0-9a-fA-F]+|\d+)$")
 LAND_LINE = re.compile(r"^land (\S+) (-?\d+)$")
 
@@ -32,8 +33,9 @@ def parse_result(path, errors, landed=None):
         if done:
             errors.append(f"line {number}: text after done: {line[:60]!r}")
             break
+        # Whole bytes are checked apart, because a repeated pair in the pattern is slow on long frames.
         match = TX_LINE.match(line)
-        if match:
+        if match and len(match.group(4)) % 2 == 0:
             tx[int(match.group(1))].append({"line": number, "bad": match.group(3) == "badfcs",
                                             "hex": match.group(4).lower()})
             continue
@@ -107,31 +109,139 @@ def describe_diff(copy, line):
             f"      actual   [{lo}:] {line['hex'][2 * lo:2 * at + 16]}")
 
 
+class Pending:
+    """Copies of one port not yet matched, in pending order, with indexes by bytes and by order."""
+
+    def __init__(self, copies):
+        self.copies = sorted(copies, key=lambda c: (c["epoch"], c["seg"], c["t"][0], c["pos"]))
+        count = len(self.copies)
+
+        # after[i] is i while copy i is pending, else an index to look on from
+        self.after = list(range(count + 1))
+        self.exact, self.fuzzy, self.maybe, self.segments, self.lanes = {}, {}, [], {}, {}
+
+        # Index lists are kept highest index first, so the next pending copy is at the end.
+        for index in reversed(range(count)):
+            copy = self.copies[index]
+            if copy["fuzzy"]:
+                self.fuzzy.setdefault((copy["bad"], len(copy["hex"])), []).append(index)
+            else:
+                for text in dict.fromkeys(outcomes(copy)):
+                    self.exact.setdefault((copy["bad"], text), []).append(index)
+            if copy["status"] == "maybe":
+                self.maybe.append(index)
+            segment = (copy["epoch"], copy["seg"])
+            lanes = self.lanes.setdefault((copy["class"], segment), {})
+            lanes.setdefault(copy["ingress"], []).append(index)
+            self.segments.setdefault(copy["class"], set()).add(segment)
+
+        # segment and lane order
+        for traffic_class, segments in self.segments.items():
+            self.segments[traffic_class] = sorted(segments, reverse=True)
+        for lanes in self.lanes.values():
+            for ingress, indices in lanes.items():
+                by_pos = sorted(indices, key=lambda i: self.copies[i]["pos"], reverse=True)
+                by_end = sorted(indices, key=lambda i: self.copies[i]["t"][1], reverse=True)
+                lanes[ingress] = (by_pos, by_end)
+
+    def live(self, index):
+        return self.after[index] == index
+
+    def next_live(self, index):
+        after = self.after
+        while after[index] != index:
+            after[index] = after[after[index]]
+            index = after[index]
+        return index
+
+    def drop(self, index):
+        self.after[index] = index + 1
+
+    def head(self, stack):
+        while stack and not self.live(stack[-1]):
+            stack.pop()
+        return stack[-1] if stack else None
+
+    def in_order(self):
+        index = self.next_live(0)
+        while index < len(self.copies):
+            yield index
+            index = self.next_live(index + 1)
+
+    def first_same(self, line):
+        """Index of the first pending copy that the line matches, or None."""
+        best = self.head(self.exact.get((line["bad"], line["hex"]), []))
+
+        # A fuzzy copy is matched by bit distance on its own bytes, whatever its alternatives, so
+        # it stays out of the exact index and is tried here, in pending order, up to the exact match.
+        fuzzy = self.fuzzy.get((line["bad"], len(line["hex"])), [])
+        self.head(fuzzy)
+        for index in reversed(fuzzy):
+            if best is not None and index > best:
+                break
+            if self.live(index) and same(self.copies[index], line):
+                return index
+        return best
+
+    def first_cut(self, line):
+        """Index of the first pending timing-dependent copy that starts with the line's bytes, or None."""
+        self.head(self.maybe)
+        for index in reversed(self.maybe):
+            if self.live(index) and any(text.startswith(line["hex"]) for text in outcomes(self.copies[index])):
+                return index
+        return None
+
+    def take(self, chosen):
+        """Drop the chosen copy and return, in pending order, the copies that precede it."""
+        copy = self.copies[chosen]
+        segment = (copy["epoch"], copy["seg"])
+        passed = []
+
+        # A copy that precedes the chosen one is of its class, and is either in an earlier segment,
+        # or in its segment from the same ingress at a lower position, or from another ingress and
+        # ended ORDER_GUARD before it. The last two are runs at the front of a lane sorted by position
+        # or by end time, wherever they stand in pending order.
+
+        # earlier segments of the class
+        segments = self.segments[copy["class"]]
+        while segments[-1] < segment:
+            for by_pos, _ in self.lanes[(copy["class"], segments.pop())].values():
+                passed += [index for index in by_pos if self.live(index)]
+
+        # same segment, by ingress
+        for ingress, (by_pos, by_end) in self.lanes[(copy["class"], segment)].items():
+            stack = by_pos if ingress == copy["ingress"] else by_end
+            while stack and (not self.live(stack[-1]) or precedes(self.copies[stack[-1]], copy)):
+                index = stack.pop()
+                if self.live(index):
+                    passed.append(index)
+
+        for index in passed + [chosen]:
+            self.drop(index)
+        return [self.copies[index] for index in sorted(passed)]
+
+
 def match_port(port, copies, lines, cut_allowed, errors, report):
-    pending = sorted(copies, key=lambda c: (c["epoch"], c["seg"], c["t"][0], c["pos"]))
+    pending = Pending(copies)
     matched, missing, cuts = [], [], []
     for line in lines:
-        chosen = next((copy for copy in pending if same(copy, line)), None)
+        chosen = pending.first_same(line)
         if chosen is None:
-            prefix = [c for c in pending if c["status"] == "maybe"
-                      and any(text.startswith(line["hex"]) for text in outcomes(c))]
-            if cut_allowed and line["bad"] and prefix:
-                cuts.append((line, prefix[0]))
+            cut = pending.first_cut(line) if cut_allowed and line["bad"] else None
+            if cut is not None:
+                cuts.append((line, pending.copies[cut]))
                 continue
             errors.append(f"port {port}: unexpected frame at result line {line['line']} "
                           f"({len(line['hex']) // 2} bytes, {'badfcs' if line['bad'] else 'good'})")
-            if pending:
-                nearest = max(pending[:64], key=lambda c: max((first_difference(text, line["hex"]),
-                                                               len(text) == len(line["hex"])) for text in outcomes(c)))
+            nearby = [pending.copies[index] for index in itertools.islice(pending.in_order(), 64)]
+            if nearby:
+                nearest = max(nearby, key=lambda c: max((first_difference(text, line["hex"]),
+                                                         len(text) == len(line["hex"])) for text in outcomes(c)))
                 report.append(describe_diff(nearest, line))
             continue
-        for other in [o for o in pending if o is not chosen and precedes(o, chosen)]:
-            pending.remove(other)
-            missing.append(other)
-        pending.remove(chosen)
-        matched.append((line, chosen))
-    for copy in pending:
-        missing.append(copy)
+        missing += pending.take(chosen)
+        matched.append((line, pending.copies[chosen]))
+    missing += [pending.copies[index] for index in pending.in_order()]
     for copy in missing:
         if copy["status"] == "sent":
             errors.append(f"port {port}: missing or out of order: copy {copy['id']} of frame {copy['frame']} "

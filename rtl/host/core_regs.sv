@@ -565,12 +565,58 @@ module core_regs
   logic [2:0]  reg_port;
   logic [2:0]  tbl_word;
 
-  assign port_reg        = (bus_addr_q[15:8] == 8'h01) && (bus_addr_q[4:0] <= 5'h18) && (bus_addr_q[1:0] == 2'b00);
-  assign reg_port        = bus_addr_q[7:5];
-  assign tbl_data_reg    = (bus_addr_q >= 16'h0310) && (bus_addr_q <= 16'h032C) && (bus_addr_q[1:0] == 2'b00);
-  assign tbl_word        = 3'(bus_addr_q[5:2] - 4'h4);
-  assign error_count_reg = (bus_addr_q[15:6] == 10'h010) && (bus_addr_q[5:2] < 4'(GLOBAL_COUNTERS)) && (bus_addr_q[1:0] == 2'b00);
-  assign port_count_reg  = (bus_addr_q[15:10] == 6'b000100) && (bus_addr_q[6:2] < 5'(PORT_COUNTERS)) && (bus_addr_q[1:0] == 2'b00);
+  // Address and command decodes are registered beside the address, from the
+  // bridge's held address and data, so that a write strobe meets only its
+  // own flag (assertion decode_current).
+  logic        sel_tbl_addr, sel_tbl_cmd, sel_irq_status, sel_irq_enable, sel_err_inject;
+  logic        cmd_read_q, cmd_write_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      port_reg        <= 1'b0;
+      tbl_data_reg    <= 1'b0;
+      tbl_word        <= 3'd4;
+      error_count_reg <= 1'b0;
+      port_count_reg  <= 1'b0;
+      sel_tbl_addr    <= 1'b0;
+      sel_tbl_cmd     <= 1'b0;
+      sel_irq_status  <= 1'b0;
+      sel_irq_enable  <= 1'b0;
+      sel_err_inject  <= 1'b0;
+      cmd_read_q      <= 1'b0;
+      cmd_write_q     <= 1'b0;
+    end else begin
+      port_reg        <= (bus_addr[15:8] == 8'h01) && (bus_addr[4:0] <= 5'h18) && (bus_addr[1:0] == 2'b00);
+      tbl_data_reg    <= (bus_addr >= 16'h0310) && (bus_addr <= 16'h032C) && (bus_addr[1:0] == 2'b00);
+      tbl_word        <= 3'(bus_addr[5:2] - 4'h4);
+      error_count_reg <= (bus_addr[15:6] == 10'h010) && (bus_addr[5:2] < 4'(GLOBAL_COUNTERS)) && (bus_addr[1:0] == 2'b00);
+      port_count_reg  <= (bus_addr[15:10] == 6'b000100) && (bus_addr[6:2] < 5'(PORT_COUNTERS)) && (bus_addr[1:0] == 2'b00);
+      sel_tbl_addr    <= bus_addr == A_TBL_ADDR;
+      sel_tbl_cmd     <= bus_addr == A_TBL_CMD;
+      sel_irq_status  <= bus_addr == A_CORE_IRQ_STATUS;
+      sel_irq_enable  <= bus_addr == A_CORE_IRQ_ENABLE;
+      sel_err_inject  <= bus_addr == A_ERR_INJECT;
+      cmd_read_q      <= bus_wdata == 32'd1;
+      cmd_write_q     <= bus_wdata == 32'd2;
+    end
+
+  assign reg_port = bus_addr_q[7:5];
+
+`ifndef SYNTHESIS
+  decode_current: assert property (@(posedge clk) disable iff (rst)
+    port_reg == ((bus_addr_q[15:8] == 8'h01) && (bus_addr_q[4:0] <= 5'h18) && (bus_addr_q[1:0] == 2'b00))
+    && tbl_data_reg == ((bus_addr_q >= 16'h0310) && (bus_addr_q <= 16'h032C) && (bus_addr_q[1:0] == 2'b00))
+    && tbl_word == 3'(bus_addr_q[5:2] - 4'h4)
+    && error_count_reg == ((bus_addr_q[15:6] == 10'h010) && (bus_addr_q[5:2] < 4'(GLOBAL_COUNTERS))
+                           && (bus_addr_q[1:0] == 2'b00))
+    && port_count_reg == ((bus_addr_q[15:10] == 6'b000100) && (bus_addr_q[6:2] < 5'(PORT_COUNTERS))
+                          && (bus_addr_q[1:0] == 2'b00))
+    && sel_tbl_addr == (bus_addr_q == A_TBL_ADDR) && sel_tbl_cmd == (bus_addr_q == A_TBL_CMD)
+    && sel_irq_status == (bus_addr_q == A_CORE_IRQ_STATUS) && sel_irq_enable == (bus_addr_q == A_CORE_IRQ_ENABLE)
+    && sel_err_inject == (bus_addr_q == A_ERR_INJECT)
+    && cmd_read_q == (bus_wdata_q == 32'd1) && cmd_write_q == (bus_wdata_q == 32'd2))
+    else $error("core_regs: a registered address decode differs from the address");
+`endif
 
   logic bus_wr;
   assign bus_wr = bus_valid_q & bus_write_q;
@@ -608,7 +654,7 @@ module core_regs
   // Core interrupts
   logic [5:0] core_irq_status, core_irq_enable, core_irq_clear;
 
-  assign core_irq_clear = (bus_wr && bus_addr_q == A_CORE_IRQ_STATUS) ? bus_wdata_q[5:0] : 6'd0;
+  assign core_irq_clear = (bus_wr && sel_irq_status) ? bus_wdata_q[5:0] : 6'd0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -617,7 +663,7 @@ module core_regs
       core_irq        <= 1'b0;
     end else begin
       core_irq_status <= (core_irq_status & ~core_irq_clear) | core_irq_set;
-      if (bus_wr && bus_addr_q == A_CORE_IRQ_ENABLE)
+      if (bus_wr && sel_irq_enable)
         core_irq_enable <= bus_wdata_q[5:0];
       core_irq <= |(core_irq_status & core_irq_enable);
     end
@@ -642,7 +688,7 @@ module core_regs
       inj_target <= '0;
       inj_double <= 1'b0;
       inj_arm    <= 1'b0;
-    end else if (bus_wr && bus_addr_q == A_ERR_INJECT) begin
+    end else if (bus_wr && sel_err_inject) begin
       inj_target <= bus_wdata_q[2:0];
       inj_double <= bus_wdata_q[4];
       inj_arm    <= bus_wdata_q[8];
@@ -666,9 +712,9 @@ module core_regs
   flow_entry_t       flow_wdata;
   rule_t             rule_wdata_q;
 
-  assign cmd_write_reg = bus_wr && bus_addr_q == A_TBL_CMD;
-  assign cmd_read      = bus_wdata_q == 32'd1;
-  assign cmd_write     = bus_wdata_q == 32'd2;
+  assign cmd_write_reg = bus_wr && sel_tbl_cmd;
+  assign cmd_read      = cmd_read_q;
+  assign cmd_write     = cmd_write_q;
   assign cmd_good      = (cmd_read || cmd_write) && (tbl_table == TABLE_FLOW || tbl_table == TABLE_RULE);
 
   assign flow_wdata.valid          = tbl_data[1][31];
@@ -711,7 +757,7 @@ module core_regs
       adm_rule_we <= 1'b0;
       tbl_wait    <= {tbl_wait[1:0], 1'b0};
 
-      if (bus_wr && bus_addr_q == A_TBL_ADDR) begin
+      if (bus_wr && sel_tbl_addr) begin
         tbl_table <= bus_wdata_q[31:28];
         tbl_index <= bus_wdata_q[9:0];
       end

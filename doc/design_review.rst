@@ -268,6 +268,16 @@ U14   A cell named after another unit's net. Yosys named  medium    Cells named 
       match put them in the right region, which then
       held 51.1 % of its LUT sites, and every seed
       stopped before placement.
+U15   The cell writer's grant feeds the holding pair in   medium    The grant decision of each port is worked     make pnr-seeds (runs/core-clk-
+      the same cycle. Whether a picked port needs a                 out and registered a cycle ahead, since a     closure.md, every seed met),
+      cell came from its head entry, and the holding-               picked port holds still until its grant; the  make ooc-cell-core, assertions
+      pair update followed the grant through five LUT               slot release follows a record load by a       pick_need_current, decision_current
+      levels of select on the cell manager's prefetch               cycle, and the register decodes are           and decode_current, tb/unit/
+      output. The larger netlist spread it, and seed 2              registered beside the address.                assertions
+      of release 2.0 missed core_clk at 89.58 MHz on
+      it. The commit handshake from admission into the
+      slot state of every port, and the register
+      block's data-word enables, came next.
 ====  ==================================================  ========  ============================================  ==================================
 
 3 Status
@@ -276,6 +286,6 @@ U14   A cell named after another unit's net. Yosys named  medium    Cells named 
 Whether each covering case or test has been run, and in which run, is given
 in the test plan. F1, F2 and F5 to F11 are fixed in the RTL, F13 in the
 specification, F4 has no fix by design and F12 needed a test only. U1 to U6
-are fixed in the plan of the upgrade, U7 and U13 in the RTL and U14 in the
+are fixed in the plan of the upgrade, U7, U13 and U15 in the RTL and U14 in the
 flow. U8 to U12 have no fix in the device and are met by the rules for the
 host in the specification and in Pins, Host Interface, Registers.

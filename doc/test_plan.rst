@@ -154,21 +154,23 @@ append_queue_overflow
 3 Runs seen
 ===========
 
-The runs behind the results of sections 1, 2 and 4 are given in the following
-table. Each ran from a clean clone of the commit named. The release run of
-release 1.0 (7726fc4) is recorded in ``runs/release.md``.
+The runs behind the results of sections 1, 2, 4 and 5 are given in the
+following table. Each ran from a clean clone of the commit named. The release
+runs of release 1.0 (7726fc4) and release 2.0 (7efddbf) are recorded in
+``runs/release.md`` and ``runs/release2.md``.
 
 ==================================  ==================================================  ============================================
 Run                                 Result                                              Note
 ==================================  ==================================================  ============================================
-make release, clean clone of        19 steps passed, 0 failed; the direct four-state    runs/release2.md
-7efddbf                             RTL compile missed, as listed
-synthesis                           40,580 LUT4, 3,367 CCU2C, 864 DPR16X4, 38,076 FF,   release run
+make release, clean clone of        21 steps passed, 0 failed; the direct four-state    runs/release2.1.md
+b1bc3dc                             RTL compile missed, as listed
+synthesis                           41,008 LUT4, 3,360 CCU2C, 863 DPR16X4, 38,875 FF,   release run
                                     137 DP16KD
-make pnr-seeds, seeds 1 to 4        seeds 1, 3 and 4 meet every clock and hold,         release run, committed seed 1
-                                    core_clk 105.31, 103.87 and 93.84 MHz, worst hold
+make pnr-seeds, seeds 1 to 4        every clock and hold met on all four, core_clk      release run, committed seed 1
+                                    98.19, 94.10, 107.68 and 107.49 MHz, worst hold
                                     slack 0.094 ns, 36 clock pairs within bound on
-                                    each; seed 2 misses core_clk at 89.58 MHz
+                                    each
+make ooc-cell-core                  130.70, 131.13 and 131.34 MHz at 125 MHz            release run
 ecppack of seed 1 and               bitstream packed without allow-fail, 40 of 40       release run
 flow/check_rx_delay.py              receive delays at 39 taps
 flow/check_pins.py,                 133 balls, 0 errors; every budget table equal to    release run and CI
@@ -177,11 +179,13 @@ make sim-long                       8 passed, 0 failed; line rate 99.971 %, 99.9
                                     99.588 % and 99.659 % at the worst port of
                                     full_64, full_1526, full_mixed and
                                     label_full_mixed; drift_full_load no frame lost
-make coverage                       47 cases passed, 97.01 % of RTL lines, 95.50 % of   release run
-                                    the 111 lines added after 7726fc4
-make netlist-smoke                  flood_edits and unicast_pairs passed                release run
-tb/fourstate netlist and rtl        13 passed on the netlist; idle, unicast and         release run
-                                    broadcast runs passed on the elaborated RTL
+make coverage                       50 cases passed, 97.49 % of RTL lines, 99.21 % of   release run
+                                    the 252 lines added after 7726fc4
+make netlist-smoke                  flood_edits, unicast_pairs, label_push_matrix and   release run
+                                    label_netlist_matrix passed
+tb/fourstate netlist and rtl        idle 13 and label 21 passed on the netlist; idle,   release run
+                                    unicast, broadcast and label runs passed on the
+                                    elaborated RTL
 make fourstate (RTL compiled        compile fails with 10 errors in Icarus 13           release run, listed miss
 directly)
 make model                          every model passed, every bad variant failed        release run
@@ -189,17 +193,19 @@ make unit-util,                     all passed (section 4)                      
 check_release1_files,
 check_constraints, check_regmap,
 check_model_compat
+make -C tb/unit/rule_race selftest  5 of 5 planted faults caught                        release run
 make fallback, flash images         release 1.0 rebuilt to the recorded hashes; both    release run
                                     images verified, 32 sectors differ, all in the
                                     primary slot
-make test (.ci/run), clean clone    22 passed, 0 failed, among them 39 short cases,     2,509 s alone on the machine
-of 9681777                          every unit testbench, 770 model tests, 6 planted
+make test (.ci/run), clean clone    25 passed, 0 failed, among them 42 short cases,     2,091 s alone on the machine
+of b1bc3dc                          every unit testbench with rule_race and the
+                                    assertion check, 811 model tests, 8 planted
                                     faults caught, and the compatibility, generator,
-                                    flash, budget, hold-probe, receive-delay and
-                                    landing self-checks
+                                    flash, budget, hold-probe, receive-delay, landing
+                                    and path-lister self-checks
 ==================================  ==================================================  ============================================
 
-Every case and unit test of sections 1, 2 and 4 ran in these runs: the short
+Every case and unit test of sections 1, 2, 4 and 5 ran in these runs: the short
 cases and unit tests in ``make test``, the long cases in ``make sim-long``, and
 every case again under coverage.
 
@@ -224,22 +230,28 @@ release 1.0 regression unchanged    every release 1.0 case and unit test,       
                                     and the case files byte for byte),                  outputs identical
                                     check_model_compat (37 cases, stimulus and
                                     expectation equal to the release 1.0 model's)
-label cases against the model       label_push_matrix, label_mpls_received,             passed, 10 label cases, 467 model tests
+label cases against the model       label_push_matrix, label_mpls_received,             passed, 13 label cases, 811 model tests
                                     label_arp_ipv6_policy, label_flood_stacks,
                                     label_many_flows, label_jumbo_growth,
                                     label_host_write, label_host_table_write,
                                     label_pause_loss_errors, label_full_mixed,
+                                    label_netlist_matrix, label_stack_unwritten,
+                                    label_table_readback,
                                     model/tests/test_labels.py, test_label_model.py,
-                                    test_table_step.py
-0 to 3 labels, 0 to 2 tags out,     label_push_matrix (36 (H, H') pairs, every H' from  passed
-TTL edit, H' = 46 on every beat     14 to 46, every end lane)
-and lane
+                                    test_table_step.py, test_table_data.py
+0 to 3 labels, 0 to 2 tags out,     label_push_matrix (36 (H, H') pairs, every H' from  passed, on the RTL and on the synthesized
+TTL edit, H' = 46 on every beat     14 to 46, the end lanes over all H' together),      netlist
+and lane                            label_netlist_matrix (H' = 46 on every copy, the
+                                    last byte in every lane and beat for each port and
+                                    H)
 received MPLS, non-IP policy,       label_mpls_received, label_arp_ipv6_policy,         passed
 flood, more than 128 flows,         label_flood_stacks, label_many_flows (200 flows to
 1,542-byte frames                   one port), label_jumbo_growth (TX_OCTETS by hand)
-host write of a flow entry and of   label_host_table_write (table step, every copy      passed, both outcomes seen in each segment
-a rule under traffic                whole old or whole new), label_host_write (data
-                                    words, FEATURES)
+host write of a flow entry and of   label_host_table_write (table step, every copy      passed, both outcomes seen in each segment;
+a rule under traffic                whole old or whole new), label_host_write (data     rule_race 25 of 25 over 1,864 trials
+                                    words, FEATURES), tb/unit/rule_race (the write's
+                                    cycle swept around lookup, admission and every
+                                    copy's issue)
 label frames with pause, link loss  label_pause_loss_errors                             passed
 and store errors
 labels on every copy, mixed         label_full_mixed (long, 400 frames a port on all    passed, worst port 99.659 % of line rate,
@@ -255,7 +267,7 @@ register moved or changed           trees probed), r9_spi_stream                
 both images in one multi-boot       make fallback, flash-shipping, flash-upgrade,       passed, hashes equal to the lock, 32 of 256
 flash image                         flash-verify, flash-diff, and their self-tests in   sectors differ, all in the primary slot
                                     CI
-90 % line coverage of the added     make coverage --since 7726fc4                       95.50 % (106 of 111 lines)
+90 % line coverage of the added     make coverage --since 7726fc4                       99.21 % (250 of 252 lines)
 lines
 ==================================  ==================================================  ============================================
 
@@ -276,10 +288,54 @@ U7 block RAM limit                  make unit-util                              
                                                                                         +64 DPR16X4), +8 DP16KD
 U8 flood path unlabelled            label_flood_stacks                                  passed
 U9 configuration on the fallback    check_regmap (release 1.0 map)                      passed
-U10 stack left in the data words    check_regmap; no case                               not shown by a case
+U10 stack left in the data words    check_regmap, label_stack_unwritten                 passed: the stack of the last write or read
+                                                                                        is pushed, zeros after a rule read
 U11 flow without its stack          none, a rule for the host                           not tested
 U12 egress above the receive limit  label_full_mixed, label_jumbo_growth                passed
-U13 classifier-result write path    make pnr-seeds, result_written assertion            seed 1 at 105.31 MHz, the assertion fails
-                                                                                        with a two-cycle delay
-U14 cell named after another unit   make pnr-seeds (region fill)                        regions at 42.1 % and 41.6 %
+U13 classifier-result write path    make pnr-seeds, result_written assertion            every seed met, the assertion fails with a
+                                                                                        two-cycle delay
+U14 cell named after another unit   make pnr-seeds (region fill)                        regions at 42.0 % and 41.9 %
+U15 grant path through the holding  make pnr-seeds, make ooc-cell-core, the grant and   every seed met, see section 5
+pair                                decode assertions
 ==================================  ==================================================  ============================================
+
+5 Release 2.1
+=============
+
+Release 2.1 adds the requirements of the following table. Its runs are
+those of section 3.
+
+==================================  ==================================================  ============================================
+Requirement                         Covered by                                          Run
+==================================  ==================================================  ============================================
+core_clk and hold on every seed     make pnr-seeds with the crossing, hold and          passed on seeds 1 to 4, core_clk 98.19,
+                                    receive-delay checks, flow/setup_paths.py (15       94.10, 107.68 and 107.49 MHz; runs before
+                                    worst endpoints a seed)                             and after in runs/core-clk-closure.md
+cell writer and cell manager a      make ooc-cell-core (three seeds at 125 MHz)         130.70, 131.13 and 131.34 MHz
+third above core_clk alone
+grant, header and decode timing     assertions pick_need_current, decision_current,     no assertion fired in any unit test or
+assumptions                         header_written, dry_flag and decode_current in      case; the stale-pick variant stops on
+                                    every unit test and case, tb/unit/assertions        pick_need_current
+labelled frame on the netlist       make netlist-smoke (label_push_matrix,              passed
+                                    label_netlist_matrix), tb/fourstate netlist and
+                                    rtl label runs, their wrong-label self-check
+flow entry written without its      label_stack_unwritten                               passed, the stack of the last write or read
+stack words (U10)                                                                       is pushed, zeros after a rule read
+table read-back over SPI            label_table_readback (every word of a three-label   passed, core_regs read-back lines hit
+                                    entry and a rule with every label field)
+rule write between admission and    tb/unit/rule_race (write cycle swept; refusal set   25 of 25 checks over 1,864 trials, 556
+edit, old stack with a new count    and cleared, TTL edit set and cleared, label count  old/new and 0 new/old combinations; 5 of 5
+                                    1 to 3 and 3 to 1, commit hold, consecutive         planted faults caught
+                                    copies), make -C tb/unit/rule_race selftest
+every release 1.0 file unchanged    check_release1_files                                passed, 93 files identical
+near-linear comparator              model/tests/test_compare_speed.py, old and new      passed, identical output; drift_full_load
+                                    comparator compared on real and random results      compared in 8.6 s instead of 313 s
+planted faults over the changed     F7, F8 of flow/faults.tsv                           both caught
+lines
+==================================  ==================================================  ============================================
+
+The combination of a copy admitted under a new rule and edited under the old
+one cannot occur. One command writes both copies of a rule in the same cycle,
+admission takes no commit in a cycle with a rule write, and the engine reads
+the rule at a copy's issue, which comes at least four admission states after
+the acceptance. The rule-race test asserts these premises in every cycle.

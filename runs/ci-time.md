@@ -40,3 +40,14 @@ lengthens place and route: `.ci/run` on a clean clone of commit 9681777, with
 22 checks, took 2,509 s alone on the machine, the pack chain again the last
 to finish. A clean clone of 76e0bc2 took 2,402 s while four sign-off seeds
 shared the machine. The aim stays unmet and listed.
+
+## Release 2.1
+
+Release 2.1 adds three checks (the rule-race and assertion unit folders and
+the path lister's self-test), three short cases and two planted faults. The
+planted faults now stop at the first failing case (`flow/fault_cases.py`),
+so that check ends in 498 s with eight faults. `.ci/run`
+on a clean clone of commit b1bc3dc, with 25 checks, took 2,091 s alone on the
+machine; the pack chain (2,088 s) was again the last to finish, the next
+longest being the planted faults (498 s) and the short cases (408 s). The aim
+stays unmet and listed.

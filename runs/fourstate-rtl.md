@@ -161,3 +161,18 @@ with the changed testbench.
 - The netlist run (`make -C tb/fourstate netlist`) was not repeated with the
   changed testbench. Without `+frame` the added PHY model drives nothing.
 - The limits of `runs/fourstate.md` section 5 apply to the idle run.
+
+## 7 Label frame, release 2.1
+
+From release 2.1 the testbench also has a `label` run (`+frame=label`): it
+reads FEATURES, writes a flow entry with three labels and two rules over SPI,
+each write polled for BUSY and ERROR, sends a 100-byte double-tagged IPv4
+frame on port 0 and compares every byte of the two label copies on ports 1
+and 5, preamble to FCS (46-byte header, 0x8847 with the frame's TTL and
+0x8848 with the flow's). The expected bytes equal the reference model's. The
+FREE_COUNT check now compares the sum of the two free lists, because a freed
+chain goes to the shorter list and a two-cell frame moves a cell between
+them (0x03ff03ff becomes 0x03fe0400). `rtl-selftest` adds a run with one
+label bit inverted in the table, which must fail both copies at byte 40. In
+the release run of b1bc3dc the four runs passed with 13, 15, 15 and 21
+checks (`runs/release2.1.md`).

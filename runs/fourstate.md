@@ -187,3 +187,11 @@ LUT that drives `irq_n` is disconnected and `irq_n` is assigned `1'bx`, with a
   is taken before nextpnr, so packing and routing are not covered.
 - The RAM contents at start-up, which keep their configured values.
 - Every limit of section 5 also applies here.
+
+## 7 Netlist label run, release 2.1
+
+`make -C tb/fourstate netlist` runs the idle window and, beside it, the label
+run of `runs/fourstate-rtl.md` section 7 on the synthesized netlist, with its
+own limit of 5,400 s. In the release run of b1bc3dc the idle run passed 13
+checks and the label run 21, both label copies equal to the expected bytes,
+in 1,993 s (`runs/release2.1.md`).

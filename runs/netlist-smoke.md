@@ -114,3 +114,19 @@ check, so the next `make netlist-smoke` rebuilds it from its content key.
 - Four-state behavior. Verilator is two-state, and each TRELLIS_FF starts at its
   reset value.
 - The other 26 short cases and all long cases.
+
+## 6 Label cases, release 2.1
+
+From release 2.1 `make netlist-smoke` also runs `label_push_matrix` (every H'
+from 14 to 46) and `label_netlist_matrix` (H' = 46 on every copy, the last
+byte in every lane and beat for each port and original header length). In
+the release run of b1bc3dc all four cases passed against the model:
+
+```
+PASS flood_edits (774.7 s; simulated 1690.3 us in 130.42 s wall: 13.0 us/s, 4099003 evals, 35 egress frames, 126 MDIO frames)
+PASS unicast_pairs (210.7 s; simulated 2713.4 us in 209.78 s wall: 12.9 us/s, 6580019 evals, 56 egress frames, 204 MDIO frames)
+PASS label_push_matrix (229.6 s; simulated 3100.1 us in 228.25 s wall: 13.6 us/s, 7517620 evals, 672 egress frames, 234 MDIO frames)
+PASS label_netlist_matrix (171.4 s; simulated 2319.2 us in 170.15 s wall: 13.6 us/s, 5624085 evals, 672 egress frames, 174 MDIO frames)
+```
+
+The first case's time includes the build of the netlist simulator.

@@ -518,7 +518,7 @@ and the jump sector should be write-protected in the flash at manufacture
 The host writes the flash with these steps:
 
 1. Read FEATURES (0x0038). It reads 0x00000000 in release 1.0 and
-   0x00000001 in release 2.0.
+   0x00000001 in releases 2.0 and 2.1.
 2. Erase every sector of the primary slot that does not read blank (all
    0xFF), from the highest address down to sector 0. Sector 0, which holds
    the preamble, goes last.
@@ -532,7 +532,7 @@ The host writes the flash with these steps:
    primary and address 0 for the golden, so the first pulse loads release 1.0
    from the golden slot and the second loads the new primary.
 6. When DEVICE_ID reads 0x4A455453 again, read FEATURES. A value of
-   0x00000001 shows that release 2.0 runs from the primary slot. A value of 0
+   0x00000001 shows that the upgrade runs from the primary slot. A value of 0
    shows that the primary did not configure and release 1.0 runs from the
    golden slot, and the host repeats from step 2.
 

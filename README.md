@@ -86,9 +86,10 @@ This is release 2.1. The figures below come from the release run recorded in
 `runs/release2.1.md`, made by `make release` on a clean clone of commit
 b1bc3dc, whose RTL, constraints and flow are unchanged up to the commit of
 this README. CI figures are those of `.ci/run` on a clean clone of the same
-commit (`runs/ci-time.md`). Release 2.1 changes the cell writer's grant,
-request and commit timing and the register block's address decode (same
-function, registered earlier), adds the out-of-context timing of the cell
+commit (`runs/ci-time.md`). Release 2.1 restructures the cell writer's grant,
+request and commit logic and the register block's address decode for timing.
+Of what they do, only a frame slot's release and the CELLS_LOST report come a
+cycle later; the rest is cycle for cycle as before. It adds the out-of-context timing of the cell
 writer with the cell manager, the SDF path lister, the label cases on the
 netlist and in the four-state runs, the read-back, unwritten-stack and
 rule-race tests, and a comparator that is near-linear in the frames of a port.

@@ -81,9 +81,92 @@ package switch_pkg;
   } label_stack_t;
 
   // ---------------------------------------------------------------------------
+  // Bandwidth profiles
+  // ---------------------------------------------------------------------------
+  localparam int METERS          = 256;
+  localparam int METER_W         = 8;
+  localparam int RATE_W          = 22;     // tokens a sweep period
+  localparam int BURST_W         = 20;     // bytes
+  localparam int BUCKET_W        = 32;     // tokens
+  localparam int TOKEN_SHIFT     = 12;     // 4,096 tokens a byte
+  localparam int SWEEP_W         = 9;      // 512-cycle sweep period
+  localparam int MCOUNT_W        = 40;
+  localparam int FRAME_BYTES_W   = 11;     // B = L + 4, 64..1526
+  localparam int METER_MIN_BURST = 1526;
+  localparam int METER_LATENCY   = 5;      // issue to colour and host response
+  localparam int METER_QUEUE     = 2;      // frames held between writer and admission
+
+  typedef enum logic [1:0] {
+    GREEN  = 2'd0,
+    YELLOW = 2'd1,
+    RED    = 2'd2
+  } color_t;
+
+  // meter field of a flow entry and of PORT_METER
+  typedef struct packed {
+    logic                enable;
+    logic                per_class;   // low two index bits from the traffic class
+    logic [METER_W-1:0]  index;
+  } meter_field_t;                    // 10 bits
+
+  // meter of one frame, all zero when the frame is not metered
+  typedef struct packed {
+    logic                enable;
+    logic [METER_W-1:0]  index;       // per-class bits already applied
+    logic                dei;         // DEI of the outer tag
+  } meter_sel_t;
+
+  typedef struct packed {
+    logic                cm;          // 1 = colour-aware
+    logic                cf;          // coupling flag
+    logic [BURST_W-1:0]  ebs;
+    logic [BURST_W-1:0]  cbs;
+    logic [RATE_W-1:0]   eir_inc;
+    logic [RATE_W-1:0]   cir_inc;
+  } meter_cfg_t;                      // 86 bits
+
+  typedef struct packed {
+    logic [MCOUNT_W-1:0] red_bytes;
+    logic [MCOUNT_W-1:0] red_frames;
+    logic [MCOUNT_W-1:0] yellow_bytes;
+    logic [MCOUNT_W-1:0] yellow_frames;
+    logic [MCOUNT_W-1:0] green_bytes;
+    logic [MCOUNT_W-1:0] green_frames;
+  } meter_counts_t;                   // 240 bits, green frames at 39:0
+
+  typedef enum logic [2:0] {
+    MOP_REFILL    = 3'd0,
+    MOP_INIT      = 3'd1,             // start-up sweep: buckets full, counters zero
+    MOP_FRAME     = 3'd2,
+    MOP_CFG_WRITE = 3'd3,
+    MOP_CFG_READ  = 3'd4,
+    MOP_CNT_READ  = 3'd5,
+    MOP_CNT_CLEAR = 3'd6              // snapshot, then clear
+  } meter_op_t;
+
+  // Minimum bucket sizes, CBS >= 1,526 + CIR_INC / 4,096 bytes and likewise
+  // for EBS, compared in tokens so that no fraction is lost.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic meter_cfg_ok(meter_cfg_t c);
+    logic [BURST_W+TOKEN_SHIFT:0] cbs_tokens, ebs_tokens, min_tokens;
+    logic [RATE_W+1:0]            excess;
+    cbs_tokens = {1'b0, c.cbs, {TOKEN_SHIFT{1'b0}}};
+    ebs_tokens = {1'b0, c.ebs, {TOKEN_SHIFT{1'b0}}};
+    min_tokens = (BURST_W+TOKEN_SHIFT+1)'(METER_MIN_BURST) << TOKEN_SHIFT;
+    excess     = (RATE_W+2)'(c.eir_inc) + (c.cf ? (RATE_W+2)'(c.cir_inc) : '0);
+    meter_cfg_ok = 1'b1;
+    if (c.cir_inc != '0 && cbs_tokens < min_tokens + (BURST_W+TOKEN_SHIFT+1)'(c.cir_inc))
+      meter_cfg_ok = 1'b0;
+    if ((c.eir_inc != '0 || c.cf) && ebs_tokens < min_tokens + (BURST_W+TOKEN_SHIFT+1)'(excess))
+      meter_cfg_ok = 1'b0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---------------------------------------------------------------------------
   // Classifier
   // ---------------------------------------------------------------------------
   typedef struct packed {
+    meter_sel_t           meter;       // zero when no meter applies
     label_stack_t         stack;       // zero on a miss
     logic [NUM_PORTS-1:0] mask;        // ingress port already removed
     logic [GROUP_W-1:0]   group;
@@ -149,6 +232,8 @@ package switch_pkg;
     logic [1:0]             ntags;
     logic                   ipv4;
     logic                   flow_hit;     // labels come only from a hit
+    logic                   metered;      // dei_mark acts only on metered frames
+    logic                   yellow;
     label_stack_t           stack;
     logic [HDR_BYTES*8-1:0] hdr;
   } copy_req_t;
@@ -194,7 +279,7 @@ package switch_pkg;
   // Rule (144 bits), one per rule group and egress port
   // ---------------------------------------------------------------------------
   typedef struct packed {
-    logic        reserved;                // zero
+    logic        dei_mark;                // outer DEI from the colour of a metered copy
     logic        label_refuse;            // refuse non-IP copies at admission
     logic        label_multicast;         // EtherType 0x8848, else 0x8847
     logic        label_ttl_copy;          // label TTL from the frame

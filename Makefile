@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: ooc-cell-core unit-util release test lint unit model-test sim-short sim-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist-smoke clean
+.PHONY: ooc-cell-core unit-util unit-util-label release test lint unit model-test sim-short sim-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist-smoke clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -113,12 +113,13 @@ model:
 	$(MAKE) -C murphi model
 
 # -----------------------------------------------------------------------------
-# Utilization of the label-push units, each synthesized alone
+# Utilization of the upgrade units, each synthesized alone
 # -----------------------------------------------------------------------------
-UTIL_BASE ?= runs/label-baseline.json
-
 unit-util:
-	python3 flow/unit_util.py --out $(BUILD)/util/head --base $(UTIL_BASE) --check
+	python3 flow/unit_util.py --mode meter --out $(BUILD)/util/meter --base runs/meter-baseline.json --check
+
+unit-util-label:
+	python3 flow/unit_util.py --mode label --out $(BUILD)/util/label --base runs/label-baseline.json --check
 
 # -----------------------------------------------------------------------------
 # Line coverage of every top-level case, outside CI

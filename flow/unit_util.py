@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# unit_util.py : per-unit utilization of the label-push units
+# unit_util.py : per-unit utilization against an upgrade allowance
 # =============================================================================
 import argparse
 import concurrent.futures
@@ -10,16 +10,37 @@ import re
 import subprocess
 import sys
 
-# unit, counted against the label-push allowance
-UNITS = [
-    ("classifier",  True),
-    ("edit_engine", True),
-    ("admission",   False),
-    ("cell_writer", False),
-    ("core_regs",   False),
-]
-ENGINES = 2
+# unit, modules tried in order, copies counted (0 = outside the allowance)
+MODES = {
+    "label": {
+        "units": [
+            ("classifier",  ["classifier_core", "classifier"], 1),
+            ("edit_engine", ["edit_engine"],                   2),
+            ("admission",   ["admission_core", "admission"],   0),
+            ("cell_writer", ["cell_writer"],                   0),
+            ("core_regs",   ["core_regs"],                     0),
+        ],
+        "base":   "runs/label-baseline.json",
+        "sites":  4900,
+        "dp16kd": 8,
+    },
+    "meter": {
+        "units": [
+            ("meter",       ["meter"],                         1),
+            ("classifier",  ["classifier_core", "classifier"], 1),
+            ("admission",   ["admission_core", "admission"],   1),
+            ("edit_engine", ["edit_engine"],                   2),
+            ("core_regs",   ["core_regs"],                     1),
+            ("cell_writer", ["cell_writer"],                   0),
+            ("reg_bus",     ["reg_bus"],                       1),
+        ],
+        "base":   "runs/meter-baseline.json",
+        "sites":  5000,
+        "dp16kd": 16,
+    },
+}
 CELLS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]
+COLUMNS = CELLS + ["sites"]
 
 # LUT4 sites taken: a CCU2C holds two LUT4, a DPR16X4 four RAM LUT4 and two write-port LUT4
 SITES = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
@@ -30,19 +51,26 @@ def rtl_files(tree):
     return [os.path.join(tree, f) for f in out.stdout.split()]
 
 
-def synth(tree, unit, work):
+def modules(files):
+    found = set()
+    for path in files:
+        found.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
+    return found
+
+
+def synth(files, top, work):
     os.makedirs(work, exist_ok=True)
-    stat = os.path.join(work, unit + ".stat.txt")
-    script = (f"read_slang -D SYNTHESIS --top {unit} " + " ".join(rtl_files(tree)) + "; "
-              f"synth_ecp5 -top {unit} -nowidelut; tee -o {stat} stat")
-    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, unit + ".log"), "-p", script],
+    stat = os.path.join(work, top + ".stat.txt")
+    script = (f"read_slang -D SYNTHESIS --top {top} " + " ".join(files) + "; "
+              f"synth_ecp5 -top {top} -nowidelut; tee -o {stat} stat")
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, top + ".log"), "-p", script],
                             capture_output=True, text=True)
     if result.returncode != 0:
-        raise RuntimeError(f"{unit}: yosys failed\n{result.stderr[-2000:]}")
-    return parse(stat, unit)
+        raise RuntimeError(f"{top}: yosys failed\n{result.stderr[-2000:]}")
+    return parse(stat, top)
 
 
-def parse(path, unit):
+def parse(path, top):
     text = open(path).read()
     block = text.split("=== ")[-1]
     counts = {}
@@ -50,58 +78,95 @@ def parse(path, unit):
         match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", block, re.M)
         counts[cell] = int(match.group(1)) if match else 0
     if not re.search(r"^\s+\d+\s+cells\s*$", block, re.M):
-        raise RuntimeError(f"{unit}: no cell count in {path}")
+        raise RuntimeError(f"{top}: no cell count in {path}")
     if counts["LUT4"] == 0:
-        raise RuntimeError(f"{unit}: no LUT4 in {path}")
+        raise RuntimeError(f"{top}: no LUT4 in {path}")
     counts["sites"] = sum(counts[c] * w for c, w in SITES.items())
     return counts
 
 
-def measure(tree, work, jobs):
+def measure(tree, work, jobs, units):
+    files = rtl_files(tree)
+    present = modules(files)
+    result = {}
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-        futures = {u: pool.submit(synth, tree, u, work) for u, _ in UNITS}
-        return {u: f.result() for u, f in futures.items()}
+        futures = {}
+        for unit, names, _ in units:
+            top = next((n for n in names if n in present), None)
+            if top is None:
+                result[unit] = dict({c: 0 for c in COLUMNS}, module=None)
+            else:
+                futures[unit] = (top, pool.submit(synth, files, top, work))
+        for unit, (top, future) in futures.items():
+            result[unit] = dict(future.result(), module=top)
+    return {unit: result[unit] for unit, _, _ in units}
 
 
-def table(result, base=None):
-    head = f"{'unit':<16}" + "".join(f"{c.replace('TRELLIS_', ''):>10}" for c in CELLS + ["sites"])
-    lines = [head]
-    for unit, counted in UNITS:
+def total(result, units):
+    return {c: sum(result[u][c] * copies for u, _, copies in units) for c in COLUMNS}
+
+
+def table(result, units, base=None):
+    lines = [f"{'unit':<16}{'module':<18}" + "".join(f"{c.replace('TRELLIS_', ''):>10}" for c in COLUMNS)]
+    for unit, names, copies in units:
         row = result[unit]
-        line = f"{unit + ('' if counted else ' *'):<16}" + "".join(f"{row[c]:>10}" for c in CELLS + ["sites"])
+        label = unit + (f" x{copies}" if copies > 1 else "" if copies else " *")
+        line = f"{label:<16}{row.get('module') or '-':<18}" + "".join(f"{row[c]:>10}" for c in COLUMNS)
         if base:
-            line += "   " + " ".join(f"{row[c] - base[unit][c]:+d}" for c in CELLS + ["sites"])
+            line += "   " + " ".join(f"{row[c] - base[unit][c]:+d}" for c in COLUMNS)
         lines.append(line)
-    total = {c: sum(result[u][c] * (ENGINES if u == "edit_engine" else 1) for u, k in UNITS if k)
-             for c in CELLS + ["sites"]}
-    lines.append(f"{'allowance units':<16}" + "".join(f"{total[c]:>10}" for c in CELLS + ["sites"]))
-    lines.append(f"(edit_engine counted {ENGINES} times; * outside the allowance)")
-    return "\n".join(lines), total
+    sums = total(result, units)
+    lines.append(f"{'allowance units':<34}" + "".join(f"{sums[c]:>10}" for c in COLUMNS))
+    lines.append("(* measured beside the allowance units, not counted)")
+    return "\n".join(lines), sums
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", choices=sorted(MODES), default="meter")
     parser.add_argument("--tree", default=".")
     parser.add_argument("--out", default="build/util")
     parser.add_argument("--base", help="JSON of an earlier measurement to compare with")
+    parser.add_argument("--save", help="also write the measurement to this JSON file")
     parser.add_argument("--check", action="store_true", help="fail when the growth exceeds the allowance")
-    parser.add_argument("-j", "--jobs", type=int, default=5)
+    parser.add_argument("-j", "--jobs", type=int, default=3)
     args = parser.parse_args()
+    mode = MODES[args.mode]
+    units = mode["units"]
 
-    result = measure(os.path.abspath(args.tree), os.path.abspath(args.out), args.jobs)
-    with open(os.path.join(args.out, "units.json"), "w") as f:
-        json.dump(result, f, indent=1)
+    result = measure(os.path.abspath(args.tree), os.path.abspath(args.out), args.jobs, units)
+    for path in [os.path.join(args.out, "units.json")] + ([args.save] if args.save else []):
+        with open(path, "w") as f:
+            json.dump(result, f, indent=1)
+            f.write("\n")
+
     base = json.load(open(args.base)) if args.base else None
-    text, total = table(result, base)
-    print(text)
     if base:
-        _, base_total = table(base)
-        growth = {c: total[c] - base_total[c] for c in total}
-        print(f"growth of the allowance units: LUT4 {growth['LUT4']:+d}, CCU2C {growth['CCU2C']:+d}, "
-              f"DPR16X4 {growth['TRELLIS_DPR16X4']:+d}, sites {growth['sites']:+d}, "
-              f"DP16KD {growth['DP16KD']:+d} (allowance 4,900 LUT4 and 8 DP16KD)")
-        if args.check and (growth["sites"] > 4900 or growth["DP16KD"] > 8):
-            sys.exit("unit_util: growth exceeds the allowance")
+        missing = [u for u, _, _ in units if u not in base]
+        if missing:
+            sys.exit(f"unit_util: {args.base} has no figures for {', '.join(missing)}")
+    text, sums = table(result, units, base)
+    print(text)
+    if not base:
+        if args.check:
+            sys.exit("unit_util: --check needs --base")
+        return
+
+    _, base_sums = table(base, units)
+    growth = {c: sums[c] - base_sums[c] for c in COLUMNS}
+    print(f"growth of the allowance units: LUT4 {growth['LUT4']:+d}, CCU2C {growth['CCU2C']:+d}, "
+          f"DPR16X4 {growth['TRELLIS_DPR16X4']:+d}, sites {growth['sites']:+d}, "
+          f"DP16KD {growth['DP16KD']:+d} (allowance {mode['sites']:,} LUT4 sites and {mode['dp16kd']} DP16KD)")
+    if not args.check:
+        return
+
+    # a unit that was measured in the base and has gone would hide growth
+    lost = [u for u, _, copies in units if copies and base[u].get("module", u) and not result[u]["module"]]
+    if lost:
+        sys.exit(f"unit_util: {', '.join(lost)} measured in the base but absent from the tree")
+    if growth["sites"] > mode["sites"] or growth["DP16KD"] > mode["dp16kd"]:
+        sys.exit("unit_util: growth exceeds the allowance")
+    print("unit_util: within the allowance")
 
 
 if __name__ == "__main__":

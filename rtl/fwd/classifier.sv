@@ -2,7 +2,8 @@
 // classifier.sv : header parser, flow-table lookup and class map
 // =============================================================================
 
-module classifier
+/* verilator lint_off DECLFILENAME */
+module classifier_core
   import switch_pkg::*;
 (
   input  logic clk, rst,
@@ -21,15 +22,25 @@ module classifier
   input  logic [7:0][15:0] cfg_class_map,
   input  logic [7:0][7:0]  cfg_flood_mask,
   input  logic [7:0][6:0]  cfg_default_group,
+  input  meter_field_t [7:0] cfg_port_meter,
   // host access to the flow table (entry index = set * 4 + way)
   input  logic         ft_host_we,
   input  logic         ft_host_re,
   input  logic [9:0]   ft_host_index,
   input  flow_entry_t  ft_host_wdata,
-  output flow_entry_t  ft_host_rdata
+  input  meter_field_t ft_host_wmeter,
+  output flow_entry_t  ft_host_rdata,
+  output meter_field_t ft_host_rmeter
 );
 
-  localparam int ENTRY_W = $bits(flow_entry_t);
+  // The meter field takes 10 of the 27 bits that the five EBR of an array
+  // leave unused above the entry, so it costs no block RAM.
+  typedef struct packed {
+    meter_field_t meter;
+    flow_entry_t  entry;
+  } flow_word_t;
+
+  localparam int WORD_W = $bits(flow_word_t);
 
   // ---------------------------------------------------------------------------
   // Configuration
@@ -40,6 +51,7 @@ module classifier
   logic [7:0][15:0] class_map;
   logic [7:0][7:0]  flood_mask;
   logic [7:0][6:0]  default_group;
+  meter_field_t [7:0] port_meter;
 
   always_ff @(posedge clk) begin
     default_vid   <= cfg_default_vid;
@@ -47,6 +59,7 @@ module classifier
     class_map     <= cfg_class_map;
     flood_mask    <= cfg_flood_mask;
     default_group <= cfg_default_group;
+    port_meter    <= cfg_port_meter;
   end
 
   // ---------------------------------------------------------------------------
@@ -107,6 +120,7 @@ module classifier
 
   logic [PORT_W-1:0]    p_port;
   logic                 p_tagged;
+  logic                 p_dei;
   logic [1:0]           p_ntags;
   logic [2:0]           p_pcp;
   logic [11:0]          p_vid;
@@ -124,6 +138,7 @@ module classifier
     if (p_free) begin
       p_port        <= in_port;
       p_tagged      <= outer_tag;
+      p_dei         <= outer_tag && in_byte[14][4];
       p_ntags       <= {inner_tag, outer_tag && !inner_tag};
       p_pcp         <= in_byte[14][7:5];
       p_vid         <= {in_byte[14][3:0], in_byte[15]};
@@ -151,6 +166,7 @@ module classifier
   logic [7:0]           k_set;
   logic                 k_multicast;
   logic [CLASS_W-1:0]   k_class;
+  logic                 k_dei;
   logic [1:0]           k_ntags;
   logic                 k_ipv4;
   logic [7:0]           k_ttl;
@@ -181,6 +197,7 @@ module classifier
       k_set       <= key_set;
       k_multicast <= p_dmac[40];
       k_class     <= p_tagged ? class_map[p_port][2*p_pcp +: 2] : default_class[p_port];
+      k_dei       <= p_dei;
       k_ntags     <= p_ntags;
       k_ipv4      <= p_ipv4;
       k_ttl       <= p_ipv4 ? p_ttl : 8'd0;
@@ -194,8 +211,8 @@ module classifier
   // word set * 2 + way[1], so a lookup reads two ways a cycle for two cycles.
   // Each array has one read port, shared by lookups and host reads, and one
   // write port for the host.
-  (* no_rw_check *) logic [ENTRY_W-1:0] table_even [2*FLOW_SETS];
-  (* no_rw_check *) logic [ENTRY_W-1:0] table_odd  [2*FLOW_SETS];
+  (* no_rw_check *) logic [WORD_W-1:0] table_even [2*FLOW_SETS];
+  (* no_rw_check *) logic [WORD_W-1:0] table_odd  [2*FLOW_SETS];
 
   // The device configures block RAM to zero, so simulation starts there too.
   initial
@@ -211,17 +228,20 @@ module classifier
   assign host_odd  = ft_host_index[0];
   assign read_addr = ft_host_re ? host_addr : {k_set, k_phase};
 
-  logic [ENTRY_W-1:0] look_even, look_odd;
+  flow_word_t         host_word;
+  logic [WORD_W-1:0]  look_even, look_odd;
+
+  assign host_word = '{meter: ft_host_wmeter, entry: ft_host_wdata};
 
   always_ff @(posedge clk) begin
     if (ft_host_we && !host_odd)
-      table_even[host_addr] <= ft_host_wdata;
+      table_even[host_addr] <= host_word;
     look_even <= table_even[read_addr];
   end
 
   always_ff @(posedge clk) begin
     if (ft_host_we && host_odd)
-      table_odd[host_addr] <= ft_host_wdata;
+      table_odd[host_addr] <= host_word;
     look_odd <= table_odd[read_addr];
   end
 
@@ -229,17 +249,17 @@ module classifier
   // cycle takes the written entry, because the EBR returns undefined data on
   // a read of the address that its other port writes.
   logic               bypass_even, bypass_odd;
-  logic [ENTRY_W-1:0] bypass_data;
+  flow_word_t         bypass_data;
 
   always_ff @(posedge clk) begin
     bypass_even <= ft_host_we && !host_odd && host_addr == read_addr;
     bypass_odd  <= ft_host_we &&  host_odd && host_addr == read_addr;
-    bypass_data <= ft_host_wdata;
+    bypass_data <= host_word;
   end
 
   // The EBR outputs go straight to flops, because their clock-to-output time
   // leaves no room for the bypass select in the same cycle.
-  logic [ENTRY_W-1:0] held_even, held_odd, held_bypass_data;
+  flow_word_t         held_even, held_odd, held_bypass_data;
   logic               held_bypass_even, held_bypass_odd;
 
   always_ff @(posedge clk) begin
@@ -250,7 +270,7 @@ module classifier
     held_bypass_data <= bypass_data;
   end
 
-  logic [ENTRY_W-1:0] read_even, read_odd;
+  flow_word_t         read_even, read_odd;
   assign read_even = held_bypass_even ? held_bypass_data : held_even;
   assign read_odd  = held_bypass_odd  ? held_bypass_data : held_odd;
 
@@ -262,7 +282,8 @@ module classifier
   always_ff @(posedge clk)
     host_read_odd <= {host_read_odd[0], host_odd};
 
-  assign ft_host_rdata = host_read_odd[1] ? flow_entry_t'(held_odd) : flow_entry_t'(held_even);
+  assign ft_host_rdata  = host_read_odd[1] ? held_odd.entry : held_even.entry;
+  assign ft_host_rmeter = host_read_odd[1] ? held_odd.meter : held_even.meter;
 
   // ---------------------------------------------------------------------------
   // Read stages
@@ -289,6 +310,7 @@ module classifier
   logic [59:0]          r_key;
   logic                 r_multicast;
   logic [CLASS_W-1:0]   r_class;
+  logic                 r_dei;
   logic [1:0]           r_ntags;
   logic                 r_ipv4;
   logic [7:0]           r_ttl;
@@ -299,6 +321,7 @@ module classifier
       r_key       <= k_key;
       r_multicast <= k_multicast;
       r_class     <= k_class;
+      r_dei       <= k_dei;
       r_ntags     <= k_ntags;
       r_ipv4      <= k_ipv4;
       r_ttl       <= k_ttl;
@@ -311,10 +334,11 @@ module classifier
   logic [59:0]          a_key;
   logic                 a_multicast;
   logic [CLASS_W-1:0]   a_class;
+  logic                 a_dei;
   logic [1:0]           a_ntags;
   logic                 a_ipv4;
   logic [7:0]           a_ttl;
-  flow_entry_t          a_way0, a_way1;
+  flow_word_t           a_way0, a_way1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) a_valid <= 1'b0;
@@ -327,6 +351,7 @@ module classifier
       a_key       <= r_key;
       a_multicast <= r_multicast;
       a_class     <= r_class;
+      a_dei       <= r_dei;
       a_ntags     <= r_ntags;
       a_ipv4      <= r_ipv4;
       a_ttl       <= r_ttl;
@@ -339,14 +364,15 @@ module classifier
 
   // compare ways 0 and 1, register ways 2 and 3
   logic a_hit0, a_hit1;
-  assign a_hit0 = a_way0.valid && {a_way0.vid, a_way0.dmac} == a_key;
-  assign a_hit1 = a_way1.valid && {a_way1.vid, a_way1.dmac} == a_key;
+  assign a_hit0 = a_way0.entry.valid && {a_way0.entry.vid, a_way0.entry.dmac} == a_key;
+  assign a_hit1 = a_way1.entry.valid && {a_way1.entry.vid, a_way1.entry.dmac} == a_key;
 
   logic                 b_valid;
   logic [PORT_W-1:0]    b_port;
   logic [59:0]          b_key;
   logic                 b_multicast;
   logic [CLASS_W-1:0]   b_class;
+  logic                 b_dei;
   logic [1:0]           b_ntags;
   logic                 b_ipv4;
   logic [7:0]           b_ttl;
@@ -354,7 +380,8 @@ module classifier
   logic [NUM_PORTS-1:0] b_mask0, b_mask1;
   logic [GROUP_W-1:0]   b_group0, b_group1;
   label_stack_t         b_stack0, b_stack1;
-  flow_entry_t          b_way2, b_way3;
+  meter_field_t         b_meter0, b_meter1;
+  flow_word_t           b_way2, b_way3;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) b_valid <= 1'b0;
@@ -366,30 +393,34 @@ module classifier
     b_key       <= a_key;
     b_multicast <= a_multicast;
     b_class     <= a_class;
+    b_dei       <= a_dei;
     b_ntags     <= a_ntags;
     b_ipv4      <= a_ipv4;
     b_ttl       <= a_ttl;
     b_hit0      <= a_hit0;
     b_hit1      <= a_hit1;
-    b_mask0     <= a_way0.mask;
-    b_mask1     <= a_way1.mask;
-    b_group0    <= a_way0.group;
-    b_group1    <= a_way1.group;
-    b_stack0    <= a_way0.stack;
-    b_stack1    <= a_way1.stack;
+    b_mask0     <= a_way0.entry.mask;
+    b_mask1     <= a_way1.entry.mask;
+    b_group0    <= a_way0.entry.group;
+    b_group1    <= a_way1.entry.group;
+    b_stack0    <= a_way0.entry.stack;
+    b_stack1    <= a_way1.entry.stack;
+    b_meter0    <= a_way0.meter;
+    b_meter1    <= a_way1.meter;
     b_way2      <= read_even;
     b_way3      <= read_odd;
   end
 
   // compare ways 2 and 3, settle ways 0 and 1 and the flood choice
   logic b_hit2, b_hit3;
-  assign b_hit2 = b_way2.valid && {b_way2.vid, b_way2.dmac} == b_key;
-  assign b_hit3 = b_way3.valid && {b_way3.vid, b_way3.dmac} == b_key;
+  assign b_hit2 = b_way2.entry.valid && {b_way2.entry.vid, b_way2.entry.dmac} == b_key;
+  assign b_hit3 = b_way3.entry.valid && {b_way3.entry.vid, b_way3.entry.dmac} == b_key;
 
   logic                 c_valid;
   logic [PORT_W-1:0]    c_port;
   logic                 c_multicast;
   logic [CLASS_W-1:0]   c_class;
+  logic                 c_dei;
   logic [1:0]           c_ntags;
   logic                 c_ipv4;
   logic [7:0]           c_ttl;
@@ -397,6 +428,7 @@ module classifier
   logic [NUM_PORTS-1:0] c_mask01, c_mask2, c_mask3, c_flood_mask, c_ingress;
   logic [GROUP_W-1:0]   c_group01, c_group2, c_group3, c_default_group;
   label_stack_t         c_stack01, c_stack2, c_stack3;
+  meter_field_t         c_meter01, c_meter2, c_meter3, c_port_meter;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) c_valid <= 1'b0;
@@ -407,6 +439,7 @@ module classifier
     c_port          <= b_port;
     c_multicast     <= b_multicast;
     c_class         <= b_class;
+    c_dei           <= b_dei;
     c_ntags         <= b_ntags;
     c_ipv4          <= b_ipv4;
     c_ttl           <= b_ttl;
@@ -415,15 +448,19 @@ module classifier
     c_hit3          <= b_hit3;
     c_mask01        <= b_hit0 ? b_mask0  : b_mask1;
     c_group01       <= b_hit0 ? b_group0 : b_group1;
-    c_mask2         <= b_way2.mask;
-    c_mask3         <= b_way3.mask;
-    c_group2        <= b_way2.group;
-    c_group3        <= b_way3.group;
+    c_mask2         <= b_way2.entry.mask;
+    c_mask3         <= b_way3.entry.mask;
+    c_group2        <= b_way2.entry.group;
+    c_group3        <= b_way3.entry.group;
     c_stack01       <= b_hit0 ? b_stack0 : b_stack1;
-    c_stack2        <= b_way2.stack;
-    c_stack3        <= b_way3.stack;
+    c_stack2        <= b_way2.entry.stack;
+    c_stack3        <= b_way3.entry.stack;
+    c_meter01       <= b_hit0 ? b_meter0 : b_meter1;
+    c_meter2        <= b_way2.meter;
+    c_meter3        <= b_way3.meter;
     c_flood_mask    <= flood_mask[b_port];
     c_default_group <= default_group[b_port];
+    c_port_meter    <= port_meter[b_port];
     c_ingress       <= NUM_PORTS'(1) << b_port;
   end
 
@@ -434,6 +471,7 @@ module classifier
   logic [NUM_PORTS-1:0] hit_mask;
   logic [GROUP_W-1:0]   hit_group;
   label_stack_t         hit_stack;
+  meter_field_t         hit_meter, meter;
 
   assign hit = !c_multicast && (c_hit01 || c_hit2 || c_hit3);
 
@@ -442,16 +480,21 @@ module classifier
       hit_mask  = c_mask01;
       hit_group = c_group01;
       hit_stack = c_stack01;
+      hit_meter = c_meter01;
     end else if (c_hit2) begin
       hit_mask  = c_mask2;
       hit_group = c_group2;
       hit_stack = c_stack2;
+      hit_meter = c_meter2;
     end else begin
       hit_mask  = c_mask3;
       hit_group = c_group3;
       hit_stack = c_stack3;
+      hit_meter = c_meter3;
     end
   end
+
+  assign meter = hit ? hit_meter : c_port_meter;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rsp_valid <= 1'b0;
@@ -468,6 +511,50 @@ module classifier
     rsp.ntags  <= c_ntags;
     rsp.ipv4   <= c_ipv4;
     rsp.ttl    <= c_ttl;
+
+    // the class replaces the low index bits of a per-class meter
+    rsp.meter.enable <= meter.enable;
+    rsp.meter.index  <= !meter.enable   ? '0 :
+                        meter.per_class ? {meter.index[METER_W-1:CLASS_W], c_class} : meter.index;
+    rsp.meter.dei    <= meter.enable && c_dei;
   end
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// =============================================================================
+// Release 2.1 ports, no meter
+// =============================================================================
+module classifier
+  import switch_pkg::*;
+(
+  input  logic clk, rst,
+  input  logic                   req_valid,
+  input  logic [PORT_W-1:0]      req_port,
+  input  logic [HDR_BYTES*8-1:0] req_hdr,
+  output logic                   req_ready,
+  output logic                   rsp_valid,
+  output logic [PORT_W-1:0]      rsp_port,
+  output cls_result_t            rsp,
+  input  logic [7:0][11:0] cfg_default_vid,
+  input  logic [7:0][1:0]  cfg_default_class,
+  input  logic [7:0][15:0] cfg_class_map,
+  input  logic [7:0][7:0]  cfg_flood_mask,
+  input  logic [7:0][6:0]  cfg_default_group,
+  input  logic         ft_host_we,
+  input  logic         ft_host_re,
+  input  logic [9:0]   ft_host_index,
+  input  flow_entry_t  ft_host_wdata,
+  output flow_entry_t  ft_host_rdata
+);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  classifier_core core (
+    .cfg_port_meter ('0),
+    .ft_host_wmeter ('0),
+    .ft_host_rmeter (),
+    .*
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -2,12 +2,14 @@
 // admission.sv : per-copy admission, quotas and copy dispatch
 // =============================================================================
 
-module admission
+/* verilator lint_off DECLFILENAME */
+module admission_core
   import switch_pkg::*;
 (
   input  logic clk, rst,
   input  logic    commit_valid,
   input  commit_t commit,
+  input  color_t  commit_color,
   output logic    commit_ready,
   // cell manager
   output logic        ftc_valid,  output ft_commit_t  ftc,   input logic ftc_ready,
@@ -24,6 +26,7 @@ module admission
   // configuration and state
   input  logic [7:0]        port_down,
   input  logic [7:0][11:0]  cfg_cell_limit,
+  input  logic [7:0][11:0]  cfg_yellow_limit,
   input  logic [7:0][8:0]   cfg_hr_quota,
   output logic [7:0][8:0]   hr_quota_eff,
   output logic [7:0][8:0]   hr_held,
@@ -42,6 +45,7 @@ module admission
   output logic              ev_no_copy,
   output logic [7:0]        ev_drop_down,
   output logic [1:0][7:0]   ev_drop_ttl,     // [0] TTL expiry, [1] DROP_NON_IP
+  output logic [7:0]        ev_drop_yellow,
   output logic [7:0]        ev_drop_limit,
   output logic [7:0]        ev_drop_quota
 );
@@ -53,7 +57,7 @@ module admission
   // retire lands on the held counts one cycle later, which only makes a
   // decision more pessimistic, and a quota change still acts in full.
   logic [7:0]          port_down_q;
-  logic [7:0][11:0]    cell_limit;
+  logic [7:0][11:0]    cell_limit, yellow_limit;
   logic [7:0][8:0]     hr_quota;
   logic                leave_valid;
   logic [PORT_W-1:0]   leave_port;
@@ -67,6 +71,7 @@ module admission
   always_ff @(posedge clk) begin
     port_down_q  <= port_down;
     cell_limit   <= cfg_cell_limit;
+    yellow_limit <= cfg_yellow_limit;
     hr_quota     <= cfg_hr_quota;
     leave_port   <= retire.port;
     leave_ncells <= retire.ncells;
@@ -87,6 +92,7 @@ module admission
 
   state_t  state;
   commit_t frame;
+  color_t  color;
 
   logic [NUM_PORTS-1:0] admit, admit_q;
   logic [2:0]           admit_count_q;
@@ -97,8 +103,10 @@ module admission
   assign commit_ready = !rst && state == S_IDLE && !rule_we;
 
   always_ff @(posedge clk) begin
-    if (commit_valid && commit_ready)
+    if (commit_valid && commit_ready) begin
       frame <= commit;
+      color <= commit_color;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -184,6 +192,7 @@ module admission
   // can be pessimistic by two retires at most.
   logic                 good;
   logic [NUM_PORTS-1:0] offered;
+  logic [NUM_PORTS-1:0] over_yellow;
   logic [NUM_PORTS-1:0] limit_ok;
   logic [NUM_PORTS-1:0] quota_ok;
   logic [1:0][3:0]      room_above;        // bit k: room for more than k copies
@@ -193,12 +202,18 @@ module admission
   // and meets the other terms in the decision.
   logic [NUM_PORTS-1:0] drop_down, up, expiring, refusable, ttl_row, refuse_row;
 
+  // A red frame is offered to no port, so its chain is freed at once and
+  // nothing is counted against a port.
+  logic red;
+
+  assign red = color == RED;
+
   always_comb
-    offered = frame.reason == END_GOOD ? frame.cls.mask : '0;
+    offered = frame.reason == END_GOOD && !red ? frame.cls.mask : '0;
 
   always_ff @(posedge clk) begin
     if (state == S_PREPARE) begin
-      good       <= frame.reason == END_GOOD;
+      good       <= frame.reason == END_GOOD && !red;
       drop_down  <= offered & port_down_q;
       up         <= offered & ~port_down_q;
       expiring   <= frame.cls.ipv4 && frame.cls.ttl <= 8'd1 ? offered & ~port_down_q : '0;
@@ -206,7 +221,9 @@ module admission
       ttl_row    <= ttl_read;
       refuse_row <= refuse_read;
       for (int e = 0; e < NUM_PORTS; e++) begin
-        limit_ok[e] <= 13'(cells_held[e]) + 13'(frame.ncells) <= 13'(cell_limit[e]);
+        limit_ok[e]    <= 13'(cells_held[e]) + 13'(frame.ncells) <= 13'(cell_limit[e]);
+        over_yellow[e] <= color == YELLOW &&
+                          13'(cells_held[e]) + 13'(frame.ncells) > 13'(yellow_limit[e]);
         // a lowered request applies at once, a raise only through the register
         quota_ok[e] <= hr_held[e] < hr_quota_eff[e] && hr_held[e] < hr_quota[e];
       end
@@ -219,7 +236,7 @@ module admission
   // ---------------------------------------------------------------------------
   // Decision
   // ---------------------------------------------------------------------------
-  logic [NUM_PORTS-1:0] drop_ttl, drop_non_ip, passed, drop_limit, drop_quota, candidate;
+  logic [NUM_PORTS-1:0] drop_ttl, drop_non_ip, drop_yellow, passed, drop_limit, drop_quota, candidate;
   logic                 no_copy;
 
   // TTL expiry needs IPv4 and a refusal needs a frame that is not, so the
@@ -227,7 +244,8 @@ module admission
   always_comb begin
     drop_ttl    = expiring & ttl_row;
     drop_non_ip = refusable & refuse_row;
-    passed      = up & ~drop_ttl & ~drop_non_ip;
+    drop_yellow = up & ~drop_ttl & ~drop_non_ip & over_yellow;
+    passed      = up & ~drop_ttl & ~drop_non_ip & ~over_yellow;
     drop_limit  = passed & ~limit_ok;
     candidate   = passed & limit_ok & quota_ok;
 
@@ -263,14 +281,15 @@ module admission
   end
 
   always_ff @(posedge clk) begin
-    ev_in_port    <= frame.port;
-    ev_no_cell    <= frame.reason == END_NO_CELL;
-    ev_abort      <= frame.reason == END_ABORT;
-    ev_no_copy    <= no_copy;
-    ev_drop_down  <= drop_down;
-    ev_drop_ttl   <= {drop_non_ip, drop_ttl};
-    ev_drop_limit <= drop_limit;
-    ev_drop_quota <= drop_quota;
+    ev_in_port     <= frame.port;
+    ev_no_cell     <= frame.reason == END_NO_CELL;
+    ev_abort       <= frame.reason == END_ABORT;
+    ev_no_copy     <= no_copy;
+    ev_drop_down   <= drop_down;
+    ev_drop_ttl    <= {drop_non_ip, drop_ttl};
+    ev_drop_yellow <= drop_yellow;
+    ev_drop_limit  <= drop_limit;
+    ev_drop_quota  <= drop_quota;
   end
 
   // ---------------------------------------------------------------------------
@@ -352,6 +371,8 @@ module admission
       copy[s].ntags      = frame.cls.ntags;
       copy[s].ipv4       = frame.cls.ipv4;
       copy[s].flow_hit   = !frame.cls.flood;
+      copy[s].metered    = frame.cls.meter.enable;
+      copy[s].yellow     = color == YELLOW;
       copy[s].stack      = frame.cls.stack;
       copy[s].hdr        = frame.hdr;
     end
@@ -369,5 +390,54 @@ module admission
     side_held[0] <= 9'(HR_CELLS) && side_held[1] <= 9'(HR_CELLS))
     else $error("admission: a side holds more than %0d headroom cells", HR_CELLS);
 `endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// =============================================================================
+// Release 2.1 ports, every frame green
+// =============================================================================
+module admission
+  import switch_pkg::*;
+(
+  input  logic clk, rst,
+  input  logic    commit_valid,
+  input  commit_t commit,
+  output logic    commit_ready,
+  output logic        ftc_valid,  output ft_commit_t  ftc,   input logic ftc_ready,
+  output logic        free_valid, output chain_free_t free,  input logic free_ready,
+  output logic [1:0]      copy_valid,
+  output copy_req_t [1:0] copy,
+  input  logic [1:0]      copy_ready,
+  input  logic    retire_valid,
+  input  retire_t retire,
+  input  logic [7:0]        port_down,
+  input  logic [7:0][11:0]  cfg_cell_limit,
+  input  logic [7:0][8:0]   cfg_hr_quota,
+  output logic [7:0][8:0]   hr_quota_eff,
+  output logic [7:0][8:0]   hr_held,
+  output logic [7:0][11:0]  cells_held,
+  input  logic         rule_we,
+  input  logic [9:0]   rule_index,
+  input  logic [1:0]   rule_ttl_dec,
+  output logic              ev_valid,
+  output logic [PORT_W-1:0] ev_in_port,
+  output logic              ev_no_cell,
+  output logic              ev_abort,
+  output logic              ev_no_copy,
+  output logic [7:0]        ev_drop_down,
+  output logic [1:0][7:0]   ev_drop_ttl,
+  output logic [7:0]        ev_drop_limit,
+  output logic [7:0]        ev_drop_quota
+);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  admission_core core (
+    .commit_color     (GREEN),
+    .cfg_yellow_limit ({8{12'hFFF}}),
+    .ev_drop_yellow   (),
+    .*
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

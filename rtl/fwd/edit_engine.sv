@@ -51,6 +51,8 @@ module edit_engine
     logic                ipv4;
     logic [11:0][7:0]    ip;            // IPv4 byte k at ip[11 - k], TTL at ip[3]
     logic                flow_hit;
+    logic                metered;
+    logic                yellow;
     label_stack_t        labels;
     logic [CELL_W-1:0]   head;
     logic [LEN_W-1:0]    length;
@@ -112,6 +114,8 @@ module edit_engine
         default: incoming.ip[11 - i] = in_byte[22 + i];
       endcase
     incoming.flow_hit  = copy.flow_hit;
+    incoming.metered   = copy.metered;
+    incoming.yellow    = copy.yellow;
     incoming.labels    = copy.stack;
     incoming.head      = copy.head;
     incoming.length    = copy.length;
@@ -208,7 +212,7 @@ module edit_engine
   logic [1:0] b_port;
   fields_t    b_fields;
   /* verilator lint_off UNUSEDSIGNAL */
-  rule_t      b_rule;                           // refuse and reserved bits unused
+  rule_t      b_rule;                           // refuse bit unused
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst) begin
@@ -291,6 +295,10 @@ module edit_engine
       2'd1:    out_tags = {kept_tags[0], tpid_a, b_rule.tci_a};
       default: out_tags = {16'h8100, b_rule.tci_b, tpid_a, b_rule.tci_a};
     endcase
+
+    // colour to the outer DEI, whether the tag was pushed, translated or kept
+    if (b_rule.dei_mark && b_fields.metered)
+      out_tags[0][12] = b_fields.yellow;
 
     // TTL and checksum, one's-complement sums with end-around carry
     // A rule rewritten after admission must not wrap a TTL that admission let through

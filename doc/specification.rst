@@ -23,11 +23,20 @@ A flow can also push up to three MPLS labels on its copies. The labels come
 from the flow's entry in the flow table, and the rule of each copy sets how
 many of them are pushed behind the MAC addresses and tags (section 3.6).
 
-This specification describes release 2.0, which is release 1.0 with the label
-push. Release 1.0 is kept in flash as the fallback image, on the same pins,
-clocks and register addresses. The host tells the two images apart by the
-FEATURES register, and section 12 gives every point at which release 1.0
-behaves differently.
+A frame can be metered at ingress by one of 256 bandwidth profiles, the
+two-rate three-color meters of MEF 10.2. A red frame is dropped, the copies
+of a yellow frame are admitted only to ports that hold few cells, and the
+rule of a copy can carry the color out in the DEI bit of its outer tag
+(section 13).
+
+This specification describes release 3.0. Release 2.0 is release 1.0 with the
+label push, and release 2.1 has the function of release 2.0 with parts of its
+logic restructured for timing, so the two are called release 2.x below.
+Release 3.0 is release 2.1 with the bandwidth profiles. Release 1.0 is kept in
+flash as the golden image, and release 3.0 replaces release 2.1 in the primary
+slot, on the same pins, clocks and register addresses. The host tells the
+images apart by the FEATURES and BW_PROFILES registers, and section 12 gives
+every point at which releases 2.x and 1.0 behave differently.
 
 The units and their interfaces are given in Unit Interfaces and Internal
 Formats, the ports and registers in Pins, Host Interface, Registers, the ball
@@ -57,7 +66,7 @@ The clock domains are given in the following table.
 Domain            Frequency      Source        Contents
 ================  =============  ============  =================================
 ``tx_clk``        125 MHz        CLKOP         TX MACs, TX FIFO read sides, TXC
-``core_clk``      93.75 MHz      CLKOS         cell writer, classifier,
+``core_clk``      93.75 MHz      CLKOS         cell writer, classifier, meter,
                                                admission, cell manager, payload
                                                store, edit engines, queues,
                                                reader, packers, core registers
@@ -111,12 +120,13 @@ gives the payload store's write port one beat a cycle. The first beat of each
 cell takes a free cell, and the link of the previous cell is written in the
 same cycle. The first 48 bytes of each frame go to the classifier as soon as
 they are written. At the end of a frame the writer hands the frame, with its
-classifier result, to admission.
+classifier result, to the meter, which passes it on to admission with its
+color in the order in which frames end (section 13).
 
 A frame for which no free cell is offered when it needs one is ended with
 ``END_NO_CELL``, and its remaining words are read and discarded. A port reset
 ends a frame in progress with ``END_ABORT``. Both are freed by admission and
-counted.
+counted, and neither is metered.
 
 3.3 Classification
 ------------------
@@ -144,10 +154,13 @@ with an all-zero stack, and none of its copies gets a label. The ingress port
 is always removed from the mask, so a frame has at most seven copies. There
 is no hardware learning.
 
-Each entry is held and written as one word, and a lookup reads every way
-whole, so a frame always gets the stack of the entry whose mask and group it
-uses. The stack travels with the frame to admission and with each copy
-request to the edit engine.
+A hit also gives the meter field of the entry, and the flood path takes the
+meter field of the ingress port's PORT_METER register (section 13.1). Each
+entry is held and written as one word with its meter field, and a lookup
+reads every way whole, so a frame always gets the stack and the meter of the
+entry whose mask and group it uses. The stack travels with the frame to
+admission and with each copy request to the edit engine, and the color
+travels with them from the meter on.
 
 The traffic class of a tagged frame is CLASS_MAP[PCP] of its ingress port,
 with PCP taken from the outer tag. An untagged frame gets the port's default
@@ -171,23 +184,29 @@ Order  Condition for egress port e                           Counter
 3      the frame hit the flow table, the rule of (group, e)  DROP_NON_IP
        has ``label_count`` > 0 and ``label_refuse`` set,
        and the frame is neither IPv4 nor MPLS
-4      cells held by e + cells of the frame > CELL_LIMIT(e)  DROP_LIMIT
-5      copies held by e >= effective quota of e, or the      DROP_QUOTA
+4      the frame is yellow and cells held by e + cells of    DROP_YELLOW
+       the frame > YELLOW_LIMIT(e)
+5      cells held by e + cells of the frame > CELL_LIMIT(e)  DROP_LIMIT
+6      copies held by e >= effective quota of e, or the      DROP_QUOTA
        side would hold more than 256 headroom cells
 =====  ====================================================  ===============
 
 Reasons 2 and 3 exclude each other, because reason 2 needs an IPv4 frame. Only
-a copy that passes reasons 1 to 3 is checked against the limit, the quota and
-the side pool, so a refused copy takes no cell and no headroom cell.
+a copy that passes reasons 1 to 4 is checked against CELL_LIMIT, the quota and
+the side pool, so a refused copy takes no cell and no headroom cell. A red
+frame is offered to no port. Its chain is freed at once, and it is counted in
+the red counters of its meter, in no drop counter and not in RX_NO_COPY.
 
 A frame has ceil(L / 64) cells, where L is its length without FCS. A port
 holds a copy, its cells and its headroom cell from admission until the copy
 is retired. When the side pool cannot take every copy of a frame that passes
 the other checks on that side, the lower-numbered ports of the side are
-admitted first. Admission takes retires, port state, limits and quotas
-through a register, and its checks use the held counts of the cycle before
-the decision, so a decision can be pessimistic by two retires. A good frame with
-no admitted copy is counted in RX_NO_COPY and freed at once. Two bits of
+admitted first. Admission takes retires, port state, limits (YELLOW_LIMIT
+among them) and quotas through a register, and its checks use the held
+counts of the cycle before the decision, so a decision can be pessimistic by
+two retires. The yellow check and the CELL_LIMIT check use the same held
+counts. A good frame that is not red and has no admitted copy is counted in
+RX_NO_COPY and freed at once. Two bits of
 every rule, the TTL-edit bit (``ttl_dec``) and the refusal bit, are kept
 beside admission and written in the same cycle as the rule. The refusal bit
 is set when ``label_count`` > 0 and ``label_refuse`` is set. Admission takes the IPv4 flag
@@ -232,7 +251,8 @@ Field                Bits     Function
 ``label_multicast``  141      EtherType 0x8848 in front of the labels, else 0x8847
 ``label_refuse``     142      refuse at admission a copy that would get labels
                               but whose frame is neither IPv4 nor MPLS
-reserved             143      written 0, held and read back, no effect
+``dei_mark``         143      DEI of the outer tag from the color of a metered
+                              copy (section 13.5)
 ===================  =======  ====================================================
 
 An all-zero rule forwards the frame unchanged, and a rule whose bits 143:140
@@ -248,6 +268,9 @@ operations are applied to the frame's tag stack in this order:
    With t = 1 the tag is (``tpid_a``, ``tci_a``). With t = 2 the outer tag is
    (``tpid_a``, ``tci_a``) and the inner one (0x8100, ``tci_b``). A frame
    therefore never leaves with more than two tags.
+
+When ``dei_mark`` is set and the frame was metered, the DEI of the outer tag
+that results is then set to 1 for a yellow frame and to 0 for a green one.
 
 The MAC addresses are replaced as their set bits say. The TTL edit is active
 when ``ttl_dec`` is set, the frame is IPv4 and its TTL is 2 or more. It writes
@@ -394,6 +417,9 @@ Cell allocation             2 cells per 89 bytes (L = 65)   22.5 M/s  46.9 M/s
 Frame table operations      commits and releases            23.8 M/s  93.75 M/s
 Flow table lookups          one a frame, two reads each     11.9 M/s  46.9 M/s
 Admission                   one frame in 6 cycles or more   11.9 M/s  15.6 M/s
+Meter pipeline, odd cycles  one frame or host operation a   11.9 M/s  46.9 M/s
+                            cycle
+Meter refills, even cycles  one meter every even cycle      46.9 M/s  46.9 M/s
 Edit engine, one side       one copy a cycle                5.95 M/s  93.75 M/s
 Headroom reads, one side    3 beats a copy                  17.9 M/s  93.75 M/s
 Retire bus                  one copy a cycle                11.9 M/s  93.75 M/s
@@ -427,6 +453,13 @@ four copies of a side would take eight cycles, and admission would fall to
 93.75 / 8 = 11.7 M frames/s, below the 11.9 M frames/s needed. Admission
 offers a side at most four copies in six cycles (62.5 M copies/s), and the
 engine issues 93.75 M copies/s.
+
+The meter sits in front of admission and leaves its rate as it was. Frames
+use only the odd cycles of the meter pipeline, 46.9 M/s against 11.9 M
+frames/s, and the refills have the even cycles to themselves. The meter holds
+two frames, and the color of each is known at most nine cycles after the
+meter took it, so a colored frame is waiting whenever admission is ready for
+the next one, six cycles after the last.
 
 Labels only lengthen egress frames, so the egress loads of the table (payload
 reads, headroom reads, retires and the 5.95 M copies/s that a side edits at
@@ -498,6 +531,10 @@ the store with the default settings. A host that raises the limits accepts
 that an ingress frame can find no free cell, in which case it is dropped and
 counted in RX_NO_CELL.
 
+YELLOW_LIMIT(p) is set below CELL_LIMIT(p) to keep the last cells of a
+congested port for green copies. Its reset value of 4,095 cells is more than
+the store holds, so it refuses nothing until the host lowers it.
+
 The default headroom quota is 64 copies a port, 256 for the four ports of a
 side, which equals the side's pool. Admission also refuses any copy that
 would take a side past 256 held cells, so the pool can never run empty
@@ -527,32 +564,43 @@ ends any PAUSE, a paused port drains as fast.
 Every memory is inferred from plain RTL, so a testbench can reach its
 contents. The memories are given in the following table.
 
-==================  ===============================  ======================  ============
-Memory              Organization                     Protection              Owner
-==================  ===============================  ======================  ============
-Payload store       8,192 x 144 (2,048 cells x 4)    two (72,64) SECDED      payload_store
-                                                     words a beat
-Link RAM            2,048 x 16                       (16,11) SECDED          cell_manager
-Frame table         2,048 x 22 (tail, count, bad,    (21,15) SECDED, the     cell_manager
-                    given-up mark)                   mark unprotected
-Headroom store      256 cells x 3 beats x 144 a      two (72,64) SECDED      edit_engine
-                    side                             words a beat
-Rule RAM            512 x 144 a side                 none                    edit_engine
-Flow table          256 sets x 4 ways x 153, two     none                    classifier
-                    arrays of 512 x 153 in 10 EBR
-Queue links         256 x 8 and 256 descriptors a    none                    egress_queues
-                    side
-Counters            512 x 32                         none                    core_regs
-RX and TX FIFOs     512 x 36 a direction a port      none                    mac_port
-==================  ===============================  ======================  ============
+=====================  ===============================  ======================  ============
+Memory                 Organization                     Protection              Owner
+=====================  ===============================  ======================  ============
+Payload store          8,192 x 144 (2,048 cells x 4)    two (72,64) SECDED      payload_store
+                                                        words a beat
+Link RAM               2,048 x 16                       (16,11) SECDED          cell_manager
+Frame table            2,048 x 22 (tail, count, bad,    (21,15) SECDED, the     cell_manager
+                       given-up mark)                   mark unprotected
+Headroom store         256 cells x 3 beats x 144 a      two (72,64) SECDED      edit_engine
+                       side                             words a beat
+Rule RAM               512 x 144 a side                 none                    edit_engine
+Flow table             256 sets x 4 ways x 163, two     none                    classifier
+                       arrays of 512 x 163 in 10 EBR
+Meter configuration    256 x 86                         none                    meter
+Meter buckets          256 x 64 (C and E)               none                    meter
+Meter counters         256 x 240 (six of 40 bits)       none                    meter
+Queue links            256 x 8 and 256 descriptors a    none                    egress_queues
+                       side
+Counters               512 x 32                         none                    core_regs
+RX and TX FIFOs        512 x 36 a direction a port      none                    mac_port
+=====================  ===============================  ======================  ============
 
 A flow entry holds the 76 bits of the mask, group, VID, DMAC and valid bit
 and the 77 bits of its label stack (three labels of 20 + 3 bits and an 8-bit
 TTL). Ways 0 and 2 of a set share one array and ways 1 and 3 the other, so a
-lookup reads two ways a cycle. Each array is 153 bits wide and takes
-ceil(153 / 36) = 5 EBR of 512 x 36, 10 in all, against 6 for the 76-bit
-entries of release 1.0. The rule RAMs keep their width, because the label
-controls use bits that release 1.0 reserved.
+lookup reads two ways a cycle. Each array word holds the 153 bits of an entry
+and its 10-bit meter field, 163 bits, and takes ceil(163 / 36) = 5 EBR of
+512 x 36, 10 in all, against 6 for the 76-bit entries of release 1.0. The
+meter field uses 10 of the 27 bits that release 2.x leaves unused in these
+EBR, so the flow table gains no EBR in release 3.0. The rule RAMs keep their
+width, because the label controls and ``dei_mark`` use bits that release 1.0
+reserved.
+
+The three meter RAMs hold one word a meter and are each read and written
+once an operation by the pipeline of section 13.7. In EBR of 512 x 36, half
+of each unused, the configuration takes 3 EBR, the buckets 2 and the
+counters 7, about 12 in all.
 
 The headroom store of a side is three banks of 256 x 144, one for each of
 beats 1 to 3, each 4 EBR when all its bits are written. With H' <= 34 release
@@ -564,10 +612,11 @@ fewer a side. The label push adds 4 EBR to the classifier and 3 - 1 = 2 to
 each engine with its rule RAM, 4 + 2 x 2 = 8 in all, which is the whole limit
 of 8 with no margin.
 
-The host tables (flow table and rule RAMs) are written only by the host and
-keep their contents through a core reset. They are zero after configuration,
-so a switch that has not been set up floods every frame unchanged and pushes
-no label.
+The host tables (flow table, rule RAMs and meter configuration) are written
+only by the host and keep their contents through a core reset. They are zero
+after configuration, so a switch that has not been set up floods every frame
+unchanged, pushes no label and meters nothing. The meter buckets and counters
+are set by the start-up sweep after every core reset (section 13.8).
 
 5.2 Free lists
 --------------
@@ -620,6 +669,12 @@ which rebuilds both lists. A copy is never sent with a good FCS over data that f
 check. Errors are planted through ERR_INJECT, whose rules are given in Pins,
 Host Interface, Registers, section 3.2.
 
+The meter RAMs have no protection and no injection target. A flipped bucket
+bit is gone once the bucket has filled to its size, because a refill is
+capped there. A flipped configuration bit stays until the host writes that
+meter again, and a flipped counter bit until the counters are cleared or a
+core reset clears them.
+
 7 Resets
 ========
 
@@ -641,7 +696,9 @@ board              ``rst_n`` low                   with ``rst_n`` high, through 
 ``core_rst``       ``core_hold`` (``reg_rst`` or   3 ``core_clk`` flops, once           every ``core_clk`` unit, registers
                    CONTROL.CORE_RESET, held until  ``core_hold`` is clear               0x0100 and above, every counter,
                    the bridge is idle), board                                           free lists (rebuilt), frame table,
-                   reset, PLL not locked                                                queues, and every port reset
+                   reset, PLL not locked                                                queues, meter buckets and counters
+                                                                                        (start-up sweep), and every port
+                                                                                        reset
 ``port_rst[p]``    port p down, ``core_rst``       at least 32 ``core_clk`` cycles,     RX MAC, both sides of the RX and TX
                                                    ending 32 cycles after port p is     FIFOs, TX MAC, PAUSE handshake and
                                                    up                                   timer, packer p, writer context p
@@ -652,10 +709,11 @@ board              ``rst_n`` low                   with ``rst_n`` high, through 
 ``phy_rst_n[p]``   board reset, PHY_RESET bit p    first ``reg_clk`` edge after         the PHY of port p
 =================  ==============================  ===================================  ====================================
 
-A core reset keeps the flow table, the rule RAMs, the TTL-edit and refusal
-bits, the registers in ``reg_clk``, the MAC statistics counters and the PHYs. A port
-reset keeps the held counts, the queue of the port, the statistics counters
-and every register. The queued copies of the port are drained by its walker
+A core reset keeps the flow table with its meter fields, the rule RAMs, the
+TTL-edit and refusal bits, the meter configuration, the registers in
+``reg_clk``, the MAC statistics counters and the PHYs. A port reset keeps the
+held counts, the queue of the port, the statistics counters, every register
+and every meter. The queued copies of the port are drained by its walker
 (section 8.2), which is the only path by which they and their cells return.
 
 Each clock domain is reset alone as the following table gives. No reset
@@ -696,6 +754,9 @@ Packer                             in reset with its port, no credit and no word
                                    after (the longest read latency plus one)
 Core units                         every ready output is low while ``core_rst`` is high
                                    (``commit_ready``, ``req_ready``, ``copy_ready``)
+Meter                              ``in_ready`` and ``host_ready`` low while ``core_rst`` is
+                                   high and through the start-up sweep (512 cycles), so the
+                                   cell writer holds its commits
 Bridge                             while the core is in reset, or has not yet built its lists and
                                    cleared its counters, every access at 0x0100 and above ends at
                                    once with read data 0 and IRQ_STATUS.BUS_ERROR
@@ -755,8 +816,10 @@ port reset     Counting ``core_clk`` edges from the one at which ``port_rst``
 core reset     Admission, the classifier and the edit engines are ready in the
                first cycle. The cell manager rebuilds its lists by writing every
                link word in 2,048 cycles (21.8 us), while the counter RAM is
-               cleared in one 178-cycle sweep, and STATUS.CORE_READY reads 1 a few
-               ``reg_clk`` cycles after both have finished. The first access after
+               cleared in one 186-cycle sweep and the meter runs its start-up
+               sweep in cycles 0 to 511 (5.46 us), taking its first frame in
+               cycle 512. STATUS.CORE_READY reads 1 a few ``reg_clk`` cycles
+               after all three have finished. The first access after
                CORE_READY reads 1 is accepted. Every port
                stays in port reset for at least 32 cycles after the core reset
                ends, and then follows its enable, link and clock.
@@ -774,8 +837,10 @@ stats reset    The statistics counters count from zero in the first cycle of
 --------------------------
 
 The host writes CONTROL.CORE_RESET = 1, then 0, polls STATUS.CORE_READY until
-it reads 1, and writes the port registers again. The flow table and the rule
-RAMs keep their contents and need not be rewritten.
+it reads 1, and writes the port registers again, PORT_METER and YELLOW_LIMIT
+among them. The flow table, the rule RAMs and the meter configuration keep
+their contents and need not be rewritten. Every meter starts with full
+buckets and cleared counters.
 
 8 Port state, PAUSE, exhaustion and quotas
 ==========================================
@@ -895,14 +960,17 @@ cell exhaustion              RX_NO_CELL of the ingress port, FREE_COUNT
 limit or quota reached       DROP_LIMIT or DROP_QUOTA of the egress port, HR_STATE, PORT_STATE
 TTL expiry                   DROP_TTL of the egress port
 label policy refusal         DROP_NON_IP of the egress port
+yellow copy refused          DROP_YELLOW of the egress port, yellow counters of the meter
+red frame                    red counters of the meter, and no port counter besides RX_FRAMES
+                             and RX_OCTETS
 copies grown by labels       DROP_QUOTA or DROP_LIMIT of the egress port (section 4.1)
 no admitted copy             RX_NO_COPY of the ingress port
 ===========================  ===================================================================
 
 Events reach the counter RAM through one delta register a counter, visited
-once in a sweep of 8 x 21 port counters + 10 global counters = 178
+once in a sweep of 8 x 22 port counters + 10 global counters = 186
 ``core_clk`` cycles, so a counter read shows every event that happened at
-least 194 cycles (2.1 us) before the read reached the core. A read that meets the update of its counter returns the value before or
+least 202 cycles (2.2 us) before the read reached the core. A read that meets the update of its counter returns the value before or
 after it.
 
 9 Clock crossings
@@ -970,7 +1038,8 @@ the activity count. ``flow/check_crossings.py`` reads the worst routed path of
 every ordered pair of clocks from the nextpnr log and holds it to the shorter
 of the two periods, which covers both the synchronizer rows and the Gray rows.
 It works on clock pairs, not rows, so a single row is bounded only through the
-worst path of its pair.
+worst path of its pair. The meter and the registers of the bandwidth profiles
+are in ``core_clk`` and add no crossing.
 
 10 External timing budgets
 ==========================
@@ -1168,8 +1237,8 @@ which must fail. The rules that verification checks are these:
    and the reader grants no retire while it is asserted, so the chains of the
    retires already in flight always find room.
 7. A frame that ended with ``END_NO_CELL`` or ``END_ABORT``, or has no
-   admitted copy, is freed by admission with one link write and never reaches
-   the frame table.
+   admitted copy (a red frame included), is freed by admission with one link
+   write and never reaches the frame table.
 8. A headroom cell is reserved at admission, taken by the engine, owned by
    its queue, then by the walker from pop to retire, and then returned to
    the engine. Admission counts the cell free one cycle after the retire, and
@@ -1190,15 +1259,58 @@ their anchors and the prefetch FIFO, without the two cells held by the
 writer), and every HR_STATE and PORT_STATE shows no held copy and no held
 cell.
 
-12 Release 1.0
-==============
+12 Earlier releases
+===================
 
-Release 1.0 is the fallback image. It is this design without the label push,
-and it behaves as this specification gives except at the points of the
-following table.
+12.1 Release 2.1
+----------------
+
+Release 2.1 is the image that release 3.0 replaces in the primary slot, and
+release 2.0 behaves as release 2.1 at every point below. Release 2.1 behaves
+as this specification gives except at the points of the following table.
+
+========================  ====================================  ==================================
+Point                     Release 3.0                           Release 2.1
+========================  ====================================  ==================================
+BW_PROFILES (0x003C)      0x01000001                            reads 0, writes ignored
+FEATURES, VERSION         0x00000001, 0x00010000                0x00000001, 0x00010000
+table codes 2 to 5        flow entry with meter field, meter    TBL_CMD.ERROR
+                          configuration, counter snapshots
+table code 0 (flow)       meter field written disabled, DATA3   DATA3 ignored, reads 0
+                          reads 0
+PORT_METER(p),            at 0x0500 and 0x0504 + 0x20 p         read 0, writes ignored
+YELLOW_LIMIT(p)
+color of a frame          green, yellow or red (section 13)     every frame green
+admission                 red frames take no copy, six          five reasons
+                          reasons, DROP_YELLOW fourth
+port counter 21           DROP_YELLOW                           reads 0
+counter sweep             186 cycles, events seen after 202     178 cycles, events seen after
+                          cycles (2.2 us)                       194 cycles (2.1 us)
+rule bit 143              ``dei_mark``, on metered copies       held and read back, no effect
+first commit after a      cycle 512, after the start-up sweep   cycle 0
+core reset
+EBR                       meter RAMs, about 12                  none for meters
+========================  ====================================  ==================================
+
+A configuration written for release 3.0 therefore runs on release 2.x without
+its meters. Every frame is green, so no frame is dropped as red, no copy is
+refused as yellow, and ``dei_mark`` changes no tag. The host must read
+BW_PROFILES once the device is configured from flash, and while it reads 0 no
+service may rely on a bandwidth profile to be policed. Host software of
+release 2.x runs unchanged on release 3.0, because it writes flows with table
+code 0 and leaves PORT_METER at its reset value, so no meter is ever enabled
+(Pins, Host Interface, Registers, section 4.1).
+
+12.2 Release 1.0
+----------------
+
+Release 1.0 is the golden image. It is release 2.x without the label push,
+and it behaves as release 2.x except at the points of the following table.
+It has no bandwidth profiles either, and every point of section 12.1 holds
+for it as for release 2.x.
 
 ========================  ===============================  ==================================
-Point                     Release 2.0                      Release 1.0
+Point                     Release 2.x                      Release 1.0
 ========================  ===============================  ==================================
 FEATURES (0x0038)         0x00000001, MPLS_PUSH set        reads 0, writes ignored
 VERSION (0x0004)          0x00010000                       0x00010000
@@ -1216,11 +1328,260 @@ EBR of the classifier     42, of which 10 in the           34, of which 6 in the
 and both engines          classifier and 16 an engine      and 14 an engine
 ========================  ===============================  ==================================
 
-A configuration written for release 2.0 therefore runs on release 1.0 without
+A configuration written for release 2.x therefore runs on release 1.0 without
 its labels. An IPv4 copy under a label rule leaves with its MAC, tag and TTL
-edits and no label, and a copy that release 2.0 refuses under the label
+edits and no label, and a copy that release 2.x refuses under the label
 policy is sent. The host must read FEATURES once the device is configured
 from flash, and while MPLS_PUSH reads 0 it must not install a flow or rule
 whose traffic must be labelled, nor enable a port that carries only such
-traffic. The tables are zero after configuration in both images, so the host
+traffic. The tables are zero after configuration in every image, so the host
 writes them again after every configuration.
+
+13 Bandwidth profiles
+=====================
+
+The meter colors every frame that the cell writer ends good and that has a
+meter, by one of 256 two-rate three-color bandwidth profiles of MEF 10.2
+(Ethernet Services Attributes Phase 2, section 7.11.1). It is a ``core_clk``
+unit in the center, between the cell writer and admission, and hands each
+frame on to admission with its color, in the order in which frames end. A
+frame without a meter is green and is forwarded exactly as in release 2.x.
+
+13.1 Meter selection
+--------------------
+
+The meter of a frame is chosen at classification from a 10-bit meter field,
+whose bits are given in the following table.
+
+=============  =====  ==================================================================
+Field          Bits   Function
+=============  =====  ==================================================================
+index          7:0    meter number
+per-class      8      bits 1:0 of the meter number are replaced by the traffic class
+enable         9      the frame is metered
+=============  =====  ==================================================================
+
+A flow-table hit takes the field of its entry, and a frame on the flood path
+(a miss, multicast or broadcast frame) takes PORT_METER of its ingress port.
+With per-class set, one service can have four profiles, one a traffic class,
+at meters 4n to 4n + 3. A frame whose field is disabled is not metered, and
+no bucket or counter changes for it. A flow written with the table code of
+release 2.x gets the field disabled (Pins, Host Interface, Registers, section
+3.1).
+
+13.2 Color
+----------
+
+The configuration of a meter is given in the following table.
+
+===========  =====  ==================================================================
+Field        Bits   Function
+===========  =====  ==================================================================
+CIR_INC      22     committed rate, tokens a sweep period (section 13.3)
+EIR_INC      22     excess rate, tokens a sweep period
+CBS          20     committed burst size, bytes
+EBS          20     excess burst size, bytes
+CF           1      coupling flag, committed tokens that overflow go to E
+CM           1      color mode, 0 = color-blind, 1 = color-aware
+===========  =====  ==================================================================
+
+Tokens are counted in units of 1/4,096 byte. A meter holds two buckets of 32
+bits, C of at most CBS x 4,096 tokens and E of at most EBS x 4,096 tokens. A
+frame of L bytes without FCS is metered as B = L + 4 bytes (destination
+address to FCS, 64 to 1,526), which is T = B x 4,096 tokens. Its color is the
+first of these that applies:
+
+1. Green, when the frame may be green and T <= C, and C is lowered by T. A
+   frame may be green unless CM = 1 and the DEI of its outer tag is 1, so an
+   untagged frame is always green on input.
+2. Yellow, when T <= E, and E is lowered by T.
+3. Red, and no bucket changes.
+
+The frame and byte counters of that color then count one frame and B bytes.
+A metered frame takes its tokens whatever admission does with its copies
+afterwards, as MEF 10.2 gives for an ingress bandwidth profile.
+
+13.3 Token refill
+-----------------
+
+No multiplier is used. A fixed sweep refills one meter every second
+``core_clk`` cycle, so every meter is refilled once in a period of 512 cycles
+(5.461 us). Cycles are counted from the release of the core reset, cycle 0
+being the first cycle in which the meter is out of reset. Meter m is refilled
+in cycle 512k + 2m for every k >= 1, and the same slots of cycles 0 to 511
+form the start-up sweep of section 13.8. A refill does this, with
+S = C + CIR_INC:
+
+::
+
+   O = S - CBS x 4,096 when CF = 1 and S > CBS x 4,096, else 0
+   C = min(S, CBS x 4,096)
+   E = min(E + EIR_INC + O, EBS x 4,096)
+
+The increment of a rate R in bits per second is
+CIR_INC = round(R x 262,144 / 93,750,000), because a period lasts
+512 / 93.75 MHz and a byte holds 4,096 tokens, and EIR_INC follows in the same
+way. One step is 357.6 b/s, and 1 Gb/s is 2,796,203 (682.7 bytes a period).
+The 22 bits reach 1.5 Gb/s and the burst sizes 1,048,575 bytes. Every rate
+follows the 25 MHz board reference and so carries its ±100 ppm.
+
+13.4 Minimum burst sizes
+------------------------
+
+A refill adds a whole period of tokens at once and is capped at the bucket
+size. While a frame of up to 1,526 bytes waits for tokens, its bucket can
+hold almost that frame's worth, and a refill that does not fit on top of it
+loses committed tokens even though the offered rate is below CIR. A
+configuration is therefore accepted only when both of these hold:
+
+::
+
+   CBS x 4,096 >= 1,526 x 4,096 + CIR_INC                  when CIR_INC > 0
+   EBS x 4,096 >= 1,526 x 4,096 + EIR_INC + CF x CIR_INC   when EIR_INC > 0 or CF = 1
+
+E can receive one committed increment as overflow in the same refill as its
+own, which is why CIR_INC counts in the EBS minimum when CF = 1. The minimum
+grows with the increment, and the short period keeps it small. The minimum
+CBS at some rates is given in the following table.
+
+===========  ============  ==============
+CIR          CIR_INC       Minimum CBS
+===========  ============  ==============
+64 kb/s      179           1,527 bytes
+10 Mb/s      27,962        1,533 bytes
+100 Mb/s     279,620       1,595 bytes
+1 Gb/s       2,796,203     2,209 bytes
+===========  ============  ==============
+
+A configuration write below these minimums sets TBL_CMD.ERROR and changes
+nothing. At or above them, the long-run green rate of a meter is the smaller
+of the offered rate and CIR to within one step, and the yellow rate follows
+EIR likewise, as for the continuous-time meter of MEF 10.2. A meter whose
+configuration is all zero, which every meter has after FPGA configuration,
+colors every frame red.
+
+13.5 Effect of the colors
+-------------------------
+
+The effect of each color is given in the following table.
+
+========  ===========================================================================
+Color     Effect
+========  ===========================================================================
+green     the copies are admitted as in release 2.x
+yellow    a copy to port e is also refused, and counted in DROP_YELLOW of e, when
+          the cells held by e and the cells of the frame together exceed
+          YELLOW_LIMIT(e), checked after DROP_NON_IP and before DROP_LIMIT
+          (section 3.4)
+red       the frame takes no copy and its chain is freed at once. It is counted on
+          its meter and in RX_FRAMES and RX_OCTETS, but not in RX_NO_COPY
+========  ===========================================================================
+
+The color travels with each copy request to the edit engine. A rule with
+``dei_mark`` (bit 143) sets the DEI of the outer tag of a metered copy to 1
+when the frame is yellow and to 0 when it is green, whether that tag was
+pushed, translated or received, and does nothing to a copy that leaves
+untagged. On a copy of an unmetered frame the bit has no effect, because
+release 2.x holds it without effect and configurations written for release
+2.x may set it.
+
+13.6 Counters
+-------------
+
+Each meter has six counters of 40 bits, which wrap: the green, yellow and red
+frames and their bytes B. A meter counts fastest when all eight ports send
+to it at line rate, at up to 1 GB/s of B and 11.9 M frames/s of 64-byte
+frames. A byte counter then wraps after 2^40 / 10^9 = 1,100 s and a frame
+counter after 2^40 / 11.9 M = 92,000 s, so no counter wraps in under ten
+minutes.
+
+The host reads the six counters of a meter as one snapshot, and can clear
+them in the same operation (Pins, Host Interface, Registers, section 3.1).
+The snapshot holds every update issued before it and none issued after it,
+and the clear loses no update, because both go through the pipeline of
+section 13.7 in one order with the frame updates.
+
+13.7 Meter pipeline
+-------------------
+
+Frame updates, refills, configuration writes and reads, and counter
+snapshots go through one read-modify-write pipeline over the meter RAMs.
+Refills take every even cycle and the other operations the odd cycles, at
+most one a cycle, so a refill is never delayed or skipped. A frame goes
+ahead of a host operation that wants the same cycle, and a host operation
+waits for an odd cycle that no frame takes. The pipeline takes every
+operation in issue order as if it were alone, because an operation that
+meets an earlier one on the same meter still in flight takes that one's
+result through a bypass. The color of a frame, and the answer to a host
+operation, are known five cycles after its issue.
+
+The meter holds up to two frames between the cell writer and admission. A
+metered frame issues in the first odd cycle that is at least two cycles after
+the meter took it and that no earlier frame has taken. A frame that is not
+metered, or that did not end good, passes with green and does not issue.
+
+A configuration write replaces the whole configuration of a meter in one
+operation and sets C = CBS x 4,096 and E = EBS x 4,096, leaving the counters
+as they are. A configuration read returns the configuration with C and E.
+
+13.8 Resets
+-----------
+
+A core reset keeps the meter configuration and the meter fields of the flow
+table, as it keeps the other host tables. In the first period after its
+release, cycles 0 to 511, the slot of each meter is its start-up slot
+instead of a refill, which sets C = CBS x 4,096 and E = EBS x 4,096 from the
+configuration and clears the six counters. The meter takes no frame and no
+host operation until this start-up sweep has ended, so commits wait for it,
+and STATUS.CORE_READY waits for it as for the free lists and the statistics
+counters (section 7.4). PORT_METER and YELLOW_LIMIT return to their reset
+values, as every register at 0x0100 and above does.
+
+A port reset has no effect on the meters. A frame that a port reset cuts
+(``END_ABORT``), or that found no free cell (``END_NO_CELL``), takes no tokens
+and is not counted, because only frames that end good are metered.
+
+13.9 Update latency
+-------------------
+
+The update cycle of a frame is the cycle in which it issues in the meter
+pipeline, and its color depends on the refills issued before it. A frame is
+read from its RX FIFO only after its end (section 3.1), so its update
+follows its end at the pins by the time that its port takes to drain and by
+a fixed part. For frame f of port p, let E(f) be the later of its end at the
+pins (the RXC edge that samples its last FCS nibble) and the end of the
+start-up sweep after the last core reset, and let L be its length without
+FCS. Then
+
+::
+
+   D(f) = max(E(f), D(f')) + max(8 x ceil(L / 16), 48) cycles
+
+where f' is the previous frame of port p and D(f') is taken as E(f) for the
+first frame after the core reset. The update of f comes at most 2.0 us after D(f). D charges each
+frame 8 cycles for each 16-byte beat, the share of the payload write port
+that the cell writer's round robin gives a port when all eight compete, and
+at least 48 cycles, the time admission takes for one frame of each of eight
+ports. A 1,522-byte frame that finds its port drained is therefore updated
+at most 8.2 + 2.0 = 10.2 us after its end, and a 64-byte frame at most
+0.5 + 2.0 = 2.5 us. The fixed part is composed as the following table gives.
+
+==================================================================  =========
+Step                                                                Time
+==================================================================  =========
+RX input cells, byte register, FCS check and end of frame in the    64 ns
+RX FIFO (8 ``rx_clk`` cycles)
+first word published and its Gray pointer synchronized (1           40 ns
+``rx_clk`` and 3 ``core_clk`` cycles)
+last beat picked, granted and written, frame ended in the writer    85 ns
+(8 cycles)
+classifier result of a short frame after its last beat (16          171 ns
+cycles)
+up to 15 frames ahead in the writer's end queue (two frame slots a  960 ns
+port), each taken by admission in 6 cycles through the meter's
+queue of two (90 cycles)
+meter, frame taken to issue (3 cycles)                              32 ns
+sum                                                                 1.35 us
+margin for stalls of admission by the edit engines or the append    0.65 us
+queue
+==================================================================  =========

@@ -100,7 +100,7 @@ Address   Name                Type  Reset         Fields
 0x0004    VERSION             RO    0x00010000    register-map version 1.0
 0x0008    SCRATCH             RW    0x00000000    [31:0] free use
 0x000C    CONTROL             RW    0x00000000    [0] CORE_RESET, 1 holds core_clk logic in reset
-0x0010    STATUS              RO    -             [0] CORE_READY, core out of reset, lists built, counters cleared
+0x0010    STATUS              RO    -             [0] CORE_READY, core out of reset, lists built, counters cleared, meters swept
 0x0014    IRQ_STATUS          W1C   0x00000000    [0] BUS_ERROR, [1] MDIO_DONE, [2] LINK_CHANGE, [8] CORE_IRQ (RO level)
 0x0018    IRQ_ENABLE          RW    0x00000000    same bits as IRQ_STATUS
 0x0020    PORT_ENABLE         RW    0x000000FF    [7:0] port enable
@@ -110,6 +110,7 @@ Address   Name                Type  Reset         Fields
 0x0030    MDIO_DATA           RO    0x00000000    [15:0] data of the last host MDIO frame
 0x0034    MDIO_POLL           RW    0x00000001    [0] poll enable, [12:8] left PHY base, [20:16] right PHY base
 0x0038    FEATURES            RO    0x00000001    [0] MPLS_PUSH, label push present
+0x003C    BW_PROFILES         RO    0x01000001    [0] bandwidth profiles present, [31:16] number of meters (256)
 0x0100    PORT_CFG(p)         RW    0x00000001    [11:0] default VID, [13:12] default class, [22:16] default rule group
 0x0104    CLASS_MAP(p)        RW    0x0000FA50    [2k+1:2k] class of PCP k
 0x0108    FLOOD_MASK(p)       RW    0x000000FF    [7:0] flood mask
@@ -127,23 +128,39 @@ Address   Name                Type  Reset         Fields
 0x0310    TBL_DATA0..4        RW    0x00000000    entry bits 31:0 to 159:128, at 0x0310, 0x0314, 0x0318, 0x031C, 0x0320
 0x0324    TBL_DATA5..7        RW    0x00000000    entry bits 191:160 to 255:224, at 0x0324, 0x0328, 0x032C
 0x0400    ERROR_COUNT(k)      RO    -             global counters, k = 0..9 at 0x0400 + 4k
+0x0500    PORT_METER(p)       RW    0x00000000    [7:0] meter, [8] per-class, [9] enable, for frames on the flood path
+0x0504    YELLOW_LIMIT(p)     RW    0x00000FFF    [11:0] payload-cell limit for copies of yellow frames
 0x1000    PORT_COUNT(p, k)    RO    -             port counters, k = 0..31 at 0x1000 + 0x80 p + 4k
 ========  ==================  ====  ============  ===========================================
 
 The per-port registers of port p are at the base address plus 0x20 p.
 Port counters and global counters are 32 bits, wrap, and are cleared by a
-core reset. Port counters 21 to 31 read 0. Every other register at 0x0100
-and above returns to its reset value at a core reset. The host tables (flow
-table and rule RAMs) are kept through a core reset. Reads have no side
-effects.
+core reset. Port counters 22 to 31 read 0. Every other register at 0x0100
+and above returns to its reset value at a core reset, PORT_METER and
+YELLOW_LIMIT included. The host tables (flow table, rule RAMs and meter
+configuration) are kept through a core reset. Reads have no side effects.
 
-VERSION gives the version of the register map, which is 1.0 in both images,
+VERSION gives the version of the register map, which is 1.0 in every image,
 because no register of release 1.0 has moved or changed its type, fields or
-reset value. FEATURES tells the images apart. MPLS_PUSH reads 1 in release
-2.0, and release 1.0, which does not decode 0x0038, reads 0 there. The host
-must check MPLS_PUSH before it installs flows or rules whose traffic must be
+reset value. FEATURES and BW_PROFILES tell the images apart, as the following
+table gives. Releases 1.0 and 2.x do not decode 0x003C and read 0 there, and
+release 1.0 does not decode 0x0038 either.
+
+=========  ==========  ===========
+Release    FEATURES    BW_PROFILES
+=========  ==========  ===========
+1.0        0x00000000  0x00000000
+2.0, 2.1   0x00000001  0x00000000
+3.0        0x00000001  0x01000001
+=========  ==========  ===========
+
+FEATURES keeps 0x00000001 in release 3.0, because host software of release
+2.x and the flash update of section 9 read exactly that value. The host must
+check MPLS_PUSH before it installs flows or rules whose traffic must be
 labelled, because release 1.0 keeps the label bits of a rule without acting on
-them (specification, section 12).
+them, and it must check BW_PROFILES before a service relies on a bandwidth
+profile, because releases 1.0 and 2.x color every frame green (specification,
+section 12).
 
 FREE_COUNT counts in each list its cells, its anchor and the cells of the
 prefetch FIFO taken from it, and leaves out the two cells that the cell writer
@@ -156,12 +173,19 @@ core reset therefore reads 2,046 in the sum of both fields.
 TBL_ADDR selects the table and entry. The tables are given in the following
 table.
 
-=====  ==========  =======  ==========================  =================================
-Code   Table       Index    Index meaning               Data words used
-=====  ==========  =======  ==========================  =================================
-0      Flow table  0..1023  set * 4 + way               DATA0 to DATA2, DATA5 to DATA7
-1      Rule        0..1023  group * 8 + egress port     DATA0 to DATA4
-=====  ==========  =======  ==========================  =================================
+=====  =====================  =======  ========================  ===========================================
+Code   Table                  Index    Index meaning             Data words used
+=====  =====================  =======  ========================  ===========================================
+0      Flow table             0..1023  set * 4 + way             DATA0 to DATA2, DATA5 to DATA7
+1      Rule                   0..1023  group * 8 + egress port   DATA0 to DATA4
+2      Flow table with meter  0..1023  set * 4 + way             DATA0 to DATA3, DATA5 to DATA7
+       field
+3      Meter configuration    0..255   meter                     DATA0 to DATA4, and DATA5 and DATA6 on a
+                                                                 read
+4      Meter counters         0..255   meter                     DATA0 to DATA7, read only
+5      Meter counters, then   0..255   meter                     DATA0 to DATA7, read only
+       cleared
+=====  =====================  =======  ========================  ===========================================
 
 Entry bit i is held in TBL_DATA(i / 32), bit i mod 32. A word or bit that the
 table does not use is ignored on a write and reads 0 after a read command. The
@@ -176,6 +200,9 @@ DATA1  27:16  VID
 DATA1  31     valid
 DATA2  7:0    port mask
 DATA2  14:8   rule group
+DATA3  7:0    meter, with code 2 only
+DATA3  8      meter per-class, with code 2 only
+DATA3  9      meter enable, with code 2 only
 DATA5  19:0   label 0 value (outermost pushed label)
 DATA5  22:20  label 0 TC
 DATA5  31:24  label TTL, for every label when the rule does not copy the TTL
@@ -184,6 +211,12 @@ DATA6  22:20  label 1 TC
 DATA7  19:0   label 2 value
 DATA7  22:20  label 2 TC
 =====  =====  ============================================================
+
+Code 0 is the flow-table code of release 2.x. Its write stores the entry with
+the meter field disabled, whatever DATA3 holds, and its read returns DATA3 as
+0. Code 2 writes and reads the same entry together with its meter field, in
+the same single cycle. The meter field is used as the specification gives in
+section 13.1.
 
 A rule is held in DATA0 to DATA4 as rule bits 31:0 to 143:128, with bits
 143:128 in DATA4[15:0]. The fields are given in the specification, sections
@@ -196,8 +229,48 @@ DATA4  1:0    ``label_count``, rule bits 129:128
 DATA4  12     ``label_ttl_copy``, rule bit 140
 DATA4  13     ``label_multicast``, rule bit 141
 DATA4  14     ``label_refuse``, rule bit 142
-DATA4  15     reserved, rule bit 143, written 0, held and read back
+DATA4  15     ``dei_mark``, rule bit 143
 =====  =====  ============================================================
+
+A meter configuration is held in the data words given in the following
+table. A read also returns the two buckets, in tokens of 1/4,096 byte.
+
+=====  =====  ============================================================
+Word   Bits   Field
+=====  =====  ============================================================
+DATA0  21:0   CIR_INC, committed tokens a sweep period
+DATA1  21:0   EIR_INC, excess tokens a sweep period
+DATA2  19:0   CBS, bytes
+DATA3  19:0   EBS, bytes
+DATA4  0      CF, coupling flag
+DATA4  1      CM, 1 = color-aware
+DATA5  31:0   C, read only
+DATA6  31:0   E, read only
+=====  =====  ============================================================
+
+CIR_INC for a rate R in bits per second is round(R x 262,144 / 93,750,000),
+and EIR_INC likewise, so 1 Gb/s is 2,796,203. A write sets both buckets full.
+It is refused when CBS or EBS lies below its minimum (specification, section
+13.4), which is CBS x 4,096 >= 1,526 x 4,096 + CIR_INC when CIR_INC > 0 and
+EBS x 4,096 >= 1,526 x 4,096 + EIR_INC + CF x CIR_INC when EIR_INC > 0 or
+CF = 1.
+
+A counter snapshot returns the six 40-bit counters of a meter as entry bits
+239:0, given in the following table. DATA7[31:16] reads 0.
+
+=========  ==================  =================================
+Bits       Counter             Data words
+=========  ==================  =================================
+39:0       green frames        DATA0[31:0], DATA1[7:0]
+79:40      green bytes         DATA1[31:8], DATA2[15:0]
+119:80     yellow frames       DATA2[31:16], DATA3[23:0]
+159:120    yellow bytes        DATA3[31:24], DATA4[31:0]
+199:160    red frames          DATA5[31:0], DATA6[7:0]
+239:200    red bytes           DATA6[31:8], DATA7[15:0]
+=========  ==================  =================================
+
+Bytes are counted from the destination address to the FCS. Code 4 leaves the
+counters as they are, and code 5 clears all six in the same operation.
 
 3.2 Error injection
 -------------------
@@ -246,7 +319,7 @@ k    Name             Counts
 6    RX_MAC_CTRL      other MAC control frames received and discarded
 7    RX_NO_CELL       frames dropped for lack of a free cell
 8    RX_ABORT         frames cut by a port reset
-9    RX_NO_COPY       good frames with no admitted copy
+9    RX_NO_COPY       good frames with no admitted copy, red frames not included
 10   TX_FRAMES        copies passed whole to the TX FIFO
 11   TX_OCTETS        their bytes, padding and FCS included
 12   TX_BAD           copies sent with an inverted FCS
@@ -260,6 +333,7 @@ k    Name             Counts
                       a frame cut in transmission included
 20   DROP_NON_IP      copies refused by the label policy, because their rule pushes labels
                       with ``label_refuse`` set and their frame is neither IPv4 nor MPLS
+21   DROP_YELLOW      copies of yellow frames refused by YELLOW_LIMIT
 ===  ===============  ===========================================================
 
 The global counters are given in the following table.
@@ -282,33 +356,46 @@ k    Name             Counts
 4 Table access
 ==============
 
-The flow table and the rule RAMs are reached through TBL_ADDR, TBL_CMD and
-TBL_DATA0 to TBL_DATA7. An entry is written with these steps:
+The flow table, the rule RAMs and the meters are reached through TBL_ADDR,
+TBL_CMD and TBL_DATA0 to TBL_DATA7. An entry is written with these steps:
 
 1. Write the entry into the data words that its table uses, as section 3.1
-   gives. A flow entry takes six words (DATA0 to DATA2 and DATA5 to DATA7) and
-   a rule five (DATA0 to DATA4). The other words are ignored.
+   gives. A flow entry takes six words (DATA0 to DATA2 and DATA5 to DATA7),
+   and DATA3 as well with code 2, a rule five (DATA0 to DATA4) and a meter
+   configuration five (DATA0 to DATA4). The other words are ignored.
 2. Write TBL_ADDR with the table and the index.
-3. Write TBL_CMD = 2. The entry is written in one cycle, at most four
-   ``core_clk`` cycles after the command reaches the core. A rule and its
-   TTL-edit and refusal bits at admission are written in the same cycle.
+3. Write TBL_CMD = 2. A flow entry or a rule is written in one cycle, at most
+   four ``core_clk`` cycles after the command reaches the core. A rule and its
+   TTL-edit and refusal bits at admission are written in the same cycle. A
+   meter configuration goes through the meter pipeline and is written at most
+   32 ``core_clk`` cycles after the command reaches the core.
 
 An entry is read with these steps:
 
 1. Write TBL_ADDR with the table and the index.
-2. Write TBL_CMD = 1. The entry replaces all eight words TBL_DATA0 to
-   TBL_DATA7 four ``core_clk`` cycles after the command reaches the core, long
-   before the next host access can arrive. Bits that the table does not hold
-   read 0, so a rule read leaves DATA5 to DATA7 at 0.
+2. Write TBL_CMD = 1. A flow entry or a rule replaces all eight words
+   TBL_DATA0 to TBL_DATA7 four ``core_clk`` cycles after the command reaches
+   the core, and a meter configuration or counter snapshot at most 32 cycles
+   after it, long before the next host access can arrive. Bits that the table
+   does not hold read 0, so a rule read leaves DATA5 to DATA7 at 0.
 3. Read the data words that the table uses.
 
-TBL_CMD.BUSY is set while a read is in flight. TBL_CMD.ERROR is set by a
-command whose value is not exactly 1 or 2, by a table code other than 0 or 1,
-or by a command during a read in flight, and such a command does nothing. The
-next good command clears ERROR. TBL_ADDR and TBL_DATA keep their values
+TBL_CMD.BUSY is set while a read or a meter operation is in flight.
+TBL_CMD.ERROR is set by a command that does nothing, which is one of these:
+
+- a command whose value is not exactly 1 or 2
+- a table code of 6 to 15
+- an index above 255 with a table code of 3 to 5
+- a write (TBL_CMD = 2) with table code 4 or 5
+- a meter configuration write below the minimum burst sizes of section 3.1
+- a command while BUSY is set
+
+The next good command clears ERROR. TBL_ADDR and TBL_DATA keep their values
 between commands, so a run of entries can be written by changing only the
-index and the data that differ. A host access to a table delays the lookup or
-the copy edit that wanted the same RAM port by one cycle.
+index and the data that differ. A host access to the flow table or a rule RAM
+delays the lookup or the copy edit that wanted the same RAM port by one cycle.
+A meter operation never delays a frame or a refill, because frames go first
+in the meter pipeline and refills have their own cycles.
 
 Because the data words are kept, a flow entry written without DATA5 to DATA7
 takes the stack that an earlier write or read left there. A host must
@@ -316,7 +403,20 @@ therefore write DATA5 to DATA7 with every flow entry, with 0 for an entry
 without labels. Software written for release 1.0 never writes DATA5 to DATA7,
 and it writes zero stacks as long as every flow entry holds a zero stack,
 because a core reset clears the data words and a read fills them from the
-entry read.
+entry read. In the same way a flow written with code 2 takes its meter field
+from whatever DATA3 holds, which after a meter configuration read is the EBS
+of that meter, so a host must write DATA3 with every code 2 flow entry.
+
+4.1 Host software of release 2.x
+--------------------------------
+
+Host software written for release 2.x runs on release 3.0 with the behavior
+of release 2.x. It writes flows with code 0, which stores every meter field
+disabled whatever it leaves in DATA3 and DATA4, and it leaves PORT_METER at
+its reset value, so no frame is ever metered. Every frame is then green,
+YELLOW_LIMIT refuses nothing at its reset value, and ``dei_mark`` has no
+effect on unmetered copies, so a rule that sets bit 143 edits as before. Its
+flow reads return DATA3 as 0, as in release 2.x.
 
 5 MDIO
 ======
@@ -411,10 +511,12 @@ the fact that the order is free, is given in the following table.
 ==================================  ==========================================================
 Requests                            Outcome
 ==================================  ==========================================================
-host write of a flow entry while a  The lookup sees the whole old or the whole new entry, its
-lookup reads its set                label stack included, because each entry is one word, so a
-                                    frame always gets the stack of the entry whose mask and
-                                    group it uses. A lookup reads ways 0 and 1 in one cycle and
+host write of a flow entry (code 0  The lookup sees the whole old or the whole new entry, its
+or 2) while a lookup reads its set  label stack and meter field included, because each entry
+                                    is one word with its meter field, so a frame always gets
+                                    the stack and the meter of the entry whose mask and group
+                                    it uses. A code 0 write gives the new entry a disabled
+                                    meter field. A lookup reads ways 0 and 1 in one cycle and
                                     ways 2 and 3 in the next, so it can see the write in one
                                     way of the set and not in another. A read of the word
                                     written in the same cycle returns the new entry.
@@ -446,6 +548,32 @@ copy issue on the same RAM          and a host read or write of a rule delays th
                                     of that side by one cycle. A flow write delays nothing, and
                                     the lookup sees it as the first row of this table gives.
 rule write and a commit             Admission holds the commit for the cycle of the write.
+PORT_METER write while frames of    A frame is metered by the PORT_METER field that the
+its port are in flight              classifier holds at its lookup, which takes a write one
+                                    cycle after it reaches the classifier. A frame classified
+                                    before the write keeps the old field, also when it reaches
+                                    the meter after the write.
+meter configuration write while     The meter pipeline takes them in issue order. A frame or
+frames of that meter are updated    refill issued before the write changes the old buckets,
+or the meter is refilled            which the write then sets full under the new
+                                    configuration. A frame issued after it is colored by the
+                                    new configuration from full buckets, and a refill issued
+                                    after it adds the new increments. The counters are not
+                                    changed by the write.
+meter configuration read while      The read returns C and E as left by every operation issued
+frames of that meter are updated    before it and by none issued after it.
+counter snapshot, with or without   The snapshot holds every update issued before it and none
+clear, while frames of that meter   issued after it. After a clear, an update issued later
+are updated                         counts from zero, so no update is lost or counted twice.
+frames of several ports on one      The meter updates frames in the order in which the cell
+meter                               writer ends them, and the color of each depends on that
+                                    order. Frames that end at the pins close together can
+                                    reach the meter in either order, because the receive
+                                    clocks drift and the writer drains the ports in turn, so
+                                    their order is free.
+meter operation and the start-up    They never meet. An access at 0x0100 and above ends with
+sweep after a core reset            BUS_ERROR until STATUS.CORE_READY reads 1, and CORE_READY
+                                    waits for the sweep.
 releases of one frame in            Each release takes the copy count from the newest pending
 consecutive cycles                  update of the same head (frame-table bypass), so the count
                                     reaches zero once and the chain is freed once.
@@ -480,12 +608,12 @@ two bridged accesses                The second ends with an error while the firs
                                     Through SPI at 12.5 MHz this cannot happen, because the
                                     next request comes at least 1.96 us after a write's request
                                     and a read is answered within 640 ns.
-TBL_CMD during a table read         ERROR is set and the command does nothing. Through the
-                                    bridge the read ends first.
+TBL_CMD during a table read or a    ERROR is set and the command does nothing. Through the
+meter operation                     bridge the read or the meter operation ends first.
 quota change while copies are held  Held copies stay. A lowered quota is effective at once, a
                                     raised one when every port of the side holds no more than
-                                    its requested quota. A new CELL_LIMIT applies from the next
-                                    admission.
+                                    its requested quota. A new CELL_LIMIT or YELLOW_LIMIT
+                                    applies from the next admission.
 MDIO host command during a poll     The command waits for the end of the poll frame and goes
                                     before the next poll. A write of MDIO_CMD while BUSY is set
                                     is ignored.
@@ -506,8 +634,9 @@ one cycle
 
 A unit is upgraded by rewriting the primary slot of its configuration flash
 (0x000000 to 0x7FFFFF) with the same addresses of the upgrade image
-(``build/flash/upgrade.bin``). The golden slot and the jump sector are never
-erased or written, so release 1.0 stays loadable at every step. The flash
+(``build/flash/upgrade.bin``), whose primary slot holds release 3.0. The
+golden slot and the jump sector are never erased or written, so release 1.0
+stays loadable at every step. The flash
 layout, read mode and boot sequence are given in the pins document,
 section 8. The host reaches the flash over the board's own path to it, which
 is not part of this design, and must leave the flash alone while the device
@@ -517,8 +646,8 @@ and the jump sector should be write-protected in the flash at manufacture
 
 The host writes the flash with these steps:
 
-1. Read FEATURES (0x0038). It reads 0x00000000 in release 1.0 and
-   0x00000001 in releases 2.0 and 2.1.
+1. Read FEATURES (0x0038) and BW_PROFILES (0x003C), which give the running
+   release as the table of section 3 shows.
 2. Erase every sector of the primary slot that does not read blank (all
    0xFF), from the highest address down to sector 0. Sector 0, which holds
    the preamble, goes last.
@@ -531,10 +660,16 @@ The host writes the flash with these steps:
    boot address of the running bitstream, which is the golden slot for the
    primary and address 0 for the golden, so the first pulse loads release 1.0
    from the golden slot and the second loads the new primary.
-6. When DEVICE_ID reads 0x4A455453 again, read FEATURES. A value of
-   0x00000001 shows that the upgrade runs from the primary slot. A value of 0
-   shows that the primary did not configure and release 1.0 runs from the
-   golden slot, and the host repeats from step 2.
+6. When DEVICE_ID reads 0x4A455453 again, read FEATURES and BW_PROFILES.
+   FEATURES = 0x00000001 with BW_PROFILES = 0x01000001 shows that release 3.0
+   runs from the primary slot. FEATURES = 0 shows that the primary did not
+   configure and release 1.0 runs from the golden slot, and the host repeats
+   from step 2. Any other pair, among them the 0x00000001 and 0 of release
+   2.x, shows that the primary slot does not hold the image just written, and
+   the host repeats from step 2 as well.
+
+FEATURES reads 0x00000001 in releases 2.x and 3.0 alike, so FEATURES alone
+cannot show that the update took place, and step 6 must check both registers.
 
 Every sector that is written must be erased first, including those beyond
 the end of the new bitstream that held the old one. Each frame of a
@@ -558,7 +693,7 @@ Step  Primary slot after a power loss         Next power-up loads
 
 An upgrade takes the erase of
 every sector that the old or the new primary occupies (34 sectors for
-release 1.0) and the programming of about 8,700 pages. With the typical
-figures of a 128 Mbit part (0.15 s to erase a 64 KB sector, 0.4 ms to
-program a page) it takes about 9 s, without the transfer time of the host's
-own SPI port (a).
+release 1.0) and the programming of every page of the new primary that is
+not blank, about 8,700 for release 2.1. With the typical figures of a 128
+Mbit part (0.15 s to erase a 64 KB sector, 0.4 ms to program a page) that
+takes about 9 s, without the transfer time of the host's own SPI port (a).

@@ -38,7 +38,7 @@ Domain         Frequency   Units
 =============  ==========  ==================================================
 ``rx_clk[i]``  125 MHz     RX MAC, RX FIFO write side, alive divider
 ``tx_clk``     125 MHz     TX MACs, TX FIFO read sides
-``core_clk``   93.75 MHz   writer, classifier, admission, cell manager,
+``core_clk``   93.75 MHz   writer, classifier, meter, admission, cell manager,
                            payload store, edit engines, queues, walkers,
                            packers, core registers and statistics
 ``reg_clk``    50 MHz      SPI slave, local registers, MDIO, LEDs, IRQ
@@ -62,8 +62,13 @@ Module                  Function                                    Directory
 ``cell_manager``        free lists, link RAM, frame table           rtl/core
 ``payload_store``       8,192 x 144 RAM, SECDED, read pipeline      rtl/core
 ``secded_enc/dec``      parameterized extended Hamming code         rtl/common
-``classifier``          parser, flow table, class map               rtl/fwd
-``admission``           per-copy drops, quotas, limits, dispatch    rtl/fwd
+``classifier_core``     parser, flow table, meter fields, class     rtl/fwd
+                        map
+``classifier``          release 2.1 ports over classifier_core      rtl/fwd
+``meter``               bandwidth profiles, sweep, meter RAMs       rtl/fwd
+``admission_core``      per-copy drops, colors, quotas, limits,     rtl/fwd
+                        dispatch
+``admission``           release 2.1 ports over admission_core       rtl/fwd
 ``edit_engine``         rule RAM, header edit, headroom store       rtl/fwd
 ``egress_queues``       per-side linked class queues                rtl/fwd
 ``reader``              eight walkers, read arbiters, retire bus    rtl/reader
@@ -193,8 +198,9 @@ link of the previous cell is written in the same cycle as the first beat of
 the next cell. Beats 0 to 2 of a frame are sent to the classifier as soon as
 beat 2 is written. The commit of a frame waits for its classifier result,
 which the writer keeps in a memory of one entry a frame slot and hands on
-whole, label stack included, in ``commit.cls``. A port reset ends a frame in
-progress with ``END_ABORT``. Commits leave in the order in which frames end.
+whole, label stack and meter included, in ``commit.cls``. A port reset ends a
+frame in progress with ``END_ABORT``. Commits leave in the order in which
+frames end, to the meter, which hands them to admission in the same order.
 
 5.2 classifier
 --------------
@@ -224,23 +230,53 @@ progress with ``END_ABORT``. Commits leave in the order in which frames end.
      output flow_entry_t  ft_host_rdata,      // valid 2 cycles after re
    );
 
+``classifier`` keeps this port list of release 2.1 and only wraps
+``classifier_core``, which ``switch_top`` instantiates. The release 1.0 unit
+testbench connects ``classifier`` with ``.*``, under which Verilator applies
+no port default value, so the new ports are on the core alone. The wrapper
+ties ``cfg_port_meter`` and ``ft_host_wmeter`` to zero, which disables every
+meter, and leaves ``ft_host_rmeter`` open. The core adds these ports:
+
+.. code-block:: systemverilog
+
+   module classifier_core (
+     // every port of classifier, and
+     input  meter_field_t [7:0] cfg_port_meter,   // PORT_METER registers
+     input  meter_field_t       ft_host_wmeter,   // written with ft_host_we, same word
+     output meter_field_t       ft_host_rmeter    // with ft_host_rdata
+   );
+
+The wrapper and the core are in one file, the core between
+``verilator lint_off DECLFILENAME`` and ``lint_on``, because the unit
+Makefile of release 1.0 lints and builds every file alone.
+
 The flow-table set of a key is the XOR of the eight bytes of the 60-bit key
 ``{vid, dmac}`` taken from bit 0 upwards, the last byte holding key bits
 59:56. A hit needs a valid entry whose VID and DMAC both equal the key; the
 lowest hitting way wins. Responses come back in request order. The
-configuration inputs are taken through a register, so a change applies one
-cycle after it reaches the classifier.
+configuration inputs, ``cfg_port_meter`` among them, are taken through a
+register, so a change applies one cycle after it reaches the classifier.
 
 A ``flow_entry_t`` is 153 bits: the 76 bits of release 1.0 (valid, VID,
 DMAC, mask, group) and a ``label_stack_t`` of 77 bits, three ``label_t`` of a
-20-bit value and a 3-bit TC, label 0 outermost, and an 8-bit TTL. Ways 0 and
-2 are kept in one array and ways 1 and 3 in the other, each 512 x 153 at word
+20-bit value and a 3-bit TC, label 0 outermost, and an 8-bit TTL. An array
+word holds an entry and its ``meter_field_t``, 163 bits, which fit the five
+EBR that the 153-bit entry of release 2.1 already took. Ways 0 and 2 are
+kept in one array and ways 1 and 3 in the other, each 512 x 163 at word
 ``set * 2 + way[1]``, so a lookup reads two whole entries a cycle for two
-cycles and the host writes one whole entry in one cycle. The stack of each way
+cycles and the host writes one whole entry with its meter field in one
+cycle. The stack of each way
 is carried beside its mask and group through the compare stages, and the
 response takes the stack of the way that gives the mask and group. On the
 flood path (miss, multicast or broadcast) ``rsp.stack`` is zero and
 ``rsp.flood`` is set.
+
+The meter field of a frame is that of the hitting way on a hit and
+``cfg_port_meter`` of the ingress port on the flood path. When the field is
+enabled, ``rsp.meter.enable`` is 1, ``rsp.meter.index`` is the field's index
+with bits 1:0 replaced by the traffic class when ``per_class`` is set, and
+``rsp.meter.dei`` is the DEI of the outer tag (header byte 14, bit 4) of a
+tagged frame and 0 of an untagged one. Otherwise ``rsp.meter`` is zero.
 
 5.3 admission
 -------------
@@ -290,6 +326,7 @@ copy to egress port e is dropped, with the first reason that applies:
 port e is down; the rule of (group, e) has its TTL-edit bit set, the frame is
 IPv4 and its TTL is 0 or 1; the frame hit the flow table, the rule of
 (group, e) has its refusal bit set and the frame is neither IPv4 nor MPLS;
+the frame is yellow and ``cells_held[e] + ncells > yellow_limit[e]``;
 ``cells_held[e] + ncells > cell_limit[e]``; ``hr_held[e] >= hr_quota_eff[e]``;
 admitting would take the side's held headroom cells past 256. The refusal bit
 is ``label_count != 0 && label_refuse`` of the rule, formed by ``core_regs``
@@ -299,7 +336,8 @@ row per rule group, read with the commit like the TTL-edit bits of release
 compares the inner EtherType in ``commit.hdr`` (byte 12, 16 or 20 by
 ``cls.ntags``) with 0x8847 and 0x8848, and the IPv4 flag and the flow hit
 (``!cls.flood``) come from the classifier. Each copy request carries
-``flow_hit`` and the frame's ``stack``. The frame-table commit is accepted
+``flow_hit``, the frame's ``stack``, ``metered`` (``cls.meter.enable``) and
+``yellow``. The frame-table commit is accepted
 before any copy request leaves. A frame with no admitted copy, or that did
 not end good, is sent to ``free`` (when it has cells). A lowered quota takes
 effect at once; a raised one takes effect only when every port of the side
@@ -309,6 +347,148 @@ holds no more copies than its requested quota.
 through a register. A retire lowers the held counts one cycle after it is on
 the bus, and a decision uses the held counts of the cycle before it, so it can
 be pessimistic by two retires.
+
+``admission`` keeps this port list of release 2.1 as a wrapper of
+``admission_core``, for the same reason as ``classifier``, and ties
+``commit_color`` to GREEN and every ``cfg_yellow_limit`` to 0xFFF, leaving
+``ev_drop_yellow`` open. The core adds these ports:
+
+.. code-block:: systemverilog
+
+   module admission_core (
+     // every port of admission, and
+     input  color_t             commit_color,       // with commit
+     input  logic [7:0][11:0]   cfg_yellow_limit,   // YELLOW_LIMIT registers
+     output logic [7:0]         ev_drop_yellow      // with ev_valid
+   );
+
+A red frame that ended good is offered to no port, so it takes no copy and
+its chain goes to ``free`` at once, as for a frame with no admitted copy, but
+``ev_no_copy`` stays 0. The yellow check is made after the DROP_NON_IP check
+and before the CELL_LIMIT check, on the same held counts as the latter, and
+a refused copy sets its bit of ``ev_drop_yellow``. ``cfg_yellow_limit`` is
+taken through a register like ``cfg_cell_limit``, and ``commit_color`` is
+registered with the commit.
+
+5.4 meter
+---------
+
+.. code-block:: systemverilog
+
+   module meter (
+     input  logic          clk, rst,
+     output logic          init_done,        // from cycle 512 until the next rst
+     // from the cell writer
+     input  logic          in_valid,
+     input  commit_t       in_commit,
+     output logic          in_ready,
+     // to admission
+     output logic          out_valid,
+     output commit_t       out_commit,
+     output color_t        out_color,
+     input  logic          out_ready,
+     // host, one operation at a time
+     input  logic          host_valid,
+     input  meter_op_t     host_op,          // MOP_CFG_WRITE, MOP_CFG_READ, MOP_CNT_READ, MOP_CNT_CLEAR
+     input  logic [7:0]    host_index,
+     input  meter_cfg_t    host_cfg,
+     output logic          host_ready,
+     output logic          host_rsp_valid,   // one-cycle pulse, also for MOP_CFG_WRITE
+     output meter_cfg_t    host_rsp_cfg,
+     output logic [31:0]   host_rsp_c,
+     output logic [31:0]   host_rsp_e,
+     output meter_counts_t host_rsp_counts
+   );
+
+The meter runs the algorithm of the specification, section 13, on one
+read-modify-write pipeline. Cycle n is counted from 0 in the first cycle in
+which ``rst`` is low, and the unit keeps these rules, which its testbench
+models cycle for cycle:
+
+1. ``sweep`` is a 9-bit register that is 0 during ``rst`` and in cycle 0 and
+   counts up by one every cycle. ``init_done`` is 0 in cycles 0 to 511 and 1
+   from cycle 512 on.
+2. Even cycles issue the sweep operation of meter ``sweep / 2``, MOP_INIT in
+   cycles 0 to 511 and MOP_REFILL afterwards. Odd cycles issue at most one
+   frame or host operation.
+3. ``in_ready`` is ``init_done`` and fewer than ``METER_QUEUE`` held frames,
+   formed from registers only, with no path from ``out_ready`` or
+   ``in_valid``. A frame is held from the cycle after it is taken until
+   admission takes it.
+4. A held frame is metered when its ``reason`` is ``END_GOOD`` and
+   ``cls.meter.enable`` is set. Metered frames issue in arrival order. A frame
+   taken in cycle t issues in the first odd cycle i >= t + 2 that no earlier
+   frame has taken, with meter ``cls.meter.index``, B = ``length`` + 4, the
+   input DEI ``cls.meter.dei`` and its ingress port. Frames go before host
+   operations.
+5. A host operation taken in cycle a issues in cycle a + 1, and
+   ``host_rsp_valid`` pulses in cycle a + 1 + ``METER_LATENCY``.
+   ``host_ready`` is high in cycle a only when a is even, ``init_done`` is 1,
+   no metered frame issues in a + 1, and no host operation is in flight from
+   its acceptance to its response cycle.
+6. The color of a frame issued in cycle i is known from cycle
+   i + ``METER_LATENCY``, and an unmetered frame is GREEN from the cycle after
+   it was taken. ``out_valid`` is high while the color of the oldest held frame
+   is known, and ``out_commit`` and ``out_color`` are that frame's.
+7. Every valid and ready output is low during ``rst``.
+
+The operation in stage 0 is held in registers whose names a monitor bound
+into the top-level testbench reads, so the names are fixed. They are given in
+the following table.
+
+==============  ==============  =========================================================
+Register        Type            Content
+==============  ==============  =========================================================
+``op_valid``    logic           an operation issues in this cycle, 1 in every even cycle
+``op_kind``     ``meter_op_t``  the operation
+``op_index``    8 bits          meter
+``op_bytes``    11 bits         B of a frame
+``op_dei``      logic           input DEI of a frame
+``op_port``     3 bits          ingress port of a frame
+==============  ==============  =========================================================
+
+The memories are given in the following table. Their names are fixed so that
+a testbench can reach them.
+
+================  ===============================  ==========================================
+Memory            Words                            Contents after ``rst``
+================  ===============================  ==========================================
+``cfg_mem``       256 ``meter_cfg_t``              kept
+``bucket_mem``    256 x 64, {E, C}                 set full by the start-up sweep
+``count_mem``     256 ``meter_counts_t``           cleared by the start-up sweep
+================  ===============================  ==========================================
+
+An operation that meets an earlier one on the same meter still in the
+pipeline takes the earlier result through a bypass, so every operation acts
+as if it were alone, in issue order. The meter writes any configuration that
+it is given. ``core_regs`` refuses one below the minimum burst sizes with
+``meter_cfg_ok()`` before it reaches the meter. The meter alone is placed and
+routed out of context at 125 MHz.
+
+5.5 Formats of the bandwidth profiles
+-------------------------------------
+
+The types and fields that release 3.0 adds to ``switch_pkg`` are given in the
+following table.
+
+=======================  ===============================================================
+Type or field            Content
+=======================  ===============================================================
+``color_t``              GREEN, YELLOW, RED
+``meter_field_t``        ``enable``, ``per_class``, 8-bit ``index``, 10 bits, as in a
+                         flow entry and PORT_METER
+``meter_sel_t``          ``enable``, ``index`` with the class applied, ``dei``
+``meter_cfg_t``          ``cir_inc``, ``eir_inc`` (22 bits), ``cbs``, ``ebs`` (20 bits),
+                         ``cf``, ``cm``, 86 bits
+``meter_counts_t``       six 40-bit counters, green frames at bits 39:0, then green
+                         bytes, yellow frames and bytes, red frames and bytes, 240 bits
+``meter_op_t``           MOP_REFILL, MOP_INIT, MOP_FRAME, MOP_CFG_WRITE, MOP_CFG_READ,
+                         MOP_CNT_READ, MOP_CNT_CLEAR
+``cls_result_t.meter``   ``meter_sel_t`` of the frame, zero when it is not metered
+``copy_req_t.metered``   the frame was metered, so ``dei_mark`` acts
+``copy_req_t.yellow``    the frame is yellow
+``rule_t.dei_mark``      rule bit 143, reserved in release 2.1
+=======================  ===============================================================
 
 6 Cell manager and payload store
 ================================
@@ -486,6 +666,13 @@ The eligibility is decided again here rather than taken from admission,
 because a rule written after admission can ask for labels on a frame that
 admission did not check. The reader and the packer see only a larger H'.
 
+When ``copy.metered`` and ``rule.dei_mark`` are both set and the egress frame
+has an outer tag, pushed, translated or passed through, the DEI of that tag
+(TCI bit 12) is ``copy.yellow``. Otherwise DEI is written as in release 2.1.
+Bit 143 is held without effect in release 2.1 and release 2.1
+configurations set it, so the bit acts on metered copies only. The port list
+of the engine is unchanged.
+
 7.2 egress_queues
 -----------------
 
@@ -635,18 +822,63 @@ after ``bus_valid``.
      output logic [31:0] bus_rdata,
      // configuration outputs, status and event inputs of every unit
      ...
+     // bandwidth profiles
+     input  logic          meter_init_done = 1'b1,    // STATUS.CORE_READY waits for it
+     output logic          meter_host_valid,
+     output meter_op_t     meter_host_op,
+     output logic [7:0]    meter_host_index,
+     output meter_cfg_t    meter_host_cfg,
+     input  logic          meter_host_ready = 1'b0,
+     input  logic          meter_host_rsp_valid = 1'b0,
+     input  meter_cfg_t    meter_host_rsp_cfg = '0,
+     input  logic [31:0]   meter_host_rsp_c = '0,
+     input  logic [31:0]   meter_host_rsp_e = '0,
+     input  meter_counts_t meter_host_rsp_counts = '0,
+     output meter_field_t  ft_host_wmeter,
+     input  meter_field_t  ft_host_rmeter = '0,
+     output meter_field_t [7:0] cfg_port_meter,
+     output logic [7:0][11:0]   cfg_yellow_limit,
+     input  logic [7:0]    adm_ev_drop_yellow = '0
    );
+
+The host unit testbench connects ``core_regs`` by name, so the inputs that
+release 3.0 adds have default values that give the behavior of release 2.1,
+and no wrapper is needed.
 
 ``core_regs`` holds TBL_DATA0 to TBL_DATA7. A flow write forms the
 ``flow_entry_t`` from DATA0 to DATA2 and its stack from DATA5 to DATA7, and a
-flow read fills DATA5 to DATA7 with the stack and DATA3 and DATA4 with zero. A
-rule write takes the rule from DATA0 to DATA4 and sends its two admission
-bits, ``adm_rule_ttl_dec`` and ``adm_rule_refuse`` (``label_count != 0 &&
-label_refuse``), with the same write strobe, and a rule read clears DATA5 to
-DATA7. The counter RAM keeps 21 port counters a port, DROP_NON_IP at k = 20
-from ``adm_ev_drop_non_ip``, and 10 global counters, so a sweep visits
-8 x 21 + 10 = 178 counters, one a cycle. FEATURES is a constant in
-``reg_bus``.
+flow read fills DATA5 to DATA7 with the stack and DATA3 and DATA4 with zero.
+With table code 2 the write also sends DATA3[9:0] as ``ft_host_wmeter`` with
+the same strobe, and the read fills DATA3 from ``ft_host_rmeter``. With code
+0, ``ft_host_wmeter`` is zero. A rule write takes the rule from DATA0 to
+DATA4 and sends its two admission bits, ``adm_rule_ttl_dec`` and
+``adm_rule_refuse`` (``label_count != 0 && label_refuse``), with the same
+write strobe, and a rule read clears DATA5 to DATA7.
+
+Table codes 3 to 5 send one operation to the meter, as the following table
+gives, and hold TBL_CMD.BUSY from the command until ``meter_host_rsp_valid``.
+
+=====  =============  ===================  ===============================================
+Code   Command        Operation            On ``meter_host_rsp_valid``
+=====  =============  ===================  ===============================================
+3      write          ``MOP_CFG_WRITE``    nothing is loaded, BUSY clears
+3      read           ``MOP_CFG_READ``     DATA0 to DATA4 from the configuration, DATA5
+                                           and DATA6 from C and E, DATA7 zero
+4      read           ``MOP_CNT_READ``     DATA0 to DATA7 from the counters
+5      read           ``MOP_CNT_CLEAR``    DATA0 to DATA7 from the counters
+=====  =============  ===================  ===============================================
+
+A code 3 write for which ``meter_cfg_ok()`` fails, an index above 255 and a
+write with code 4 or 5 set TBL_CMD.ERROR and send nothing. PORT_METER and
+YELLOW_LIMIT are held here and drive ``cfg_port_meter`` and
+``cfg_yellow_limit``. STATUS.CORE_READY waits for ``meter_init_done`` as well
+as for the lists and the counter clear.
+
+The counter RAM keeps 22 port counters a port, DROP_NON_IP at k = 20 from
+``adm_ev_drop_non_ip`` and DROP_YELLOW at k = 21 from
+``adm_ev_drop_yellow``, and 10 global counters, so a sweep visits
+8 x 22 + 10 = 186 counters, one a cycle. FEATURES and BW_PROFILES are
+constants in ``reg_bus``.
 
 10 Parameters
 =============
@@ -663,4 +895,6 @@ Parameter              Value  Meaning
 ``HEADROOM_LATENCY``   4      headroom read issue to response, cycles
 ``PK_HDR_DEPTH``       8      packer header queue, beats
 ``PK_PAY_DEPTH``       16     packer payload queue, beats
+``METER_LATENCY``      5      meter issue to color and host response, cycles
+``METER_QUEUE``        2      frames held by the meter
 =====================  =====  ==============================================

@@ -173,7 +173,7 @@ F13   Receive side at the end of a port reset. The        low       The specific
 2 Review of the label push
 ==========================
 
-The label push of release 2.0 (specification, sections 3.6 and 12) was worked
+The label push of release 2.0 (specification, sections 3.6 and 12.2) was worked
 through concrete cases against the requirements and the release 1.0 documents
 before its design work, and every fault shown with a failing case was fixed
 in its plan (U1 to U6). U7 to U12 were found when the sizes, margins and host
@@ -228,7 +228,7 @@ U8    The flood path leaks unlabelled frames to a label   medium    None in the 
       DMAC missing from the flow table, floods to an                that must carry only labelled traffic to be
       uplink whose rules push labels and leaves there               left out of every flood mask.
       without a label, counted as an ordinary frame.
-U9    A release 2.0 configuration on the fallback image.  medium    The specification (section 12) gives every    check_regmap (FEATURES and
+U9    A release 2.0 configuration on the fallback image.  medium    The specification (section 12.2) gives every  check_regmap (FEATURES and
       After a power loss during the update the unit                 difference of release 1.0, and the host must  TBL_DATA5 to TBL_DATA7 read 0 in
       starts from release 1.0, which keeps the label                read FEATURES.MPLS_PUSH, 0 on release 1.0,    the release 1.0 map)
       bits of a rule without acting on them and ignores             before it installs flows or rules that need
@@ -280,7 +280,105 @@ U15   The cell writer's grant feeds the holding pair in   medium    The grant de
       block's data-word enables, came next.
 ====  ==================================================  ========  ============================================  ==================================
 
-3 Status
+3 Review of the bandwidth profiles
+==================================
+
+The bandwidth profiles of release 3.0 (specification, section 13) were worked
+through concrete cases against the requirements and the release 2.1
+documents before their design work, by reading and arithmetic, and every
+fault shown with a failing case was fixed in their plan (P1 to P5). P6 to
+P10 were found when the documents of release 3.0 were derived from that
+plan. The findings are given in the following table. The register-map check
+check_regmap and the model's unit tests under ``model/tests/`` are run
+outside the case list.
+
+====  ==================================================  ========  ============================================  ==================================
+No.   Failing case                                        Severity  Fix, or reason for none                       Covered by
+====  ==================================================  ========  ============================================  ==================================
+P1    The refill sweep loses committed tokens when CBS    high      One meter is refilled every second cycle      model/tests/test_meter_rates.py
+      is small. With one meter refilled every 2,048                 (512-cycle period, 682.7 bytes at 1 Gb/s). A  (the sweep meter against a
+      cycles (2,730.7 bytes at 1 Gb/s), CIR = 1 Gb/s and            configuration needs CBS >= 1,526 + CIR_INC /  continuous-time MEF 10.2 meter, 64
+      CBS = 3,000 bytes, back-to-back 1,522-byte frames             4,096 bytes and EBS >= 1,526 + (EIR_INC + CF  kb/s to 1 Gb/s, at the minimum
+      (987 Mb/s, all green under MEF 10.2) get one green            x CIR_INC) / 4,096 bytes (2,209 bytes at 1    sizes and just below),
+      frame a period, 559 Mb/s, because every refill is             Gb/s), and a write below them sets            meter_min_cbs_green,
+      cut back to CBS.                                              TBL_CMD.ERROR and changes nothing.            meter_config_refused
+P2    The meter field would come from data-word bits      high      Table code 0 keeps the behavior of release    label_table_readback and every
+      that release 2.1 ignores. label_table_readback                2.1. Its write stores the meter field         release 2.1 case unchanged,
+      sets every unused flow-word bit to 1, so on                   disabled and its read returns the unused      meter_flow_codes (a flow written
+      release 3.0 its flow would get meter 255 enabled              bits as 0. Code 2 writes and reads the whole  with code 0 over an entry with a
+      with CBS = 0, its frames would turn red, and its              entry with its meter field in one cycle.      meter, and with code 2, each read
+      read-back would return ones where it expects                                                                back)
+      zeros. A release 2.1 host would drop all traffic
+      of its flows.
+P3    A new FEATURES bit breaks a release 2.1 case and    medium    FEATURES stays 0x00000001. BW_PROFILES at     label_host_write unchanged,
+      the flash update. label_host_write expects                    0x003C, which releases 1.0 and 2.x read as    check_regmap (BW_PROFILES only at
+      FEATURES = 0x00000001 three times, and the update             0, reads 0x01000001, and the update           a free address), the update
+      procedure takes any value but 1 after the reload              procedure checks both registers after the     procedure of Pins, Host Interface,
+      as a failed upgrade, while release 3.0 would read             reload.                                       Registers, section 9
+      0x00000003.
+P4    The netlist case is not timing-free when two ports  low       The netlist case uses one ingress port per    meter_netlist on the synthesized
+      share a meter. With CIR = EIR = 0, CBS = 1,600                meter, so no timing changes its colors.       netlist (make netlist-smoke)
+      bytes and a 1,526-byte and a 100-byte frame from
+      two ports on one meter a few cycles apart, the
+      arrival order, set by the drifting receive clocks,
+      decides which one is red, and the netlist has no
+      monitor.
+P5    One second a rate cannot show the rate at low CIR.  low       Each rate runs until 1,000 maximum frames of  model/tests/test_meter_rates.py
+      At 64 kb/s a second accrues 8,000 bytes, about                tokens have accrued, counted from the first   (run length and tolerance),
+      five maximum frames, so one frame is 19 % of the              empty bucket, and is compared within a        counter widths and wrap times in
+      rate. Separately, counters of 32-bit frames and               tolerance in frames. Every counter is 40      the specification (section 13.6),
+      40-bit bytes wrap in 6 and 18.6 minutes when eight            bits, which wrap after 1,100 s (bytes) and    the meter unit testbench with a
+      ports send to one meter at line rate.                         about 92,000 s (frames) at the worst rate.    counter at its top value
+P6    A release 2.1 case sets rule bit 143.               medium    dei_mark acts only on copies of metered       label_push_matrix unchanged, a
+      label_push_matrix writes the old name "reserved" =            frames (copy_req_t.metered), so a frame       metered case with dei_mark rules
+      1 in the rule of group 4, port 1, which release               without a meter keeps the DEI that release    over metered and unmetered frames
+      2.1 holds without effect. If dei_mark acted on                2.1 writes.                                   whose tags carry DEI = 1, against
+      every copy, an unmetered copy would count as                                                                the model
+      green, and a release 2.1 rule with bit 143 that
+      pushes or passes a tag with DEI = 1 would send it
+      with DEI = 0. The tags of label_push_matrix itself
+      carry DEI = 0, so that case alone cannot show the
+      fault.
+P7    The yellow check on other held counts than          low       The yellow check uses the registered held     metered cases with yellow copies
+      DROP_LIMIT. Admission decides on the held counts              counts of the DROP_LIMIT check, and           at YELLOW_LIMIT under retires,
+      of the cycle before, which can be two retires                 YELLOW_LIMIT is taken through a register      DROP_YELLOW and DROP_LIMIT against
+      stale. With YELLOW_LIMIT = CELL_LIMIT and a retire            like CELL_LIMIT (specification, section       the model
+      in the decision cycle, a yellow copy checked on               3.4).
+      current counts passes the yellow check and then
+      fails DROP_LIMIT on the older ones, so it is
+      counted under DROP_LIMIT where the model, which
+      has one set of counts, counts DROP_YELLOW.
+P8    A frame metered during the start-up sweep. A frame  low       The meter takes no frame and no host          the meter unit testbench, which
+      of meter 200 taken in cycle 100 after a core reset            operation before cycle 512, so commits wait   offers frames and host operations
+      would be updated against the buckets and counters             for the sweep, and STATUS.CORE_READY waits    from cycle 0 after its reset
+      left from before the reset, and the start-up slot             for it.
+      of meter 200 in cycle 400 would then refill the
+      buckets and clear the count of that frame. Today
+      the cell manager offers no cell before its lists
+      are rebuilt (2,048 cycles), so no good frame
+      reaches the meter that early, but the meter must
+      not rely on it.
+P9    A latency bound of 2.0 us from the end of a frame   medium    The bound adds the drain of the frame's       the latency check of every metered
+      at the pins to its meter update cannot hold for               port, D(f) = max(E(f), D(f')) + max(8 x       top-level case, with 1,526-byte
+      long frames. The RX FIFO publishes a frame only at            ceil(L / 16), 48) cycles, and the update      frames ending together on all
+      its end and the cell writer reads it at most one              comes at most 2.0 us after D(f)               eight ports
+      word a cycle, so a 1,522-byte frame alone on its              (specification, section 13.9).
+      port reaches the meter at least 381 cycles (4.06
+      us) after its end, and about 8.2 us after it when
+      all eight ports end such frames together. A check
+      of every metered frame against 2.0 us fails on
+      frames of a few hundred bytes.
+P10   A meter field left in the data words. TBL_DATA      medium    None in the device, whose data words keep     none, a rule for the host
+      keeps its words between commands, so a flow                   their values as in release 2.1 (U10). The
+      written with code 2 and without DATA3, after a                interface (section 4) requires DATA3 with
+      meter configuration read, takes the low bits of               every code 2 flow entry.
+      that meter's EBS as its meter field. With EBS =
+      3,000 bytes (0xBB8) the flow is metered per class
+      by meters 184 to 187, which may hold a zero
+      configuration and color every frame red.
+====  ==================================================  ========  ============================================  ==================================
+
+4 Status
 ========
 
 Whether each covering case or test has been run, and in which run, is given
@@ -288,4 +386,7 @@ in the test plan. F1, F2 and F5 to F11 are fixed in the RTL, F13 in the
 specification, F4 has no fix by design and F12 needed a test only. U1 to U6
 are fixed in the plan of the upgrade, U7, U13 and U15 in the RTL and U14 in the
 flow. U8 to U12 have no fix in the device and are met by the rules for the
-host in the specification and in Pins, Host Interface, Registers.
+host in the specification and in Pins, Host Interface, Registers. P1 to P5
+are fixed in the plan of release 3.0 and P6 to P9 in its specification and
+unit formats. P10 has no fix in the device and is met by a rule for the host
+in Pins, Host Interface, Registers.

@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: ooc-cell-core unit-util unit-util-label release test lint unit model-test sim-short sim-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist-smoke clean
+.PHONY: ooc-cell-core ooc-meter unit-util unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist netlist-smoke netlist-cases netlist-meter clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -44,6 +44,13 @@ sim-short:
 
 sim-long:
 	python3 tb/top/run_suite.py --tag long -j 8
+
+# Metered cases need the meter runner, which predicts colors from the monitor
+sim-meter:
+	python3 tb/top/run_meter_suite.py --tag meter-short -j 4
+
+sim-meter-long:
+	python3 tb/top/run_meter_suite.py --tag meter-long -j 4
 
 fourstate:
 	$(MAKE) -C tb/fourstate test
@@ -96,6 +103,10 @@ pnr-seed-%:
 ooc-cell-core:
 	flow/ooc.sh cell_core_ooc $(BUILD)/ooc/cell_core 125 "1 2 3" flow/ooc/cell_core_ooc.sv
 
+# Meter alone, three seeds, at 125 MHz
+ooc-meter:
+	flow/ooc.sh meter $(BUILD)/ooc/meter 125 "1 2 3" rtl/fwd/meter.sv
+
 pack:
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	test -s $(PNR_DIR)/$(TOP).bit
@@ -125,21 +136,31 @@ unit-util-label:
 # Line coverage of every top-level case, outside CI
 # -----------------------------------------------------------------------------
 coverage:
-	python3 flow/coverage.py --out $(BUILD)/coverage -j 4 --since 7726fc4
+	python3 flow/coverage.py --out $(BUILD)/coverage -j 4 --since 7726fc4 --since 35cfb79
 
 # -----------------------------------------------------------------------------
 # Smoke test of the synthesized netlist, outside CI
 # -----------------------------------------------------------------------------
 # The Verilator build of the netlist takes far longer than the RTL one, so the
 # cases are short and a step that exceeds its timeout fails.
-netlist-smoke: synth
+NETLIST := $(BUILD)/netlist/$(TOP)_sim.v
+
+netlist-smoke: netlist-cases netlist-meter
+
+netlist: synth
 	mkdir -p $(BUILD)/netlist
-	$(STAGE) $(BUILD)/netlist/stamp $(BUILD)/netlist/$(TOP)_sim.v -i $(SYNTH_JSON) flow/netlist_sim.tcl -- \
-	  env IN=$(SYNTH_JSON) OUT=$(BUILD)/netlist/$(TOP)_sim.v yosys -q -l $(BUILD)/netlist/yosys.log -c flow/netlist_sim.tcl
-	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/flood_edits.json
-	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/unicast_pairs.json
-	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/label_push_matrix.json
-	python3 tb/top/run_case.py --netlist $(BUILD)/netlist/$(TOP)_sim.v --timeout 3600 tests/cases/label_netlist_matrix.json
+	$(STAGE) $(BUILD)/netlist/stamp $(NETLIST) -i $(SYNTH_JSON) flow/netlist_sim.tcl -- \
+	  env IN=$(SYNTH_JSON) OUT=$(NETLIST) yosys -q -l $(BUILD)/netlist/yosys.log -c flow/netlist_sim.tcl
+
+netlist-cases: netlist
+	python3 tb/top/run_case.py --netlist $(NETLIST) --timeout 3600 tests/cases/flood_edits.json
+	python3 tb/top/run_case.py --netlist $(NETLIST) --timeout 3600 tests/cases/unicast_pairs.json
+	python3 tb/top/run_case.py --netlist $(NETLIST) --timeout 3600 tests/cases/label_push_matrix.json
+	python3 tb/top/run_case.py --netlist $(NETLIST) --timeout 3600 tests/cases/label_netlist_matrix.json
+
+# One ingress port per meter and CIR = EIR = 0, so no timing moves a color
+netlist-meter: netlist
+	python3 tb/top/run_meter_case.py --netlist $(NETLIST) --timeout 3600 tests/cases/meter_netlist.json
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/ci

@@ -18,7 +18,8 @@ parser.add_argument("-j", "--jobs", type=int, default=4, help="cases run at once
 parser.add_argument("--min", type=float, default=90.0, help="required rtl line coverage in percent")
 parser.add_argument("--cases", default="tests/cases", help="case folder, relative to the tree")
 parser.add_argument("--no-run", action="store_true", help="merge the data of the last run only")
-parser.add_argument("--since", help="also report, and require --min of, the rtl lines added after this commit")
+parser.add_argument("--since", action="append", default=[],
+                    help="also report, and require --min of, the rtl lines added after this commit (repeatable)")
 args = parser.parse_args()
 
 out = Path(args.out).resolve()
@@ -43,6 +44,7 @@ if not args.no_run:
 # -----------------------------------------------------------------------------
 case_folder = tree / args.cases
 expected = []
+suites = defaultdict(list)
 for path in sorted(case_folder.glob("*.json")):
     try:
         data = json.loads(path.read_text())
@@ -52,8 +54,17 @@ for path in sorted(case_folder.glob("*.json")):
     except (OSError, ValueError, AttributeError) as error:
         failures.append(f"unreadable case {path.name}: {error}")
         continue
-    if "short" not in tags and "long" not in tags:
-        failures.append(f"case {path.name} carries neither the short nor the long tag")
+    # metered cases run only under the meter runner
+    if "meter" in tags:
+        run_tags = [t for t in ("meter-short", "meter-long") if t in tags]
+        if not run_tags:
+            failures.append(f"metered case {path.name} carries neither the meter-short nor the meter-long tag")
+    else:
+        run_tags = [t for t in ("short", "long") if t in tags]
+        if not run_tags:
+            failures.append(f"case {path.name} carries neither the short nor the long tag")
+    for tag in run_tags:
+        suites[tag].append(name)
     expected.append(name)
 if not expected:
     failures.append(f"no case in {case_folder}")
@@ -61,10 +72,12 @@ if not expected:
 # -----------------------------------------------------------------------------
 # Suite runs with the coverage build
 # -----------------------------------------------------------------------------
+RUNNERS = {"short": "tb/top/run_suite.py", "long": "tb/top/run_suite.py",
+           "meter-short": "tb/top/run_meter_suite.py", "meter-long": "tb/top/run_meter_suite.py"}
 if not args.no_run:
-    for tag in ["short", "long"]:
+    for tag in ["short", "long"] + [t for t in ("meter-short", "meter-long") if suites[t]]:
         log = out / f"suite_{tag}.log"
-        command = [sys.executable, "tb/top/run_suite.py", "--tag", tag, "--coverage",
+        command = [sys.executable, RUNNERS[tag], "--tag", tag, "--coverage",
                    "-j", str(args.jobs), "--cases", str(case_folder)]
         print("$ " + " ".join(command[1:]), flush=True)
         with open(log, "w") as stream:
@@ -203,11 +216,11 @@ if total and figure < args.min:
 # Lines added after a commit
 # -----------------------------------------------------------------------------
 # Only added lines that carry a coverage point count, as for the whole figure.
-if args.since:
-    diff = subprocess.run(["git", "diff", "-U0", args.since, "--", "rtl"], cwd=ROOT,
+for since in args.since:
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", "rtl"], cwd=ROOT,
                           capture_output=True, text=True)
     if diff.returncode != 0:
-        failures.append(f"git diff against {args.since} failed: {diff.stderr.strip()[-200:]}")
+        failures.append(f"git diff against {since} failed: {diff.stderr.strip()[-200:]}")
     added, current = defaultdict(set), None
     for text in diff.stdout.splitlines():
         if text.startswith("+++ "):
@@ -228,14 +241,15 @@ if args.since:
                 else:
                     missed.append(f"{path}:{number}")
     if diff.returncode == 0 and new_total == 0:
-        failures.append(f"no counted rtl line was added after {args.since}")
+        failures.append(f"no counted rtl line was added after {since}")
     elif new_total:
         new_figure = 100.0 * new_hit / new_total
-        report.append(f"rtl line coverage of lines added after {args.since} {new_figure:.2f}% "
+        report.append(f"rtl line coverage of lines added after {since} {new_figure:.2f}% "
                       f"({new_hit}/{new_total} lines)")
         report += ["  not hit " + m for m in missed[:60]]
         if new_figure < args.min:
-            failures.append(f"coverage of the added lines {new_figure:.2f}% is under the required {args.min:.0f}%")
+            failures.append(f"coverage of the lines added after {since} {new_figure:.2f}% "
+                            f"is under the required {args.min:.0f}%")
 
 out.mkdir(parents=True, exist_ok=True)
 (out / "coverage_rtl.txt").write_text("\n".join(report) + "\n")

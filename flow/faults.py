@@ -45,14 +45,30 @@ OPERATORS = {
                     lambda m: m.group(1) + f"{float(m.group(2)) / 2:g}"),
 }
 
+# command, files it needs in the faulted copy
+LINT = (["make", "lint"], [])
+SHORT_CASES = (["python3", "flow/fault_cases.py", "-j", "4"], ["flow/fault_cases.py"])
 CHECKS = {
-    "sv":  [["make", "lint"], ["python3", "flow/fault_cases.py", "-j", "4"]],
-    "lpf": [["python3", "flow/check_pins.py"]],
+    "sv":  [LINT, SHORT_CASES],
+    "lpf": [(["python3", "flow/check_pins.py"], ["flow/check_pins.py"])],
+}
+
+# A meter fault may leave every unmetered case intact, so the meter's own
+# unit test and the metered short cases run before the other short cases.
+FILE_CHECKS = {
+    "rtl/fwd/meter.sv": [LINT,
+                         (["make", "-C", "tb/unit/meter", "test"], ["tb/unit/meter/Makefile"]),
+                         (["make", "sim-meter"], ["tb/top/run_meter_suite.py"]),
+                         SHORT_CASES],
 }
 
 
 def kind_of(path):
     return "lpf" if path.endswith(".lpf") else "sv"
+
+
+def checks_of(path):
+    return FILE_CHECKS.get(path, CHECKS[kind_of(path)])
 
 
 def skip_line(text):
@@ -100,6 +116,8 @@ def locate(lines, anchor):
 
 def apply_fault(tree, row):
     path = os.path.join(tree, row["file"])
+    if not os.path.isfile(path):
+        return f"{row['file']} not found"
     lines = open(path).read().split("\n")
     index = locate(lines, row["line"])
     if index is None:
@@ -203,9 +221,14 @@ def run_row(base, row):
     problem = apply_fault(tree, row)
     if problem:
         return row, "error", problem
+    # a check that cannot run would count as a catch
+    steps = checks_of(row["file"])
+    missing = [need for _, needs in steps for need in needs if not os.path.exists(os.path.join(tree, need))]
+    if missing:
+        return row, "error", "cannot run its checks, missing " + " ".join(missing)
     log_path = os.path.join(tree, "build", "fault.log")
     with open(log_path, "w") as log:
-        for step in CHECKS[kind_of(row["file"])]:
+        for step, _ in steps:
             log.write("$ " + " ".join(step) + "\n")
             log.flush()
             result = subprocess.run(step, cwd=tree, stdout=log, stderr=subprocess.STDOUT,

@@ -66,7 +66,7 @@ flash-shipping:
 	  --input $(FLASH_DIR)/release1.bit --address $(GOLDEN_ADDR) --output $(SHIPPING_IMAGE) > $(FLASH_DIR)/shipping.log
 	python3 flow/flash_image.py jump $(SHIPPING_IMAGE) $(FLASH_ARGS)
 
-# Upgrade: release 2.0 primary, release 1.0 golden
+# Upgrade: the release under test primary, release 1.0 golden
 flash-upgrade:
 	mkdir -p $(FLASH_DIR)
 	echo "$(GOLDEN_SHA)  $(GOLDEN_CONFIG)" | sha256sum --check --strict

@@ -27,15 +27,22 @@ STEPS = [
                        ["pnr-seeds"]),
     ("sim-long",       [["make", "sim-long"]], []),
     ("coverage",       [["make", "coverage"]], []),
-    ("netlist-smoke",  [["make", "netlist-smoke"]], ["synth"]),
+    ("netlist",        [["make", "netlist"]], ["synth"]),
+    ("netlist-smoke",  [["make", "netlist-cases"]], ["netlist"]),
     ("fourstate-netlist", [["make", "-C", "tb/fourstate", "netlist"]], ["synth"]),
     ("fourstate-rtl",  [["make", "-C", "tb/fourstate", "rtl"]], []),
     ("model",          [["make", "model"]], []),
     ("ooc-cell-core",  [["make", "ooc-cell-core"]], []),
     ("rule-race-faults", [["make", "-C", "tb/unit/rule_race", "selftest"]], []),
 
-    # release 1.0 kept: allowance, compatibility, fallback and flash images
+    # release 3.0: meter timing, allowance, long and netlist cases, unit test
+    ("ooc-meter",      [["make", "ooc-meter"]], []),
     ("unit-util",      [["make", "unit-util"]], []),
+    ("sim-meter-long", [["make", "sim-meter-long"]], []),
+    ("netlist-meter",  [["make", "netlist-meter"]], ["netlist"]),
+    ("unit-meter",     [["make", "-C", "tb/unit/meter", "test"]], []),
+
+    # release 1.0 kept: compatibility, fallback and flash images
     ("release1-files", [["python3", "flow/check_release1_files.py"]], []),
     ("constraints",    [["python3", "flow/check_constraints.py", "--netlist",
                          os.path.join(BUILD, "synth", "switch_top.json"),

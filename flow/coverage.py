@@ -25,6 +25,7 @@ args = parser.parse_args()
 out = Path(args.out).resolve()
 tree = out / "tree"
 cases_out = tree / "build" / "tb" / "cases"
+meter_out = tree / "build" / "tb" / "meter" / "cases"
 failures = []
 
 # -----------------------------------------------------------------------------
@@ -36,14 +37,14 @@ if not args.no_run:
     out.mkdir(parents=True, exist_ok=True)
     subprocess.run(["rsync", "-a", "--delete", "--exclude", "/build", "--exclude", "/.git",
                     f"{ROOT}/", f"{tree}/"], check=True)
-    for stale in cases_out.glob("*.cov.dat"):
+    for stale in list(cases_out.glob("*.cov.dat")) + list(meter_out.glob("*.cov.dat")):
         stale.unlink()
 
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 case_folder = tree / args.cases
-expected = []
+expected = {}
 suites = defaultdict(list)
 for path in sorted(case_folder.glob("*.json")):
     try:
@@ -65,7 +66,7 @@ for path in sorted(case_folder.glob("*.json")):
             failures.append(f"case {path.name} carries neither the short nor the long tag")
     for tag in run_tags:
         suites[tag].append(name)
-    expected.append(name)
+    expected[name] = meter_out if "meter" in tags else cases_out
 if not expected:
     failures.append(f"no case in {case_folder}")
 
@@ -94,8 +95,8 @@ if not args.no_run:
 # Merge
 # -----------------------------------------------------------------------------
 data_files = []
-for name in expected:
-    path = cases_out / f"{name}.cov.dat"
+for name, folder in expected.items():
+    path = folder / f"{name}.cov.dat"
     if path.exists() and path.stat().st_size > 0:
         data_files.append(path)
     else:

@@ -45,20 +45,24 @@ OPERATORS = {
                     lambda m: m.group(1) + f"{float(m.group(2)) / 2:g}"),
 }
 
-# command, files it needs in the faulted copy
-LINT = (["make", "lint"], [])
-SHORT_CASES = (["python3", "flow/fault_cases.py", "-j", "4"], ["flow/fault_cases.py"])
+# command, files it needs in the faulted copy, output that a failure must show
+LINT = (["make", "lint"], [], None)
+SHORT_CASES = (["python3", "flow/fault_cases.py", "-j", "4"], ["flow/fault_cases.py"], None)
 CHECKS = {
     "sv":  [LINT, SHORT_CASES],
-    "lpf": [(["python3", "flow/check_pins.py"], ["flow/check_pins.py"])],
+    "lpf": [(["python3", "flow/check_pins.py"], ["flow/check_pins.py"], None)],
 }
 
 # A meter fault may leave every unmetered case intact, so the meter's own
 # unit test and the metered short cases run before the other short cases.
+# The unit test also plants its own faults in the meter, and one that no
+# longer applies over a planted line fails it too, so only a failure of the
+# test itself counts as a catch.
 FILE_CHECKS = {
     "rtl/fwd/meter.sv": [LINT,
-                         (["make", "-C", "tb/unit/meter", "test"], ["tb/unit/meter/Makefile"]),
-                         (["make", "sim-meter"], ["tb/top/run_meter_suite.py"]),
+                         (["make", "-C", "tb/unit/meter", "test"], ["tb/unit/meter/Makefile"],
+                          re.compile(r"^FAIL (?!mutants? )", re.M)),
+                         (["make", "sim-meter"], ["tb/top/run_meter_suite.py"], None),
                          SHORT_CASES],
 }
 
@@ -223,17 +227,22 @@ def run_row(base, row):
         return row, "error", problem
     # a check that cannot run would count as a catch
     steps = checks_of(row["file"])
-    missing = [need for _, needs in steps for need in needs if not os.path.exists(os.path.join(tree, need))]
+    missing = [need for _, needs, _ in steps for need in needs if not os.path.exists(os.path.join(tree, need))]
     if missing:
         return row, "error", "cannot run its checks, missing " + " ".join(missing)
     log_path = os.path.join(tree, "build", "fault.log")
     with open(log_path, "w") as log:
-        for step, _ in steps:
+        for step, _, evidence in steps:
             log.write("$ " + " ".join(step) + "\n")
             log.flush()
+            start = log.tell()
             result = subprocess.run(step, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
                                     env=dict(os.environ, BUILD="build"))
             if result.returncode != 0:
+                with open(log_path, errors="replace") as output:
+                    output.seek(start)
+                    if evidence and not evidence.search(output.read()):
+                        return row, "error", " ".join(step) + " failed without a test failure, see " + log_path
                 return row, "caught", " ".join(step)
     return row, "missed", log_path
 

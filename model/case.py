@@ -6,15 +6,19 @@ import json
 import random
 
 from model.packet import build, to_int, mac_int
-from model.tables import RULE_BITS, PORT_RESET, rule_encode, rule_decode, label_stack
+from model.tables import RULE_BITS, RULE_ALIASES, PORT_RESET, METER_CONFIG_FIELDS, rule_encode, rule_decode, label_stack
 
 NUM_PORTS = 8
 FCS_FLAGS = ("good", "badfcs", "nofcs")
 STEP_OPS = ("frame", "wait", "idle", "ipg", "ppm", "hold_rx", "link", "rxclk", "port_enable", "set_port",
             "inject", "rd", "write", "poll", "table", "counters", "core_reset", "board_reset")
 ACCESS_OPS = ("rd", "write", "poll", "wait")
-FLOW_KEYS = ("vid", "dmac", "mask", "group", "way", "valid", "labels", "label_ttl")
+FLOW_KEYS = ("vid", "dmac", "mask", "group", "way", "valid", "labels", "label_ttl", "meter")
 LABEL_RULE_FIELDS = ("label_count", "label_ttl_copy", "label_multicast", "label_refuse")
+METERS = 256
+METER_KEYS = ("index", "cir", "cir_inc", "eir", "eir_inc", "cbs", "ebs", "cf", "cm")
+METER_WIDTHS = {"cir_inc": 22, "eir_inc": 22, "cbs": 20, "ebs": 20, "cf": 1, "cm": 1}
+METER_TAGS = ("meter-short", "meter-long")
 
 
 class CaseError(Exception):
@@ -40,6 +44,12 @@ def port_settings(entry, base):
             settings[key] = port_mask(value)
         elif key in ("vid", "class", "group", "class_map", "cell_limit", "hr_quota"):
             settings[key] = to_int(value)
+        elif key == "port_meter":
+            settings[key] = meter_reference(value)
+        elif key == "yellow_limit":
+            settings[key] = to_int(value)
+            if not 0 <= settings[key] <= 0xFFF:
+                raise CaseError(f"yellow_limit {value} does not fit 12 bits")
         else:
             raise CaseError(f"unknown port setting {key}")
     return settings
@@ -49,7 +59,53 @@ def reset_port():
     cfg = PORT_RESET["PORT_CFG"]
     return {"vid": cfg & 0xFFF, "class": (cfg >> 12) & 3, "group": (cfg >> 16) & 0x7F,
             "class_map": PORT_RESET["CLASS_MAP"], "flood_mask": PORT_RESET["FLOOD_MASK"],
-            "cell_limit": PORT_RESET["CELL_LIMIT"], "hr_quota": PORT_RESET["HR_QUOTA"]}
+            "cell_limit": PORT_RESET["CELL_LIMIT"], "hr_quota": PORT_RESET["HR_QUOTA"],
+            "port_meter": None, "yellow_limit": PORT_RESET["YELLOW_LIMIT"]}
+
+
+# -----------------------------------------------------------------------------
+# Meters
+# -----------------------------------------------------------------------------
+def meter_reference(entry):
+    """Meter field of a flow entry or of PORT_METER; None (or absent) is disabled."""
+    if entry is None:
+        return None
+    if not isinstance(entry, dict) or "index" not in entry or set(entry) - {"index", "per_class"}:
+        raise CaseError(f"a meter field holds an index and an optional per_class: {entry}")
+    index, per_class = to_int(entry["index"]), to_int(entry.get("per_class", 0))
+    if not 0 <= index < METERS or per_class not in (0, 1):
+        raise CaseError(f"meter field out of range: {entry}")
+    return {"index": index, "per_class": per_class}
+
+
+def meter_config(entry, extra=()):
+    """Index and configuration of one meter; a rate in b/s is converted to its increment."""
+    unknown = set(entry) - set(METER_KEYS) - set(extra)
+    if unknown or "index" not in entry:
+        raise CaseError(f"a meter holds an index and {', '.join(METER_KEYS[1:])}: {entry}")
+    index = to_int(entry["index"])
+    if not 0 <= index < METERS:
+        raise CaseError(f"meter index {index} out of range")
+    cfg = {}
+    for name in ("cir", "eir"):
+        if name in entry and name + "_inc" in entry:
+            raise CaseError(f"meter {index}: give {name} or {name}_inc, not both")
+        if name in entry:
+            from model.meter import rate_inc
+            cfg[name + "_inc"] = rate_inc(to_int(entry[name]))
+        else:
+            cfg[name + "_inc"] = to_int(entry.get(name + "_inc", 0))
+    for name in ("cbs", "ebs", "cf", "cm"):
+        cfg[name] = to_int(entry.get(name, 0))
+    for name, width in METER_WIDTHS.items():
+        if not 0 <= cfg[name] < 1 << width:
+            raise CaseError(f"meter {index}: {name} = {cfg[name]} does not fit {width} bits")
+    return index, {name: cfg[name] for name in METER_CONFIG_FIELDS}
+
+
+def config_accepted(cfg):
+    from model.meter import config_ok
+    return config_ok(cfg)
 
 
 def flow_entry(entry):
@@ -62,10 +118,12 @@ def flow_entry(entry):
         raise CaseError(f"flow {entry['dmac']}: {error}")
     return {"vid": to_int(entry.get("vid", 1)), "dmac": mac_int(entry["dmac"]),
             "mask": port_mask(entry["mask"]), "group": to_int(entry.get("group", 0)),
-            "way": entry.get("way"), "valid": int(entry.get("valid", 1)), "stack": stack}
+            "way": entry.get("way"), "valid": int(entry.get("valid", 1)), "stack": stack,
+            "meter": meter_reference(entry.get("meter"))}
 
 
 def rule_entry(entry):
+    entry = {RULE_ALIASES.get(k, k): v for k, v in entry.items()}
     fields = {k: v for k, v in entry.items() if k in RULE_BITS}
     unknown = set(entry) - set(RULE_BITS) - {"group", "port", "ports"}
     if unknown:
@@ -77,6 +135,20 @@ def load_config(raw):
     ports_raw = raw.get("ports", {})
     common = port_settings(ports_raw.get("all", {}), reset_port())
     ports = [port_settings(ports_raw.get(str(p), {}), common) for p in range(NUM_PORTS)]
+    for key in ("port_meter", "yellow_limit"):
+        for port, value in raw.get(key, {}).items():
+            if str(port) not in [str(p) for p in range(NUM_PORTS)]:
+                raise CaseError(f"{key}: no port {port}")
+            ports[int(port)] = port_settings({key: value}, ports[int(port)])
+
+    meters = {}
+    for entry in raw.get("meters", []):
+        index, cfg = meter_config(entry)
+        if index in meters:
+            raise CaseError(f"meter {index} configured twice")
+        if not config_accepted(cfg):
+            raise CaseError(f"meter {index} is below the minimum bucket sizes, which the register block refuses")
+        meters[index] = cfg
 
     flows = [flow_entry(entry) for entry in raw.get("flows", [])]
 
@@ -99,6 +171,7 @@ def load_config(raw):
         "link_down": [to_int(p) for p in raw.get("link_down", [])],
         "ppm": {int(p): to_int(v) for p, v in raw.get("ppm", {}).items()},
         "ref_ppm": ref_ppm,
+        "meters": meters,
     }
 
 
@@ -204,20 +277,33 @@ def expand_step(step, state):
 
 
 def table_step(arg):
-    """One flow entry or one rule written through the table registers in mid-traffic, or one entry read."""
+    """One flow entry, rule or meter written through the table registers in mid-traffic, or one entry read."""
+    if isinstance(arg, dict) and "code" in arg:
+        rest = {key: value for key, value in arg.items() if key != "code"}
+        if "flow" not in rest or to_int(arg["code"]) not in (0, 2):
+            raise CaseError(f"code 0 or 2 goes with a flow write: {arg}")
+        return dict(table_step(rest), code=to_int(arg["code"]))
     if isinstance(arg, dict) and len(arg) == 2 and "words" in arg:
         kind = next(key for key in arg if key != "words")
         if kind not in ("flow", "rule"):
             raise CaseError(f"words goes with a flow or a rule: {arg}")
         given = set(arg[kind]) - ({"way"} if kind == "flow" else {"group", "port"})
         return dict(table_step({kind: arg[kind]}), words=data_words(arg["words"], kind), given=sorted(given))
-    if not isinstance(arg, dict) or len(arg) != 1 or next(iter(arg)) not in ("flow", "rule", "read"):
-        raise CaseError(f"a table step holds one flow, one rule or one read: {arg}")
+    if not isinstance(arg, dict) or len(arg) != 1 or next(iter(arg)) not in ("flow", "rule", "meter", "read"):
+        raise CaseError(f"a table step holds one flow, one rule, one meter or one read: {arg}")
     kind, entry = next(iter(arg.items()))
     if kind == "read":
         return {"op": "table", "read": table_read(entry)}
     if kind == "flow":
-        return {"op": "table", "flow": flow_entry(entry)}
+        flow = flow_entry(entry)
+        return {"op": "table", "flow": flow, "code": 2 if flow["meter"] else 0}
+    if kind == "meter":
+        index, cfg = meter_config(entry, extra=("expect_error",))
+        refused = bool(to_int(entry.get("expect_error", 0)))
+        if config_accepted(cfg) == refused:
+            raise CaseError(f"meter {index}: expect_error is {int(refused)} but the configuration is "
+                            f"{'accepted' if refused else 'refused'} by the minimum sizes")
+        return {"op": "table", "meter": {"index": index, "cfg": cfg, "refused": refused}}
     return {"op": "table", "rule": rule_target(entry, fields=rule_entry(entry))}
 
 
@@ -236,7 +322,14 @@ def data_words(words, kind):
 
 
 def table_read(entry):
-    """Flow entry by VID, DMAC and optional way, or rule by group and port."""
+    """Flow entry by VID, DMAC and optional way, rule by group and port, or a meter's configuration or counters."""
+    if isinstance(entry, dict) and ("meter" in entry or "meter_counters" in entry):
+        return meter_read(entry)
+    if isinstance(entry, dict) and "code" in entry:
+        rest = {key: value for key, value in entry.items() if key != "code"}
+        if "flow" not in rest or to_int(entry["code"]) not in (0, 2):
+            raise CaseError(f"code 0 or 2 goes with a flow read: {entry}")
+        return dict(table_read(rest), code=to_int(entry["code"]))
     if not isinstance(entry, dict) or len(entry) != 1 or next(iter(entry)) not in ("flow", "rule"):
         raise CaseError(f"a table read names one flow or one rule: {entry}")
     kind, target = next(iter(entry.items()))
@@ -246,7 +339,23 @@ def table_read(entry):
         return {"rule": rule_target(target)}
     if not isinstance(target, dict) or "dmac" not in target or set(target) - {"vid", "dmac", "way"}:
         raise CaseError(f"a flow read names a VID, a DMAC and optionally a way: {target}")
-    return {"flow": {"vid": to_int(target.get("vid", 1)), "dmac": mac_int(target["dmac"]), "way": target.get("way")}}
+    return {"flow": {"vid": to_int(target.get("vid", 1)), "dmac": mac_int(target["dmac"]), "way": target.get("way")},
+            "code": 0}
+
+
+def meter_read(entry):
+    """Configuration read (table code 3), or counter snapshot (code 4, or 5 with clear)."""
+    kind = "meter" if "meter" in entry else "meter_counters"
+    allowed = {kind, "label"} | ({"clear"} if kind == "meter_counters" else set())
+    if "meter" in entry and "meter_counters" in entry or set(entry) - allowed:
+        raise CaseError(f"a meter read names one meter, with clear for counters and an optional label: {entry}")
+    index = to_int(entry[kind])
+    if not 0 <= index < METERS:
+        raise CaseError(f"meter index {index} out of range")
+    read = {"kind": kind, "index": index, "clear": bool(to_int(entry.get("clear", 0)))}
+    if "label" in entry:
+        read["label"] = str(entry["label"])
+    return {"meter": read}
 
 
 def access_steps(raw, state):
@@ -307,6 +416,7 @@ def load(path):
     config = load_config(raw["config"])
     if uses_labels(config, steps) and "mpls" not in raw["tags"]:
         raise CaseError(f"{path}: label stacks or label rules need the tag mpls")
+    check_meter_tags(path, raw["tags"], uses_meters(config, steps))
     return {"name": raw["name"], "description": raw["description"], "tags": list(raw["tags"]),
             "config": config, "steps": steps, "require": raw.get("require", [])}
 
@@ -318,3 +428,27 @@ def uses_labels(config, steps=()):
     stacks = any(flow["stack"] != label_stack() for flow in flows)
     controls = any(rule[name] for rule in rules for name in LABEL_RULE_FIELDS)
     return stacks or controls
+
+
+def uses_meters(config, steps=()):
+    flows = config["flows"] + [step["flow"] for step in steps if step["op"] == "table" and "flow" in step]
+    tables = [step for step in steps if step["op"] == "table" and ("meter" in step or "meter" in step.get("read", {})
+                                                                   or 2 in (step.get("code"),
+                                                                            step.get("read", {}).get("code")))]
+    ports = [settings for settings in config["ports"]
+             if settings["port_meter"] or settings["yellow_limit"] != PORT_RESET["YELLOW_LIMIT"]]
+    changes = [step for step in steps
+               if step["op"] == "set_port" and {"port_meter", "yellow_limit"} & set(step["settings"])]
+    return bool(config["meters"] or tables or ports or changes or any(flow["meter"] for flow in flows))
+
+
+def check_meter_tags(path, tags, metered):
+    """A case with meters runs only under the meter runner, which takes the tags meter-short and meter-long."""
+    if metered and "meter" not in tags:
+        raise CaseError(f"{path}: meters, meter fields, PORT_METER, YELLOW_LIMIT or meter table steps "
+                        f"need the tag meter")
+    if "meter" in tags and sum(tag in tags for tag in METER_TAGS) != 1:
+        raise CaseError(f"{path}: a case tagged meter carries exactly one of {', '.join(METER_TAGS)}")
+    if "meter" in tags and ("short" in tags or "long" in tags):
+        raise CaseError(f"{path}: a case tagged meter runs under the meter runner only, "
+                        f"not with the tag short or long")

@@ -405,8 +405,19 @@ def reconcile(expect, reads, outcome, errors):
 # -----------------------------------------------------------------------------
 # Entry point
 # -----------------------------------------------------------------------------
+def check_meter(expect, errors):
+    """A metered expectation holds the colours of the monitored update cycles and the errors of their match."""
+    meter = expect.get("meter")
+    if meter is None:
+        return
+    if meter["pending"]:
+        errors.append("metered case without its monitored update cycles, so no colour is known")
+    errors += meter["errors"]
+
+
 def compare(expect, result_path):
     errors, report, landed = [], [], {}
+    check_meter(expect, errors)
     tx, reads = parse_result(result_path, errors, landed)
     outcome = {}
     for port in range(NUM_PORTS):

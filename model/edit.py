@@ -64,10 +64,11 @@ def label_refused(parsed, rule, stack):
         and not (parsed["ipv4"] or parsed["mpls"])
 
 
-def edit(frame, rule, stack=None):
+def edit(frame, rule, stack=None, colour=None):
     """New header, original header length H and new header length H'.
 
     stack is the label stack of the flow entry that the frame hit, or None on a miss or flood.
+    colour is the meter colour of a metered frame, None for a frame without a meter.
     """
     r = rule_fields(rule)
     p = parse(frame)
@@ -87,6 +88,11 @@ def edit(frame, rule, stack=None):
         tags = [(tpid_a, r["tci_a"]), (TPID_VLAN, r["tci_b"])] + tags
     elif push == 1:
         tags = [(tpid_a, r["tci_a"])] + tags
+
+    # colour into the outer DEI of a metered copy, whether the tag was pushed, translated or kept
+    if colour is not None and r["dei_mark"] and tags:
+        tpid, tci = tags[0]
+        tags[0] = (tpid, (tci & ~0x1000) | (int(colour == "yellow") << 12))
 
     # TTL
     active = bool(r["ttl_dec"]) and p["ipv4"] and p["ttl"] >= 2

@@ -74,7 +74,10 @@ def main(argv=None):
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args(argv)
     try:
-        expect = run_case(load(args.case)).expectation()
+        case = load(args.case)
+        if "meter" in case["tags"]:
+            raise CaseError("a metered case needs the monitored update cycles for its colours")
+        expect = run_case(case).expectation()
     except (CaseError, ValueError, KeyError) as error:
         print(f"FAIL {args.case}: {error}", file=sys.stderr)
         return 1

@@ -19,11 +19,16 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.stim")
     parser.add_argument("case")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--meter", action="store_true",
+                        help="metered case: write the stimulus, its expectation waits for the update cycles")
     args = parser.parse_args(argv)
     try:
         case = load(args.case)
+        if "meter" in case["tags"] and not args.meter:
+            raise CaseError("a metered case takes its colours from the monitored update cycles, "
+                            "so it runs only under tb/top/run_meter_case.py")
         model = run_case(case)
-    except (CaseError, ValueError, KeyError) as error:
+    except (CaseError, ValueError, KeyError, ImportError) as error:
         print(f"FAIL {args.case}: {error}", file=sys.stderr)
         return 1
     with open(args.output, "w") as handle:

@@ -9,7 +9,9 @@ from model.tables import (rule_encode, rule_decode, rule_words, flow_encode, flo
                           port_reg, port_counter, global_counter, port_cfg_value, PORT_COUNTERS, GLOBAL_COUNTERS,
                           TABLE_FLOW, TABLE_RULE, FLOW_WAYS, PORT_RESET, INJECT_TARGETS, CONTROL, STATUS,
                           PORT_ENABLE, LINK_STATUS, CORE_STATUS, FREE_COUNT, ERR_INJECT, TBL_ADDR, TBL_CMD, TBL_DATA,
-                          TBL_READ, TBL_BUSY, RULE_W, STACK_WORD, MAX_LABELS)
+                          TBL_READ, TBL_BUSY, RULE_W, STACK_WORD, MAX_LABELS, TABLE_FLOW_METER, TABLE_METER,
+                          TABLE_METER_COUNTS, TABLE_METER_CLEAR, TBL_ERROR, METER_WORD, BW_PROFILES, BW_PROFILES_VALUE,
+                          meter_field, meter_config_words, meter_config_read_words, meter_count_words)
 
 # -----------------------------------------------------------------------------
 # Timing bounds, ns
@@ -28,9 +30,11 @@ STORE_CELLS  = 2040      # usable payload cells, less a margin for the two ancho
 SIDE_HR      = 256
 MAX_FRAME_NS = 13000
 LOSS_COUNTERS = ("DROP_DOWN", "DROP_TTL", "DROP_LIMIT", "DROP_QUOTA", "DRAINED", "TX_FLUSHED",
-                 "TX_FIFO_FLUSHED", "DROP_NON_IP")
+                 "TX_FIFO_FLUSHED", "DROP_NON_IP", "DROP_YELLOW")
 # read only in cases tagged mpls, so that every other case keeps its stimulus
 LABEL_COUNTERS = ("DROP_NON_IP",)
+# read only in cases tagged meter, likewise
+METER_PORT_COUNTERS = ("DROP_YELLOW",)
 
 # written only by their own steps
 PHY_RESET     = 0x0028
@@ -74,11 +78,18 @@ class Phy:
 # Model
 # -----------------------------------------------------------------------------
 class Model:
-    def __init__(self, case):
+    def __init__(self, case, meter=None):
         self.case = case
         self.name = case["name"]
         self.congested = "congested" in case["tags"]
         self.mpls = "mpls" in case["tags"]
+        self.metered = "meter" in case["tags"]
+        self.meter_plan = meter
+        self.meter_configs = dict(case["config"].get("meters", {}))
+        self.meter_host, self.meter_frames, self.meter_matches, self.meter_errors = [], [], [], []
+        self.meter_cursor = {}
+        self.rx_lines = [0] * NUM_PORTS
+        self.rx_ordinal = {}
         cfg = case["config"]
         self.rules = cfg["rules"]
         self.flows = cfg["flows"]
@@ -193,6 +204,9 @@ class Model:
             "CELL_LIMIT": settings["cell_limit"],
             "HR_QUOTA": settings["hr_quota"],
         }
+        if self.metered:
+            values["PORT_METER"] = meter_field(settings["port_meter"])
+            values["YELLOW_LIMIT"] = settings["yellow_limit"]
         for name, value in values.items():
             if all_registers or value != PORT_RESET[name]:
                 self.cfg(port_reg(name, port), value)
@@ -215,7 +229,10 @@ class Model:
         return sets
 
     def write_tables(self):
-        entries = {}
+        for index, cfg in sorted(self.meter_configs.items()):
+            self.meter_write(index, cfg, f"{self.table_prefix()}meter{index}.cmd")
+
+        entries, codes = {}, {}
         for flow in self.flows:
             index_set = flow_set(flow["vid"], flow["dmac"])
             way = flow["way"]
@@ -226,13 +243,15 @@ class Model:
                 raise CaseError(f"flow entry {index} written twice")
             flow["index"] = index
             entries[index] = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"],
-                                         flow["stack"])
+                                         flow["stack"], flow.get("meter"))
+            if flow.get("meter"):
+                codes[index] = TABLE_FLOW_METER
         for index_set in self.lookup_sets() | self.table_step_sets() | {e // 4 for e in entries}:
             for way in range(FLOW_WAYS):
                 entries.setdefault(index_set * 4 + way, flow_encode(0, 0, 0, 0, 0))
 
         for index in sorted(entries):
-            self.table_ops(table_write(TABLE_FLOW, index, entries[index][:self.flow_words()]))
+            self.table_ops(table_write(codes.get(index, TABLE_FLOW), index, entries[index][:self.flow_words()]))
 
         groups = {p["group"] for p in self.ports} | {f["group"] for f in self.flows}
         groups |= {g for g, _ in self.rules}
@@ -242,10 +261,13 @@ class Model:
                 value = rule_encode(self.rules.get((group, port), {}))
                 self.table_ops(table_write(TABLE_RULE, group * 8 + port, rule_words(value)))
 
+    def table_prefix(self):
+        return f"b{self.board_resets}." if self.board_resets else ""
+
     def flow_words(self):
-        # TBL_DATA5..7 keep their values between commands, so a case with labels writes the
-        # stack words of every flow entry; any other case writes DATA0..4 as release 1.0 did.
-        return STACK_WORD + MAX_LABELS if self.mpls else STACK_WORD
+        # TBL_DATA5..7 keep their values between commands, so a case with labels or meters writes
+        # the stack words of every flow entry; any other case writes DATA0..4 as release 1.0 did.
+        return STACK_WORD + MAX_LABELS if self.mpls or self.metered else STACK_WORD
 
     def table_steps(self):
         return [step for step in self.case["steps"] if step["op"] == "table"]
@@ -270,6 +292,8 @@ class Model:
         self.poll(STATUS, 1, 1, 2000000)
         links = sum(1 << p for p in range(NUM_PORTS) if self.up[p]["link"])
         self.poll(LINK_STATUS, 0xFF0000, links << 16, SYNC_TIMEOUT)
+        if self.metered:
+            self.rd("bw_profiles", BW_PROFILES, {"kind": "counter", "lo": BW_PROFILES_VALUE, "hi": BW_PROFILES_VALUE})
         self.configure()
         self.rd(self.free_base, FREE_COUNT, {"kind": "any"})
         self.begin_segment()
@@ -297,6 +321,8 @@ class Model:
         self.close_segment(20000)
         self.snapshot("")
         self.emit("end")
+        if self.meter_plan is not None:
+            self.unmatched_updates()
         return self
 
     def step_wait(self, step):
@@ -317,6 +343,7 @@ class Model:
 
     def step_hold_rx(self, step):
         self.emit(f"hold_rx {step['port']} {step['bytes']}")
+        self.count_rx(step["port"])
         self.queue(step, "garbage", b"", step["bytes"] - 8)
 
     def step_link(self, step):
@@ -397,6 +424,7 @@ class Model:
                 raise CaseError(f"port {frame['port']} may still be receiving when its landed frame starts")
             self.land("rx_rst", {"cycle": frame["land_cycle"]}, frame["port"])
             self.emit(self.frame_line(frame))
+            self.count_rx(frame["port"], frame["serial"])
         for port in tx_ports:
             # tx_ready rises one cycle after the TX FIFO core side leaves reset
             self.land("tx_rst", {"min": 2}, port)
@@ -508,7 +536,7 @@ class Model:
     def step_write(self, step):
         # registers that change forwarding, ports or tables have their own steps
         if step["addr"] in (CONTROL, PORT_ENABLE, PHY_RESET, MDIO_POLL, ERR_INJECT, TBL_CMD) \
-                or 0x0100 <= step["addr"] < 0x0300:
+                or 0x0100 <= step["addr"] < 0x0300 or 0x0500 <= step["addr"] < 0x0600:
             raise CaseError(f"write of 0x{step['addr']:04X} needs its own step, the model tracks it")
         self.cfg(step["addr"], step["value"])
 
@@ -516,18 +544,72 @@ class Model:
         self.poll(step["addr"], step["mask"], step["value"], step["timeout"])
 
     # -------------------------------------------------------------------------
+    # Meter table commands
+    # -------------------------------------------------------------------------
+    def meter_command(self, kind, index, cfg=None):
+        """Register one meter operation that the command starts; return its read words once known."""
+        number = len(self.meter_host)
+        self.meter_host.append({"epoch": self.epoch, "seg": self.seg, "pos": self.pos, "kind": kind, "index": index,
+                                "cfg": cfg})
+        if self.meter_plan is None:
+            return None
+        return self.meter_plan["host"][number] if number < len(self.meter_plan["host"]) else None
+
+    def meter_write(self, index, cfg, label, refused=False):
+        """Configuration write with table code 3, then TBL_CMD read back for its error bit."""
+        self.table_ops(table_write(TABLE_METER, index, meter_config_words(cfg)))
+        self.rd(label, TBL_CMD, {"kind": "mask", "mask": TBL_BUSY | TBL_ERROR, "value": TBL_ERROR if refused else 0})
+        if not refused:
+            self.meter_command("cfg_write", index, dict(cfg))
+            self.meter_configs[index] = dict(cfg)
+
+    def meter_read(self, read, label):
+        """Configuration read (code 3) or counter snapshot (code 4, or 5 with clear) and reads of its words."""
+        index = read["index"]
+        if read["kind"] == "meter":
+            table, kind = TABLE_METER, "cfg_read"
+        elif read["clear"]:
+            table, kind = TABLE_METER_CLEAR, "cnt_clear"
+        else:
+            table, kind = TABLE_METER_COUNTS, "cnt_read"
+        self.cfg(TBL_ADDR, (table << 28) | index)
+        self.cfg(TBL_CMD, TBL_READ)
+        self.poll(TBL_CMD, TBL_BUSY, 0, 100000)
+        words = self.meter_command(kind, index)
+        for k in range(len(self.table_data)):
+            expect = {"kind": "any"} if words is None else {"kind": "counter", "lo": words[k], "hi": words[k]}
+            self.rd(f"{label}.DATA{k}", TBL_DATA + 4 * k, expect)
+        # bucket levels and counters depend on the update cycles, so later partial writes may not use them
+        self.table_data = [None] * 8
+
+    def meter_counter_reads(self, prefix):
+        for index in sorted(self.meter_configs):
+            self.meter_read({"kind": "meter_counters", "index": index, "clear": False}, f"{prefix}meter{index}")
+
+    # -------------------------------------------------------------------------
     # Table writes in mid-traffic
     # -------------------------------------------------------------------------
     def step_table(self, step):
+        if "read" in step and "meter" in step["read"]:
+            read = step["read"]["meter"]
+            self.meter_read(read, read.get("label", f"step{self.pos}.meter{read['index']}"))
+            return
         if "read" in step:
             self.table_read(step["read"])
+            return
+        if "meter" in step:
+            meter = step["meter"]
+            self.meter_write(meter["index"], meter["cfg"], f"step{self.pos}.meter{meter['index']}.cmd",
+                             meter["refused"])
             return
         flows, rules = self.flows, self.rules
         if "flow" in step:
             flow = step["flow"]
             index = self.flow_index(dict(flow))
-            words = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"], flow["stack"])
-            ops = table_write(TABLE_FLOW, index, words)
+            words = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"], flow["stack"],
+                                flow["meter"])
+            code = step.get("code", 0)
+            ops = table_write(TABLE_FLOW_METER if code == 2 else TABLE_FLOW, index, words)
             chosen = step.get("words", range(self.flow_words()))
         else:
             rule = step["rule"]
@@ -542,8 +624,15 @@ class Model:
         lo = self.t[0]
         # The entry is what the data words hold at the command, so a word left out keeps what
         # an earlier write or read put there.
+        used = range(STACK_WORD + MAX_LABELS) if "flow" in step else range(5)
+        if any(self.table_data[k] is None for k in used):
+            raise CaseError(f"table step at {self.pos} writes data words that a meter read left timing-dependent")
         if "flow" in step:
             written = dict(flow_decode(self.table_data), index=index, way=index % FLOW_WAYS)
+            if code == 0:
+                # the release 2.1 code stores the meter field disabled, whatever DATA3 holds
+                written["meter"] = None
+                step = dict(step, given=[name for name in step.get("given", []) if name != "meter"])
             self.check_given(step, flow, written)
             # in place, so that a board reset writes every entry into the way it has now
             flows = [written if f["index"] == index else f for f in self.flows]
@@ -579,10 +668,13 @@ class Model:
             table, index = TABLE_RULE, group * 8 + port
             words = rule_words(rule_encode(self.rules.get((group, port), {}))) + [0] * 3
         else:
-            table, index = TABLE_FLOW, self.flow_index(dict(target["flow"]))
+            code = target.get("code", 0)
+            table, index = TABLE_FLOW_METER if code == 2 else TABLE_FLOW, self.flow_index(dict(target["flow"]))
             flow = next((f for f in self.flows if f["index"] == index), None)
             words = flow_encode(flow["valid"], flow["vid"], flow["dmac"], flow["mask"], flow["group"],
-                                flow["stack"]) if flow else [0] * 8
+                                flow["stack"], flow.get("meter")) if flow else [0] * 8
+            if code == 0:
+                words[METER_WORD] = 0
         self.cfg(TBL_ADDR, (table << 28) | index)
         self.cfg(TBL_CMD, TBL_READ)
         self.poll(TBL_CMD, TBL_BUSY, 0, 100000)
@@ -698,9 +790,16 @@ class Model:
         flags = step["fcs"] + (",rxer" if step["rxer"] else "")
         return f"frame {step['port']} {flags} {step['data'].hex()}"
 
+    def count_rx(self, port, serial=None):
+        """Number each frame and hold of a port in the order its PHY sends them."""
+        if serial is not None:
+            self.rx_ordinal[serial] = self.rx_lines[port]
+        self.rx_lines[port] += 1
+
     def step_frame(self, step, emit=True):
         if emit:
             self.emit(self.frame_line(step))
+            self.count_rx(step["port"], step["serial"])
         data = step["data"]
         if step["fcs"] == "nofcs":
             if len(data) < 4:
@@ -722,6 +821,7 @@ class Model:
             kind = "good"
         frame = self.queue(step, kind, stored, wire)
         frame["serial"] = step["serial"]
+        frame["ordinal"] = self.rx_ordinal[step["serial"]]
         if step.get("land_cycle", 1) < 1:
             frame["forced_maybe"] = True
         if kind == "pause":
@@ -783,7 +883,8 @@ class Model:
 
     def snapshot(self, prefix):
         self.epoch_prefix.append((self.epoch, prefix, self.seg))
-        names = [n for n in PORT_COUNTERS if self.mpls or n not in LABEL_COUNTERS]
+        names = [n for n in PORT_COUNTERS if (self.mpls or n not in LABEL_COUNTERS)
+                 and (self.metered or n not in METER_PORT_COUNTERS)]
         for port in range(NUM_PORTS):
             for name in names:
                 lo, hi = self.counters.range(f"p{port}.{name}")
@@ -807,6 +908,8 @@ class Model:
         if self.injected:
             armed = 0x100 if self.inject_pending else 0
             self.rd(f"{prefix}err_inject", ERR_INJECT, {"kind": "mask", "mask": 0x100, "value": armed})
+        if self.metered:
+            self.meter_counter_reads(prefix)
 
         # nothing is in flight after the idle, so time restarts after the reads
         if not self.seg_frames and not any(self.changes.values()):
@@ -887,7 +990,7 @@ class Model:
     def classify(self, frame):
         port = frame["port"]
         for change in self.setting_changes[port]:
-            keys = ("vid", "class", "group", "class_map", "flood_mask")
+            keys = ("vid", "class", "group", "class_map", "flood_mask", "port_meter")
             if any(change["before"][k] != change["after"][k] for k in keys) and frame["pos"] < change["pos"] \
                     and frame["end"][1] + COMMIT_HI >= change["lo"]:
                 raise CaseError(f"frame {frame.get('serial')} on port {port} may be classified under either "
@@ -910,13 +1013,24 @@ class Model:
                for other in found.values()):
             raise CaseError(f"frame {frame.get('serial')} on port {port} may be looked up before or after a "
                             f"table write that changes its hit or mask")
+        if any(other is not None and other.get("meter") != hit.get("meter") for other in found.values()):
+            raise CaseError(f"frame {frame.get('serial')} on port {port} may be looked up before or after a "
+                            f"table write that changes its meter")
         mask = (hit["mask"] if hit else settings["flood_mask"]) & ~(1 << frame["port"]) & 0xFF
         tclass = (settings["class_map"] >> (2 * p["pcp"])) & 3 if p["ntags"] else settings["class"]
+
+        # meter of the hit, or of the ingress port on a miss or flood
+        field = hit.get("meter") if hit else settings.get("port_meter")
+        meter = None
+        if field:
+            index = (field["index"] & ~3) | tclass if field["per_class"] else field["index"]
+            dei = (p["tags"][0][1] >> 12) & 1 if p["ntags"] else 0
+            meter = {"index": index, "dei": dei}
         # rule group and stack of each table the lookup can see; no stack on the flood path
         lookups = {generation: (other["group"], other["stack"]) if other else (settings["group"], None)
                    for generation, other in found.items()}
         frame.update(parsed=p, mask=mask, tclass=tclass, flood=hit is None, lookups=lookups,
-                     ncells=(len(data) + 63) // 64)
+                     ncells=(len(data) + 63) // 64, meter=meter, colour=None)
 
     def admit_all(self):
         c = self.counters
@@ -940,6 +1054,15 @@ class Model:
             c.add(f"p{port}.RX_FRAMES", 1, maybe_frame)
             c.add(f"p{port}.RX_OCTETS", frame["wire"], maybe_frame)
 
+            # a red frame takes no copy and is freed at once, counted on its meter only
+            frame["colour"] = self.meter_colour(frame)
+            if frame["colour"] == "red":
+                if id(frame) in inject_frames:
+                    raise CaseError(f"error injection into frame {frame.get('serial')}, which its meter drops")
+                frame["retire_hi"] = commit[1]
+                done.append(frame)
+                continue
+
             admitted_any, maybe_any = False, False
             for e in range(NUM_PORTS):
                 if not frame["mask"] >> e & 1:
@@ -959,6 +1082,49 @@ class Model:
 
         for frame in good:
             self.publish(frame)
+
+    def meter_colour(self, frame):
+        """Colour of a metered frame from its update in the monitored timeline, None without a meter.
+
+        The metered frames of each ingress port take the updates of that port in order. A frame
+        whose reception is timing-dependent takes the next update only when its index, bytes and
+        DEI agree, and is otherwise taken to have been lost before the meter.
+        """
+        meter = frame["meter"]
+        if meter is None:
+            return None
+        if self.meter_plan is None:
+            self.meter_frames.append({"epoch": self.epoch, "seg": self.seg, "pos": frame["pos"], "port": frame["port"],
+                                      "serial": frame.get("serial"), "status": frame["status"], "index": meter["index"],
+                                      "bytes": frame["wire"], "dei": meter["dei"]})
+            return "green"
+        key = (self.epoch, frame["port"])
+        updates = self.meter_plan["frames"].get(key, [])
+        cursor = self.meter_cursor.get(key, 0)
+        update = updates[cursor] if cursor < len(updates) else None
+        want = (meter["index"], frame["wire"], meter["dei"])
+        found = None if update is None else (update["index"], update["bytes"], update["dei"])
+        if found != want and frame["status"] != "in":
+            return None
+        if found != want:
+            seen = "none" if update is None else \
+                f"meter {found[0]}, {found[1]} bytes, dei {found[2]} in cycle {update['cycle']}"
+            self.meter_errors.append(f"frame {frame.get('serial')} of port {frame['port']} (meter {want[0]}, "
+                                     f"{want[1]} bytes, dei {want[2]}) in reset epoch {self.epoch}: next update "
+                                     f"of the port is {seen}")
+            if update is None:
+                return None
+        self.meter_cursor[key] = cursor + 1
+        self.meter_matches.append({"epoch": self.epoch, "port": frame["port"], "ordinal": frame["ordinal"],
+                                   "serial": frame.get("serial"), "cycle": update["cycle"], "ns": update["ns"],
+                                   "index": update["index"], "bytes": update["bytes"], "colour": update["colour"]})
+        return update["colour"]
+
+    def unmatched_updates(self):
+        for (epoch, port), updates in sorted(self.meter_plan["frames"].items()):
+            for update in updates[self.meter_cursor.get((epoch, port), 0):]:
+                self.meter_errors.append(f"update of meter {update['index']} ({update['bytes']} bytes) from port "
+                                         f"{port} in cycle {update['cycle']} of reset epoch {epoch} matches no frame")
 
     def store_may_fill(self, frame, done, later):
         lo, hi = frame["start"][0], frame["end"][1]
@@ -1002,9 +1168,17 @@ class Model:
         certain = lambda h: h["status"] == "sent" and h["commit"][1] < commit[0] and h["retire"][0] > commit[1]
         possible = lambda h: h["retire"][1] > commit[0]
         limit_lo, limit_hi, quota_lo, quota_hi = self.admission_bounds(e, frame, commit, egress, later)
+        cells_min = sum(h["ncells"] for h in held if certain(h))
+        cells_max = sum(h["ncells"] for h in held if possible(h)) + sum(f["ncells"] for f in pending)
+
+        # yellow copies against YELLOW_LIMIT, on the cells held at admission like the payload limit
+        if definite is None and frame.get("colour") == "yellow":
+            yellow = [settings["yellow_limit"] for settings in self.settings_at(e, frame["pos"], commit[0], commit[1])]
+            if cells_min + frame["ncells"] > max(yellow):
+                definite = "DROP_YELLOW"
+            elif cells_max + frame["ncells"] > min(yellow):
+                reasons.append("DROP_YELLOW")
         if definite is None:
-            cells_min = sum(h["ncells"] for h in held if certain(h))
-            cells_max = sum(h["ncells"] for h in held if possible(h)) + sum(f["ncells"] for f in pending)
             if cells_min + frame["ncells"] > limit_hi:
                 definite = "DROP_LIMIT"
             elif cells_max + frame["ncells"] > limit_lo:
@@ -1103,7 +1277,7 @@ class Model:
                 if generation < admission:
                     continue
                 rule = self.table_at(generation)["rules"].get((group, e), {})
-                new_header, original, new_length = edit(frame["data"], rule, stack)
+                new_header, original, new_length = edit(frame["data"], rule, stack, frame.get("colour"))
                 body = new_header + frame["data"][original:]
                 entry = outcomes.setdefault(body, (body, original, new_length, []))
                 if [lookup, generation] not in entry[3]:
@@ -1255,11 +1429,70 @@ class Model:
             "require": self.case["require"],
             "ambiguities": self.notes,
             "landings": self.landings,
-        }
+        } | ({"meter": self.meter_expectation()} if self.metered else {})
+
+    def meter_expectation(self):
+        plan = self.meter_plan
+        return {"pending": plan is None, "errors": (plan["errors"] if plan else []) + self.meter_errors,
+                "matches": self.meter_matches}
 
 
-def run_case(case):
-    model = Model(case).run()
+# -----------------------------------------------------------------------------
+# Meter replay over the monitored update cycles
+# -----------------------------------------------------------------------------
+def meter_replay(host_ops, timeline):
+    """Colours of the monitored frame updates and results of the host commands.
+
+    host_ops are the meter commands of the model in issue order, each with its reset epoch.
+    timeline holds one entry a core reset release, each with its operations in cycle order as
+    the monitor saw them. The host operations of an epoch must be the model's commands in order.
+    """
+    from model.meter import SweepMeter
+    meter = SweepMeter()
+    errors, frames, results = [], {}, [None] * len(host_ops)
+    epochs = timeline["epochs"]
+    wanted = 1 + max([op["epoch"] for op in host_ops], default=0)
+    if len(epochs) < wanted:
+        errors.append(f"monitor saw {len(epochs)} core reset releases, the commands span {wanted}")
+    for number, epoch in enumerate(epochs):
+        meter.core_reset()
+        queue = [n for n, op in enumerate(host_ops) if op["epoch"] == number]
+        for op in epoch["ops"]:
+            try:
+                if op["kind"] == "frame":
+                    colour = meter.frame(op["cycle"], op["index"], op["bytes"], op["dei"])
+                    if colour not in ("green", "yellow", "red"):
+                        raise ValueError(f"colour {colour!r}")
+                    frames.setdefault((number, op["port"]), []).append(dict(op, colour=colour))
+                    continue
+                if not queue:
+                    errors.append(f"{op['kind']} of meter {op['index']} in cycle {op['cycle']} of reset epoch "
+                                  f"{number} has no command")
+                    continue
+                n = queue.pop(0)
+                command = host_ops[n]
+                if (command["kind"], command["index"]) != (op["kind"], op["index"]):
+                    errors.append(f"cycle {op['cycle']} of reset epoch {number}: {op['kind']} of meter "
+                                  f"{op['index']}, the command was {command['kind']} of meter {command['index']}")
+                    continue
+                if op["kind"] == "cfg_write":
+                    meter.configure(op["cycle"], op["index"], command["cfg"])
+                elif op["kind"] == "cfg_read":
+                    cfg, c, e = meter.read_config(op["cycle"], op["index"])
+                    results[n] = meter_config_read_words(cfg, c, e)
+                else:
+                    counts = meter.counters(op["cycle"], op["index"], clear=op["kind"] == "cnt_clear")
+                    results[n] = meter_count_words(counts)
+            except ValueError as error:
+                errors.append(f"cycle {op['cycle']} of reset epoch {number}: {error}")
+        for n in queue:
+            errors.append(f"{host_ops[n]['kind']} of meter {host_ops[n]['index']} in reset epoch {number} "
+                          f"never reached the meter")
+    return {"frames": frames, "host": results, "errors": errors}
+
+
+def run_case(case, meter=None):
+    model = Model(case, meter).run()
     if model.notes and not model.congested:
         raise CaseError(f"{case['name']}: outcome depends on timing but the case is not tagged congested: "
                         + "; ".join(model.notes[:4]))

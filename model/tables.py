@@ -8,7 +8,7 @@ import re
 # rule_t, MSB first as packed in switch_pkg
 # -----------------------------------------------------------------------------
 RULE_FIELDS = [
-    ("reserved",         1),
+    ("dei_mark",         1),
     ("label_refuse",     1),
     ("label_multicast",  1),
     ("label_ttl_copy",   1),
@@ -39,9 +39,17 @@ def field_positions(fields):
 
 RULE_BITS = field_positions(RULE_FIELDS)
 
+# bit 143 was reserved, held without effect, in releases 1.0 to 2.1
+RULE_ALIASES = {"reserved": "dei_mark"}
+
+
+def rule_names(fields):
+    return {RULE_ALIASES.get(name, name): value for name, value in fields.items()}
+
 
 def rule_encode(fields):
     from model.packet import mac_int, to_int
+    fields = rule_names(fields)
     value = 0
     for name, (msb, lsb) in RULE_BITS.items():
         raw = fields.get(name, 0)
@@ -148,13 +156,13 @@ def label_stack(labels=(), ttl=0):
     return {"labels": pairs + [(0, 0)] * (MAX_LABELS - len(pairs)), "ttl": ttl}
 
 
-def flow_encode(valid, vid, dmac, mask, group, stack=None):
+def flow_encode(valid, vid, dmac, mask, group, stack=None, meter=None):
     stack = stack or label_stack()
     words = [
         dmac & 0xFFFFFFFF,
         ((dmac >> 32) & 0xFFFF) | ((vid & 0xFFF) << 16) | (int(bool(valid)) << 31),
         (mask & 0xFF) | ((group & 0x7F) << 8),
-        0,
+        meter_field(meter),
         0,
     ]
     for value, tc in stack["labels"]:
@@ -172,9 +180,54 @@ def flow_decode(words):
         "dmac": ((words[1] & 0xFFFF) << 32) | words[0],
         "mask": words[2] & 0xFF,
         "group": (words[2] >> 8) & 0x7F,
+        "meter": meter_unfield(words[METER_WORD]),
         "stack": {"labels": [(field(word, "value"), field(word, "tc")) for word in words[STACK_WORD:]],
                   "ttl": words[STACK_WORD] >> LABEL_TTL_LSB},
     }
+
+
+# -----------------------------------------------------------------------------
+# Meter field of a flow entry and of PORT_METER
+# -----------------------------------------------------------------------------
+METER_WORD = 3
+
+
+def meter_field(meter):
+    """meter_field_t: [9] enable, [8] per-class, [7:0] index; None is disabled."""
+    if not meter:
+        return 0
+    return (1 << 9) | (int(meter["per_class"]) << 8) | meter["index"]
+
+
+def meter_unfield(value):
+    if not value >> 9 & 1:
+        return None
+    return {"index": value & 0xFF, "per_class": value >> 8 & 1}
+
+
+# -----------------------------------------------------------------------------
+# Meter configuration and counter words
+# -----------------------------------------------------------------------------
+METER_CONFIG_FIELDS = ("cir_inc", "eir_inc", "cbs", "ebs", "cf", "cm")
+METER_COUNTS = ("green_frames", "green_bytes", "yellow_frames", "yellow_bytes", "red_frames", "red_bytes")
+METER_COUNT_W = 40
+
+
+def meter_config_words(cfg):
+    return [cfg["cir_inc"], cfg["eir_inc"], cfg["cbs"], cfg["ebs"], cfg["cf"] | (cfg["cm"] << 1)]
+
+
+def meter_config_read_words(cfg, c, e):
+    """A configuration read: the five configuration words, C in DATA5, E in DATA6, DATA7 zero."""
+    return meter_config_words(cfg) + [c, e, 0]
+
+
+def meter_count_words(counts):
+    """meter_counts_t, bit i in DATA(i / 32) bit i mod 32."""
+    value = 0
+    for k, name in enumerate(METER_COUNTS):
+        value |= (counts[name] & ((1 << METER_COUNT_W) - 1)) << (METER_COUNT_W * k)
+    return [(value >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
 
 
 # -----------------------------------------------------------------------------
@@ -191,21 +244,31 @@ TBL_ADDR    = 0x0300
 TBL_CMD     = 0x0304
 TBL_DATA    = 0x0310
 
-TABLE_FLOW  = 0
-TABLE_RULE  = 1
-TBL_READ    = 1
-TBL_WRITE   = 2
-TBL_BUSY    = 1 << 31
+BW_PROFILES = 0x003C
+
+TABLE_FLOW          = 0
+TABLE_RULE          = 1
+TABLE_FLOW_METER    = 2
+TABLE_METER         = 3
+TABLE_METER_COUNTS  = 4
+TABLE_METER_CLEAR   = 5
+TBL_READ            = 1
+TBL_WRITE           = 2
+TBL_BUSY            = 1 << 31
+TBL_ERROR           = 1 << 30
+BW_PROFILES_VALUE   = 0x01000001
 
 PORT_REGS = {"PORT_CFG": 0x100, "CLASS_MAP": 0x104, "FLOOD_MASK": 0x108, "CELL_LIMIT": 0x10C,
-             "HR_QUOTA": 0x110, "HR_STATE": 0x114, "PORT_STATE": 0x118}
+             "HR_QUOTA": 0x110, "HR_STATE": 0x114, "PORT_STATE": 0x118,
+             "PORT_METER": 0x500, "YELLOW_LIMIT": 0x504}
 PORT_RESET = {"PORT_CFG": 0x00000001, "CLASS_MAP": 0x0000FA50, "FLOOD_MASK": 0x000000FF,
-              "CELL_LIMIT": 0x000000C0, "HR_QUOTA": 0x00000040}
+              "CELL_LIMIT": 0x000000C0, "HR_QUOTA": 0x00000040,
+              "PORT_METER": 0x00000000, "YELLOW_LIMIT": 0x00000FFF}
 
 PORT_COUNTERS = ["RX_FRAMES", "RX_OCTETS", "RX_FCS_ERR", "RX_LEN_ERR", "RX_OVERFLOW", "RX_PAUSE",
                  "RX_MAC_CTRL", "RX_NO_CELL", "RX_ABORT", "RX_NO_COPY", "TX_FRAMES", "TX_OCTETS",
                  "TX_BAD", "DROP_DOWN", "DROP_TTL", "DROP_LIMIT", "DROP_QUOTA", "DRAINED",
-                 "TX_FLUSHED", "TX_FIFO_FLUSHED", "DROP_NON_IP"]
+                 "TX_FLUSHED", "TX_FIFO_FLUSHED", "DROP_NON_IP", "DROP_YELLOW"]
 GLOBAL_COUNTERS = ["PAYLOAD_SBE", "PAYLOAD_DBE", "HEADROOM_SBE", "HEADROOM_DBE", "LINK_SBE",
                    "LINK_DBE", "FTABLE_SBE", "FTABLE_DBE", "CELLS_LOST", "LISTS_RETIRED"]
 INJECT_TARGETS = {"payload": 1, "headroom0": 2, "headroom1": 3, "link": 4, "ftable": 5}

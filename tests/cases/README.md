@@ -22,8 +22,12 @@ The tools are given in the following table. Each exits nonzero on any failure.
 | `python3 -m model.stim CASE.json -o OUT.stim` | stimulus, and `OUT.expect.json` with expected egress per port and class and every expected read |
 | `python3 -m model.compare CASE.json RESULT.out` | `PASS name`, or a diff and `FAIL name: reason` |
 | `python3 -m model.result CASE.json -o RESULT.out` | the result a faithful design gives, for checking the comparator |
+| `python3 tb/top/run_meter_case.py CASE.json` | a metered case run with the meter monitor and checked, section 8 |
+| `python3 tb/top/run_meter_suite.py --tag meter-short` | every case with the tag, in parallel, one `PASS` or `FAIL` line each |
 
-The comparator recomputes the expectation from the case unless `--expect FILE` is given.
+The comparator recomputes the expectation from the case unless `--expect FILE` is given. The first
+three tools refuse a metered case, whose colours are known only from a simulation, and
+`model.stim --meter` writes its stimulus alone.
 
 ## 3 Case file
 
@@ -33,7 +37,7 @@ The top-level keys are given in the following table.
 |---|---|
 | `name` | case name, equal to the file name |
 | `description` | what the case shows, in one or two sentences |
-| `tags` | `short` (CI), `long` (full-length runs), `congested` (timing-dependent outcome), `mpls` (label push), and topic tags |
+| `tags` | `short` (CI), `long` (full-length runs), `congested` (timing-dependent outcome), `mpls` (label push), `meter` with `meter-short` or `meter-long` (section 8), and topic tags |
 | `config` | port settings, flow entries, rules, port enables, link state, receive clock offsets |
 | `traffic` | list of steps, each an object with one key |
 | `require` | optional list of `{"sum": [labels], "min": n}`: the reads must add up to at least n |
@@ -43,12 +47,15 @@ The configuration keys are given in the following table. Omitted settings keep t
 | Key | Content |
 |---|---|
 | `ports` | `"all"` and `"0"` to `"7"`: `vid`, `class`, `group`, `class_map`, `flood_mask` (mask or port list), `cell_limit`, `hr_quota` |
-| `flows` | entries `{vid, dmac, mask, group, way, valid, labels, label_ttl}`; the way defaults to the lowest free one of the set |
-| `rules` | entries `{group, port or ports, <rule_t field>: value}`; other rules are all zero |
+| `flows` | entries `{vid, dmac, mask, group, way, valid, labels, label_ttl, meter}`; the way defaults to the lowest free one of the set |
+| `rules` | entries `{group, port or ports, <rule_t field>: value}`; other rules are all zero; bit 143 is `dei_mark`, also accepted under its release 2.x name `reserved` |
 | `port_enable` | PORT_ENABLE value, 0xFF by default |
 | `link_down` | ports whose PHY reports no link at the start |
 | `ppm` | receive clock offset of each port, -100 to 100 |
 | `ref_ppm` | offset of the board reference from time zero, -100 to 100, which the PLL clocks follow |
+| `meters` | meter configurations `{index, cir or cir_inc, eir or eir_inc, cbs, ebs, cf, cm}` (section 8) |
+| `port_meter` | PORT_METER of each port, `{"p": {index, per_class}}` |
+| `yellow_limit` | YELLOW_LIMIT of each port in cells, `{"p": cells}` |
 
 Every flow set that a frame of the case can look up is written in full, unused ways invalid, and
 every rule of every reachable group is written, so the result never depends on table contents left
@@ -86,8 +93,8 @@ The steps are given in the following table. `port` may be replaced by `ports` (a
 | `rd` | `{addr, label, expect}` | `rd`; expect is a value, `[lo, hi]`, `{mask, value}` or `{fields: [[lsb, width, lo, hi], ...]}` |
 | `write` | `{addr, value}` | `cfg`; registers with a step of their own, and those that change ports or tables, are refused |
 | `poll` | `{addr, mask, value, timeout}` | `poll` |
-| `table` | `{flow: <flow entry>}` or `{rule: {group, port, <rule_t field>: value}}`, either with an optional `words` list, or `{read: {flow: {vid, dmac, way}}}` or `{read: {rule: {group, port}}}` | the data words, TBL_ADDR, TBL_CMD = 2 and the busy poll of TBL_CMD, as in the configuration, or for a read TBL_ADDR, TBL_CMD = 1 and the busy poll |
-| `counters` | label prefix | `idle 20000`, then reads of every counter and state register (DROP_NON_IP only with the tag `mpls`) |
+| `table` | `{flow: <flow entry>}` or `{rule: {group, port, <rule_t field>: value}}`, either with an optional `words` list, or `{read: {flow: {vid, dmac, way}}}` or `{read: {rule: {group, port}}}`; the meter steps of section 8 | the data words, TBL_ADDR, TBL_CMD = 2 and the busy poll of TBL_CMD, as in the configuration, or for a read TBL_ADDR, TBL_CMD = 1 and the busy poll |
+| `counters` | label prefix | `idle 20000`, then reads of every counter and state register (DROP_NON_IP only with the tag `mpls`, DROP_YELLOW and the meter counters only with the tag `meter`) |
 | `core_reset` | `true` or `{mid_traffic, during, first, release}` | CONTROL writes, STATUS poll, port registers again |
 | `board_reset` | `true` or `{mid_traffic, first, release}` | `reset`, then the prologue again with the tables |
 
@@ -226,7 +233,102 @@ error lands in the head cell's link of a frame of two or more cells, or, for a o
 the free-list link written when the frame is released. A double payload or headroom error may
 flip up to two bits of the copy, which is sent with an inverted FCS.
 
-## 8 Case list
+## 8 Metered cases
+
+### 8.1 Configuration
+
+A case that configures a meter, gives a flow entry or a port a meter field, sets YELLOW_LIMIT or has
+a meter table step must carry the tag `meter` and exactly one of `meter-short` (CI) and `meter-long`,
+and neither `short` nor `long`. Its colours are known only from the update cycles of a simulation,
+so it runs under `tb/top/run_meter_case.py`, and the release runner fails it.
+
+The keys of a meter are given in the following table. A rate in b/s is converted to its increment
+as the specification gives (Eight-Port Access Switch Data Plane, section 13.3). A configuration below the minimum burst
+sizes is refused when the case is loaded.
+
+| Key | Content |
+|---|---|
+| `index` | meter number, 0 to 255 |
+| `cir`, `eir` | committed and excess rate in b/s, or instead `cir_inc`, `eir_inc` in tokens a sweep period |
+| `cbs`, `ebs` | burst sizes in bytes, 0 by default |
+| `cf`, `cm` | coupling flag and colour mode (1 = colour-aware), 0 by default |
+
+The meters are written with table code 3 ahead of the flow table, at the start and after every
+board reset, and each write is followed by a read of TBL_CMD that expects ERROR clear. A flow entry
+with `"meter": {"index": m, "per_class": 0 or 1}` is written with table code 2 and its meter field
+in TBL_DATA3, and every other flow entry with code 0. A metered case writes every flow entry through
+TBL_DATA0 to TBL_DATA7. PORT_METER and YELLOW_LIMIT are written with the other port registers
+whenever they differ from their reset values, and a `set_port` step may change them with the keys
+`port_meter` and `yellow_limit`. The prologue also reads BW_PROFILES. A VLAN tag of a frame takes a
+`dei` bit (section 5), which is the input colour of a colour-aware meter.
+
+### 8.2 Table steps
+
+The meter steps are given in the following table.
+
+| Step | Stimulus and expectation |
+|---|---|
+| `{table: {meter: {<meter keys>, expect_error: 1}}}` | configuration write with code 3, busy poll, and a read of TBL_CMD (`stepN.meterM.cmd`) that expects ERROR set with `expect_error` and clear without; the model refuses a step whose `expect_error` disagrees with the minimum sizes |
+| `{table: {read: {meter: m, label}}}` | configuration read with code 3, then reads of TBL_DATA0 to TBL_DATA7 as `LABEL.DATA0` to `LABEL.DATA7`, each exact |
+| `{table: {read: {meter_counters: m, clear: 0 or 1, label}}}` | counter snapshot with code 4, or 5 with `clear`, then the eight data words as above |
+| `{table: {flow: <flow entry>, code: 0 or 2}}` | flow write with the code given, by default 2 with a meter field and 0 without; code 0 stores the field disabled |
+| `{table: {read: {flow: {vid, dmac, way}, code: 0 or 2}}}` | flow read with the code given, 0 by default, after which TBL_DATA3 holds the field with code 2 and 0 with code 0 |
+
+The label of a meter read is `stepN.meterM` by default, N being the number of the expanded step. A
+meter read leaves data words whose values depend on the update cycles, so a later write step that
+takes a word it does not write from them is refused. Every snapshot of a metered case (a `counters`
+step, the end of the case and a reset without `mid_traffic`) also reads DROP_YELLOW of every port and
+the counters of every configured meter with code 4, as `PREFIXmeterM.DATA0` to `PREFIXmeterM.DATA7`.
+
+### 8.3 Update cycles
+
+The monitor `tb/top/meter_monitor.sv` is bound into the meter unit and into `switch_top` and prints
+the lines of the following table on standard output. A cycle is counted from the core reset release,
+the first cycle with `rst` low being cycle 0, so it equals the meter's sweep position modulo 512.
+Each time is in ns, taken at the rising `core_clk` edge that ends the cycle.
+
+| Line | Printed |
+|---|---|
+| `meter reset T` | at each core reset release, in cycle 0 |
+| `meter ready T` | at the end of cycle 511, the last of the start-up sweep |
+| `meter op CYCLE KIND PORT INDEX BYTES DEI T` | for each frame update (`frame`) or host operation (`cfg_write`, `cfg_read`, `cnt_read`, `cnt_clear`) in stage 0 of the meter pipeline; refills and start-up slots are not printed, and the port, bytes and DEI of a host operation are those left in the stage registers |
+| `meter end PORT T` | for each frame end at the receive pins, T being the falling RXC edge that samples the last nibble before RX_CTL is seen low |
+| `meter final issue RELEASES OPERATIONS` and `meter final rx PORT ENDS` | at the end of the simulation, with the counts of the lines above |
+| `meter error ...` | the sweep position differs from the cycle count |
+
+The runner fails the case on any other line, on a count that differs from the lines, and on a
+missing final line. The model then runs twice. The first run gives the stimulus and the meter
+commands in issue order. The monitored operations are replayed through the sweep meter of the model
+in cycle order, each core reset epoch from its release, and the host operations of each epoch must
+be the model's commands in order, of the same kind and meter. The second run takes the colours. The
+metered frames of each ingress port take that port's updates in order, and the meter index, B and
+DEI of each must agree. A frame whose reception is timing-dependent takes the next update only when
+they agree, and is otherwise taken as lost before the meter. A metered frame without its update, an
+update that no frame takes, and a command that never reached the meter fail the case.
+
+Each update is then checked against the latency bound of the specification (Eight-Port Access
+Switch Data Plane, section 13.9). The frame ends of a port are matched in order with its `frame` and
+`hold_rx` lines, and for each frame D(f) is computed from its end, the `meter ready` time of its
+epoch, and the drain charge of the frames of its port before it. An update later than D(f) + 2.0 us, earlier than its frame's
+end, or of a frame whose end was not seen fails the case. The runner reports the worst update
+latency from the frame end and the least margin to the bound.
+
+### 8.4 Timing
+
+A colour is exact once its update cycle is known, but the YELLOW_LIMIT check of a yellow copy, like
+DROP_LIMIT, depends on the cells held by its egress port at admission. The model keeps the held
+cells as an interval, so a yellow copy whose check may go either way is timing-dependent, counted
+as a possible DROP_YELLOW, and its case must carry the tag `congested`. A YELLOW_LIMIT of 0 refuses
+every yellow copy, and one at its reset value refuses none, whatever the timing. A red frame takes
+no copy, so a later frame may find more free cells than the model's interval allows, which only
+widens that interval. An error injection into a red frame is refused.
+
+On the synthesized netlist, which has no monitor, the updates are taken in the order of the steps.
+The case must then have CIR = EIR = 0 on every meter, one ingress port a meter, no frame that may be
+lost before its meter, and no meter command on a meter whose frames may still be in flight. The
+latency is not checked there.
+
+## 9 Case list
 
 The cases are given in the following table.
 

@@ -557,4 +557,13 @@ module classifier
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+`ifndef SYNTHESIS
+  // lookup strobes that the rule-race testbench reads by name
+  logic k_valid, read_first, read_second;
+
+  assign k_valid     = core.k_valid;
+  assign read_first  = core.read_first;
+  assign read_second = core.read_second;
+`endif
+
 endmodule

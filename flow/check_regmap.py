@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_regmap.py : register map probed in simulation against release 1.0
+# check_regmap.py : register map probed against releases 1.0 and 2.1
 # =============================================================================
 import argparse
 import concurrent.futures
@@ -13,11 +13,12 @@ import time
 import zlib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RELEASE1 = "7726fc4"
+RELEASES = {"1.0": "7726fc4", "2.1": "35cfb79"}
 PROBE = os.path.join(ROOT, "flow", "regmap")
 BUILD_TIMEOUT = 900
 RUN_TIMEOUT = 900
-PASSES = ("activity", "reset", "write", "up", "down")
+PASSES = ("activity", "reset", "write", "up", "down", "core")
+ERROR = 0x40000000                      # TBL_CMD.ERROR
 
 
 class CheckError(Exception):
@@ -58,11 +59,30 @@ def release1_registers():
     return names
 
 
+# Added by release 2.0, and unchanged in release 2.1
 def release2_registers():
     names = {0x0038: "FEATURES", 0x0324: "TBL_DATA5", 0x0328: "TBL_DATA6", 0x032C: "TBL_DATA7"}
     for p in range(8):
         names[0x1000 + 0x80 * p + 0x50] = f"PORT_COUNT({p},20)"
     return names
+
+
+def documented(release):
+    names = release1_registers()
+    if release == "2.1":
+        names.update(release2_registers())
+    return names
+
+
+# Release 3.0 additions: name, type, reset value, writable bits. A counter
+# reads what the probe's activity on its event input gives.
+def release3_registers():
+    registers = {0x003C: ("BW_PROFILES", "RO", 0x01000001, 0)}
+    for p in range(8):
+        registers[0x0500 + 0x20 * p] = (f"PORT_METER({p})", "RW", 0x00000000, 0x000003FF)
+        registers[0x0504 + 0x20 * p] = (f"YELLOW_LIMIT({p})", "RW", 0x00000FFF, 0x00000FFF)
+        registers[0x1000 + 0x80 * p + 0x54] = (f"PORT_COUNT({p},21)", "counter", 0, 0)
+    return registers
 
 
 # -----------------------------------------------------------------------------
@@ -95,7 +115,14 @@ CORE_REGS = {
     "port_down": "port_down", "rx_alive": "rx_alive", "init_done": "init_done",
     "free_count": "free_count", "core_irq": "core_irq", "mac_fcs_err": "gray_fcs",
     "mac_len_err": "gray_len", "mac_overflow": "gray_overflow", "mac_pause": "gray_pause",
-    "mac_mac_ctrl": "gray_ctrl", "mac_tx_sent": "gray_sent"}
+    "mac_mac_ctrl": "gray_ctrl", "mac_tx_sent": "gray_sent",
+    "ft_host_wmeter": "ft_host_wmeter", "ft_host_rmeter": "ft_host_rmeter",
+    "meter_init_done": "meter_init_done", "meter_host_valid": "meter_host_valid",
+    "meter_host_op": "meter_host_op", "meter_host_index": "meter_host_index",
+    "meter_host_cfg": "meter_host_cfg", "meter_host_ready": "meter_host_ready",
+    "meter_host_rsp_valid": "meter_host_rsp_valid", "meter_host_rsp_cfg": "meter_host_rsp_cfg",
+    "meter_host_rsp_c": "meter_host_rsp_c", "meter_host_rsp_e": "meter_host_rsp_e",
+    "meter_host_rsp_counts": "meter_host_rsp_counts"}
 
 
 def split_top_level(text, separator=","):
@@ -152,7 +179,7 @@ def module_ports(path, module):
 
     ports, direction, kind = [], None, None
     for fragment in split_top_level(body):
-        fragment = " ".join(fragment.split())
+        fragment = " ".join(split_top_level(fragment, "=")[0].split())
         if not fragment:
             continue
         match = re.fullmatch(r"(?:(input|output|inout) )?(.*?) ?([A-Za-z_]\w*) ?((?:\[[^\]]*\] ?)*)", fragment)
@@ -173,10 +200,32 @@ def module_ports(path, module):
 # port name, so an event input that a later release adds is driven too and
 # a port sees the same values in every tree. Other inputs of clock_reset and
 # reg_bus are tied to zero, other outputs left open.
+def seed_value(name):
+    return zlib.crc32(name.encode()) << 32 | zlib.crc32((name + "/activity").encode()) | 1
+
+
 def seed(name):
-    high = zlib.crc32(name.encode())
-    low = zlib.crc32((name + "/activity").encode())
-    return f"64'h{high:08X}{low | 1:08X}"
+    return f"64'h{seed_value(name):016X}"
+
+
+# Values of a packed input on each fire, as probe_activity gives them
+def activity_values(name, width, fires=256):
+    mask = (1 << 64) - 1
+    state, values = seed_value(name), []
+    for _ in range(fires):
+        wide = 0
+        for i in range((width + 63) // 64):
+            state ^= (state << 13) & mask
+            state ^= state >> 7
+            state ^= (state << 17) & mask
+            wide |= state << (64 * i)
+        values.append(wide & ((1 << width) - 1))
+    return values
+
+
+def activity_count(event, port):
+    return sum(valid & (drops >> port) & 1
+               for valid, drops in zip(activity_values("adm_ev_valid", 1), activity_values(event, 8)))
 
 
 def instance(module, label, ports, connections, activity):
@@ -239,7 +288,7 @@ def probe(tree, work):
     start = time.time()
     with open(os.path.join(work, "build.log"), "w") as log:
         result = subprocess.run(
-            ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+            ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "regmap_probe", "--Mdir", os.path.join(work, "obj"), "-o", "Vregmap_probe",
              "-I" + work] + sources,
             stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_TIMEOUT)
@@ -272,7 +321,7 @@ def parse(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("activity", "reset", "up", "down") and len(words) == 3:
+            if words[0] in PASSES and words[0] != "write" and len(words) == 3:
                 results[words[0]][int(words[1], 16)] = int(words[2], 16)
             elif words[0] == "write" and len(words) == 5:
                 results["write"][int(words[1], 16)] = tuple(int(w, 16) for w in words[2:])
@@ -295,6 +344,77 @@ def parse(path):
 
 
 # -----------------------------------------------------------------------------
+# Table round trips
+# -----------------------------------------------------------------------------
+# Data words as the probe writes them, DATA0 first
+PATTERN = [0xA5C39617, 0x8E7F1B2D, 0x4C6D7E8F, 0x13579BDF, 0x2468ACE1, 0x0F1E2D3C, 0xF0E1D2C3, 0x6B8FA3D5]
+INVERTED = [word ^ 0xFFFFFFFF for word in PATTERN]
+SPARE = [0x5EED0005, 0x5EED0006, 0x5EED0007]
+METER_A = [0xFFEAAAAB, 0xFFCF0F0F, 0xFFFABCDE, 0xFFFF5A5A, 0xFFFFFFFD] + SPARE
+METER_B = [0xFFC00001, 0xFFC00000, 0xFFF005F7, 0xFFF00000, 0xFFFFFFFE] + SPARE
+SHORT_C = [0xFFC00001, 0xFFC00000, 0xFFF005F6, 0xFFF00000, 0xFFFFFFFE] + SPARE
+SHORT_E = [0xFFC00000, 0xFFEAAAAB, 0xFFF00000, 0xFFF008A0, 0xFFFFFFFC] + SPARE
+SHORT_CF = [0xFFC003E8, 0xFFC00000, 0xFFF007D0, 0xFFF005F6, 0xFFFFFFFD] + SPARE
+
+OLD_TABLE_ENTRIES = ("flow_a", "flow_b", "flow_c", "flow_d", "rule_a", "rule_b", "rule_c", "rule_d")
+
+
+def flow_words(words, meter):
+    return [words[0], words[1] & 0x8FFFFFFF, words[2] & 0x7FFF, meter, 0,
+            words[5] & 0xFF7FFFFF, words[6] & 0x7FFFFF, words[7] & 0x7FFFFF]
+
+
+def meter_words(words):
+    cbs, ebs = words[2] & 0xFFFFF, words[3] & 0xFFFFF
+    return [words[0] & 0x3FFFFF, words[1] & 0x3FFFFF, cbs, ebs, words[4] & 3, cbs << 12, ebs << 12, 0]
+
+
+# The probe's meter stand-in starts every counter from a pattern of its index
+def count_words(index):
+    counts = 0
+    for field in range(6):
+        product = ((index * 6 + field) * 0x9E3779B97F4A7C15) & ((1 << 64) - 1)
+        counts |= (product >> 24) << (40 * field)
+    return [(counts >> (32 * k)) & 0xFFFFFFFF for k in range(8)]
+
+
+# Steps of release 3.0 in probe order: name, table code, TBL_CMD after the
+# step, data words after it (None: not read)
+TABLE_STEPS = [
+    ("meter_flow_write",    2,  0,          PATTERN),
+    ("meter_flow_read",     2,  0,          flow_words(PATTERN, PATTERN[3] & 0x3FF)),
+    ("meter_flow_old_read", 0,  0,          flow_words(PATTERN, 0)),
+    ("old_flow_write",      0,  0,          PATTERN),
+    ("old_flow_meter_read", 2,  0,          flow_words(PATTERN, 0)),
+    ("fresh_flow_read",     2,  0,          flow_words([0] * 8, 0x3FF)),
+    ("meter_a_write",       3,  0,          METER_A),
+    ("meter_a_read",        3,  0,          meter_words(METER_A)),
+    ("meter_b_write",       3,  0,          METER_B),
+    ("meter_b_read",        3,  0,          meter_words(METER_B)),
+    ("short_cbs_write",     3,  ERROR,      SHORT_C),
+    ("short_cbs_read",      3,  0,          meter_words(METER_B)),
+    ("short_ebs_write",     3,  ERROR,      SHORT_E),
+    ("short_ebs_read",      3,  0,          meter_words(METER_A)),
+    ("short_coupled_write", 3,  ERROR,      SHORT_CF),
+    ("short_coupled_read",  3,  0,          meter_words(METER_B)),
+    ("meter_index_read",    3,  ERROR,      INVERTED),
+    ("meter_index_write",   3,  ERROR,      METER_A),
+    ("counts_index_read",   4,  ERROR,      PATTERN),
+    ("counts_write",        4,  ERROR,      INVERTED),
+    ("clear_write",         5,  ERROR,      PATTERN),
+    ("table6_read",         6,  ERROR,      INVERTED),
+    ("table15_write",       15, ERROR,      PATTERN),
+    ("counts_read",         4,  0,          count_words(0x5A)),
+    ("clear_read",          5,  0,          count_words(0x5A)),
+    ("counts_cleared_read", 4,  0,          [0] * 8),
+    ("counts_other_read",   4,  0,          count_words(0xA5)),
+    ("stalled",             4,  0x80000000, None),
+    ("stalled_again",       4,  0xC0000000, None),
+    ("stalled_done",        4,  ERROR,      count_words(0xA5)),
+]
+
+
+# -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
 def record(results, address):
@@ -304,7 +424,8 @@ def record(results, address):
             "after zeros": results["write"][address][2],
             "after activity": results["activity"][address],
             "after writes up": results["up"][address],
-            "after writes down": results["down"][address]}
+            "after writes down": results["down"][address],
+            "after core reset": results["core"][address]}
 
 
 def decoded(results):
@@ -312,32 +433,37 @@ def decoded(results):
 
 
 def name_of(address):
-    names = {**release1_registers(), **release2_registers()}
+    names = {**release1_registers(), **release2_registers(),
+             **{a: r[0] for a, r in release3_registers().items()}}
     return f"0x{address:04X} {names.get(address, '')}".rstrip()
 
 
-def compare(release1, head, label):
+def address_hash(address):
+    value = (address * 0x9E3779B1) & 0xFFFFFFFF
+    return value ^ (value >> 15)
+
+
+# An older release: every register it decodes reads and writes exactly as
+# there, and every new table code is refused there.
+def compare(old, head, release, label):
     found = []
-    old_decoded, new_decoded = decoded(release1), decoded(head)
-    print(f"{label}: release 1.0 decodes {len(old_decoded)} word addresses, "
+    old_decoded, new_decoded = decoded(old), decoded(head)
+    print(f"{label}: release {release} decodes {len(old_decoded)} word addresses, "
           f"this tree {len(new_decoded)}")
 
-    # every documented release 1.0 register must be seen by the probe
-    blind = sorted(set(release1_registers()) - old_decoded)
-    for address in blind:
-        found.append(f"{name_of(address)}: release 1.0 register not seen by the probe")
-    extra = sorted(old_decoded - set(release1_registers()))
+    # every documented register of the release must be seen by the probe
+    for address in sorted(set(documented(release)) - old_decoded):
+        found.append(f"{name_of(address)}: release {release} register not seen by the probe")
+    extra = sorted(old_decoded - set(documented(release)))
     if extra:
-        print("  release 1.0 also decodes: " + ", ".join(f"0x{a:04X}" for a in extra))
+        print(f"  release {release} also decodes: " + ", ".join(f"0x{a:04X}" for a in extra))
 
-    # release 1.0 addresses: identical behaviour
     for address in sorted(old_decoded):
-        before, after = record(release1, address), record(head, address)
+        before, after = record(old, address), record(head, address)
         for key in before:
             if before[key] != after[key]:
                 found.append(f"{name_of(address)}: {key} 0x{before[key]:08X} -> 0x{after[key]:08X}")
 
-    # new registers, all at addresses that release 1.0 leaves undecoded
     new = sorted(new_decoded - old_decoded)
     print(f"  new registers: {len(new)}")
     for address in new:
@@ -345,60 +471,141 @@ def compare(release1, head, label):
         writable = values["after ones"] & ~values["after zeros"] & 0xFFFFFFFF
         print(f"    {name_of(address):<28} reset 0x{values['reset']:08X}  writable 0x{writable:08X}  "
               f"after activity 0x{values['after activity']:08X}")
-    missing = sorted(set(release2_registers()) - new_decoded)
-    if missing:
-        print("  release 2.0 registers not seen: " + ", ".join(name_of(a) for a in missing))
 
-    # table round trips, DATA0..4 as release 1.0
-    for key in sorted(release1["table"]):
-        old, now = release1["table"][key], head["table"].get(key)
-        if key[1] in ("cmd", "0", "1", "2", "3", "4") and old != now:
-            found.append(f"table {key[0]} DATA{key[1]}: 0x{old:08X} -> "
-                         + ("missing" if now is None else f"0x{now:08X}"))
-    for entry in sorted({k[0] for k in head["table"]}):
-        words = " ".join(f"{head['table'].get((entry, str(k)), 0):08X}" for k in range(8))
-        print(f"  table {entry:<7} DATA0..7 {words}")
+    words = ("cmd", "0", "1", "2", "3", "4") if release == "1.0" else ("cmd",) + tuple(str(k) for k in range(8))
+    for entry in OLD_TABLE_ENTRIES:
+        for word in words:
+            before, after = old["table"].get((entry, word)), head["table"].get((entry, word))
+            if before is None:
+                found.append(f"table {entry} DATA{word}: missing in release {release}")
+            elif before != after:
+                found.append(f"table {entry} DATA{word}: 0x{before:08X} -> "
+                             + ("missing" if after is None else f"0x{after:08X}"))
+    for name, code, _, _ in TABLE_STEPS:
+        value = old["table"].get((name, "cmd"))
+        if code >= 2 and (value is None or not value & ERROR):
+            found.append(f"table {name}: release {release} does not refuse table code {code}")
+
+    for line in found:
+        print("  DIFF " + line)
+    return found, new
+
+
+# Release 3.0: the new registers exactly as listed, and the table codes
+def check_release3(head, release2, new):
+    found = []
+    registers = release3_registers()
+    print("release 3.0 registers and table codes")
+
+    # the count model is first checked on DROP_NON_IP of release 2.1
+    for p in range(8):
+        address = 0x1000 + 0x80 * p + 0x50
+        if release2["activity"][address] != activity_count("adm_ev_drop_non_ip", p):
+            found.append(f"{name_of(address)}: activity model gives {activity_count('adm_ev_drop_non_ip', p)}, "
+                         f"release 2.1 reads {release2['activity'][address]}")
+
+    for address in sorted(set(new) - set(registers)):
+        found.append(f"{name_of(address)}: new register not in the release 3.0 map")
+    for address, (name, kind, reset, mask) in sorted(registers.items()):
+        if address not in new:
+            found.append(f"{name_of(address)}: release 3.0 register not seen as new")
+        written = address_hash(address) & mask if kind == "RW" else reset
+        expected = {"reset": reset, "before write": reset,
+                    "after ones": mask if kind == "RW" else reset,
+                    "after zeros": 0 if kind == "RW" else reset,
+                    "after activity": activity_count("adm_ev_drop_yellow", (address >> 7) & 7)
+                    if kind == "counter" else reset,
+                    "after writes up": written, "after writes down": written, "after core reset": reset}
+        values = record(head, address)
+        for key, value in expected.items():
+            if values[key] != value:
+                found.append(f"{name_of(address)}: {key} 0x{values[key]:08X}, expected 0x{value:08X}")
+
+    for name, _, command, words in TABLE_STEPS:
+        seen = [head["table"].get((name, "cmd"))] + [head["table"].get((name, str(k))) for k in range(8)]
+        print(f"  table {name:<20} " + " ".join("--------" if v is None else f"{v:08X}" for v in seen))
+        if seen[0] != command:
+            found.append(f"table {name}: TBL_CMD " + ("missing" if seen[0] is None else f"0x{seen[0]:08X}")
+                         + f", expected 0x{command:08X}")
+        for k, word in enumerate(words or []):
+            if seen[k + 1] != word:
+                found.append(f"table {name} DATA{k}: " + ("missing" if seen[k + 1] is None else f"0x{seen[k + 1]:08X}")
+                             + f", expected 0x{word:08X}")
 
     for line in found:
         print("  DIFF " + line)
     return found
 
 
+def full_check(results, head, label):
+    found, _ = compare(results["release1"], results[head], "1.0", label)
+    more, new = compare(results["release2"], results[head], "2.1", label)
+    found += more
+    found += check_release3(results[head], results["release2"], new)
+    return found
+
+
 # -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
-def export_release1(destination):
-    if subprocess.run(["git", "-C", ROOT, "cat-file", "-e", RELEASE1 + "^{commit}"],
+def export_release(release, destination):
+    commit = RELEASES[release]
+    if subprocess.run(["git", "-C", ROOT, "cat-file", "-e", commit + "^{commit}"],
                       stderr=subprocess.DEVNULL).returncode != 0:
-        raise CheckError(f"release 1.0 commit {RELEASE1} is not in this clone (shallow clone?); "
+        raise CheckError(f"release {release} commit {commit} is not in this clone (shallow clone?); "
                          "fetch the full history, e.g. git fetch --unshallow")
     shutil.rmtree(destination, ignore_errors=True)
     os.makedirs(destination)
-    archive = git("archive", "--format=tar", RELEASE1, "--", "rtl")
+    archive = git("archive", "--format=tar", commit, "--", "rtl")
     subprocess.run(["tar", "-x", "-C", destination], input=archive, check=True)
 
 
-def run_probes(trees, work, parallel=2):
+def export_head(destination):
+    shutil.rmtree(destination, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(destination, "rtl"))
+
+
+def run_probes(trees, work, parallel=3):
     print("probe: clock_reset, reg_bus and core_regs of each tree in Verilator, every word address read "
-          "after activity, after reset, around writes of ones and zeros, and after address-coded writes "
-          "in rising and falling order; then flow and rule round trips through TBL_DATA")
+          "after activity, after reset, around writes of ones and zeros, after address-coded writes "
+          "in rising and falling order and after a core reset; then flow, rule and meter table steps "
+          "through TBL_DATA")
     with concurrent.futures.ThreadPoolExecutor(parallel) as pool:
         jobs = {label: pool.submit(probe, tree, os.path.join(work, label)) for label, tree in trees.items()}
-        results = {label: job.result() for label, job in jobs.items()}
+        results = {}
+        for label, job in jobs.items():
+            try:
+                results[label] = job.result()
+            except (CheckError, subprocess.SubprocessError, OSError) as error:
+                results[label] = CheckError(str(error))
     for label, result in results.items():
-        print(f"{label}: probe built in {result['seconds'][0]:.0f} s, ran in {result['seconds'][1]:.0f} s")
+        if isinstance(result, CheckError):
+            print(f"{label}: {result}")
+        else:
+            print(f"{label}: probe built in {result['seconds'][0]:.0f} s, ran in {result['seconds'][1]:.0f} s")
     return results
 
 
+def require(results, labels):
+    for label in labels:
+        if isinstance(results[label], CheckError):
+            raise results[label]
+
+
 def check(work):
-    release1 = os.path.join(work, "release1_tree")
-    export_release1(release1)
-    results = run_probes({"release1": release1, "head": ROOT}, work)
-    found = compare(results["release1"], results["head"], "working tree")
+    trees = {"release1": os.path.join(work, "release1_tree"), "release2": os.path.join(work, "release2_tree")}
+    export_release("1.0", trees["release1"])
+    export_release("2.1", trees["release2"])
+    trees["head"] = ROOT
+    results = run_probes(trees, work)
+    require(results, trees)
+    found = full_check(results, "head", "working tree")
     if found:
-        print(f"FAIL: {len(found)} differences from the release 1.0 register map")
+        print(f"FAIL: {len(found)} differences from the register maps of releases 1.0 and 2.1 "
+              "or from the release 3.0 additions")
         return 1
-    print("PASS: every release 1.0 register unchanged, new registers only at addresses release 1.0 leaves free")
+    print("PASS: every release 1.0 and 2.1 register unchanged, release 3.0 registers and table codes "
+          "as specified and only where both older releases read 0 and ignore writes")
     return 0
 
 
@@ -416,11 +623,15 @@ def plant(source, destination, path, pattern, replacement):
 
 
 def self_test(work):
-    release1 = os.path.join(work, "release1_tree")
-    export_release1(release1)
+    release1, release2, head = (os.path.join(work, name) for name in ("release1_tree", "release2_tree", "head_tree"))
+    export_release("1.0", release1)
+    export_release("2.1", release2)
+    export_head(head)
+
+    # planted in release 1.0, compared with release 1.0
     local_case = r"^(\s*)(A_DEVICE_ID:\s+local_rdata = DEVICE_ID;)"
     local_write = r"^(\s*)(A_SCRATCH:\s+scratch <= req_wdata;)"
-    variants = {
+    old_variants = {
         # label: (file, pattern, replacement, must fail)
         "moved": ("rtl/host/core_regs.sv", r"(A_FREE_COUNT\s*=\s*16'h)0204", r"\g<1>0208", True),
         "overlap": ("rtl/host/reg_bus.sv", local_case, r"\g<1>16'h0030: local_rdata = 32'h00000001;\n\1\2", True),
@@ -429,16 +640,41 @@ def self_test(work):
                     lambda m: m.group(1) + {"15": "16", "16": "15"}[m.group(2)] + m.group(3) + m.group(4), True),
         "features": ("rtl/host/reg_bus.sv", local_case, r"\1\2\n\g<1>16'h0038: local_rdata = 32'h00000001;", False),
     }
-    trees = {"release1": release1}
-    for label, (path, pattern, replacement, _) in variants.items():
+
+    # planted in this tree, full check against releases 1.0 and 2.1
+    profile_decode = r"(bus_addr(?:_q)?\[4:0\] <= 5'h)04"
+    head_variants = {
+        "features_moved": ("rtl/host/reg_bus.sv", r"(A_FEATURES\s*=\s*16'h)0038", r"\g<1>0040"),
+        "features_value": ("rtl/host/reg_bus.sv", r"(FEATURES\s*=\s*32'h)00000001", r"\g<1>00000003"),
+        "tbl_data7_lost": ("rtl/host/core_regs.sv", r"(bus_addr(?:_q)? <= 16'h)032C", r"\g<1>0328"),
+        "non_ip_counter": ("rtl/host/core_regs.sv", r"(port_inc\[p\]\[)(20|21)(\] = DELTA_W'\(drop_)(non_ip|yellow)",
+                           lambda m: m.group(1) + {"20": "21", "21": "20"}[m.group(2)] + m.group(3) + m.group(4)),
+        "old_code_meter": ("rtl/host/core_regs.sv", r"\(tbl_table == TABLE_FLOW_METER\) \? (meter_field_t'\(tbl_data\[3\]\[9:0\]\)) : '0",
+                           r"\1"),
+        "yellow_reset": ("rtl/host/core_regs.sv", r"(cfg_yellow_limit\[p\] <= 12'h)FFF", r"\g<1>0C0"),
+        "profile_alias": ("rtl/host/core_regs.sv", profile_decode, r"\g<1>08"),
+        "no_minimum": ("rtl/host/core_regs.sv", r"meter_index_ok && meter_cfg_good", r"meter_index_ok"),
+        "bw_profiles_moved": ("rtl/host/reg_bus.sv", r"(A_BW_PROFILES\s*=\s*16'h)003C", r"\g<1>0040"),
+        "no_meter_busy": ("rtl/host/core_regs.sv", r"tbl_wait != '0 \|\| meter_busy \|\| meter_settle", r"tbl_wait != '0"),
+    }
+
+    trees = {"release1": release1, "release2": release2, "head": head}
+    for label, (path, pattern, replacement, _) in old_variants.items():
         trees[label] = os.path.join(work, label + "_tree")
         plant(release1, trees[label], path, pattern, replacement)
-    results = run_probes(trees, work, parallel=3)
+    for label, (path, pattern, replacement) in head_variants.items():
+        trees[label] = os.path.join(work, label + "_tree")
+        plant(head, trees[label], path, pattern, replacement)
+    results = run_probes(trees, work)
+    require(results, ("release1", "release2", "head", "features"))
 
     failures = []
-    for label, (path, _, _, must_fail) in variants.items():
-        print(f"--- planted {label} in {path}")
-        found = compare(results["release1"], results[label], label)
+    for label, (path, _, _, must_fail) in old_variants.items():
+        print(f"--- planted {label} in release 1.0 {path}")
+        if isinstance(results[label], CheckError):
+            found = [str(results[label])]
+        else:
+            found, _ = compare(results["release1"], results[label], "1.0", label)
         verdict = "fails" if found else "passes"
         print(f"{label}: {verdict}")
         if bool(found) != must_fail:
@@ -446,15 +682,32 @@ def self_test(work):
     if 0x0038 not in decoded(results["features"]) - decoded(results["release1"]):
         failures.append("features: FEATURES at 0x0038 not listed as new")
 
+    print("--- this tree unchanged")
+    found = full_check(results, "head", "head")
+    print(f"head: {'fails' if found else 'passes'}")
+    if found:
+        failures.append("head fails")
+    for label, (path, _, _) in head_variants.items():
+        print(f"--- planted {label} in this tree's {path}")
+        if isinstance(results[label], CheckError):
+            found = [str(results[label])]
+        else:
+            found = full_check(results, label, label)
+        verdict = "fails" if found else "passes"
+        print(f"{label}: {verdict}, {len(found)} differences")
+        if not found:
+            failures.append(f"{label} passes")
+
     for line in failures:
         print("FAIL: self-test: " + line)
     if not failures:
-        print("PASS: self-test, every planted map change failed and the free-address register passed")
+        print("PASS: self-test, every planted map change failed, and the unchanged tree and the "
+              "free-address register passed")
     return 1 if failures else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the probed register map with release 1.0.")
+    parser = argparse.ArgumentParser(description="Compare the probed register map with releases 1.0 and 2.1.")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/regmap"))
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()

@@ -70,26 +70,155 @@ module regmap_probe;
   // ---------------------------------------------------------------------------
   // Table stand-ins, two cycles of read latency
   // ---------------------------------------------------------------------------
+  // Meter fields and meter words are plain vectors, because the packages of
+  // releases 1.0 and 2.1 have no meter types.
   logic        ft_host_we, ft_host_re;
   logic [9:0]  ft_host_index;
   flow_entry_t ft_host_wdata, ft_host_rdata, flow_q;
+  logic [9:0]  ft_host_wmeter, ft_host_rmeter, flow_meter_q;
   logic [1:0]  rule_we, rule_re;
   logic [8:0]  rule_index;
   rule_t       rule_wdata;
   rule_t [1:0] rule_rdata, rule_q;
   flow_entry_t flow_ram [1024];
+  logic [9:0]  flow_meter_ram [1024];
   rule_t       rule_ram [2][512];
 
+  // Every meter field starts enabled, so a flow write that fails to store
+  // it disabled shows in the read-back.
+  initial
+    for (int i = 0; i < 1024; i++) begin
+      flow_ram[i]       = '0;
+      flow_meter_ram[i] = '1;
+    end
+
   always_ff @(posedge core_clk) begin
-    if (ft_host_we) flow_ram[ft_host_index] <= ft_host_wdata;
-    if (ft_host_re) flow_q <= flow_ram[ft_host_index];
-    ft_host_rdata <= flow_q;
+    if (ft_host_we) begin
+      flow_ram[ft_host_index]       <= ft_host_wdata;
+      flow_meter_ram[ft_host_index] <= ft_host_wmeter;
+    end
+    if (ft_host_re) begin
+      flow_q       <= flow_ram[ft_host_index];
+      flow_meter_q <= flow_meter_ram[ft_host_index];
+    end
+    ft_host_rdata  <= flow_q;
+    ft_host_rmeter <= flow_meter_q;
     for (int s = 0; s < 2; s++) begin
       if (rule_we[s]) rule_ram[s][rule_index] <= rule_wdata;
       if (rule_re[s]) rule_q[s] <= rule_ram[s][rule_index];
     end
     rule_rdata <= rule_q;
   end
+
+  // ---------------------------------------------------------------------------
+  // Meter stand-in, host port only
+  // ---------------------------------------------------------------------------
+  // Cycle n counts from the core reset release. The start-up sweep ends at
+  // cycle 512. An operation is taken in an even cycle a when none is in
+  // flight and answered in cycle a + 1 + METER_LATENCY. Counters start from
+  // a pattern of the meter index instead of zero, so that every bit of the
+  // snapshot words is seen. meter_stall holds the port, as a run of metered
+  // frames would.
+  localparam int METER_LATENCY = 5;
+
+  typedef struct packed {
+    logic        cm;
+    logic        cf;
+    logic [19:0] ebs;
+    logic [19:0] cbs;
+    logic [21:0] eir_inc;
+    logic [21:0] cir_inc;
+  } probe_meter_cfg_t;
+
+  logic             meter_init_done, meter_host_valid, meter_host_ready, meter_host_rsp_valid;
+  logic [2:0]       meter_host_op;
+  logic [7:0]       meter_host_index;
+  probe_meter_cfg_t meter_host_cfg, meter_host_rsp_cfg;
+  logic [31:0]      meter_host_rsp_c, meter_host_rsp_e;
+  logic [239:0]     meter_host_rsp_counts;
+  logic             meter_stall = 1'b0;
+
+  localparam logic [2:0] MOP_CFG_WRITE = 3'd3;
+  localparam logic [2:0] MOP_CNT_CLEAR = 3'd6;
+
+  probe_meter_cfg_t meter_cfg [256];
+  logic [31:0]      meter_c [256], meter_e [256];
+  logic [239:0]     meter_counts [256];
+  int               meter_cycle, meter_due;
+  logic [2:0]       taken_op;
+  logic [7:0]       taken_index;
+  probe_meter_cfg_t taken_cfg;
+
+  function automatic logic [239:0] count_pattern(int index);
+    logic [239:0] counts;
+    for (int f = 0; f < 6; f++) begin
+      logic [63:0] product = 64'(index * 6 + f) * 64'h9E3779B97F4A7C15;
+      counts[f * 40 +: 40] = product[63:24];
+    end
+    return counts;
+  endfunction
+
+  initial
+    for (int m = 0; m < 256; m++)
+      meter_cfg[m] = '0;
+
+  assign meter_init_done  = !core_rst && meter_cycle >= 512;
+  assign meter_host_ready = meter_init_done && meter_cycle % 2 == 0 && meter_due < 0 && !meter_stall;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      meter_cycle <= 0;
+      meter_due   <= -1;
+    end else begin
+      meter_cycle <= meter_cycle + 1;
+      if (meter_cycle == 0)
+        for (int m = 0; m < 256; m++) begin
+          meter_c[m]      <= {meter_cfg[m].cbs, 12'd0};
+          meter_e[m]      <= {meter_cfg[m].ebs, 12'd0};
+          meter_counts[m] <= count_pattern(m);
+        end
+      if (meter_host_valid && meter_host_ready) begin
+        meter_due   <= meter_cycle + 1 + METER_LATENCY;
+        taken_op    <= meter_host_op;
+        taken_index <= meter_host_index;
+        taken_cfg   <= meter_host_cfg;
+      end
+      if (meter_host_rsp_valid) begin
+        meter_due <= -1;
+        if (taken_op == MOP_CFG_WRITE) begin
+          meter_cfg[taken_index] <= taken_cfg;
+          meter_c[taken_index]   <= {taken_cfg.cbs, 12'd0};
+          meter_e[taken_index]   <= {taken_cfg.ebs, 12'd0};
+        end
+        if (taken_op == MOP_CNT_CLEAR)
+          meter_counts[taken_index] <= '0;
+      end
+    end
+
+  assign meter_host_rsp_valid  = meter_due >= 0 && meter_cycle == meter_due;
+  assign meter_host_rsp_cfg    = meter_cfg[taken_index];
+  assign meter_host_rsp_c      = meter_c[taken_index];
+  assign meter_host_rsp_e      = meter_e[taken_index];
+  assign meter_host_rsp_counts = meter_counts[taken_index];
+
+  // A request must hold until it is taken
+  logic             request_waiting;
+  logic [2:0]       waiting_op;
+  logic [7:0]       waiting_index;
+  probe_meter_cfg_t waiting_cfg;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      request_waiting <= 1'b0;
+    else begin
+      if (request_waiting && (!meter_host_valid || meter_host_op != waiting_op
+                              || meter_host_index != waiting_index || meter_host_cfg != waiting_cfg))
+        $display("FATAL meter request changed before it was taken");
+      request_waiting <= meter_host_valid && !meter_host_ready;
+      waiting_op      <= meter_host_op;
+      waiting_index   <= meter_host_index;
+      waiting_cfg     <= meter_host_cfg;
+    end
 
   // ---------------------------------------------------------------------------
   // Activity: events on fire cycles, Gray counters stepping, links dropping
@@ -210,6 +339,13 @@ module regmap_probe;
     wait_ready();
   endtask
 
+  task automatic core_reset();
+    write_word(A_CONTROL, 32'd1);
+    repeat (64) @(posedge core_clk);
+    write_word(A_CONTROL, 32'd0);
+    wait_ready();
+  endtask
+
   task automatic read_all(input string pass);
     logic [31:0] value;
     for (int a = 0; a < 65536; a += 4) begin
@@ -246,11 +382,60 @@ module regmap_probe;
     end
   endtask
 
+  task automatic fill_data(input logic [7:0][31:0] words);
+    for (int k = 0; k < 8; k++)
+      write_word(A_TBL_DATA + 16'(4 * k), words[k]);
+  endtask
+
+  task automatic wait_table(input string name);
+    logic [31:0] value;
+    for (int i = 0; i < 100; i++) begin
+      read_word(A_TBL_CMD, value);
+      if (!value[31])
+        return;
+    end
+    $display("FATAL table command %s stays busy", name);
+    $finish;
+  endtask
+
+  task automatic show_table(input string name);
+    logic [31:0] value;
+    read_word(A_TBL_CMD, value);
+    $display("table %s cmd %08h", name, value);
+    for (int k = 0; k < 8; k++) begin
+      read_word(A_TBL_DATA + 16'(4 * k), value);
+      $display("table %s %0d %08h", name, k, value);
+    end
+  endtask
+
+  task automatic table_command(input string name, input logic [3:0] table_id, input logic [9:0] index,
+                               input logic [31:0] command, input logic [7:0][31:0] words);
+    fill_data(words);
+    write_word(A_TBL_ADDR, {table_id, 18'd0, index});
+    write_word(A_TBL_CMD, command);
+    wait_table(name);
+    show_table(name);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Passes
   // ---------------------------------------------------------------------------
   localparam logic [7:0][31:0] PATTERN = {32'h6B8FA3D5, 32'hF0E1D2C3, 32'h0F1E2D3C, 32'h2468ACE1,
                                           32'h13579BDF, 32'h4C6D7E8F, 32'h8E7F1B2D, 32'hA5C39617};
+
+  // Meter configurations, DATA0 first: CIR_INC, EIR_INC, CBS, EBS, {CM, CF},
+  // unused bits set. CBS of METER_B is exactly the minimum for its CIR_INC,
+  // and each of the last three is one byte short of a minimum.
+  localparam logic [7:0][31:0] METER_A  = {32'h5EED0007, 32'h5EED0006, 32'h5EED0005, 32'hFFFFFFFD,
+                                           32'hFFFF5A5A, 32'hFFFABCDE, 32'hFFCF0F0F, 32'hFFEAAAAB};
+  localparam logic [7:0][31:0] METER_B  = {32'h5EED0007, 32'h5EED0006, 32'h5EED0005, 32'hFFFFFFFE,
+                                           32'hFFF00000, 32'hFFF005F7, 32'hFFC00000, 32'hFFC00001};
+  localparam logic [7:0][31:0] SHORT_C  = {32'h5EED0007, 32'h5EED0006, 32'h5EED0005, 32'hFFFFFFFE,
+                                           32'hFFF00000, 32'hFFF005F6, 32'hFFC00000, 32'hFFC00001};
+  localparam logic [7:0][31:0] SHORT_E  = {32'h5EED0007, 32'h5EED0006, 32'h5EED0005, 32'hFFFFFFFC,
+                                           32'hFFF008A0, 32'hFFF00000, 32'hFFEAAAAB, 32'hFFC00000};
+  localparam logic [7:0][31:0] SHORT_CF = {32'h5EED0007, 32'h5EED0006, 32'h5EED0005, 32'hFFFFFFFD,
+                                           32'hFFF005F6, 32'hFFF007D0, 32'hFFC00000, 32'hFFC003E8};
 
   initial begin
     logic [31:0] original, after_ones, after_zeros, value;
@@ -299,6 +484,10 @@ module regmap_probe;
     wait_ready();
     read_all("up");
 
+    // Core reset alone, over the values of the rising pass
+    core_reset();
+    read_all("core");
+
     board_reset();
     for (int a = 65532; a >= 0; a -= 4)
       if (16'(a) != A_CONTROL)
@@ -316,6 +505,53 @@ module regmap_probe;
     table_entry("flow_d", 4'd0, 10'h30F, ~PATTERN, 8);
     table_entry("rule_c", 4'd1, 10'h0F0, PATTERN, 8);
     table_entry("rule_d", 4'd1, 10'h30F, ~PATTERN, 8);
+
+    // Flow entries with and without their meter field
+    table_command("meter_flow_write",    4'd2, 10'h0C3, 32'd2, PATTERN);
+    table_command("meter_flow_read",     4'd2, 10'h0C3, 32'd1, ~PATTERN);
+    table_command("meter_flow_old_read", 4'd0, 10'h0C3, 32'd1, ~PATTERN);
+    table_command("old_flow_write",      4'd0, 10'h0C3, 32'd2, PATTERN);
+    table_command("old_flow_meter_read", 4'd2, 10'h0C3, 32'd1, ~PATTERN);
+    table_command("fresh_flow_read",     4'd2, 10'h3C5, 32'd1, ~PATTERN);
+
+    // Meter configuration, minimum sizes and index range
+    table_command("meter_a_write",       4'd3, 10'h05A, 32'd2, METER_A);
+    table_command("meter_a_read",        4'd3, 10'h05A, 32'd1, ~PATTERN);
+    table_command("meter_b_write",       4'd3, 10'h0A5, 32'd2, METER_B);
+    table_command("meter_b_read",        4'd3, 10'h0A5, 32'd1, ~PATTERN);
+    table_command("short_cbs_write",     4'd3, 10'h0A5, 32'd2, SHORT_C);
+    table_command("short_cbs_read",      4'd3, 10'h0A5, 32'd1, ~PATTERN);
+    table_command("short_ebs_write",     4'd3, 10'h05A, 32'd2, SHORT_E);
+    table_command("short_ebs_read",      4'd3, 10'h05A, 32'd1, ~PATTERN);
+    table_command("short_coupled_write", 4'd3, 10'h0A5, 32'd2, SHORT_CF);
+    table_command("short_coupled_read",  4'd3, 10'h0A5, 32'd1, ~PATTERN);
+    table_command("meter_index_read",    4'd3, 10'h100, 32'd1, ~PATTERN);
+    table_command("meter_index_write",   4'd3, 10'h3FF, 32'd2, METER_A);
+    table_command("counts_index_read",   4'd4, 10'h1A5, 32'd1, PATTERN);
+    table_command("counts_write",        4'd4, 10'h05A, 32'd2, ~PATTERN);
+    table_command("clear_write",         4'd5, 10'h05A, 32'd2, PATTERN);
+    table_command("table6_read",         4'd6, 10'h05A, 32'd1, ~PATTERN);
+    table_command("table15_write",       4'd15, 10'h05A, 32'd2, PATTERN);
+
+    // Counter snapshots
+    table_command("counts_read",         4'd4, 10'h05A, 32'd1, ~PATTERN);
+    table_command("clear_read",          4'd5, 10'h05A, 32'd1, ~PATTERN);
+    table_command("counts_cleared_read", 4'd4, 10'h05A, 32'd1, ~PATTERN);
+    table_command("counts_other_read",   4'd4, 10'h0A5, 32'd1, PATTERN);
+
+    // A command while a meter operation waits for the meter
+    fill_data(~PATTERN);
+    meter_stall = 1'b1;
+    write_word(A_TBL_ADDR, {4'd4, 18'd0, 10'h0A5});
+    write_word(A_TBL_CMD, 32'd1);
+    read_word(A_TBL_CMD, value);
+    $display("table stalled cmd %08h", value);
+    write_word(A_TBL_CMD, 32'd1);
+    read_word(A_TBL_CMD, value);
+    $display("table stalled_again cmd %08h", value);
+    meter_stall = 1'b0;
+    wait_table("stalled_done");
+    show_table("stalled_done");
 
     $display("done");
     $finish;

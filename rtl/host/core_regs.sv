@@ -6,7 +6,9 @@ module core_regs
   import switch_pkg::*;
 (
   input  logic clk,
-  input  logic rst,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic rst,                  // also disables the assertions
+  /* verilator lint_on SYNCASYNCNET */
   input  logic stats_rst,
   // bridged bus from reg_bus
   input  logic        bus_valid,
@@ -27,9 +29,13 @@ module core_regs
   output logic [9:0]       ft_host_index,
   output flow_entry_t      ft_host_wdata,
   input  flow_entry_t      ft_host_rdata,
+  output meter_field_t     ft_host_wmeter,
+  input  meter_field_t     ft_host_rmeter = '0,
+  output meter_field_t [7:0] cfg_port_meter,
   // admission configuration, state and rule bits
   output logic [7:0][11:0] cfg_cell_limit,
   output logic [7:0][8:0]  cfg_hr_quota,
+  output logic [7:0][11:0] cfg_yellow_limit,
   input  logic [7:0][8:0]  hr_quota_eff,
   input  logic [7:0][8:0]  hr_held,
   input  logic [7:0][11:0] cells_held,
@@ -86,6 +92,19 @@ module core_regs
   input  logic [7:0]       adm_ev_drop_limit,
   input  logic [7:0]       adm_ev_drop_quota,
   input  logic [7:0]       adm_ev_drop_non_ip,
+  input  logic [7:0]       adm_ev_drop_yellow = '0,
+  // meter host port, one operation at a time
+  input  logic             meter_init_done = 1'b1,
+  output logic             meter_host_valid,
+  output meter_op_t        meter_host_op,
+  output logic [7:0]       meter_host_index,
+  output meter_cfg_t       meter_host_cfg,
+  input  logic             meter_host_ready = 1'b0,
+  input  logic             meter_host_rsp_valid = 1'b0,
+  input  meter_cfg_t       meter_host_rsp_cfg = '0,
+  input  logic [31:0]      meter_host_rsp_c = '0,
+  input  logic [31:0]      meter_host_rsp_e = '0,
+  input  meter_counts_t    meter_host_rsp_counts = '0,
   // packer events
   input  logic [7:0]       ev_tx_frame,
   input  logic [7:0][LEN_W-1:0] ev_tx_length,
@@ -107,7 +126,7 @@ module core_regs
   output logic [7:0]       rx_toggle
 );
 
-  localparam int PORT_COUNTERS   = 21;
+  localparam int PORT_COUNTERS   = 22;
   localparam int GLOBAL_COUNTERS = 10;
   localparam int GRAY_FIRST      = 2;            // RX_FCS_ERR .. RX_MAC_CTRL
   localparam int GRAY_COUNTERS   = 5;
@@ -123,6 +142,7 @@ module core_regs
   logic [PORT_W-1:0]      adm_port_q;
   logic                   adm_no_cell_q, adm_abort_q, adm_no_copy_q;
   logic [7:0]             drop_down_q, drop_ttl_q, drop_limit_q, drop_quota_q, drop_non_ip_q;
+  logic [7:0]             drop_yellow_q;
   logic [7:0]             tx_frame_q, tx_bad_q;
   logic [7:0][DELTA_W-1:0] tx_octets_q;
   logic [7:0]             retired_to_send_q;
@@ -147,6 +167,7 @@ module core_regs
       drop_limit_q      <= '0;
       drop_quota_q      <= '0;
       drop_non_ip_q     <= '0;
+      drop_yellow_q     <= '0;
       tx_frame_q        <= '0;
       tx_bad_q          <= '0;
       tx_octets_q       <= '0;
@@ -171,6 +192,7 @@ module core_regs
       drop_limit_q   <= adm_ev_valid ? adm_ev_drop_limit : 8'h00;
       drop_quota_q   <= adm_ev_valid ? adm_ev_drop_quota : 8'h00;
       drop_non_ip_q  <= adm_ev_valid ? adm_ev_drop_non_ip : 8'h00;
+      drop_yellow_q  <= adm_ev_valid ? adm_ev_drop_yellow : 8'h00;
       tx_frame_q     <= ev_tx_frame;
       tx_bad_q       <= ev_tx_frame & ev_tx_bad;
       for (int p = 0; p < 8; p++) begin
@@ -225,7 +247,7 @@ module core_regs
   // Every counter has a small delta register that collects its events. One
   // counter a cycle is visited in turn: its delta is taken and cleared, and
   // the 32-bit count in RAM is read, added to and written back two cycles
-  // later. A full sweep is 178 cycles, well inside the time any delta needs
+  // later. A full sweep is 186 cycles, well inside the time any delta needs
   // to fill. RAM index = {global, port, k}. A count is written three cycles
   // after it was read, long before the sweep comes back to it.
   logic       sweep_global;
@@ -367,6 +389,7 @@ module core_regs
       port_inc[p][18] = DELTA_W'(flushed[p]);
       port_inc[p][19] = DELTA_W'(fifo_flushed[p]);
       port_inc[p][20] = DELTA_W'(drop_non_ip_q[p]);
+      port_inc[p][21] = DELTA_W'(drop_yellow_q[p]);
     end
 
   // Delta registers. Octet, flush and global deltas are 12 bits, the others 8.
@@ -561,7 +584,7 @@ module core_regs
       bus_wdata_q <= bus_wdata;
     end
 
-  logic        port_reg, tbl_data_reg, error_count_reg, port_count_reg;
+  logic        port_reg, profile_reg, tbl_data_reg, error_count_reg, port_count_reg;
   logic [2:0]  reg_port;
   logic [2:0]  tbl_word;
 
@@ -574,6 +597,7 @@ module core_regs
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       port_reg        <= 1'b0;
+      profile_reg     <= 1'b0;
       tbl_data_reg    <= 1'b0;
       tbl_word        <= 3'd4;
       error_count_reg <= 1'b0;
@@ -587,6 +611,7 @@ module core_regs
       cmd_write_q     <= 1'b0;
     end else begin
       port_reg        <= (bus_addr[15:8] == 8'h01) && (bus_addr[4:0] <= 5'h18) && (bus_addr[1:0] == 2'b00);
+      profile_reg     <= (bus_addr[15:8] == 8'h05) && (bus_addr[4:0] <= 5'h04) && (bus_addr[1:0] == 2'b00);
       tbl_data_reg    <= (bus_addr >= 16'h0310) && (bus_addr <= 16'h032C) && (bus_addr[1:0] == 2'b00);
       tbl_word        <= 3'(bus_addr[5:2] - 4'h4);
       error_count_reg <= (bus_addr[15:6] == 10'h010) && (bus_addr[5:2] < 4'(GLOBAL_COUNTERS)) && (bus_addr[1:0] == 2'b00);
@@ -605,6 +630,7 @@ module core_regs
 `ifndef SYNTHESIS
   decode_current: assert property (@(posedge clk) disable iff (rst)
     port_reg == ((bus_addr_q[15:8] == 8'h01) && (bus_addr_q[4:0] <= 5'h18) && (bus_addr_q[1:0] == 2'b00))
+    && profile_reg == ((bus_addr_q[15:8] == 8'h05) && (bus_addr_q[4:0] <= 5'h04) && (bus_addr_q[1:0] == 2'b00))
     && tbl_data_reg == ((bus_addr_q >= 16'h0310) && (bus_addr_q <= 16'h032C) && (bus_addr_q[1:0] == 2'b00))
     && tbl_word == 3'(bus_addr_q[5:2] - 4'h4)
     && error_count_reg == ((bus_addr_q[15:6] == 10'h010) && (bus_addr_q[5:2] < 4'(GLOBAL_COUNTERS))
@@ -650,6 +676,20 @@ module core_regs
       endcase
 
   assign cfg_hr_quota = cfg_hr_quota_q;
+
+  // Bandwidth profiles of each port
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      for (int p = 0; p < 8; p++) begin
+        cfg_port_meter[p]   <= '0;
+        cfg_yellow_limit[p] <= 12'hFFF;
+      end
+    else if (bus_wr && profile_reg) begin
+      if (bus_addr_q[2])
+        cfg_yellow_limit[reg_port] <= bus_wdata_q[11:0];
+      else
+        cfg_port_meter[reg_port] <= bus_wdata_q[9:0];
+    end
 
   // Core interrupts
   logic [5:0] core_irq_status, core_irq_enable, core_irq_clear;
@@ -698,8 +738,12 @@ module core_regs
   // ---------------------------------------------------------------------------
   // Table access
   // ---------------------------------------------------------------------------
-  localparam logic [3:0] TABLE_FLOW = 4'd0;
-  localparam logic [3:0] TABLE_RULE = 4'd1;
+  localparam logic [3:0] TABLE_FLOW         = 4'd0;
+  localparam logic [3:0] TABLE_RULE         = 4'd1;
+  localparam logic [3:0] TABLE_FLOW_METER   = 4'd2;
+  localparam logic [3:0] TABLE_METER        = 4'd3;
+  localparam logic [3:0] TABLE_COUNTS       = 4'd4;
+  localparam logic [3:0] TABLE_COUNTS_CLEAR = 4'd5;
 
   logic [3:0]        tbl_table;
   logic [9:0]        tbl_index;
@@ -708,14 +752,34 @@ module core_regs
   logic [2:0]        tbl_wait;           // read in flight, one bit a cycle
   logic              tbl_side;
   logic              tbl_is_rule;
+  logic              tbl_with_meter;
+  logic              tbl_busy;
   logic              cmd_write_reg, cmd_read, cmd_write, cmd_good;
+  logic              table_flow, table_meter, meter_index_ok;
+  logic              meter_busy, meter_settle, meter_cfg_good;
+  meter_op_t         meter_op;
   flow_entry_t       flow_wdata;
   rule_t             rule_wdata_q;
+  meter_cfg_t        meter_wdata;
 
-  assign cmd_write_reg = bus_wr && sel_tbl_cmd;
-  assign cmd_read      = cmd_read_q;
-  assign cmd_write     = cmd_write_q;
-  assign cmd_good      = (cmd_read || cmd_write) && (tbl_table == TABLE_FLOW || tbl_table == TABLE_RULE);
+  assign cmd_write_reg  = bus_wr && sel_tbl_cmd;
+  assign cmd_read       = cmd_read_q;
+  assign cmd_write      = cmd_write_q;
+  assign table_flow     = tbl_table == TABLE_FLOW || tbl_table == TABLE_FLOW_METER;
+  assign table_meter    = tbl_table == TABLE_METER || tbl_table == TABLE_COUNTS
+                       || tbl_table == TABLE_COUNTS_CLEAR;
+  assign meter_index_ok = tbl_index[9:8] == 2'd0;
+  assign tbl_busy       = tbl_wait != '0 || meter_busy || meter_settle;
+  assign cmd_good       = (cmd_read || cmd_write) && (table_flow || tbl_table == TABLE_RULE)
+                       || cmd_read && table_meter && meter_index_ok
+                       || cmd_write && tbl_table == TABLE_METER && meter_index_ok && meter_cfg_good;
+
+  always_comb
+    case (tbl_table)
+      TABLE_METER:  meter_op = cmd_write ? MOP_CFG_WRITE : MOP_CFG_READ;
+      TABLE_COUNTS: meter_op = MOP_CNT_READ;
+      default:      meter_op = MOP_CNT_CLEAR;
+    endcase
 
   assign flow_wdata.valid          = tbl_data[1][31];
   assign flow_wdata.vid            = tbl_data[1][27:16];
@@ -727,6 +791,67 @@ module core_regs
   assign flow_wdata.stack.label[1] = tbl_data[6][22:0];
   assign flow_wdata.stack.label[2] = tbl_data[7][22:0];
   assign rule_wdata_q              = {tbl_data[4][15:0], tbl_data[3], tbl_data[2], tbl_data[1], tbl_data[0]};
+  assign meter_wdata.cir_inc       = tbl_data[0][RATE_W-1:0];
+  assign meter_wdata.eir_inc       = tbl_data[1][RATE_W-1:0];
+  assign meter_wdata.cbs           = tbl_data[2][BURST_W-1:0];
+  assign meter_wdata.ebs           = tbl_data[3][BURST_W-1:0];
+  assign meter_wdata.cf            = tbl_data[4][0];
+  assign meter_wdata.cm            = tbl_data[4][1];
+
+  // The minimum-size check is registered from the data words, off the
+  // command path. A data word comes in its own bridged access, and a meter
+  // answer, which can land in any cycle, keeps BUSY one cycle longer, so the
+  // check is current when a meter write is taken (assertion cfg_check_current).
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      meter_cfg_good <= 1'b1;
+    else
+      meter_cfg_good <= meter_cfg_ok(meter_wdata);
+
+`ifndef SYNTHESIS
+  cfg_check_current: assert property (@(posedge clk) disable iff (rst)
+    !(cmd_write_reg && !tbl_busy && tbl_table == TABLE_METER)
+    || meter_cfg_good == meter_cfg_ok(meter_wdata))
+    else $error("core_regs: a table command met a stale meter configuration check");
+`endif
+
+  // Read answers. Flow and rule data come two cycles after the read strobe.
+  // Only one answer can be due at a time (assertion answer_single), so the
+  // four are merged by AND-OR rather than a priority chain, to save LUTs
+  // over the 256 bits.
+  logic [7:0][31:0] flow_answer, rule_answer, cfg_answer, counts_answer, tbl_answer;
+  logic             meter_answered, flow_load, rule_load, cfg_load, counts_load, answer_load;
+
+  assign flow_answer    = {{9'd0, ft_host_rdata.stack.label[2]},
+                           {9'd0, ft_host_rdata.stack.label[1]},
+                           {ft_host_rdata.stack.ttl, 1'b0, ft_host_rdata.stack.label[0]},
+                           32'd0,
+                           tbl_with_meter ? {22'd0, ft_host_rmeter} : 32'd0,
+                           {17'd0, ft_host_rdata.group, ft_host_rdata.mask},
+                           {ft_host_rdata.valid, 3'd0, ft_host_rdata.vid, ft_host_rdata.dmac[47:32]},
+                           ft_host_rdata.dmac[31:0]};
+  assign rule_answer    = {112'd0, rule_rdata[tbl_side]};
+  assign cfg_answer     = {32'd0, meter_host_rsp_e, meter_host_rsp_c,
+                           {30'd0, meter_host_rsp_cfg.cm, meter_host_rsp_cfg.cf},
+                           {(32 - BURST_W)'(0), meter_host_rsp_cfg.ebs},
+                           {(32 - BURST_W)'(0), meter_host_rsp_cfg.cbs},
+                           {(32 - RATE_W)'(0), meter_host_rsp_cfg.eir_inc},
+                           {(32 - RATE_W)'(0), meter_host_rsp_cfg.cir_inc}};
+  assign counts_answer  = {16'd0, meter_host_rsp_counts};
+  assign meter_answered = meter_busy && !meter_host_valid && meter_host_rsp_valid;
+  assign flow_load      = tbl_wait[2] && !tbl_is_rule;
+  assign rule_load      = tbl_wait[2] && tbl_is_rule;
+  assign cfg_load       = meter_answered && meter_host_op == MOP_CFG_READ;
+  assign counts_load    = meter_answered && (meter_host_op == MOP_CNT_READ || meter_host_op == MOP_CNT_CLEAR);
+  assign answer_load    = flow_load || rule_load || cfg_load || counts_load;
+  assign tbl_answer     = ({256{flow_load}} & flow_answer) | ({256{rule_load}} & rule_answer)
+                        | ({256{cfg_load}} & cfg_answer) | ({256{counts_load}} & counts_answer);
+
+`ifndef SYNTHESIS
+  answer_single: assert property (@(posedge clk) disable iff (rst)
+    $onehot0({flow_load, rule_load, cfg_load, counts_load}))
+    else $error("core_regs: two table answers in one cycle");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -737,10 +862,12 @@ module core_regs
       tbl_wait         <= '0;
       tbl_side         <= 1'b0;
       tbl_is_rule      <= 1'b0;
+      tbl_with_meter   <= 1'b0;
       ft_host_we       <= 1'b0;
       ft_host_re       <= 1'b0;
       ft_host_index    <= '0;
       ft_host_wdata    <= '0;
+      ft_host_wmeter   <= '0;
       rule_we          <= '0;
       rule_re          <= '0;
       rule_index       <= '0;
@@ -749,6 +876,12 @@ module core_regs
       adm_rule_index   <= '0;
       adm_rule_ttl_dec <= 1'b0;
       adm_rule_refuse  <= 1'b0;
+      meter_busy       <= 1'b0;
+      meter_settle     <= 1'b0;
+      meter_host_valid <= 1'b0;
+      meter_host_op    <= MOP_CFG_READ;
+      meter_host_index <= '0;
+      meter_host_cfg   <= '0;
     end else begin
       ft_host_we  <= 1'b0;
       ft_host_re  <= 1'b0;
@@ -765,10 +898,11 @@ module core_regs
         tbl_data[tbl_word] <= bus_wdata_q;
 
       // Rule index group * 8 + port goes to side port / 4, entry group * 4 + port % 4
-      if (cmd_write_reg && tbl_wait == '0) begin
+      if (cmd_write_reg && !tbl_busy) begin
         tbl_error      <= ~cmd_good;
         ft_host_index  <= tbl_index;
         ft_host_wdata  <= flow_wdata;
+        ft_host_wmeter <= (tbl_table == TABLE_FLOW_METER) ? meter_field_t'(tbl_data[3][9:0]) : '0;
         rule_index     <= {tbl_index[9:3], tbl_index[1:0]};
         rule_wdata     <= rule_wdata_q;
         adm_rule_index <= tbl_index;
@@ -776,34 +910,40 @@ module core_regs
         adm_rule_refuse  <= rule_wdata_q.label_count != 2'd0 && rule_wdata_q.label_refuse;
         tbl_side       <= tbl_index[2];
         tbl_is_rule    <= (tbl_table == TABLE_RULE);
+        tbl_with_meter <= (tbl_table == TABLE_FLOW_METER);
         if (cmd_good) begin
-          if (tbl_table == TABLE_FLOW) begin
-            ft_host_we <= cmd_write;
-            ft_host_re <= cmd_read;
+          if (table_meter) begin
+            meter_busy       <= 1'b1;
+            meter_host_valid <= 1'b1;
+            meter_host_op    <= meter_op;
+            meter_host_index <= tbl_index[7:0];
+            meter_host_cfg   <= meter_wdata;
           end else begin
-            rule_we[tbl_index[2]] <= cmd_write;
-            rule_re[tbl_index[2]] <= cmd_read;
-            adm_rule_we           <= cmd_write;
+            if (table_flow) begin
+              ft_host_we <= cmd_write;
+              ft_host_re <= cmd_read;
+            end else begin
+              rule_we[tbl_index[2]] <= cmd_write;
+              rule_re[tbl_index[2]] <= cmd_read;
+              adm_rule_we           <= cmd_write;
+            end
+            if (cmd_read)
+              tbl_wait <= 3'b001;
           end
-          if (cmd_read)
-            tbl_wait <= 3'b001;
         end
       end else if (cmd_write_reg)
         tbl_error <= 1'b1;
 
-      // Read data is valid two cycles after the read strobe
-      if (tbl_wait[2]) begin
-        if (tbl_is_rule)
-          tbl_data <= {112'd0, rule_rdata[tbl_side][143:128], rule_rdata[tbl_side][127:96],
-                       rule_rdata[tbl_side][95:64], rule_rdata[tbl_side][63:32], rule_rdata[tbl_side][31:0]};
-        else
-          tbl_data <= {{9'd0, ft_host_rdata.stack.label[2]},
-                       {9'd0, ft_host_rdata.stack.label[1]},
-                       {ft_host_rdata.stack.ttl, 1'b0, ft_host_rdata.stack.label[0]},
-                       32'd0, 32'd0,
-                       {17'd0, ft_host_rdata.group, ft_host_rdata.mask},
-                       {ft_host_rdata.valid, 3'd0, ft_host_rdata.vid, ft_host_rdata.dmac[47:32]},
-                       ft_host_rdata.dmac[31:0]};
+      if (answer_load)
+        tbl_data <= tbl_answer;
+
+      // Meter operation and its answer
+      if (meter_host_valid && meter_host_ready)
+        meter_host_valid <= 1'b0;
+      meter_settle <= 1'b0;
+      if (meter_answered) begin
+        meter_busy   <= 1'b0;
+        meter_settle <= 1'b1;
       end
     end
 
@@ -813,8 +953,8 @@ module core_regs
   // Stage 1: RAM read, register groups selected
   logic [31:0] host_count;
   logic [8:0]  host_index;
-  logic        r_valid, r_write, r_port_reg, r_tbl_data, r_counter;
-  logic [31:0] r_port_data, r_tbl_word, r_core_data;
+  logic        r_valid, r_write, r_port_reg, r_profile_reg, r_tbl_data, r_counter;
+  logic [31:0] r_port_data, r_profile_data, r_tbl_word, r_core_data;
 
   assign host_index = error_count_reg ? {1'b1, 3'd0, 1'b0, bus_addr_q[5:2]}
                                       : {1'b0, bus_addr_q[9:7], bus_addr_q[6:2]};
@@ -824,21 +964,24 @@ module core_regs
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      r_valid     <= 1'b0;
-      r_write     <= 1'b0;
-      r_port_reg  <= 1'b0;
-      r_tbl_data  <= 1'b0;
-      r_counter   <= 1'b0;
-      r_port_data <= '0;
-      r_tbl_word  <= '0;
-      r_core_data <= '0;
+      r_valid        <= 1'b0;
+      r_write        <= 1'b0;
+      r_port_reg     <= 1'b0;
+      r_profile_reg  <= 1'b0;
+      r_tbl_data     <= 1'b0;
+      r_counter      <= 1'b0;
+      r_port_data    <= '0;
+      r_profile_data <= '0;
+      r_tbl_word     <= '0;
+      r_core_data    <= '0;
     end else begin
-      r_valid    <= bus_valid_q;
-      r_write    <= bus_write_q;
-      r_port_reg <= port_reg;
-      r_tbl_data <= tbl_data_reg;
-      r_counter  <= error_count_reg | port_count_reg;
-      r_tbl_word <= tbl_data[tbl_word];
+      r_valid       <= bus_valid_q;
+      r_write       <= bus_write_q;
+      r_port_reg    <= port_reg;
+      r_profile_reg <= profile_reg;
+      r_tbl_data    <= tbl_data_reg;
+      r_counter     <= error_count_reg | port_count_reg;
+      r_tbl_word    <= tbl_data[tbl_word];
 
       case (bus_addr_q[4:0])
         5'h00: r_port_data <= {9'd0, cfg_default_group[reg_port], 2'd0,
@@ -853,6 +996,9 @@ module core_regs
         default: r_port_data <= '0;
       endcase
 
+      r_profile_data <= bus_addr_q[2] ? {20'd0, cfg_yellow_limit[reg_port]}
+                                      : {22'd0, cfg_port_meter[reg_port]};
+
       case (bus_addr_q)
         A_CORE_STATUS:     r_core_data <= {29'd0, list_retired_last, init_done_q};
         A_FREE_COUNT:      r_core_data <= {4'd0, free_count_q[1], 4'd0, free_count_q[0]};
@@ -860,7 +1006,7 @@ module core_regs
         A_CORE_IRQ_ENABLE: r_core_data <= {26'd0, core_irq_enable};
         A_ERR_INJECT:      r_core_data <= {23'd0, inj_arm, 3'd0, inj_double, 1'b0, inj_target};
         A_TBL_ADDR:        r_core_data <= {tbl_table, 18'd0, tbl_index};
-        A_TBL_CMD:         r_core_data <= {|tbl_wait, tbl_error, 30'd0};
+        A_TBL_CMD:         r_core_data <= {tbl_busy, tbl_error, 30'd0};
         default:           r_core_data <= '0;
       endcase
     end
@@ -881,7 +1027,8 @@ module core_regs
       r2_write   <= r_write;
       r2_counter <= r_counter;
       r2_count   <= host_count;
-      r2_data    <= r_tbl_data ? r_tbl_word : r_port_reg ? r_port_data : r_core_data;
+      r2_data    <= r_tbl_data ? r_tbl_word : r_port_reg ? r_port_data
+                  : r_profile_reg ? r_profile_data : r_core_data;
     end
 
   // Stage 3: response
@@ -894,6 +1041,6 @@ module core_regs
       bus_rdata <= r2_write ? 32'd0 : r2_counter ? r2_count : r2_data;
     end
 
-  assign regs_ready = init_done & ~clearing;
+  assign regs_ready = init_done & meter_init_done & ~clearing;
 
 endmodule

@@ -55,9 +55,10 @@ module reg_bus (
   output logic        irq
 );
 
-  localparam logic [31:0] DEVICE_ID = 32'h4A455453;
-  localparam logic [31:0] VERSION   = 32'h00010000;
-  localparam logic [31:0] FEATURES  = 32'h00000001;     // [0] MPLS label push
+  localparam logic [31:0] DEVICE_ID   = 32'h4A455453;
+  localparam logic [31:0] VERSION     = 32'h00010000;
+  localparam logic [31:0] FEATURES    = 32'h00000001;   // [0] MPLS label push
+  localparam logic [31:0] BW_PROFILES = 32'h01000001;   // [0] profiles present, [31:16] meters
 
   localparam logic [15:0] A_DEVICE_ID   = 16'h0000;
   localparam logic [15:0] A_VERSION     = 16'h0004;
@@ -73,6 +74,7 @@ module reg_bus (
   localparam logic [15:0] A_MDIO_DATA   = 16'h0030;
   localparam logic [15:0] A_MDIO_POLL   = 16'h0034;
   localparam logic [15:0] A_FEATURES    = 16'h0038;
+  localparam logic [15:0] A_BW_PROFILES = 16'h003C;
 
   // ---------------------------------------------------------------------------
   // Core status into reg_clk
@@ -300,6 +302,7 @@ module reg_bus (
       A_MDIO_DATA:   local_rdata = {16'd0, mdio_rdata};
       A_MDIO_POLL:   local_rdata = {11'd0, poll_base_right, 3'd0, poll_base_left, 7'd0, poll_enable};
       A_FEATURES:    local_rdata = FEATURES;
+      A_BW_PROFILES: local_rdata = BW_PROFILES;
       default:       local_rdata = '0;
     endcase
   end

@@ -80,6 +80,8 @@ if not args.no_run:
         log = out / f"suite_{tag}.log"
         command = [sys.executable, RUNNERS[tag], "--tag", tag, "--coverage",
                    "-j", str(args.jobs), "--cases", str(case_folder)]
+        if tag.startswith("meter"):
+            command += ["--work", str(meter_out.parent)]
         print("$ " + " ".join(command[1:]), flush=True)
         with open(log, "w") as stream:
             result = subprocess.run(command, cwd=tree, stdout=subprocess.PIPE,

@@ -20,7 +20,7 @@ def main(argv=None):
     parser.add_argument("case")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--meter", action="store_true",
-                        help="metered case: write the stimulus, its expectation waits for the update cycles")
+                        help="metered case: write the stimulus alone, since the colours follow the update cycles")
     args = parser.parse_args(argv)
     try:
         case = load(args.case)
@@ -37,6 +37,11 @@ def main(argv=None):
         if case["config"]["ref_ppm"]:
             handle.write(f"ref_ppm {case['config']['ref_ppm']}\n")
         handle.write("\n".join(model.lines) + "\n")
+    if args.meter:
+        # the expectation of a metered case is made after the run, from its update cycles
+        print(f"{model.name}: {len(model.lines)} lines, {len(model.meter_frames)} metered frames, "
+              f"{len(model.meter_host)} meter commands")
+        return 0
     with open(expect_path(args.output), "w") as handle:
         json.dump(model.expectation(), handle, indent=1)
     sent = sum(1 for copy in model.copies if copy["status"] == "sent")

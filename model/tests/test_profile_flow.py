@@ -385,6 +385,7 @@ def test_stimulus_tool_refuses_a_metered_case(tmp_path):
     path.write_text(json.dumps(metered_case()))
     assert main([str(path), "-o", str(tmp_path / "a.stim")]) == 1
     assert main([str(path), "-o", str(tmp_path / "b.stim"), "--meter"]) == 0
+    assert (tmp_path / "b.stim").is_file() and not (tmp_path / "b.expect.json").exists()
 
 
 def test_unmetered_expectation_has_no_meter_key(tmp_path):

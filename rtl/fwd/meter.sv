@@ -29,7 +29,8 @@ module meter
   output meter_counts_t host_rsp_counts
 );
 
-  localparam int TOKEN_W = BUCKET_W + 3;     // signed bucket sums
+  localparam int TOKEN_W = BUCKET_W + 2;     // signed bucket sums
+  localparam int HIGH_W  = TOKEN_W - TOKEN_SHIFT;
 
   // ---------------------------------------------------------------------------
   // Memories
@@ -206,20 +207,20 @@ module meter
   logic [PORT_W-1:0]        op_port;       // for the bound monitor
   /* verilator lint_on UNUSEDSIGNAL */
   logic                     op_slot;
-  logic [5:1]               op_hit;        // bit d: same meter as the operation d cycles older
+  logic [3:1]               op_hit;        // bit d: same meter as the operation d cycles older
 
   logic      [5:1]                    pipe_valid;
   meter_op_t [5:1]                    pipe_kind;
   logic      [5:1][METER_W-1:0]       pipe_index;
   logic      [4:1][FRAME_BYTES_W-1:0] pipe_bytes;
   logic      [4:1]                    pipe_slot;
-  logic      [3:1][5:1]               pipe_hit;
+  logic      [2:1][3:1]               pipe_hit;
 
-  logic [5:1] next_hit;
+  logic [3:1] next_hit;
 
   always_comb begin
     next_hit[1] = op_valid && op_index == next_index;
-    for (int d = 2; d <= 5; d++)
+    for (int d = 2; d <= 3; d++)
       next_hit[d] = pipe_valid[d-1] && pipe_index[d-1] == next_index;
   end
 
@@ -256,53 +257,49 @@ module meter
     pipe_index <= {pipe_index[4:1], op_index};
     pipe_bytes <= {pipe_bytes[3:1], op_bytes};
     pipe_slot  <= {pipe_slot[3:1], op_slot};
-    pipe_hit   <= {pipe_hit[2:1], op_hit};
+    pipe_hit   <= {pipe_hit[1], op_hit};
   end
 
   // ---------------------------------------------------------------------------
   // RAM reads
   // ---------------------------------------------------------------------------
-  // Configuration and buckets are read at the edge that loads stage 0, and
-  // both outputs are registered once more before use.
+  // The configuration is read at the edge that loads stage 0 and registered
+  // once more, because stage 1 puts carry chains behind it. The bucket RAM
+  // output feeds a single mux level in stage 1 and is not registered.
   meter_cfg_t    cfg_read, cfg_q;
-  logic [63:0]   bucket_read, bucket_q;
+  logic [63:0]   bucket_read;
   meter_counts_t count_read, count_q;
   logic [3:1]    pipe_zero;
 
   always_ff @(posedge clk) begin
     cfg_read    <= cfg_mem[next_index];
-    bucket_read <= bucket_mem[next_index];
+    bucket_read <= bucket_mem[op_index];
     count_read  <= count_mem[pipe_index[2]];
     cfg_q       <= cfg_read;
-    bucket_q    <= bucket_read;
     count_q     <= pipe_zero[3] ? '0 : count_read;
   end
 
   // ---------------------------------------------------------------------------
   // Bucket bypass
   // ---------------------------------------------------------------------------
-  // A result reaches the bucket RAM four cycles after its issue, so the five
-  // operations issued before one are bypassed. Results of the three oldest
-  // are picked up in stage 0, the two newest in the stages that use them.
-  logic [5:3][BUCKET_W-1:0] c_result;
-  logic [5:4][BUCKET_W-1:0] e_result;
+  // Results are written to the bucket RAM at the end of stage 3 and the RAM
+  // is read at the end of stage 0, so the three operations issued before one
+  // are bypassed, each in the stage that meets its result.
+  logic [4:3][BUCKET_W-1:0] c_result;
+  logic [BUCKET_W-1:0]      e_result, e_next;
+  logic [BUCKET_W-1:0]      near_c, older_c, older_e, e_in;
 
-  logic                fwd_c_valid, fwd_e_valid;
-  logic [BUCKET_W-1:0] fwd_c, fwd_e, older_c, older_e1, older_e2;
+  assign near_c = pipe_hit[1][2] ? c_result[3] : c_result[4];
 
   always_ff @(posedge clk) begin
-    fwd_c_valid <= |op_hit[5:3];
-    fwd_c       <= op_hit[3] ? c_result[3] : op_hit[4] ? c_result[4] : c_result[5];
-    fwd_e_valid <= |op_hit[5:4];
-    fwd_e       <= op_hit[4] ? e_result[4] : e_result[5];
-
-    older_c  <= pipe_hit[1][2] ? c_result[3] :
-                fwd_c_valid    ? fwd_c       : bucket_q[31:0];
-    older_e1 <= pipe_hit[1][3] ? e_result[4] :
-                fwd_e_valid    ? fwd_e       : bucket_q[63:32];
-
-    older_e2 <= pipe_hit[2][2] ? e_result[4] : older_e1;
+    older_c  <= pipe_hit[1][2] || pipe_hit[1][3] ? near_c : bucket_read[31:0];
+    older_e  <= pipe_hit[1][3] ? e_result : bucket_read[63:32];
   end
+
+  // The newest E is chosen as stage 3 is loaded rather than inside it, so
+  // that the bucket RAM write data leaves stage 3 one LUT earlier.
+  always_ff @(posedge clk)
+    e_in <= pipe_hit[2][1] ? e_next : pipe_hit[2][2] ? e_result : older_e;
 
   // ---------------------------------------------------------------------------
   // Stage 1: configuration terms
@@ -312,7 +309,7 @@ module meter
   //   k_excess = CIR_INC + EIR_INC - CBS       C + k_excess = EIR_INC + overflow
   //   k_full   = k_excess - EBS                E + that sum - EBS >= 0 when E fills
   //   k_eir    = EIR_INC - EBS                 the same without overflow
-  logic [TOKEN_W-1:0]  cir_tokens, eir_tokens, cbs_tokens, ebs_tokens;
+  logic [RATE_W:0]     rate_sum;
   logic [BURST_W-1:0]  cbs2, ebs2;
   logic [RATE_W-1:0]   cir2, eir2;
   logic                cf2, cm_dei2;
@@ -320,10 +317,8 @@ module meter
   logic [RATE_W:0]     k_excess2;
   logic                pipe_dei1;
 
-  assign cir_tokens = TOKEN_W'(cfg_q.cir_inc);
-  assign eir_tokens = TOKEN_W'(cfg_q.eir_inc);
-  assign cbs_tokens = TOKEN_W'({cfg_q.cbs, {TOKEN_SHIFT{1'b0}}});
-  assign ebs_tokens = TOKEN_W'({cfg_q.ebs, {TOKEN_SHIFT{1'b0}}});
+  // Bursts are whole bytes, so only the high parts need carry chains.
+  assign rate_sum = (RATE_W+1)'(cfg_q.cir_inc) + (RATE_W+1)'(cfg_q.eir_inc);
 
   always_ff @(posedge clk) begin
     pipe_dei1 <= op_dei;
@@ -333,10 +328,14 @@ module meter
     eir2      <= cfg_q.eir_inc;
     cf2       <= cfg_q.cf;
     cm_dei2   <= cfg_q.cm && pipe_dei1;
-    k_over2   <= cir_tokens - cbs_tokens;
-    k_excess2 <= (RATE_W+1)'(cir_tokens + eir_tokens - cbs_tokens);
-    k_full2   <= cir_tokens + eir_tokens - cbs_tokens - ebs_tokens;
-    k_eir2    <= eir_tokens - ebs_tokens;
+    k_over2   <= {HIGH_W'(cfg_q.cir_inc[RATE_W-1:TOKEN_SHIFT]) - HIGH_W'(cfg_q.cbs),
+                  cfg_q.cir_inc[TOKEN_SHIFT-1:0]};
+    k_excess2 <= {rate_sum[RATE_W:TOKEN_SHIFT] - cfg_q.cbs[RATE_W-TOKEN_SHIFT:0],
+                  rate_sum[TOKEN_SHIFT-1:0]};
+    k_full2   <= {HIGH_W'(rate_sum[RATE_W:TOKEN_SHIFT]) - HIGH_W'(cfg_q.cbs) - HIGH_W'(cfg_q.ebs),
+                  rate_sum[TOKEN_SHIFT-1:0]};
+    k_eir2    <= {HIGH_W'(cfg_q.eir_inc[RATE_W-1:TOKEN_SHIFT]) - HIGH_W'(cfg_q.ebs),
+                  cfg_q.eir_inc[TOKEN_SHIFT-1:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -383,13 +382,13 @@ module meter
   // ---------------------------------------------------------------------------
   // Stage 3: excess bucket and colour
   // ---------------------------------------------------------------------------
-  logic [BUCKET_W-1:0]  e_in, e_sum, ebs_full;
+  logic [BUCKET_W-1:0]  e_sum, ebs_full;
   logic [TOKEN_W-1:0]   e_full;
   logic [BURST_W:0]     e_take;
-  logic                 yellow;
+  logic                 is_frame3, yellow;
   color_t               color4;
+  logic [2:0]           color_hot4;        // colour of this frame, one-hot
 
-  assign e_in     = pipe_hit[3][1] ? e_result[4] : older_e2;
   assign ebs_full = {ebs3, {TOKEN_SHIFT{1'b0}}};
 
   // refill, E + EIR_INC + overflow against EBS
@@ -398,29 +397,31 @@ module meter
 
   // frame
   assign e_take   = {1'b0, e_in[BUCKET_W-1:TOKEN_SHIFT]} - (BURST_W+1)'(pipe_bytes[3]);
-  assign yellow   = pipe_kind[3] == MOP_FRAME && !green3 && !e_take[BURST_W];
+  assign is_frame3 = pipe_kind[3] == MOP_FRAME;
+  assign yellow    = is_frame3 && !green3 && !e_take[BURST_W];
 
-  always_ff @(posedge clk) begin
+  always_comb
     case (pipe_kind[3])
-      MOP_INIT, MOP_CFG_WRITE: e_result[4] <= ebs_full;
-      MOP_REFILL:              e_result[4] <= e_full[TOKEN_W-1] ? e_sum : ebs_full;
-      MOP_FRAME:               e_result[4] <= yellow ? {e_take[BURST_W-1:0], e_in[TOKEN_SHIFT-1:0]} : e_in;
-      default:                 e_result[4] <= e_in;
+      MOP_INIT, MOP_CFG_WRITE: e_next = ebs_full;
+      MOP_REFILL:              e_next = e_full[TOKEN_W-1] ? e_sum : ebs_full;
+      MOP_FRAME:               e_next = yellow ? {e_take[BURST_W-1:0], e_in[TOKEN_SHIFT-1:0]} : e_in;
+      default:                 e_next = e_in;
     endcase
-    c_result[4] <= c_result[3];
-    color4      <= color_t'(green3 ? GREEN : yellow ? YELLOW : RED);
-  end
 
-  // ---------------------------------------------------------------------------
-  // Stage 4: bucket write, counters, responses
-  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (pipe_valid[4])
-      bucket_mem[pipe_index[4]] <= {e_result[4], c_result[4]};
-    c_result[5] <= c_result[4];
-    e_result[5] <= e_result[4];
+    if (pipe_valid[3])
+      bucket_mem[pipe_index[3]] <= {e_next, c_result[3]};
+    e_result      <= e_next;
+    c_result[4]   <= c_result[3];
+    color4        <= color_t'(green3 ? GREEN : yellow ? YELLOW : RED);
+    color_hot4[0] <= is_frame3 && green3;
+    color_hot4[1] <= yellow;
+    color_hot4[2] <= is_frame3 && !green3 && !yellow;
   end
 
+  // ---------------------------------------------------------------------------
+  // Stage 4: counters and responses
+  // ---------------------------------------------------------------------------
   assign color_valid = pipe_valid[4] && pipe_kind[4] == MOP_FRAME;
   assign color_slot  = pipe_slot[4];
   assign color_value = color4;
@@ -430,13 +431,12 @@ module meter
   // the end of the start-up sweep, an init three cycles earlier. A missed
   // clear or init zeroes the registered read, and a missed frame adds its own
   // count to the sum.
-  logic [3:1]               pipe_prior;       // frame two cycles older, same meter
-  color_t                   prior_color3;
-  logic [FRAME_BYTES_W-1:0] prior_bytes3, prior_bytes4;
-  logic [FRAME_BYTES_W:0]   both_bytes4;
-  logic [2:0]               prior4;
-  logic [2:0]               this4;
-  meter_counts_t            count_sum, count_res;
+  logic [3:1]                    pipe_prior;      // frame two cycles older, same meter
+  color_t                        prior_color3;
+  logic [FRAME_BYTES_W-1:0]      prior_bytes3, prior_bytes4;
+  logic [FRAME_BYTES_W:0]        both_bytes4, add_bytes;
+  logic [2:0]                    prior4;
+  meter_counts_t                 count_sum, count_res;
 
   always_ff @(posedge clk) begin
     pipe_zero[1]    <= op_hit[1] && pipe_kind[1] == MOP_INIT
@@ -452,22 +452,17 @@ module meter
     prior_bytes3 <= pipe_bytes[4];
     prior_bytes4 <= prior_bytes3;
     both_bytes4  <= (FRAME_BYTES_W+1)'(prior_bytes3) + (FRAME_BYTES_W+1)'(pipe_bytes[3]);
-    prior4[0]    <= pipe_prior[3] && prior_color3 == GREEN;
-    prior4[1]    <= pipe_prior[3] && prior_color3 == YELLOW;
-    prior4[2]    <= pipe_prior[3] && prior_color3 == RED;
+    for (int x = 0; x < 3; x++)
+      prior4[x] <= pipe_prior[3] && prior_color3 == color_t'(x);
   end
 
-  always_comb begin
-    for (int x = 0; x < 3; x++)
-      this4[x] = pipe_kind[4] == MOP_FRAME && color4 == color_t'(x);
+  always_comb
     for (int x = 0; x < 3; x++) begin
-      logic [FRAME_BYTES_W:0] add_bytes;
-      add_bytes = this4[x] ? (prior4[x] ? both_bytes4 : (FRAME_BYTES_W+1)'(pipe_bytes[4]))
-                           : (prior4[x] ? (FRAME_BYTES_W+1)'(prior_bytes4) : '0);
-      count_sum[80*x +: 40]      = count_q[80*x +: 40] + 40'({this4[x] & prior4[x], this4[x] ^ prior4[x]});
+      add_bytes = prior4[x] ? (color_hot4[x] ? both_bytes4 : (FRAME_BYTES_W+1)'(prior_bytes4))
+                            : (color_hot4[x] ? (FRAME_BYTES_W+1)'(pipe_bytes[4]) : '0);
+      count_sum[80*x +: 40]      = count_q[80*x +: 40] + 40'({color_hot4[x] & prior4[x], color_hot4[x] ^ prior4[x]});
       count_sum[80*x + 40 +: 40] = count_q[80*x + 40 +: 40] + 40'(add_bytes);
     end
-  end
 
   always_ff @(posedge clk) begin
     count_res <= pipe_kind[4] == MOP_CNT_CLEAR || pipe_kind[4] == MOP_INIT ? '0 : count_sum;
@@ -484,15 +479,24 @@ module meter
       host_rsp_valid <= pipe_valid[4] && pipe_kind[4] >= MOP_CFG_WRITE;
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[1] && pipe_kind[1] == MOP_CFG_READ)
-      host_rsp_cfg <= cfg_q;
-    if (pipe_valid[4] && pipe_kind[4] == MOP_CFG_READ) begin
-      host_rsp_c <= c_result[4];
-      host_rsp_e <= e_result[4];
+  // Response fields are reset so that those an operation does not return
+  // are never unknown.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      host_rsp_cfg    <= '0;
+      host_rsp_c      <= '0;
+      host_rsp_e      <= '0;
+      host_rsp_counts <= '0;
+    end else begin
+      if (pipe_valid[1] && pipe_kind[1] == MOP_CFG_READ)
+        host_rsp_cfg <= cfg_q;
+      if (pipe_valid[4] && pipe_kind[4] == MOP_CFG_READ) begin
+        host_rsp_c <= c_result[4];
+        host_rsp_e <= e_result;
+      end
+      if (pipe_valid[4] && (pipe_kind[4] == MOP_CNT_READ || pipe_kind[4] == MOP_CNT_CLEAR))
+        host_rsp_counts <= count_sum;
     end
-    if (pipe_valid[4] && (pipe_kind[4] == MOP_CNT_READ || pipe_kind[4] == MOP_CNT_CLEAR))
-      host_rsp_counts <= count_sum;
   end
 
 endmodule

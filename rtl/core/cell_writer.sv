@@ -359,7 +359,9 @@ module cell_writer
   decision_t        decide_q [P];
   decision_t        chosen_decision;
   grant_op_t        op;
-  grant_op_t        op_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  grant_op_t        op_q;                   // set_request acts through request_set
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             no_cell;
 
   for (genvar p = 0; p < P; p++) begin : g_cand
@@ -452,11 +454,19 @@ module cell_writer
     op.valid = grant != '0;
   end
 
+  // The request flag of each slot is set from a one-hot copy registered
+  // beside op_q, so the slot decode stays off the flag's enable path.
+  logic [SLOTS-1:0] request_set;
+
   always_ff @(posedge clk) begin
     op_q <= op;
     if (rst)
       op_q.valid <= 1'b0;
   end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      request_set[s] <= !rst && op.valid && op.set_request && op.slot == SLOT_W'(s);
 
   // ---------------------------------------------------------------------------
   // Port state update at the grant
@@ -752,7 +762,7 @@ module cell_writer
       req_out     <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (op_q.valid && op_q.set_request && op_q.slot == SLOT_W'(s))
+        if (request_set[s])
           req_pending[s] <= 1'b1;
         else if (load_room && req_take[s])
           req_pending[s] <= 1'b0;

@@ -231,7 +231,7 @@ module classifier_core
   flow_word_t         host_word;
   logic [WORD_W-1:0]  look_even, look_odd;
 
-  assign host_word = '{meter: ft_host_wmeter, entry: ft_host_wdata};
+  assign host_word = {ft_host_wmeter, ft_host_wdata};
 
   always_ff @(posedge clk) begin
     if (ft_host_we && !host_odd)

@@ -159,11 +159,13 @@ module switch_top
   logic [7:0][15:0] cfg_class_map;
   logic [7:0][7:0]  cfg_flood_mask;
   logic [7:0][6:0]  cfg_default_group;
+  meter_field_t [7:0] cfg_port_meter;
   logic             ft_host_we, ft_host_re;
   logic [9:0]       ft_host_index;
   flow_entry_t      ft_host_wdata, ft_host_rdata;
+  meter_field_t     ft_host_wmeter, ft_host_rmeter;
 
-  classifier classify (
+  classifier_core classify (
     .clk               (core_clk),
     .rst               (core_rst),
     .req_valid         (cls_req_valid),
@@ -178,11 +180,51 @@ module switch_top
     .cfg_class_map     (cfg_class_map),
     .cfg_flood_mask    (cfg_flood_mask),
     .cfg_default_group (cfg_default_group),
+    .cfg_port_meter    (cfg_port_meter),
     .ft_host_we        (ft_host_we),
     .ft_host_re        (ft_host_re),
     .ft_host_index     (ft_host_index),
     .ft_host_wdata     (ft_host_wdata),
-    .ft_host_rdata     (ft_host_rdata)
+    .ft_host_wmeter    (ft_host_wmeter),
+    .ft_host_rdata     (ft_host_rdata),
+    .ft_host_rmeter    (ft_host_rmeter)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Meter and admission
+  // ---------------------------------------------------------------------------
+  logic                  adm_commit_valid, adm_commit_ready;
+  commit_t               adm_commit;
+  color_t                adm_commit_color;
+  logic                  meter_init_done;
+  logic                  meter_host_valid, meter_host_ready, meter_host_rsp_valid;
+  meter_op_t             meter_host_op;
+  logic [7:0]            meter_host_index;
+  meter_cfg_t            meter_host_cfg, meter_host_rsp_cfg;
+  logic [31:0]           meter_host_rsp_c, meter_host_rsp_e;
+  meter_counts_t         meter_host_rsp_counts;
+
+  meter meters (
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .init_done       (meter_init_done),
+    .in_valid        (commit_valid),
+    .in_commit       (commit),
+    .in_ready        (commit_ready),
+    .out_valid       (adm_commit_valid),
+    .out_commit      (adm_commit),
+    .out_color       (adm_commit_color),
+    .out_ready       (adm_commit_ready),
+    .host_valid      (meter_host_valid),
+    .host_op         (meter_host_op),
+    .host_index      (meter_host_index),
+    .host_cfg        (meter_host_cfg),
+    .host_ready      (meter_host_ready),
+    .host_rsp_valid  (meter_host_rsp_valid),
+    .host_rsp_cfg    (meter_host_rsp_cfg),
+    .host_rsp_c      (meter_host_rsp_c),
+    .host_rsp_e      (meter_host_rsp_e),
+    .host_rsp_counts (meter_host_rsp_counts)
   );
 
   logic                  ftc_valid, ftc_ready, free_valid, free_ready;
@@ -193,7 +235,7 @@ module switch_top
   logic                  retire_valid;
   logic                  retire_hold;
   retire_t               retire;
-  logic [7:0][11:0]      cfg_cell_limit;
+  logic [7:0][11:0]      cfg_cell_limit, cfg_yellow_limit;
   logic [7:0][8:0]       cfg_hr_quota, hr_quota_eff, hr_held;
   logic [7:0][11:0]      cells_held;
   logic                  adm_rule_we, adm_rule_ttl_dec, adm_rule_refuse;
@@ -201,43 +243,46 @@ module switch_top
   logic                  adm_ev_valid, adm_ev_no_cell, adm_ev_abort, adm_ev_no_copy;
   logic [PORT_W-1:0]     adm_ev_in_port;
   logic [7:0]            adm_ev_drop_down, adm_ev_drop_ttl, adm_ev_drop_limit, adm_ev_drop_quota;
-  logic [7:0]            adm_ev_drop_non_ip;
+  logic [7:0]            adm_ev_drop_non_ip, adm_ev_drop_yellow;
 
-  admission admission_unit (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .commit_valid   (commit_valid),
-    .commit         (commit),
-    .commit_ready   (commit_ready),
-    .ftc_valid      (ftc_valid),
-    .ftc            (ftc),
-    .ftc_ready      (ftc_ready),
-    .free_valid     (free_valid),
-    .free           (free),
-    .free_ready     (free_ready),
-    .copy_valid     (copy_valid),
-    .copy           (copy),
-    .copy_ready     (copy_ready),
-    .retire_valid   (retire_valid),
-    .retire         (retire),
-    .port_down      (port_down),
-    .cfg_cell_limit (cfg_cell_limit),
-    .cfg_hr_quota   (cfg_hr_quota),
-    .hr_quota_eff   (hr_quota_eff),
-    .hr_held        (hr_held),
-    .cells_held     (cells_held),
-    .rule_we        (adm_rule_we),
-    .rule_index     (adm_rule_index),
-    .rule_ttl_dec   ({adm_rule_refuse, adm_rule_ttl_dec}),
-    .ev_valid       (adm_ev_valid),
-    .ev_in_port     (adm_ev_in_port),
-    .ev_no_cell     (adm_ev_no_cell),
-    .ev_abort       (adm_ev_abort),
-    .ev_no_copy     (adm_ev_no_copy),
-    .ev_drop_down   (adm_ev_drop_down),
-    .ev_drop_ttl    ({adm_ev_drop_non_ip, adm_ev_drop_ttl}),
-    .ev_drop_limit  (adm_ev_drop_limit),
-    .ev_drop_quota  (adm_ev_drop_quota)
+  admission_core admission_unit (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .commit_valid     (adm_commit_valid),
+    .commit           (adm_commit),
+    .commit_color     (adm_commit_color),
+    .commit_ready     (adm_commit_ready),
+    .ftc_valid        (ftc_valid),
+    .ftc              (ftc),
+    .ftc_ready        (ftc_ready),
+    .free_valid       (free_valid),
+    .free             (free),
+    .free_ready       (free_ready),
+    .copy_valid       (copy_valid),
+    .copy             (copy),
+    .copy_ready       (copy_ready),
+    .retire_valid     (retire_valid),
+    .retire           (retire),
+    .port_down        (port_down),
+    .cfg_cell_limit   (cfg_cell_limit),
+    .cfg_yellow_limit (cfg_yellow_limit),
+    .cfg_hr_quota     (cfg_hr_quota),
+    .hr_quota_eff     (hr_quota_eff),
+    .hr_held          (hr_held),
+    .cells_held       (cells_held),
+    .rule_we          (adm_rule_we),
+    .rule_index       (adm_rule_index),
+    .rule_ttl_dec     ({adm_rule_refuse, adm_rule_ttl_dec}),
+    .ev_valid         (adm_ev_valid),
+    .ev_in_port       (adm_ev_in_port),
+    .ev_no_cell       (adm_ev_no_cell),
+    .ev_abort         (adm_ev_abort),
+    .ev_no_copy       (adm_ev_no_copy),
+    .ev_drop_down     (adm_ev_drop_down),
+    .ev_drop_ttl      ({adm_ev_drop_non_ip, adm_ev_drop_ttl}),
+    .ev_drop_yellow   (adm_ev_drop_yellow),
+    .ev_drop_limit    (adm_ev_drop_limit),
+    .ev_drop_quota    (adm_ev_drop_quota)
   );
 
   // ---------------------------------------------------------------------------
@@ -537,90 +582,106 @@ module switch_top
   assign irq_n = ~irq;
 
   core_regs core_registers (
-    .clk               (core_clk),
-    .rst               (core_rst),
-    .stats_rst         (stats_rst),
-    .bus_valid         (bus_valid),
-    .bus_write         (bus_write),
-    .bus_addr          (bus_addr),
-    .bus_wdata         (bus_wdata),
-    .bus_done          (bus_done),
-    .bus_rdata         (bus_rdata),
-    .regs_ready        (regs_ready),
-    .cfg_default_vid   (cfg_default_vid),
-    .cfg_default_class (cfg_default_class),
-    .cfg_class_map     (cfg_class_map),
-    .cfg_flood_mask    (cfg_flood_mask),
-    .cfg_default_group (cfg_default_group),
-    .ft_host_we        (ft_host_we),
-    .ft_host_re        (ft_host_re),
-    .ft_host_index     (ft_host_index),
-    .ft_host_wdata     (ft_host_wdata),
-    .ft_host_rdata     (ft_host_rdata),
-    .cfg_cell_limit    (cfg_cell_limit),
-    .cfg_hr_quota      (cfg_hr_quota),
-    .hr_quota_eff      (hr_quota_eff),
-    .hr_held           (hr_held),
-    .cells_held        (cells_held),
-    .adm_rule_we       (adm_rule_we),
-    .adm_rule_index    (adm_rule_index),
-    .adm_rule_ttl_dec  (adm_rule_ttl_dec),
-    .adm_rule_refuse   (adm_rule_refuse),
-    .rule_we           (rule_we),
-    .rule_re           (rule_re),
-    .rule_index        (rule_index),
-    .rule_wdata        (rule_wdata),
-    .rule_rdata        (rule_rdata),
-    .port_down         (port_down),
-    .rx_alive          (rx_alive),
-    .init_done         (init_done),
-    .free_count        (free_count),
-    .list_retired      (list_retired),
-    .inj_double        (inj_double),
-    .inj_payload_arm   (inj_payload_arm),
-    .inj_hr_arm        (inj_hr_arm),
-    .inj_link_arm      (inj_link_arm),
-    .inj_ft_arm        (inj_ft_arm),
-    .inj_payload_done  (inj_payload_done),
-    .inj_hr_done       (inj_hr_done),
-    .inj_link_done     (inj_link_done),
-    .inj_ft_done       (inj_ft_done),
-    .ev_payload_sbe    (ev_payload_sbe),
-    .ev_payload_dbe    (ev_payload_dbe),
-    .ev_hr_sbe         (ev_hr_sbe),
-    .ev_hr_dbe         (ev_hr_dbe),
-    .ev_link_sbe       (ev_link_sbe),
-    .ev_link_dbe       (ev_link_dbe),
-    .ev_ft_sbe         (ev_ft_sbe),
-    .ev_ft_dbe         (ev_ft_dbe),
-    .ev_cells_lost     (ev_cells_lost),
-    .ev_cells_lost_n   (ev_cells_lost_n),
-    .ev_rx_frame       (ev_rx_frame),
-    .ev_rx_port        (ev_rx_port),
-    .ev_rx_length      (ev_rx_length),
-    .adm_ev_valid      (adm_ev_valid),
-    .adm_ev_in_port    (adm_ev_in_port),
-    .adm_ev_no_cell    (adm_ev_no_cell),
-    .adm_ev_abort      (adm_ev_abort),
-    .adm_ev_no_copy    (adm_ev_no_copy),
-    .adm_ev_drop_down  (adm_ev_drop_down),
-    .adm_ev_drop_ttl   (adm_ev_drop_ttl),
-    .adm_ev_drop_limit (adm_ev_drop_limit),
-    .adm_ev_drop_quota (adm_ev_drop_quota),
-    .adm_ev_drop_non_ip (adm_ev_drop_non_ip),
-    .ev_tx_frame       (ev_tx_frame),
-    .ev_tx_length      (ev_tx_length),
-    .ev_tx_bad         (ev_tx_bad),
-    .retire_valid      (retire_valid),
-    .retire            (retire),
-    .mac_fcs_err       (cnt_fcs_err),
-    .mac_len_err       (cnt_len_err),
-    .mac_overflow      (cnt_overflow),
-    .mac_pause         (cnt_pause),
-    .mac_mac_ctrl      (cnt_mac_ctrl),
-    .mac_tx_sent       (cnt_tx_sent),
-    .core_irq          (core_irq),
-    .rx_toggle         (rx_toggle)
+    .clk                   (core_clk),
+    .rst                   (core_rst),
+    .stats_rst             (stats_rst),
+    .bus_valid             (bus_valid),
+    .bus_write             (bus_write),
+    .bus_addr              (bus_addr),
+    .bus_wdata             (bus_wdata),
+    .bus_done              (bus_done),
+    .bus_rdata             (bus_rdata),
+    .regs_ready            (regs_ready),
+    .cfg_default_vid       (cfg_default_vid),
+    .cfg_default_class     (cfg_default_class),
+    .cfg_class_map         (cfg_class_map),
+    .cfg_flood_mask        (cfg_flood_mask),
+    .cfg_default_group     (cfg_default_group),
+    .cfg_port_meter        (cfg_port_meter),
+    .ft_host_we            (ft_host_we),
+    .ft_host_re            (ft_host_re),
+    .ft_host_index         (ft_host_index),
+    .ft_host_wdata         (ft_host_wdata),
+    .ft_host_wmeter        (ft_host_wmeter),
+    .ft_host_rdata         (ft_host_rdata),
+    .ft_host_rmeter        (ft_host_rmeter),
+    .cfg_cell_limit        (cfg_cell_limit),
+    .cfg_yellow_limit      (cfg_yellow_limit),
+    .cfg_hr_quota          (cfg_hr_quota),
+    .hr_quota_eff          (hr_quota_eff),
+    .hr_held               (hr_held),
+    .cells_held            (cells_held),
+    .adm_rule_we           (adm_rule_we),
+    .adm_rule_index        (adm_rule_index),
+    .adm_rule_ttl_dec      (adm_rule_ttl_dec),
+    .adm_rule_refuse       (adm_rule_refuse),
+    .rule_we               (rule_we),
+    .rule_re               (rule_re),
+    .rule_index            (rule_index),
+    .rule_wdata            (rule_wdata),
+    .rule_rdata            (rule_rdata),
+    .port_down             (port_down),
+    .rx_alive              (rx_alive),
+    .init_done             (init_done),
+    .free_count            (free_count),
+    .list_retired          (list_retired),
+    .inj_double            (inj_double),
+    .inj_payload_arm       (inj_payload_arm),
+    .inj_hr_arm            (inj_hr_arm),
+    .inj_link_arm          (inj_link_arm),
+    .inj_ft_arm            (inj_ft_arm),
+    .inj_payload_done      (inj_payload_done),
+    .inj_hr_done           (inj_hr_done),
+    .inj_link_done         (inj_link_done),
+    .inj_ft_done           (inj_ft_done),
+    .ev_payload_sbe        (ev_payload_sbe),
+    .ev_payload_dbe        (ev_payload_dbe),
+    .ev_hr_sbe             (ev_hr_sbe),
+    .ev_hr_dbe             (ev_hr_dbe),
+    .ev_link_sbe           (ev_link_sbe),
+    .ev_link_dbe           (ev_link_dbe),
+    .ev_ft_sbe             (ev_ft_sbe),
+    .ev_ft_dbe             (ev_ft_dbe),
+    .ev_cells_lost         (ev_cells_lost),
+    .ev_cells_lost_n       (ev_cells_lost_n),
+    .ev_rx_frame           (ev_rx_frame),
+    .ev_rx_port            (ev_rx_port),
+    .ev_rx_length          (ev_rx_length),
+    .adm_ev_valid          (adm_ev_valid),
+    .adm_ev_in_port        (adm_ev_in_port),
+    .adm_ev_no_cell        (adm_ev_no_cell),
+    .adm_ev_abort          (adm_ev_abort),
+    .adm_ev_no_copy        (adm_ev_no_copy),
+    .adm_ev_drop_down      (adm_ev_drop_down),
+    .adm_ev_drop_ttl       (adm_ev_drop_ttl),
+    .adm_ev_drop_limit     (adm_ev_drop_limit),
+    .adm_ev_drop_quota     (adm_ev_drop_quota),
+    .adm_ev_drop_non_ip    (adm_ev_drop_non_ip),
+    .adm_ev_drop_yellow    (adm_ev_drop_yellow),
+    .meter_init_done       (meter_init_done),
+    .meter_host_valid      (meter_host_valid),
+    .meter_host_op         (meter_host_op),
+    .meter_host_index      (meter_host_index),
+    .meter_host_cfg        (meter_host_cfg),
+    .meter_host_ready      (meter_host_ready),
+    .meter_host_rsp_valid  (meter_host_rsp_valid),
+    .meter_host_rsp_cfg    (meter_host_rsp_cfg),
+    .meter_host_rsp_c      (meter_host_rsp_c),
+    .meter_host_rsp_e      (meter_host_rsp_e),
+    .meter_host_rsp_counts (meter_host_rsp_counts),
+    .ev_tx_frame           (ev_tx_frame),
+    .ev_tx_length          (ev_tx_length),
+    .ev_tx_bad             (ev_tx_bad),
+    .retire_valid          (retire_valid),
+    .retire                (retire),
+    .mac_fcs_err           (cnt_fcs_err),
+    .mac_len_err           (cnt_len_err),
+    .mac_overflow          (cnt_overflow),
+    .mac_pause             (cnt_pause),
+    .mac_mac_ctrl          (cnt_mac_ctrl),
+    .mac_tx_sent           (cnt_tx_sent),
+    .core_irq              (core_irq),
+    .rx_toggle             (rx_toggle)
   );
 
   logic [1:0] mdio_drive_low;
@@ -665,3 +726,14 @@ module switch_top
   assign unused_phy_int = &phy_int_n;
 
 endmodule
+
+`ifdef TB_RESET_PROBES
+// The top-level testbench binds its held-count probe to the module admission,
+// which is only the unit-test wrapper now, so the probe is bound to the core.
+bind admission_core tb_held_probe held_probe (
+  .clk        (clk),
+  .port_down  (port_down),
+  .cells_held (cells_held),
+  .hr_held    (hr_held)
+);
+`endif

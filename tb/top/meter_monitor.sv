@@ -24,7 +24,7 @@ module meter_issue_monitor
   longint unsigned cycle = 0;
   longint unsigned releases = 0;
   longint unsigned issued = 0;
-  logic            held = 1'b0;
+  logic            resetting = 1'b0;
   logic            slipped = 1'b0;
   string           name;
 
@@ -43,11 +43,11 @@ module meter_issue_monitor
   always @(posedge clk) begin
     if (rst) begin
       cycle <= 0;
-      held  <= 1'b1;
+      resetting <= 1'b1;
     end else begin
       cycle <= cycle + 1;
-      held  <= 1'b0;
-      if (held) begin
+      resetting <= 1'b0;
+      if (resetting) begin
         releases <= releases + 1;
         $display("meter reset %0.3f", $realtime);
       end

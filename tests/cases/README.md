@@ -319,9 +319,11 @@ A colour is exact once its update cycle is known, but the YELLOW_LIMIT check of 
 DROP_LIMIT, depends on the cells held by its egress port at admission. The model keeps the held
 cells as an interval, so a yellow copy whose check may go either way is timing-dependent, counted
 as a possible DROP_YELLOW, and its case must carry the tag `congested`. A YELLOW_LIMIT of 0 refuses
-every yellow copy, and one at its reset value refuses none, whatever the timing. A red frame takes
-no copy, so a later frame may find more free cells than the model's interval allows, which only
-widens that interval. An error injection into a red frame is refused.
+every yellow copy, and one at its reset value refuses none, whatever the timing. The first model run,
+which writes the stimulus, takes every metered frame as green, so it admits at least as many
+copies as the second run. A case whose egress limits or quotas become timing-dependent with all
+frames green must carry the tag `congested` even when its red frames would relieve them. An error
+injection into a red frame is refused.
 
 On the synthesized netlist, which has no monitor, the updates are taken in the order of the steps.
 The case must then have CIR = EIR = 0 on every meter, one ingress port a meter, no frame that may be

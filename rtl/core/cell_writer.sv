@@ -629,11 +629,18 @@ module cell_writer
   assign end_second = end_queue[end_rd_plus];
   assign end_bypass = op_q.valid && op_q.finish && (end_pop ? end_wr == end_rd_plus : end_wr == end_rd);
 
+  // A one-hot copy of the head slot turns the test of its request flags into
+  // an AND-OR, which keeps the pop decision short.
+  logic [SLOTS-1:0]  head_hot;
+
   always_ff @(posedge clk)
-    if (end_bypass)
+    if (end_bypass) begin
       head_slot <= op_q.slot;
-    else
+      head_hot  <= SLOTS'(1) << op_q.slot;
+    end else begin
       head_slot <= end_pop ? end_second : end_front;
+      head_hot  <= SLOTS'(1) << (end_pop ? end_second : end_front);
+    end
 
   // ===========================================================================
   // Classifier requests and responses
@@ -783,9 +790,11 @@ module cell_writer
   logic              choose, chosen;
   frame_rec_t        rec;
 
+  // The pop takes its own copy of the load condition, so that the load enable
+  // of the wide commit register stays off the pop loop.
   assign commit_load = chosen && (!commit_valid || commit_ready);
-  assign choose        = end_count != '0 && !req_pending[head_slot] && !req_out[head_slot]
-                       && (!chosen || commit_load);
+  assign choose      = end_count != '0 && (head_hot & ~req_pending & ~req_out) != '0
+                       && (!chosen || !commit_valid || commit_ready);
   assign end_pop     = choose;
   assign rec         = frame_mem[commit_slot];
 
@@ -818,6 +827,10 @@ module cell_writer
   header_written: assert property (@(posedge clk) disable iff (rst)
     !(sel_move && hdr_wr && hdr_wr_slot == sel_slot) && !(commit_load && hdr_wr && hdr_wr_slot == commit_slot))
     else $error("cell_writer: a header copy is read while it is still being written");
+
+  head_hot_current: assert property (@(posedge clk) disable iff (rst)
+    end_count == '0 || head_hot == SLOTS'(1) << head_slot)
+    else $error("cell_writer: one-hot head slot out of step");
 
   result_written: assert property (@(posedge clk) disable iff (rst)
     !(commit_load && mem_write && mem_slot == commit_slot))

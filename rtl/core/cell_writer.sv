@@ -790,11 +790,11 @@ module cell_writer
   logic              choose, chosen;
   frame_rec_t        rec;
 
-  // The pop takes its own copy of the load condition, so that the load enable
-  // of the wide commit register stays off the pop loop.
+  // The next frame is chosen only once the record register is empty, which
+  // keeps the meter's handshake out of the pop loop. Frames leave at most
+  // every second cycle, well above admission's rate.
   assign commit_load = chosen && (!commit_valid || commit_ready);
-  assign choose      = end_count != '0 && (head_hot & ~req_pending & ~req_out) != '0
-                       && (!chosen || !commit_valid || commit_ready);
+  assign choose      = end_count != '0 && (head_hot & ~req_pending & ~req_out) != '0 && !chosen;
   assign end_pop     = choose;
   assign rec         = frame_mem[commit_slot];
 

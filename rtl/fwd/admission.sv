@@ -102,8 +102,10 @@ module admission_core
   // the cycle in which its other EBR port writes it.
   assign commit_ready = !rst && state == S_IDLE && !rule_we;
 
+  // The frame register follows the offered commit in every idle cycle, so its
+  // wide load enable does not hang on the handshake with the meter.
   always_ff @(posedge clk) begin
-    if (commit_valid && commit_ready) begin
+    if (state == S_IDLE) begin
       frame <= commit;
       color <= commit_color;
     end

@@ -115,11 +115,14 @@ module meter
     end
   end
 
+  // A free entry follows the offered commit, so the wide entry registers are
+  // enabled by their own held flag and not by the handshake.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      held_commit[tail] <= in_commit;
-      held_color[tail]  <= GREEN;
-    end
+    for (int k = 0; k < 2; k++)
+      if (!held[k])
+        held_commit[k] <= in_commit;
+    if (accept)
+      held_color[tail] <= GREEN;
     if (color_valid)
       held_color[color_slot] <= color_value;
   end

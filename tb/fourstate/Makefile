@@ -91,6 +91,7 @@ NET_SPAN    ?= 20000
 NET_FLAGS   := -DNO_INCLUDES -I $(LIBRARY) -I $(CELLS)
 NET_ARGS    = +check_ns=$(NET_SPAN) +progress $(NET_EXTRA)
 LABEL_WALL  ?= 5400
+METER_WALL  ?= 5400
 
 # Written only when missing, as make netlist-smoke does it
 $(NETLIST): | $(SYNTH_JSON)
@@ -117,17 +118,23 @@ $(LIBRARY)/dp16kd_model.sv: $(ROOT)/tb/top/dp16kd_model.sv dp16kd_ivl.py
 	python3 dp16kd_ivl.py $< $@
 
 # Speed is measured from the progress lines, which carry the wall clock. The
-# label run goes beside the idle one and has its own limit, because it waits
-# about 120 us for the ports and the tables before its frame.
+# label and meter runs go beside the idle one, each with its own limit,
+# because each waits more than 100 us for the ports and the tables before its
+# frame.
 netlist: $(NETLIST) $(CELL_MODELS)
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory WALL=$(LABEL_WALL) netlist-run NAME=netlist-label NET_FILE=$(NETLIST) \
 	  NET_EXTRA=+frame=label > $(BUILD)/netlist-label.out 2>&1 & label=$$!; \
+	$(MAKE) --no-print-directory WALL=$(METER_WALL) netlist-run NAME=netlist-meter NET_FILE=$(NETLIST) \
+	  NET_EXTRA=+frame=meter > $(BUILD)/netlist-meter.out 2>&1 & meter=$$!; \
 	echo "--- netlist, idle"; \
 	$(MAKE) --no-print-directory WALL=$(NET_WALL) netlist-run NAME=netlist NET_FILE=$(NETLIST); idle=$$?; \
 	wait $$label; label=$$?; \
+	wait $$meter; meter=$$?; \
 	echo "--- netlist, label frame"; cat $(BUILD)/netlist-label.out; \
-	passed=$$(( (idle == 0) + (label == 0) )); echo "$$passed passed, $$(( 2 - passed )) failed"; [ $$passed -eq 2 ]
+	echo "--- netlist, meter frame"; cat $(BUILD)/netlist-meter.out; \
+	passed=$$(( (idle == 0) + (label == 0) + (meter == 0) )); \
+	echo "$$passed passed, $$(( 3 - passed )) failed"; [ $$passed -eq 3 ]
 
 netlist-run:
 	@start=$$(date +%s); \
@@ -157,7 +164,7 @@ netlist-selftest: $(NETLIST) $(CELL_MODELS)
 RTL_ROOT    ?= $(ROOT)
 RTL_BUILD   := $(ROOT)/build/fourstate_rtl
 ELAB        := $(RTL_BUILD)/switch_top_elab.v
-FRAMES      ?= none unicast broadcast label
+FRAMES      ?= none unicast broadcast label meter
 TABLES      := table_even table_odd rule_ram
 
 # A memory that the written Verilog starts at a value the RTL does not give
@@ -197,10 +204,11 @@ $(ELAB): $(RTL_STAMP) $(ROOT)/flow/elab_rtl.tcl
 	mv $@.tmp $@
 
 # One run per entry of FRAMES: none leaves every port idle, unicast and
-# broadcast send one frame once the ports are up, and label writes a flow
-# entry and two rules first and checks the bytes of both label copies. Each
-# run leaves the values of every signal at the end of its window in
-# snapshot.vcd.
+# broadcast send one frame once the ports are up, label writes a flow entry
+# and two rules first and checks the bytes of both label copies, and meter
+# writes a meter, a rule and a flow entry, checks the bytes of the yellow copy
+# and reads the meter counters. Each run leaves the values of every signal at
+# the end of its window in snapshot.vcd.
 rtl: $(ELAB)
 	@$(MAKE) --no-print-directory rtl-run NAME=rtl ELAB_FILE=$(ELAB)
 
@@ -234,8 +242,10 @@ rtl-zero-tables: $(ZERO)
 # -----------------------------------------------------------------------------
 # Bad inputs: a copy whose irq_n is tied to X must fail the idle run on irq_n,
 # the initial-value check must refuse a copy in which the queue link RAMs,
-# which the RTL leaves unset, are cleared, and a label run that writes one
-# wrong label bit into the flow table must fail the byte compare of both copies.
+# which the RTL leaves unset, are cleared, a label run that writes one wrong
+# label bit into the flow table must fail the byte compare of both copies, and
+# a meter run that expects green must fail the byte compare and both counter
+# checks.
 rtl-selftest: $(ELAB)
 	@mkdir -p $(RTL_BUILD)/irq-x $(RTL_BUILD)/cleared
 	@sed 's/^  assign irq_n = ~ irq;$$/  assign irq_n = 1'"'"'bx;/' $(ELAB) > $(RTL_BUILD)/irq-x/switch_top_elab.v
@@ -254,5 +264,11 @@ rtl-selftest: $(ELAB)
 	wrong=$$?; log=$(RTL_BUILD)/wrong-label/label/run.log; \
 	compared=$$(grep -c 'FAIL .*port [15] sends the .* bytes of the label copy' $$log); \
 	others=$$(grep -c 'FAIL ' $$log); \
-	passed=$$(( (bad != 0 && seen == 0) + (cleared != 0) + (wrong != 0 && compared == 2 && others == 2) )); \
-	echo "$$passed passed, $$(( 3 - passed )) failed"; [ $$passed -eq 3 ]
+	echo "--- elaborated RTL, meter frame expected green, must fail"; \
+	$(MAKE) --no-print-directory rtl-run NAME=wrong-meter ELAB_FILE=$(ELAB) FRAMES=meter RUN_ARGS=+wrong_meter; \
+	green=$$?; log=$(RTL_BUILD)/wrong-meter/meter/run.log; \
+	colored=$$(grep -c 'FAIL .*port 6 sends the .* bytes of the green copy\|FAIL .*meter [0-9]* counts' $$log); \
+	misses=$$(grep -c 'FAIL ' $$log); \
+	passed=$$(( (bad != 0 && seen == 0) + (cleared != 0) + (wrong != 0 && compared == 2 && others == 2) \
+	  + (green != 0 && colored == 3 && misses == 3) )); \
+	echo "$$passed passed, $$(( 4 - passed )) failed"; [ $$passed -eq 4 ]

@@ -21,8 +21,10 @@ module tb_switch_top_ivl;
   localparam int      FRAME_MAX   = 128;
 
   localparam logic [31:0] DEVICE_ID          = 32'h4A45_5453;
+  localparam logic [31:0] BW_PROFILES        = 32'h0100_0001;
   localparam logic [15:0] FREE_COUNT_ADDRESS = 16'h0204;
   localparam logic [15:0] FEATURES_ADDRESS   = 16'h0038;
+  localparam logic [15:0] PROFILES_ADDRESS   = 16'h003C;
   localparam logic [15:0] TBL_ADDR_ADDRESS   = 16'h0300;
   localparam logic [15:0] TBL_CMD_ADDRESS    = 16'h0304;
   localparam logic [15:0] TBL_DATA_ADDRESS   = 16'h0310;
@@ -44,6 +46,18 @@ module tb_switch_top_ivl;
   localparam logic [8:0]  LABEL_TCS       = {3'd7, 3'd2, 3'd5};
   localparam logic [15:0] RULE_TCI_A      = 16'h6ABC;
   localparam logic [15:0] RULE_TCI_B      = 16'h2123;
+
+  // Meter frame: one tag with DEI = 0 to a flow entry on meter METER_INDEX.
+  // With CIR = EIR = 0 and CBS = 0 the frame can only be yellow, whatever
+  // the cycle of its update, and the rule of port 6 keeps the tag and marks it.
+  localparam int          METER_BYTES  = 90;               // FCS included, B
+  localparam int          METER_PORT   = 6;
+  localparam logic [47:0] METER_DMAC   = 48'h02_00_00_00_00_06;
+  localparam logic [15:0] METER_TCI    = 16'hA123;         // PCP 5, DEI 0, VID 0x123
+  localparam logic [7:0]  METER_INDEX  = 8'd201;
+  localparam logic [19:0] METER_EBS    = 20'd2000;
+  localparam logic [6:0]  METER_GROUP  = 7'd12;
+  localparam int          COUNT_WORDS  = 5;                // green and yellow counters
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -78,19 +92,27 @@ module tb_switch_top_ivl;
   // +frame=label first writes a flow entry and two rules, and the frame must
   // leave ports 1 and 5 with the labels. +wrong_label writes label 2 with its
   // lowest value bit inverted and leaves the expected bytes as they are.
+  // +frame=meter writes a meter, a rule with dei_mark and a flow entry on that
+  // meter, and the frame must leave port 6 yellow, which +wrong_meter turns
+  // into an expected green.
   string frame_kind  = "";
   logic  traffic     = 1'b0;
   logic  labelled    = 1'b0;
+  logic  metered     = 1'b0;
   logic  wrong_label = 1'b0;
+  logic  wrong_meter = 1'b0;
 
   initial begin
     if ($value$plusargs("frame=%s", frame_kind)) begin
-      if (frame_kind != "unicast" && frame_kind != "broadcast" && frame_kind != "label")
-        $fatal(1, "+frame=%s: unicast, broadcast or label expected", frame_kind);
+      if (frame_kind != "unicast" && frame_kind != "broadcast" && frame_kind != "label" &&
+          frame_kind != "meter")
+        $fatal(1, "+frame=%s: unicast, broadcast, label or meter expected", frame_kind);
       traffic  = 1'b1;
       labelled = frame_kind == "label";
+      metered  = frame_kind == "meter";
     end
     wrong_label = $test$plusargs("wrong_label");
+    wrong_meter = $test$plusargs("wrong_meter");
   end
 
   switch_top dut (.*);
@@ -265,16 +287,20 @@ module tb_switch_top_ivl;
   // ---------------------------------------------------------------------------
   // The data words are written before the call, which writes TBL_ADDR and the
   // write command and reads TBL_CMD until BUSY clears.
-  task automatic table_write(input logic [3:0] table_code, input logic [9:0] index, input string name);
+  task automatic table_command(input logic [31:0] command, input string name);
     logic [31:0] status;
     int          polls = 0;
-    spi_write(TBL_ADDR_ADDRESS, {table_code, 18'd0, index});
-    spi_write(TBL_CMD_ADDRESS, 32'd2);
+    spi_write(TBL_CMD_ADDRESS, command);
     do begin
       spi_read(TBL_CMD_ADDRESS, status);
       polls++;
     end while (status[31] !== 1'b0 && polls < 4);
-    check(status[31:30] === 2'b00, $sformatf("%s written (TBL_CMD 0x%h after %0d reads)", name, status, polls));
+    check(status[31:30] === 2'b00, $sformatf("%s (TBL_CMD 0x%h after %0d reads)", name, status, polls));
+  endtask
+
+  task automatic table_write(input logic [3:0] table_code, input logic [9:0] index, input string name);
+    spi_write(TBL_ADDR_ADDRESS, {table_code, 18'd0, index});
+    table_command(32'd2, {name, " written"});
   endtask
 
   // Set of a flow key: XOR of the eight bytes of {VID, DMAC}
@@ -315,6 +341,31 @@ module tb_switch_top_ivl;
     spi_write(TBL_DATA_ADDRESS + 16'h18, {9'd0, LABEL_TCS[5:3], LABEL_VALUES[39:20]});
     spi_write(TBL_DATA_ADDRESS + 16'h1C, {9'd0, LABEL_TCS[8:6], last});
     table_write(4'd0, {flow_set(LABEL_OUTER_TCI[11:0], LABEL_DMAC), 2'd0}, "flow entry with three labels");
+  endtask
+
+  // Meter, rule and flow entry of the meter frame
+  // TBL_DATA0 to TBL_DATA2 and TBL_DATA4 still hold their reset value 0 when
+  // the meter is written (CIR_INC, EIR_INC, CBS, CF and CM), so only EBS is
+  // written. This keeps the tables done before the ports come up.
+  task automatic write_meter_tables();
+    spi_write(TBL_DATA_ADDRESS + 16'h0C, 32'(METER_EBS));
+    table_write(4'd3, 10'(METER_INDEX), $sformatf("meter %0d with CIR = EIR = 0, CBS = 0, EBS = %0d",
+                                                  METER_INDEX, METER_EBS));
+
+    spi_write(TBL_DATA_ADDRESS + 16'h0C, 32'd0);
+    spi_write(TBL_DATA_ADDRESS + 16'h10, 32'h0000_8000);
+    table_write(4'd1, {METER_GROUP, 3'(METER_PORT)},
+                $sformatf("rule of group %0d, port %0d, dei_mark only", METER_GROUP, METER_PORT));
+
+    spi_write(TBL_DATA_ADDRESS + 16'h00, METER_DMAC[31:0]);
+    spi_write(TBL_DATA_ADDRESS + 16'h04, {1'b1, 3'd0, METER_TCI[11:0], METER_DMAC[47:32]});
+    spi_write(TBL_DATA_ADDRESS + 16'h08, {17'd0, METER_GROUP, 8'(1 << METER_PORT)});
+    spi_write(TBL_DATA_ADDRESS + 16'h0C, {22'd0, 1'b1, 1'b0, METER_INDEX});
+    table_write(4'd2, {flow_set(METER_TCI[11:0], METER_DMAC), 2'd0},
+                $sformatf("flow entry with meter %0d", METER_INDEX));
+
+    // counter snapshot address, ready for the read after the frame
+    spi_write(TBL_ADDR_ADDRESS, {4'd4, 18'd0, 2'd0, METER_INDEX});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -360,7 +411,10 @@ module tb_switch_top_ivl;
       frame_byte[14 + i] = SOURCE_MAC[47 - 8*i -: 8];
     end
     for (int i = 20; i < frame_length + 4; i++) frame_byte[i] = 8'(i);
-    if (!labelled) begin
+    if (metered) begin
+      {frame_byte[20], frame_byte[21], frame_byte[22], frame_byte[23]} = {16'h8100, METER_TCI};
+      {frame_byte[24], frame_byte[25]} = 16'h88B5;
+    end else if (!labelled) begin
       frame_byte[20] = 8'h88;
       frame_byte[21] = 8'hB5;
     end else begin
@@ -472,22 +526,76 @@ module tb_switch_top_ivl;
     for (int i = 0; i < 4; i++) expect_byte[n + i] = fcs[8*i +: 8];
   endtask
 
+  // Expected meter copy: the received frame with the DEI of its tag set when
+  // yellow, and a new FCS
+  task automatic build_meter_expected(input logic yellow);
+    logic [31:0] fcs = 32'hFFFF_FFFF;
+    for (int i = 0; i < frame_length + 4; i++) expect_byte[i] = frame_byte[i];
+    expect_byte[22][4] = yellow;
+    for (int i = 8; i < frame_length + 4; i++) fcs = crc_step(fcs, expect_byte[i]);
+    fcs = ~fcs;
+    for (int i = 0; i < 4; i++) expect_byte[frame_length + 4 + i] = fcs[8*i +: 8];
+  endtask
+
   // Byte compare of the first frame of a port, with the first difference
-  task automatic check_label_copy(input int port);
+  task automatic compare_copy(input int port, input int out_bytes, input string name);
     int    first_bad = -1;
     string text      = "";
-    build_expected(port);
     for (int i = 0; i < egress_length[port] && i < EGRESS_MAX; i++)
       text = {text, $sformatf("%h", egress_byte[port * EGRESS_MAX + i])};
     $display("port %0d: %s", port, text);
-    for (int i = 0; i < LABEL_OUT_BYTES + 8 && i < egress_length[port]; i++)
+    for (int i = 0; i < out_bytes + 8 && i < egress_length[port]; i++)
       if (first_bad < 0 && egress_byte[port * EGRESS_MAX + i] !== expect_byte[i]) first_bad = i;
     if (first_bad >= 0)
       $display("port %0d: byte %0d is 0x%h, 0x%h expected", port, first_bad,
                egress_byte[port * EGRESS_MAX + first_bad], expect_byte[first_bad]);
-    check(egress_length[port] == LABEL_OUT_BYTES + 8 && first_bad < 0,
-          $sformatf("port %0d sends the %0d bytes of the label copy (%0d bytes with preamble, first difference at %0d)",
-                    port, LABEL_OUT_BYTES, egress_length[port], first_bad));
+    check(egress_length[port] == out_bytes + 8 && first_bad < 0,
+          $sformatf("port %0d sends the %0d bytes of the %s (%0d bytes with preamble, first difference at %0d)",
+                    port, out_bytes, name, egress_length[port], first_bad));
+  endtask
+
+  task automatic check_label_copy(input int port);
+    build_expected(port);
+    compare_copy(port, LABEL_OUT_BYTES, "label copy");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Meter counters
+  // ---------------------------------------------------------------------------
+  // Snapshot through table code 4, whose address is already in TBL_ADDR. Only
+  // the green and yellow counters (entry bits 159:0) are read.
+  logic [32*COUNT_WORDS-1:0] counts;
+
+  // Icarus leaves an indexed part-select unchanged as a task output, so each
+  // word goes through a variable.
+  task automatic read_meter_counters();
+    logic [31:0] word;
+    table_command(32'd1, $sformatf("counters of meter %0d read", METER_INDEX));
+    for (int w = 0; w < COUNT_WORDS; w++) begin
+      spi_read(TBL_DATA_ADDRESS + 16'(4 * w), word);
+      counts[32*w +: 32] = word;
+    end
+  endtask
+
+  task automatic check_meter_counters(input logic yellow);
+    logic [39:0] green_frames  = counts[39:0];
+    logic [39:0] green_bytes   = counts[79:40];
+    logic [39:0] yellow_frames = counts[119:80];
+    logic [39:0] yellow_bytes  = counts[159:120];
+    string       expected      = "green";
+    string       other         = "yellow";
+    if (yellow) begin
+      expected = "yellow";
+      other    = "green";
+    end
+    $display("meter %0d: green %0d frames %0d bytes, yellow %0d frames %0d bytes", METER_INDEX,
+             green_frames, green_bytes, yellow_frames, yellow_bytes);
+    check(yellow ? yellow_frames === 40'd1 && yellow_bytes === 40'(METER_BYTES)
+                 : green_frames === 40'd1 && green_bytes === 40'(METER_BYTES),
+          $sformatf("meter %0d counts one %s frame of %0d bytes", METER_INDEX, expected, METER_BYTES));
+    check(yellow ? green_frames === 40'd0 && green_bytes === 40'd0
+                 : yellow_frames === 40'd0 && yellow_bytes === 40'd0,
+          $sformatf("meter %0d counts no %s frame", METER_INDEX, other));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -514,7 +622,7 @@ module tb_switch_top_ivl;
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
-  logic [31:0]  id, features;
+  logic [31:0]  id, features, profiles;
   logic [31:0]  free_before, free_after;
   logic [159:0] rule_words;
   integer       check_ns = int'(CHECK_SPAN);
@@ -550,17 +658,35 @@ module tb_switch_top_ivl;
       $display("tables written at %t%s", $realtime, wrong_label ? ", label 2 with a wrong bit" : "");
     end
 
+    if (metered) begin
+      spi_read(PROFILES_ADDRESS, profiles);
+      check(profiles === BW_PROFILES, $sformatf("BW_PROFILES reads 0x%h", profiles));
+      write_meter_tables();
+      $display("tables written at %t", $realtime);
+      if (wrong_meter) $display("green expected");
+    end
+
     if (traffic) begin
       wait (led_link === 8'hFF);
       $display("every port up at %t", $realtime);
       spi_read(FREE_COUNT_ADDRESS, free_before);
       $display("FREE_COUNT 0x%h, %s frame on port %0d", free_before, frame_kind, FRAME_PORT);
-      frame_length = labelled ? LABEL_BYTES : FRAME_BYTES;
+      frame_length = labelled ? LABEL_BYTES : metered ? METER_BYTES : FRAME_BYTES;
       build_frame(frame_kind == "unicast"   ? 48'h02_00_00_00_00_01 :
-                  frame_kind == "broadcast" ? 48'hFF_FF_FF_FF_FF_FF : LABEL_DMAC);
+                  frame_kind == "broadcast" ? 48'hFF_FF_FF_FF_FF_FF :
+                  labelled                  ? LABEL_DMAC : METER_DMAC);
       send_frame();
       check_ns = int'($realtime + FRAME_SPAN - RESET_LOW - SETTLE);
-      #(FRAME_SPAN / 2) spi_read(FREE_COUNT_ADDRESS, free_after);
+
+      // No wait before the snapshot, because its command lands 4.6 us after
+      // the frame ends, later than the longest update latency of a short
+      // frame (2.5 us).
+      if (metered) begin
+        read_meter_counters();
+        spi_read(FREE_COUNT_ADDRESS, free_after);
+        check_ns = int'($realtime + 1000.0 - RESET_LOW - SETTLE);
+      end else
+        #(FRAME_SPAN / 2) spi_read(FREE_COUNT_ADDRESS, free_after);
       $display("FREE_COUNT 0x%h after the frame", free_after);
     end
 
@@ -578,7 +704,14 @@ module tb_switch_top_ivl;
     if (traffic) begin
       for (int p = 0; p < 8; p++)
         $display("port %0d: %0d egress frames", p, egress_frames[p]);
-      if (!labelled)
+      if (metered) begin
+        check(egress_total == 1 && egress_frames[METER_PORT] == 1,
+              $sformatf("meter frame sent once on port %0d only (%0d egress frames)", METER_PORT, egress_total));
+        build_meter_expected(!wrong_meter);
+        if (wrong_meter) compare_copy(METER_PORT, METER_BYTES, "green copy");
+        else compare_copy(METER_PORT, METER_BYTES, "yellow copy");
+        check_meter_counters(!wrong_meter);
+      end else if (!labelled)
         check(egress_total == 7 && egress_frames[FRAME_PORT] == 0,
               $sformatf("frame flooded to the seven other ports (%0d egress frames)", egress_total));
       else begin

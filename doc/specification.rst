@@ -416,6 +416,7 @@ Link RAM reads              allocations and next-cell       45 M/s    93.75 M/s
 Cell allocation             2 cells per 89 bytes (L = 65)   22.5 M/s  46.9 M/s
 Frame table operations      commits and releases            23.8 M/s  93.75 M/s
 Flow table lookups          one a frame, two reads each     11.9 M/s  46.9 M/s
+Cell writer commits         one every second cycle or more  11.9 M/s  46.9 M/s
 Admission                   one frame in 6 cycles or more   11.9 M/s  15.6 M/s
 Meter pipeline, odd cycles  one frame or host operation a   11.9 M/s  46.9 M/s
                             cycle
@@ -456,10 +457,11 @@ engine issues 93.75 M copies/s.
 
 The meter sits in front of admission and leaves its rate as it was. Frames
 use only the odd cycles of the meter pipeline, 46.9 M/s against 11.9 M
-frames/s, and the refills have the even cycles to themselves. The meter holds
-two frames, and the color of each is known at most nine cycles after the
-meter took it, so a colored frame is waiting whenever admission is ready for
-the next one, six cycles after the last.
+frames/s, and the refills have the even cycles to themselves. The cell writer
+offers a frame to the meter at most every second cycle, and the meter holds
+two frames. The color of each is known seven or eight cycles after the meter
+took it (section 13.7), so a colored frame is waiting whenever admission is
+ready for the next one, six cycles after the last.
 
 Labels only lengthen egress frames, so the egress loads of the table (payload
 reads, headroom reads, retires and the 5.95 M copies/s that a side edits at
@@ -600,7 +602,7 @@ reserved.
 The three meter RAMs hold one word a meter and are each read and written
 once an operation by the pipeline of section 13.7. In EBR of 512 x 36, half
 of each unused, the configuration takes 3 EBR, the buckets 2 and the
-counters 7, about 12 in all.
+counters 7, 12 in all.
 
 The headroom store of a side is three banks of 256 x 144, one for each of
 beats 1 to 3, each 4 EBR when all its bits are written. With H' <= 34 release
@@ -1289,7 +1291,7 @@ counter sweep             186 cycles, events seen after 202     178 cycles, even
 rule bit 143              ``dei_mark``, on metered copies       held and read back, no effect
 first commit after a      cycle 512, after the start-up sweep   cycle 0
 core reset
-EBR                       meter RAMs, about 12                  none for meters
+EBR                       meter RAMs, 12                        none for meters
 ========================  ====================================  ==================================
 
 A configuration written for release 3.0 therefore runs on release 2.x without
@@ -1454,9 +1456,18 @@ CIR          CIR_INC       Minimum CBS
 ===========  ============  ==============
 
 A configuration write below these minimums sets TBL_CMD.ERROR and changes
-nothing. At or above them, the long-run green rate of a meter is the smaller
-of the offered rate and CIR to within one step, and the yellow rate follows
-EIR likewise, as for the continuous-time meter of MEF 10.2. A meter whose
+nothing. At or above them, with frames from several ports, the long-run green
+rate of a meter is the smaller of the offered rate and CIR to within one step,
+and the yellow rate follows EIR likewise, as for the continuous-time meter of
+MEF 10.2. A single port that offers more than CIR meets the refills at a fixed
+phase and can get less. Its green bytes are then at least those of a
+continuous-time meter whose CBS is one increment smaller, and a
+continuous-time meter of the same CBS also falls short of CIR at these sizes.
+With back-to-back maximum frames from one port, CIR = 700 Mb/s and the
+minimum CBS of 2,004 bytes, the sweep colors 747 maximum frames green for
+every 1,000 maximum frames of committed tokens, and a continuous-time meter of
+that CBS 941. A CBS of two maximum frames and one increment gives CIR to
+within the tolerance of the rate runs (Test Plan, section 6.1). A meter whose
 configuration is all zero, which every meter has after FPGA configuration,
 colors every frame red.
 
@@ -1520,6 +1531,16 @@ metered frame issues in the first odd cycle that is at least two cycles after
 the meter took it and that no earlier frame has taken. A frame that is not
 metered, or that did not end good, passes with green and does not issue.
 
+The cell writer chooses the next frame of its end queue only while no frame
+that it has chosen waits for its commit register, so it offers the meter a
+frame at most every second cycle, and the frame ahead has always issued by the
+time the next one can. A metered frame that the meter takes in cycle t
+therefore issues in cycle t + 2 when t is odd and in cycle t + 3 when t is
+even, and its color is known from cycle t + 7 or t + 8. A frame that does not
+issue is known green from cycle t + 1. The meter offers admission its oldest
+held frame once the color of that frame is known, and admission takes it in
+the first such cycle in which it is idle and no rule is being written.
+
 A configuration write replaces the whole configuration of a meter in one
 operation and sets C = CBS x 4,096 and E = EBS x 4,096, leaving the counters
 as they are. A configuration read returns the configuration with C and E.
@@ -1537,6 +1558,17 @@ and STATUS.CORE_READY waits for it as for the free lists and the statistics
 counters (section 7.4). PORT_METER and YELLOW_LIMIT return to their reset
 values, as every register at 0x0100 and above does.
 
+A core reset can meet a meter operation of the host in flight. The meter
+writes a new configuration into its configuration RAM in the cycle in which it
+takes the operation, ahead of the pipeline stages, so a configuration write
+that the meter took before the reset is kept, and the start-up sweep then
+fills its buckets from it. A write that the register block had accepted but
+the meter had not yet taken is lost. A configuration read or a counter
+snapshot in flight is lost with its answer, because the reset clears the data
+words and TBL_CMD.BUSY, and a clear in flight changes nothing that the
+start-up sweep does not clear anyway. A bridged access that the host has
+pending when the reset starts ends as every such access does (section 7.3).
+
 A port reset has no effect on the meters. A frame that a port reset cuts
 (``END_ABORT``), or that found no free cell (``END_NO_CELL``), takes no tokens
 and is not counted, because only frames that end good are metered.
@@ -1549,22 +1581,24 @@ pipeline, and its color depends on the refills issued before it. A frame is
 read from its RX FIFO only after its end (section 3.1), so its update
 follows its end at the pins by the time that its port takes to drain and by
 a fixed part. For frame f of port p, let E(f) be the later of its end at the
-pins (the RXC edge that samples its last FCS nibble) and the end of the
-start-up sweep after the last core reset, and let L be its length without
+pins (the falling RXC edge that samples its last FCS nibble) and the end of
+the start-up sweep after the last core reset, and let L be its length without
 FCS. Then
 
 ::
 
    D(f) = max(E(f), D(f')) + max(8 x ceil(L / 16), 48) cycles
 
-where f' is the previous frame of port p and D(f') is taken as E(f) for the
-first frame after the core reset. The update of f comes at most 2.0 us after D(f). D charges each
-frame 8 cycles for each 16-byte beat, the share of the payload write port
-that the cell writer's round robin gives a port when all eight compete, and
-at least 48 cycles, the time admission takes for one frame of each of eight
-ports. A 1,522-byte frame that finds its port drained is therefore updated
-at most 8.2 + 2.0 = 10.2 us after its end, and a 64-byte frame at most
-0.5 + 2.0 = 2.5 us. The fixed part is composed as the following table gives.
+where f' is the previous frame of port p since the core reset, a frame that
+the MAC rejected included, and D(f') is taken as E(f) for the first frame
+after the core reset. The update of f comes after the end of f at the pins
+and at most 2.0 us after D(f). D charges each frame 8 cycles for each 16-byte
+beat, the share of the payload write port that the cell writer's round robin
+gives a port when all eight compete, and at least 48 cycles, the time
+admission takes for one frame of each of eight ports. A 1,522-byte frame that
+finds its port drained is therefore updated at most 8.2 + 2.0 = 10.2 us after
+its end, and a 64-byte frame at most 0.5 + 2.0 = 2.5 us. The fixed part is
+composed as the following table gives.
 
 ==================================================================  =========
 Step                                                                Time

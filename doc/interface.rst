@@ -118,7 +118,7 @@ Address   Name                Type  Reset         Fields
 0x0110    HR_QUOTA(p)         RW    0x00000040    [8:0] requested headroom quota
 0x0114    HR_STATE(p)         RO    -             [8:0] effective quota, [24:16] held copies
 0x0118    PORT_STATE(p)       RO    -             [11:0] held payload cells, [16] down, [17] rx clock lost
-0x0200    CORE_STATUS         RO    -             [0] init done, [1] list 0 retired, [2] list 1 retired
+0x0200    CORE_STATUS         RO    -             [0] INIT_DONE, free lists built, [1] list 0 retired, [2] list 1 retired
 0x0204    FREE_COUNT          RO    -             [11:0] list 0 cells, [27:16] list 1 cells, anchors and prefetched cells included
 0x0210    CORE_IRQ_STATUS     W1C   0x00000000    [0] LIST_RETIRED, [1] PAYLOAD_DBE, [2] HEADROOM_DBE, [3] LINK_DBE, [4] FTABLE_DBE, [5] CELLS_LOST
 0x0214    CORE_IRQ_ENABLE     RW    0x00000000    same bits as CORE_IRQ_STATUS
@@ -161,6 +161,10 @@ labelled, because release 1.0 keeps the label bits of a rule without acting on
 them, and it must check BW_PROFILES before a service relies on a bandwidth
 profile, because releases 1.0 and 2.x color every frame green (specification,
 section 12).
+
+CORE_STATUS.INIT_DONE shows only that the cell manager has built its free
+lists. The end of the meter start-up sweep and of the counter clear after a
+core reset shows only in STATUS.CORE_READY, which waits for all three.
 
 FREE_COUNT counts in each list its cells, its anchor and the cells of the
 prefetch FIFO taken from it, and leaves out the two cells that the cell writer
@@ -380,7 +384,11 @@ An entry is read with these steps:
    does not hold read 0, so a rule read leaves DATA5 to DATA7 at 0.
 3. Read the data words that the table uses.
 
-TBL_CMD.BUSY is set while a read or a meter operation is in flight.
+TBL_CMD.BUSY is set while a read or a meter operation is in flight. For a
+meter operation it stays set from the command through the ``core_clk`` cycle
+after the meter's answer. The minimum-size check of a meter configuration is
+registered from the data words, and the extra cycle lets it see the words that
+a read answer has loaded before the next command is taken.
 TBL_CMD.ERROR is set by a command that does nothing, which is one of these:
 
 - a command whose value is not exactly 1 or 2
@@ -406,6 +414,13 @@ because a core reset clears the data words and a read fills them from the
 entry read. In the same way a flow written with code 2 takes its meter field
 from whatever DATA3 holds, which after a meter configuration read is the EBS
 of that meter, so a host must write DATA3 with every code 2 flow entry.
+
+A core reset ends a meter operation in flight as the specification gives in
+section 13.8. A configuration write is kept when the meter took it before the
+reset and lost otherwise, and a read or snapshot is lost with its answer. The
+host cannot tell which happened to a write, so after a core reset that may
+have met a meter configuration write it reads that configuration back, or
+writes it again, once STATUS.CORE_READY reads 1.
 
 4.1 Host software of release 2.x
 --------------------------------
@@ -574,6 +589,11 @@ meter                               writer ends them, and the color of each depe
 meter operation and the start-up    They never meet. An access at 0x0100 and above ends with
 sweep after a core reset            BUS_ERROR until STATUS.CORE_READY reads 1, and CORE_READY
                                     waits for the sweep.
+core reset while a meter operation  A configuration write that the meter has taken is kept, and
+is in flight                        the start-up sweep fills its buckets from it. A write not
+                                    yet taken by the meter is lost, and so is a read or snapshot
+                                    with its answer. The data words read 0 and BUSY is clear
+                                    after the reset (section 4).
 releases of one frame in            Each release takes the copy count from the newest pending
 consecutive cycles                  update of the same head (frame-table bypass), so the count
                                     reaches zero once and the chain is freed once.

@@ -202,6 +202,15 @@ whole, label stack and meter included, in ``commit.cls``. A port reset ends a
 frame in progress with ``END_ABORT``. Commits leave in the order in which
 frames end, to the meter, which hands them to admission in the same order.
 
+The frame at the head of the end queue is chosen one cycle before its record
+is read into the commit register, and the next frame is chosen only while no
+chosen frame waits (``chosen`` low). The commit handshake therefore stays out
+of the end-queue pop, and a commit is offered at most every second cycle. The
+request flag of each frame slot is set from a one-hot copy of the slot
+registered beside ``op_q``, and the request flags of the head slot are tested
+through a one-hot copy of it (``head_hot``, assertion ``head_hot_current``),
+so that neither slot decode lies on an enable path.
+
 5.2 classifier
 --------------
 
@@ -248,7 +257,11 @@ meter, and leaves ``ft_host_rmeter`` open. The core adds these ports:
 
 The wrapper and the core are in one file, the core between
 ``verilator lint_off DECLFILENAME`` and ``lint_on``, because the unit
-Makefile of release 1.0 lints and builds every file alone.
+Makefile of release 1.0 lints and builds every file alone. Outside synthesis
+the wrapper also copies the lookup strobes ``k_valid``, ``read_first`` and
+``read_second`` from its core. This is a workaround for the rule-race
+testbench of release 2.1, which is kept unchanged and reads these strobes by
+name in ``classifier``.
 
 The flow-table set of a key is the XOR of the eight bytes of the 60-bit key
 ``{vid, dmac}`` taken from bit 0 upwards, the last byte holding key bits
@@ -368,7 +381,16 @@ its chain goes to ``free`` at once, as for a frame with no admitted copy, but
 and before the CELL_LIMIT check, on the same held counts as the latter, and
 a refused copy sets its bit of ``ev_drop_yellow``. ``cfg_yellow_limit`` is
 taken through a register like ``cfg_cell_limit``, and ``commit_color`` is
-registered with the commit.
+registered with the commit. The frame register, with its color, loads the
+offered commit in every cycle in which admission is idle, so that its wide
+load enable does not depend on the handshake with the meter, and it holds the
+commit taken once admission leaves the idle state.
+
+When ``TB_RESET_PROBES`` is defined, ``switch_top`` binds the held-count probe
+of the top-level testbench (``tb_held_probe``) to ``admission_core``. This is
+a workaround for the top-level testbench of release 1.0, which is kept
+unchanged and binds the probe to ``admission``, a module that ``switch_top``
+no longer instantiates.
 
 5.4 meter
 ---------
@@ -462,8 +484,66 @@ An operation that meets an earlier one on the same meter still in the
 pipeline takes the earlier result through a bypass, so every operation acts
 as if it were alone, in issue order. The meter writes any configuration that
 it is given. ``core_regs`` refuses one below the minimum burst sizes with
-``meter_cfg_ok()`` before it reaches the meter. The meter alone is placed and
-routed out of context at 125 MHz.
+``meter_cfg_ok()`` before it reaches the meter. A host operation code other
+than the four of rule 5 is issued as ``MOP_CFG_READ``, so that it still gets
+its response. The meter alone is placed and routed out of context at 125 MHz.
+
+An operation issued in cycle i passes the stages of the following table.
+
+=====  =========  ==============================================================
+Stage  Cycle      Work
+=====  =========  ==============================================================
+-1     i - 1      operation chosen (the sweep slot of the next meter when i is
+                  even, otherwise the oldest waiting metered frame, otherwise
+                  the host operation taken in this cycle), its meter compared
+                  with the three operations ahead, configuration RAM read, and
+                  a configuration write stored in ``cfg_mem``
+0      i          ``op_*`` registers loaded, bucket RAM read at the end of the
+                  cycle, its data used in stage 1 without a further register
+1      i + 1      configuration word from a register behind the RAM, refill
+                  terms CIR_INC - CBS, CIR_INC + EIR_INC - CBS, that sum - EBS
+                  and EIR_INC - EBS formed, older C and E taken from the RAM or
+                  the bypass, configuration answer registered
+2      i + 2      C bucket: refill to min(C + CIR_INC, CBS) with its overflow,
+                  green test and C - T, CBS on an init or configuration write,
+                  counter RAM read at the end of the cycle
+3      i + 3      E bucket, its newest value chosen as the stage is loaded:
+                  refill to min(E + EIR_INC + overflow, EBS), yellow test and
+                  E - T, color, {E, C} written to the bucket RAM
+4      i + 4      color written into the held frame's entry, six 40-bit counter
+                  sums on the registered counter read, C, E and counter answers
+                  registered
+5      i + 5      ``host_rsp_valid`` high, counter RAM written
+=====  =========  ==============================================================
+
+The bucket RAM is read at the end of stage 0 and written at the end of stage
+3, so the operations issued in cycles i - 1 to i - 3 have not yet written it
+when operation i reads it. Their results are bypassed: C of i - 2 and i - 3
+and E of i - 3 in stage 1, C of i - 1 in stage 2, and E of i - 1 and i - 2 as
+stage 3 is loaded. The counter RAM is read at the end of stage 2 and written
+at the end of stage 5. A frame issued in cycle i - 2 adds its own counts to
+the sum, and a clear issued in i - 2 or an init issued in i - 1 or i - 3
+zeroes the registered read. A configuration write is stored at the same edge
+at which its own stage -1 reads the configuration RAM, so it takes CBS and EBS
+for its buckets from registers loaded when it is taken, and every later
+operation reads the new configuration.
+
+A free entry of the frame queue loads ``in_commit`` in every cycle, so the
+wide entry registers are enabled by their own held flag, and the handshake
+sets only the held, pending and color-known flags. A frame taken in cycle t
+is held from cycle t + 1. When no earlier frame waits to issue, a metered
+frame issues in cycle t + 2 if t is odd and t + 3 if t is even, its color is
+written into its entry at the end of cycle t + 6 or t + 7, and ``out_valid``
+is high for it from cycle t + 7 or t + 8 once it is the oldest held frame. An
+unmetered frame can leave from cycle t + 1. In the switch the cell writer
+offers a frame at most every second cycle, so a frame never waits for an
+earlier one to issue, and admission takes the oldest frame in the first cycle
+with ``out_valid`` in which it is idle and no rule is written.
+
+``rst`` clears the frame queue, the pipeline and the host handshake, so an
+operation in flight gets no response. A configuration write that the meter
+took before ``rst`` is already in ``cfg_mem``, which ``rst`` keeps, and the
+start-up sweep fills its buckets from it.
 
 5.5 Formats of the bandwidth profiles
 -------------------------------------
@@ -856,12 +936,16 @@ DATA4 and sends its two admission bits, ``adm_rule_ttl_dec`` and
 write strobe, and a rule read clears DATA5 to DATA7.
 
 Table codes 3 to 5 send one operation to the meter, as the following table
-gives, and hold TBL_CMD.BUSY from the command until ``meter_host_rsp_valid``.
+gives. TBL_CMD.BUSY is held from the command through the cycle after
+``meter_host_rsp_valid``. The minimum-size check ``meter_cfg_ok()`` is
+registered from the data words, off the command path, and the extra cycle
+lets it see the words that the answer has loaded before another command is
+taken (assertion ``cfg_check_current``).
 
 =====  =============  ===================  ===============================================
 Code   Command        Operation            On ``meter_host_rsp_valid``
 =====  =============  ===================  ===============================================
-3      write          ``MOP_CFG_WRITE``    nothing is loaded, BUSY clears
+3      write          ``MOP_CFG_WRITE``    nothing is loaded
 3      read           ``MOP_CFG_READ``     DATA0 to DATA4 from the configuration, DATA5
                                            and DATA6 from C and E, DATA7 zero
 4      read           ``MOP_CNT_READ``     DATA0 to DATA7 from the counters
@@ -872,7 +956,10 @@ A code 3 write for which ``meter_cfg_ok()`` fails, an index above 255 and a
 write with code 4 or 5 set TBL_CMD.ERROR and send nothing. PORT_METER and
 YELLOW_LIMIT are held here and drive ``cfg_port_meter`` and
 ``cfg_yellow_limit``. STATUS.CORE_READY waits for ``meter_init_done`` as well
-as for the lists and the counter clear.
+as for the lists and the counter clear, while CORE_STATUS bit 0 shows
+``init_done`` of the cell manager alone. A core reset clears
+``meter_host_valid``, BUSY and the data words, so a meter operation that the
+meter has not yet taken is lost and an answer still to come is never loaded.
 
 The counter RAM keeps 22 port counters a port, DROP_NON_IP at k = 20 from
 ``adm_ev_drop_non_ip`` and DROP_YELLOW at k = 21 from

@@ -296,12 +296,14 @@ outside the case list.
 No.   Failing case                                        Severity  Fix, or reason for none                       Covered by
 ====  ==================================================  ========  ============================================  ==================================
 P1    The refill sweep loses committed tokens when CBS    high      One meter is refilled every second cycle      model/tests/test_meter_rates.py
-      is small. With one meter refilled every 2,048                 (512-cycle period, 682.7 bytes at 1 Gb/s). A  (the sweep meter against a
-      cycles (2,730.7 bytes at 1 Gb/s), CIR = 1 Gb/s and            configuration needs CBS >= 1,526 + CIR_INC /  continuous-time MEF 10.2 meter, 64
-      CBS = 3,000 bytes, back-to-back 1,522-byte frames             4,096 bytes and EBS >= 1,526 + (EIR_INC + CF  kb/s to 1 Gb/s, at the minimum
-      (987 Mb/s, all green under MEF 10.2) get one green            x CIR_INC) / 4,096 bytes (2,209 bytes at 1    sizes and just below),
-      frame a period, 559 Mb/s, because every refill is             Gb/s), and a write below them sets            meter_min_cbs_green,
-      cut back to CBS.                                              TBL_CMD.ERROR and changes nothing.            meter_config_refused
+      is small. With one meter refilled every 2,048                 (512-cycle period, 682.7 bytes at 1 Gb/s). A  test_rate_at_minimum,
+      cycles (2,730.7 bytes at 1 Gb/s), CIR = 1 Gb/s and            configuration needs CBS >= 1,526 + CIR_INC /  test_rate_below_minimum and
+      CBS = 3,000 bytes, back-to-back 1,522-byte frames             4,096 bytes and EBS >= 1,526 + (EIR_INC + CF  test_review_example (the sweep
+      (987 Mb/s, all green under MEF 10.2) get one green            x CIR_INC) / 4,096 bytes (2,209 bytes at 1    meter against a continuous-time
+      frame a period, 559 Mb/s, because every refill is             Gb/s), and a write below them sets            MEF 10.2 meter, 64 kb/s to 1 Gb/s,
+      cut back to CBS.                                              TBL_CMD.ERROR and changes nothing.            at the minimum sizes and just
+                                                                                                                  below), meter_min_cbs_green,
+                                                                                                                  meter_config_refused
 P2    The meter field would come from data-word bits      high      Table code 0 keeps the behavior of release    label_table_readback and every
       that release 2.1 ignores. label_table_readback                2.1. Its write stores the meter field         release 2.1 case unchanged,
       sets every unused flow-word bit to 1, so on                   disabled and its read returns the unused      meter_flow_codes (a flow written
@@ -317,7 +319,7 @@ P3    A new FEATURES bit breaks a release 2.1 case and    medium    FEATURES sta
       as a failed upgrade, while release 3.0 would read             reload.                                       Registers, section 9
       0x00000003.
 P4    The netlist case is not timing-free when two ports  low       The netlist case uses one ingress port per    meter_netlist on the synthesized
-      share a meter. With CIR = EIR = 0, CBS = 1,600                meter, so no timing changes its colors.       netlist (make netlist-smoke)
+      share a meter. With CIR = EIR = 0, CBS = 1,600                meter, so no timing changes its colors.       netlist (make netlist-meter)
       bytes and a 1,526-byte and a 100-byte frame from
       two ports on one meter a few cycles apart, the
       arrival order, set by the drifting receive clocks,
@@ -325,51 +327,54 @@ P4    The netlist case is not timing-free when two ports  low       The netlist 
       monitor.
 P5    One second a rate cannot show the rate at low CIR.  low       Each rate runs until 1,000 maximum frames of  model/tests/test_meter_rates.py
       At 64 kb/s a second accrues 8,000 bytes, about                tokens have accrued, counted from the first   (run length and tolerance),
-      five maximum frames, so one frame is 19 % of the              empty bucket, and is compared within a        counter widths and wrap times in
-      rate. Separately, counters of 32-bit frames and               tolerance in frames. Every counter is 40      the specification (section 13.6),
-      40-bit bytes wrap in 6 and 18.6 minutes when eight            bits, which wrap after 1,100 s (bytes) and    the meter unit testbench with a
-      ports send to one meter at line rate.                         about 92,000 s (frames) at the worst rate.    counter at its top value
-P6    A release 2.1 case sets rule bit 143.               medium    dei_mark acts only on copies of metered       label_push_matrix unchanged, a
-      label_push_matrix writes the old name "reserved" =            frames (copy_req_t.metered), so a frame       metered case with dei_mark rules
-      1 in the rule of group 4, port 1, which release               without a meter keeps the DEI that release    over metered and unmetered frames
-      2.1 holds without effect. If dei_mark acted on                2.1 writes.                                   whose tags carry DEI = 1, against
-      every copy, an unmetered copy would count as                                                                the model
-      green, and a release 2.1 rule with bit 143 that
+      five maximum frames, so one frame is 19 % of the              empty bucket, and is compared within a        model/tests/test_meter.py
+      rate. Separately, counters of 32-bit frames and               tolerance in frames. Every counter is 40      test_counter_wrap_time, counter
+      40-bit bytes wrap in 6 and 18.6 minutes when eight            bits, which wrap after 1,100 s (bytes) and    widths and wrap times in the
+      ports send to one meter at line rate.                         about 92,000 s (frames) at the worst rate.    specification (section 13.6),
+                                                                                                                  tb_meter counter_wrap (counters
+                                                                                                                  across a wrap and at their top
+                                                                                                                  value)
+P6    A release 2.1 case sets rule bit 143.               medium    dei_mark acts only on copies of metered       label_push_matrix unchanged,
+      label_push_matrix writes the old name "reserved" =            frames (copy_req_t.metered), so a frame       meter_dei_mark (unmetered copies
+      1 in the rule of group 4, port 1, which release               without a meter keeps the DEI that release    keep DEI 1 under dei_mark),
+      2.1 holds without effect. If dei_mark acted on                2.1 writes.                                   tb_meter_path edit_unmetered_kept
+      every copy, an unmetered copy would count as                                                                and its planted fault
+      green, and a release 2.1 rule with bit 143 that                                                             dei_unmetered
       pushes or passes a tag with DEI = 1 would send it
       with DEI = 0. The tags of label_push_matrix itself
       carry DEI = 0, so that case alone cannot show the
       fault.
-P7    The yellow check on other held counts than          low       The yellow check uses the registered held     metered cases with yellow copies
-      DROP_LIMIT. Admission decides on the held counts              counts of the DROP_LIMIT check, and           at YELLOW_LIMIT under retires,
-      of the cycle before, which can be two retires                 YELLOW_LIMIT is taken through a register      DROP_YELLOW and DROP_LIMIT against
-      stale. With YELLOW_LIMIT = CELL_LIMIT and a retire            like CELL_LIMIT (specification, section       the model
-      in the decision cycle, a yellow copy checked on               3.4).
+P7    The yellow check on other held counts than          low       The yellow check uses the registered held     meter_yellow_limit (both limits at
+      DROP_LIMIT. Admission decides on the held counts              counts of the DROP_LIMIT check, and           150 cells, DROP_YELLOW and
+      of the cycle before, which can be two retires                 YELLOW_LIMIT is taken through a register      DROP_LIMIT under retires against
+      stale. With YELLOW_LIMIT = CELL_LIMIT and a retire            like CELL_LIMIT (specification, section       the model), tb_meter_path
+      in the decision cycle, a yellow copy checked on               3.4).                                         admission_yellow
       current counts passes the yellow check and then
       fails DROP_LIMIT on the older ones, so it is
       counted under DROP_LIMIT where the model, which
       has one set of counts, counts DROP_YELLOW.
-P8    A frame metered during the start-up sweep. A frame  low       The meter takes no frame and no host          the meter unit testbench, which
-      of meter 200 taken in cycle 100 after a core reset            operation before cycle 512, so commits wait   offers frames and host operations
-      would be updated against the buckets and counters             for the sweep, and STATUS.CORE_READY waits    from cycle 0 after its reset
-      left from before the reset, and the start-up slot             for it.
-      of meter 200 in cycle 400 would then refill the
+P8    A frame metered during the start-up sweep. A frame  low       The meter takes no frame and no host          tb_meter startup_sweep and
+      of meter 200 taken in cycle 100 after a core reset            operation before cycle 512, so commits wait   reset_mid_traffic (a frame and a
+      would be updated against the buckets and counters             for the sweep, and STATUS.CORE_READY waits    host operation offered from the
+      left from before the reset, and the start-up slot             for it.                                       first cycle after the reset are
+      of meter 200 in cycle 400 would then refill the                                                             taken at cycle 512), meter_resets
       buckets and clear the count of that frame. Today
       the cell manager offers no cell before its lists
       are rebuilt (2,048 cycles), so no good frame
       reaches the meter that early, but the meter must
       not rely on it.
-P9    A latency bound of 2.0 us from the end of a frame   medium    The bound adds the drain of the frame's       the latency check of every metered
-      at the pins to its meter update cannot hold for               port, D(f) = max(E(f), D(f')) + max(8 x       top-level case, with 1,526-byte
-      long frames. The RX FIFO publishes a frame only at            ceil(L / 16), 48) cycles, and the update      frames ending together on all
-      its end and the cell writer reads it at most one              comes at most 2.0 us after D(f)               eight ports
-      word a cycle, so a 1,522-byte frame alone on its              (specification, section 13.9).
-      port reaches the meter at least 381 cycles (4.06
-      us) after its end, and about 8.2 us after it when
+P9    A latency bound of 2.0 us from the end of a frame   medium    The bound adds the drain of the frame's       the latency check of
+      at the pins to its meter update cannot hold for               port, D(f) = max(E(f), D(f')) + max(8 x       tb/top/run_meter_case.py on every
+      long frames. The RX FIFO publishes a frame only at            ceil(L / 16), 48) cycles, and the update      metered case, and its self-test
+      its end and the cell writer reads it at most one              comes at most 2.0 us after D(f)               with a late update,
+      word a cycle, so a 1,522-byte frame alone on its              (specification, section 13.9).                meter_eight_ports (1,526-byte
+      port reaches the meter at least 381 cycles (4.06                                                            frames ending together on all
+      us) after its end, and about 8.2 us after it when                                                           eight ports)
       all eight ports end such frames together. A check
       of every metered frame against 2.0 us fails on
       frames of a few hundred bytes.
-P10   A meter field left in the data words. TBL_DATA      medium    None in the device, whose data words keep     none, a rule for the host
-      keeps its words between commands, so a flow                   their values as in release 2.1 (U10). The
+P10   A meter field left in the data words. TBL_DATA      medium    None in the device, whose data words keep     No test. It is a rule for the
+      keeps its words between commands, so a flow                   their values as in release 2.1 (U10). The     host.
       written with code 2 and without DATA3, after a                interface (section 4) requires DATA3 with
       meter configuration read, takes the low bits of               every code 2 flow entry.
       that meter's EBS as its meter field. With EBS =

@@ -339,3 +339,158 @@ one cannot occur. One command writes both copies of a rule in the same cycle,
 admission takes no commit in a cycle with a rule write, and the engine reads
 the rule at a copy's issue, which comes at least four admission states after
 the acceptance. The rule-race test asserts these premises in every cycle.
+
+6 Release 3.0
+=============
+
+6.1 Requirements
+----------------
+
+The bandwidth profiles of release 3.0 (specification, section 13) add the
+requirements of the following table. The meter cases are listed in Test
+Cases, section 9, and the groups of a unit testbench are named after it. The
+results of these runs are recorded with the release run of release 3.0
+rather than here.
+
+==================================  ===========================================================================
+Requirement                         Covered by
+==================================  ===========================================================================
+release 1.0 to 2.1 case files and   check_release1_files (release 1.0 testbenches, tb/top and case files at
+release 1.0 unit testbenches        7726fc4, release 2.1 case files and generators at 35cfb79, byte for byte)
+byte-identical                      and its self-test, which must report a changed release 2.1 case and
+                                    generator mode
+every release 1.0 to 2.1 case       make sim-short and make sim-long with every meter disabled after
+passing                             configuration, check_model_compat (stimulus and expectation equal to the
+                                    release 1.0 model's)
+release 1.0 unit testbenches        every unit testbench in CI, tb_classifier and tb_admission on the release
+passing, new inputs defaulted or    2.1 wrappers, tb_host on core_regs with its new inputs at their defaults,
+wrapped                             tb/unit/rule_race on the lookup strobes copied by the classifier wrapper,
+                                    the top-level cases on the held-count probe bound to admission_core
+line rate with every meter          full_64, full_1526, full_mixed and label_full_mixed under make sim-long
+disabled
+line rate with meters               meter_eight_ports (all eight ports into one meter), meter_full_rate (all
+                                    eight ports at line rate for 40 ms, each through its own meter) under make
+                                    sim-meter-long
+meter selection by flow entry,      meter_per_class, meter_port_default, meter_flow_codes, meter_netlist,
+traffic class and PORT_METER        tb_meter_path classifier_meter_selection
+(specification, section 13.1)
+colors, refill and coupling         meter_color_blind, meter_color_aware, meter_coupling,
+(sections 13.2 and 13.3)            meter_min_cbs_green, tb_meter colour_modes and refill_rates
+effect of the colors (section       meter_yellow_limit, meter_dei_mark, meter_color_blind (red frames outside
+13.5)                               RX_NO_COPY), tb_meter_path admission_red, admission_yellow and
+                                    edit_dei_mark
+counters, snapshots and host        meter_counters_traffic, meter_config_refused, tb_meter host_races and
+operations under traffic (sections  counter_wrap
+13.6 and 13.7)
+meters at port and core resets      meter_resets, tb_meter startup_sweep and reset_mid_traffic, check_regmap
+(section 13.8)                      (core-reset pass)
+model meter bit-exact with the      model/tests/test_meter.py (sizes and layouts against switch_pkg, rate
+sweep                               increments, minimum burst sizes, refill caps and overflow, colors, refills
+                                    in their own slots only, start-up sweep, core reset, configuration writes,
+                                    snapshots, clears and wraps of the counters),
+                                    model/tests/test_profile_flow.py (table codes, meter fields, dei_mark and
+                                    replay of monitored update cycles in the top-level model)
+sweep meter against a continuous    model/tests/test_meter_rates.py: test_rate_at_minimum and
+MEF 10.2 meter, 64 kb/s to 1 Gb/s,  test_rate_below_minimum (64 kb/s to 1 Gb/s, EIR 0 or equal to CIR, CF 0
+at the minimum sizes and just       and 1, maximum and mixed frames from eight ports, 1,000 maximum frames of
+below, tolerance in frames          tokens from the first frame short of tokens, tolerance 3 frames plus the
+                                    rate rounding), test_single_source_at_minimum (one or two ports, against
+                                    a continuous meter whose CBS is one increment smaller),
+                                    test_single_source_at_two_frames (CBS of two maximum frames and one
+                                    increment, against CIR), test_review_example
+metered top-level cases with        tb/top/run_meter_case.py with the bound monitor tb/top/meter_monitor.sv on
+update cycles from a monitor,       all 15 meter cases, the 14 tagged meter-short under make sim-meter in CI and
+colors predicted exactly, egress    meter_full_rate under make sim-meter-long
+compared byte for byte
+update latency bound                the latency check of run_meter_case.py on every update of every meter case,
+(section 13.9)                      against D(f) + 2.0 us with 8 cycles a beat and at least 48 cycles a frame,
+                                    meter_eight_ports with 1,526-byte frames ending together on all eight ports
+meter runner fails on bad input     run_meter_case.py --self-test in CI, which must see a late update, a lost
+                                    monitor line, other bytes, a cut log, a recolored copy and a wrong counter
+                                    each fail
+timing-free metered case on the     meter_netlist under make netlist-meter (part of make netlist-smoke), with
+synthesized netlist                 CIR = EIR = 0 and one ingress port a meter
+no unknown control output after     tb/fourstate meter runs on the netlist and on the elaborated RTL (a meter
+reset, with a metered frame         written over the host port, the yellow copy compared byte for byte and the
+                                    meter counters read), and the RTL self-test in which a meter run that
+                                    expects green must fail
+meter driven cycle by cycle         tb_meter (make -C tb/unit/meter test) against its cycle-exact model of the
+against a cycle-exact model         unit's rules, every output compared in every cycle, the stage-0 registers
+                                    in every cycle (stage0_registers) and the three memories of every quiet
+                                    meter (memories)
+back-to-back frames on one meter    tb_meter back_to_back and random_traffic
+from several ports
+refill of the same meter in the     tb_meter refill_adjacent, with the coverage group requiring each order and
+cycle before or after               distance of frame, refill and host operation
+configuration writes and counter    tb_meter host_races and random_traffic
+reads raced against updates
+both CF and CM values, rates of 0   tb_meter colour_modes and refill_rates, and its coverage group, which
+and 1 Gb/s, full and empty          requires every CF, CM, DEI and color, refills at 0 and 1 Gb/s on both
+buckets, B from 64 to 1,526 bytes   rates, C and E capped, frames into a full C and with both buckets short,
+                                    and frames of 64 and 1,526 bytes
+counters across a wrap and at       tb_meter counter_wrap, model/tests/test_meter.py test_counters_wrap and
+their top value                     test_counter_wrap_time
+back-pressure, unmetered frames     tb_meter backpressure, unmetered_frames, startup_sweep and
+and resets in the meter unit        reset_mid_traffic
+tb_meter and tb_meter_path see a    the four planted faults of tb_meter (end_reason, colour_mode, coupling,
+wrong unit                          short_frame) and the five of tb_meter_path, each of which must fail its
+                                    testbench
+register map: no release 1.0 or     check_regmap, which probes the tree against releases 1.0 (7726fc4) and 2.1
+2.1 register moved or changed,      (35cfb79), with a core-reset pass, a meter stand-in and the meter table
+new registers at free addresses     steps, and its self-test with ten planted faults
+planted faults over the meter       F9 to F13 of flow/faults.tsv, drawn over the meter lines and the lines added
+lines                               after 35cfb79 and committed before their first run, run by flow/faults.py
+                                    in CI, F9 to F12 in meter.sv against lint, tb_meter, make sim-meter and
+                                    the short cases, F13 in admission.sv against lint and the short cases
+growth within 5,000 LUT4 sites and  make unit-util against runs/meter-baseline.json
+16 EBR
+meter alone at 125 MHz              make ooc-meter (three seeds)
+every clock and hold on all four    make pnr-seeds with the crossing, hold and receive-delay checks
+seeds
+90 % line coverage, also of the     make coverage --since 7726fc4 --since 35cfb79, with the metered cases run
+lines added after 35cfb79           under the meter runner
+release 3.0 primary, release 1.0    make flash-upgrade, flash-verify and flash-diff
+golden
+==================================  ===========================================================================
+
+Two points have no test that can show a fault. A core reset that meets a
+configuration write which the meter has taken keeps the write (specification,
+section 13.8), but tb_meter asserts its resets only while no configuration
+write is in flight, and meter_resets resets the core with no meter command
+pending. F13 plants a fault in the yellow check of admission, whose checks
+are lint and the short cases. These run with every meter disabled and
+YELLOW_LIMIT at its reset value of 4,095 cells, above any count of held
+cells, so the planted line cannot change a decision there, and the faults
+check will report F13 missed until the metered cases or tb_meter_path run
+for admission.sv.
+
+6.2 Review findings
+-------------------
+
+The findings of the review of the bandwidth profiles are mapped to their
+coverage in the following table.
+
+====================================  =========================================================================
+Finding                               Covered by
+====================================  =========================================================================
+P1 refill sweep and small CBS         model/tests/test_meter_rates.py test_rate_at_minimum,
+                                      test_rate_below_minimum and test_review_example, meter_min_cbs_green,
+                                      meter_config_refused
+P2 meter field from ignored data      label_table_readback and every release 2.1 case unchanged,
+bits                                  meter_flow_codes
+P3 FEATURES and the flash update      label_host_write unchanged, check_regmap (BW_PROFILES at 0x003C only)
+P4 netlist case not timing-free       meter_netlist under make netlist-meter
+P5 rate runs and counter wrap         model/tests/test_meter_rates.py (run length and tolerance), tb_meter
+                                      counter_wrap, model/tests/test_meter.py test_counter_wrap_time
+P6 rule bit 143 on unmetered copies   label_push_matrix unchanged, meter_dei_mark, tb_meter_path
+                                      edit_unmetered_kept and its planted fault dei_unmetered
+P7 yellow check on other held counts  meter_yellow_limit (both limits at 150 cells under retires),
+                                      tb_meter_path admission_yellow
+P8 frame metered during the start-up  tb_meter startup_sweep and reset_mid_traffic (a frame and a host operation
+sweep                                 offered from the first cycle after the reset are taken at cycle 512),
+                                      meter_resets
+P9 latency bound and the RX FIFO      the latency check of run_meter_case.py on every meter case and its
+drain                                 self-test, meter_eight_ports
+P10 meter field left in the data      no test, a rule for the host
+words
+====================================  =========================================================================

@@ -26,7 +26,7 @@ The tools are given in the following table. Each exits nonzero on any failure.
 | `python3 tb/top/run_meter_suite.py --tag meter-short` | every case with the tag, in parallel, one `PASS` or `FAIL` line each |
 
 The comparator recomputes the expectation from the case unless `--expect FILE` is given. The first
-three tools refuse a metered case, whose colours are known only from a simulation, and
+three tools refuse a metered case, whose colors are known only from a simulation, and
 `model.stim --meter` writes its stimulus alone.
 
 ## 3 Case file
@@ -239,7 +239,7 @@ flip up to two bits of the copy, which is sent with an inverted FCS.
 
 A case that configures a meter, gives a flow entry or a port a meter field, sets YELLOW_LIMIT or has
 a meter table step must carry the tag `meter` and exactly one of `meter-short` (CI) and `meter-long`,
-and neither `short` nor `long`. Its colours are known only from the update cycles of a simulation,
+and neither `short` nor `long`. Its colors are known only from the update cycles of a simulation,
 so it runs under `tb/top/run_meter_case.py`, and the release runner fails it.
 
 The keys of a meter are given in the following table. A rate in b/s is converted to its increment
@@ -251,7 +251,7 @@ sizes is refused when the case is loaded.
 | `index` | meter number, 0 to 255 |
 | `cir`, `eir` | committed and excess rate in b/s, or instead `cir_inc`, `eir_inc` in tokens a sweep period |
 | `cbs`, `ebs` | burst sizes in bytes, 0 by default |
-| `cf`, `cm` | coupling flag and colour mode (1 = colour-aware), 0 by default |
+| `cf`, `cm` | coupling flag and color mode (1 = color-aware), 0 by default |
 
 The meters are written with table code 3 ahead of the flow table, at the start and after every
 board reset, and each write is followed by a read of TBL_CMD that expects ERROR clear. A flow entry
@@ -260,7 +260,7 @@ in TBL_DATA3, and every other flow entry with code 0. A metered case writes ever
 TBL_DATA0 to TBL_DATA7. PORT_METER and YELLOW_LIMIT are written with the other port registers
 whenever they differ from their reset values, and a `set_port` step may change them with the keys
 `port_meter` and `yellow_limit`. The prologue also reads BW_PROFILES. A VLAN tag of a frame takes a
-`dei` bit (section 5), which is the input colour of a colour-aware meter.
+`dei` bit (section 5), which is the input color of a color-aware meter.
 
 ### 8.2 Table steps
 
@@ -300,7 +300,7 @@ The runner fails the case on any other line, on a count that differs from the li
 missing final line. The model then runs twice. The first run gives the stimulus and the meter
 commands in issue order. The monitored operations are replayed through the sweep meter of the model
 in cycle order, each core reset epoch from its release, and the host operations of each epoch must
-be the model's commands in order, of the same kind and meter. The second run takes the colours. The
+be the model's commands in order, of the same kind and meter. The second run takes the colors. The
 metered frames of each ingress port take that port's updates in order, and the meter index, B and
 DEI of each must agree. A frame whose reception is timing-dependent takes the next update only when
 they agree, and is otherwise taken as lost before the meter. A metered frame without its update, an
@@ -315,7 +315,7 @@ latency from the frame end and the least margin to the bound.
 
 ### 8.4 Timing
 
-A colour is exact once its update cycle is known, but the YELLOW_LIMIT check of a yellow copy, like
+A color is exact once its update cycle is known, but the YELLOW_LIMIT check of a yellow copy, like
 DROP_LIMIT, depends on the cells held by its egress port at admission. The model keeps the held
 cells as an interval, so a yellow copy whose check may go either way is timing-dependent, counted
 as a possible DROP_YELLOW, and its case must carry the tag `congested`. A YELLOW_LIMIT of 0 refuses
@@ -385,16 +385,35 @@ The cases are given in the following table.
 | label_stack_unwritten | short, mpls | flow entries written through TBL_DATA0 to TBL_DATA2 alone take the stack left in TBL_DATA5 to TBL_DATA7 by a write, none after a rule read, the stack of the entry read after a flow-entry read |
 | label_table_readback | short, mpls | a flow entry with three labels and rules with every field set read back word for word, unused bits and words read 0 |
 | label_full_mixed | long, mpls | mixed lengths with labels on all ports at line rate, ARP copies counted in DROP_NON_IP |
+| meter_color_blind | meter, meter-short | a color-blind meter colors a burst at twice its CIR green, then yellow and red, and green again once both buckets refill |
+| meter_color_aware | meter, meter-short | untagged, C-tagged and S-tagged frames with either DEI through a color-aware and a color-blind meter, yellow on input never green |
+| meter_coupling | meter, meter-short | CF = 0 and 1 with and without EIR, the overflow of C reaching E only with CF = 1 |
+| meter_per_class | meter, meter-short | a per-class meter field takes meters 12 to 15 by traffic class through a reversed class map, a field without per-class one meter |
+| meter_port_default | meter, meter-short | PORT_METER meters the floods of its port, per class or not, flows with and without a meter, a PORT_METER write in mid-case |
+| meter_flow_codes | meter, meter-short, host | a flow written and read with table codes 0 and 2, code 0 storing the field disabled whatever TBL_DATA3 holds |
+| meter_yellow_limit | meter, meter-short, congested | yellow copies refused by YELLOW_LIMIT under congestion and counted in DROP_YELLOW, then DROP_YELLOW and DROP_LIMIT under retires |
+| meter_dei_mark | meter, meter-short | dei_mark on kept, translated, pushed and popped tags of metered copies, unmetered copies and a port without dei_mark unchanged |
+| meter_min_cbs_green | meter, meter-short, review | maximum frames near CIR at the minimum CBS all green, at 1 Gb/s and 100 Mb/s with clocks 200 ppm apart |
+| meter_config_refused | meter, meter-short, host | configurations one byte below each minimum refused with nothing changed, writes at the minimum taken |
+| meter_counters_traffic | meter, meter-short, host | counter snapshots with and without clear and configuration writes under traffic, each in issue order |
+| meter_resets | meter, meter-short, congested, reset | port and core resets in mid-traffic with meters in use, configuration kept, buckets full and counters clear after the core reset |
+| meter_eight_ports | meter, meter-short | all eight ports at line rate into one meter, 1,526-byte frames ending together, every update within the latency bound |
+| meter_netlist | meter, meter-short, netlist | one meter a port with CIR = EIR = 0, so no timing moves a color, run on the synthesized netlist too |
+| meter_full_rate | meter, meter-long, rate | all eight ports at line rate for about 40 ms, each through its own meter from 1 Mb/s to 1 Gb/s with CF and CM mixed |
 
-The label cases are written by their generators in `tests/cases/generators/`, one script a case, and
-`python3 tests/cases/generators/check.py` regenerates them and fails on any difference from the
-committed files.
+The label and meter cases are written by their generators in `tests/cases/generators/`, one script a
+case, and `python3 tests/cases/generators/check.py` regenerates them and fails on any difference from
+the committed files.
 
 The design-review findings are covered as follows: R1 by full_1526, R2 by ttl_rules and ttl1_stream,
 R3 by r3_link_loss_repeat, R4 by broadcast_release and broadcast_release_burst, R6 by
 r6_pause_clock_loss, R7 by link_errors and r7_free_list_error, R8 by r8_resets, resets_first_access
 and first_cycle_resets, R9 by r9_spi_stream, R10 by r10_paused_side, C2 by stuck_rx_ctl, C3 by
 anchor_collision, C5 by quota_change_traffic, F4 by drift_full_load and F7 by headroom_return_race.
-R5 (frame-table width) cannot be shown by a top-level case. The counterexamples of the cell
-ownership protocol are covered by broadcast_release_burst, anchor_collision and
+The findings of the review of the bandwidth profiles are covered as follows: P1 by
+meter_min_cbs_green and meter_config_refused, P2 by label_table_readback and meter_flow_codes, P3 by
+label_host_write, P4 by meter_netlist, P6 by label_push_matrix and meter_dei_mark, P7 by
+meter_yellow_limit, P8 by meter_resets and P9 by the latency check of every meter case, with
+meter_eight_ports. R5 (frame-table width) cannot be shown by a top-level case. The counterexamples
+of the cell ownership protocol are covered by broadcast_release_burst, anchor_collision and
 headroom_return_race. The fourth, commit_release_adjacent, cannot be reached at top level.

@@ -48,8 +48,12 @@ OPERATORS = {
 # command, files it needs in the faulted copy, output that a failure must show
 LINT = (["make", "lint"], [], None)
 SHORT_CASES = (["python3", "flow/fault_cases.py", "-j", "4"], ["flow/fault_cases.py"], None)
+METER_CASES = (["make", "sim-meter"], ["tb/top/run_meter_suite.py"], None)
+
+# Every meter is disabled in the unmetered cases, so a fault on a colour path
+# outside the meter shows only in the metered cases, which run last.
 CHECKS = {
-    "sv":  [LINT, SHORT_CASES],
+    "sv":  [LINT, SHORT_CASES, METER_CASES],
     "lpf": [(["python3", "flow/check_pins.py"], ["flow/check_pins.py"], None)],
 }
 
@@ -62,7 +66,7 @@ FILE_CHECKS = {
     "rtl/fwd/meter.sv": [LINT,
                          (["make", "-C", "tb/unit/meter", "test"], ["tb/unit/meter/Makefile"],
                           re.compile(r"^FAIL (?!mutants? )", re.M)),
-                         (["make", "sim-meter"], ["tb/top/run_meter_suite.py"], None),
+                         METER_CASES,
                          SHORT_CASES],
 }
 

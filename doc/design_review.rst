@@ -288,7 +288,7 @@ through concrete cases against the requirements and the release 2.1
 documents before their design work, by reading and arithmetic, and every
 fault shown with a failing case was fixed in their plan (P1 to P5). P6 to
 P10 were found when the documents of release 3.0 were derived from that
-plan. The findings are given in the following table. The register-map check
+plan, and P11 by the model's rate runs. The findings are given in the following table. The register-map check
 check_regmap and the model's unit tests under ``model/tests/`` are run
 outside the case list.
 
@@ -381,6 +381,15 @@ P10   A meter field left in the data words. TBL_DATA      medium    None in the 
       3,000 bytes (0xBB8) the flow is metered per class
       by meters 184 to 187, which may hold a zero
       configuration and color every frame red.
+P11   The minimum CBS does not give the continuous-time   medium    None in the device. The minimum of P1 stays   model/tests/test_meter_rates.py
+      green rate to one or two sources of maximum                   as the plan gives it, and the specification   test_single_source_at_minimum
+      frames. At 700 Mb/s and the minimum CBS of 2,004              (section 13.4) states the claim that holds:   (no worse than the smaller
+      bytes, one port of back-to-back 1,526-byte frames             the sweep never does worse than a             bucket) and
+      gets 747 green frames for every 1,000 frames of               continuous-time meter whose CBS is one        test_single_source_at_two_frames
+      committed tokens, against 941 from a continuous-              increment smaller, and a CBS of at least 2 x  (within one frame of MEF 10.2
+      time meter with the same CBS, because tokens                  1,526 bytes + CIR_INC / 4,096 keeps a single  and of CIR)
+      arrive in lumps of one period and a waiting                   source within one frame of MEF 10.2 and of
+      frame lets the bucket reach its cap.                          CIR.
 ====  ==================================================  ========  ============================================  ==================================
 
 4 Status
@@ -394,4 +403,5 @@ flow. U8 to U12 have no fix in the device and are met by the rules for the
 host in the specification and in Pins, Host Interface, Registers. P1 to P5
 are fixed in the plan of release 3.0 and P6 to P9 in its specification and
 unit formats. P10 has no fix in the device and is met by a rule for the host
-in Pins, Host Interface, Registers.
+in Pins, Host Interface, Registers. P11, found by the rate runs of the model,
+has no fix in the device and is stated in the specification.

@@ -441,7 +441,8 @@ new registers at free addresses     steps, and its self-test with ten planted fa
 planted faults over the meter       F9 to F13 of flow/faults.tsv, drawn over the meter lines and the lines added
 lines                               after 35cfb79 and committed before their first run, run by flow/faults.py
                                     in CI, F9 to F12 in meter.sv against lint, tb_meter, make sim-meter and
-                                    the short cases, F13 in admission.sv against lint and the short cases
+                                    the short cases, F13 in admission.sv against lint, the short cases and
+                                    make sim-meter
 growth within 5,000 LUT4 sites and  make unit-util against runs/meter-baseline.json
 16 EBR
 meter alone at 125 MHz              make ooc-meter (three seeds)
@@ -453,16 +454,14 @@ release 3.0 primary, release 1.0    make flash-upgrade, flash-verify and flash-d
 golden
 ==================================  ===========================================================================
 
-Two points have no test that can show a fault. A core reset that meets a
+One point has no test that can show a fault. A core reset that meets a
 configuration write which the meter has taken keeps the write (specification,
 section 13.8), but tb_meter asserts its resets only while no configuration
 write is in flight, and meter_resets resets the core with no meter command
-pending. F13 plants a fault in the yellow check of admission, whose checks
-are lint and the short cases. These run with every meter disabled and
-YELLOW_LIMIT at its reset value of 4,095 cells, above any count of held
-cells, so the planted line cannot change a decision there, and the faults
-check will report F13 missed until the metered cases or tb_meter_path run
-for admission.sv.
+pending. Every planted fault outside the meter also runs the metered short
+cases after the unmetered ones, because those run with every meter disabled
+and YELLOW_LIMIT at its reset value of 4,095 cells, so a fault on a color path
+such as F13 shows only in the metered cases.
 
 6.2 Review findings
 -------------------

@@ -6,30 +6,31 @@ central payload store in which every received frame is kept once as a chain of
 64-byte SECDED cells. Every queued copy gets its own headroom cell holding its
 edited header, and a reader per port splices headroom and payload into its MAC.
 
-Release 2.0 adds up to three MPLS labels pushed per flow, on the pins, clocks
-and register addresses of release 1.0. Release 1.0 stays in flash as the
-fallback image, and both go into one dual-boot flash image. Release 2.1 closes
-`core_clk` on every seed, runs labelled frames through the synthesized
-netlist and the four-state runs, and adds the tests of table read-back, of a
-flow entry written without its stack and of host writes raced against
-admission and edit.
+Release 3.0 adds ingress bandwidth profiles: 256 two-rate three-color meters
+of MEF 10.2 (Ethernet Services Attributes Phase 2, section 7.11.1), chosen per
+flow, per ingress port or per traffic class, refilled by a fixed sweep and
+acting at admission (red frames freed, yellow copies held to YELLOW_LIMIT) and
+in the edit engines (`dei_mark`). It keeps the pins, clocks, PLL and register
+addresses of releases 1.0 and 2.1, and the MPLS label push of release 2.x.
+Release 1.0 stays in flash as the golden image, and release 3.0 replaces
+release 2.1 in the primary slot.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
-| `doc/specification.rst` | the design: clocks, frame path, label push, sizes and margins, memories, errors, resets, crossings, timing budgets, differences from release 1.0 |
+| `doc/specification.rst` | the design: clocks, frame path, label push, sizes and margins, memories, errors, resets, crossings, timing budgets, earlier releases, bandwidth profiles (section 13) |
 | `doc/interface.rst` | pins, SPI transfers, register map, tables, counters, concurrent requests, flash update |
 | `doc/pins.rst` | ball and bank plan (generated from the package database), clock and reset plan, floorplan, configuration flash |
 | `doc/units.rst` | unit boundaries and internal formats |
 | `doc/cell_protocol.rst` | the cell ownership protocol and its model checks |
-| `doc/design_review.rst` | review tables of release 1.0 and of the label push: failing case, severity, fix, covering test |
+| `doc/design_review.rst` | review tables of release 1.0, of the label push and of the bandwidth profiles: failing case, severity, fix, covering test |
 | `doc/test_plan.rst` | each required test and the case that covers it |
 | `rtl/` | SystemVerilog of the whole design, `rtl/top/switch.lpf` constraints |
-| `model/` | bit-exact Python reference model, stimulus compiler, comparator, unit tests |
+| `model/` | bit-exact Python reference model with the sweep meter (`model/meter.py`), stimulus compiler, comparator, unit tests and rate runs against a continuous-time MEF 10.2 meter |
 | `murphi/` | Murphi models of the cell ownership protocol (`make model`) |
-| `tb/unit/` | unit testbenches; `tb/top/` the top-level Verilator testbench |
-| `tests/cases/` | top-level test cases; `tests/cases/generators/` writes the label cases |
+| `tb/unit/` | unit testbenches, among them `tb/unit/meter` (the meter against a cycle-exact model) and `tb/unit/meter_path`; `tb/top/` the top-level Verilator testbench, with the meter monitor and the metered-case runner |
+| `tests/cases/` | top-level test cases; `tests/cases/generators/` writes the label and meter cases |
 | `flow/` | synthesis, place-and-route, floorplan, pin, fault, compatibility, fallback, flash and report scripts |
 | `runs/` | records of runs that decided something |
 
@@ -41,10 +42,12 @@ The test command is
 
 It runs in parallel: lint (Verilator and slang), the pin check, every unit
 testbench, the model's unit tests, the short top-level cases against the
-reference model, the planted faults, the budget, hold-probe, receive-delay and
-landing self-checks, the release 1.0 compatibility checks (test files,
-constraints and PLL, register map, reference model), the case-generator and
-flash-image self-tests, and synthesis, place and route and `ecppack`. It
+reference model, the short metered cases through the meter runner and the
+runner's self-test, the planted faults, the budget, hold-probe, receive-delay
+and landing self-checks, the compatibility checks against releases 1.0 and 2.1
+(test and case files, constraints and PLL, register map, reference model), the
+case-generator and flash-image self-tests, and synthesis, place and route and
+`ecppack`. It
 prints one line per check and a final `N passed, M failed`. `.ci/run`
 installs what it needs and calls it. Other targets:
 
@@ -55,13 +58,15 @@ installs what it needs and calls it. Other targets:
 | `make pnr SEED=n` | nextpnr-ecp5 sign-off run on one seed with the side regions, every clock required, no allow-fail option, then the crossing, hold and receive-delay checks and the 15 worst `core_clk` endpoints from the SDF (`flow/setup_paths.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with the sign-off summary |
 | `make sim-long` | full-length top-level runs |
-| `make coverage` | line coverage over every top-level case, and over the lines added after release 1.0 |
-| `make netlist-smoke` | four cases on the synthesized netlist, two of them with labels |
+| `make sim-meter`, `make sim-meter-long` | the metered cases through `tb/top/run_meter_suite.py`, which takes each frame's update cycle from the meter monitor, checks it against the latency bound and gives it to the model |
+| `make coverage` | line coverage over every top-level case, metered ones included, and over the lines added after releases 1.0 and 2.1 |
+| `make netlist-smoke` | five cases on the synthesized netlist, two with labels and one with meters (`meter_netlist`) |
 | `make ooc-cell-core` | the cell writer and cell manager placed and routed together out of context, three seeds at 125 MHz |
+| `make ooc-meter` | the meter alone out of context, three seeds at 125 MHz |
 | `make model` | Murphi model checks (needs `rumur`, outside CI) |
-| `make unit-util` | per-unit utilization of the label-push units against the release 1.0 baseline |
+| `make unit-util` | per-unit utilization of the release 3.0 allowance units against `runs/meter-baseline.json` (`make unit-util-label` for the label-push allowance against release 1.0) |
 | `make fallback` | release 1.0 rebuilt from 7726fc4 by its own flow, checked against `flow/fallback.lock` |
-| `make flash-shipping`, `make flash-upgrade` | dual-boot flash images: release 1.0 in both slots, and release 2.1 primary with release 1.0 golden |
+| `make flash-shipping`, `make flash-upgrade` | dual-boot flash images: release 1.0 in both slots, and release 3.0 primary with release 1.0 golden |
 | `make flash-verify`, `make flash-diff` | each bitstream of an image against its own pack, and the sectors that the upgrade rewrites |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack,
@@ -82,63 +87,115 @@ that rebuild.
 
 ## Status
 
-This is release 2.1. The figures below come from the release run recorded in
-`runs/release2.1.md`, made by `make release` on a clean clone of commit
-b1bc3dc, whose RTL, constraints and flow are unchanged up to the commit of
+This is release 3.0. The figures below come from the release run recorded in
+`runs/release3.0.md`, made by `make release` on a clean clone of commit
+8a4651f, whose RTL, constraints and flow are unchanged up to the commit of
 this README. CI figures are those of `.ci/run` on a clean clone of the same
-commit (`runs/ci-time.md`). Release 2.1 restructures the cell writer's grant,
-request and commit logic and the register block's address decode for timing.
-Of what they do, only a frame slot's release and the CELLS_LOST report come a
-cycle later; the rest is cycle for cycle as before. It adds the out-of-context timing of the cell
-writer with the cell manager, the SDF path lister, the label cases on the
-netlist and in the four-state runs, the read-back, unwritten-stack and
-rule-race tests, and a comparator that is near-linear in the frames of a port.
+commit (`runs/ci-time.md`). Release 3.0 adds the meter between the cell
+writer and admission, the meter field of the flow table, PORT_METER,
+YELLOW_LIMIT, DROP_YELLOW, BW_PROFILES and table codes 2 to 5, the yellow
+check and red frames at admission, and `dei_mark` in the edit engines. The
+classifier and admission keep their release 2.1 port lists as wrappers
+around `classifier_core` and `admission_core`. For timing, the cell writer
+tests its head slot through a one-hot copy and chooses the next frame only
+with its record register empty, and the wide commit registers of the writer,
+the meter and admission no longer load on the handshakes between them
+(`runs/meter-closure.md`). With every meter disabled the design forwards as
+release 2.1 does.
 
 | Item | State | Figure and record |
 |---|---|---|
-| Whole data path with the label push, full size | built | every unit of `doc/units.rst`; 41,008 LUT4, 3,360 CCU2C, 863 DPR16X4, 38,875 FF, 137 DP16KD, 40 DELAYG after synthesis |
-| Growth of the classifier, both engines and the rule RAMs | within the allowance | +3,508 LUT4 sites (+3,136 LUT4, -6 CCU2C, +64 DPR16X4) of 4,900, and +8 DP16KD of 8, per unit by `make unit-util` against `runs/label-baseline.md` |
-| Place and route, committed seed 1 | met | `core_clk` 98.19 MHz (93.75 required), `tx_clk` 138.37, `reg_clk` 126.20, slowest `rgmii_rxc` 151.75 MHz |
-| Place and route, seeds 2 to 4 | 3 of 3 met | `core_clk` 94.10, 107.68 and 107.49 MHz; every clock met on each (`runs/release2.1.md`, `runs/core-clk-closure.md`) |
-| Cell writer and cell manager alone | met | 130.70, 131.13 and 131.34 MHz out of context on seeds 1 to 3 at 125 MHz (`make ooc-cell-core`) |
-| Hold | met | all four seeds, worst 0.094 ns after an assumed 0.30 ns clock uncertainty (`flow/check_hold.py`) |
+| Whole data path with label push and meters, full size | built | every unit of `doc/units.rst`; 42,767 LUT4, 3,811 CCU2C, 865 DPR16X4, 42,190 FF, 149 DP16KD, 40 DELAYG after synthesis |
+| Growth of the meter, classifier, admission, both engines and the register block | within the allowance | +2,780 LUT4 sites of 5,000 and +12 DP16KD of 16 against `runs/meter-baseline.md` (recorded before the meter RTL), per unit by `make unit-util`; the meter alone 1,883 sites and 12 DP16KD |
+| Place and route, committed seed 1 | met | `core_clk` 99.61 MHz (93.75 required), `tx_clk` 143.76, `reg_clk` 150.08, slowest `rgmii_rxc` 158.76 MHz |
+| Place and route, seeds 2 to 4 | 3 of 3 met | `core_clk` 107.45, 99.52 and 100.03 MHz; every clock met on each (`runs/release3.0.md`) |
+| Meter alone | met | 147.84, 156.05 and 158.25 MHz out of context on seeds 1 to 3 at 125 MHz (`make ooc-meter`) |
+| Cell writer and cell manager alone | met | 127.00, 126.20 and 134.30 MHz out of context at 125 MHz (`make ooc-cell-core`) |
+| Hold | met | all four seeds, worst 0.017 ns after an assumed 0.30 ns clock uncertainty (`flow/check_hold.py`) |
 | Clock crossings | bounded | 36 clock pairs on each seed, each worst routed path within the shorter of its two periods |
 | Pins, I/O standards, clocks, PLL | identical to release 1.0 | `check_constraints`: 133 pins, their I/O settings, 9 clock lines and the 36 EHXPLLL parameters of the netlist |
-| Register map | compatible | `check_regmap` probes all 16,384 word addresses of both releases: every release 1.0 register unchanged; FEATURES, TBL_DATA5 to TBL_DATA7 and port counter 20 only at free addresses; VERSION stays 0x00010000 |
-| Release 1.0 regression | unchanged, passes | `check_release1_files` (93 testbench and case files byte for byte), `check_model_compat` (37 of 37 cases), every release 1.0 case and unit test (CI and release run) |
-| Label cases against the model | pass | 13 cases (`tests/cases/label_*.json`), 12 short in CI and `label_full_mixed` long |
-| Labelled frames on the netlist | pass | `label_push_matrix` and `label_netlist_matrix` (H' = 46 with the last byte in every lane and beat) in `make netlist-smoke`; a three-label frame byte for byte in the four-state runs of the netlist and the elaborated RTL |
-| Table read-back, stack left in the data words | pass | `label_table_readback` (every word of a three-label entry and a full rule), `label_stack_unwritten` (review U10) |
-| Host writes against admission and edit | pass | `tb/unit/rule_race`: every old/new combination of the interface document's table forced by cycle, 25 of 25 checks over 1,864 trials; new at admission with old at the edit never occurs; five planted RTL faults caught |
-| Line rate with labels | met | `label_full_mixed`: labels on every copy of mixed frames up to 1,526 bytes on all eight ports, worst port 99.659 %, DROP_NON_IP 25 on each even port, equal to the model |
-| Release 1.0 fallback | rebuilt | `make fallback`: bitstream and configuration equal to `flow/fallback.lock` (`runs/fallback.md`) |
-| Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 2.1 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 32 of 256 sectors changed, all in the primary slot |
-| Bitstream | packs | `ecppack` of seed 1, no allow-fail option, SHA-256 e9e9e81c...; 40 of 40 receive delays in it |
-| Top-level cases, short | pass | 42 of 42 against the reference model, drifting receive clocks, real pins (CI) |
-| Top-level cases, long | pass | 8 of 8, among them the full-length runs and the drift run |
-| Line rate | met | 64-byte and 1,522-byte frames back to back on all eight ports, no frame lost, 99.971 % of line rate or better per port; mixed sizes 99.588 % |
+| Register map | compatible with releases 1.0 and 2.1 | `check_regmap` probes the word addresses of all three releases: every release 1.0 and 2.1 register unchanged, the new registers and table codes only where both older releases read 0 and ignore writes; FEATURES stays 0x00000001 and VERSION 0x00010000 |
+| Release 1.0 and 2.1 regression | unchanged, passes | `check_release1_files` (release 1.0 testbench and case files, release 2.1 case files and generators, byte for byte), `check_model_compat`, every release 1.0 and 2.1 case and unit test (CI and release run) |
+| Meter model against MEF 10.2 | passes, with a finding | `model/tests/test_meter_rates.py`: 64 kb/s to 1 Gb/s at the minimum sizes within 3 maximum frames of a continuous-time meter, and the loss just below them; one source of maximum frames falls short (known issues, review P11) |
+| Meter unit against a cycle-exact model | pass | `tb/unit/meter`: 14 check groups over 582,494 cycles, and four planted faults each caught |
+| Metered cases against the model | pass | 15 cases (`tests/cases/meter_*.json`), 14 short in CI and `meter_full_rate` long; every update within the latency bound of specification section 13.9, worst 8.75 us from the frame's end (`meter_eight_ports`), least margin 1.44 us |
+| Meter rates at line rate | shown | `meter_full_rate`: eight ports at line rate, one meter each from 1 Mb/s to 1 Gb/s, byte-exact; green and yellow rate of each meter in `runs/release3.0.md` |
+| Metered frames on the netlist | pass | `meter_netlist` (CIR = EIR = 0, one ingress port per meter) in `make netlist-smoke`; a yellow frame with DEI marked, byte for byte, in the four-state runs of the netlist and the elaborated RTL |
+| Line rate with meters disabled | met, unchanged | worst port 99.971 % (full_64), 99.976 % (full_1526), 99.588 % (full_mixed), 99.658 % (label_full_mixed) |
+| Top-level cases, short | pass | 42 of 42 unmetered and 14 of 14 metered against the reference model, drifting receive clocks, real pins (CI) |
+| Top-level cases, long | pass | 8 of 8 and `meter_full_rate` |
 | Drain after a lost link or clock | met | worst 91.8 us from the loss to the last cell freed, 10 ms required |
 | First cycle after each reset | shown | board, core, and every port's receive and transmit side (`first_cycle_resets`) |
-| Line coverage of the RTL | met | 97.49 % of counted lines over 50 cases, and 99.21 % of the 252 lines added after release 1.0, 90 % required |
-| Unit testbenches | pass | mac, core, fwd, reader, packer, host unchanged from release 1.0, plus rule_race and the assertion check (CI) |
-| Model unit tests | pass | 811 (CI) |
-| Protocol models | pass | `make model`: message and pipeline models, append queue; bad variants each give their counterexample |
-| Planted faults | caught | 8 of 8 (one constraint, seven RTL lines, three drawn over the label-push lines and two over the cell writer lines of release 2.1; `flow/faults.tsv`) |
+| Line coverage of the RTL | met | 97.73 % of counted lines over 65 cases, 99.67 % of the 600 lines added after release 1.0 and 100.00 % of the 361 added after release 2.1, 90 % required |
+| Unit testbenches | pass | mac, core, fwd, reader, packer, host unchanged from release 1.0, plus rule_race, assertions, meter and meter_path (CI) |
+| Model unit tests | pass | all of `model/tests` (CI) |
+| Protocol models | pass, after a rerun | `make model`: message and pipeline models, append queue; bad variants each give their counterexample. The release run cut one model off at its 300 s limit under a load average near 35, and the rerun passed (`runs/release3.0.md`) |
+| Planted faults | caught | 13 of 13 (one constraint, twelve RTL lines, five of them drawn over the meter and the lines added after release 2.1; `flow/faults.tsv`) |
+| Release 1.0 fallback | rebuilt | `make fallback`: bitstream and configuration equal to `flow/fallback.lock` |
+| Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 3.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 32 of 256 sectors changed, all in the primary slot |
+| Bitstream | packs | `ecppack` of seed 1, no allow-fail option, SHA-256 e9011495...; 40 of 40 receive delays in it |
 | Four-state run, RTL compiled directly | **missed** | Icarus 13 cannot compile the RTL (`runs/fourstate.md`) |
-| CI | passes, **over its aim** | `.ci/run` on a clean clone of b1bc3dc: 25 checks in 35 minutes (2,091 s, alone on the machine), the pack chain last, against the 20 aimed at (`runs/ci-time.md`) |
+| CI | passes, **over its aim** | `.ci/run` on a clean clone of 8a4651f: 29 checks in 51 minutes (3,082 s) beside the release run, the pack chain last, against the 20 aimed at (`runs/ci-time.md`) |
 
 ## Known issues
 
-- `core_clk` meets on every seed, but seed 2 by 0.04 ns (94.10 MHz) and
-  seed 1 at 98.19 MHz, both on the request-flag set from the cell writer's
-  registered grant (`op_q` -> `req_pending`, 4 LUT levels, mostly routing).
-  A one-hot set flag registered beside `op_q` would take the slot decode off
-  it; it was not tried, because the release run had started
-  (`runs/core-clk-closure.md`).
-- The out-of-context run of the cell writer and cell manager leaves the
-  inputs from other units free, so it cannot see a path that starts in
-  admission or the reader; the commit handshake into the slot state, which
-  failed three seeds of d504c0e, was found only in the full runs.
+- A single source of maximum frames at the minimum CBS gets less green than
+  a continuous-time MEF 10.2 meter with the same CBS: at 700 Mb/s, 747 green
+  frames for every 1,000 frames of committed tokens against 941 (review P11).
+  Tokens arrive in lumps of one 512-cycle period, and a frame that waits for
+  them lets the bucket reach its cap. The sweep never does worse than a
+  continuous-time meter whose CBS is one increment smaller, and a CBS of at
+  least 2 x 1,526 bytes + CIR_INC / 4,096 keeps a single source within one
+  frame of MEF 10.2 and of CIR (`model/tests/test_meter_rates.py`). The
+  minimum that the device enforces stays the plan's (P1), and the
+  specification (section 13.4) states the claim that holds.
+- The protocol models need most of their 300 s limit: the release run cut
+  `ft_pipeline_word_error` off under a load average near 35, and the rerun
+  passed. A release run beside CI can fail this step for time alone.
+- Hold is met by 0.017 ns on seeds 1 and 2 under the assumed 0.30 ns skew of
+  the primary clock network (0.094 ns in release 2.1), so a larger skew would
+  fail them. Hold is checked from the routed SDF; paths from and to pins, and
+  the write to read path of distributed RAM, are not in the analysis
+  (`runs/hold.md`). nextpnr itself times hold only between related clocks and
+  prints no slack.
+- `core_clk` meets on every seed with its least margin on seeds 1 and 3
+  (99.61 and 99.52 MHz), limited by the cell writer's one-hot head-slot loop
+  and the reader's payload arbiter of release 1.0.
+- The metered cases take each frame's update cycle from a monitor bound into
+  the meter, so the netlist case needs CIR = EIR = 0 and one ingress port per
+  meter, and checks no latency. The stimulus run of the model takes every
+  metered frame as green, so a case whose YELLOW_LIMIT or CELL_LIMIT
+  decisions could go either way carries the `congested` tag and is judged
+  with ranges. A possibly lost frame is matched greedily to an update with
+  the same meter, length and DEI, which can fail a correct run if an
+  identical frame follows it.
+- The latency bound of section 13.9 is derived, not simulated at its worst.
+  The worst update in any case was 8.75 us after its frame's end, 1.44 us
+  inside the bound.
+- No test meets a meter configuration write with a core reset (specification
+  section 13.8 gives the outcome). Table commands with an index above 255 and
+  writes with codes 4 and 5 are checked only by the register-map probe with a
+  stand-in meter, because the case format has no raw TBL_CMD write.
+- A flow written with code 2 without DATA3 takes the meter field that the
+  data words still hold, for example the EBS bits of a meter configuration
+  read (review P10). This is a rule for the host, without a test.
+- The top level binds the top-level testbench's held-count probe to
+  `admission_core` under `TB_RESET_PROBES`, and the classifier wrapper copies
+  the lookup strobes of its core for the rule-race testbench, because those
+  testbenches, kept unchanged, name the old modules. An RTL file thus names a
+  testbench module.
+- The meter's queue of two commits costs about 560 LUT4 in its output select,
+  most of the meter's 1,883 LUT4 sites besides its arithmetic.
+- The four-state meter run reads the green and yellow counters only, and its
+  bad-input check runs on the elaborated RTL, not on the netlist. On the
+  netlist it is now the longest release step (2,386 s), because ports and
+  tables need about 230 us before its frame.
+- In `meter_full_rate` the 1 Mb/s meter colors only 59 frames green in its
+  window, so its measured rate is good to about one 256-byte frame (6 %).
+- The out-of-context runs of the meter and of the cell writer with the cell
+  manager leave the inputs from other units free, so they cannot see a path
+  that starts in another unit; the handshake loops between the writer, the
+  meter and admission were found only in the full runs.
 - `flow/setup_paths.py` times rising-edge captures only (it refuses a
   falling-edge check as an unparsed line), takes clocks by their root, groups
   registers into buses by their Yosys names, which can gather unrelated
@@ -154,22 +211,17 @@ rule-race tests, and a comparator that is near-linear in the frames of a port.
 - The PHY's receive clock delay must be on (interface section 5.1); a PHY
   strapped otherwise needs the host to set it over MDIO before the port is
   enabled.
-- Hold is checked from the routed SDF with the skew of the primary clock
-  network taken as an assumed 0.30 ns; the met seeds pass by 0.094 ns under
-  it, so a larger skew would fail them. Paths from and to pins, and the write
-  to read path of distributed RAM, are not in the hold analysis
-  (`runs/hold.md`). nextpnr itself times hold only between related clocks
-  and prints no slack.
-- CI takes 28 to 42 minutes against the 20 aimed at (35 minutes for release
-  2.1), because packing the bitstream needs a full place and route. Three attempts to shorten it did
-  not (`runs/ci-time.md`). The CI pack check runs nextpnr with
-  `--timing-allow-fail`, since its purpose is the bitstream; the timing
-  sign-off is `make pnr`, which has no such option.
-- The side regions cost `tx_clk` margin (slowest 135.03 MHz in release 2.1,
-  against 152.65 without them in release 1.0) and hold the receive logic of a port only within its side,
-  not near its pins; on the netlist before the receive delays one seed missed
-  `rgmii_rxc[1]` by 0.41 ns with them (`runs/floorplan.md`). A few MAC cells
-  end up to six columns outside their region.
+- CI takes 28 to 51 minutes against the 20 aimed at (51 minutes for release
+  3.0 beside a release run), because packing the bitstream needs a full place
+  and route. Three attempts to shorten it did not (`runs/ci-time.md`). The CI
+  pack check runs nextpnr with `--timing-allow-fail`, since its purpose is the
+  bitstream; the timing sign-off is `make pnr`, which has no such option.
+- The side regions cost `tx_clk` margin (slowest 128.19 MHz in release 3.0,
+  against 152.65 without them in release 1.0) and hold the receive logic of a
+  port only within its side, not near its pins; on the netlist before the
+  receive delays one seed missed `rgmii_rxc[1]` by 0.41 ns with them
+  (`runs/floorplan.md`). A few MAC cells end up to six columns outside their
+  region.
 - TX_FIFO_FLUSHED is taken 15 cycles into a port reset and relies on the port
   reset lasting at least 16 cycles (checked at elaboration) and on the TX FIFO
   holding fewer frames than its 6-bit count tells apart (at most 40 fit in its
@@ -187,7 +239,9 @@ rule-race tests, and a comparator that is near-linear in the frames of a port.
   retired list as well; no case reaches them together.
 - The protocol models are cut down to stay under five minutes: at most two
   copies a frame and five cells in the pipeline model; SECDED, list
-  retirement and core reset are outside them (`doc/cell_protocol.rst`).
+  retirement and core reset are outside them (`doc/cell_protocol.rst`). The
+  meter is not model-checked; its pipeline is checked cycle by cycle against
+  a model in `tb/unit/meter`.
 - The four-state run of the RTL compiled directly does not compile: Icarus 13
   cannot parse named struct assignment patterns and crashes on several
   packed-array indexings (`runs/fourstate.md`). The run passes on the
@@ -200,17 +254,12 @@ rule-race tests, and a comparator that is near-linear in the frames of a port.
 - The comparator is near-linear in the frames of a port except for fuzzy
   copies of a line's length and the cut-frame candidates, which are still
   scanned one by one; real cases hold few of either. The drift case takes
-  697 s, almost all of it simulation.
+  about 950 s in the release run, almost all of it simulation.
 - Line coverage counts statements and branches only (Verilator), not
   continuous assignments.
 - The netlist smoke test uses a block RAM model of the project's own, because
-  the Yosys cell library declares DP16KD without a behaviour; it runs four
-  cases, at 13 us of simulated time a second, and cannot time drains.
-- The four-state label run checks one frame from one port to two ports with
-  one header length (H' = 46), and relies on the tables starting at zero for
-  the entries it does not write. On the netlist it takes 33 minutes, because
-  the ports and tables need about 230 us before the frame; it is the longest
-  release step.
+  the Yosys cell library declares DP16KD without a behaviour; it runs five
+  cases, at 12 to 15 us of simulated time a second, and cannot time drains.
 - The flash layout, the boot sequence and the fallback after a failed primary
   rest on assumed figures and on the documents cited in the pins document,
   section 8: the part (128 Mbit, 64 KB sectors), the golden slot at 0x800000,
@@ -220,15 +269,17 @@ rule-race tests, and a comparator that is near-linear in the frames of a port.
   with two images, so the jump command is written by `flow/flash_image.py`,
   whose bytes the self-test compares with those that `ecpmulti` writes for
   three images. `ecpmulti` drops any SPI mode command, so only standard read
-  (0x03) is possible.
+  (0x03) is possible. The upgrade time of interface section 9 is estimated
+  with the page count of release 2.1.
 - The fallback lock names the Trellis database by a hash of its files, since
   the installed database carries no version.
-- The label push takes the whole block RAM allowance (8 of 8 DP16KD), and only
-  because each engine's headroom free list moved into LUT RAM (review U7).
-- Admission carries the refusal bit and the DROP_NON_IP events in its
-  existing ports `rule_ttl_dec` and `ev_drop_ttl`, widened to two bits and two
-  bytes, because the release 1.0 unit testbench connects the unit by `.*` and
-  a new port would not compile there.
+- The label push takes the whole block RAM allowance of release 2.0 (8 of 8
+  DP16KD), and only because each engine's headroom free list moved into LUT
+  RAM (review U7).
+- Admission carries the label refusal bit and the DROP_NON_IP events of
+  release 2.x in its existing ports `rule_ttl_dec` and `ev_drop_ttl`, widened
+  to two bits and two bytes, because the release 1.0 unit testbench connects
+  the unit by `.*`. Release 3.0 adds its ports through the wrapper instead.
 - The rule-race unit test has one frame in flight at a time, models the
   walker and the payload, leaves the reader and packer out, and does not
   exercise port-down, quota or cell-limit refusals. Its write timing rests on
@@ -237,9 +288,7 @@ rule-race tests, and a comparator that is near-linear in the frames of a port.
 - A flow without a stack under a label rule (review U11) is a host rule
   without a test.
 - The register-map probe sees the decode of `reg_bus`, `core_regs` and
-  `clock_reset` only, with stand-in table RAMs; a new read-only register that
-  reads 0 and that no input drives would not be seen.
-- `label_many_flows` takes 65 to 75 s, the longest short case.
-- Lines 745 and 746 of `core_regs.sv` (a table command during a read) cannot
-  be reached through SPI, and lines 404 and 405 of `cell_writer.sv` (an abort
-  marker before a frame's first beat) are reached by no case.
+  `clock_reset` only, with stand-in table RAMs and a stand-in meter; a new
+  read-only register that reads 0 and that no input drives would not be seen.
+- Lines 406 and 407 of `cell_writer.sv` (an abort marker before a frame's
+  first beat) are reached by no case.

@@ -51,3 +51,16 @@ on a clean clone of commit b1bc3dc, with 25 checks, took 2,091 s alone on the
 machine; the pack chain (2,088 s) was again the last to finish, the next
 longest being the planted faults (498 s) and the short cases (408 s). The aim
 stays unmet and listed.
+
+## Release 3.0
+
+Release 3.0 adds four checks (the meter and meter-path unit folders, the
+metered short cases and the meter runner's self-test) and five planted
+faults, and every planted fault outside the meter runs the metered short
+cases after the unmetered ones. `.ci/run` on a clean clone of commit 8a4651f,
+with 29 checks, took 3,082 s (51 min) while the release run of the same
+commit shared the machine at a load average of 25 to 38. The pack chain
+(3,075 s) was again the last to finish, followed by the planted faults (1,868
+s, 13 of 13 caught) and the register-map probe (1,323 s), which now builds
+three releases. No run alone on the machine was made for release 3.0, so its
+unloaded time is not known; the aim stays unmet and listed.

@@ -269,8 +269,7 @@ release 2.1 does.
   with two images, so the jump command is written by `flow/flash_image.py`,
   whose bytes the self-test compares with those that `ecpmulti` writes for
   three images. `ecpmulti` drops any SPI mode command, so only standard read
-  (0x03) is possible. The upgrade time of interface section 9 is estimated
-  with the page count of release 2.1.
+  (0x03) is possible.
 - The fallback lock names the Trellis database by a hash of its files, since
   the installed database carries no version.
 - The label push takes the whole block RAM allowance of release 2.0 (8 of 8

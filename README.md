@@ -89,8 +89,8 @@ that rebuild.
 
 This is release 3.0. The figures below come from the release run recorded in
 `runs/release3.0.md`, made by `make release` on a clean clone of commit
-8a4651f, whose RTL, constraints and flow are unchanged up to the commit of
-this README. CI figures are those of `.ci/run` on a clean clone of the same
+480b9a0 (26 steps passed), whose RTL, constraints, flow and tests equal those
+of 8a4651f and are unchanged up to the commit of this README. CI figures are those of `.ci/run` on a clean clone of the same
 commit (`runs/ci-time.md`). Release 3.0 adds the meter between the cell
 writer and admission, the meter field of the flow table, PORT_METER,
 YELLOW_LIMIT, DROP_YELLOW, BW_PROFILES and table codes 2 to 5, the yellow
@@ -129,7 +129,7 @@ release 2.1 does.
 | Line coverage of the RTL | met | 97.73 % of counted lines over 65 cases, 99.67 % of the 600 lines added after release 1.0 and 100.00 % of the 361 added after release 2.1, 90 % required |
 | Unit testbenches | pass | mac, core, fwd, reader, packer, host unchanged from release 1.0, plus rule_race, assertions, meter and meter_path (CI) |
 | Model unit tests | pass | all of `model/tests` (CI) |
-| Protocol models | pass, after a rerun | `make model`: message and pipeline models, append queue; bad variants each give their counterexample. The release run cut one model off at its 300 s limit under a load average near 35, and the rerun passed (`runs/release3.0.md`) |
+| Protocol models | pass | `make model`: message and pipeline models, append queue; bad variants each give their counterexample. A first release run beside CI cut one model off at its 300 s limit (`runs/release3.0.md`) |
 | Planted faults | caught | 13 of 13 (one constraint, twelve RTL lines, five of them drawn over the meter and the lines added after release 2.1; `flow/faults.tsv`) |
 | Release 1.0 fallback | rebuilt | `make fallback`: bitstream and configuration equal to `flow/fallback.lock` |
 | Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 3.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 32 of 256 sectors changed, all in the primary slot |
@@ -149,9 +149,10 @@ release 2.1 does.
   frame of MEF 10.2 and of CIR (`model/tests/test_meter_rates.py`). The
   minimum that the device enforces stays the plan's (P1), and the
   specification (section 13.4) states the claim that holds.
-- The protocol models need most of their 300 s limit: the release run cut
-  `ft_pipeline_word_error` off under a load average near 35, and the rerun
-  passed. A release run beside CI can fail this step for time alone.
+- The protocol models need most of their 300 s limit: a release run beside
+  CI cut `ft_pipeline_word_error` off under a load average near 35, while the
+  run alone passed. A release run on a loaded machine can fail this step for
+  time alone.
 - Hold is met by 0.017 ns on seeds 1 and 2 under the assumed 0.30 ns skew of
   the primary clock network (0.094 ns in release 2.1), so a larger skew would
   fail them. Hold is checked from the routed SDF; paths from and to pins, and

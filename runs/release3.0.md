@@ -1,24 +1,28 @@
 # Release 3.0 run
 
-`make release` (`flow/release.py`) ran on a clean clone of commit 8a4651f. It
-took 60 min 45 s, while `.ci/run` shared the machine for its first 51
-minutes, and ended with 25 steps passed and one failed: the Murphi step was
-cut off by its own 300-second limit in the bandwidth-profile-free
-`ft_pipeline_word_error` model, with a load average near 35 on the 15 cores.
-The same step run again in the same clone 40 minutes later, at a load near 9,
-passed. The direct four-state compile of the RTL is missed, as listed since
-release 1.0.
+`make release` (`flow/release.py`) ran twice on clean clones.
+
+The first run, on commit 8a4651f, took 60 min 45 s while `.ci/run` shared the
+machine for its first 51 minutes, and ended with 25 steps passed and one
+failed: the Murphi step was cut off by its own 300-second limit in the
+`ft_pipeline_word_error` model, unchanged since release 2.1, with a load
+average near 35 on the 15 cores. The step run again in the same clone at a
+load near 9 passed.
 
     FAIL  model                  804 s  build/release/model.log
     ft_pipeline_word_error: cut off after 300 s
-    listed miss fourstate-rtl-direct: still missed (Icarus 13 cannot compile the RTL itself)
     25 passed, 1 failed: model
 
-    $ make model   (same clone, rerun)
-    model: all models pass and all bad variants fail
+The second run, on commit 480b9a0, whose RTL, constraints, flow and tests
+equal those of 8a4651f (only documents and run records differ), ran alone on
+the machine in 49 min 3 s and passed every step, the direct four-state
+compile of the RTL being missed as listed since release 1.0. It gave every
+figure below exactly as the first run did, the SHA-256 of the seed-1
+bitstream and configuration included.
 
-The Murphi models are unchanged since release 2.1, so the failure is one of
-run time alone, but it is recorded as it happened.
+    PASS  model                  382 s  build/release/model.log
+    listed miss fourstate-rtl-direct: still missed (Icarus 13 cannot compile the RTL itself)
+    26 passed, 0 failed
 
 ## Place and route
 
@@ -134,8 +138,8 @@ The following table compares this run with the release 2.1 run of b1bc3dc
 | Line coverage | 97.49 % over 50 cases, 99.21 % of the 252 lines added after 7726fc4 | 97.73 % over 65 cases, 99.67 % of the 600 lines added after 7726fc4, 100.00 % of the 361 added after 35cfb79 |
 | Netlist smoke | flood_edits, unicast_pairs, label_push_matrix, label_netlist_matrix | and meter_netlist |
 | Four-state runs | idle, unicast, broadcast and a labelled frame | and a metered frame on the netlist and the RTL |
-| Murphi models | pass | pass on the rerun, cut off at 300 s in the loaded release run |
-| Release wall time | 40 min 37 s | 60 min 45 s, beside a CI run |
+| Murphi models | pass | pass (cut off at 300 s in the first, loaded run) |
+| Release wall time | 40 min 37 s | 49 min 3 s alone (60 min 45 s beside a CI run) |
 
 ## Not covered
 

@@ -432,7 +432,7 @@ S3    A paused port held the only host transmit buffer.   medium    A port that 
       30 ms kept the TX FIFO of port 2 full, a host                 HOST_TX_SKIP and shown in HOST_TX_STATUS.     leave the other ports within the
       frame to mask 0xFF never completed, and LBRs to               Each port has its own CCM buffer, two slots   departure bound, the skip and the
       port 7 never left. A central CCM generator writing            in the OAM unit since S9, and a newer CCM     CCM drops of port 2 counted),
-      through the insertion points would have stalled               replaces the older one still waiting,         tb_oam ccm_replace
+      through the insertion points would have stalled               replaces the older one still waiting,         tb_oam tlv_port_state
       the CCMs of every port in the same way.                       counted in CCM_TX_DROP (specification,
                                                                     sections 14.3 and 14.4).
 S4    A burst read lost a word. The slave issues the      medium    Reads have no side effect anywhere in the     oam_host_burst (a maximum frame
@@ -478,7 +478,7 @@ S9    Two MEPs of one port replace each other's CCMs.     medium    The CCM buff
       buffer 1,220 cycles (13.0 us) apart. Port 0 is                only the older waiting one, never one that    oversubscribed with 64-byte and
       oversubscribed, so its TX FIFO is full, and a CCM             has been granted. A CCM of a port that is     1,522-byte frames, no
       waits for the packer's frame in progress and then             not paused is granted within 2,390 cycles of  CCM_TX_DROP), tb_oam
-      for 26 free words. With 64-byte frames in the FIFO            its due time while the TX FIFO holds frames   two_ccms_one_boundary
+      for 26 free words. With 64-byte frames in the FIFO            its due time while the TX FIFO holds frames   tlv_port_state
       and a 1,522-byte frame started, the FIFO frees 15             of 60 bytes or more, before the MEP two
       words every 672 ns, and the CCM of MEP 0 waits up             slots later is due (2,449 cycles), so no CCM
       to 18.2 us. It is replaced by that of MEP 1 and               is replaced. With frames shorter than 60
@@ -493,7 +493,7 @@ S9    Two MEPs of one port replace each other's CCMs.     medium    The CCM buff
 S10   A blocked port at one remote site raises a MAC      medium    Bit 1 of the defects of a MEP is set while    oam_mac_status_sites (three remote
       status defect. A MEP of an E-LAN service has                  some enabled remote entry of the MEP holds    MEPs, psBlocked from one site and
       remote MEPs at three sites, and the spanning tree             an Interface Status other than 0 or 1, or     then from all three), tb_oam
-      of one site blocks its attachment port, so that               every enabled remote entry of the MEP holds   rx_defects_priority
+      of one site blocks its attachment port, so that               every enabled remote entry of the MEP holds   mac_status
       site's CCMs carry Port Status psBlocked while the             a Port Status other than 0 or 2. A MEP with
       service runs through the others. The plan sets                one remote MEP behaves as before.
       someMACstatusDefect when any remote MEP reports a
@@ -507,7 +507,7 @@ S11   Error CCM and cross-connect defects time out on     medium    Each MEP kee
       s sends a CCM each second to a MEP at 3.33 ms. The            the timer of that defect counts quarters of   error CCMs at 10 ms reaching a MEP
       plan clears xconCCMdefect 3.25 to 3.5 of the MEP's            that interval. A latched code of 0 is         at 3.33 ms, and a MEP with
       own intervals (10.8 to 11.7 ms) after that CCM, so            replaced by the MEP's own code, and by code   interval code 0), tb_oam
-      the highest-priority defect shows about 1 % of the            7 when that is 0 too, so every such defect    rx_defects_priority,
+      the highest-priority defect shows about 1 % of the            7 when that is 0 too, so every such defect    defect_intervals,
       time, automatic RDI and MEP_DEFECT flap every                 clears.                                       model/tests/test_oam_reference.py
       second, and a host polling MEP_STATUS rarely sees                                                           test_error_and_xcon_windows
       the misconnection. IEEE 802.1Q, clause 20, times

@@ -2145,10 +2145,12 @@ the first 512 bytes of a CCM, so TLVs that start past byte 511 are not seen.
 A CCM is checked against the enabled local MEP of its ingress port and outer
 VID with the lowest MEL at or above the CCM's MEL, the lowest-numbered one of
 equal MELs. A CCM with no such MEP is a frame for the host and goes to the
-host receive buffer with class CCM when it has room (section 14.3) and has at
-most 512 bytes, and is otherwise counted in TRAP_HOST_DROP. The trap stage
-and the receiver use the same MEP keys, so this happens only around a MEP
-write. The checks are made in the order of the following table, and the
+host receive buffer with class CCM when it has room (section 14.3), has at
+most 512 bytes and fewer than two such CCMs are held, and is otherwise
+counted in TRAP_HOST_DROP. A CCM held for the host stays in its staging slot
+until the host releases it, and three slots must stay free for the CCM
+queue, so at most two are held. The trap stage and the receiver use the same
+MEP keys, so this happens only around a MEP write. The checks are made in the order of the following table, and the
 first that applies decides.
 
 ====  ===============================================  =======================

@@ -506,10 +506,12 @@ The service OAM of release 4.0 (specification, section 14) adds the
 requirements of the following table. The OAM cases carry the tag ``oam``,
 with ``oam-short`` for those that CI runs under make sim-oam and
 ``oam-long`` for oam_full_rate. The unit testbenches of the trap stage, the
-local port and the burst commands run in CI under make unit, and the cases
-oam_ccm_exchange, oam_levels, oam_cfm_transparency, oam_host_burst and
-oam_rdi_loop carry ``oam-short`` and run under make sim-oam. The other cases
-and tb_oam are planned. No run of this table has been recorded yet, and the
+local port, the burst commands and the OAM unit run in CI under make unit,
+and the cases oam_ccm_exchange, oam_levels, oam_cfm_transparency,
+oam_host_burst and oam_rdi_loop carry ``oam-short`` and run under make
+sim-oam. The group rx_rate of tb_oam fails on the receiver rate of 96 cycles
+and is listed in the testbench's Makefile as a miss, which prints MISS and
+fails the target once the group passes. The other cases are planned. The
 results will be recorded with the release run of release 4.0.
 
 ==================================  ===========================================================================
@@ -569,10 +571,12 @@ sweep and the receiver              around a visit, a receive update and a sweep
                                     holds, at least 2,000 taken)
 host windows empty and full         tb_oam host_windows (receive buffer empty, with 7 frames, with two maximum
                                     frames, transmit buffer at 60 and 1,522 bytes)
-CCM slots and insertion points      tb_oam driving oam with eight tx_insert: ccm_replace (a paused port
-                                    replaces its older waiting CCM, no other port delayed) and
-                                    two_ccms_one_boundary (two waiting CCMs of one port written at one frame
-                                    boundary)
+CCM slots and insertion points      tb_oam driving oam with eight tx_insert and a TX FIFO stand-in:
+                                    tlv_port_state (a paused port with four MEPs in adjacent slots replaces its
+                                    two older waiting CCMs and sends the two newer ones after the pause, no
+                                    other port delayed, every CCM granted within 2,664 cycles of its visit) and
+                                    host_windows (host frames to every port, skip after 1 ms and on a down
+                                    port)
 receiver at one CCM every 96        not met: the receiver takes 141 to 201 cycles for a usual CCM (Unit
 cycles                              Interfaces and Internal Formats, section 11.7, specification, section 4.1)
 burst SPI commands                  tb_spi_burst (make -C tb/unit/spi_burst test): burst_end_every_word and
@@ -707,7 +711,7 @@ S1 frames for the host stop           oam_host_stalled, oam_cfm_flood, tb_local_
 continuity checking
 S2 automatic RDI echoed received RDI  oam_rdi_loop, tb_oam rdi_host_and_present,
                                       model/tests/test_oam_reference.py test_rdi_loop_with_break
-S3 paused port and the host transmit  oam_pause_skip, tb_oam ccm_replace
+S3 paused port and the host transmit  oam_pause_skip, tb_oam tlv_port_state and host_windows
 buffer
 S4 burst read-ahead                   oam_host_burst, tb_spi_burst burst_end_every_word
 S5 lower-level CCM                    oam_levels, tb_oam rx_defects_priority
@@ -715,10 +719,10 @@ S6 trap and transparency              oam_cfm_transparency
 S7 flush accounting of OAM frames     oam_tx_flush
 S8 CCM burst from one far end         oam_ccm_burst, tb_oam rx_rate, tb_local_port ccm_rate, and the receiver
                                       rate of 96 cycles not met (section 7.1)
-S9 CCMs of two MEPs on one port       oam_ccm_port_congested, tb_oam two_ccms_one_boundary
-S10 MAC status with several remote    oam_mac_status_sites, tb_oam rx_defects_priority, model/tests/test_oam.py
+S9 CCMs of two MEPs on one port       oam_ccm_port_congested, tb_oam tlv_port_state
+S10 MAC status with several remote    oam_mac_status_sites, tb_oam mac_status, model/tests/test_oam.py
 MEPs                                  test_port_status_blocked_and_absent with several remote MEPs
-S11 error CCM and cross-connect       oam_defect_intervals, tb_oam rx_defects_priority,
+S11 error CCM and cross-connect       oam_defect_intervals, tb_oam defect_intervals,
 timers                                model/tests/test_oam_reference.py test_error_and_xcon_windows with an
                                       offending CCM of another interval
 S12 source address after a core       oam_resets

@@ -82,11 +82,11 @@ FILE_CHECKS.update({
     "rtl/fwd/classifier_trap.sv": [LINT, unit_test("tb/unit/trap"), SHORT_CASES],
     "rtl/oam/local_port.sv":      [LINT, unit_test("tb/unit/local_port"), SHORT_CASES],
     "rtl/host/spi_slave.sv":      [LINT, unit_test("tb/unit/spi_burst"), SHORT_CASES],
-    "rtl/oam/tx_insert.sv":       [LINT, SHORT_CASES, OAM_CASES],
-    "rtl/oam/oam.sv":             [LINT, OAM_CASES],
-    "rtl/oam/oam_tx.sv":          [LINT, OAM_CASES],
-    "rtl/oam/oam_tx_send.sv":     [LINT, OAM_CASES],
-    "rtl/oam/oam_rx.sv":          [LINT, OAM_CASES],
+    "rtl/oam/tx_insert.sv":       [LINT, unit_test("tb/unit/oam"), SHORT_CASES, OAM_CASES],
+    "rtl/oam/oam.sv":             [LINT, unit_test("tb/unit/oam"), OAM_CASES],
+    "rtl/oam/oam_tx.sv":          [LINT, unit_test("tb/unit/oam"), OAM_CASES],
+    "rtl/oam/oam_tx_send.sv":     [LINT, unit_test("tb/unit/oam"), OAM_CASES],
+    "rtl/oam/oam_rx.sv":          [LINT, unit_test("tb/unit/oam"), OAM_CASES],
 })
 
 

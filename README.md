@@ -115,7 +115,7 @@ say.
 | Model of trap, local queues, host path, CCM transmit and receive | pass | 186 tests in `model/tests/test_oam*.py`, among them a continuous-time reference of the clause 20 state machines: loss of continuity within 3.25 to 3.5 intervals for codes 1 to 7, defect priorities, a looped pair healing from a 20 ms break, no defect after a core reset; a threshold of 13 or 15 quarters and a presentRDI with received RDI each fail it |
 | Cell ownership protocol with the local port | pass | `make model`: 4 models in 3 min 39 s, 4 new bad variants each give their counterexample (`runs/model-check.md`) |
 | Units | built and wired | trap stage, admission redirect and CFM filter, local port, OAM unit (transmit half with central CCM buffers, receive half), insertion points, burst SPI, register block, OAM_FEATURES |
-| Unit testbenches | pass, one missing | `tb/unit/spi_burst` 5 of 5 groups, `tb/unit/trap` 24, `tb/unit/local_port` 14, 20 planted mutants caught; the OAM unit testbench (`tb/unit/oam`) is not in the tree yet |
+| Unit testbenches | pass but one listed miss | `tb/unit/spi_burst` 5 of 5 groups, `tb/unit/trap` 24, `tb/unit/local_port` 14, `tb/unit/oam` 16 of 17 with **rx_rate a listed miss** (172.6 to 200.9 cycles a CCM against 96; the 200,000 CCMs a second are met); 25 planted mutants caught, 5 of them in `tb/unit/oam` |
 | Units alone at 125 MHz, three seeds | met but one | oam_rx 131.8, 130.8, 137.5; oam_tx 164.5, 164.5, 163.0; trap stage 221.4, 223.9, 219.3; admission 156.4, 165.6, 161.2; local port 146.7, 148.1, 142.0; insertion point 389.1, 362.1, 395.7; core_regs 151.5, 144.4, 152.2 MHz; **oam with both halves 122.5, 120.8, 126.8 MHz** (worst paths in oam_rx) |
 | Growth against the baseline | **over** | +7,768 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam` at 11fb064); oam 4,793 sites, core_regs +1,130, insertion points 8 x 69, local port 590, trap stage 577 |
 | Whole design after synthesis | built | 49,953 LUT4, 3,889 CCU2C, 913 DPR16X4, 49,650 FF, 161 DP16KD (CI run of f78ef97) |
@@ -203,17 +203,14 @@ Release 4.0, in work:
   routes three seeds at once and packs the first, and CI runs longer still.
 - A read of HOST_TX_WINDOW puts a one-cycle gap into a host frame being
   streamed to an insertion point (no port notices it). The host receive buffer
-  keeps at most two CCMs matched to no MEP, and stages only the first 512
-  bytes of a CCM.
+  keeps at most two CCMs matched to no MEP (specification, sections 5.1 and
+  14.6), and stages only the first 512 bytes of a CCM.
 - HOST_TX_CMD reads back the fields of the last accepted command, while the
   model keeps every write; a case that reads it after a refused command would
   differ.
 - The OAM checker matches register reads to the model within 16 cycles, and
   holds every CCM to the 59.6 us bound, not to the 47.2 us that applies when
   no host frame of the port went first.
-- An OAM unit testbench in work reported the 1 ms host transmit skip 5 cycles
-  before 93,750 cycles, counted from the command's register access; this is
-  not yet settled against the specification.
 
 Release 3.0:
 

@@ -478,17 +478,18 @@ class HostTransmit:
 
     def command(self, cycle, value, down):
         """HOST_TX_CMD write; returns True when a transmission starts."""
+        start = value >> 31 & 1
         if self.busy:
-            if value >> 31 & 1:
+            if start:
                 self.error = 1
             return False
-        self.mask = value & 0xFF
-        self.length = value >> 16 & 0x7FF
-        if not value >> 31 & 1:
+        if not start:
             return False
-        if not self.mask or not MIN_FRAME <= self.length <= MAX_FRAME:
+        mask, length = value & 0xFF, value >> 16 & 0x7FF
+        if not mask or not MIN_FRAME <= length <= MAX_FRAME:
             self.error = 1
             return False
+        self.mask, self.length = mask, length
         self.data = self.frame()
         self.busy, self.start = True, cycle
         self.sent = self.done = self.error = 0

@@ -652,6 +652,20 @@ def test_host_transmit_refusals():
     assert oam.reg_read(106, 0x0624) == 1 << 17 and oam.reg_read(106, 0x0620) & 0xFF == 5
 
 
+def test_host_transmit_command_reads_last_accepted():
+    oam = Oam()
+    write_host_frame(oam, 100, bytes(range(64)))
+    oam.reg_write(101, 0x0620, 1 << 31 | 64 << 16 | 0x01)
+    oam.host_take(200, 0)
+    accepted = 64 << 16 | 0x01
+    assert oam.reg_read(201, 0x0620) == accepted
+    values = (1 << 31 | 64 << 16, 1 << 31 | 59 << 16 | 1, 1 << 31 | 1523 << 16 | 1, 100 << 16 | 0x02)
+    for cycle, value in enumerate(values, 300):
+        oam.reg_write(2 * cycle, 0x0620, value)
+        assert oam.reg_read(2 * cycle + 1, 0x0620) == accepted
+    assert oam.reg_read(700, 0x0624) == 1 | 1 << 16 | 1 << 17
+
+
 def test_host_transmit_sent_skipped_done():
     oam = Oam()
     write_host_frame(oam, 0, bytes(100))

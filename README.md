@@ -205,9 +205,6 @@ Release 4.0, in work:
   streamed to an insertion point (no port notices it). The host receive buffer
   keeps at most two CCMs matched to no MEP (specification, sections 5.1 and
   14.6), and stages only the first 512 bytes of a CCM.
-- HOST_TX_CMD reads back the fields of the last accepted command, while the
-  model keeps every write; a case that reads it after a refused command would
-  differ.
 - The OAM checker matches register reads to the model within 16 cycles, and
   holds every CCM to the 59.6 us bound, not to the 47.2 us that applies when
   no host frame of the port went first.

@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist netlist-smoke netlist-cases netlist-meter clean
+.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist netlist-smoke netlist-cases netlist-meter clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -136,7 +136,18 @@ ooc-insert:
 ooc-regs:
 	flow/ooc.sh core_regs $(BUILD)/ooc/core_regs 125 "1 2 3" rtl/host/core_regs.sv
 
-ooc-r4: ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs
+ooc-spi:
+	flow/ooc.sh spi_slave $(BUILD)/ooc/spi_slave 125 "1 2 3" rtl/host/spi_slave.sv
+
+ooc-regbus:
+	flow/ooc.sh reg_bus $(BUILD)/ooc/reg_bus 125 "1 2 3" rtl/host/reg_bus.sv rtl/host/host_sync.sv
+
+# The MAC's change lies in its TX FIFO. mac_port_core itself holds the DDR
+# and delay cells of its pins, which need placed I/O, so it is not run alone.
+ooc-mac:
+	flow/ooc.sh frame_fifo $(BUILD)/ooc/frame_fifo 125 "1 2 3" rtl/mac/frame_fifo.sv rtl/mac/mac_sync.sv rtl/mac/mac_reset_sync.sv
+
+ooc-r4: ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac
 
 pack:
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit

@@ -666,9 +666,10 @@ no unknown control output after     tb/fourstate CCM runs on the netlist and on 
 reset, with a CCM                   self-test in which a run that expects another sequence number must fail
 growth within 7,000 LUT4 sites and  make unit-util-oam against runs/oam-baseline.json
 12 DP16KD
-new units and each changed unit     make ooc-oam (three seeds a unit: classifier_trap, local_port, oam,
-alone at 125 MHz                    tx_insert, admission_core, cell_manager_core, reader_core, mac_port_core,
-                                    spi_slave, core_regs)
+new units and each changed unit     make ooc-r4 (three seeds a unit: oam, local_port, classifier_trap,
+alone at 125 MHz                    admission_core, tx_insert, core_regs, spi_slave, reg_bus, and frame_fifo
+                                    for the MAC, because mac_port_core holds the DDR and delay cells of its
+                                    pins; the cell manager and the readers are unchanged)
 every clock and hold on all four    make pnr-seeds with the crossing, hold and receive-delay checks, no
 seeds                               allow-fail option
 90 % line coverage, also of the     make coverage --since 7726fc4 --since 35cfb79 --since ab51f2c, with the OAM

@@ -42,6 +42,12 @@ STEPS = [
     ("netlist-meter",  [["make", "netlist-meter"]], ["netlist"]),
     ("unit-meter",     [["make", "-C", "tb/unit/meter", "test"]], []),
 
+    # release 4.0: new units alone, allowance, unit and long cases
+    ("ooc-r4",         [["make", "ooc-r4"]], []),
+    ("unit-util-oam",  [["make", "unit-util-oam"]], []),
+    ("unit-oam-long",  [["make", "-C", "tb/unit/oam", "long"]], []),
+    ("sim-oam-long",   [["make", "sim-oam-long"]], []),
+
     # release 1.0 kept: compatibility, fallback and flash images
     ("release1-files", [["python3", "flow/check_release1_files.py"]], []),
     ("constraints",    [["python3", "flow/check_constraints.py", "--netlist",

@@ -26,6 +26,7 @@ out = Path(args.out).resolve()
 tree = out / "tree"
 cases_out = tree / "build" / "tb" / "cases"
 meter_out = tree / "build" / "tb" / "meter" / "cases"
+oam_out = tree / "build" / "tb" / "oam" / "cases"
 failures = []
 
 # -----------------------------------------------------------------------------
@@ -37,7 +38,7 @@ if not args.no_run:
     out.mkdir(parents=True, exist_ok=True)
     subprocess.run(["rsync", "-a", "--delete", "--exclude", "/build", "--exclude", "/.git",
                     f"{ROOT}/", f"{tree}/"], check=True)
-    for stale in list(cases_out.glob("*.cov.dat")) + list(meter_out.glob("*.cov.dat")):
+    for stale in [p for folder in (cases_out, meter_out, oam_out) for p in folder.glob("*.cov.dat")]:
         stale.unlink()
 
 # -----------------------------------------------------------------------------
@@ -55,8 +56,12 @@ for path in sorted(case_folder.glob("*.json")):
     except (OSError, ValueError, AttributeError) as error:
         failures.append(f"unreadable case {path.name}: {error}")
         continue
-    # metered cases run only under the meter runner
-    if "meter" in tags:
+    # metered and OAM cases run only under their own runners
+    if "oam" in tags:
+        run_tags = [t for t in ("oam-short", "oam-long") if t in tags]
+        if not run_tags:
+            failures.append(f"OAM case {path.name} carries neither the oam-short nor the oam-long tag")
+    elif "meter" in tags:
         run_tags = [t for t in ("meter-short", "meter-long") if t in tags]
         if not run_tags:
             failures.append(f"metered case {path.name} carries neither the meter-short nor the meter-long tag")
@@ -66,7 +71,7 @@ for path in sorted(case_folder.glob("*.json")):
             failures.append(f"case {path.name} carries neither the short nor the long tag")
     for tag in run_tags:
         suites[tag].append(name)
-    expected[name] = meter_out if "meter" in tags else cases_out
+    expected[name] = oam_out if "oam" in tags else meter_out if "meter" in tags else cases_out
 if not expected:
     failures.append(f"no case in {case_folder}")
 
@@ -74,14 +79,18 @@ if not expected:
 # Suite runs with the coverage build
 # -----------------------------------------------------------------------------
 RUNNERS = {"short": "tb/top/run_suite.py", "long": "tb/top/run_suite.py",
-           "meter-short": "tb/top/run_meter_suite.py", "meter-long": "tb/top/run_meter_suite.py"}
+           "meter-short": "tb/top/run_meter_suite.py", "meter-long": "tb/top/run_meter_suite.py",
+           "oam-short": "tb/top/run_oam_suite.py", "oam-long": "tb/top/run_oam_suite.py"}
+EXTRA_TAGS = ("meter-short", "meter-long", "oam-short", "oam-long")
 if not args.no_run:
-    for tag in ["short", "long"] + [t for t in ("meter-short", "meter-long") if suites[t]]:
+    for tag in ["short", "long"] + [t for t in EXTRA_TAGS if suites[t]]:
         log = out / f"suite_{tag}.log"
         command = [sys.executable, RUNNERS[tag], "--tag", tag, "--coverage",
                    "-j", str(args.jobs), "--cases", str(case_folder)]
         if tag.startswith("meter"):
             command += ["--work", str(meter_out.parent)]
+        elif tag.startswith("oam"):
+            command += ["--work", str(oam_out.parent)]
         print("$ " + " ".join(command[1:]), flush=True)
         with open(log, "w") as stream:
             result = subprocess.run(command, cwd=tree, stdout=subprocess.PIPE,

@@ -74,11 +74,14 @@ synth:
 # -----------------------------------------------------------------------------
 # Place and route
 # -----------------------------------------------------------------------------
-# Sign-off run: every clock must be met, so nextpnr fails otherwise.
+# Sign-off run: every clock must be met, so nextpnr fails otherwise. A seed
+# still routing after PNR_LIMIT seconds fails too, so that one congested seed
+# cannot hold a release run.
+PNR_LIMIT  ?= 9000
 pnr: synth
 	mkdir -p $(PNR_DIR)
 	$(STAGE) $(PNR_DIR)/stamp $(PNR_DIR)/$(TOP).config -i $(SYNTH_JSON) $(LPF) $(FLOORPLAN) -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
+	  timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
 	    --placer static --pre-place $(FLOORPLAN) --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 	    --sdf $(PNR_DIR)/routed.sdf --textcfg $(PNR_DIR)/$(TOP).config -l $(PNR_DIR)/nextpnr.log
 	python3 flow/report_util.py pnr $(PNR_DIR) | tee $(PNR_DIR)/summary.txt

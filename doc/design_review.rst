@@ -460,19 +460,14 @@ S8    The CCM queue drops a burst from one far end.       high      The CCM queu
       Every CCM takes two cells (89 bytes or more                   at most 8 frames and 16 cells of one ingress  16 CCMs back to back on port 0 at
       without FCS), so the queue holds 16 CCMs and the              port, so a port's share holds 8 back-to-back  every 3.33 ms interval, none
       share of one port, 8 cells, only 4. A far end that            CCMs, and 8 x 192 + 384 + 64 + 60 = 2,044 of  refused), tb_oam rx_rate,
-      sends the CCMs of its 16 MEPs back to back on port            2,046 cells can be held. The receiver was to  tb_local_port ccm_rate
-      0 delivers one every 1.0 us, while a receiver at              take a CCM every 96 cycles or faster
-      the planned 200,000 CCMs/s takes one every 5 us.              (976,000 a second), so that CCMs that one
-      The queue refuses about half of every burst (CCMs             port sends back to back never gather in the
-      6, 8 to 11 and 13 to 16 when the receiver takes               queue. The queue part is fixed. The receiver
-      exactly 5 us), the same ones at every interval, so            of release 4.0 takes one CCM every 141 to
-      those remote MEPs stay in loss of continuity on a             201 cycles (466,000 to 665,000 a second),
-      healthy line.                                                 which meets the 200,000 a second of the plan
-                                                                    but not the 96 cycles, and stays open. The
-                                                                    16 back-to-back CCMs of the failing case
-                                                                    still fit the port's share and the
-                                                                    receiver's three staging slots, with one CCM
-                                                                    to spare (specification, section 4.1).
+      sends the CCMs of its 16 MEPs back to back on port            2,046 cells can be held. The receiver takes   tb_local_port ccm_rate
+      0 delivers one every 1.0 us, while a receiver at              a CCM every 96 cycles or faster (976,000 a
+      the planned 200,000 CCMs/s takes one every 5 us.              second), so that CCMs that one port sends
+      The queue refuses about half of every burst (CCMs             back to back never gather in the queue, 45
+      6, 8 to 11 and 13 to 16 when the receiver takes               to 76 cycles for the usual CCM
+      exactly 5 us), the same ones at every interval, so            (specification, section 4.1).
+      those remote MEPs stay in loss of continuity on a
+      healthy line.
 S9    Two MEPs of one port replace each other's CCMs.     medium    The CCM buffers are two slots a port in one   oam_ccm_port_congested (MEPs 0 to
       MEPs 0 and 1 on port 0 at 3.33 ms reach the port's            EBR of the OAM unit, and a new CCM replaces   3 on port 0 at 3.33 ms, port 0
       buffer 1,220 cycles (13.0 us) apart. Port 0 is                only the older waiting one, never one that    oversubscribed with 64-byte and
@@ -573,9 +568,6 @@ in Pins, Host Interface, Registers. P11, found by the rate runs of the model,
 has no fix in the device and is stated in the specification. S1 to S7
 are fixed in the plan of release 4.0 and in its specification. S8 to S16 are
 fixed in the specification, the unit formats and the RTL of release 4.0,
-with two exceptions. The receiver rate of S8 is open, because the receiver
-takes one CCM every 141 to 201 cycles against the target of 96, and only the
-queue part of S8 is fixed. S9 is fixed while the TX FIFO holds frames of 60
-bytes or more, and a CCM can still be replaced in the corner that its row
-gives. The rules D15 to D19 that the cell ownership models gave for the
+with one exception. S9 is fixed while the TX FIFO holds frames of 60 bytes or
+more, and a CCM can still be replaced in the corner that its row gives. The rules D15 to D19 that the cell ownership models gave for the
 local port are covered by the tests of the test plan, section 7.2.

@@ -445,7 +445,7 @@ Trap stage                  a frame in 2 cycles, a CFM      11.9 M/s  46.9 M/s
 Payload store read port,    7 beats a CCM, 96 a maximum     1.5 M/s   28.75 M/s
 local reader                host frame, in cycles left
                             free
-CCM receiver                256 remote MEPs at 3.33 ms      76,800/s  466,000/s
+CCM receiver                256 remote MEPs at 3.33 ms      76,800/s  1.23 M/s
 CCM generator               one CCM a slot of 1,220 cycles  19,200/s  76,844/s
 ==========================  ==============================  ========  =========
 
@@ -521,27 +521,23 @@ link lookup, so 200,000 CCMs/s take 1.4 M beats/s. Host frames leave the
 local port no faster than the host takes them through SPI, at most 1.56 MB/s
 at 12.5 MHz, or about 0.1 M beats/s.
 
-The receiver finishes a CCM with t TLVs before its End TLV, whose remote
-entry key lies in key row k (entries 4k to 4k + 3), every 127 + 7t +
-min(k, 60) cycles back to back (Unit Interfaces and Internal Formats,
-section 11.7). The usual CCM, with Port Status and Interface Status TLVs,
-takes 141 to 201 cycles, which is 665,000 to 466,000 CCMs/s. Window reads,
-MAID writes and the sweep at each tick lengthen it. The worst of these
-figures is 6.1 times the 76,800 CCMs/s of 256 remote MEPs at 3.33 ms, and
-2.3 times the 200,000 CCMs/s that the receiver needs whatever the tables
-hold. Section 14.6 also sets the target of one CCM every 96 cycles
-(976,000/s), so that CCMs that one port delivers back to back never gather
-in the CCM queue. The receiver of release 4.0 misses that target by up to
-105 cycles a CCM, and the target is not met.
+The receiver finishes a CCM with t TLVs before its End TLV every X + 4
+cycles back to back, where X depends on t and on the remote entry that
+matches (Unit Interfaces and Internal Formats, section 11.7.3). The usual
+CCM, with Port Status and Interface Status TLVs, takes 45 to 76 cycles,
+which is 2.08 M to 1.23 M CCMs/s. Window reads, MAID writes and the sweep at
+each tick lengthen it. The worst of these figures is 16 times the 76,800
+CCMs/s of 256 remote MEPs at 3.33 ms, and 6.2 times the 200,000 CCMs/s that
+the receiver needs whatever the tables hold. Section 14.6 also sets the
+target of one CCM every 96 cycles (976,000/s), so that CCMs that one port
+delivers back to back never gather in the CCM queue, and the receiver meets
+it with 20 cycles to spare.
 
-The CCM queue absorbs the case of Design Review, S8, all the same. A far end
-that sends 16 tagged CCMs back to back on one port delivers one every 93.75
-cycles. At 201 cycles a CCM the receiver has finished 6 of them when the last
-one arrives, so 10 wait in the port's share of the CCM queue (8 frames) and
-in the three staging slots that the receiver fills (section 14.6), which
-hold 11. A longer burst from one port, of about 20 CCMs or more, is refused
-in part and counted in TRAP_CCM_DROP, and a sweep that meets the burst
-narrows the margin.
+A far end that sends 16 tagged CCMs back to back on one port (Design
+Review, S8) delivers one every 93.75 cycles. The receiver, which took at
+most 75.9 cycles a CCM sustained with the tick sweeps included in the unit
+testbench, has finished each before the next arrives, so the CCMs do not
+gather in the port's share of the CCM queue (8 frames).
 
 A burst transfer moves a maximum frame of 381 words in 32 + 381 x 32 =
 12,224 SCK periods, 0.98 ms at 12.5 MHz, against 1.95 ms for 381 single
@@ -2178,13 +2174,11 @@ times these defects from the interval of the offending CCM. A latched code of
 every such defect clears. The receiver must take at least one CCM every 96
 cycles (976,000 a second), faster than one port can deliver CCMs back to
 back (one every 1.0 us), while the port readers load the payload read port
-at line rate. The local reader meets this, and the receiver of release 4.0
-does not (section 4.1). A CCM holding an uncorrectable store word is counted
+at line rate. The local reader and the receiver meet this (section 4.1). A CCM holding an uncorrectable store word is counted
 in CCM_RX and otherwise ignored.
 
-The remote entry of a CCM is found by a search of the keys from entry 0,
-four a cycle, and the first enabled entry of the MEP with the CCM's MEPID
-takes it. The received MEPID is compared on its 13 low bits, and the last
+The remote entry of a CCM is the first enabled entry of the MEP with the
+CCM's MEPID, in the order of the entries from entry 0. The received MEPID is compared on its 13 low bits, and the last
 Port Status and Interface Status TLVs of a CCM count when it has several.
 
 14.7 Timers and defects

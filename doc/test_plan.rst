@@ -509,10 +509,8 @@ with ``oam-short`` for those that CI runs under make sim-oam and
 local port, the burst commands and the OAM unit run in CI under make unit,
 and the cases oam_ccm_exchange, oam_levels, oam_cfm_transparency,
 oam_host_burst and oam_rdi_loop carry ``oam-short`` and run under make
-sim-oam. The group rx_rate of tb_oam fails on the receiver rate of 96 cycles
-and is listed in the testbench's Makefile as a miss, which prints MISS and
-fails the target once the group passes. The other cases are planned. The
-results will be recorded with the release run of release 4.0.
+sim-oam. The other cases are planned. The results will be recorded with the
+release run of release 4.0.
 
 ==================================  ===========================================================================
 Requirement                         Covered by
@@ -577,8 +575,8 @@ CCM slots and insertion points      tb_oam driving oam with eight tx_insert and 
                                     other port delayed, every CCM granted within 2,664 cycles of its visit) and
                                     host_windows (host frames to every port, skip after 1 ms and on a down
                                     port)
-receiver at one CCM every 96        not met: the receiver takes 141 to 201 cycles for a usual CCM (Unit
-cycles                              Interfaces and Internal Formats, section 11.7, specification, section 4.1)
+receiver at one CCM every 96        tb_oam rx_rate (CCMs back to back on one port, on random entries, on entry
+cycles                              255 of 256 and with unknown MEPIDs, the tick sweeps included)
 burst SPI commands                  tb_spi_burst (make -C tb/unit/spi_burst test): burst_end_every_word and
                                     burst_write_every_word (burst reads and writes of 1 to 24 words, CS_N
                                     rising at every bit of the last word), single_and_other_commands (single
@@ -718,8 +716,7 @@ S4 burst read-ahead                   oam_host_burst, tb_spi_burst burst_end_eve
 S5 lower-level CCM                    oam_levels, tb_oam rx_defects_priority
 S6 trap and transparency              oam_cfm_transparency
 S7 flush accounting of OAM frames     oam_tx_flush
-S8 CCM burst from one far end         oam_ccm_burst, tb_oam rx_rate, tb_local_port ccm_rate, and the receiver
-                                      rate of 96 cycles not met (section 7.1)
+S8 CCM burst from one far end         oam_ccm_burst, tb_oam rx_rate, tb_local_port ccm_rate
 S9 CCMs of two MEPs on one port       oam_ccm_port_congested, tb_oam tlv_port_state
 S10 MAC status with several remote    oam_mac_status_sites, tb_oam mac_status, model/tests/test_oam.py
 MEPs                                  test_port_status_blocked_and_absent with several remote MEPs

@@ -1364,11 +1364,14 @@ Cycle x is the cycle of ``lq_valid``. The unit keeps these rules:
    adder.
 10. ``pr_valid`` is ``rd_pr_valid`` or a local read, and ``pr_addr`` and
     ``pr_tag`` are the reader's whenever ``rd_pr_valid`` is 1. A local read
-    carries bit 23 of the tag, which no port reader sets.
+    carries bit 23 of the tag, which no port reader sets, and in bits 22 to 7
+    the reader's tag bits of its cycle, which are never read.
     ``rd_pr_rsp_valid`` is ``pr_rsp_valid`` except 7 cycles after a local
     read, and ``rd_lk_rsp_valid`` is ``lk_rsp_valid`` except 4 cycles after a
     local lookup. ``lk_req_valid``, ``lk_req_cell`` and ``lk_req_tag`` pass
-    the reader's request, and ``rd_lk_req_ready`` is ``lk_req_ready``.
+    the reader's request, and ``rd_lk_req_ready`` is ``lk_req_ready``. A
+    local lookup carries the reader's tag, which its answer never returns to
+    the reader.
     ``cm_retire_valid`` and ``cm_retire`` pass the reader's retire.
 11. ``rst`` empties both queues, sets every count to 0 and stops every read,
     lookup and release.
@@ -1777,17 +1780,19 @@ Frames from the local port are written into one buffer RAM of 512 rows of
 four 32-bit words, one EBR per word, so a 16-byte beat is written in one
 cycle. Rows 0 to 263 hold the host receive ring, rows 264 to 423 five CCM
 staging slots of 512 bytes, and rows 448 to 511 the keys {enable, MEP,
-MEPID} of the remote entries, four to a row. A CCM is staged whole and then
-checked by a sequencer that reads the staged bytes through the single read
-port of that RAM. The sequencer also serves the table operations, so a table
-operation and a CCM check never overlap.
+MEPID} of the remote entries, four to a row. The keys of entries 0 to 127
+are also copied into eight LUT RAM banks, so that the receiver can compare
+eight of them in a cycle. A CCM is staged whole and then checked by a
+sequencer that reads the staged bytes through the single read port of that
+RAM. The sequencer also serves the table operations, so a table operation
+and a CCM check never overlap.
 
 The MEP configuration is copied from ``mep_we``. Enable, interval and the
-two RDI bits go into a LUT RAM at once, and the key {enable, port, VID, MEL}
-and the pair {MEPID, interval} beside the MEP state by a configuration
-operation (OP_MEP_CFG) of the pipeline. None of these copies is cleared by
-``rst``, and a write that is waiting for its operation at ``rst`` is still
-made.
+two RDI bits go into a LUT RAM at once. The key {enable, port, VID, MEL} goes
+into four LUT RAM banks, MEP m in bank m mod 4, and the pair {MEPID,
+interval} beside the MEP state, both by a configuration operation
+(OP_MEP_CFG) of the pipeline. None of these copies is cleared by ``rst``,
+and a write that is waiting for its operation at ``rst`` is still made.
 
 11.7.1 Cycle rules
 ~~~~~~~~~~~~~~~~~~
@@ -1954,11 +1959,12 @@ Stage  Cycle      Work
                   the end of the cycle
 3      i + 3      new entry word from the old one and the operation's data, entry
                   RAM written, flags of the entry before and after, table answer
-                  registered, a MEP key written
-4      i + 4      newest MEP state from the RAM or the bypass, counts, timers and
-                  defect bits, state RAM written
-5      i + 5      status RAM written, a MEPID and interval written, MEP_CHANGED,
-                  ``present_rdi`` and ``irq_defect`` registered
+                  registered, a MEP key written, newest MEP state from the RAM or
+                  the bypass registered
+4      i + 4      counts, timers and defect bits, state RAM written
+5      i + 5      old and new defect bits compared, status RAM written, a MEPID
+                  and interval written, MEP_CHANGED, ``present_rdi`` and
+                  ``irq_defect`` registered
 =====  =========  =================================================================
 
 The entry RAM is read at the end of stage 0 and written at the end of stage
@@ -1966,40 +1972,66 @@ The entry RAM is read at the end of stage 0 and written at the end of stage
 same row reads the old word and takes the previous result from a register
 in stage 2. The state RAM is read at the end of stage 2 and written at the
 end of stage 4, so an operation two cycles after a state operation on the
-same MEP takes that result from a register in stage 4. Operations are never
+same MEP takes that result from a register in stage 3. Operations are never
 closer than two cycles, so no other case arises. The data of an operation
 (the key of a write, the fields of a CCM, the keys of the start-up row) are
 not carried down the pipeline. Stages 2 to 4 read them from registers that
-stay unchanged until at least nine cycles after their operation issued.
+stay unchanged until at least six cycles after their operation issued.
 
 11.7.3 Receiver
 ~~~~~~~~~~~~~~~
 
 The receiver takes the oldest staged CCM and keeps the order of the checks
-of the specification, section 14.6. It reads the tags and the CFM header
-(MEL, flags, first TLV offset, sequence number, MEPID), then reads the 64
-MEP keys one a cycle in cycles without a stage 2 state read and keeps the
-enabled MEP with the CCM's port and VID and the lowest MEL at or above the
-CCM's, the lowest index on equal MELs. With no such MEP the CCM goes to the
-host buffer. A lower MEL than the MEP's gives OP_XCON. It then fetches the 48
-MAID bytes of the MEP through the second MAID port and compares them with
-the CCM's, where a difference gives OP_XCON and the MEP's own MEPID gives
-OP_ERROR. It reads the remote entry keys four a cycle, from row 0, and stops
-at the first enabled key with the MEP and MEPID. No such key, or an interval
-other than the MEP's, gives OP_ERROR. Otherwise it walks the TLVs from the
-CFM header + 4 + first TLV offset until the End TLV or the end of the staged
-bytes, keeps the last Port Status and Interface Status values, and requests
-OP_CCM_B and then OP_CCM_A.
+of the specification, section 14.6. It reads the 17 words from byte 12 on,
+one a cycle, whatever the tag count n. Word n holds the MEL, word n + 1 the
+flags, the first TLV offset and the high half of the sequence number, word
+n + 2 the low half and the MEPID, and words n + 3 to n + 14 the MAID, which
+is kept in registers. Once word 2 is in, the receiver compares the 64 MEP
+keys with the CCM, four a cycle, and keeps the enabled MEP with the CCM's
+port and VID and the lowest MEL at or above the CCM's, the lowest index on
+equal MELs. With no such MEP the CCM goes to the host buffer. A lower MEL
+than the MEP's gives OP_XCON once the MEP's MEPID and interval have been
+read.
 
-The receive time is given for a CCM of t TLVs before its End TLV whose remote
-entry key is in key row k (entries 4k to 4k + 3), in a unit with no window
-reads, no sweep and ``maid_rd_ready`` high, tagged or untagged. OP_CCM_B is
-in stage 0 in cycle E + 125 + 7t + min(k, 60), where E is the cycle of its
-last beat, and OP_CCM_A two cycles later. Back to back the receiver finishes
-one CCM every 127 + 7t + min(k, 60) cycles, 141 to 201 cycles for the usual
-CCM with Port Status and Interface Status TLVs, which is 665,000 to 466,000
-CCMs a second at 93.75 MHz. Window reads, MAID port writes and a sweep
-lengthen it.
+Otherwise three searches run side by side. The 48 MAID bytes of the MEP are
+fetched through the second MAID port and compared with the kept words. The
+remote entry keys are compared with {1, MEP, MEPID}, entries 0 to 127 eight
+a cycle from their LUT RAM copies and entries 128 to 255 four a cycle from
+key rows 32 to 63, and the first match takes the CCM. The TLVs are walked
+from the CFM header + 4 + first TLV offset until the End TLV or the end of
+the staged bytes, with four single-byte reads of the type, the length and
+the first value byte of each, and the last Port Status and Interface Status
+values are kept. The walk takes the read port when the 17 word reads have
+issued, and the key rows take it after the walk. When all three have ended,
+a MAID difference gives OP_XCON, the MEP's own MEPID, no matching entry or
+an interval other than the MEP's gives OP_ERROR, and otherwise the receiver
+requests OP_CCM_B and then OP_CCM_A.
+
+The receive time is given for a CCM of t TLVs before its End TLV whose
+remote entry is e, in a unit with no window reads, no sweep and
+``maid_rd_ready`` high, tagged or untagged. E is the cycle of its last beat.
+The cycles after E at which the parts of the check end are given in the
+following table.
+
+======  ====================================================  ==============================
+Term    Cycles after E                                        End of
+======  ====================================================  ==============================
+R       26 + 5t                                               TLV walk
+B       max(31 + 5t, 32)                                      first key row compared
+K       29 + floor(e / 8) for e < 128,                        remote entry search
+        max(44, B + floor(e / 4) - 32) for e >= 128,
+        max(44, B + 31) without a matching entry
+X       max(41, R, K)                                         all searches, checks made
+======  ====================================================  ==============================
+
+The operation that the checks give (OP_CCM_B, or OP_XCON or OP_ERROR) is in
+stage 0 in cycle E + X + 2, and OP_CCM_A two cycles later. For a CCM with a
+lower MEL than its MEP's, X is 29. Back to back the receiver finishes one
+CCM every X + 4 cycles, and every X + 2 cycles when it gives OP_XCON or
+OP_ERROR. For the usual CCM with Port Status and Interface Status TLVs
+(t = 2) that is 45 to 76 cycles, which is 2,083,000 to 1,234,000 CCMs a
+second at 93.75 MHz, above the 976,000 of the specification. Window reads,
+MAID port writes and a sweep lengthen it.
 
 A CCM that matches no MEP is kept for the host when fewer than two CCMs are
 kept, the list with a host frame being written holds at most five frames,
@@ -2034,13 +2066,17 @@ Memory                Words                       Contents after ``rst``
                       row                         keys kept
 ``row_mem``           512 x 36, row A of entry e  restarted by the start-up sweep
                       at e, row B at 256 + e
-``state_mem``         192 x 59, MEP state at m,   MEP state cleared by the start-up
+``state_mem``         128 x 59, MEP state at m,   MEP state cleared by the start-up
                       {MEPID, interval} at        sweep, configuration copies kept
-                      64 + m, key at 128 + m
+                      64 + m
 ``status_mem``        64 x 7, {defects, RDI       cleared by the start-up sweep
                       automatic, RDI host}
 ``info_mem``          64 x 6, {enable, interval,  kept
                       RDI automatic, RDI host}
+``g_mep_key[j].key``  16 x 19, key of MEP         kept
+                      4w + j
+``g_rkey[j].key``     16 x 20, key of remote      kept
+                      entry 8w + j
 ``frame_mem``         8 ``frame_t``, host list    empty
 ``record_mem``        8 ``record_t``, CCM queue   empty
 ====================  ==========================  ====================================
@@ -2299,9 +2335,31 @@ a frame at most every second cycle, 121 in a sweep. An OAM frame is at least
 reader hands over at most one CCM of 7 beats every 7 cycles, 35 in a sweep.
 CCM_TX_DROP counts at most one replaced CCM and one CCM due on a down port a
 MEP slot of 1,220 cycles and one drop a port reset, and HOST_TX_SKIP one skip
-a host command. Assertion ``delta_room`` checks every delta narrower than 8
-bits. Event deltas of 8 bits or fewer add through gates, which take fewer
-sites than a carry chain of CCU2C cells each.
+a host command.
+
+The counters of the earlier releases are sized by the same rule. The
+admission counters (k = 7 to 9, 13 to 16, 20 and 21) have 7 bits, TX_FRAMES
+and TX_BAD 5 bits, because a frame is at least 13 TX FIFO words even with
+two tags popped, and TX_FIFO_FLUSHED 9 bits, because it takes at most 63 a
+port reset and port resets begin at least 34 cycles apart. The octet
+counters and TX_FLUSHED have 12 bits and the others 8. Assertion
+``delta_room`` checks every delta narrower than 12 bits. Deltas of 8 bits or
+fewer add through gates, which take fewer sites than a carry chain of CCU2C
+cells each.
+
+A delta is an event count that runs free from the last core reset and is
+never cleared. The sweep reads the counter's RAM word in the cycle before
+the visit, takes the event count at the visit, adds the difference between
+the event count and the low bits of the word, modulo the delta width, and
+writes the word back three cycles after the visit. The clearing sweep after a core reset starts both
+from zero, so the low bits of a word always equal the event count of its
+last visit. TX_FLUSHED keeps, beside its event count, the copies retired for
+sending that the packer has not finished, as a 9-bit count.
+
+PORT_CFG, CLASS_MAP, FLOOD_MASK, CELL_LIMIT and HR_QUOTA of each port are
+flops, which drive the configuration outputs, and are read back from copies
+in LUT RAM. A copy that has not been written since the last core reset reads
+as the reset value of its register (assertion ``copy_current``).
 
 ``ev_oam_frame`` also counts in the frames written into the TX FIFO, beside
 the packer's frames, so TX_FIFO_FLUSHED counts OAM frames that a port reset

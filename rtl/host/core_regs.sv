@@ -307,12 +307,13 @@ module core_regs
   // ---------------------------------------------------------------------------
   // Counter sweep
   // ---------------------------------------------------------------------------
-  // Every counter has a small delta register that collects its events. One
-  // counter a cycle is visited in turn: its delta is taken and cleared, and
-  // the 32-bit count in RAM is read, added to and written back two cycles
-  // later. A full sweep is 242 cycles, well inside the time any delta needs
-  // to fill. RAM index = {global, port, k}. A count is written three cycles
-  // after it was read, long before the sweep comes back to it.
+  // Every counter has a short event count of its own. One counter a cycle is
+  // visited in turn: its event count and the 32-bit count in RAM are read,
+  // and the count is advanced by their difference and written back. A full
+  // sweep is 242 cycles, well inside the time any event count needs to wrap.
+  // RAM index = {global, port, k}. A count is read one cycle ahead of its
+  // visit and written three cycles after the visit, long before the sweep
+  // comes back to it.
   logic       sweep_global;
   logic [2:0] sweep_port;
   logic [4:0] sweep_k;
@@ -342,9 +343,7 @@ module core_regs
     end
   end
 
-  // The visited counter is also kept decoded, port and k one-hot, since the
-  // sweep position fans out to every delta register.
-  logic [7:0]               visit_port;
+  // k is also kept one-hot, which selects the event counts by AND-OR
   logic [PORT_COUNTERS-1:0] visit_k;
 
   always_ff @(posedge clk or posedge rst)
@@ -353,7 +352,6 @@ module core_regs
       sweep_port   <= '0;
       sweep_k      <= '0;
       clearing     <= 1'b1;
-      visit_port   <= 8'd1;
       visit_k      <= PORT_COUNTERS'(1);
     end else begin
       sweep_global <= next_global;
@@ -361,29 +359,37 @@ module core_regs
       sweep_k      <= next_k;
       if (sweep_global && !next_global)
         clearing <= 1'b0;
-      visit_port <= next_global ? 8'd0 : 8'd1 << next_port;
-      visit_k    <= PORT_COUNTERS'(1) << next_k;
+      visit_k      <= PORT_COUNTERS'(1) << next_k;
     end
 
   // Copies retired for sending that the packer has not finished. A port reset
   // discards them with the packer's queues, so they are counted as flushed.
-  logic [7:0][8:0] in_packer;
-  logic [7:0][8:0] flushed;
-  logic [7:0][8:0] finished_left;
+  // One adder serves both cases: while the port is up it adds the copy
+  // retired and takes off the one finished, and while it is down it gives
+  // the copies flushed, and the count restarts from the copy retired in that
+  // cycle. flushed_total is the event count of TX_FLUSHED. All three inputs
+  // are taken registered, so they keep their order.
+  logic [7:0][8:0]         in_packer, packer_sum;
+  logic [7:0][DELTA_W-1:0] flushed_total;
 
-  // All three inputs are taken registered, so they keep their order.
   always_comb
     for (int p = 0; p < 8; p++) begin
-      finished_left[p] = in_packer[p] - 9'(tx_frame_q[p]);
-      flushed[p]       = port_down_q[p] ? finished_left[p] : 9'd0;
+      logic up_step, down_step;
+      up_step       = retired_to_send_q[p] && !port_down_q[p];
+      down_step     = tx_frame_q[p] && !up_step;
+      packer_sum[p] = in_packer[p] + {{8{down_step}}, up_step ^ tx_frame_q[p]};
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      in_packer <= '0;
-    else
-      for (int p = 0; p < 8; p++)
-        in_packer[p] <= (port_down_q[p] ? 9'd0 : finished_left[p]) + 9'(retired_to_send_q[p]);
+    if (rst) begin
+      in_packer     <= '0;
+      flushed_total <= '0;
+    end else
+      for (int p = 0; p < 8; p++) begin
+        in_packer[p] <= port_down_q[p] ? 9'(retired_to_send_q[p]) : packer_sum[p];
+        if (port_down_q[p])
+          flushed_total[p] <= flushed_total[p] + DELTA_W'(packer_sum[p]);
+      end
 
   // Copies written whole into the TX FIFO and lost there by a port reset.
   // The TX MAC counts the frames it sent whole in a count that no port reset
@@ -449,7 +455,6 @@ module core_regs
       port_inc[p][15] = DELTA_W'(drop_limit_q[p]);
       port_inc[p][16] = DELTA_W'(drop_quota_q[p]);
       port_inc[p][17] = DELTA_W'(drained_q && drained_port_q == PORT_W'(p));
-      port_inc[p][18] = DELTA_W'(flushed[p]);
       port_inc[p][19] = DELTA_W'(fifo_flushed[p]);
       port_inc[p][20] = DELTA_W'(drop_non_ip_q[p]);
       port_inc[p][21] = DELTA_W'(drop_yellow_q[p]);
@@ -462,28 +467,39 @@ module core_regs
       port_inc[p][28] = DELTA_W'(cfm_filtered_q[p]);
     end
 
-  // Delta registers. Octet, flush and global deltas are 12 bits and the other
-  // port deltas 8 bits, except where an OAM event is known to be sparse.
-  // TRAP_CCM_DROP and CFM_FILTERED count one event a frame at admission,
-  // which takes a frame at most every second cycle, 121 in a sweep. An OAM
-  // frame is at least 15 TX FIFO words, so OAM_TX_FRAMES counts at most 17 in
-  // a sweep, and the local reader hands the receiver at most one CCM of 7
-  // beats every 7 cycles, 35 in a sweep. CCM_TX_DROP sees one replaced CCM and
-  // one CCM due on a down port a MEP slot of 1,220 cycles and one drop a port
-  // reset, and HOST_TX_SKIP one skip a host command (assertion delta_room).
+  // Event counts. An event count runs free and is never cleared by the
+  // sweep. The low bits of a count in RAM equal its event count as last
+  // visited, because both start from zero with the clearing sweep after a
+  // core reset, so the sweep adds their difference. This saves the clear of
+  // every event count at its visit.
+  //
+  // Octet, flush and global event counts are 12 bits. Each port count is
+  // sized for the most events that one sweep can bring (assertion
+  // delta_room). Admission takes a frame at most every second cycle, 121 in
+  // a sweep, and counts at most one event a frame in each of its counters.
+  // A frame is at least 13 TX FIFO words even with two tags popped, so
+  // TX_FRAMES, TX_BAD and OAM_TX_FRAMES count at most 19 in a sweep. The
+  // local reader hands the receiver at most one CCM of 7 beats every 7
+  // cycles, 35 in a sweep. CCM_TX_DROP sees one replaced CCM and one CCM due
+  // on a down port a MEP slot of 1,220 cycles and one drop a port reset, and
+  // HOST_TX_SKIP one skip a host command. TX_FIFO_FLUSHED takes at most 63
+  // once a port reset, and port resets begin at least 34 cycles apart, so a
+  // sweep brings at most 8 x 63 = 504. The others keep 8 bits.
   function automatic int delta_width(int k);
     case (k)
-      1, 11, 18, 19: return DELTA_W;
-      22, 28:        return 7;
-      24:            return 5;
-      25, 26:        return 3;
-      27:            return 6;
-      default:       return 8;
+      1, 11, 18:                         return DELTA_W;
+      19:                                return 9;
+      7, 8, 9, 13, 14, 15, 16, 20, 21,
+      22, 28:                            return 7;
+      10, 12, 24:                        return 5;
+      25, 26:                            return 3;
+      27:                                return 6;
+      default:                           return 8;
     endcase
   endfunction
 
-  // Event deltas add through plain gates. An adder would take a carry chain
-  // of CCU2C cells for each, at about twice the sites of this incrementer.
+  // Event counts add through plain gates. An adder would take a carry chain
+  // of CCU2C cells for each, at more sites than this incrementer.
   // The carry into bits 7:2 is a prefix AND, formed in three steps.
   function automatic logic [7:0] add_small(logic [7:0] value, logic [1:0] increment);
     logic       carry_1, carry_2;
@@ -507,28 +523,49 @@ module core_regs
 
       if (k >= GRAY_FIRST && k < GRAY_FIRST + GRAY_COUNTERS) begin : g_gray
         assign delta = '0;
+      end else if (k == 18) begin : g_flushed
+        assign delta = flushed_total[p];
       end else begin : g_event
-        logic         visit;
-        logic [W-1:0] start;
-        assign visit = visit_port[p] && visit_k[k];
-        assign start = visit ? W'(0) : delta;
+        if (k == 1 || k == 11 || k == 19) begin : g_wide
+          always_ff @(posedge clk or posedge rst)
+            if (rst)
+              delta <= '0;
+            else
+              delta <= delta + W'(port_inc[p][k]);
+        end else if (k == 23 || k == 25) begin : g_pair
+          always_ff @(posedge clk or posedge rst)
+            if (rst)
+              delta <= '0;
+            else
+              delta <= W'(add_small(8'(delta), port_inc[p][k][1:0]));
+        end else begin : g_single
+          // one event a cycle at most, so the event is the clock enable
+          always_ff @(posedge clk or posedge rst)
+            if (rst)
+              delta <= '0;
+            else if (port_inc[p][k][0])
+              delta <= W'(add_small(8'(delta), 2'b01));
 
-        if (W == DELTA_W) begin : g_wide
-          always_ff @(posedge clk or posedge rst)
-            if (rst)
-              delta <= '0;
-            else
-              delta <= start + W'(port_inc[p][k]);
-        end else begin : g_narrow
-          always_ff @(posedge clk or posedge rst)
-            if (rst)
-              delta <= '0;
-            else
-              delta <= W'(add_small(8'(start), port_inc[p][k][1:0]));
+`ifndef SYNTHESIS
+          single_event: assert property (@(posedge clk) disable iff (rst) port_inc[p][k] <= DELTA_W'(1))
+            else $error("core_regs: two events of port %0d counter %0d in one cycle", p, k);
+`endif
         end
 
 `ifndef SYNTHESIS
-        if (W < 8) begin : g_room
+        // events since the last visit, for the check alone
+        if (W < DELTA_W) begin : g_room
+          logic        visit;
+          logic [15:0] since_visit, start;
+          assign visit = !sweep_global && sweep_port == 3'(p) && sweep_k == 5'(k);
+          assign start = visit ? 16'd0 : since_visit;
+
+          always_ff @(posedge clk or posedge rst)
+            if (rst)
+              since_visit <= '0;
+            else
+              since_visit <= start + 16'(port_inc[p][k]);
+
           delta_room: assert property (@(posedge clk) disable iff (rst)
             int'(start) + int'(port_inc[p][k]) < 2 ** W)
             else $error("core_regs: delta of port %0d counter %0d overflowed", p, k);
@@ -541,15 +578,20 @@ module core_regs
   end
 
   for (genvar g = 0; g < GLOBAL_COUNTERS; g++) begin : g_global_delta
-    logic visit;
-    assign visit = sweep_global && visit_k[g];
-
     always_ff @(posedge clk or posedge rst)
       if (rst)
         global_delta[g] <= '0;
       else
-        global_delta[g] <= (visit ? DELTA_W'(0) : global_delta[g]) + global_inc[g];
+        global_delta[g] <= global_delta[g] + global_inc[g];
   end
+
+  // width of each event count, as a table indexed by k
+  function automatic logic [31:0][DELTA_W-1:0] width_masks();
+    for (int k = 0; k < 32; k++)
+      width_masks[k] = k < PORT_COUNTERS ? DELTA_W'((1 << delta_width(k)) - 1) : '1;
+  endfunction
+
+  localparam logic [31:0][DELTA_W-1:0] WIDTH_MASK = width_masks();
 
   // MAC counters are 8-bit Gray counts. The last value taken is kept per
   // counter. During a core reset it follows the input every cycle, so after
@@ -590,12 +632,25 @@ module core_regs
     return binary;
   endfunction
 
-  // Stage A: select k for every port, address the RAM
-  logic [7:0][DELTA_W-1:0] a_delta;
-  logic [7:0][7:0]         a_binary_now, a_binary_taken;
-  logic [DELTA_W-1:0]      a_global;
-  logic                    a_valid, a_is_gray, a_global_sel, a_clearing;
-  logic [2:0]              a_port;
+  // Stage A: select the visited event count, k for every port and then the
+  // port. The port is chosen here rather than in stage B, because there its
+  // fanout and the subtraction after it missed 125 MHz.
+  logic [7:0][DELTA_W-1:0] visited;
+  logic [DELTA_W-1:0]      visited_count;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      visited[p] = '0;
+      for (int k = 0; k < PORT_COUNTERS; k++)
+        visited[p] |= visit_k[k] ? port_delta[p][k] : '0;
+    end
+    visited_count = sweep_global ? global_delta[sweep_k[3:0]] : visited[sweep_port];
+  end
+
+  logic [DELTA_W-1:0]      a_events, a_mask;
+  logic [7:0]              a_gray_now, a_gray_taken;
+  logic [31:0]             ram_count, a_count;
+  logic                    a_valid, a_is_gray, a_clearing;
   logic [8:0]              a_index;
   logic [2:0]              gray_sel;
 
@@ -603,42 +658,43 @@ module core_regs
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      a_delta      <= '0;
-      a_binary_now   <= '0;
-      a_binary_taken <= '0;
-      a_global     <= '0;
+      a_events     <= '0;
+      a_gray_now   <= '0;
+      a_gray_taken <= '0;
+      a_mask       <= '0;
+      a_count      <= '0;
       a_valid      <= 1'b0;
       a_is_gray    <= 1'b0;
-      a_global_sel <= 1'b0;
       a_clearing   <= 1'b0;
-      a_port       <= '0;
       a_index      <= '0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        a_delta[p]      <= port_delta[p][sweep_k];
-        a_binary_now[p]   <= gray_to_binary(gray_now[p][gray_sel]);
-        a_binary_taken[p] <= gray_to_binary(gray_taken[p][gray_sel]);
-      end
-      a_global     <= global_delta[sweep_k[3:0]];
+      a_events     <= visited_count;
+      a_gray_now   <= gray_now[sweep_port][gray_sel];
+      a_gray_taken <= gray_taken[sweep_port][gray_sel];
+      a_mask       <= sweep_global ? '1 : WIDTH_MASK[sweep_k];
+      a_count      <= ram_count;
       a_valid      <= 1'b1;
       a_is_gray    <= ~sweep_global && sweep_k >= 5'(GRAY_FIRST) && sweep_k < 5'(GRAY_FIRST + GRAY_COUNTERS);
-      a_global_sel <= sweep_global;
       a_clearing   <= clearing;
-      a_port       <= sweep_port;
       a_index      <= sweep_index;
     end
 
-  // Stage B: select the port, take the RAM word
+  // The RAM word of the visited counter, read in the cycle before
   logic [31:0] count_ram [512];
-  logic [31:0] ram_count, b_count, b_add;
-  logic        b_valid, b_clearing;
-  logic [8:0]  b_index;
-  logic [7:0]  b_gray_diff;
-
-  assign b_gray_diff = a_binary_now[a_port] - a_binary_taken[a_port];
 
   always_ff @(posedge clk)
-    ram_count <= count_ram[sweep_index];
+    ram_count <= count_ram[{next_global, next_port, next_k}];
+
+  // Stage B: events since the last visit. While clearing, the old count is
+  // taken as zero.
+  logic [DELTA_W-1:0] a_new;
+  logic [31:0]        b_count, b_add;
+  logic               b_valid, b_clearing;
+  logic [8:0]         b_index;
+  logic [7:0]         b_gray_diff;
+
+  assign a_new       = a_events - (a_clearing ? DELTA_W'(0) : a_count[DELTA_W-1:0]);
+  assign b_gray_diff = gray_to_binary(a_gray_now) - gray_to_binary(a_gray_taken);
 
   // Stage C: add, then write back
   logic [31:0] c_count;
@@ -656,16 +712,11 @@ module core_regs
       c_index    <= '0;
       c_write    <= 1'b0;
     end else begin
-      b_count    <= ram_count;
+      b_count    <= a_count;
       b_valid    <= a_valid;
       b_clearing <= a_clearing;
       b_index    <= a_index;
-      if (a_global_sel)
-        b_add <= 32'(a_global);
-      else if (a_is_gray)
-        b_add <= 32'(b_gray_diff);
-      else
-        b_add <= 32'(a_delta[a_port]);
+      b_add      <= a_is_gray ? 32'(b_gray_diff) : 32'(a_new & a_mask);
 
       c_write <= b_valid;
       c_index <= b_index;
@@ -828,6 +879,55 @@ module core_regs
 
   assign cfg_hr_quota = cfg_hr_quota_q;
 
+  // The port configuration is read back from copies in LUT RAM, which cost
+  // far less than a read mux over the flops. A copy that has not been written
+  // since the last core reset reads as the reset value of its flops.
+  logic [20:0]     copy_vid_map [16];            // {0, port}: group, class, VID; {1, port}: class map
+  logic [11:0]     copy_limits [16];             // {0, port}: cell limit; {1, port}: headroom quota
+  logic [7:0]      copy_flood [8];
+  logic [4:0][7:0] copy_written;
+
+  always_ff @(posedge clk)
+    if (bus_wr && port_reg)
+      case (bus_addr_q[4:0])
+        5'h00, 5'h04: copy_vid_map[{bus_addr_q[2], reg_port}] <= bus_addr_q[2] ? 21'(bus_wdata_q[15:0])
+                                                                : {bus_wdata_q[22:16], bus_wdata_q[13:0]};
+        5'h08:        copy_flood[reg_port] <= bus_wdata_q[7:0];
+        5'h0C, 5'h10: copy_limits[{bus_addr_q[4], reg_port}] <= bus_addr_q[4] ? 12'(bus_wdata_q[8:0])
+                                                              : bus_wdata_q[11:0];
+        default: ;
+      endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      copy_written <= '0;
+    else if (bus_wr && port_reg && bus_addr_q[4:2] <= 3'd4)
+      copy_written[bus_addr_q[4:2]][reg_port] <= 1'b1;
+
+`ifndef SYNTHESIS
+  // A copy read back for a read must equal its flops.
+  logic [31:0] port_flops, port_flops_q;
+  logic        port_check;
+
+  always_comb
+    case (bus_addr_q[4:0])
+      5'h00:   port_flops = {9'd0, cfg_default_group[reg_port], 2'd0, cfg_default_class[reg_port],
+                             cfg_default_vid[reg_port]};
+      5'h04:   port_flops = {16'd0, cfg_class_map[reg_port]};
+      5'h08:   port_flops = {24'd0, cfg_flood_mask[reg_port]};
+      5'h0C:   port_flops = {20'd0, cfg_cell_limit[reg_port]};
+      default: port_flops = {23'd0, cfg_hr_quota_q[reg_port]};
+    endcase
+
+  always_ff @(posedge clk) begin
+    port_flops_q <= port_flops;
+    port_check   <= !rst && bus_valid_q && !bus_write_q && port_reg && bus_addr_q[4:2] <= 3'd4;
+  end
+
+  copy_current: assert property (@(posedge clk) disable iff (rst) port_check |-> r_port_data == port_flops_q)
+    else $error("core_regs: the read-back copy of port register 0x%02h differs from its flops", bus_addr_q[4:0]);
+`endif
+
   // Bandwidth profiles of each port
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -965,14 +1065,32 @@ module core_regs
   assign cmd_write_reg  = bus_wr && sel_tbl_cmd;
   assign cmd_read       = cmd_read_q;
   assign cmd_write      = cmd_write_q;
-  assign table_flow     = tbl_table == TABLE_FLOW || tbl_table == TABLE_FLOW_METER;
-  assign table_meter    = tbl_table == TABLE_METER || tbl_table == TABLE_COUNTS
-                       || tbl_table == TABLE_COUNTS_CLEAR;
-  assign meter_index_ok = tbl_index[9:8] == 2'd0;
-  assign table_oam      = oam_present && (tbl_table == TABLE_MEP || tbl_table == TABLE_MAID
-                                          || tbl_table == TABLE_REMOTE_MEP);
-  assign oam_index_ok   = tbl_table == TABLE_MEP ? tbl_index[9:6] == 4'd0
-                        : tbl_table == TABLE_MAID ? tbl_index[9:7] == 3'd0 : tbl_index[9:8] == 2'd0;
+
+  // The table kind and index checks are registered from TBL_ADDR, off the
+  // command path. A command comes in its own bridged access, at least four
+  // cycles after TBL_ADDR was written (assertion table_check_current).
+  function automatic logic [4:0] table_checks();
+    logic is_flow, is_meter, meter_ok, is_oam, oam_ok;
+    is_flow  = tbl_table == TABLE_FLOW || tbl_table == TABLE_FLOW_METER;
+    is_meter = tbl_table == TABLE_METER || tbl_table == TABLE_COUNTS || tbl_table == TABLE_COUNTS_CLEAR;
+    meter_ok = tbl_index[9:8] == 2'd0;
+    is_oam   = oam_present && (tbl_table == TABLE_MEP || tbl_table == TABLE_MAID
+                               || tbl_table == TABLE_REMOTE_MEP);
+    oam_ok   = tbl_table == TABLE_MEP ? tbl_index[9:6] == 4'd0
+             : tbl_table == TABLE_MAID ? tbl_index[9:7] == 3'd0 : tbl_index[9:8] == 2'd0;
+    return {is_flow, is_meter, meter_ok, is_oam, oam_ok};
+  endfunction
+
+  always_ff @(posedge clk)
+    {table_flow, table_meter, meter_index_ok, table_oam, oam_index_ok} <= table_checks();
+
+`ifndef SYNTHESIS
+  table_check_current: assert property (@(posedge clk) disable iff (rst)
+    !cmd_write_reg || {table_flow, table_meter, meter_index_ok, table_oam, oam_index_ok}
+                      == table_checks())
+    else $error("core_regs: a table command met a stale table check");
+`endif
+
   assign tbl_busy       = tbl_wait != '0 || meter_busy || meter_settle || oam_busy || oam_settle;
   assign cmd_good       = (cmd_read || cmd_write) && (table_flow || tbl_table == TABLE_RULE)
                        || cmd_read && table_meter && meter_index_ok
@@ -1189,6 +1307,26 @@ module core_regs
   logic        r_valid, r_write, r_port_reg, r_profile_reg, r_tbl_data, r_counter, r_oam;
   logic [31:0] r_port_data, r_profile_data, r_tbl_word, r_core_data;
 
+  // The read-back copies are read from the bridge's held address beside the
+  // decodes, so that stage 1 meets only registered words. A write lands at
+  // least four cycles before the next request, so the word read is current.
+  logic [20:0] vid_map_copy;
+  logic [11:0] limit_copy;
+  logic [7:0]  flood_copy;
+  logic [4:0]  port_written;
+  logic [31:0] mac_read;
+  logic        mac_written;
+
+  always_ff @(posedge clk) begin
+    vid_map_copy <= copy_vid_map[{bus_addr[2], bus_addr[7:5]}];
+    limit_copy   <= copy_limits[{bus_addr[4], bus_addr[7:5]}];
+    flood_copy   <= copy_flood[bus_addr[7:5]];
+    mac_read     <= mac_copy[{bus_addr[4], bus_addr[7:5]}];
+    mac_written  <= mac_copy_valid[{bus_addr[4], bus_addr[7:5]}];
+    for (int r = 0; r < 5; r++)
+      port_written[r] <= copy_written[r][bus_addr[7:5]];
+  end
+
   assign host_index = error_count_reg ? {1'b1, 3'd0, 1'b0, bus_addr_q[5:2]}
                                       : {1'b0, bus_addr_q[9:7], bus_addr_q[6:2]};
 
@@ -1219,12 +1357,12 @@ module core_regs
       r_tbl_word    <= tbl_data[tbl_word];
 
       case (bus_addr_q[4:0])
-        5'h00: r_port_data <= {9'd0, cfg_default_group[reg_port], 2'd0,
-                               cfg_default_class[reg_port], cfg_default_vid[reg_port]};
-        5'h04: r_port_data <= {16'd0, cfg_class_map[reg_port]};
-        5'h08: r_port_data <= {24'd0, cfg_flood_mask[reg_port]};
-        5'h0C: r_port_data <= {20'd0, cfg_cell_limit[reg_port]};
-        5'h10: r_port_data <= {23'd0, cfg_hr_quota_q[reg_port]};
+        5'h00: r_port_data <= !port_written[0] ? 32'h0000_0001
+                            : {9'd0, vid_map_copy[20:14], 2'd0, vid_map_copy[13:0]};
+        5'h04: r_port_data <= !port_written[1] ? 32'h0000_FA50 : {16'd0, vid_map_copy[15:0]};
+        5'h08: r_port_data <= !port_written[2] ? 32'h0000_00FF : {24'd0, flood_copy};
+        5'h0C: r_port_data <= !port_written[3] ? 32'h0000_00C0 : {20'd0, limit_copy};
+        5'h10: r_port_data <= !port_written[4] ? 32'h0000_0040 : {23'd0, limit_copy[8:0]};
         5'h14: r_port_data <= {7'd0, hr_held_q[reg_port], 7'd0, hr_quota_eff_q[reg_port]};
         5'h18: r_port_data <= {14'd0, ~rx_alive_q[reg_port], port_down_q[reg_port], 4'd0,
                                cells_held_q[reg_port]};
@@ -1235,7 +1373,7 @@ module core_regs
         3'd0:    r_profile_data <= {22'd0, cfg_port_meter[reg_port]};
         3'd1:    r_profile_data <= {20'd0, cfg_yellow_limit[reg_port]};
         3'd2:    r_profile_data <= {30'd0, cfg_trap_lldp[reg_port], cfg_trap_slow[reg_port]};
-        default: r_profile_data <= mac_copy_valid[mac_entry] ? mac_copy[mac_entry] : 32'd0;
+        default: r_profile_data <= mac_written ? mac_read : 32'd0;
       endcase
 
       case (bus_addr_q)

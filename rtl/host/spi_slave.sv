@@ -116,7 +116,7 @@ module spi_slave (
       // Word n + 1 of a burst is at the next address. The address moves in
       // the cycle after the request, because reg_bus takes it with req_valid.
       if (req_valid && is_burst)
-        req_addr <= req_addr + 16'd4;
+        req_addr[15:2] <= req_addr[15:2] + 14'd1;
     end
 
   // ---------------------------------------------------------------------------

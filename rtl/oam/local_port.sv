@@ -417,8 +417,10 @@ module local_port
   // ---------------------------------------------------------------------------
   local_tag_t local_tag;
 
+  // The spare tag bits of a local read and the tag of a local lookup are read
+  // by no one, so they follow the reader's and need no multiplexer.
   assign local_tag = '{local_read: 1'b1,
-                       spare:      '0,
+                       spare:      rd_pr_tag[22:7],
                        link_err:   crossing && link_err,
                        eof:        frame_end,
                        sof:        first,
@@ -431,7 +433,7 @@ module local_port
 
   assign lk_req_valid    = rd_lk_req_valid || link_want;
   assign lk_req_cell     = rd_lk_req_valid ? rd_lk_req_cell : read_cell;
-  assign lk_req_tag      = rd_lk_req_valid ? rd_lk_req_tag : '0;
+  assign lk_req_tag      = rd_lk_req_tag;
   assign rd_lk_req_ready = lk_req_ready;
   assign rd_lk_rsp_valid = lk_rsp_valid && !link_back;
 

@@ -130,15 +130,18 @@ module oam_rx
     logic [2:0]        xcon_code;
   } mep_state_t;                             // 59 bits
 
-  // a staged frame has its slot in the low bits of row
+  // A staged frame has its slot in the low bits of row. wrap is the first
+  // row less RING_ROWS for a ring frame and the slot's first row otherwise,
+  // kept so that no adder lies between the list and the window address.
   typedef struct packed {
     logic              staged;
     logic [8:0]        row;
+    logic [9:0]        wrap;
     logic [LEN_W-1:0]  length;
     logic [PORT_W-1:0] port;
     trap_class_t       tclass;
     logic [11:0]       vid;
-  } frame_t;                                 // 38 bits
+  } frame_t;                                 // 48 bits
 
   typedef struct packed {
     logic [2:0]        slot;
@@ -147,25 +150,35 @@ module oam_rx
     logic [11:0]       vid;
   } record_t;                                // 29 bits
 
-  typedef enum logic [4:0] {
+  typedef enum logic [3:0] {
     C_IDLE,
     C_HOST_TAKE,
     C_HOST_OPS,
     C_HOST_WAIT,
-    C_TAGS,
     C_HEADER,
     C_MEP_SCAN,
-    C_MEP_INFO,
     C_MEP_PICK,
-    C_MAID_FETCH,
-    C_MAID_CHECK,
-    C_KEYS,
-    C_TLV,
+    C_CHECK,
     C_UPDATE,
     C_DEFECT,
     C_KEEP,
     C_DONE
   } ctl_state_t;
+
+  // user of the buffer RAM read port while a CCM is checked
+  typedef enum logic [1:0] {
+    P_NONE,
+    P_HEAD,
+    P_TLV,
+    P_KEYS
+  } port_use_t;
+
+  typedef enum logic [1:0] {
+    R_HOST,
+    R_HEAD,
+    R_TLV,
+    R_KEY
+  } read_kind_t;
 
   // bits 4 to 0: xcon, error CCM, loss of continuity, MAC status, RDI
   /* verilator lint_off UNUSEDSIGNAL */
@@ -212,10 +225,10 @@ module oam_rx
   // MEP copies
   // ===========================================================================
   // Written from mep_we and kept through rst, like the MEP table. The keys
-  // that the receiver scans and the MEPID and interval that it checks are
-  // kept beside the MEP state and written by the MEP's configuration
-  // operation.
-  logic [MEP_W-1:0]  best_mep, scan_mep;
+  // that the receiver scans lie in LUT RAM banks and the MEPID and interval
+  // that it checks beside the MEP state, both written by the MEP's
+  // configuration operation.
+  logic [MEP_W-1:0]  best_mep;
   ctl_state_t        state;                  // of the receiver and table sequencer
 
   (* no_rw_check *) logic [5:0]  info_mem  [LOCAL_MEPS];    // {enable, interval, rdi_auto, rdi_host}
@@ -266,6 +279,7 @@ module oam_rx
   logic [8:0]        frame_row, frame_left, frame_start;
   logic [2:0]        frame_slot;
   logic [8:0]        ring_wr;
+  logic [9:0]        ring_wrap, start_wrap;  // ring_wr and frame_start less RING_ROWS
 
   logic [SLOTS-1:0]  slot_free;
   logic [2:0]        slot_new;
@@ -296,7 +310,7 @@ module oam_rx
   assign beat_err   = lp_beat.err || !lp_beat.sof && frame_err;
 
   assign ccm_end     = lp_ccm_valid && lp_beat.eof;
-  assign host_end    = lp_host_valid && lp_beat.eof && beat_open;
+  assign host_end    = lp_host_valid && lp_beat.eof && (lp_beat.sof || frame_host);
   assign host_commit = host_end && !beat_err;
   assign host_drop   = host_end && beat_err;
 
@@ -322,6 +336,7 @@ module oam_rx
       frame_host <= 1'b0;
       frame_err  <= 1'b0;
       ring_wr    <= '0;
+      ring_wrap  <= 10'(-RING_ROWS);
     end else begin
       if (beat_valid) begin
         if (lp_beat.sof) begin
@@ -335,10 +350,13 @@ module oam_rx
       end
 
       // ring rows are taken at the start of a host frame and given back if it fails
-      if (host_drop)
-        ring_wr <= lp_beat.sof ? ring_wr : frame_start;
-      else if (start_host)
-        ring_wr <= ring_sum >= 10'(RING_ROWS) ? 9'(ring_sum - 10'(RING_ROWS)) : 9'(ring_sum);
+      if (host_drop) begin
+        ring_wr   <= lp_beat.sof ? ring_wr : frame_start;
+        ring_wrap <= lp_beat.sof ? ring_wrap : start_wrap;
+      end else if (start_host) begin
+        ring_wr   <= ring_sum >= 10'(RING_ROWS) ? 9'(ring_sum - 10'(RING_ROWS)) : 9'(ring_sum);
+        ring_wrap <= ring_sum >= 10'(RING_ROWS) ? ring_sum - 10'(2 * RING_ROWS) : ring_sum - 10'(RING_ROWS);
+      end
     end
 
   always_ff @(posedge clk)
@@ -348,6 +366,7 @@ module oam_rx
       if (lp_beat.sof) begin
         frame_slot  <= slot_new;
         frame_start <= ring_wr;
+        start_wrap  <= ring_wrap;
       end
     end
 
@@ -418,6 +437,7 @@ module oam_rx
   (* no_rw_check *) frame_t frame_mem [8];
   logic [2:0]        list_wr, list_rd;
   logic [3:0]        count;
+  logic              count_nz;               // count != 0, registered apart
   logic signed [11:0] free;                  // words not held by a frame, open ones included
   logic [1:0]        kept;
   logic              list_push, keep_now, release_now;
@@ -425,7 +445,6 @@ module oam_rx
   logic [8:0]        head_words;
   logic [2:0]        head_rd;
   logic [8:0]        head_base;              // first row
-  logic [9:0]        head_wrap;              // first row less RING_ROWS for a ring frame
 
   record_t           ccm;                    // CCM in the receiver
   logic [8:0]        ccm_words;
@@ -434,10 +453,11 @@ module oam_rx
 
   assign list_push = host_commit || keep_now;
   assign list_in   = host_commit ? '{staged: 1'b0, row: lp_beat.sof ? ring_wr : frame_start,
+                                     wrap: lp_beat.sof ? ring_wrap : start_wrap,
                                      length: lp_desc.length, port: lp_desc.port,
                                      tclass: lp_desc.tclass, vid: lp_desc.vid}
-                                 : '{staged: 1'b1, row: 9'(ccm.slot), length: ccm.length,
-                                     port: ccm.port, tclass: TRAP_CCM, vid: ccm.vid};
+                                 : '{staged: 1'b1, row: 9'(ccm.slot), wrap: 10'(slot_row(ccm.slot)),
+                                     length: ccm.length, port: ccm.port, tclass: TRAP_CCM, vid: ccm.vid};
 
   assign slot_kept_free = release_now && head.staged;
   assign kept_slot      = head.row[2:0];
@@ -449,40 +469,56 @@ module oam_rx
   // The head is kept in registers, loaded with the entry that heads the list
   // from the next cycle on, so window reads start from a register.
   assign head_rd   = release_now ? list_rd + 1'b1 : list_rd;
-  assign head_next = list_push && (count == '0 || count == 4'd1 && release_now) ? list_in
+  assign head_next = list_push && (!count_nz || count == 4'd1 && release_now) ? list_in
                                                                                 : frame_mem[head_rd];
 
   always_ff @(posedge clk) begin
     head      <= head_next;
     head_base <= head_next.staged ? slot_row(head_next.row[2:0]) : head_next.row;
-    head_wrap <= head_next.staged ? 10'(slot_row(head_next.row[2:0])) : 10'(head_next.row) - 10'(RING_ROWS);
   end
 
   // At most one word count is added and one taken away in a cycle: a kept
   // CCM never meets a host frame beat, and a one-beat failed frame adds
-  // nothing.
+  // nothing. The beat's term is ceil(length / 4) with the rounding bit as a
+  // carry, and the three terms go through one carry-save step, so that a
+  // single adder stands between the local port and free.
   logic [3:0]        count_next;
-  logic [11:0]       free_next, words_add, words_sub;
+  logic [11:0]       free_next, beat_term, release_term, free_sum;
+  logic [10:0]       free_major;
+  logic              term_round;
   logic [9:0]        free_words;
 
-  assign words_add  = keep_now ? 12'(ccm_words) : start_host && !host_drop ? 12'(beat_words) : '0;
-  assign words_sub  = host_drop && !lp_beat.sof ? 12'(beat_words) : release_now ? 12'(head_words) : '0;
+  // -ceil(x / 4) is ~(x >> 2) with a carry of 1 when x is a multiple of 4
+  always_comb begin
+    beat_term  = '0;
+    term_round = 1'b0;
+    if (keep_now) begin
+      beat_term  = ~12'(ccm_words);
+      term_round = 1'b1;
+    end else if (start_host && !host_drop) begin
+      beat_term  = ~12'(lp_desc.length[LEN_W-1:2]);
+      term_round = lp_desc.length[1:0] == '0;
+    end else if (host_drop && !lp_beat.sof) begin
+      beat_term  = 12'(lp_desc.length[LEN_W-1:2]);
+      term_round = lp_desc.length[1:0] != '0;
+    end
+    release_term = release_now ? 12'(head_words) : '0;
+  end
+
+  assign free_sum   = free ^ beat_term ^ release_term;
+  assign free_major = free[10:0] & beat_term[10:0] | free[10:0] & release_term[10:0]
+                      | beat_term[10:0] & release_term[10:0];
+  assign free_next  = free_sum + {free_major, term_round};
   assign count_next = count + 4'(list_push) - 4'(release_now);
   // A host frame that the local reader started before a kept CCM took its
   // words can take free below 0 for a while, so room is 0 then.
   assign free_words = free[11] ? '0 : free[10] ? 10'd1023 : free[9:0];
 
-  always_comb begin
-    free_next = free - words_add + words_sub;
-    // a failed frame and a release in one cycle
-    if (host_drop && !lp_beat.sof && release_now)
-      free_next = free + 12'(beat_words) + 12'(head_words);
-  end
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       free         <= 12'(HOST_WORDS);
       count        <= '0;
+      count_nz     <= 1'b0;
       kept         <= '0;
       list_wr      <= '0;
       list_rd      <= '0;
@@ -493,7 +529,8 @@ module oam_rx
         list_wr <= list_wr + 1'b1;
       if (release_now)
         list_rd <= list_rd + 1'b1;
-      count <= count_next;
+      count    <= count_next;
+      count_nz <= count_next != '0;
       free  <= free_next;
       kept  <= kept + 2'(keep_now) - 2'(slot_kept_free);
 
@@ -507,7 +544,7 @@ module oam_rx
   // ===========================================================================
   // Read port: a window read has the cycle of its request, the start-up
   // sweep takes key rows, and the receiver waits for any cycle left.
-  logic               win_claim, key_claim, ctl_rd, ctl_grant;
+  logic               win_claim, key_claim, ctl_rd, ctl_grant, keys_rd_on;
   logic [8:0]         win_index, win_row, ctl_rd_row;
   logic [8:0]         win_sum;
   logic [9:0]         win_less;
@@ -519,9 +556,9 @@ module oam_rx
 
   assign win_index = reg_addr[10:2];
   assign win_claim = reg_valid && !reg_write && reg_addr[15:11] == 5'b00100 && reg_addr[10:9] != 2'b11
-                     && reg_addr[1:0] == 2'b00 && count != '0;
+                     && reg_addr[1:0] == 2'b00 && count_nz;
   assign win_sum   = head_base + 9'(win_index[8:2]);
-  assign win_less  = head_wrap + 10'(win_index[8:2]);
+  assign win_less  = head.wrap + 10'(win_index[8:2]);
   assign win_row   = win_less[9] ? 9'(win_sum) : 9'(win_less);
   assign win_bytes = word_bytes(signed'(13'(head.length)) - signed'({2'b00, win_index, 2'b00}));
   assign ctl_grant = ctl_rd && !win_claim && !key_claim;
@@ -545,7 +582,7 @@ module oam_rx
   // anyone takes the word.
   always_comb
     for (int j = 0; j < 4; j++)
-      lane_clear[j] = rd_lane != 2'(j) && !key_claim && (state != C_KEYS || win_claim);
+      lane_clear[j] = rd_lane != 2'(j) && !key_claim && (!keys_rd_on || win_claim);
 
   // bytes past the frame read 0
   always_comb begin
@@ -780,7 +817,7 @@ module oam_rx
   // ===========================================================================
   // Payloads are not carried down the pipeline. Stages 2 and 3 read them from
   // init_cfg, host_cfg and the fields of the CCM in the receiver, which stay
-  // unchanged until at least nine cycles after the last grant of their
+  // unchanged until at least seven cycles after the last grant of their
   // operations.
   (* no_rw_check *) logic [35:0] row_mem [512];
 
@@ -850,9 +887,10 @@ module oam_rx
   // the MEP is enabled, has an interval and a quarter of it ends in this sweep
   assign due3 = info3[5] && sweep_qe[info3[4:2]];
 
-  // The timer step is prepared from the stage 2 row, so stage 3 only adds
-  // the quarter's end to it.
-  logic              step3, loc3, own3;
+  // The timer and gap count steps are prepared from the stage 2 row, so
+  // stage 3 only chooses them.
+  logic              step3, loc3, own3, gaps_full3;
+  logic [15:0]       gaps_next3;
   logic [3:0]        timer3;
 
   always_ff @(posedge clk) begin
@@ -863,16 +901,17 @@ module oam_rx
     loc3       <= old2[19:16] == QUARTERS - 1'b1;
     timer3     <= old2[19:16] + 1'b1;
     own3       <= old2[34] && old2[33:28] == pipe_mep[2];
+    gaps_full3 <= &old2[15:0];
+    gaps_next3 <= old2[15:0] + 1'b1;
   end
 
   // The MEP state is read at the end of stage 2 and written at the end of
   // stage 4, so an operation issued two cycles after one on the same MEP
-  // takes that one's state from state_res in stage 4.
-  logic              state_hit3, state_hit4;
+  // takes that one's state from state_res in stage 3.
+  logic              state_hit3;
 
   always_ff @(posedge clk) begin
     state_hit3 <= pipe_valid[4] && pipe_state_op[4] && state_mep4 == info_addr;
-    state_hit4 <= state_hit3;
   end
 
   // stage 3: new row, flags that change
@@ -916,7 +955,8 @@ module oam_rx
           a_new.port_status = ccm_ps;
           a_new.if_status   = ccm_is;
           a_new.seen        = 1'b1;
-          a_new.gaps        = a_old.gaps + 16'(a_old.seen && gap && a_old.gaps != '1);
+          if (a_old.seen && gap && !gaps_full3)
+            a_new.gaps = gaps_next3;
         end
       default: ;
     endcase
@@ -977,49 +1017,45 @@ module oam_rx
   // ===========================================================================
   // Pipeline stages 4 and 5: MEP state and status
   // ===========================================================================
-  // One block RAM holds the state of MEP m in row m, its MEPID and interval
-  // in row 64 + m and its key in row 128 + m. Stage 2 reads the state and
-  // stage 4 writes it. The receiver reads the other rows in cycles without a
-  // stage 2 read, and the configuration operation writes the key in stage 3
-  // and the MEPID in stage 5, cycles in which no other operation writes.
-  (* no_rw_check *) logic [58:0] state_mem  [192];
+  // One block RAM holds the state of MEP m in row m and its MEPID and
+  // interval in row 64 + m. Stage 2 reads the state and stage 4 writes it.
+  // The receiver reads the MEPID in cycles without a stage 2 read, and the
+  // configuration operation writes it in stage 5, a cycle in which no other
+  // operation writes.
+  (* no_rw_check *) logic [58:0] state_mem  [128];
   (* no_rw_check *) logic [6:0]  status_mem [LOCAL_MEPS];   // {defects, rdi_auto, rdi_host}
 
   initial begin
-    for (int r = 0; r < 192; r++)
+    for (int r = 0; r < 128; r++)
       state_mem[r] = '0;
     for (int m = 0; m < LOCAL_MEPS; m++)
       status_mem[m] = '0;
   end
 
-  logic              state_read, check_read, check_grant, scan_read, scan_grant, state_we;
+  logic              state_read, check_read, check_grant, state_we;
   logic              key_write3;
-  logic [7:0]        state_raddr, state_waddr;
+  logic [6:0]        state_raddr, state_waddr;
   logic [58:0]       state_q, state_wdata;
   mep_state_t        st_old, st_new, state_res;
-  logic [4:0]        defects_old4, defects_new4, defects_new5;
-  logic              write4, changed4;
+  logic [4:0]        defects_old4, defects_new4, defects_old5, defects_new5;
+  logic              write4;
   logic              check_write;
   logic [MEP_W-1:0]  state_mep5;
 
   assign state_read  = pipe_valid[2] && pipe_state_op[2];
   assign check_grant = check_read && !state_read;
-  assign scan_grant  = scan_read && !state_read;
-  assign state_raddr = state_read ? {2'b00, info_addr} : scan_read ? {2'b10, scan_mep} : {2'b01, best_mep};
+  assign state_raddr = state_read ? {1'b0, info_addr} : {1'b1, best_mep};
   assign key_write3  = pipe_valid[3] && pipe_kind[3] == OP_MEP_CFG;
   assign check_write = pipe_valid[5] && pipe_kind[5] == OP_MEP_CFG;
   assign write4      = pipe_valid[4] && pipe_state_op[4];
-  assign state_we    = write4 || check_write || key_write3;
+  assign state_we    = write4 || check_write;
 
   always_comb
-    if (key_write3) begin
-      state_waddr = {2'b10, state_mep3};
-      state_wdata = 59'(mep_op_key);
-    end else if (check_write) begin
-      state_waddr = {2'b01, state_mep5};
+    if (check_write) begin
+      state_waddr = {1'b1, state_mep5};
       state_wdata = 59'(mep_op_check);
     end else begin
-      state_waddr = {2'b00, state_mep4};
+      state_waddr = {1'b0, state_mep4};
       state_wdata = st_new;
     end
 
@@ -1029,13 +1065,34 @@ module oam_rx
     state_q <= state_mem[state_raddr];
   end
 
-  // stage 3 holds the read in state_q, stage 4 takes the newest state
+  // The MEP keys that the receiver scans lie in four LUT RAM banks, MEP m in
+  // bank m mod 4, so that four keys are read in a cycle. The configuration
+  // operation writes them in stage 3.
+  logic [3:0]        mep_word;
+  mep_key_t [3:0]    mep_key_read;
+
+  for (genvar j = 0; j < 4; j++) begin : g_mep_key
+    (* no_rw_check *) mep_key_t key [16];
+
+    initial
+      for (int w = 0; w < 16; w++)
+        key[w] = '0;
+
+    always_ff @(posedge clk)
+      if (key_write3 && state_mep3[1:0] == 2'(j))
+        key[state_mep3[5:2]] <= mep_op_key;
+
+    assign mep_key_read[j] = key[mep_word];
+  end
+
+  // Stage 3 chooses the newest state from the read in state_q and the
+  // bypass, so that stage 4 starts from a register.
   mep_state_t        st_q4;
 
   always_ff @(posedge clk)
-    st_q4 <= state_q;
+    st_q4 <= state_hit3 ? state_res : state_q;
 
-  assign st_old = state_hit4 ? state_res : st_q4;
+  assign st_old = st_q4;
 
   // the quarters of the two latched codes end in this sweep
   logic              error_due, xcon_due;
@@ -1098,18 +1155,20 @@ module oam_rx
                                        && !count_set(st_old.good_ps_count, flag_up4[1], flag_down4[1]),
                                     count_set(st_old.rdi_count, flag_up4[3], flag_down4[3])};
     endcase
-  assign changed4     = write4 && pipe_kind[4] != OP_INIT_MEP && defects_new4 != defects_old4;
 
   always_ff @(posedge clk)
     if (write4)
       state_res <= st_new;
 
-  // one-hot MEP of stage 5, in groups of eight
+  // One-hot MEP of stage 5, in groups of eight. The defect bits are
+  // compared in stage 5, in time for MEP_CHANGED at its end.
   logic [7:0]        hot_write5, hot_changed5, hot_low5;
-  logic              rdi5;
+  logic              rdi5, change_ok5, changed5;
 
   always_ff @(posedge clk) begin
     defects_new5 <= defects_new4;
+    defects_old5 <= defects_old4;
+    change_ok5   <= pipe_kind[4] != OP_INIT_MEP;
     state_mep5   <= state_mep4;
     info5        <= info4;
     hot_low5     <= 8'd1 << state_mep4[2:0];
@@ -1117,13 +1176,13 @@ module oam_rx
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      hot_write5   <= '0;
-      hot_changed5 <= '0;
-    end else begin
-      hot_write5   <= write4 ? 8'd1 << state_mep4[5:3] : '0;
-      hot_changed5 <= changed4 ? 8'd1 << state_mep4[5:3] : '0;
-    end
+    if (rst)
+      hot_write5 <= '0;
+    else
+      hot_write5 <= write4 ? 8'd1 << state_mep4[5:3] : '0;
+
+  assign changed5     = change_ok5 && defects_new5 != defects_old5;
+  assign hot_changed5 = changed5 ? hot_write5 : '0;
 
   // stage 5
   logic              write5;
@@ -1160,164 +1219,324 @@ module oam_rx
   logic [15:0]       ccm_tpid;               // bytes 12 and 13
   logic [2:0]        ccm_mel;
   logic [2:0]        ccm_interval;
-  logic [7:0]        ccm_tlv;
   logic [12:0]       ccm_mepid;
+  logic [8:0]        ccm_row0;
 
   logic              best_valid;
   logic [2:0]        best_mel;
   logic [12:0]       mep_mepid;
   logic [2:0]        mep_interval;
+  logic              mepid_own, interval_bad;  // CCM against the MEP's MEPID and interval
+  logic              mel_low, info_asked, info_arrive, info_compare, info_ok;
 
-  logic [6:0]        issued, key_judged;
-  logic [3:0]        returned;               // returns of the step, at most 12
-  logic [3:0]        maid_taken, maid_got;
-  logic [11:0][31:0] maid_words;
-  logic              maid_take, maid_arrive1, maid_arrive;
-  logic              maid_differs;
-  logic [3:0]        key_hit;
-  logic              key_found;
-  logic [7:0]        key_entry;
-  logic [9:0]        tlv_at;
-  logic [3:0][7:0]   tlv_byte;
-  logic [1:0]        tlv_lane;
-  logic [10:0]       tlv_jump;
-  logic [9:0]        tlv_start, tlv_next;
-  logic              tlv_short, tlv_far;     // no value byte in the frame, next TLV past it
+  port_use_t         port_use;
+  logic [9:0]        rd_ptr;                 // byte of the staged CCM read next
+  logic              host_rd_on, head_rd_on, tlv_rd_on;
+  logic [4:0]        head_issued;
+  logic              head_done;
+  read_kind_t        ctl_kind, tag1_kind, tag2_kind;
+  logic [4:0]        ctl_index, tag1_index, tag2_index;
+  logic              head_ret, tlv_ret, host_ret;
+
   logic              defect_xcon;
   logic              second;
   logic [2:0]        wait_count;
-  logic              host_is_write;
+  logic              host_is_write, host_got;
   logic [7:0]        host_index;
   logic [19:0]       host_key;
-  logic [9:0]        rd_ptr;                 // byte of the staged CCM read next
-  logic [8:0]        ccm_row0;
+  logic              ccm_open;               // a CCM is being checked
+  logic              stop_reads;
 
   assign record_pop = state == C_IDLE && init_done && !tbl_valid && record_count != '0;
-  assign check_read = state == C_MEP_INFO;
+  assign check_read = (state == C_CHECK || state == C_MEP_PICK && best_valid) && !info_asked;
   assign slot_done  = state == C_DONE;
   assign done_slot  = ccm.slot;
+  assign ccm_open   = state == C_HEADER || state == C_MEP_SCAN || state == C_MEP_PICK || state == C_CHECK;
 
   // ---------------------------------------------------------------------------
   // Reads of the staged CCM and of the keys
   // ---------------------------------------------------------------------------
+  // Each request is a register, so the grant is short. A tag travels with
+  // each read and names its word when the word returns two cycles later.
+  logic [5:0]        key_issued;             // key rows 32 to 63 issued
+  logic [1:0]        tlv_issued;             // byte of the TLV visit issued next
+
+  assign ctl_rd = host_rd_on || head_rd_on || tlv_rd_on || keys_rd_on;
+
   always_comb begin
-    ctl_rd       = 1'b0;
     ctl_rd_row   = ccm_row0 + 9'(rd_ptr[9:4]);
     ctl_rd_lane  = rd_ptr[3:2];
     ctl_rd_bytes = word_bytes(signed'(13'(ccm_bytes)) - signed'({3'b000, rd_ptr[9:2], 2'b00}));
-    case (state)
-      C_HOST_OPS: begin
-        ctl_rd       = !host_is_write && issued == '0;
-        ctl_rd_row   = {KEY_TOP, host_index[7:2]};
-        ctl_rd_lane  = host_index[1:0];
-        ctl_rd_bytes = 3'd4;
-      end
-      C_TAGS:       ctl_rd = issued < 7'd2;
-      C_HEADER:     ctl_rd = issued < 7'd3;
-      C_MAID_CHECK: ctl_rd = issued < 7'd12;
-      C_KEYS: begin
-        ctl_rd     = issued < 7'd64 && !key_found;
-        ctl_rd_row = {KEY_TOP, issued[5:0]};
-      end
-      C_TLV:        ctl_rd = issued < 7'd4 && tlv_at < ccm_bytes;
-      default: ;
-    endcase
+    ctl_kind     = tlv_rd_on ? R_TLV : R_HEAD;
+    ctl_index    = tlv_rd_on ? {1'b0, rd_ptr[1:0], tlv_issued} : head_issued;
+    if (host_rd_on) begin
+      ctl_rd_row   = {KEY_TOP, host_index[7:2]};
+      ctl_rd_lane  = host_index[1:0];
+      ctl_rd_bytes = 3'd4;
+      ctl_kind     = R_HOST;
+    end else if (keys_rd_on) begin
+      ctl_rd_row   = {KEY_TOP, 1'b1, key_issued[4:0]};
+      ctl_kind     = R_KEY;
+    end
   end
 
-  // Key rows are registered before the compare, so a key row is judged three
-  // cycles after its grant.
-  logic [3:0][19:0]  key_row;
-  logic [3:1]        key_ret;
+  always_ff @(posedge clk) begin
+    tag1_kind  <= ctl_kind;
+    tag1_index <= ctl_index;
+    tag2_kind  <= tag1_kind;
+    tag2_index <= tag1_index;
+  end
+
+  assign head_ret = rd_ret2 && tag2_kind == R_HEAD && ccm_open;
+  assign tlv_ret  = rd_ret2 && tag2_kind == R_TLV && ccm_open;
+  assign host_ret = rd_ret2 && tag2_kind == R_HOST;
+
+  // ---------------------------------------------------------------------------
+  // Header and MAID words
+  // ---------------------------------------------------------------------------
+  // Words 0 to 16 from byte 12 are read whatever the tag count n, and word i
+  // has role i - n: 0 MEL, 1 flags, first TLV offset and sequence number
+  // high, 2 sequence number low and MEPID, 3 to 14 the MAID. The roles are
+  // taken a cycle after the return, from a registered tag count, except that
+  // word 0 gives the MEL until a tag proves otherwise.
+  logic [1:0]        tags_seen;
+  logic              head_ret3, maid_take3;
+  logic [4:0]        head_index3, head_role3;
+  logic [31:0]       head_word3;
+  logic [11:0][31:0] maid_words;
+  logic              maid_arrive1, maid_arrive;
+
+  assign tags_seen = ccm_tpid == 16'h8100 || ccm_tpid == 16'h88A8
+                     ? (rd_word[31:16] == 16'h8100 ? 2'd2 : 2'd1) : 2'd0;
+
+  // The tag count is registered from word 1, before word 2 returns.
+  always_ff @(posedge clk) begin
+    head_word3  <= rd_word;
+    head_index3 <= tag2_index;
+    maid_take3  <= head_ret && tag2_index - 5'(ccm_tags) >= 5'd3 && tag2_index - 5'(ccm_tags) <= 5'd14;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      head_ret3 <= 1'b0;
+    else
+      head_ret3 <= head_ret;
+
+  assign head_role3 = head_index3 == 5'd0 ? 5'd0 : head_index3 - 5'(ccm_tags);
+
+  // CCM words enter at the top and leave at word 0 as the MEP's words return.
+  always_ff @(posedge clk)
+    if (maid_take3 || maid_arrive)
+      maid_words <= {head_word3, maid_words[11:1]};
+
+  // ---------------------------------------------------------------------------
+  // MEP scan
+  // ---------------------------------------------------------------------------
+  // Four keys a cycle are compared, the best of each group of four is taken
+  // in the next cycle and merged with the best so far in the one after, so
+  // the lowest MEL at or above the CCM's wins and the lowest index on equal
+  // MELs.
+  logic              mep_on, mep_v1, mep_v2, mep_last1, mep_last2;
+  logic [3:0]        mep_hit1;
+  logic [3:0][2:0]   mep_mel1;
+  logic [3:0]        mep_word1;
+  logic              pair_lo_v, pair_hi_v, pair_lo_i, pair_hi_i, pick_hi;
+  logic [2:0]        pair_lo_mel, pair_hi_mel;
+  logic              group_valid;
+  logic [2:0]        group_mel;
+  logic [MEP_W-1:0]  group_mep;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      key_row[j] <= hq[j][19:0];
-      key_hit[j] <= key_row[j] == {1'b1, best_mep, ccm_mepid};
+      mep_hit1[j] <= mep_key_read[j].enable && mep_key_read[j].port == ccm.port
+                     && mep_key_read[j].vid == ccm.vid && mep_key_read[j].mel >= ccm_mel;
+      mep_mel1[j] <= mep_key_read[j].mel;
     end
+    mep_word1 <= mep_word;
   end
+
+  always_comb begin
+    pair_lo_i   = !(mep_hit1[0] && (!mep_hit1[1] || mep_mel1[0] <= mep_mel1[1]));
+    pair_lo_v   = mep_hit1[0] || mep_hit1[1];
+    pair_lo_mel = pair_lo_i ? mep_mel1[1] : mep_mel1[0];
+    pair_hi_i   = !(mep_hit1[2] && (!mep_hit1[3] || mep_mel1[2] <= mep_mel1[3]));
+    pair_hi_v   = mep_hit1[2] || mep_hit1[3];
+    pair_hi_mel = pair_hi_i ? mep_mel1[3] : mep_mel1[2];
+    pick_hi     = !(pair_lo_v && (!pair_hi_v || pair_lo_mel <= pair_hi_mel));
+  end
+
+  always_ff @(posedge clk) begin
+    group_valid <= pair_lo_v || pair_hi_v;
+    group_mel   <= pick_hi ? pair_hi_mel : pair_lo_mel;
+    group_mep   <= {mep_word1, pick_hi, pick_hi ? pair_hi_i : pair_lo_i};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mep_on     <= 1'b0;
+      mep_word   <= '0;
+      mep_v1     <= 1'b0;
+      mep_v2     <= 1'b0;
+      mep_last1  <= 1'b0;
+      mep_last2  <= 1'b0;
+      best_valid <= 1'b0;
+      best_mep   <= '0;
+      best_mel   <= '0;
+    end else begin
+      mep_v1    <= mep_on;
+      mep_last1 <= mep_on && mep_word == 4'd15;
+      mep_v2    <= mep_v1;
+      mep_last2 <= mep_last1;
+      if (state == C_HEADER) begin
+        mep_on     <= 1'b0;
+        mep_word   <= '0;
+        best_valid <= 1'b0;
+        if (head_ret3 && head_index3 == 5'd2)
+          mep_on <= 1'b1;
+      end else if (mep_on) begin
+        mep_word <= mep_word + 1'b1;
+        if (mep_word == 4'd15)
+          mep_on <= 1'b0;
+      end
+      if (mep_v2 && group_valid && (!best_valid || group_mel < best_mel)) begin
+        best_valid <= 1'b1;
+        best_mep   <= group_mep;
+        best_mel   <= group_mel;
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Remote entry keys
+  // ---------------------------------------------------------------------------
+  // Keys of entries 0 to 127 are copied into eight LUT RAM banks, entry e in
+  // bank e mod 8, and compared eight a cycle. Entries 128 to 255 are read
+  // from key rows 32 to 63 of the buffer RAM, four a cycle, once the TLV walk
+  // has left the read port. A hit among the copies wins over any in the rows.
+  logic [3:0]        rkey_word, rkey_word1;
+  logic [7:0][19:0]  rkey_read;
+  logic              rkey_on, rkey_v1;
+  logic [7:0]        rkey_hit;
+  logic              lut_found, lut_done, buf_found, buf_done;
+  logic [7:0]        lut_entry, buf_entry, key_entry;
+  logic [5:0]        key_judged;
+  logic              keys_done, key_found;
+  logic [19:0]       key_want;
+
+  assign key_want = {1'b1, best_mep, ccm_mepid};
+
+  for (genvar j = 0; j < 8; j++) begin : g_rkey
+    (* no_rw_check *) logic [19:0] key [16];
+
+    initial
+      for (int w = 0; w < 16; w++)
+        key[w] = '0;
+
+    always_ff @(posedge clk)
+      if (key_write && !tbl_index[7] && tbl_index[2:0] == 3'(j))
+        key[tbl_index[6:3]] <= new_key;
+
+    assign rkey_read[j] = key[rkey_word];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++)
+      rkey_hit[j] <= rkey_read[j] == key_want;
+    rkey_word1 <= rkey_word;
+  end
+
+  function automatic logic [2:0] first_of_eight(input logic [7:0] hit);
+    first_of_eight = '0;
+    for (int j = 7; j >= 0; j--)
+      if (hit[j])
+        first_of_eight = 3'(j);
+  endfunction
+
+  // Buffer key rows are registered before the compare, so a row is judged
+  // three cycles after its grant.
+  logic [3:0][19:0]  key_row;
+  logic [3:0]        key_hit;
+  logic [3:1]        key_ret;
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < 4; j++) begin
+      key_row[j] <= hq[j][19:0];
+      key_hit[j] <= key_row[j] == key_want;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       key_ret <= '0;
     else
-      key_ret <= {key_ret[2:1], ctl_grant && state == C_KEYS};
+      key_ret <= {key_ret[2:1], ctl_grant && ctl_kind == R_KEY};
+
+  assign keys_done = lut_found || lut_done && (buf_found || buf_done);
+  assign key_found = lut_found || buf_found;
 
   // ---------------------------------------------------------------------------
-  // MEP scan
+  // TLV walk
   // ---------------------------------------------------------------------------
-  // Key m is read in a cycle without a stage 2 read, registered, compared and
-  // then kept when its MEL is the lowest at or above the CCM's so far, so the
-  // lowest index wins on equal MELs.
-  logic [MEP_W:0]    scan_next, scan_done;
-  logic [3:1]        scan_ret;
-  logic [2:1][MEP_W-1:0] scan_at;
-  logic [MEP_W-1:0]  scan_hit_mep;
-  mep_key_t          scan_key;
-  logic              scan_hit;
-  logic [2:0]        scan_mel;
+  // A visit reads the type, the two length bytes and the first value byte of
+  // one TLV. The jump and the room left are prepared from the high length
+  // byte, so the next visit can start in the cycle after the low byte
+  // returns, behind one adder and one 8-bit compare.
+  logic [9:0]        tlv_at;
+  logic              tlv_first, tlv_in, tlv_due, tlv_cont, tlv_take, tlv_done;
+  logic [7:0]        tlv_type, tlv_data;
+  logic              tlv_short, tlv_far_hi, room_none, room_wide;
+  logic [7:0]        room_low;
+  logic signed [11:0] tlv_left;              // staged bytes past the length field
+  logic [9:0]        tlv_base;               // the jump without the low length byte
+  logic [9:0]        tlv_jump;
+  logic              tlv_end, tlv_far, tlv_go;
 
-  assign scan_mep  = scan_next[MEP_W-1:0];
-  assign scan_read = state == C_MEP_SCAN && !scan_next[MEP_W];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      scan_ret <= '0;
-    else
-      scan_ret <= {scan_ret[2:1], scan_grant};
+  assign tlv_data = rd_word[31 - 8*tag2_index[3:2] -: 8];
+  assign tlv_jump = tlv_base + 10'(tlv_data);
+  assign tlv_end  = tlv_type == 8'd0 || tlv_short;
+  assign tlv_far  = tlv_far_hi || room_none || !room_wide && tlv_data >= room_low;
+  assign tlv_go   = tlv_ret && tag2_index[1:0] == 2'd2 && !tlv_end && !tlv_far;
 
   always_ff @(posedge clk) begin
-    scan_at      <= {scan_at[1], scan_mep};
-    scan_key     <= mep_key_t'(state_q[18:0]);
-    scan_hit     <= scan_key.enable && scan_key.port == ccm.port && scan_key.vid == ccm.vid
-                    && scan_key.mel >= ccm_mel;
-    scan_mel     <= scan_key.mel;
-    scan_hit_mep <= scan_at[2];
+    tlv_left <= signed'(12'(ccm_bytes)) - signed'(12'(tlv_at)) - 12'sd3;
+    tlv_in   <= tlv_at < ccm_bytes;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      scan_next  <= '0;
-      scan_done  <= '0;
-      best_valid <= 1'b0;
-      best_mep   <= '0;
-      best_mel   <= '0;
-    end else if (state == C_HEADER) begin
-      scan_next  <= '0;
-      scan_done  <= '0;
-      best_valid <= 1'b0;
-    end else begin
-      if (scan_grant)
-        scan_next <= scan_next + 1'b1;
-      if (scan_ret[3]) begin
-        scan_done <= scan_done + 1'b1;
-        if (scan_hit && (!best_valid || scan_mel < best_mel)) begin
-          best_valid <= 1'b1;
-          best_mep   <= scan_hit_mep;
-          best_mel   <= scan_mel;
-        end
-      end
-    end
+  // ---------------------------------------------------------------------------
+  // Unmatched CCM kept for the host
+  // ---------------------------------------------------------------------------
+  // A kept CCM stays in its slot, and at most two are kept so that three
+  // slots remain for the CCMs to check. It leaves a seventh list entry free,
+  // because the local reader may have started a host frame on the count it
+  // saw before the CCM entered the list. The room is registered, and a CCM
+  // is kept only after a cycle without a host beat, so the registered room
+  // is that of the cycle of the decision.
+  logic              keep_room, keep_wait, host_beat_q;
+
+  always_ff @(posedge clk) begin
+    keep_room   <= kept < 2'(KEPT_CCMS) && count + 4'(frame_host) <= 4'(HOST_FRAMES - 2)
+                   && free > signed'(12'(ccm_words)) && ccm.length <= LEN_W'(STAGE_BYTES);
+    host_beat_q <= lp_host_valid;
+  end
+
+  assign keep_wait = lp_host_valid || host_beat_q;
+  assign keep_now  = state == C_KEEP && keep_room && !keep_wait;
 
   // ---------------------------------------------------------------------------
   // MAID reads
   // ---------------------------------------------------------------------------
-  assign maid_rd_valid = state == C_MAID_FETCH && maid_taken < 4'd12;
+  logic              maid_on, maid_ok, maid_differs;
+  logic [3:0]        maid_taken, maid_got;
+
+  assign maid_rd_valid = maid_on && maid_taken != 4'd12;
   assign maid_rd_addr  = {best_mep, maid_taken};
-  assign maid_take     = maid_rd_valid && maid_rd_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       maid_arrive1 <= 1'b0;
       maid_arrive  <= 1'b0;
     end else begin
-      maid_arrive1 <= maid_take;
+      maid_arrive1 <= maid_rd_valid && maid_rd_ready;
       maid_arrive  <= maid_arrive1;
     end
-
-  // MAID words enter at the top and leave at word 0 as the CCM's words return.
-  always_ff @(posedge clk)
-    if (maid_arrive || state == C_MAID_CHECK && rd_ret2)
-      maid_words <= {maid_rd_data, maid_words[11:1]};
 
   // ---------------------------------------------------------------------------
   // Operation requests
@@ -1365,76 +1584,35 @@ module oam_rx
                          host_key[19], 9'd0, host_key[18:13], 3'd0, host_key[12:0]};
 
   // ---------------------------------------------------------------------------
-  // Unmatched CCM kept for the host
-  // ---------------------------------------------------------------------------
-  // A kept CCM stays in its slot, and at most two are kept so that three
-  // slots remain for the CCMs to check. It leaves a seventh list entry free,
-  // because the local reader may have started a host frame on the count it
-  // saw before the CCM entered the list. The room is registered, and a CCM
-  // is kept only after a cycle without a host beat, so the registered room
-  // is that of the cycle of the decision.
-  logic              keep_room, keep_wait, host_beat_q;
-
-  always_ff @(posedge clk) begin
-    keep_room   <= kept < 2'(KEPT_CCMS) && count + 4'(frame_host) <= 4'(HOST_FRAMES - 2)
-                   && free > signed'(12'(ccm_words)) && ccm.length <= LEN_W'(STAGE_BYTES);
-    host_beat_q <= lp_host_valid;
-  end
-
-  assign keep_wait = lp_host_valid || host_beat_q;
-  assign keep_now  = state == C_KEEP && keep_room && !keep_wait;
-
-  // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
-  // next read of the staged CCM: words from byte 12, 12 + 4n and 24 + 4n,
-  // single bytes from a TLV's start
-  always_ff @(posedge clk)
-    if (state == C_IDLE)
-      rd_ptr <= 10'd12;
-    else if (state == C_TAGS && rd_ret2 && returned == 4'd1)
-      rd_ptr <= 10'd12 + {6'd0, ccm_tpid == 16'h8100 || ccm_tpid == 16'h88A8
-                                ? (rd_word[31:16] == 16'h8100 ? 2'd2 : 2'd1) : 2'd0, 2'd0};
-    else if (state == C_MAID_FETCH)
-      rd_ptr <= 10'd24 + {6'd0, ccm_tags, 2'd0};
-    else if (state == C_KEYS)
-      rd_ptr <= tlv_start;
-    else if (state == C_TLV && returned == 4'd4)
-      rd_ptr <= tlv_next;
-    else if (ctl_grant)
-      rd_ptr <= rd_ptr + (state == C_TLV ? 10'd1 : 10'd4);
-
-  assign tlv_lane = tlv_at[1:0] + returned[1:0];
-
   // An error or cross-connect CCM times its defect with its own interval
   // code, else with the MEP's, else with code 7, so that the defect clears.
   always_ff @(posedge clk)
     if (state == C_DEFECT)
       defect_code <= ccm_interval != '0 ? ccm_interval : mep_interval != '0 ? mep_interval : 3'd7;
 
-  assign tlv_start = 10'd18 + {6'd0, ccm_tags, 2'd0} + 10'(ccm_tlv);
-
-  // The jump needs only the length bytes, so it is registered while the
-  // value byte is still on its way. A length of 512 or more always ends the
-  // walk, because a staged CCM has at most 512 bytes.
-  always_ff @(posedge clk)
-    if (returned == 4'd3) begin
-      tlv_next  <= 10'(tlv_jump);
-      tlv_short <= 11'(tlv_at) + 11'd3 >= 11'(ccm_bytes);
-      tlv_far   <= tlv_byte[1][7:1] != '0 || tlv_jump >= 11'(ccm_bytes);
-    end
-  assign tlv_jump = 11'(tlv_at) + 11'd3 + {2'd0, tlv_byte[1][0], tlv_byte[2]};
+  // Every term is a register or one gate behind registers, because the
+  // decision fans out to the whole sequencer.
+  assign stop_reads = state == C_MEP_PICK && !best_valid
+                      || state == C_CHECK && info_ok && (mel_low || maid_ok && tlv_done && keys_done);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state           <= C_IDLE;
-      issued          <= '0;
-      returned        <= '0;
-      maid_taken      <= '0;
-      maid_got        <= '0;
-      second          <= 1'b0;
-      key_found       <= 1'b0;
+      port_use        <= P_NONE;
+      rd_ptr          <= 10'd12;
+      host_rd_on      <= 1'b0;
+      head_rd_on      <= 1'b0;
+      tlv_rd_on       <= 1'b0;
+      keys_rd_on      <= 1'b0;
+      head_issued     <= '0;
+      head_done       <= 1'b0;
+      tlv_issued      <= '0;
+      key_issued      <= '0;
       key_judged      <= '0;
+      second          <= 1'b0;
+      host_got        <= 1'b0;
       tbl_rsp_valid   <= 1'b0;
       ev_host_rx_drop <= '0;
       wait_count      <= '0;
@@ -1443,49 +1621,273 @@ module oam_rx
       ccm_mel         <= '0;
       ccm_rdi         <= 1'b0;
       ccm_interval    <= '0;
-      ccm_tlv         <= '0;
       ccm_seq         <= '0;
       ccm_mepid       <= '0;
       ccm_ps          <= '0;
       ccm_is          <= '0;
       mep_mepid       <= '0;
+      mepid_own       <= 1'b0;
+      interval_bad    <= 1'b0;
       mep_interval    <= '0;
+      mel_low         <= 1'b0;
+      info_asked      <= 1'b0;
+      info_arrive     <= 1'b0;
+      info_compare    <= 1'b0;
+      info_ok         <= 1'b0;
       defect_xcon     <= 1'b0;
+      maid_on         <= 1'b0;
+      maid_taken      <= '0;
+      maid_got        <= '0;
+      maid_ok         <= 1'b0;
       maid_differs    <= 1'b0;
+      rkey_on         <= 1'b0;
+      rkey_word       <= '0;
+      rkey_v1         <= 1'b0;
+      lut_found       <= 1'b0;
+      lut_done        <= 1'b0;
+      buf_found       <= 1'b0;
+      buf_done        <= 1'b0;
+      lut_entry       <= '0;
+      buf_entry       <= '0;
       key_entry       <= '0;
       tlv_at          <= '0;
-      tlv_byte        <= '0;
+      tlv_first       <= 1'b0;
+      tlv_due         <= 1'b0;
+      tlv_cont        <= 1'b0;
+      tlv_take        <= 1'b0;
+      tlv_done        <= 1'b0;
+      tlv_type        <= '0;
+      tlv_short       <= 1'b0;
+      tlv_far_hi      <= 1'b0;
+      tlv_base        <= '0;
+      room_none       <= 1'b0;
+      room_wide       <= 1'b0;
+      room_low        <= '0;
     end else begin
-      if (ctl_grant)
-        issued <= issued + 1'b1;
-      if (rd_ret2)
-        returned <= returned + 1'b1;
-      if (state != C_KEYS)
-        key_judged <= '0;
-      else if (key_ret[3])
-        key_judged <= key_judged + 1'b1;
-      if (maid_take)
-        maid_taken <= maid_taken + 1'b1;
-      if (maid_arrive)
-        maid_got <= maid_got + 1'b1;
       tbl_rsp_valid   <= 1'b0;
       ev_host_rx_drop <= '0;
 
+      // read port grants
+      if (ctl_grant)
+        case (ctl_kind)
+          R_HOST: host_rd_on <= 1'b0;
+          R_HEAD: begin
+            rd_ptr      <= rd_ptr + 10'd4;
+            head_issued <= head_issued + 1'b1;
+            if (head_issued == 5'd16) begin
+              head_rd_on <= 1'b0;
+              port_use   <= P_TLV;
+              tlv_first  <= 1'b1;
+            end
+          end
+          R_TLV: begin
+            rd_ptr     <= rd_ptr + 1'b1;
+            tlv_issued <= tlv_issued + 1'b1;
+            if (tlv_issued == 2'd3)
+              tlv_rd_on <= 1'b0;
+          end
+          default: begin
+            key_issued <= key_issued + 1'b1;
+            if (key_issued == 6'd31)
+              keys_rd_on <= 1'b0;
+          end
+        endcase
+
+      if (host_ret)
+        host_got <= 1'b1;
+
+      // header words
+      if (head_ret) begin
+        if (tag2_index == 5'd0)
+          ccm_tpid <= rd_word[31:16];
+        if (tag2_index == 5'd1)
+          ccm_tags <= tags_seen;
+        if (tag2_index == 5'd16)
+          head_done <= 1'b1;
+      end
+      if (head_ret3 && ccm_open)
+        case (head_role3)
+          5'd0: ccm_mel <= head_word3[15:13];
+          5'd1: begin
+            ccm_rdi        <= head_word3[31];
+            ccm_interval   <= head_word3[26:24];
+            ccm_seq[31:16] <= head_word3[15:0];
+            tlv_at         <= 10'd18 + {6'd0, ccm_tags, 2'd0} + 10'(head_word3[23:16]);
+          end
+          5'd2: begin
+            ccm_seq[15:0] <= head_word3[31:16];
+            ccm_mepid     <= head_word3[12:0];
+          end
+          default: ;
+        endcase
+
+      // TLV walk
+      if (port_use == P_TLV && tlv_first) begin
+        tlv_first <= 1'b0;
+        ccm_ps    <= '0;
+        ccm_is    <= '0;
+        if (tlv_in) begin
+          rd_ptr     <= tlv_at;
+          tlv_issued <= '0;
+          tlv_rd_on  <= 1'b1;
+        end else
+          tlv_done <= 1'b1;
+      end
+
+      if (tlv_ret)
+        case (tag2_index[1:0])
+          2'd0: begin
+            tlv_type  <= tlv_data;
+            tlv_short <= tlv_left <= 12'sd0;
+          end
+          2'd1: begin
+            tlv_far_hi <= tlv_data[7:1] != '0;
+            tlv_base   <= tlv_at + 10'd3 + {1'd0, tlv_data[0], 8'd0};
+            room_none  <= tlv_left <= signed'({3'd0, tlv_data[0], 8'd0});
+            room_wide  <= tlv_left - signed'({3'd0, tlv_data[0], 8'd0}) > 12'sd255;
+            room_low   <= 8'(tlv_left);
+          end
+          2'd2: begin
+            tlv_cont <= tlv_go;
+            tlv_take <= !tlv_end;
+            tlv_at   <= tlv_jump;
+            // The next visit starts at once unless a window read has delayed
+            // the last byte of this one. The pointer is loaded whether or not
+            // the walk goes on, so that only the read request waits for the
+            // compare.
+            if (!tlv_rd_on || ctl_grant && ctl_kind == R_TLV) begin
+              rd_ptr     <= tlv_jump;
+              tlv_issued <= '0;
+              tlv_rd_on  <= tlv_go;
+            end else
+              tlv_due <= tlv_go;
+          end
+          default: begin
+            if (tlv_take && tlv_type == 8'd2)
+              ccm_ps <= tlv_data[1:0];
+            if (tlv_take && tlv_type == 8'd4)
+              ccm_is <= tlv_data[2:0];
+            if (!tlv_cont)
+              tlv_done <= 1'b1;
+          end
+        endcase
+
+      if (tlv_due && !tlv_rd_on) begin
+        tlv_due    <= 1'b0;
+        rd_ptr     <= tlv_at;
+        tlv_issued <= '0;
+        tlv_rd_on  <= 1'b1;
+      end
+
+      // buffer key rows, once the walk is done and the MEP is known
+      if (port_use == P_TLV && tlv_done && state == C_CHECK && !mel_low) begin
+        port_use   <= P_KEYS;
+        keys_rd_on <= !lut_found;
+        key_issued <= '0;
+        key_judged <= '0;
+        buf_done   <= 1'b0;
+      end
+      if (key_found)
+        keys_rd_on <= 1'b0;
+      if (port_use == P_KEYS && key_ret[3] && !buf_found) begin
+        key_judged <= key_judged + 1'b1;
+        buf_done   <= key_judged == 6'd31;
+        if (|key_hit) begin
+          buf_found <= 1'b1;
+          buf_entry <= {1'b1, key_judged[4:0], key_hit[0] ? 2'd0 : key_hit[1] ? 2'd1 : key_hit[2] ? 2'd2 : 2'd3};
+        end
+      end
+
+      // key copies
+      rkey_v1 <= rkey_on;
+      if (rkey_on) begin
+        rkey_word <= rkey_word + 1'b1;
+        if (rkey_word == 4'd15)
+          rkey_on <= 1'b0;
+      end
+      if (rkey_v1 && !lut_found) begin
+        if (|rkey_hit) begin
+          lut_found <= 1'b1;
+          rkey_on   <= 1'b0;
+          lut_entry <= {1'b0, rkey_word1, first_of_eight(rkey_hit)};
+        end
+        if (rkey_word1 == 4'd15)
+          lut_done <= 1'b1;
+      end
+
+      // MAID of the MEP against the CCM's
+      if (maid_rd_valid && maid_rd_ready)
+        maid_taken <= maid_taken + 1'b1;
+      if (maid_arrive) begin
+        maid_got     <= maid_got + 1'b1;
+        maid_ok      <= maid_got == 4'd11;
+        maid_differs <= maid_differs || maid_rd_data != maid_words[0];
+      end
+      maid_on <= (state == C_CHECK && !mel_low || state == C_MEP_PICK && best_valid && ccm_mel >= best_mel)
+                 && head_done && !stop_reads;
+
+      // MEPID and interval of the MEP, registered behind the block RAM
+      // before they are compared, because its output comes late
+      if (check_grant)
+        info_asked <= 1'b1;
+      info_arrive  <= check_grant;
+      info_compare <= info_arrive;
+      if (info_arrive) begin
+        mep_mepid    <= state_q[15:3];
+        mep_interval <= state_q[2:0];
+      end
+      if (info_compare) begin
+        mepid_own    <= ccm_mepid == mep_mepid;
+        interval_bad <= ccm_interval != mep_interval;
+        info_ok      <= 1'b1;
+      end
+
+      if (stop_reads) begin
+        port_use   <= P_NONE;
+        head_rd_on <= 1'b0;
+        tlv_rd_on  <= 1'b0;
+        keys_rd_on <= 1'b0;
+        tlv_due    <= 1'b0;
+        rkey_on    <= 1'b0;
+        maid_on    <= 1'b0;
+      end
+
       case (state)
         C_IDLE: begin
-          issued   <= '0;
-          returned <= '0;
-          second   <= 1'b0;
+          second     <= 1'b0;
+          rd_ptr     <= 10'd12;
           if (init_done && tbl_valid)
             state <= C_HOST_TAKE;
-          else if (record_pop)
-            state <= C_TAGS;
+          else if (record_pop) begin
+            state       <= C_HEADER;
+            port_use    <= P_HEAD;
+            head_rd_on  <= 1'b1;
+            head_issued <= '0;
+            head_done   <= 1'b0;
+            tlv_done    <= 1'b0;
+            tlv_due     <= 1'b0;
+            info_asked  <= 1'b0;
+            info_ok     <= 1'b0;
+            maid_taken  <= '0;
+            maid_got    <= '0;
+            maid_ok     <= 1'b0;
+            maid_differs <= 1'b0;
+            rkey_word   <= '0;
+            lut_found   <= 1'b0;
+            lut_done    <= 1'b0;
+            buf_found   <= 1'b0;
+            buf_done    <= 1'b0;
+            key_judged  <= '0;
+          end
         end
 
         // table operation
         C_HOST_TAKE:
-          if (tbl_take)
-            state <= C_HOST_OPS;
+          if (tbl_take) begin
+            host_rd_on <= !tbl_write;
+            host_got   <= 1'b0;
+            state      <= C_HOST_OPS;
+          end
         C_HOST_OPS:
           if (req_grant) begin
             second <= 1'b1;
@@ -1497,128 +1899,37 @@ module oam_rx
         C_HOST_WAIT:
           if (wait_count != '0)
             wait_count <= wait_count - 1'b1;
-          else if (host_is_write || returned != '0) begin
+          else if (host_is_write || host_got) begin
             tbl_rsp_valid <= 1'b1;
             state         <= C_IDLE;
           end
 
-        // CCM fields
-        C_TAGS:
-          if (rd_ret2) begin
-            ccm_tpid <= rd_word[31:16];
-            if (returned == 4'd1) begin
-              ccm_tags <= ccm_tpid == 16'h8100 || ccm_tpid == 16'h88A8
-                          ? (rd_word[31:16] == 16'h8100 ? 2'd2 : 2'd1) : 2'd0;
-              issued   <= '0;
-              returned <= '0;
-              state    <= C_HEADER;
-            end
-          end
+        // CCM
         C_HEADER:
-          if (rd_ret2)
-            case (returned[1:0])
-              2'd0: ccm_mel <= rd_word[15:13];
-              2'd1: begin
-                ccm_rdi        <= rd_word[31];
-                ccm_interval   <= rd_word[26:24];
-                ccm_tlv        <= rd_word[23:16];
-                ccm_seq[31:16] <= rd_word[15:0];
-              end
-              default: begin
-                ccm_seq[15:0] <= rd_word[31:16];
-                ccm_mepid     <= rd_word[12:0];
-                state         <= C_MEP_SCAN;
-              end
-            endcase
-
-        // MEP
+          if (head_ret3 && head_index3 == 5'd2)
+            state <= C_MEP_SCAN;
         C_MEP_SCAN:
-          if (scan_done[MEP_W])
-            state <= C_MEP_INFO;
-        C_MEP_INFO:
-          if (check_grant)
+          if (mep_last2)
             state <= C_MEP_PICK;
-        C_MEP_PICK: begin
-          mep_mepid    <= state_q[15:3];
-          mep_interval <= state_q[2:0];
-          maid_taken   <= '0;
-          maid_got     <= '0;
+        C_MEP_PICK:
           if (!best_valid)
             state <= C_KEEP;
-          else if (ccm_mel < best_mel) begin
-            defect_xcon <= 1'b1;
-            state       <= C_DEFECT;
-          end else
-            state <= C_MAID_FETCH;
-        end
-        C_MAID_FETCH:
-          if (maid_arrive && maid_got == 4'd11) begin
-            issued       <= '0;
-            returned     <= '0;
-            maid_differs <= 1'b0;
-            state        <= C_MAID_CHECK;
-          end
-        C_MAID_CHECK:
-          if (rd_ret2) begin
-            maid_differs <= maid_differs || rd_word != maid_words[0];
-            if (returned == 4'd11) begin
-              issued    <= '0;
-              returned  <= '0;
-              key_found <= 1'b0;
-              if (maid_differs || rd_word != maid_words[0]) begin
-                defect_xcon <= 1'b1;
-                state       <= C_DEFECT;
-              end else if (ccm_mepid == mep_mepid) begin
-                defect_xcon <= 1'b0;
-                state       <= C_DEFECT;
-              end else
-                state <= C_KEYS;
-            end
-          end
-
-        // remote entry
-        C_KEYS: begin
-          if (key_ret[3] && !key_found && |key_hit) begin
-            key_found <= 1'b1;
-            key_entry <= {key_judged[5:0], key_hit[0] ? 2'd0 : key_hit[1] ? 2'd1 : key_hit[2] ? 2'd2 : 2'd3};
-          end
-          if (issued == key_judged && (key_found || issued == 7'd64)) begin
-            issued      <= '0;
-            returned    <= '0;
-            defect_xcon <= 1'b0;
-            ccm_ps      <= '0;
-            ccm_is      <= '0;
-            tlv_at      <= tlv_start;
-            if (!key_found || ccm_interval != mep_interval)
-              state <= C_DEFECT;
-            else
-              state <= C_TLV;
-          end
-        end
-
-        // TLVs: type, length and first value byte of each, then a jump
-        C_TLV:
-          if (tlv_at >= ccm_bytes)
-            state <= C_UPDATE;
           else begin
-            if (rd_ret2)
-              tlv_byte[returned[1:0]] <= rd_word[31 - 8*tlv_lane -: 8];
-            if (returned == 4'd4) begin
-              issued   <= '0;
-              returned <= '0;
-              if (tlv_byte[0] == 8'd0 || tlv_short)
-                state <= C_UPDATE;
-              else begin
-                if (tlv_byte[0] == 8'd2)
-                  ccm_ps <= tlv_byte[3][1:0];
-                if (tlv_byte[0] == 8'd4)
-                  ccm_is <= tlv_byte[3][2:0];
-                if (tlv_far)
-                  state <= C_UPDATE;
-                else
-                  tlv_at <= tlv_next;
-              end
-            end
+            mel_low <= ccm_mel < best_mel;
+            rkey_on <= ccm_mel >= best_mel;
+            state   <= C_CHECK;
+          end
+        C_CHECK:
+          if (stop_reads) begin
+            key_entry <= lut_found ? lut_entry : buf_entry;
+            if (mel_low || maid_differs) begin
+              defect_xcon <= 1'b1;
+              state       <= C_DEFECT;
+            end else if (mepid_own || !key_found || interval_bad) begin
+              defect_xcon <= 1'b0;
+              state       <= C_DEFECT;
+            end else
+              state <= C_UPDATE;
           end
 
         C_UPDATE:
@@ -1670,15 +1981,15 @@ module oam_rx
       host_key <= '0;
     else if (tbl_take)
       host_key <= new_key;
-    else if ((state == C_HOST_OPS || state == C_HOST_WAIT) && rd_ret2)
+    else if (host_ret)
       host_key <= rd_word[19:0];
 
   // ===========================================================================
   // Registers
   // ===========================================================================
-  logic              rq_valid, rq_write, rq_win;
-  logic              rq_release;
-  logic [15:0]       rq_addr;
+  logic              rq_win, rq_release;
+  logic              rq_info, rq_count, rq_changed_lo, rq_changed_hi, rq_status;
+  logic [MEP_W-1:0]  rq_mep;
   logic [6:0]        status_word;
   logic [4:0]        status_defects;
   logic              status_rdi;
@@ -1686,24 +1997,33 @@ module oam_rx
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rq_valid    <= 1'b0;
-      rq_release  <= 1'b0;
+      rq_release    <= 1'b0;
+      rq_info       <= 1'b0;
+      rq_count      <= 1'b0;
+      rq_changed_lo <= 1'b0;
+      rq_changed_hi <= 1'b0;
+      rq_status     <= 1'b0;
       changed_clear <= '0;
     end else begin
-      rq_valid    <= reg_valid;
-      rq_release  <= reg_valid && reg_write && reg_addr == A_HOST_RX_CMD && reg_wdata == 32'd1;
+      rq_release    <= reg_valid && reg_write && reg_addr == A_HOST_RX_CMD && reg_wdata == 32'd1;
+      rq_info       <= reg_valid && !reg_write && reg_addr == A_HOST_RX_INFO;
+      rq_count      <= reg_valid && !reg_write && reg_addr == A_HOST_RX_COUNT;
+      rq_changed_lo <= reg_valid && !reg_write && reg_addr == A_CHANGED_LO;
+      rq_changed_hi <= reg_valid && !reg_write && reg_addr == A_CHANGED_HI;
+      rq_status     <= reg_valid && !reg_write && reg_addr[15:8] == 8'h30 && reg_addr[1:0] == 2'b00;
       for (int m = 0; m < LOCAL_MEPS; m++)
         changed_clear[m] <= reg_valid && reg_write && reg_addr == (m < 32 ? A_CHANGED_LO : A_CHANGED_HI)
                             && reg_wdata[m % 32];
     end
 
+  // The address is decoded before its register, so no decode is shared
+  // with the other half of the unit behind it.
   always_ff @(posedge clk) begin
-    rq_write <= reg_write;
-    rq_addr  <= reg_addr;
-    rq_win   <= win_claim;
+    rq_mep <= reg_addr[7:2];
+    rq_win <= win_claim;
   end
 
-  assign status_word    = status_mem[rq_addr[7:2]];
+  assign status_word    = status_mem[rq_mep];
   assign status_defects = status_word[6:2];
   assign status_rdi     = status_word[1] ? |status_defects[4:1] : status_word[0];
 
@@ -1714,7 +2034,7 @@ module oam_rx
         highest = 3'(d + 1);
   end
 
-  assign release_now = rq_release && count != '0;
+  assign release_now = rq_release && count_nz;
 
   // A window word comes from the buffer RAM in the cycle before reg_rdata is
   // due, so it is registered apart (rd_word) and the two are chosen after
@@ -1729,18 +2049,16 @@ module oam_rx
     end else begin
       win_sel     <= rq_win;
       other_rdata <= '0;
-      if (rq_valid && !rq_write)
-        case (rq_addr)
-          A_HOST_RX_INFO:
-            if (count != '0)
-              other_rdata <= {1'b1, 1'b0, head.vid, head.tclass, 1'b0, head.port, 1'b0, head.length};
-          A_HOST_RX_COUNT: other_rdata <= 32'(count);
-          A_CHANGED_LO:    other_rdata <= mep_changed[31:0];
-          A_CHANGED_HI:    other_rdata <= mep_changed[63:32];
-          default:
-            if (rq_addr[15:8] == 8'h30 && rq_addr[1:0] == 2'b00)
-              other_rdata <= {15'd0, status_rdi, 5'd0, highest, 3'd0, status_defects};
-        endcase
+      if (rq_info && count_nz)
+        other_rdata <= {1'b1, 1'b0, head.vid, head.tclass, 1'b0, head.port, 1'b0, head.length};
+      if (rq_count)
+        other_rdata <= 32'(count);
+      if (rq_changed_lo)
+        other_rdata <= mep_changed[31:0];
+      if (rq_changed_hi)
+        other_rdata <= mep_changed[63:32];
+      if (rq_status)
+        other_rdata <= {15'd0, status_rdi, 5'd0, highest, 3'd0, status_defects};
     end
 
   assign reg_rdata = win_sel ? rd_word : other_rdata;

@@ -139,7 +139,7 @@ module oam_tx_send
   logic [7:0]  tx_mask, tx_sent, tx_skipped;
   logic [10:0] tx_length;
   logic [1:0]  host_lane;
-  logic        start_cmd, start_good;
+  logic        start_cmd, start_good, start_ok_q;
   logic        window_hit, window_read, window_write, window_refused;
   logic [8:0]  window_addr;
   logic [31:0] window_q;
@@ -149,7 +149,7 @@ module oam_tx_send
   // the stream, whose host frame then has a one-cycle gap.
   assign window_hit     = reg_addr[15:11] == 5'b00101 && reg_addr[10:9] != 2'b11;
   assign window_read    = reg_valid && !reg_write && window_hit;
-  assign window_refused = tx_busy || (start_cmd && start_good);
+  assign window_refused = tx_busy || start_ok_q;
   assign window_write   = reg_valid && reg_write && window_hit && !window_refused;
   assign window_addr    = window_read ? reg_addr[10:2] : read_addr;
 
@@ -160,8 +160,14 @@ module oam_tx_send
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) r_valid <= 1'b0;
-    else     r_valid <= reg_valid;
+    if (rst) begin
+      r_valid    <= 1'b0;
+      start_ok_q <= 1'b0;
+    end else begin
+      r_valid    <= reg_valid;
+      start_ok_q <= reg_valid && reg_write && reg_addr == ADDR_TX_CMD && reg_wdata[31] && reg_wdata[7:0] != '0
+                    && reg_wdata[26:16] >= 11'(MIN_FRAME) && reg_wdata[26:16] <= 11'(MAX_FRAME);
+    end
 
   always_ff @(posedge clk) begin
     r_write  <= reg_write;

@@ -82,8 +82,12 @@ module tx_insert
 
   assign boundary  = pk_valid && pk_ready ? pk_word.eof : !in_frame;
   assign want      = ccm_offer_q || host_offer_q;
-  assign room_ccm  = tx_free >= CCM_WORDS;
   assign room_host = tx_free >= {1'b0, host_words_q};
+
+  // The compare with the constant is split at bit 5, so that it maps to a few
+  // gates rather than a carry chain.
+  assign room_ccm = tx_free[9:5] > CCM_WORDS[9:5]
+                 || tx_free[9:5] == CCM_WORDS[9:5] && tx_free[4:0] >= CCM_WORDS[4:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

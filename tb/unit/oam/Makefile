@@ -13,8 +13,7 @@ VFLAGS  := --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTI
            --top-module tb_oam -CFLAGS -O1
 # Groups that fail on the RTL and are listed in the known issues. A listed
 # group still runs and prints MISS, and fails the target once it passes.
-# rx_rate   the receiver takes a CCM every 141 to 201 cycles, not 96
-MISSES  := rx_rate
+MISSES  :=
 SUMMARY := awk -v misses="$(MISSES)" \
              'BEGIN { n = split(misses, m, " "); for (i = 1; i <= n; i++) listed[m[i]] = 1 } \
               /^PASS / && ($$2 in listed) { f++; print "FAIL " $$2 " passes but is listed as a miss" ; next } \

@@ -21,8 +21,8 @@ FAULTS = {
     ),
     "maid_last_word": (
         "oam_rx.sv",
-        "if (maid_differs || rd_word != maid_words[0]) begin",
-        "if (maid_differs) begin",
+        "maid_differs <= maid_differs || maid_rd_data != maid_words[0];",
+        "maid_differs <= maid_differs || maid_got != 4'd11 && maid_rd_data != maid_words[0];",
         "the MAID compare leaves out its last word",
     ),
     "bypass_lost": (

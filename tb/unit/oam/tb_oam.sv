@@ -938,19 +938,35 @@ module tb_oam;
   // stage 0 of the receive half's pipeline, sampled every cycle
   function automatic void sample_pipeline();
     op_record_t o;
-    if (rx_alone_on || !dut.rx.op_valid) return;
-    if (dut.rx.op_kind.name() == "OP_CCM_B")
+    string kind;
+    if (rx_alone_on) return;
+    kind = dut.rx.op_valid ? dut.rx.op_kind.name() : "";
+
+    // The receive time holds only without MAID port stalls, register or table
+    // traffic, MEP writes and other operations until the check ends.
+    if (!dut.rx.maid_rd_ready || dut.rx.reg_valid || dut.rx.tbl_valid || dut.rx.mep_we
+        || kind != "" && kind != "OP_CCM_A" && kind != "OP_CCM_B" && kind != "OP_XCON" && kind != "OP_ERROR")
       foreach (rx_timing[i])
-        if (rx_timing[i].entry == int'(dut.rx.op_row) - 256 && rx_timing[i].eof > cyc - 3000) begin
-          if (rx_timing[i].quiet) begin
-            longint want = rx_timing[i].eof + 125 + 14 + (rx_timing[i].entry / 4 < 60 ? rx_timing[i].entry / 4 : 60);
-            latency_checked++;
-            check(cyc == want, $sformatf("entry %0d: OP_CCM_B in cycle %0d for a last beat in %0d, %0d expected",
-                                         rx_timing[i].entry, cyc, rx_timing[i].eof, want));
-          end
-          rx_timing.delete(i);
-          break;
+        if (rx_timing[i].quiet && cyc <= rx_timing[i].eof + rx_timing[i].check_time + 2) begin
+          rx_timing[i].quiet = 0;
+          latency_disturbed++;
         end
+    if (kind == "OP_CCM_B" || kind == "OP_XCON" || kind == "OP_ERROR") rx_last_op = cyc;
+    if (kind == "") return;
+    foreach (rx_timing[i])
+      if (rx_timing_match(rx_timing[i], kind)) begin
+        if (rx_timing[i].quiet) begin
+          longint want = rx_timing[i].eof + rx_timing[i].check_time + 2;
+          latency_checked++;
+          if (kind == "OP_CCM_B") latency_valid++;
+          latency_terms[rx_timing[i].term] = latency_terms.exists(rx_timing[i].term)
+                                             ? latency_terms[rx_timing[i].term] + 1 : 1;
+          check(cyc == want, $sformatf("%s of entry %0d, MEP %0d in cycle %0d for a last beat in %0d, %0d expected",
+                                       kind, rx_timing[i].entry, rx_timing[i].mep, cyc, rx_timing[i].eof, want));
+        end
+        rx_timing.delete(i);
+        break;
+      end
     o.cycle = cyc;
     o.kind = dut.rx.op_kind.name();
     o.row = int'(dut.rx.op_row);
@@ -968,6 +984,10 @@ module tb_oam;
     rx_result_t result;
     int         mep;
     int         entry;
+    int         key;          // first remote entry of {MEP, MEPID}, -1 for none
+    int         tlvs;         // TLVs before the End TLV
+    bit         tlv_end;      // walk ended on an End TLV
+    bit         mel_low;
   } rx_outcome_t;
 
   function automatic int host_words_of(int length);
@@ -995,7 +1015,7 @@ module tb_oam;
     int unsigned seq;
     int ps = 0, is = 0;
     byte maid [48];
-    o.mep = -1; o.entry = -1;
+    o.mep = -1; o.entry = -1; o.key = -1; o.tlvs = 0; o.tlv_end = 0; o.mel_low = 0;
     if (err) begin
       o.result = RX_BAD;
       return o;
@@ -1018,8 +1038,12 @@ module tb_oam;
     while (p < length) begin
       int ty = f[p];
       int len;
-      if (ty == 0) break;
+      if (ty == 0) begin
+        o.tlv_end = 1;
+        break;
+      end
       if (p + 2 >= length) break;
+      o.tlvs++;
       len = {f[p + 1], f[p + 2]};
       if (p + 3 < length && len >= 1) begin
         if (ty == 2) ps = f[p + 3] & 3;
@@ -1050,8 +1074,11 @@ module tb_oam;
       bit maid_ok = 1;
       int code;
       for (int i = 0; i < 48; i++) if (maid[i] != m_maid[m][i]) maid_ok = 0;
+      for (int i = 0; i < 256; i++)
+        if (o.key < 0 && r_key[i].enable && r_key[i].mep == 6'(m) && r_key[i].mepid == 13'(mepid)) o.key = i;
       if (mel < m_cfg[m].mel || !maid_ok) begin
         o.result = RX_XCON;
+        o.mel_low = mel < m_cfg[m].mel;
       end else begin
         int r = -1;
         for (int i = 0; i < 256; i++)
@@ -1076,6 +1103,32 @@ module tb_oam;
       end
     end
     return o;
+  endfunction
+
+  // Cycles from a CCM's last beat to the end of its checks in a quiet unit.
+  // Its first operation is in stage 0 two cycles later.
+  function automatic int rx_check_time(rx_outcome_t o);
+    int walk = 26 + 5 * o.tlvs;
+    int first_row = 31 + 5 * o.tlvs > 32 ? 31 + 5 * o.tlvs : 32;
+    int search;
+    int x;
+    if (o.mel_low) return 29;
+    if (o.key < 0) search = first_row + 31 > 44 ? first_row + 31 : 44;
+    else if (o.key < 128) search = 29 + o.key / 8;
+    else search = first_row + o.key / 4 - 32 > 44 ? first_row + o.key / 4 - 32 : 44;
+    x = 41;
+    if (walk > x) x = walk;
+    if (search > x) x = search;
+    return x;
+  endfunction
+
+  function automatic string rx_check_term(rx_outcome_t o);
+    int x = rx_check_time(o);
+    if (o.mel_low) return "MEL";
+    if (x == 26 + 5 * o.tlvs && x > 41) return "R";
+    if (x == 41) return "41";
+    if (o.key < 0) return "K none";
+    return o.key < 128 ? "K below 128" : "K from 128";
   endfunction
 
   // a valid CCM of the entry that the table gives, whose interval may or may
@@ -1294,27 +1347,44 @@ module tb_oam;
   rx_outcome_t rx_outcomes [int];
   bit          rx_model_on = 1'b1;
 
-  longint lp_prev_eof = -10000;
   longint ready_wait_max = 0;     // last beat of a CCM to lp_ccm_ready again
   longint ready_eof = -1;
 
   // rule checks of the receive half: ev_ccm_rx in the cycle after a CCM's
-  // last beat, and in a quiet unit OP_CCM_B in cycle E + 125 + 7 t + min(k, 60)
-  // for a CCM of t TLVs whose entry is in key row k
+  // last beat, and in a quiet unit its first operation in cycle E + X + 2
   typedef struct {
     longint eof;
     int     port;
-    int     entry;
+    int     entry;      // row of OP_CCM_B
+    int     mep;        // MEP of OP_XCON or OP_ERROR
+    string  kind;       // first operation, "flex" for OP_CCM_B or OP_ERROR
+    int     check_time; // X
     bit     quiet;
+    string  term;       // term that gives X
   } rx_timing_t;
   rx_timing_t rx_timing [$];
   int         latency_checked = 0;
+  int         latency_valid = 0;
+  int         latency_disturbed = 0;
+  int         latency_terms [string];
+  longint     rx_last_op = -10000;
   bit         check_rx_latency = 1'b1;   // off where table operations race the receiver
 
-  function automatic bit visit_near(longint from, longint to);
-    longint pos = from % TICK;
-    longint next = (pos + SLOT - 1) / SLOT * SLOT;
-    return next < 64 * SLOT && next <= pos + (to - from) + 12 || pos % SLOT < 12;
+  function automatic bit rx_timing_match(rx_timing_t x, string kind);
+    if (x.eof <= cyc - 3000) return 0;
+    if (kind == "OP_CCM_B")
+      return (x.kind == kind || x.kind == "flex") && x.entry == int'(dut.rx.op_row) - 256;
+    if (kind == "OP_XCON" || kind == "OP_ERROR")
+      return (x.kind == kind || x.kind == "flex" && kind == "OP_ERROR") && x.mep == int'(dut.rx.op_mep);
+    return 0;
+  endfunction
+
+  // Every earlier CCM has given its operation, or gives none and ended long
+  // enough ago, so that the receiver is idle.
+  function automatic bit rx_idle();
+    foreach (rx_timing[i])
+      if (rx_timing[i].kind != "" || rx_timing[i].eof > cyc - 150) return 0;
+    return cyc - rx_last_op >= 4;
   endfunction
 
   function automatic void sample_local();
@@ -1329,19 +1399,27 @@ module tb_oam;
       if (lp_cur.ccm && lp_cur.flex) begin
         rx_timing_t x;
         flex_rx(lp_cur.bytes, lp_cur.desc.port, lp_cur.desc.vid);
-        x.eof = cyc; x.port = lp_cur.desc.port; x.entry = -1; x.quiet = 0;
+        x.eof = cyc; x.port = lp_cur.desc.port; x.quiet = 0; x.kind = "flex"; x.check_time = 0;
+        x.entry = pend_flex[$].v.entry; x.mep = pend_flex[$].mep;
         rx_timing.push_back(x);
       end else if (lp_cur.ccm) begin
         rx_timing_t x;
-        rx_outcomes[lp_cur.id] = model_rx(lp_cur.bytes, lp_cur.bytes.size(), lp_cur.desc.port, lp_cur.desc.vid,
-                                          lp_cur.err_beat >= 0, cyc);
-        x.eof = cyc; x.port = lp_cur.desc.port; x.entry = rx_outcomes[lp_cur.id].entry;
-        x.quiet = check_rx_latency && !tbl_active && tbl_q.size() == 0 && !near_sweep(tick_pos) && !near_sweep((tick_pos + 300) % TICK) && cyc - lp_prev_eof > 420
-                  && lp_q.size() == 0 && !visit_near(cyc, cyc + 300) && rx_outcomes[lp_cur.id].result == RX_VALID
-                  && lp_cur.bytes.size() == 97 + (lp_cur.desc.vid != 0 ? 4 : 0);
+        rx_outcome_t o;
+        o = model_rx(lp_cur.bytes, lp_cur.bytes.size(), lp_cur.desc.port, lp_cur.desc.vid, lp_cur.err_beat >= 0, cyc);
+        rx_outcomes[lp_cur.id] = o;
+        x.eof = cyc; x.port = lp_cur.desc.port; x.entry = o.entry; x.mep = o.mep;
+        case (o.result)
+          RX_VALID: x.kind = "OP_CCM_B";
+          RX_XCON:  x.kind = "OP_XCON";
+          RX_ERROR: x.kind = "OP_ERROR";
+          default:  x.kind = "";
+        endcase
+        x.check_time = rx_check_time(o);
+        x.term = rx_check_term(o);
+        x.quiet = check_rx_latency && !tbl_active && tbl_q.size() == 0 && !near_sweep(tick_pos) && rx_idle()
+                  && x.kind != "" && o.tlv_end && lp_cur.bytes.size() <= 512;
         while (rx_timing.size() != 0 && rx_timing[0].eof < cyc - 5000) void'(rx_timing.pop_front());
         rx_timing.push_back(x);
-        lp_prev_eof = cyc;
         if (keep_log.size() != 0)
           for (int i = keep_log.size() - 1; i >= 0 && i >= keep_log.size() - 300; i--)
             if (keep_log[i].id == lp_cur.id) keep_log[i].cycle = cyc;
@@ -3175,8 +3253,9 @@ module tb_oam;
     lp_wait_done(lp_next_id - 1);
     first = lp_sof_cycle[id0];
     last_eof = lp_eof_cycle[lp_next_id - 1];
-    note($sformatf("%s: %0d CCMs in %0d cycles, %0.1f cycles a CCM, last beat to ready at most %0d cycles", what,
-                   count, last_eof - first, real'(last_eof - first) / count, ready_wait_max));
+    note($sformatf("%s: %0d CCMs in %0d cycles, %0.1f cycles a CCM, %0.0f a second at 93.75 MHz, last beat to ready at most %0d cycles",
+                   what, count, last_eof - first, real'(last_eof - first) / count,
+                   93.75e6 * count / real'(last_eof - first), ready_wait_max));
     // 200,000 CCMs a second at 93.75 MHz, and the 96 cycles a CCM of the CCM queue
     check(last_eof - first <= 468 * count,
           $sformatf("%s: %0d CCMs took %0d cycles, fewer than 200,000 a second", what, count, last_eof - first));
@@ -3186,9 +3265,78 @@ module tb_oam;
 
   int unsigned rate_seq [256];
 
+  // CCM to MEP m with t TLVs ahead of the End TLV: Port Status, Interface
+  // Status, then unknown TLVs of four value bytes
+  function automatic void timed_ccm(input int m, input int mepid, input int unsigned seq, input int tlvs,
+                                    input int mel, input int interval, input bit maid_bad, output byte f []);
+    ccm_fields_t c = ccm_defaults();
+    byte maid [48];
+    c.mel = mel; c.interval = interval; c.seq = seq; c.mepid = mepid;
+    c.vid = m_cfg[m].vid; c.tpid_s = m_cfg[m].tpid_s; c.pcp = m_cfg[m].pcp;
+    c.smac = 48'h0A_00_00_00_00_00 | mepid;
+    c.port_status = tlvs >= 1 ? 2 : -1;
+    c.if_status = tlvs >= 2 ? 1 : -1;
+    c.extra_tlv = tlvs >= 3;
+    for (int i = 0; i < 48; i++) maid[i] = m_maid[m][i];
+    if (maid_bad) maid[47] ^= 8'h01;
+    build_ccm(c, maid, f);
+
+    // copies of the unknown TLV ahead of it
+    if (tlvs > 3) begin
+      int at = 88 + (c.vid != 0 ? 4 : 0);
+      int more = 7 * (tlvs - 3);
+      byte g [] = new [f.size() + more];
+      for (int i = 0; i < at; i++) g[i] = f[i];
+      for (int i = 0; i < more; i++) g[at + i] = f[at + i % 7];
+      for (int i = at; i < f.size(); i++) g[i + more] = f[i];
+      f = g;
+    end
+  endfunction
+
+  // CCMs one at a time, each with an idle receiver, for the terms of the
+  // receive time
+  task automatic timed_run();
+    byte f [];
+    int m;
+    int entries [8] = '{5, 130, 200, 255, 1, 40, 120, 250};
+    for (int r = 0; r < 256; r += 9) begin
+      m = r_cfg[r].mep;
+      timed_ccm(m, r_cfg[r].mepid, rate_seq[r]++, 2, m_cfg[m].mel, m_cfg[m].interval, 0, f);
+      void'(lp_send(f, 1, m_cfg[m].port, m_cfg[m].vid));
+      wait_cycles(250);
+    end
+    foreach (entries[k]) begin
+      int r = entries[k];
+      m = r_cfg[r].mep;
+      timed_ccm(m, r_cfg[r].mepid, rate_seq[r]++, k < 4 ? 0 : 6, m_cfg[m].mel, m_cfg[m].interval, 0, f);
+      void'(lp_send(f, 1, m_cfg[m].port, m_cfg[m].vid));
+      wait_cycles(250);
+    end
+
+    // unknown MEPID, own MEPID, wrong interval, lower MEL, other MAID
+    for (int t = 0; t <= 6; t += 3) begin
+      timed_ccm(3, 6000 + t, 0, t, m_cfg[3].mel, m_cfg[3].interval, 0, f);
+      void'(lp_send(f, 1, m_cfg[3].port, m_cfg[3].vid));
+      wait_cycles(250);
+    end
+    timed_ccm(5, m_cfg[5].mepid, 0, 2, m_cfg[5].mel, m_cfg[5].interval, 0, f);
+    void'(lp_send(f, 1, m_cfg[5].port, m_cfg[5].vid));
+    wait_cycles(250);
+    timed_ccm(9, r_cfg[201].mepid, 0, 2, m_cfg[9].mel, m_cfg[9].interval + 1, 0, f);
+    void'(lp_send(f, 1, m_cfg[9].port, m_cfg[9].vid));
+    wait_cycles(250);
+    timed_ccm(7, r_cfg[7].mepid, 0, 2, m_cfg[7].mel - 2, m_cfg[7].interval, 0, f);
+    void'(lp_send(f, 1, m_cfg[7].port, m_cfg[7].vid));
+    wait_cycles(250);
+    timed_ccm(11, r_cfg[139].mepid, 0, 2, m_cfg[11].mel, m_cfg[11].interval, 1, f);
+    void'(lp_send(f, 1, m_cfg[11].port, m_cfg[11].vid));
+    lp_drain();
+  endtask
+
   task automatic group_rx_rate();
     int count = long_run ? 20000 : 2000;
     int code;
+    string terms [6] = '{"41", "K below 128", "K from 128", "K none", "R", "MEL"};
     set_macs();
     // every table full: 64 MEPs of interval 3, or 4 in the long run, so that
     // no quarter ends after tick 0, and 256 remote entries
@@ -3202,6 +3350,9 @@ module tb_oam;
     // local reader: start to first beat 8 cycles, a read slot in 31 % of cycles
     lp_lead = 8;
     lp_avail = 31;
+    timed_run();
+    foreach (terms[k])
+      check(latency_terms.exists(terms[k]), $sformatf("no receive time with X given by %s checked", terms[k]));
     rate_run("valid CCMs of random entries", count, 0);
     // all 256 entries on MEP 0, CCMs of the last one, then unknown MEPIDs
     for (int r = 0; r < 256; r++) rmep_write(r, rmep_make(0, 5000 + r));
@@ -3342,6 +3493,12 @@ module tb_oam;
   // outcomes are also checked directly: CCM first leaves timer 1 and no change
   // of the MEP, the quarter first declares LOC and the CCM clears it, with
   // MEP_CHANGED set and two irq_defect pulses.
+  // During the sweep other operations only take the cycles T + 5 + 4k, so
+  // OP_CCM_A lands 2 + 4n cycles from the entry's OP_SWEEP_A. The last beats
+  // are placed for n = -3 to 2, stepping up and down so that the receiver is
+  // idle at each last beat.
+  int expiry_offsets [int];
+
   task automatic expiry_round(input int t_race, input int entries [$], input int rdi_entry, inout int ccm_first,
                               inout int quarter_first, inout int rdi_ccms);
     // restart the entries 14 ticks ahead
@@ -3351,13 +3508,18 @@ module tb_oam;
     clear_changed();
     op_log.delete();
     op_log_on = 1;
-    // last beats from 380 to 80 cycles ahead of each entry's sweep operation
+    // OP_CCM_B due in E + X + 2, four cycles ahead of OP_CCM_A
     foreach (entries[j]) begin
       byte f [];
       int r = entries[j];
       int m = r_cfg[r].mep;
-      longint eof_at = tick_cycle(t_race) + 3 + 4 * r - 380 + (j % 6) * 60;
-      if (r == rdi_entry) eof_at = tick_cycle(t_race) + SLOT - 100;
+      int step = j % 12 < 6 ? j % 6 : 11 - j % 12;
+      rx_outcome_t o;
+      longint eof_at;
+      o.mel_low = 0; o.key = r; o.tlvs = 2;
+      eof_at = tick_cycle(t_race) + 3 + 4 * r - 2 + 4 * (step - 3) - rx_check_time(o) - 2;
+      // after the visit of MEP 1 in the tick
+      if (r == rdi_entry) eof_at = tick_cycle(t_race) + SLOT - 40;
       far_ccm(m, r_cfg[r].mepid, 1000 + j, f);
       void'(lp_send(f, 1, m_cfg[m].port, m_cfg[m].vid, 0, eof_at - 7));
     end
@@ -3377,6 +3539,10 @@ module tb_oam;
       end
       compare_remote(r, $sformatf("tick %0d entry %0d", t_race, r), 1);
       table_read(8, r, d);
+      if (r != rdi_entry) begin
+        int offset = int'(c_at - s_at);
+        expiry_offsets[offset] = expiry_offsets.exists(offset) ? expiry_offsets[offset] + 1 : 1;
+      end
       if (c_at < s_at) begin
         ccm_first++;
         check(d[43:40] == 4'd1 && !d[32] && !m_changed[m],
@@ -3423,6 +3589,14 @@ module tb_oam;
     expiry_round(32, round2, -1, ccm_first, quarter_first, rdi_ccms);
     note($sformatf("%0d entries with the CCM first, %0d with the quarter first, %0d visits in between", ccm_first,
                    quarter_first, rdi_ccms));
+    begin
+      string line = "";
+      foreach (expiry_offsets[k]) line = {line, $sformatf(" %0d:%0d", k, expiry_offsets[k])};
+      note($sformatf("OP_CCM_A from OP_SWEEP_A in cycles, with the entries of each:%s", line));
+    end
+    // the two bypass positions and the two just outside them
+    for (int k = -6; k <= 6; k += 4)
+      check(expiry_offsets.exists(k), $sformatf("no OP_CCM_A %0d cycles from its OP_SWEEP_A", k));
     check(ccm_first >= 3 && quarter_first >= 3, $sformatf("both orders needed: %0d CCM first, %0d quarter first",
                                                           ccm_first, quarter_first));
     foreach (oam_frames[i])
@@ -3625,7 +3799,13 @@ module tb_oam;
   longint limit = 60_000_000;
 
   function automatic void finish_run();
-    if (latency_checked > 0) $display("  %0d receive times checked to the cycle", latency_checked);
+    if (latency_checked > 0) begin
+      string line = "";
+      foreach (latency_terms[k]) line = {line, $sformatf(", %s %0d", k, latency_terms[k])};
+      $display("  %0d receive times checked to the cycle, %0d of them valid CCMs, %0d left out for other traffic",
+               latency_checked, latency_valid, latency_disturbed);
+      $display("  X given by: %s", line.substr(2, line.len() - 1));
+    end
     if (errors == 0) $display("PASS %s (%0d checks)", group_name, checks);
     else $display("FAIL %s (%0d errors in %0d checks)", group_name, errors, checks);
     $finish;

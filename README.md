@@ -182,15 +182,17 @@ release 2.1 does.
 
 Release 4.0, in work:
 
-- The CCM receiver takes one CCM every 127 + 7t + min(k, 60) cycles back to
-  back (t TLVs, remote key row k), 141 to 201 cycles for a usual CCM, against
-  the 96 cycles of specification section 14.6 set after review finding S8. It
-  meets the 200,000 CCMs a second of the plan. A burst of more than about 20
-  CCMs from one port is partly refused.
-- Growth is over its allowance (+7,768 LUT4 sites of 7,000) and uses all 12
-  DP16KD; no reduction has been attempted yet.
-- The OAM unit alone misses 125 MHz on two of three seeds (122.5 and 120.8
-  MHz), with its worst paths in the receive half.
+- The event counts of the port counters in the register block are as narrow
+  as the most events that one counter sweep can bring (TX_FRAMES and TX_BAD 5
+  bits on frames of at least 13 TX FIFO words, TX_FIFO_FLUSHED 9 bits on at
+  most 63 a port reset with resets at least 34 cycles apart). Only the
+  `delta_room` assertion checks these bounds, and only builds with assertions
+  run it.
+- The receive times and rates of the CCM receiver (45 to 76 cycles a usual
+  CCM) hold without window reads. A host reading HOST_RX_WINDOW lengthens
+  them, and no test measures by how much.
+- Growth is within its allowance by 595 LUT4 sites (+6,405 of 7,000) and
+  uses all 12 DP16KD.
 - A waiting CCM can still be replaced in one corner of review finding S9: a
   TX FIFO full of frames shorter than 60 bytes behind a maximum frame, with a
   host frame just granted and every other port's CCM ready.

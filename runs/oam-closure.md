@@ -1,0 +1,60 @@
+# Release 4.0 closure runs
+
+Each run below used the sign-off command of `make pnr-seeds` (static placer,
+side regions, no allow-fail option) on an export (`git archive`) of the
+commit named, in a folder of its own, with unit runs and case helpers
+sharing the machine (load average 7 to 15).
+
+## Run 1: commit bc4c101, four seeds
+
+The RTL of bc4c101 is that of the first integration (`runs/oam-integration.md`):
+49,953 LUT4 after synthesis, 66,594 of 83,640 TRELLIS_COMB (80 %) and 49,650
+TRELLIS_FF in nextpnr.
+
+| Seed | Routing | core_clk | tx_clk | Hold | Outcome |
+|---|---|---|---|---|---|
+| 1 | stopped after 11,120 s with 44,048 overused wires | - | - | - | did not route |
+| 2 | stopped after 11,283 s with 14,725 overused wires | - | - | - | did not route |
+| 3 | 5,540 s | **88.40 MHz** | 131.94 MHz | - | fails core_clk |
+| 4 | 3,855 s | 97.17 MHz | 129.92 MHz | pass | meets every clock |
+
+Seed 4 passed the crossing check (36 clock pairs), the hold check and the
+receive-delay check (40 pins at DEL_VALUE 39). Its worst `core_clk` paths,
+from `flow/setup_paths.py`, were inside the receive half of the OAM unit and
+in the counter sweep of the register block:
+
+```
+ 1  10.291  10    24  oam_unit.rx.state_hit4 -> oam_unit.rx.irq_defect~
+ 2  10.119   8  1574  core_registers.sweep_k -> core_registers.next_k~
+ 3  10.001  10     6  oam_unit.rx.state_hit4 -> oam_unit.rx.rq_write~
+ 5   9.854   8   238  local_unit.host_valid -> core_registers.tbl_data
+```
+
+Seed 3 failed on the same counter sweep: `core_registers.a_index[6]` to
+`core_registers.next_k`, 11.31 ns, of which 4.09 ns is one route across the
+die from the sweep index to the adder. Both hot spots were reworked before
+run 2: the receive half was rebuilt for rate with registered requests and
+earlier bypass picks, and the counter sweep of the register block now adds
+a never-cleared event count to the word read a cycle ahead.
+
+Seed 1 placed with the least wire of the four (HPWL 625,707 before
+refinement) but routed slowest: after 2,939 s it had 125,000 overused wires
+and each batch of 1,000 arcs took 600 s or more, so the congestion sits in
+one place rather than spread. Two attempts on the routing of seed 1 were run
+beside the four seeds on the same netlist:
+
+| Attempt | Change | Result |
+|---|---|---|
+| A | `--router router2 --threads 2` | overused wires fell to 11,040 at iteration 13 and rose to 21,840 at iteration 25, as in `runs/ci-time.md`; stopped |
+| B | `--placer heap --placer-heap-beta 0.8` (at most 80 % placement density) | 130,242 overused wires after 2,566 s of routing, no better than the static placer; stopped |
+
+Neither was adopted. The only change that reaches the cause is fewer logic
+cells, which run 2 has.
+
+![placement of seed 4](oam-closure-bc4c101-seed4.png)
+
+The picture shows the placement of seed 4, colored by top-level instance
+(`flow/placement_png.py`).
+
+Not checked on this run: the bitstream, the 15 worst endpoints of seeds 1 to
+3, and hold on seeds 1 to 3.

@@ -7,6 +7,8 @@ ROOT    := $(abspath $(HERE)/../../..)
 # RTL_DIR can point at a changed copy of rtl/ to see the test fail
 RTL_DIR ?= $(ROOT)/rtl
 BUILD   ?= $(ROOT)/build/unit_oam
+# a relative BUILD from the environment is taken from the folder of this file
+override BUILD := $(abspath $(BUILD))
 SEED    ?= 1
 SELF    := $(MAKE) --no-print-directory -f $(HERE)/Makefile
 VFLAGS  := --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \

@@ -607,12 +607,14 @@ cell ownership with the local       make model: murphi/cell_messages.m and murph
 port, model-checked                 port as a holder, and the variants cell_messages_local_early_release,
                                     cell_messages_local_early_enqueue, cell_messages_local_count_zero and
                                     append_queue_local_no_hold, each of which must fail
-planted faults over the new lines   F14 to F21 of flow/faults.tsv, drawn over the lines added after ab51f2c
+planted faults over the new lines   F14 to F23 of flow/faults.tsv, drawn over the lines added after ab51f2c
                                     (receive half, transmit half and its sender, local port, trap stage,
                                     insertion point, burst SPI) and committed before their first run, run by
                                     flow/faults.py in CI against lint, the unit testbench of the trap stage,
-                                    the local port or the burst commands, the short cases of releases 1.0 to
-                                    3.0 and, for the OAM unit and the insertion point, the OAM short cases
+                                    the local port, the burst commands or the OAM unit, the short cases of
+                                    releases 1.0 to 3.0 and, for the OAM unit and the insertion point, the
+                                    OAM short cases; F19 is equivalent and F14 retired with its line, both
+                                    listed
 register map: no register of        check_regmap against 7726fc4, 35cfb79 and ab51f2c (OAM_FEATURES only at
 releases 1.0 to 3.0 moved or        0x0040, every new register, table code, counter and interrupt bit where
 changed, new ones where they read   release 3.0 reads 0 and ignores writes), with a core-reset pass, and its

@@ -122,7 +122,7 @@ say.
 | Place and route | first look | seed 2 meets every clock (`core_clk` 96.83 MHz, `tx_clk` 138.48), 36 crossings bounded, 40 receive delays; seed 1 still routing at 4,346 s; hold and seeds 3 and 4 not run (`runs/oam-integration.md`) |
 | Top-level OAM cases | pass | 5 of 5 short cases in CI: `oam_ccm_exchange`, `oam_levels`, `oam_cfm_transparency`, `oam_host_burst`, `oam_rdi_loop`; every CCM within its departure bound, worst 4.14 us; OAM runner self-test 7 of 7 |
 | Releases 1.0 to 3.0 with every trap off | pass | 42 of 42 short cases, 14 of 14 metered cases, release 1.0, 2.1 and 3.0 files byte for byte, register map against all three releases (CI run of f78ef97) |
-| Planted faults over the new lines | caught | F14 to F18, F20 to F22 caught; F19 equivalent and listed |
+| Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught (F15 to F17, F20 and F23 by `tb/unit/oam` on 408fd39); F19 equivalent and F14 retired with its line, both listed |
 | Not yet run | open | the other cases of the release 4.0 list (test plan section 7), `oam_full_rate`, the netlist CCM case, four-state runs with a CCM, coverage, line rates with traps off, `make pnr-seeds`, hold, flash image, `make release` |
 
 ## Status of release 3.0

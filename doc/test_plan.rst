@@ -635,7 +635,8 @@ two looped MEPs, a 20 ms break and  oam_rdi_loop
 a core reset
 host not reading with 256 remote    oam_host_stalled
 MEPs up
-a port flooding CFM at line rate    oam_cfm_flood
+a port flooding CFM at line rate    oam_cfm_flood (port 0 at line rate, joined by ports 1 and 2 so that CCMs
+                                    always wait, the host reading throughout)
 port 2 held by PAUSE while host     oam_pause_skip
 frames and CCMs leave the other
 ports on time
@@ -647,12 +648,15 @@ port reset with OAM and data        oam_tx_flush
 frames in the TX FIFO
 MEP table writes during             oam_table_writes (MEP, MAID and remote writes while CCMs leave and arrive)
 transmission
-core and port resets in             oam_resets (each reset alone, a table read and a window read in the first
-mid-traffic with both local queues  accepted cycle)
-busy, access in the first cycle
-after
-traps and meters together           oam_trap_meter (a trapped frame of a metered flow takes no token, the data
-                                    frames of the flow are colored as before)
+core and port resets in             oam_resets (a port reset with a CCM landed in its first receive cycle, a
+mid-traffic with both local queues  core reset in mid-traffic with frames in both local queues and a window read
+busy, access in the first cycle     landed in the first bridged cycle and an OAM table read after CORE_READY, a
+after                               quiet core reset with a MEP_STATUS read landed so; OAM_MAC and TRAP_CFG
+                                    kept, the free lists whole after)
+traps and meters together           oam_trap_meter (trapped LLDP and slow protocol frames under PORT_METER and
+                                    trapped CCMs of a metered flow take no token, the data and forwarded CFM
+                                    frames of both meters colored as without traps, run with the OAM and meter
+                                    monitors)
 OAM frames compared as a stream of  tb/top/run_oam_case.py with the monitor tb/top/oam_monitor.sv on every OAM
 their own within the departure      case, with the bound of the specification, section 4.5, and its self-test,
 bound, defect times against the     which must see a late CCM, a missing CCM, a data frame out of order, a

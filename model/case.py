@@ -461,11 +461,19 @@ def uses_meters(config, steps=()):
 
 
 def check_meter_tags(path, tags, metered):
-    """A case with meters runs only under the meter runner, which takes the tags meter-short and meter-long."""
+    """A case with meters runs only under the meter runner, which takes the tags meter-short and meter-long.
+
+    A case tagged oam as well runs under the OAM runner, which binds both
+    monitors, and carries neither meter-short nor meter-long.
+    """
     if metered and "meter" not in tags:
         raise CaseError(f"{path}: meters, meter fields, PORT_METER, YELLOW_LIMIT or meter table steps "
                         f"need the tag meter")
-    if "meter" in tags and sum(tag in tags for tag in METER_TAGS) != 1:
+    if "meter" in tags and "oam" in tags:
+        if any(tag in tags for tag in METER_TAGS):
+            raise CaseError(f"{path}: a case tagged oam and meter runs under the OAM runner only, "
+                            f"without {' or '.join(METER_TAGS)}")
+    elif "meter" in tags and sum(tag in tags for tag in METER_TAGS) != 1:
         raise CaseError(f"{path}: a case tagged meter carries exactly one of {', '.join(METER_TAGS)}")
     if "meter" in tags and ("short" in tags or "long" in tags):
         raise CaseError(f"{path}: a case tagged meter runs under the meter runner only, "
@@ -478,9 +486,9 @@ def check_oam_tags(path, tags, oam):
         raise CaseError(f"{path}: an oam configuration or OAM steps need the tag oam")
     if "oam" in tags and sum(tag in tags for tag in OAM_TAGS) != 1:
         raise CaseError(f"{path}: a case tagged oam carries exactly one of {', '.join(OAM_TAGS)}")
-    if "oam" in tags and ("short" in tags or "long" in tags or "meter" in tags):
+    if "oam" in tags and ("short" in tags or "long" in tags):
         raise CaseError(f"{path}: a case tagged oam runs under the OAM runner only, "
-                        f"not with the tags short, long or meter")
+                        f"not with the tags short or long")
 
 
 # -----------------------------------------------------------------------------

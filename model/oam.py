@@ -455,6 +455,7 @@ class HostTransmit:
         self.done = 0
         self.error = 0
         self.pending = 0
+        self.granted = 0
         self.data = None
 
     def write_window(self, index, value):
@@ -495,6 +496,7 @@ class HostTransmit:
         self.sent = self.done = self.error = 0
         self.skipped = self.mask & down
         self.pending = self.mask & ~down & 0xFF
+        self.granted = 0
         return True
 
     def settle(self, port, sent):
@@ -716,7 +718,7 @@ class Oam:
                 self.port_down[index] = False
             elif kind == "skip" and generation == self.host_commands:
                 for port in range(PORTS):
-                    if self.host_tx.pending >> port & 1:
+                    if (self.host_tx.pending & ~self.host_tx.granted) >> port & 1:
                         self.skip_host_port(port, at)
 
     def run_until(self, cycle):
@@ -996,10 +998,24 @@ class Oam:
     # -------------------------------------------------------------------------
     # Host transmit
     # -------------------------------------------------------------------------
-    def host_take(self, cycle, port):
-        """The insertion point of port takes the offered host frame."""
+    def host_grant(self, cycle, port):
+        """Port is granted the offered host frame, which it then sends and is no longer skipped for."""
         self.advance(cycle)
         if cycle - self.host_tx.start >= self.skip_cycles:
+            raise ValueError(f"port {port} is granted the host frame after its skip at cycle "
+                             f"{self.host_tx.start + self.skip_cycles}")
+        if not self.host_tx.pending >> port & 1:
+            raise ValueError(f"port {port} is granted a host frame not offered to it")
+        self.host_tx.granted |= 1 << port
+
+    def host_take(self, cycle, port):
+        """The insertion point of port takes the offered host frame, and its sent bit is set.
+
+        A port granted the frame before (host_grant) is settled here, in the
+        cycle in which the unit sets its sent bit after the frame's last word.
+        """
+        self.advance(cycle)
+        if not self.host_tx.granted >> port & 1 and cycle - self.host_tx.start >= self.skip_cycles:
             raise ValueError(f"port {port} takes the host frame after its skip at cycle "
                              f"{self.host_tx.start + self.skip_cycles}")
         if not self.host_tx.settle(port, True):

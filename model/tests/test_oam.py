@@ -711,6 +711,22 @@ def test_host_transmit_skip_after_one_millisecond():
         oam.host_take(start + HOST_SKIP_CYCLES + 10, 2)
 
 
+def test_host_transmit_granted_before_skip_is_sent():
+    oam = Oam()
+    write_host_frame(oam, 0, bytes(64))
+    oam.run_until(33)
+    start = 40
+    oam.reg_write(start, 0x0620, 1 << 31 | 64 << 16 | 0b1)
+    oam.host_grant(start + HOST_SKIP_CYCLES - 1, 0)
+    assert oam.reg_read(start + HOST_SKIP_CYCLES + 5, 0x0624) == 0
+    oam.host_take(start + HOST_SKIP_CYCLES + 20, 0)
+    assert oam.reg_read(start + HOST_SKIP_CYCLES + 21, 0x0624) == 1 | 1 << 16
+    assert oam.counters[0]["HOST_TX_SKIP"] == 0
+    assert [(e.cycle, e.kind) for e in oam.events] == [(start + HOST_SKIP_CYCLES + 20, "irq_host_tx")]
+    with pytest.raises(ValueError):
+        oam.host_grant(start + HOST_SKIP_CYCLES + 30, 0)
+
+
 def test_summary_functions():
     assert [highest_defect(bits) for bits in (0, 1, 2, 3, 4, 8, 16, 31, 0b00110)] == [0, 1, 2, 2, 3, 4, 5, 5, 3]
     assert [present_rdi(bits) for bits in (0, 1, 2, 4, 8, 16, 17)] == [0, 0, 1, 1, 1, 1, 1]

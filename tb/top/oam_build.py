@@ -15,6 +15,7 @@ ROOT = tbbuild.ROOT
 HARNESS = tbbuild.TB_TOP / "harness.cpp"
 OAM_HARNESS = tbbuild.TB_TOP / "oam_harness.cpp"
 MONITOR = tbbuild.TB_TOP / "oam_monitor.sv"
+METER_MONITOR = tbbuild.TB_TOP / "meter_monitor.sv"
 WORK = tbbuild.BUILD / "oam"
 
 
@@ -30,12 +31,13 @@ def obj_dir(work, standin=None, variant="plain", netlist=None, monitor=True):
 def build(work=WORK, standin=None, variant="plain", netlist=None, monitor=True, extra=(), quiet=False):
     """Build the OAM simulator unless an identical build exists; return its path.
 
-    The RTL build binds the OAM monitor unless monitor is False. Stand-ins and
-    netlists have no OAM unit, so they get no monitor.
+    The RTL build binds the OAM monitor and the meter monitor unless monitor
+    is False, so that a case with meters can run too. Stand-ins and netlists
+    have no OAM unit, so they get no monitor.
     """
     files = tbbuild.design_files(standin, netlist)
     if monitor and not standin and not netlist:
-        files = files + [MONITOR]
+        files = files + [MONITOR, METER_MONITOR]
     files = files + [Path(p).resolve() for p in extra]
     missing = [str(p) for p in files + [HARNESS, OAM_HARNESS] if not p.exists()]
     if not standin and not netlist and not (ROOT / "rtl" / "top" / "switch_top.sv").exists():

@@ -5,6 +5,7 @@
 import json
 import re
 import sys
+from collections import deque
 from fractions import Fraction
 from pathlib import Path
 
@@ -39,9 +40,12 @@ STATUS_SLACK   = 64
 # The model moves a host frame into the host receive buffer as soon as it has
 # room, the local reader some hundred cycles later, after reading the frame.
 HOST_RX_SLACK  = 4000
-# The model ends a host transmission when the last port takes the frame, the
-# OAM unit once that port's last word is on the stream, up to 381 words later.
-HOST_TX_SLACK  = 400
+# A frame is decided three cycles before its first word reaches the port, and
+# a host frame sets its sent bit four cycles after its eof word (Unit Formats,
+# oam_tx). The end of a host transmission may follow that by a few cycles.
+GRANT_DELAY    = 3
+SENT_DELAY     = 4
+HOST_TX_SLACK  = 8
 # a frame passed by a cable enters the core within this time of its start
 CABLE_NS       = 20_000
 # the free lists are built this long after a core reset release
@@ -66,16 +70,19 @@ FIELDS = {
     "tbl": ("cycle", "code", "index", "rw", "data"),
     "ccm": ("first", "cycle", "port", "tclass", "vid", "err", "length", "hex"),
     "host": ("first", "cycle", "port", "tclass", "vid", "err", "length", "hex"),
-    "grant": ("cycle", "port", "length", "hex"),
+    "grant": ("cycle", "last", "port", "length", "hex"),
     "ev": ("cycle", "name", "mask"),
     "irq": ("cycle", "name"),
     "status": ("cycle", "mep", "bits"),
     "queue": ("cycle", "port", "tclass", "length", "queue"),
     "tx": ("path",),
+    "pause": ("path", "state"),
+    "freed": ("cycle", "port", "queue"),
+    "room": ("cycle", "port", "queue", "room"),
 }
 HEX_FIELDS = {"mask", "addr", "data", "bits"}
 TEXT_FIELDS = {"rw", "hex", "name", "queue", "path"}
-FINALS = {"bus": 2, "unit": 3, "status": 1, "queue": 1, "refused": 1, "tx": 2}
+FINALS = {"bus": 2, "unit": 3, "status": 1, "queue": 2, "refused": 2, "tx": 2, "pause": 2}
 
 
 def parse_monitor(text):
@@ -94,8 +101,8 @@ def parse_monitor(text):
             elif kind == "final":
                 if words[2] == "time":
                     mon["end_ns"] = float(words[3])
-                elif words[2] == "tx" and len(words) == 5:
-                    mon["finals"][("tx", port_of_path(words[3]))] = int(words[4])
+                elif words[2] in ("tx", "pause") and len(words) == 5:
+                    mon["finals"][(words[2], port_of_path(words[3]))] = int(words[4])
                 elif words[2] in FINALS and len(words) == 3 + FINALS[words[2]]:
                     mon["finals"][words[2]] = [int(word) for word in words[3:]]
                 else:
@@ -122,7 +129,7 @@ def parse_monitor(text):
         counts[event["kind"]] = counts.get(event["kind"], 0) + 1
     finals = mon["finals"]
     for name in FINALS:
-        if name != "tx" and name not in finals:
+        if name not in ("tx", "pause") and name not in finals:
             errors.append(f"monitor: no final line of the {name} monitor, so it is not bound or did not run to the end")
     if "bus" in finals and finals["bus"] != [len(mon["releases"]), counts.get("bus", 0)]:
         errors.append(f"monitor: the bus monitor counted {finals['bus']}, the log holds "
@@ -134,21 +141,28 @@ def parse_monitor(text):
                           f"{[len(unit_releases), counts.get('tick', 0), lines]}")
     if "status" in finals and finals["status"] != [counts.get("status", 0)]:
         errors.append(f"monitor: {finals['status'][0]} defect changes counted, {counts.get('status', 0)} logged")
-    if "queue" in finals and finals["queue"] != [counts.get("queue", 0)]:
-        errors.append(f"monitor: {finals['queue'][0]} local queue entries counted, {counts.get('queue', 0)} logged")
+    if "queue" in finals and finals["queue"] != [counts.get("queue", 0), counts.get("freed", 0)]:
+        errors.append(f"monitor: {finals['queue']} local queue entries and releases counted, "
+                      f"{[counts.get('queue', 0), counts.get('freed', 0)]} logged")
+    refused = sum(1 for event in mon["events"] if event["kind"] == "ev"
+                  and event["name"] in ("trap_ccm_drop", "trap_host_drop"))
+    if "refused" in finals and finals["refused"] != [refused, counts.get("room", 0)]:
+        errors.append(f"monitor: {finals['refused']} refused frames and room samples counted, "
+                      f"{[refused, counts.get('room', 0)]} logged")
     for port in range(PORTS):
-        logged = sum(1 for event in mon["events"] if event["kind"] == "tx" and port_of_path(event["path"]) == port)
-        if ("tx", port) not in finals:
-            errors.append(f"monitor: no final line of the insertion point of port {port}")
-        elif finals[("tx", port)] != logged:
-            errors.append(f"monitor: port {port} counted {finals[('tx', port)]} OAM frames, {logged} logged")
+        for kind, what, counted in (("tx", "insertion point", "OAM frames"), ("pause", "TX MAC", "PAUSE changes")):
+            logged = sum(1 for event in mon["events"] if event["kind"] == kind and port_of_path(event["path"]) == port)
+            if (kind, port) not in finals:
+                errors.append(f"monitor: no final line of the {what} of port {port}")
+            elif finals[(kind, port)] != logged:
+                errors.append(f"monitor: port {port} counted {finals[(kind, port)]} {counted}, {logged} logged")
     if mon["end_ns"] is None:
         errors.append("monitor: no final time line")
 
     # each event belongs to the core reset epoch whose release precedes it
     releases = mon["releases"]
     for event in mon["events"]:
-        if event["kind"] == "tx":
+        if event["kind"] in ("tx", "pause"):
             event["port"] = port_of_path(event["path"])
         event["epoch"] = max((k for k, ns in enumerate(releases) if ns <= event["ns"] + 0.01), default=-1)
     return mon, errors
@@ -339,9 +353,31 @@ class Replay:
             push(frame)
             self.pushed.append((self.engine.epoch, self.engine.cycle, frame))
         self.engine.host_rx.push = recorded
+
+        # A frame counts against its local queue until the design releases
+        # it, after the local reader has read it. The model moves a host frame
+        # into the host receive buffer, and a CCM into the receiver, at once,
+        # so both stay counted here until their monitored release.
+        self.unreleased = deque()    # host frames moved by the model, not yet released
+        self.staged = deque()        # CCMs released, not yet taken by the model's receiver
+        self.ccm_early = 0           # CCMs taken by the receiver before their release
+        pump, local = self.engine.pump, self.engine.local
+        host_counts = local.host_counts
+
+        def pumped(cycle):
+            moved = pump(cycle)
+            self.unreleased.extend(moved)
+            return moved
+
+        def counted():
+            frames, held = host_counts()
+            return frames + len(self.unreleased), held + sum(frame.cells for frame in self.unreleased)
+        self.engine.pump = pumped
+        local.host_counts = counted
         self.predicted = {}          # id of a bus read -> set of values
         self.rx_cycles = set()       # (epoch, cycle) of the model's receive updates
         self.sent_host = []          # (epoch, cycle, port, bytes)
+        self.host_grants = set()     # monitor lines of the grants of host frames
         self.streamed = []           # (epoch, cycle, port, frame) of every CCM sent to a port
         self.tbl_data = [None] * 8
         self.irq_status = 0
@@ -365,11 +401,51 @@ class Replay:
                 self.engine.core_reset()
                 self.irq_status = 0
                 self.tbl_data = [None] * 8
+                self.unreleased.clear()
+                self.staged.clear()
+                self.ccm_early = 0
             self.irq_seen = len(self.engine.events)
             self.run_epoch(epoch, [event for event in events if event["epoch"] == epoch])
+        # every frame that the model traps and the design surely received
+        # reaches a local queue or is refused there
+        for (epoch, port), frames in sorted(self.trapped.items()):
+            for frame in frames[self.trap_cursor.get((epoch, port), 0):]:
+                if frame["status"] == "in":
+                    self.errors.append(f"frame {frame['serial']} of port {port}, trapped by the model in reset "
+                                       f"epoch {epoch}, neither entered a local queue nor was refused")
+                    break
+
+    def decision_cycles(self, epoch, events):
+        """Cycle in which admission sampled the room for each trapped frame, by monitor line.
+
+        Admission takes one frame at a time, so its room samples and the
+        frames it queued or refused come in the same order.
+        """
+        rooms = [event for event in events if event["kind"] == "room"]
+        decided = [event for event in events if event["kind"] == "queue" or event["kind"] == "ev"
+                   and event["name"] in ("trap_ccm_drop", "trap_host_drop")]
+        cycles = {}
+        for room, event in zip(rooms, decided):
+            queued = event["kind"] == "queue"
+            queue = event["queue"] if queued else "ccm" if event["name"] == "trap_ccm_drop" else "host"
+            port = event["port"] if queued else (event["mask"] & -event["mask"]).bit_length() - 1
+            if (room["port"], room["queue"], room["room"]) != (port, queue, int(queued)):
+                self.errors.append(f"reset epoch {epoch}: admission sampled room {room['room']} for a frame of port "
+                                   f"{room['port']} to the {room['queue']} queue (monitor line {room['line']}), "
+                                   f"and then {'queued' if queued else 'refused'} one of port {port} to the "
+                                   f"{queue} queue (monitor line {event['line']})")
+                return {}
+            cycles[event["line"]] = room["cycle"] - 1
+        # a core reset may end the epoch between a frame's decision and its enqueue
+        cut = epoch + 1 < len(self.mon["releases"]) and len(rooms) == len(decided) + 1
+        if len(rooms) != len(decided) and not cut:
+            self.errors.append(f"reset epoch {epoch}: {len(rooms)} room samples of admission for {len(decided)} "
+                               f"trapped frames queued or refused")
+        return cycles
 
     def run_epoch(self, epoch, events):
         steps = []
+        decided = self.decision_cycles(epoch, events)
         for event in events:
             kind = event["kind"]
             if kind == "port":
@@ -383,11 +459,17 @@ class Replay:
             elif kind == "tbl":
                 steps.append((event["cycle"], 1, event))
             elif kind in ("queue",) or kind == "ev" and event["name"] in ("trap_ccm_drop", "trap_host_drop"):
-                steps.append((event["cycle"], 1, event))
+                steps.append((decided.get(event["line"], event["cycle"]), 1, event))
+            elif kind == "freed":
+                # counts drop in the cycle after the release
+                steps.append((event["cycle"] + 1, 0, event))
             elif kind == "ccm":
                 steps.append((event["cycle"] + RX_UPDATE, 1, event))
             elif kind == "grant":
-                steps.append((event["cycle"], 1, event))
+                # decided three cycles before the first word, and a host
+                # frame's sent bit set four cycles after its eof word
+                steps.append((event["cycle"] - GRANT_DELAY, 1, event))
+                steps.append((event["last"] + SENT_DELAY, 1, dict(event, kind="sent", grant=event)))
         steps.sort(key=lambda step: (step[0], step[1], step[2]["line"]))
         for cycle, _, event in steps:
             try:
@@ -432,14 +514,20 @@ class Replay:
                 self.tbl_data = engine.table_read(cycle, event["code"], event["index"])
         elif kind in ("queue", "ev"):
             self.trap(epoch, cycle, event)
+        elif kind == "freed":
+            self.freed(event)
         elif kind == "ccm":
-            head = engine.local.ccm[0] if engine.local.ccm else None
-            if head is None:
+            if self.staged:
+                head = self.staged.popleft()
+            elif engine.local.ccm:
+                head = engine.local.ccm.popleft()
+                self.ccm_early += 1
+            else:
                 raise ValueError("a CCM reached the receiver with the model's CCM queue empty")
             if head.data.hex() != event["hex"]:
                 raise ValueError(f"the receiver got a CCM of port {event['port']} other than the model's next "
                                  f"one of port {head.port}")
-            engine.receive_next(cycle, bool(event["err"]))
+            engine.receive(cycle, head.data, head.port, bool(event["err"]))
             self.rx_cycles.add((epoch, cycle))
         elif kind == "grant":
             # A frame sent to a port is the host frame when it equals the one
@@ -447,10 +535,34 @@ class Replay:
             data = engine.host_tx.data
             port = event["port"]
             if data is not None and engine.host_tx.pending >> port & 1 and data.hex() == event["hex"]:
-                engine.host_take(cycle, port)
-                self.sent_host.append((epoch, cycle, port, data))
+                engine.host_grant(cycle, port)
+                self.host_grants.add(event["line"])
+                self.sent_host.append((epoch, event["cycle"], port, data))
             else:
-                self.streamed.append((epoch, cycle, port, bytes.fromhex(event["hex"])))
+                self.streamed.append((epoch, event["cycle"], port, bytes.fromhex(event["hex"])))
+        elif kind == "sent" and event["grant"]["line"] in self.host_grants:
+            # a port reset during the frame has skipped it already
+            if engine.host_tx.pending >> event["port"] & 1:
+                engine.host_take(cycle, event["port"])
+
+    def freed(self, event):
+        """The local reader released a frame, which then no longer counts against its queue."""
+        if event["queue"] == "ccm":
+            if self.ccm_early:
+                self.ccm_early -= 1
+                return
+            if not self.engine.local.ccm:
+                raise ValueError(f"port {event['port']}: a CCM released with the model's CCM queue empty")
+            head = self.engine.local.ccm.popleft()
+            self.staged.append(head)
+        elif self.unreleased:
+            head = self.unreleased.popleft()
+        else:
+            raise ValueError(f"port {event['port']}: a host frame released that the model has not moved to the "
+                             f"host receive buffer")
+        if head.port != event["port"]:
+            raise ValueError(f"a frame of port {event['port']} released from the {event['queue']} queue, the "
+                             f"model's oldest is one of port {head.port}")
 
     def write(self, cycle, addr, value):
         engine = self.engine
@@ -557,7 +669,34 @@ def id_of(event):
 # -----------------------------------------------------------------------------
 # OAM frames at the pins
 # -----------------------------------------------------------------------------
-def oam_streams(replay, mon, errors):
+def pause_intervals(mon):
+    """PAUSE periods of each port's TX MAC, (start, end) in ns, end None while still paused."""
+    periods = {port: [] for port in range(PORTS)}
+    for event in mon["events"]:
+        if event["kind"] != "pause":
+            continue
+        spans = periods[event["port"]]
+        if event["state"]:
+            spans.append([event["ns"], None])
+        elif spans and spans[-1][1] is None:
+            spans[-1][1] = event["ns"]
+    return periods
+
+
+def held_until(spans, since, until):
+    """Start of the departure bound: since, or the end of a PAUSE that holds the port after since.
+
+    The bound of the specification holds for a port that is not paused
+    between the due time and the departure, so a pause moves its start.
+    """
+    start = since
+    for begin, end in spans:
+        if begin <= until and (end is None or end >= since):
+            start = max(start, until if end is None else end)
+    return start
+
+
+def oam_streams(replay, mon, errors, paused):
     """OAM frames that each port was given, in order, checked against the model's CCMs and host frames.
 
     A CCM of the model that no port was given must be accounted for by a drop
@@ -599,7 +738,8 @@ def oam_streams(replay, mon, errors):
 
     for (epoch, port), queue in expected.items():
         at = cursor.get((epoch, port), 0)
-        late = [ccm for ccm in queue[at:] if replay.ns_of(epoch, ccm.cycle) + DEPARTURE_NS < end_ns
+        late = [ccm for ccm in queue[at:]
+                if held_until(paused[port], replay.ns_of(epoch, ccm.cycle), end_ns) + DEPARTURE_NS < end_ns
                 and (epoch + 1 >= len(mon["releases"]) or replay.ns_of(epoch, ccm.cycle) + DEPARTURE_NS
                      < mon["releases"][epoch + 1])]
         lost = skipped.get((epoch, port), 0) + len(late)
@@ -618,20 +758,33 @@ def unit_pad(data):
     return (bytes(data) + bytes(max(0, 60 - len(data)))).hex()
 
 
-def split_egress(tx, streams, mon, errors):
+def split_egress(tx, streams, mon, errors, paused):
     """Take each port's OAM frames out of its tx lines; return the data lines and the departure figures.
 
     The insertion point writes OAM frames in the order in which it is given
-    them, so the tx lines of a port must show that order.
+    them, so the tx lines of a port must show that order. A port reset
+    discards the frames that its port was given and has not sent.
     """
-    data_lines, worst, checked = {}, None, 0
+    data_lines, worst, checked, whole = {}, None, 0, {port: [] for port in range(PORTS)}
     end_ns = mon["end_ns"] or 0.0
     for port in range(PORTS):
         pending = list(streams[port])
         kept = []
+        downs = port_resets(mon, port)
         for line in tx[port]:
+            reset = max((ns for ns in downs if ns <= line["ns"]), default=None)
+            if reset is not None:
+                pending = [item for item in pending if item["grant_ns"] >= reset]
             found = next((k for k, item in enumerate(pending[:8]) if item["hex"] == line["hex"] and not line["bad"]),
                          None)
+            # A port reset cuts an OAM frame in transmission, which then
+            # shows its first bytes with a bad FCS. From its source address
+            # on it can be told from a data frame.
+            cut = next((k for k, item in enumerate(pending[:8]) if line["bad"] and len(line["hex"]) >= 24
+                        and item["hex"].startswith(line["hex"])), None) if found is None else None
+            if cut is not None:
+                del pending[cut]
+                continue
             if found is None:
                 kept.append(line)
                 continue
@@ -639,17 +792,72 @@ def split_egress(tx, streams, mon, errors):
                 errors.append(f"port {port}: {item['what']} missing before result line {line['line']}")
             item = pending[found]
             del pending[:found + 1]
-            late = line["ns"] - item["ns"]
+            whole[port].append(line["ns"])
+            start = held_until(paused[port], item["ns"], line["ns"])
+            late = line["ns"] - start
             checked += 1
-            if late < 0 or late > DEPARTURE_NS:
-                errors.append(f"port {port}: {item['what']} left at {line['ns']:.1f} ns, {late / 1000:.2f} us after "
-                              f"{item['ns']:.1f} ns, outside 0 to {DEPARTURE_NS / 1000:.1f} us")
+            if line["ns"] < item["ns"] or late > DEPARTURE_NS:
+                held = f" (port paused until {start:.1f} ns)" if start > item["ns"] else ""
+                errors.append(f"port {port}: {item['what']} left at {line['ns']:.1f} ns, "
+                              f"{(line['ns'] - item['ns']) / 1000:.2f} us after {item['ns']:.1f} ns{held}, "
+                              f"outside 0 to {DEPARTURE_NS / 1000:.1f} us")
             worst = late if worst is None else max(worst, late)
         for item in pending:
-            if item["grant_ns"] + DEPARTURE_NS < end_ns:
+            if any(ns > item["grant_ns"] for ns in downs):
+                continue
+            if held_until(paused[port], item["grant_ns"], end_ns) + DEPARTURE_NS < end_ns:
                 errors.append(f"port {port}: {item['what']}, given to the port, missing at the pins")
         data_lines[port] = kept
-    return data_lines, {"oam_frames": checked, "worst_ns": worst}
+    return data_lines, whole, {"oam_frames": checked, "worst_ns": worst}
+
+
+def port_resets(mon, port):
+    """Times at which the port goes down, a core reset included."""
+    times, was = [], False
+    for event in mon["events"]:
+        if event["kind"] == "port":
+            down = bool(event["mask"] >> port & 1)
+            if down and not was:
+                times.append(event["ns"])
+            was = down
+    return times
+
+
+def oam_flushed(mon, whole, reads, expect, errors):
+    """OAM frames in TX_FIFO_FLUSHED at each read of it: label -> count.
+
+    TX_FIFO_FLUSHED counts the OAM frames that a port reset discards from the
+    TX FIFO with the data frames. Every OAM frame written into the FIFO and
+    not sent whole when its port goes down is discarded there.
+    """
+    counts = {}
+    releases = mon["releases"]
+    # only the counter snapshots, which the comparator reconciles with the data copies
+    snapshots = {item["prefix"] for item in expect["epochs"]}
+    for label in expect["reads"]:
+        match = re.fullmatch(r"(.*)p(\d)\.TX_FIFO_FLUSHED", label)
+        event = reads.get(label)
+        if not match or match.group(1) not in snapshots or event is None:
+            continue
+        port, epoch = int(match.group(2)), event["epoch"]
+        since = releases[epoch]
+        inside = lambda ns: since <= ns <= event["ns"]
+        written = sorted(item["ns"] for item in mon["events"] if item["kind"] == "tx" and item["port"] == port
+                         and item["epoch"] == epoch)
+        left = sorted(ns for ns in whole[port] if inside(ns))
+        downs, was = [], None
+        for item in mon["events"]:
+            if item["kind"] == "port" and item["epoch"] == epoch and inside(item["ns"]):
+                down = bool(item["mask"] >> port & 1)
+                if down and was is False:
+                    downs.append(item["ns"])
+                was = down
+        flushed = 0
+        for at in downs:
+            held = sum(1 for ns in written if ns <= at) - sum(1 for ns in left if ns <= at) - flushed
+            flushed += max(0, held)
+        counts[label] = flushed
+    return counts
 
 
 # -----------------------------------------------------------------------------
@@ -794,8 +1002,12 @@ def check_reads(expect, replay, reads, values, errors):
 # -----------------------------------------------------------------------------
 # Whole check
 # -----------------------------------------------------------------------------
-def data_result(other, data_lines, oam_labels, path):
-    """The result without OAM frames and OAM reads, for the data-path comparator."""
+def data_result(other, data_lines, oam_labels, flushed, path, errors):
+    """The result without OAM frames and OAM reads, for the data-path comparator.
+
+    The OAM frames that TX_FIFO_FLUSHED counts are taken out of it, so the
+    comparator sees the data copies alone.
+    """
     keep = []
     for line in other:
         words = line.split()
@@ -803,6 +1015,13 @@ def data_result(other, data_lines, oam_labels, path):
             continue
         if words[:1] == ["rd"] and words[1] in oam_labels:
             continue
+        if words[:1] == ["rd"] and flushed.get(words[1]):
+            value = int(words[3], 16)
+            if value < flushed[words[1]]:
+                errors.append(f"read {words[1]} = {value}, below the {flushed[words[1]]} OAM frames discarded "
+                              f"from the TX FIFO")
+            words[3] = f"0x{max(0, value - flushed[words[1]]):08x}"
+            line = " ".join(words)
         keep.append(line)
     tx = [line["text"] for port in range(PORTS) for line in data_lines[port]]
     done = [line for line in keep if line == "done"]
@@ -860,18 +1079,21 @@ def check_run(expect, stim_lines, monitor_text, result_path, work):
     status = check_status(replay, mon, errors)
     check_irqs(replay, mon, errors)
     check_host_buffer(replay, mon, errors)
-    streams = oam_streams(replay, mon, errors)
-    data_lines, figures = split_egress(tx, streams, mon, errors)
+    paused = pause_intervals(mon)
+    streams = oam_streams(replay, mon, errors, paused)
+    data_lines, whole, figures = split_egress(tx, streams, mon, errors, paused)
 
     oam_labels = {label for label, entry in expect["reads"].items() if entry["kind"] == "oam"}
     data_expect = json.loads(json.dumps(expect))
     data_expect["reads"] = {label: entry for label, entry in expect["reads"].items() if label not in oam_labels}
     cable_counts(data_expect, cabled, reads, mon, errors)
     data_path = Path(work) / "data.out"
-    data_result(other, data_lines, oam_labels, data_path)
+    flushed = oam_flushed(mon, whole, reads, data_expect, errors)
+    data_result(other, data_lines, oam_labels, flushed, data_path, errors)
     found, report = compare(data_expect, data_path)
     errors += found
-    figures.update(status, reads=checked, ccms=sum(1 for ccm in replay.engine.sent if not ccm.dropped))
+    figures.update(status, reads=checked, ccms=sum(1 for ccm in replay.engine.sent if not ccm.dropped),
+                   oam_flushed=max(flushed.values(), default=0))
     return errors, report, figures
 
 
@@ -882,5 +1104,10 @@ def figures_text(figures):
     text = f"{figures.get('oam_frames', 0)} OAM frames"
     if worst is not None:
         text += f", latest {worst / 1000:.2f} us after due"
-    return (text + f", {figures.get('changes', 0)} defect changes (largest shift {figures.get('status_shift', 0)} "
-            f"cycles), {figures.get('reads', 0)} OAM reads")
+    text += (f", {figures.get('changes', 0)} defect changes (largest shift {figures.get('status_shift', 0)} "
+             f"cycles), {figures.get('reads', 0)} OAM reads")
+    if figures.get("oam_flushed"):
+        text += f", up to {figures['oam_flushed']} OAM frames in a TX_FIFO_FLUSHED"
+    if figures.get("meter"):
+        text += f"; {figures['meter']}"
+    return text

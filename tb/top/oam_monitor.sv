@@ -170,7 +170,7 @@ module oam_unit_monitor
       end
 
       if (tbl_valid && tbl_ready) begin
-        lines <= lines + 1;
+        lines = lines + 1;
         $display("oam tbl %0d %0d %0d %s %064x %0.3f", cycle, tbl_code, tbl_index, tbl_write ? "W" : "R", tbl_wdata,
                  $realtime);
       end
@@ -190,7 +190,7 @@ module oam_unit_monitor
         open  <= !lp_beat.eof;
         if (lp_beat.eof) begin
           automatic int length = at + int'(lp_beat.last) + 1;
-          lines <= lines + 1;
+          lines = lines + 1;
           if (int'(lp_desc.length) != length)
             $display("oam error beats of %0d bytes for a descriptor of %0d in cycle %0d %0.3f", length,
                      lp_desc.length, cycle, $realtime);
@@ -217,9 +217,9 @@ module oam_unit_monitor
           sending    <= !stream_word.eof;
           if (stream_word.eof) begin
             automatic int length = at + int'(stream_word.last_lane) + 1;
-            lines <= lines + 1;
-            $display("oam grant %0d %0d %0d %s %0.3f", sent_first, sent_port, length, sent_hex(length),
-                     $realtime);
+            lines = lines + 1;
+            $display("oam grant %0d %0d %0d %0d %s %0.3f", sent_first, cycle, sent_port, length,
+                     sent_hex(length), $realtime);
           end
         end
       end
@@ -276,8 +276,11 @@ module oam_status_monitor
 endmodule
 
 // -----------------------------------------------------------------------------
-// Trapped frames entering the local queues, and the refused ones
+// Trapped frames entering and leaving the local queues, and the refused ones
 // -----------------------------------------------------------------------------
+// A frame counts against its queue from its enqueue until the local reader
+// releases it, and admission samples the room in the cycle before it decides,
+// so the runner needs both cycles to replay the queue limits exactly.
 module oam_queue_monitor
   import switch_pkg::*;
 (
@@ -285,11 +288,15 @@ module oam_queue_monitor
   input logic        rst,
   input logic        lq_valid,
   input local_desc_t lq_desc,
-  input logic        lq_ccm
+  input logic        lq_ccm,
+  input logic        release_go,
+  input logic        desc_ccm,
+  input local_desc_t desc
 );
 
   longint unsigned cycle = 0;
   longint unsigned entries = 0;
+  longint unsigned releases = 0;
 
   always @(posedge clk) begin
     if (rst)
@@ -301,29 +308,45 @@ module oam_queue_monitor
         $display("oam queue %0d %0d %0d %0d %s %0.3f", cycle, lq_desc.port, lq_desc.tclass, lq_desc.length,
                  lq_ccm ? "ccm" : "host", $realtime);
       end
+      if (release_go) begin
+        releases <= releases + 1;
+        $display("oam freed %0d %0d %s %0.3f", cycle, desc.port, desc_ccm ? "ccm" : "host", $realtime);
+      end
     end
   end
 
   final
-    $display("oam final queue %0d", entries);
+    $display("oam final queue %0d %0d", entries, releases);
 
 endmodule
 
-module oam_refused_monitor (
-  input logic       clk,
-  input logic       rst,
-  input logic [7:0] ev_trap_ccm_drop,
-  input logic [7:0] ev_trap_host_drop
+module oam_refused_monitor
+  import switch_pkg::*;
+(
+  input logic        clk,
+  input logic        rst,
+  input logic        decide,
+  input logic        trap_valid,
+  input logic        room_q,
+  input logic        lq_ccm,
+  input local_desc_t lq_desc,
+  input logic [7:0]  ev_trap_ccm_drop,
+  input logic [7:0]  ev_trap_host_drop
 );
 
   longint unsigned cycle = 0;
   longint unsigned events = 0;
+  longint unsigned rooms = 0;
 
   always @(posedge clk) begin
     if (rst)
       cycle <= 0;
     else begin
       cycle <= cycle + 1;
+      if (decide && trap_valid) begin
+        rooms <= rooms + 1;
+        $display("oam room %0d %0d %s %0d %0.3f", cycle, lq_desc.port, lq_ccm ? "ccm" : "host", room_q, $realtime);
+      end
       if (ev_trap_ccm_drop != 0) begin
         events <= events + 1;
         $display("oam ev %0d trap_ccm_drop %02x %0.3f", cycle, ev_trap_ccm_drop, $realtime);
@@ -336,7 +359,7 @@ module oam_refused_monitor (
   end
 
   final
-    $display("oam final refused %0d", events);
+    $display("oam final refused %0d %0d", events, rooms);
 
 endmodule
 
@@ -363,6 +386,33 @@ module oam_insert_monitor (
 
 endmodule
 
+// -----------------------------------------------------------------------------
+// PAUSE state of each TX MAC
+// -----------------------------------------------------------------------------
+// A paused port holds its OAM frames past the departure bound, so the runner
+// times them from the end of the pause. The path's generate index is the port.
+module oam_pause_monitor (
+  input logic clk,
+  input logic rst,
+  input logic paused
+);
+
+  longint unsigned changes = 0;
+  logic            paused_q = 1'b0;
+
+  always @(posedge clk) begin
+    if ((paused && !rst) != paused_q) begin
+      changes <= changes + 1;
+      $display("oam pause %m %0d %0.3f", paused && !rst, $realtime);
+    end
+    paused_q <= paused && !rst;
+  end
+
+  final
+    $display("oam final pause %m %0d", changes);
+
+endmodule
+
 bind core_regs oam_bus_monitor oam_bus (
   .clk       (clk),
   .rst       (rst),
@@ -386,4 +436,10 @@ bind admission_core oam_refused_monitor oam_refused (.*);
 bind tx_insert oam_insert_monitor oam_insert (
   .clk          (clk),
   .ev_oam_frame (ev_oam_frame)
+);
+
+bind tx_mac oam_pause_monitor oam_pause (
+  .clk    (clk),
+  .rst    (rst),
+  .paused (paused)
 );

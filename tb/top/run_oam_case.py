@@ -14,6 +14,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import oam_build  # noqa: E402
 import oam_check  # noqa: E402
 import run_case as plain  # noqa: E402
+import run_meter_case  # noqa: E402
+import run_suite  # noqa: E402
+from model.case import CaseError, load  # noqa: E402
+from model.switch import meter_replay, run_case as model_run  # noqa: E402
 
 ROOT = oam_build.ROOT
 
@@ -57,12 +61,64 @@ def simulate(command, monitor, log, timeout):
     return True, "", run.stderr
 
 
-def check_files(case_dir, name, work):
-    """Check a finished run from its stimulus, expectation, monitor and result files."""
+def split_monitor(text):
+    """The OAM monitor's lines and the meter monitor's lines of one run."""
+    lines = text.splitlines()
+    meter = [line for line in lines if line.startswith("meter ")]
+    other = [line for line in lines if not line.startswith("meter ")]
+    return "\n".join(other) + "\n", "\n".join(meter) + "\n"
+
+
+def metered_expectation(case, stim_text, meter_text, expect_path):
+    """Expectation of a case with meters, whose colours follow the monitored update cycles.
+
+    As the meter runner does, the model runs once for the stimulus, the meter
+    commands are placed at their monitored cycles, and the model runs again
+    with them. Returns (expectation, errors, latency figures).
+    """
+    try:
+        loaded = load(str(case))
+        first = model_run(loaded)
+    except (CaseError, ValueError, KeyError, ImportError) as error:
+        return None, [f"model: {error}"], {}
+    items, lines = run_meter_case.stim_items(stim_text)
+    if lines != first.lines:
+        return None, ["the stimulus run is not the one the model writes for this case"], {}
+    timeline, errors = run_meter_case.parse_monitor(meter_text)
+    try:
+        plan = meter_replay(first.meter_host, timeline)
+        second = model_run(loaded, plan)
+    except (CaseError, ValueError, KeyError, ImportError) as error:
+        return None, errors + [f"model with the update cycles: {error}"], {}
+    if second.lines != first.lines:
+        errors.append("the model's stimulus changed with the update cycles")
+    expect = json.loads(json.dumps(second.expectation()))
+    Path(expect_path).write_text(json.dumps(expect, indent=1) + "\n")
+    latency, figures = run_meter_case.check_latency(second.meter_matches, timeline, items)
+    return expect, errors + latency, figures
+
+
+def check_files(case_dir, name, work, case=None):
+    """Check a finished run from its stimulus, expectation, monitor and result files.
+
+    A case with meters (case given and tagged meter) gets its expectation
+    from its meter monitor lines first.
+    """
     stim = case_dir / f"{name}.stim"
-    expect = json.loads((case_dir / f"{name}.expect.json").read_text())
-    return oam_check.check_run(expect, stim.read_text().splitlines(), (case_dir / f"{name}.oam").read_text(),
-                               case_dir / f"{name}.out", work)
+    oam_text, meter_text = split_monitor((case_dir / f"{name}.oam").read_text())
+    errors, meter_figures = [], {}
+    if case is not None and "meter" in run_suite.case_tags(Path(case)):
+        expect, errors, meter_figures = metered_expectation(case, stim.read_text(), meter_text,
+                                                            case_dir / f"{name}.expect.json")
+        if expect is None:
+            return errors, [], {}
+    else:
+        expect = json.loads((case_dir / f"{name}.expect.json").read_text())
+    found, report, figures = oam_check.check_run(expect, stim.read_text().splitlines(), oam_text,
+                                                 case_dir / f"{name}.out", work)
+    if meter_figures:
+        figures["meter"] = run_meter_case.figures_text(meter_figures)
+    return errors + found, report, figures
 
 
 def run_oam_case(case, args, build=True):
@@ -80,8 +136,9 @@ def run_oam_case(case, args, build=True):
         return False, f"FAIL {name}: build: {str(error).splitlines()[0]}", {}
 
     stim = out_dir / f"{name}.stim"
-    ok, message = plain.run_step([sys.executable, "-m", "model.stim", Path(case).resolve(), "-o", stim, "--oam"],
-                                 log, args.timeout)
+    metered = ["--meter"] if "meter" in run_suite.case_tags(Path(case)) else []
+    ok, message = plain.run_step([sys.executable, "-m", "model.stim", Path(case).resolve(), "-o", stim, "--oam"]
+                                 + metered, log, args.timeout)
     if not ok:
         return False, f"FAIL {name}: model.stim {message}", {}
 
@@ -104,7 +161,7 @@ def run_oam_case(case, args, build=True):
 
     work = out_dir / f"{name}.check"
     work.mkdir(exist_ok=True)
-    errors, report, figures = check_files(out_dir, name, work)
+    errors, report, figures = check_files(out_dir, name, work, case)
     with open(log, "a") as out:
         out.write("\n".join(["check:"] + ["  " + e for e in errors] + report
                             + [oam_check.figures_text(figures)]) + "\n")
@@ -205,6 +262,40 @@ def wrong_status(monitor, result, expect):
     return None
 
 
+def early_pause_end(monitor, result, expect):
+    """The end of the PAUSE of port 0 moved 1 ms earlier, so the CCM it held leaves late."""
+    lines, number = first_line(monitor, lambda words: words[:2] == ["oam", "pause"] and "[0]" in words[2]
+                               and words[3] == "0" and float(words[4]) > 1e6)
+    if number is None:
+        return None
+    words = lines[number].split()
+    words[4] = f"{float(words[4]) - 1e6:.3f}"
+    lines[number] = " ".join(words)
+    return "\n".join(lines) + "\n", result
+
+
+def uncounted_flush(monitor, result, expect):
+    """TX_FIFO_FLUSHED of port 1 one short, as if the discarded CCM were not counted."""
+    lines, number = first_line(result, lambda words: words[:2] == ["rd", "end.p1.TX_FIFO_FLUSHED"])
+    if number is None or int(lines[number].split()[3], 16) == 0:
+        return None
+    words = lines[number].split()
+    words[3] = f"0x{int(words[3], 16) - 1:08x}"
+    lines[number] = " ".join(words)
+    return monitor, "\n".join(lines) + "\n"
+
+
+def lost_trapped(monitor, result, expect):
+    """The last trapped CCM of port 0 never entered the CCM queue."""
+    lines = monitor.splitlines()
+    number = max((k for k, line in enumerate(lines) if line.split()[:2] == ["oam", "queue"]
+                  and line.split()[3] == "0"), default=None)
+    if number is None:
+        return None
+    del lines[number]
+    return "\n".join(lines) + "\n", result
+
+
 def is_oam(words, expect):
     """A tx line that carries a CFM frame with a source address of one of the device's ports."""
     if len(words) < 5 or len(words[4]) < 40:
@@ -217,7 +308,9 @@ def is_oam(words, expect):
 SELF_TEST_CASE = {
     "name": "oam_self_test",
     "description": "Two MEPs at 3.33 ms on ports 0 and 1 with their remote entries, a peer played on port 0 that "
-                   "stops, so MEP 0 enters loss of continuity, and unicast data between ports 2 and 3.",
+                   "stops, so MEP 0 enters loss of continuity, and unicast data between ports 2 and 3. A PAUSE of "
+                   "5.1 ms holds a CCM of port 0, and a port reset of port 1 while it is paused discards a CCM "
+                   "from its TX FIFO.",
     "tags": ["oam", "oam-short"],
     "config": {
         "flows": [{"vid": 1, "dmac": "02:00:00:00:00:03", "mask": [3]}],
@@ -233,8 +326,14 @@ SELF_TEST_CASE = {
         {"play": {"ns": 24_000_000, "peers": {"far": [[0, 7_000_000]]},
                   "steps": [[1_000_000 + 20_000 * k, {"frame": {"port": 2, "len": 200 + k,
                                                                 "eth": {"dst": "02:00:00:00:00:03"}}}]
-                            for k in range(4)] + [[23_900_000, {"rd": {"addr": "0x3000", "label": "mep0"}}]]}},
+                            for k in range(4)] + [[12_000_000, {"frame": {"port": 0, "pause": 10000}}],
+                                                  [23_900_000, {"rd": {"addr": "0x3000", "label": "mep0"}}]]}},
         {"rd": {"addr": "0x0630", "label": "changed"}},
+        {"frame": {"port": 1, "pause": 65535}},
+        {"wait": 4_000_000},
+        {"port_enable": "0xFD"},
+        {"port_enable": "0xFF"},
+        {"counters": "end"},
     ],
 }
 
@@ -264,6 +363,9 @@ def self_test(args):
         ("data frames out of order", data_out_of_order, "missing or out of order"),
         ("defect change a tick late", wrong_tick, "the model in cycle"),
         ("MEP_STATUS off by one", wrong_status, "the model gives"),
+        ("PAUSE end 1 ms early", early_pause_end, "outside 0 to"),
+        ("flushed CCM not counted", uncounted_flush, "OAM frames discarded"),
+        ("trapped CCM never queued", lost_trapped, "neither entered a local queue"),
     ]
     for title, change, reason in trials:
         total += 1
@@ -319,7 +421,7 @@ def main():
         out_dir = work_dir(args) / "cases"
         work = out_dir / f"{name}.check"
         work.mkdir(parents=True, exist_ok=True)
-        errors, report, figures = check_files(out_dir, name, work)
+        errors, report, figures = check_files(out_dir, name, work, args.case)
         for line in errors[:40] + report[:10]:
             print("  " + line)
         print(f"{'FAIL' if errors else 'PASS'} {name} ({oam_check.figures_text(figures)})")

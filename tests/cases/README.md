@@ -339,8 +339,11 @@ latency is not checked there.
 ### 9.1 Configuration
 
 A case with the configuration key `oam` or an OAM step carries the tag `oam` and exactly one of
-`oam-short` (CI) and `oam-long`, and none of `short`, `long` and `meter`. It runs under
-`tb/top/run_oam_case.py` only. The keys of `oam` are given in the following table.
+`oam-short` (CI) and `oam-long`, and neither `short` nor `long`. It runs under
+`tb/top/run_oam_case.py` only. A case with meters may carry `meter` as well, without `meter-short`
+and `meter-long`. Its colors then follow the meter monitor of the same run, as in section 8.3, and
+the OAM checks take the expectation of the second model run. The keys of `oam` are given in the
+following table.
 
 | Key | Content |
 |---|---|
@@ -390,7 +393,9 @@ its outer VID stands at or above its level, which counts in CFM_FILTERED.
 ### 9.3 Monitor and checks
 
 The monitor `tb/top/oam_monitor.sv` is bound into `core_regs`, `oam`, `oam_rx`, `local_port`,
-`admission_core` and every `tx_insert`, and prints the lines of the following table. Cycles count
+`admission_core`, every `tx_insert` and every `tx_mac`, and prints the lines of the following
+table. The meter monitor of section 8.3 is bound in the same build, and its lines are used only by
+a case tagged `meter`. Cycles count
 from the core reset release as in section 8.3, and each line ends with the time in ns of the rising
 `core_clk` edge that ends its cycle.
 
@@ -403,10 +408,13 @@ from the core reset release as in section 8.3, and each line ends with the time 
 | `oam tbl CYCLE CODE INDEX R or W DATA T` | each OAM table operation that the unit takes, DATA holding TBL_DATA7 to TBL_DATA0 |
 | `oam ccm FIRST LAST PORT CLASS VID ERR LENGTH HEX T`, `oam host ...` | each frame that the local reader hands to the receiver or to the host receive buffer, from its first to its last beat |
 | `oam queue CYCLE PORT CLASS LENGTH QUEUE T` | each trapped frame entering a local queue |
-| `oam grant CYCLE PORT LENGTH HEX T` | each frame that the OAM unit gives to a port, from its grant to its eof word on the stream |
+| `oam room CYCLE PORT QUEUE ROOM T` | each trapped frame that admission decides, in the cycle after it sampled the room of the frame's queue |
+| `oam freed CYCLE PORT QUEUE T` | each frame that the local reader releases, after which it no longer counts against its queue |
+| `oam grant FIRST LAST PORT LENGTH HEX T` | each frame that the OAM unit gives to a port, from its grant to its eof word on the stream |
 | `oam ev CYCLE NAME MASK T`, `oam irq CYCLE NAME T` | the per-port events (`ccm_rx`, `host_rx_drop`, `host_skip`, `ccm_drop`, `ccm_replace`, `trap_ccm_drop`, `trap_host_drop`) and interrupt pulses |
 | `oam status CYCLE MEP DEFECTS T` | each change of a MEP's five defects in the receiver |
 | `oam tx PATH T` | an OAM frame written whole into a TX FIFO by the insertion point of that instance path, whose generate index is the port |
+| `oam pause PATH STATE T` | each change of the PAUSE state of the TX MAC of that instance path |
 | `oam final ...` | the counts of the lines above, and the time at the end of the run |
 
 The runner fails the case on an unparsed line, a count that differs from the lines, a missing final
@@ -416,8 +424,13 @@ that meets its condition. A burst read of N words must issue N + 2 reads at cons
 the last two for words that the host never clocks out, and every value seen at the pins must be the
 one on the bus. It then replays the OAM model (`model/oam.py`) over each core reset epoch: port
 states, register writes, table operations, trapped frames entering or refused by the local queues,
-CCMs reaching the receiver and host frames taken by the ports, each at its monitored cycle. A CCM is
-taken by the model 96 cycles after its last beat, one pass of the receiver.
+CCMs reaching the receiver and host frames taken by the ports, each at its monitored cycle. A
+trapped frame is decided in the cycle in which admission sampled the room, and a frame counts
+against its queue until the cycle after its release, so the queue limits replay exactly under a
+flood. A frame that the model traps and that surely reached the core must enter a local queue or be
+refused there. A CCM is taken by the model 96 cycles after its last beat, one pass of the receiver.
+A host frame given to a port is decided three cycles before its first word on the stream, where
+the 1 ms skip rule is judged, and sets its sent bit four cycles after its eof word.
 
 Every bus read of an OAM register, of TBL_DATA after an OAM table read, of CORE_IRQ_STATUS and of
 port counters 22 to 27 must equal the model's value at its cycle, or at 16 cycles before or after
@@ -425,7 +438,7 @@ it. Each defect change of the design must be the model's next change of that MEP
 defects, within 64 cycles of the model's for a change of the tick's sweep, and from 96 cycles before
 to 600 after for a change that a CCM makes, since up to four CCMs may wait in the receiver. The
 interrupt pulses must follow the model's, a host frame's up to 4,000 cycles and the end of a host
-transmission up to 400 cycles later than the model's. The frames entering the host receive buffer
+transmission up to 8 cycles later than the model's. The frames entering the host receive buffer
 must be the model's in order.
 
 A frame that the OAM unit gives to a port is the host frame when it equals the frame pending for
@@ -435,9 +448,15 @@ events of the port beyond the CCMs due while it is down. The OAM frames of each 
 of their own in the order in which the port is given them. A tx line equal to the next one (or one
 of the next eight, the skipped ones then missing) is taken from the port's lines, and its first
 preamble byte must leave no earlier than the CCM's due time, or the host frame's grant, and at most
-59.6 us after it (specification, section 4.5). A frame given to a port more than 59.6 us before the end
-of the run that never left fails the case. The remaining lines and reads go to the comparator of
-section 6 as the data path.
+59.6 us after it (specification, section 4.5). While the port's TX MAC is paused the bound does not
+hold, so it then counts from the end of the pause. A frame given to a port more than 59.6 us before
+the end of the run that never left fails the case. A port reset (a port going down, or a core
+reset) discards the frames given to its port that have not left, and one cut in transmission shows
+its first bytes with a bad FCS, which is taken as that OAM frame from 12 bytes on. TX_FIFO_FLUSHED
+counts these OAM frames with the data copies, so each counter snapshot's TX_FIFO_FLUSHED is reduced
+by the OAM frames written into the TX FIFO and not sent whole before each reset of its port, and
+must hold at least that many. The remaining lines and reads go to the comparator of section 6 as the
+data path.
 
 A frame that a cable passes on is followed in the result by a line `cable P Q`. The runner gives
 each trapped frame of the receiving port the next such frame sent less than 20 us before it, and
@@ -447,7 +466,9 @@ never reaches the local queues fails the case.
 
 `run_oam_case.py --self-test` runs a built-in case, then checks changed copies of its files: a CCM
 100 us late, a CCM missing, a wrong byte in a CCM, two data frames of one port swapped, a defect
-change one tick late and a MEP_STATUS read off by one must each fail.
+change one tick late, a MEP_STATUS read off by one, the end of a PAUSE that held a CCM moved 1 ms
+earlier, a TX_FIFO_FLUSHED one short of the CCM that a port reset discarded, and a trapped CCM that
+never entered the CCM queue must each fail.
 
 ## 10 Case list
 
@@ -524,6 +545,21 @@ The cases are given in the following table.
 | oam_cfm_transparency | oam, oam-short | CFM frames of five opcodes at every level under C-tags, S-tags, two tags and none, trapped only on the MEP's port and VID at or below its level and read back by the host, forwarded byte for byte otherwise, refused at the MEP's port in CFM_FILTERED |
 | oam_host_burst | oam, oam-short | LLDP and slow protocol frames up to 1,526 bytes read through the window in bursts of changing length and single reads with words past the frame, host frames sent on port masks from burst and single writes, a burst write cut inside a word |
 | oam_rdi_loop | oam, oam-short | two MEPs of the device looped to each other by testbench cables, a 20 ms break in one direction: loss of continuity and RDI at one end, the far end's RDI shown but not echoed at the other, both clear within 3.5 intervals of the heal, and no defect after a core reset with both ends up |
+| oam_host_stalled | oam, oam-short | 256 remote MEPs at 3.33 ms on 16 local MEPs stay up while the host reads nothing, trapped LLDP frames and LBMs fill the host receive buffer and the host queue and the rest are counted in TRAP_HOST_DROP, then the host drains the queue through the window |
+| oam_cfm_flood | oam, oam-short, congested | CFM frames at line rate on port 0, joined by ports 1 and 2, so that CCMs always wait: the host finds a frame at every read, the excess is counted in TRAP_CCM_DROP and TRAP_HOST_DROP, and the remote MEPs of the other ports lose no CCM |
+| oam_pause_skip | oam, oam-short | port 2 held by a refreshed PAUSE: CCMs fill its TX FIFO, later ones replace the older waiting one in CCM_TX_DROP, host frames skip it 1 ms after the command in HOST_TX_SKIP and leave the other ports at once, a minimum frame that fits is granted, and the held frames leave after the pause |
+| oam_tx_flush | oam, oam-short, congested | a port reset of a paused port with CCMs, a host frame and data copies in its TX FIFO, each counted in TX_FIFO_FLUSHED |
+| oam_resets | oam, oam-short, congested, reset | a port reset with a CCM landed in its first receive cycle, a core reset in mid-traffic with frames in both local queues and a window read landed in the first bridged cycle, OAM_MAC and TRAP_CFG kept, a quiet core reset with a MEP_STATUS read landed so, free lists whole |
+| oam_ccm_burst | oam, oam-short | 16 tagged CCMs back to back on port 0 at every 3.33 ms interval, for remote entries in the last key rows, none refused and no defect |
+| oam_host_tx_mask | oam, oam-short, congested | a down port skipped and counted at once, the other ports sent, HOST_TX_STATUS, HOST_TX_DONE and irq_n; refused commands set ERROR alone; a paused port skipped when its link goes down |
+| oam_trap_meter | oam, oam-short, meter | trapped LLDP and slow protocol frames under PORT_METER and trapped CCMs of a metered flow take no token, the data and forwarded CFM frames of both meters colored as without traps |
+| oam_loc | oam, oam-short | loss of continuity at 3.33 and 10 ms entered and left with MEP_CHANGED, MEP_DEFECT and irq_n, the interrupt enabled late |
+| oam_defects | oam, oam-short | every defect and pairs of them with their MEP_STATUS priority |
+| oam_table_writes | oam, oam-short | MEP, MAID and remote table writes while looped MEPs exchange CCMs |
+| oam_trap_classes | oam, oam-short | slow protocol and LLDP frames trapped per TRAP_CFG bit and port, tagged ones forwarded |
+| oam_mac_status_sites | oam, oam-short | three remote MEPs, Port Status blocked from one site and then from all three (review S10) |
+| oam_defect_intervals | oam, oam-short | cross-connect CCMs at 1 s and error CCMs at 10 ms reaching a MEP at 3.33 ms, and a MEP with interval code 0 (review S11) |
+| oam_level_leak | oam, oam-short | CFM below a MEP's level filtered at the MEP's egress ports and counted in CFM_FILTERED (review S13) |
 
 The label, meter and OAM cases are written by their generators in `tests/cases/generators/`, one script a
 case, and `python3 tests/cases/generators/check.py` regenerates them and fails on any difference from

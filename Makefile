@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist netlist-smoke netlist-cases netlist-meter clean
+.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist netlist-smoke netlist-cases netlist-meter netlist-oam clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -193,7 +193,7 @@ coverage:
 # cases are short and a step that exceeds its timeout fails.
 NETLIST := $(BUILD)/netlist/$(TOP)_sim.v
 
-netlist-smoke: netlist-cases netlist-meter
+netlist-smoke: netlist-cases netlist-meter netlist-oam
 
 netlist: synth
 	mkdir -p $(BUILD)/netlist
@@ -209,6 +209,9 @@ netlist-cases: netlist
 # One ingress port per meter and CIR = EIR = 0, so no timing moves a color
 netlist-meter: netlist
 	python3 tb/top/run_meter_case.py --netlist $(NETLIST) --timeout 3600 tests/cases/meter_netlist.json
+
+netlist-oam: netlist
+	python3 tb/top/run_oam_netlist.py --netlist $(NETLIST) --timeout 7200 tests/cases/oam_netlist.json
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/ci

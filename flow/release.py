@@ -47,6 +47,7 @@ STEPS = [
     ("unit-util-oam",  [["make", "unit-util-oam"]], []),
     ("unit-oam-long",  [["make", "-C", "tb/unit/oam", "long"]], []),
     ("sim-oam-long",   [["make", "sim-oam-long"]], []),
+    ("netlist-oam",    [["make", "netlist-oam"]], ["netlist"]),
 
     # release 1.0 kept: compatibility, fallback and flash images
     ("release1-files", [["python3", "flow/check_release1_files.py"]], []),
@@ -67,8 +68,14 @@ STEPS = [
 # Listed misses: run and reported, expected to fail, not counted
 KNOWN_MISSES = {
     "fourstate-rtl-direct": "Icarus 13 cannot compile the RTL itself",
+    "fourstate-ccm-rtl": "mep_op_pending of the receive half loads unknown inputs before the first reset",
+    "fourstate-ccm-netlist": "mep_op_pending of the receive half loads unknown inputs before the first reset",
+    "fourstate-ccm-selftest": "its CCM run fails for the reason above, so the planted sequence error is not alone",
 }
 STEPS.append(("fourstate-rtl-direct", [["make", "fourstate"]], []))
+STEPS.append(("fourstate-ccm-rtl", [["make", "-C", "tb/fourstate", "rtl-ccm"]], []))
+STEPS.append(("fourstate-ccm-netlist", [["make", "-C", "tb/fourstate", "netlist-ccm"]], ["synth"]))
+STEPS.append(("fourstate-ccm-selftest", [["make", "-C", "tb/fourstate", "rtl-selftest-ccm"]], []))
 
 
 def run(name, steps, log_path):

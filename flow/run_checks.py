@@ -21,6 +21,8 @@ CHECKS = [
     ("meter-runner-self-test", [["python3", "tb/top/run_meter_case.py", "--self-test"]]),
     ("sim-oam",       [["make", "sim-oam"]]),
     ("oam-runner-self-test", [["python3", "tb/top/run_oam_case.py", "--self-test"]]),
+    ("oam-netlist-runner-self-test", [["python3", "tb/top/run_oam_netlist.py", "--self-test",
+                                       "tests/cases/oam_netlist.json"]]),
     ("faults",        [["python3", "flow/faults.py", "run", "-j", "3"]]),
     ("io-budget",     [["python3", "flow/io_budget.py", "check"],
                        ["python3", "flow/io_budget.py", "self-test"]]),

@@ -19,7 +19,7 @@ HOST        := $(addprefix $(ROOT)/rtl/,common/switch_pkg.sv common/secded_pkg.s
                host/led_driver.sv top/clock_reset.sv) $(wildcard $(ROOT)/rtl/mac/*.sv)
 REG_BUS     := $(ROOT)/rtl/host/reg_bus.sv
 
-.PHONY: test selftest elab-errors netlist netlist-selftest rtl rtl-run rtl-selftest rtl-zero-tables FORCE
+.PHONY: test selftest elab-errors netlist netlist-selftest netlist-ccm rtl rtl-run rtl-selftest rtl-ccm rtl-selftest-ccm rtl-zero-tables FORCE
 
 # -----------------------------------------------------------------------------
 # Whole top level
@@ -92,6 +92,7 @@ NET_FLAGS   := -DNO_INCLUDES -I $(LIBRARY) -I $(CELLS)
 NET_ARGS    = +check_ns=$(NET_SPAN) +progress $(NET_EXTRA)
 LABEL_WALL  ?= 5400
 METER_WALL  ?= 5400
+CCM_WALL    ?= 10800
 
 # Written only when missing, as make netlist-smoke does it
 $(NETLIST): | $(SYNTH_JSON)
@@ -144,6 +145,15 @@ netlist-run:
 
 # Bad input: a netlist copy whose irq_n driver is replaced by 1'bx must fail
 # on irq_n
+# A CCM run: a MEP with its MAID and remote entry, the remote MEP's CCM, the
+# bytes of the MEP's first CCM and the remote entry read back. It lasts until
+# the MEP's visit at 208 us and is kept apart from the runs above, because it
+# fails (mep_op_pending of the receive half is loaded from unknown inputs
+# before the first reset) and is a listed miss of the release run.
+netlist-ccm: $(NETLIST) $(CELL_MODELS)
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory WALL=$(CCM_WALL) netlist-run NAME=netlist-ccm NET_FILE=$(NETLIST) NET_EXTRA=+frame=ccm
+
 netlist-selftest: $(NETLIST) $(CELL_MODELS)
 	@mkdir -p $(BUILD)/netlist-bad
 	@sed -e 's/^    \.Z(irq_n)$$/    .Z()/' -e 's/^  wire irq_n;$$/  wire irq_n;\n  assign irq_n = 1'"'"'bx;/' \
@@ -233,6 +243,21 @@ $(ZERO): $(ELAB)
 	$(call clear_memories,$(TABLES),$<,$@.tmp)
 	test $$(grep -c "^  initial for (int i = 0; i <= [0-9]*; i++) [a-z_]*\[i\] = '0;$$" $@.tmp) -eq 4
 	mv $@.tmp $@
+
+# The CCM run on the elaborated RTL, and its self-test, in which a run that
+# expects the next sequence number must fail the byte compare of the CCM and
+# the sequence number of the remote entry. Both are listed misses of the
+# release run for the reason given at netlist-ccm.
+rtl-ccm: $(ELAB)
+	@$(MAKE) --no-print-directory rtl-run NAME=rtl-ccm ELAB_FILE=$(ELAB) FRAMES=ccm
+
+rtl-selftest-ccm: $(ELAB)
+	@$(MAKE) --no-print-directory rtl-run NAME=wrong-sequence ELAB_FILE=$(ELAB) FRAMES=ccm RUN_ARGS=+wrong_sequence; \
+	later=$$?; log=$(RTL_BUILD)/wrong-sequence/ccm/run.log; \
+	numbered=$$(grep -c 'FAIL .*port 0 sends the .* bytes of the CCM of MEP\|FAIL .*remote entry [0-9]* holds sequence' $$log); \
+	slips=$$(grep -c 'FAIL ' $$log); \
+	if [ $$later -ne 0 ] && [ $$numbered -eq 2 ] && [ $$slips -eq 2 ]; then echo "1 passed, 0 failed"; \
+	else echo "0 passed, 1 failed: $$slips failures, $$numbered of them on the sequence number"; false; fi
 
 rtl-zero-tables: $(ZERO)
 	@$(MAKE) --no-print-directory rtl-run NAME=zero ELAB_FILE=$(ZERO)

@@ -95,7 +95,8 @@ def main():
             print(f"{name:<12} {module}: module not found in the RTL")
             bad += 1
             continue
-        intended = name in rtl[rtl_module]
+        # A memory of a generate block is written with its scope, such as \g_lane[0].lane.
+        intended = name.lstrip("\\").split(".")[-1] in rtl[rtl_module]
         if name in args.tables or written != intended:
             state = "initial value" if written else "no initial value"
             verdict = "as in the RTL" if written == intended else "unlike the RTL"

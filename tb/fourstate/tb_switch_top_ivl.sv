@@ -59,6 +59,29 @@ module tb_switch_top_ivl;
   localparam logic [6:0]  METER_GROUP  = 7'd12;
   localparam int          COUNT_WORDS  = 5;                // green and yellow counters
 
+  // CCM frame: MEP CCM_MEP, a port MEP on untagged frames of port 0 at
+  // 3.33 ms, is written last, after its MAID and its remote entry. Its first
+  // CCM is due at its visit in tick 0, 16 x 1,220 cycles (208 us) after the
+  // core reset, once the ports are up and the peer's CCM has been received.
+  localparam int          CCM_MEP         = 16;
+  localparam int          CCM_REMOTE      = 5;
+  localparam logic [2:0]  CCM_MEL         = 3'd4;
+  localparam logic [12:0] CCM_MEPID       = 13'h0123;
+  localparam logic [12:0] CCM_PEER_MEPID  = 13'h0456;
+  localparam logic [31:0] CCM_PEER_SEQ    = 32'h89AB_CDEF;
+  localparam logic [47:0] CCM_SOURCE      = 48'h02_00_00_00_0A_00;   // OAM_MAC of port 0
+  localparam logic [47:0] CCM_PEER_SOURCE = 48'h02_00_00_00_0F_00;
+  localparam logic [103:0] CCM_ICC        = "JVLFOURSTATE1";          // ICC-based MEG ID, 13 characters
+  localparam int          CCM_BYTES       = 101;                     // FCS included
+  localparam realtime     CCM_WAIT        = 200000.0;
+  localparam logic [15:0] STATUS_ADDRESS        = 16'h0010;
+  localparam logic [15:0] OAM_MAC_LO_ADDRESS    = 16'h050C;
+  localparam logic [15:0] OAM_MAC_HI_ADDRESS    = 16'h0510;
+  localparam logic [15:0] MEP_STATUS_ADDRESS    = 16'h3000 + 16'(4 * CCM_MEP);
+  localparam logic [15:0] OAM_TX_FRAMES_ADDRESS = 16'h1060;   // port 0, counter 24
+  localparam logic [15:0] CCM_RX_ADDRESS        = 16'h106C;   // port 0, counter 27
+  localparam realtime     CCM_SIM_LIMIT         = 400000.0;
+
   // ---------------------------------------------------------------------------
   // Pins
   // ---------------------------------------------------------------------------
@@ -95,24 +118,32 @@ module tb_switch_top_ivl;
   // +frame=meter writes a meter, a rule with dei_mark and a flow entry on that
   // meter, and the frame must leave port 6 yellow, which +wrong_meter turns
   // into an expected green.
-  string frame_kind  = "";
-  logic  traffic     = 1'b0;
-  logic  labelled    = 1'b0;
-  logic  metered     = 1'b0;
-  logic  wrong_label = 1'b0;
-  logic  wrong_meter = 1'b0;
+  // +frame=ccm writes a MEP with its MAID and remote entry, sends the CCM of
+  // that remote MEP, and the MEP's first CCM must leave port 0 while the
+  // remote entry holds the received sequence number. +wrong_sequence expects
+  // the next sequence number in both.
+  string frame_kind     = "";
+  logic  traffic        = 1'b0;
+  logic  labelled       = 1'b0;
+  logic  metered        = 1'b0;
+  logic  ccm_run        = 1'b0;
+  logic  wrong_label    = 1'b0;
+  logic  wrong_meter    = 1'b0;
+  logic  wrong_sequence = 1'b0;
 
   initial begin
     if ($value$plusargs("frame=%s", frame_kind)) begin
       if (frame_kind != "unicast" && frame_kind != "broadcast" && frame_kind != "label" &&
-          frame_kind != "meter")
-        $fatal(1, "+frame=%s: unicast, broadcast, label or meter expected", frame_kind);
+          frame_kind != "meter" && frame_kind != "ccm")
+        $fatal(1, "+frame=%s: unicast, broadcast, label, meter or ccm expected", frame_kind);
       traffic  = 1'b1;
       labelled = frame_kind == "label";
       metered  = frame_kind == "meter";
+      ccm_run  = frame_kind == "ccm";
     end
-    wrong_label = $test$plusargs("wrong_label");
-    wrong_meter = $test$plusargs("wrong_meter");
+    wrong_label    = $test$plusargs("wrong_label");
+    wrong_meter    = $test$plusargs("wrong_meter");
+    wrong_sequence = $test$plusargs("wrong_sequence");
   end
 
   switch_top dut (.*);
@@ -286,7 +317,10 @@ module tb_switch_top_ivl;
   // Tables
   // ---------------------------------------------------------------------------
   // The data words are written before the call, which writes TBL_ADDR and the
-  // write command and reads TBL_CMD until BUSY clears.
+  // write command and reads TBL_CMD until BUSY clears. An OAM table operation
+  // may wait several microseconds for a CCM in progress, so it gets 20 reads.
+  int table_polls = 4;
+
   task automatic table_command(input logic [31:0] command, input string name);
     logic [31:0] status;
     int          polls = 0;
@@ -294,7 +328,7 @@ module tb_switch_top_ivl;
     do begin
       spi_read(TBL_CMD_ADDRESS, status);
       polls++;
-    end while (status[31] !== 1'b0 && polls < 4);
+    end while (status[31] !== 1'b0 && polls < table_polls);
     check(status[31:30] === 2'b00, $sformatf("%s (TBL_CMD 0x%h after %0d reads)", name, status, polls));
   endtask
 
@@ -368,6 +402,42 @@ module tb_switch_top_ivl;
     spi_write(TBL_ADDR_ADDRESS, {4'd4, 18'd0, 2'd0, METER_INDEX});
   endtask
 
+  // MAID byte i: ICC-based format 32, length 13, then zeros
+  function automatic logic [7:0] maid_byte(input int i);
+    if (i == 0) return 8'd1;
+    if (i == 1) return 8'd32;
+    if (i == 2) return 8'd13;
+    if (i < 16) return CCM_ICC[8 * (15 - i) +: 8];
+    return 8'd0;
+  endfunction
+
+  // OAM_MAC of port 0, both MAID halves and the remote entry, then the MEP
+  // with automatic RDI. Accesses at 0x0100 and above end with BUS_ERROR until
+  // STATUS.CORE_READY reads 1, so it is read first.
+  task automatic write_ccm_tables();
+    logic [31:0] status;
+    int          polls = 0;
+    do begin
+      spi_read(STATUS_ADDRESS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 20);
+    check(status[0] === 1'b1, $sformatf("STATUS.CORE_READY set (0x%h after %0d reads)", status, polls));
+    table_polls = 20;
+    spi_write(OAM_MAC_LO_ADDRESS, CCM_SOURCE[31:0]);
+    spi_write(OAM_MAC_HI_ADDRESS, {16'd0, CCM_SOURCE[47:32]});
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 6; k++)
+        spi_write(TBL_DATA_ADDRESS + 16'(4 * k), {maid_byte(24 * half + 4 * k), maid_byte(24 * half + 4 * k + 1),
+                                                  maid_byte(24 * half + 4 * k + 2), maid_byte(24 * half + 4 * k + 3)});
+      table_write(4'd7, 10'(2 * CCM_MEP + half), $sformatf("MAID half %0d of MEP %0d", half, CCM_MEP));
+    end
+    spi_write(TBL_DATA_ADDRESS, {1'b1, 9'd0, 6'(CCM_MEP), 3'd0, CCM_PEER_MEPID});
+    table_write(4'd8, 10'(CCM_REMOTE), $sformatf("remote entry %0d", CCM_REMOTE));
+    spi_write(TBL_DATA_ADDRESS, {1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 3'd1, 1'b0, CCM_MEL, 3'd0, CCM_MEPID});
+    spi_write(TBL_DATA_ADDRESS + 16'h04, 32'd0);
+    table_write(4'd6, 10'(CCM_MEP), $sformatf("MEP %0d on port 0 at 3.33 ms", CCM_MEP));
+  endtask
+
   // ---------------------------------------------------------------------------
   // RGMII frame source
   // ---------------------------------------------------------------------------
@@ -399,6 +469,34 @@ module tb_switch_top_ivl;
       end
     return ~sum[15:0];
   endfunction
+
+  // CCM without FCS, untagged, with RDI 0 and interval code 1
+  logic [7:0] ccm_byte [97];
+
+  task automatic build_ccm(input logic [47:0] source, input logic [12:0] mepid,
+                           input logic [31:0] sequence_number);
+    for (int i = 0; i < 97; i++) ccm_byte[i] = 8'd0;
+    for (int i = 0; i < 6; i++) begin
+      ccm_byte[i]     = 48'h01_80_C2_00_00_30 >> (40 - 8 * i);
+      ccm_byte[6 + i] = source[47 - 8*i -: 8];
+    end
+    ccm_byte[5] = {5'b00110, CCM_MEL};
+    {ccm_byte[12], ccm_byte[13]} = 16'h8902;
+    {ccm_byte[14], ccm_byte[15], ccm_byte[16], ccm_byte[17]} = {CCM_MEL, 5'd0, 8'd1, 8'd1, 8'd70};
+    {ccm_byte[18], ccm_byte[19], ccm_byte[20], ccm_byte[21]} = sequence_number;
+    {ccm_byte[22], ccm_byte[23]} = {3'd0, mepid};
+    for (int i = 0; i < 48; i++) ccm_byte[24 + i] = maid_byte(i);
+    {ccm_byte[88], ccm_byte[89], ccm_byte[90], ccm_byte[91]} = 32'h0200_0102;
+    {ccm_byte[92], ccm_byte[93], ccm_byte[94], ccm_byte[95]} = 32'h0400_0101;
+  endtask
+
+  // The peer's CCM in frame_byte, behind the preamble
+  task automatic build_peer_ccm();
+    build_ccm(CCM_PEER_SOURCE, CCM_PEER_MEPID, CCM_PEER_SEQ);
+    for (int i = 0; i < 7; i++) frame_byte[i] = 8'h55;
+    frame_byte[7] = 8'hD5;
+    for (int i = 0; i < 97; i++) frame_byte[8 + i] = ccm_byte[i];
+  endtask
 
   // Frame bytes from index 8 on, behind the preamble. The label frame is
   // two-tagged IPv4 with a valid header checksum.
@@ -537,6 +635,18 @@ module tb_switch_top_ivl;
     for (int i = 0; i < 4; i++) expect_byte[frame_length + 4 + i] = fcs[8*i +: 8];
   endtask
 
+  // Expected first CCM of the MEP, sequence number 0, with preamble and FCS
+  task automatic build_ccm_expected();
+    logic [31:0] fcs = 32'hFFFF_FFFF;
+    build_ccm(CCM_SOURCE, CCM_MEPID, 32'(wrong_sequence));
+    for (int i = 0; i < 7; i++) expect_byte[i] = 8'h55;
+    expect_byte[7] = 8'hD5;
+    for (int i = 0; i < 97; i++) expect_byte[8 + i] = ccm_byte[i];
+    for (int i = 8; i < 105; i++) fcs = crc_step(fcs, expect_byte[i]);
+    fcs = ~fcs;
+    for (int i = 0; i < 4; i++) expect_byte[105 + i] = fcs[8*i +: 8];
+  endtask
+
   // Byte compare of the first frame of a port, with the first difference
   task automatic compare_copy(input int port, input int out_bytes, input string name);
     int    first_bad = -1;
@@ -574,6 +684,19 @@ module tb_switch_top_ivl;
     for (int w = 0; w < COUNT_WORDS; w++) begin
       spi_read(TBL_DATA_ADDRESS + 16'(4 * w), word);
       counts[32*w +: 32] = word;
+    end
+  endtask
+
+  // Remote entry through table code 8, TBL_DATA0 to TBL_DATA2
+  logic [95:0] remote_words;
+
+  task automatic read_remote();
+    logic [31:0] word;
+    spi_write(TBL_ADDR_ADDRESS, {4'd8, 18'd0, 10'(CCM_REMOTE)});
+    table_command(32'd1, $sformatf("remote entry %0d read", CCM_REMOTE));
+    for (int w = 0; w < 3; w++) begin
+      spi_read(TBL_DATA_ADDRESS + 16'(4 * w), word);
+      remote_words[32*w +: 32] = word;
     end
   endtask
 
@@ -625,6 +748,7 @@ module tb_switch_top_ivl;
   logic [31:0]  id, features, profiles;
   logic [31:0]  free_before, free_after;
   logic [159:0] rule_words;
+  logic [31:0]  mep_status, oam_tx_frames, ccm_rx;
   integer       check_ns = int'(CHECK_SPAN);
 
   function automatic logic [12:0] free_cells(input logic [31:0] free_count);
@@ -666,15 +790,24 @@ module tb_switch_top_ivl;
       if (wrong_meter) $display("green expected");
     end
 
+    if (ccm_run) begin
+      write_ccm_tables();
+      $display("tables written at %t", $realtime);
+      if (wrong_sequence) $display("sequence numbers one higher expected");
+    end
+
     if (traffic) begin
       wait (led_link === 8'hFF);
       $display("every port up at %t", $realtime);
       spi_read(FREE_COUNT_ADDRESS, free_before);
       $display("FREE_COUNT 0x%h, %s frame on port %0d", free_before, frame_kind, FRAME_PORT);
-      frame_length = labelled ? LABEL_BYTES : metered ? METER_BYTES : FRAME_BYTES;
-      build_frame(frame_kind == "unicast"   ? 48'h02_00_00_00_00_01 :
-                  frame_kind == "broadcast" ? 48'hFF_FF_FF_FF_FF_FF :
-                  labelled                  ? LABEL_DMAC : METER_DMAC);
+      frame_length = ccm_run ? CCM_BYTES : labelled ? LABEL_BYTES : metered ? METER_BYTES : FRAME_BYTES;
+      if (ccm_run)
+        build_peer_ccm();
+      else
+        build_frame(frame_kind == "unicast"   ? 48'h02_00_00_00_00_01 :
+                    frame_kind == "broadcast" ? 48'hFF_FF_FF_FF_FF_FF :
+                    labelled                  ? LABEL_DMAC : METER_DMAC);
       send_frame();
       check_ns = int'($realtime + FRAME_SPAN - RESET_LOW - SETTLE);
 
@@ -683,6 +816,16 @@ module tb_switch_top_ivl;
       // frame (2.5 us).
       if (metered) begin
         read_meter_counters();
+        spi_read(FREE_COUNT_ADDRESS, free_after);
+        check_ns = int'($realtime + 1000.0 - RESET_LOW - SETTLE);
+      end else if (ccm_run) begin
+        for (int t = 0; t < int'(CCM_WAIT / 1000.0) && egress_frames[0] == 0; t++) #(1000.0);
+        $display("%0d frames on port 0 at %t", egress_frames[0], $realtime);
+        #(2000.0);
+        spi_read(MEP_STATUS_ADDRESS, mep_status);
+        spi_read(OAM_TX_FRAMES_ADDRESS, oam_tx_frames);
+        spi_read(CCM_RX_ADDRESS, ccm_rx);
+        read_remote();
         spi_read(FREE_COUNT_ADDRESS, free_after);
         check_ns = int'($realtime + 1000.0 - RESET_LOW - SETTLE);
       end else
@@ -711,6 +854,23 @@ module tb_switch_top_ivl;
         if (wrong_meter) compare_copy(METER_PORT, METER_BYTES, "green copy");
         else compare_copy(METER_PORT, METER_BYTES, "yellow copy");
         check_meter_counters(!wrong_meter);
+      end else if (ccm_run) begin
+        check(egress_total == 1 && egress_frames[0] == 1,
+              $sformatf("CCM of MEP %0d sent once on port 0 only (%0d egress frames)", CCM_MEP, egress_total));
+        build_ccm_expected();
+        compare_copy(0, CCM_BYTES, $sformatf("CCM of MEP %0d", CCM_MEP));
+        check(mep_status === 32'd0, $sformatf("MEP_STATUS of MEP %0d reads 0x%h, no defect", CCM_MEP, mep_status));
+        check(oam_tx_frames === 32'd1 && ccm_rx === 32'd1,
+              $sformatf("port 0 counts one OAM frame sent and one CCM received (%0d and %0d)", oam_tx_frames,
+                        ccm_rx));
+        $display("remote entry %0d: 0x%h 0x%h 0x%h", CCM_REMOTE, remote_words[31:0], remote_words[63:32],
+                 remote_words[95:64]);
+        check(remote_words[63:0] === {32'h0000_0098, 1'b1, 9'd0, 6'(CCM_MEP), 3'd0, CCM_PEER_MEPID},
+              $sformatf("remote entry %0d of MEP %0d has seen a valid CCM with psUp and isUp", CCM_REMOTE,
+                        CCM_MEP));
+        check(remote_words[95:64] === CCM_PEER_SEQ + 32'(wrong_sequence),
+              $sformatf("remote entry %0d holds sequence number 0x%h", CCM_REMOTE,
+                        CCM_PEER_SEQ + 32'(wrong_sequence)));
       end else if (!labelled)
         check(egress_total == 7 && egress_frames[FRAME_PORT] == 0,
               $sformatf("frame flooded to the seven other ports (%0d egress frames)", egress_total));
@@ -740,7 +900,8 @@ module tb_switch_top_ivl;
       end
 
   initial begin
-    #(SIM_LIMIT);
+    #1.0;
+    #((ccm_run ? CCM_SIM_LIMIT : SIM_LIMIT) - 1.0);
     $display("FAIL %t: simulation time limit", $realtime);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "four-state run timed out");

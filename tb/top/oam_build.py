@@ -28,6 +28,25 @@ def obj_dir(work, standin=None, variant="plain", netlist=None, monitor=True):
     return Path(work) / name
 
 
+# A C++ compiler that dies on a signal (seen on this kind of host under heavy
+# load) has its build run once more. The first log is kept beside the second.
+COMPILER_CRASH = ("internal compiler error", "Segmentation fault", "terminated program cc1plus")
+
+
+def run_verilator(command, log):
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
+    text = log.read_text(errors="replace")
+    if result.returncode != 0 and any(sign in text for sign in COMPILER_CRASH):
+        first = log.with_suffix(".crash.log")
+        log.rename(first)
+        with open(log, "w") as out:
+            out.write(f"rebuilt after a compiler crash, first log in {first.name}\n")
+            out.flush()
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
+    return result
+
+
 def build(work=WORK, standin=None, variant="plain", netlist=None, monitor=True, extra=(), quiet=False):
     """Build the OAM simulator unless an identical build exists; return its path.
 
@@ -73,8 +92,7 @@ def build(work=WORK, standin=None, variant="plain", netlist=None, monitor=True, 
         log = target / "build.log"
         if not quiet:
             print(f"building {target} ({len(files)} sources)", file=sys.stderr)
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
+        result = run_verilator(command, log)
         if result.returncode != 0 or not binary.exists():
             tail = log.read_text().splitlines()[-30:]
             raise RuntimeError("verilator build failed, see " + str(log) + "\n" + "\n".join(tail))

@@ -93,7 +93,7 @@ pnr: synth
 
 # Pack check for CI: the bitstream must build; timing is reported, not required.
 # Seeds route side by side and the first to finish is packed.
-CI_SEEDS   ?= 1 2 3
+CI_SEEDS   ?= 1 2 3 4
 pnr-ci: synth
 	mkdir -p $(BUILD)/pnr/ci
 	$(STAGE) $(BUILD)/pnr/ci/stamp $(BUILD)/pnr/ci/$(TOP).config -i $(SYNTH_JSON) $(LPF) $(FLOORPLAN) flow/pack_race.py -- \

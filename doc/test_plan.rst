@@ -507,10 +507,10 @@ requirements of the following table. The OAM cases carry the tag ``oam``,
 with ``oam-short`` for those that CI runs under make sim-oam and
 ``oam-long`` for oam_full_rate. The unit testbenches of the trap stage, the
 local port, the burst commands and the OAM unit run in CI under make unit,
-and the cases oam_ccm_exchange, oam_levels, oam_cfm_transparency,
-oam_host_burst and oam_rdi_loop carry ``oam-short`` and run under make
-sim-oam. The other cases are planned. The results will be recorded with the
-release run of release 4.0.
+and every OAM case but oam_full_rate carries ``oam-short`` and runs under
+make sim-oam. The four-state CCM runs fail and are listed misses of the
+release run (tb/fourstate rtl-ccm, netlist-ccm and rtl-selftest-ccm). The
+results will be recorded with the release run of release 4.0.
 
 ==================================  ===========================================================================
 Requirement                         Covered by

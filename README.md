@@ -104,26 +104,32 @@ that rebuild.
 ## Status of release 4.0
 
 Release 4.0 is integrated at full size but not signed off. The figures below
-name their runs. The RTL is that of commit 11fb064 up to the commit of this
-README, and the flow, tests and documents changed after it as their commits
+name their runs. The RTL is that of commit 408fd39 up to the commit of this
+README, and the tests, flow and documents changed after it as their commits
 say.
 
 | Item | State | Figure and record |
 |---|---|---|
 | Specification, interface, unit formats, review table, test plan | written | specification section 14 and rows of sections 4 to 13, interface section 10, unit formats section 11, review S1 to S16 with covering tests, test plan section 7 |
 | Release 3.0 per-unit baseline | recorded before any release 4.0 logic | `runs/oam-baseline.md` (export of ab51f2c) |
-| Model of trap, local queues, host path, CCM transmit and receive | pass | 186 tests in `model/tests/test_oam*.py`, among them a continuous-time reference of the clause 20 state machines: loss of continuity within 3.25 to 3.5 intervals for codes 1 to 7, defect priorities, a looped pair healing from a 20 ms break, no defect after a core reset; a threshold of 13 or 15 quarters and a presentRDI with received RDI each fail it |
+| Model of trap, local queues, host path, CCM transmit and receive | pass | 188 tests in `model/tests/test_oam*.py`, among them a continuous-time reference of the clause 20 state machines: loss of continuity within 3.25 to 3.5 intervals for codes 1 to 7, defect priorities, a looped pair healing from a 20 ms break, no defect after a core reset; a threshold of 13 or 15 quarters and a presentRDI with received RDI each fail it |
 | Cell ownership protocol with the local port | pass | `make model`: 4 models in 3 min 39 s, 4 new bad variants each give their counterexample (`runs/model-check.md`) |
 | Units | built and wired | trap stage, admission redirect and CFM filter, local port, OAM unit (transmit half with central CCM buffers, receive half), insertion points, burst SPI, register block, OAM_FEATURES |
-| Unit testbenches | pass but one listed miss | `tb/unit/spi_burst` 5 of 5 groups, `tb/unit/trap` 24, `tb/unit/local_port` 14, `tb/unit/oam` 16 of 17 with **rx_rate a listed miss** (172.6 to 200.9 cycles a CCM against 96; the 200,000 CCMs a second are met); 25 planted mutants caught, 5 of them in `tb/unit/oam` |
-| Units alone at 125 MHz, three seeds | met but one | oam_rx 131.8, 130.8, 137.5; oam_tx 164.5, 164.5, 163.0; trap stage 221.4, 223.9, 219.3; admission 156.4, 165.6, 161.2; local port 146.7, 148.1, 142.0; insertion point 389.1, 362.1, 395.7; core_regs 151.5, 144.4, 152.2 MHz; **oam with both halves 122.5, 120.8, 126.8 MHz** (worst paths in oam_rx) |
-| Growth against the baseline | **over** | +7,768 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam` at 11fb064); oam 4,793 sites, core_regs +1,130, insertion points 8 x 69, local port 590, trap stage 577 |
-| Whole design after synthesis | built | 49,953 LUT4, 3,889 CCU2C, 913 DPR16X4, 49,650 FF, 161 DP16KD (CI run of f78ef97) |
-| Place and route | first look | seed 2 meets every clock (`core_clk` 96.83 MHz, `tx_clk` 138.48), 36 crossings bounded, 40 receive delays; seed 1 still routing at 4,346 s; hold and seeds 3 and 4 not run (`runs/oam-integration.md`) |
-| Top-level OAM cases | pass | 5 of 5 short cases in CI: `oam_ccm_exchange`, `oam_levels`, `oam_cfm_transparency`, `oam_host_burst`, `oam_rdi_loop`; every CCM within its departure bound, worst 4.14 us; OAM runner self-test 7 of 7 |
-| Releases 1.0 to 3.0 with every trap off | pass | 42 of 42 short cases, 14 of 14 metered cases, release 1.0, 2.1 and 3.0 files byte for byte, register map against all three releases (CI run of f78ef97) |
+| CCM receiver rate | met | 45 to 76 cycles a usual CCM against 96 (review S8); `tb/unit/oam` rx_rate 52.8 to 75.9 cycles a CCM sustained with the tick sweeps, 1.23 M to 1.78 M CCMs a second against 200,000 |
+| Unit testbenches | pass | `tb/unit/oam` 17 of 17 groups (about 1,080 CCMs timed to the cycle), `tb/unit/spi_burst` 5, `tb/unit/trap` 24, `tb/unit/local_port` 14; 25 planted mutants caught, 5 of them in `tb/unit/oam` (408fd39) |
+| New and changed units alone at 125 MHz, three seeds | met | oam 138.7, 132.1, 128.3; core_regs 134.3, 142.2, 142.3; local port 147.5, 148.0, 141.9; trap stage 221.4, 223.9, 219.3; admission 156.4, 165.6, 161.2; insertion point 395.3, 386.4, 386.4; SPI slave 271.7, 256.0, 255.0; register bus 387.8, 487.6, 472.4; MAC TX FIFO 190.7, 191.8, 189.3 MHz (`make ooc-r4` on 408fd39) |
+| Growth against the baseline | met | +6,405 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam` on 408fd39); oam 5,447 sites, core_regs -825, insertion points 8 x 64, local port 572, trap stage 577 |
+| Whole design after synthesis | built | 48,324 LUT4, 3,804 CCU2C, 986 DPR16X4, 49,594 FF, 161 DP16KD; 65,167 of 83,640 TRELLIS_COMB (77 %) in nextpnr (408fd39) |
+| `make pnr-seeds` | **not met** | seed 4 meets every clock (`core_clk` 96.26 MHz, `tx_clk` 137.63 MHz) with hold by 0.094 ns, 36 crossings bounded and 40 receive delays; seed 3 misses `core_clk` at 93.26 MHz on the cell writer's request path of release 1.0; seed 2 SEED2_README; seed 1 does not route (205,693 overused wires after 3,768 s, three attempts) (`runs/oam-closure.md`, run 2 on 408fd39) |
+| Top-level OAM cases | pass | 22 short cases: 20 in a CI trial of 95cec41 (latest OAM frame 20.69 us after its due time), `oam_netlist` and `oam_ccm_port_congested` alone on the RTL of 408fd39; OAM runner self-test 10 of 10, netlist runner self-test 8 of 8 |
+| Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM, CCM departure at most 20.23 us of 47.2 (`runs/oam-full-rate.md`) |
+| Netlist CCM case | pass | `oam_netlist` on the synthesized netlist of b19b886, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
+| Four-state runs with a CCM | **missed** | the CCM runs on the elaborated RTL and the netlist fail on `mep_op_pending` (known issues); the idle, unicast, broadcast, label and meter runs pass on the elaborated RTL of aede5d4 |
+| Line rates with every trap off | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us (release 3.0: 6.27 and 1.78) (`make sim-long sim-meter-long` on 408fd39) |
+| Releases 1.0 to 3.0 with every trap off | pass | 42 of 42 short cases, 14 of 14 metered cases, release 1.0, 2.1 and 3.0 files byte for byte, register map against all three releases (working tree of 02:00 with the RTL of 408fd39) |
+| Coverage | COV_STATE | COV_ROW |
 | Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught (F15 to F17, F20 and F23 by `tb/unit/oam` on 408fd39); F19 equivalent and F14 retired with its line, both listed |
-| Not yet run | open | the other cases of the release 4.0 list (test plan section 7), `oam_full_rate`, the netlist CCM case, four-state runs with a CCM, coverage, line rates with traps off, `make pnr-seeds`, hold, flash image, `make release` |
+| Not yet run | open | flash image with a release 4.0 seed-1 bitstream (seed 1 does not route), `make release`, `runs/release4.0.md` |
 
 ## Status of release 3.0
 
@@ -182,6 +188,14 @@ release 2.1 does.
 
 Release 4.0, in work:
 
+- `make pnr-seeds` is not met (`runs/oam-closure.md`). Seed 1 does not
+  route: with 77 % of the logic cells placed, router1 keeps about 205,000
+  overused wires after an hour, and router2, a heap placer at 80 % density
+  and 1,427 fewer logic cells did not change that. Seed 3 misses `core_clk`
+  by 0.06 ns (93.26 MHz) on the cell writer's request path of release 1.0.
+  Seed 4 meets every clock and hold. Without a seed-1 bitstream the flash
+  upgrade image of release 4.0 is not built, and `make release` has not been
+  run.
 - The event counts of the port counters in the register block are as narrow
   as the most events that one counter sweep can bring (TX_FRAMES and TX_BAD 5
   bits on frames of at least 13 TX FIFO words, TX_FIFO_FLUSHED 9 bits on at
@@ -200,9 +214,11 @@ Release 4.0, in work:
   with every trap off, so the device forwards as release 3.0 in bytes, order
   and counters but not cycle for cycle.
 - The insertion points are left out of the side regions, because nextpnr's
-  strict legalisation did not finish with them inside. At 78 % of the logic
-  cells a seed routes in about 70 minutes or more, so the CI pack check
-  routes three seeds at once and packs the first, and CI runs longer still.
+  strict legalisation did not finish with them inside. At 77 % of the logic
+  cells a seed routes in 60 minutes or more and seed 1 does not route at all
+  (`runs/oam-closure.md`), so the CI pack check routes seeds 1 to 4 at once
+  and packs the first to finish, and CI runs about two hours against its
+  aim of 20 minutes.
 - A read of HOST_TX_WINDOW puts a one-cycle gap into a host frame being
   streamed to an insertion point (no port notices it). The host receive buffer
   keeps at most two CCMs matched to no MEP (specification, sections 5.1 and
@@ -210,6 +226,29 @@ Release 4.0, in work:
 - The OAM checker matches register reads to the model within 16 cycles, and
   holds every CCM to the 59.6 us bound, not to the 47.2 us that applies when
   no host frame of the port went first.
+
+- The four-state CCM runs fail on the elaborated RTL and on the netlist
+  (`make -C tb/fourstate rtl-ccm` and `netlist-ccm`, listed misses of the
+  release run). `mep_op_pending` of the receive half is kept through a core
+  reset, so that a MEP write waiting for its operation is still made, and has
+  no reset. In the four-state runs the clock runs before the reset is known,
+  the flag loads an unknown `mep_we`, and the unknown spreads into the
+  pipeline. The device starts every flop from its configuration value, so
+  the fault is one of the run's start, but no run shows the CCM path free of
+  unknowns. The four-state self-test with a wrong sequence number is a listed
+  miss for the same reason.
+- The model allows 3 us from a frame's end to its commit, while a 1,522-byte
+  frame reaches admission about 4.1 us after its end (up to 8.2 us by
+  specification section 13.9). A maximum frame of one port and minimum frames
+  of another that end up to 3.84 us after it can therefore leave in an order
+  the comparator reports as wrong; the RTL of release 3.0 does the same.
+  `oam_ccm_port_congested` keeps its sources apart to avoid it.
+- `oam_defect_intervals` shows that a cross-connect from a CCM at 1 s outlasts
+  3.5 intervals of 3.33 ms, but not that it clears after 3.5 s, which would
+  take 3.5 s of simulated time; the model's tests cover the clearing.
+- Two cc1plus processes died on protection faults while CI checks shared the
+  machine, which cost one trial its OAM simulator build. The OAM build now
+  runs Verilator once more after such a crash; the other builds do not.
 
 Release 3.0:
 

@@ -58,3 +58,49 @@ The picture shows the placement of seed 4, colored by top-level instance
 
 Not checked on this run: the bitstream, the 15 worst endpoints of seeds 1 to
 3, and hold on seeds 1 to 3.
+
+## Run 2: commit 408fd39, four seeds
+
+Between the runs the receive half of the OAM unit was rebuilt for rate and
+the register block, insertion points, local port and SPI slave were trimmed
+(commit 408fd39). Synthesis gave 48,324 LUT4, 3,804 CCU2C, 986 DPR16X4,
+49,594 FF and 161 DP16KD, and nextpnr placed 65,167 TRELLIS_COMB (77 %,
+1,427 fewer than run 1). The run started at 02:47 beside the case and unit
+runs of the tree.
+
+| Seed | Routing | core_clk | tx_clk | Hold (SDF, 0.30 ns skew) | Outcome |
+|---|---|---|---|---|---|
+| 1 | stopped after 3,768 s with 205,693 overused wires | - | - | - | did not route |
+| 2 | SEED2_ROUTE | SEED2_CORE | SEED2_TX | SEED2_HOLD | SEED2_OUT |
+| 3 | 3,624 s | **93.26 MHz** | 130.91 MHz | not run | fails core_clk by 0.06 ns |
+| 4 | 4,469 s | 96.26 MHz | 137.63 MHz | 0.094 ns | meets every clock |
+
+Seed 4 passed the crossing check (36 clock pairs), the hold check (0.094 ns
+on every clock, against 0.017 ns in release 3.0) and the receive-delay check
+(40 pins at DEL_VALUE 39). Its worst `core_clk` paths no longer lie in the
+new units:
+
+```
+ 1  10.389  11    16  writer.req_pending -> writer.head_hot
+ 2  10.067   9    20  read.pay_arbiter.pick~ -> g_packer[7].pack.take_pay~
+ 3   9.991  10    10  local_unit.desc -> oam_unit.rx.list_in~
+ 6   9.904  11  2195  oam_unit.tx.cfg_port -> core_registers.visited_count~
+```
+
+Seed 3 failed on the first of these, the cell writer's request path of
+release 1.0 (`writer.req_out` to `writer.head_hot`, 10.72 ns against 10.67),
+which release 3.0 already named as the path with the least margin on seeds 1
+and 3. The counter sweep and the receive half, which set the worst paths of
+run 1, are gone from the top of the list.
+
+Seed 1 placed again in a way that router1 could not resolve: after 3,768 s
+each batch of 1,000 arcs took 650 s or more and the overused wires stayed
+near 205,000. The same happened on the netlist of run 1 and with router2 and
+a heap placer at 80 % density, so three different attempts at seed 1 have
+failed. Seed 1 carries the release bitstream by the flash procedure, so the
+upgrade image is not built.
+
+![placement of seed 4](oam-closure-408fd39-seed4.png)
+
+Not checked on this run: hold on seeds 1 to 3, the bitstream and the flash
+images.

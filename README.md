@@ -120,14 +120,14 @@ say.
 | New and changed units alone at 125 MHz, three seeds | met | oam 138.7, 132.1, 128.3; core_regs 134.3, 142.2, 142.3; local port 147.5, 148.0, 141.9; trap stage 221.4, 223.9, 219.3; admission 156.4, 165.6, 161.2; insertion point 395.3, 386.4, 386.4; SPI slave 271.7, 256.0, 255.0; register bus 387.8, 487.6, 472.4; MAC TX FIFO 190.7, 191.8, 189.3 MHz (`make ooc-r4` on 408fd39) |
 | Growth against the baseline | met | +6,405 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam` on 408fd39); oam 5,447 sites, core_regs -825, insertion points 8 x 64, local port 572, trap stage 577 |
 | Whole design after synthesis | built | 48,324 LUT4, 3,804 CCU2C, 986 DPR16X4, 49,594 FF, 161 DP16KD; 65,167 of 83,640 TRELLIS_COMB (77 %) in nextpnr (408fd39) |
-| `make pnr-seeds` | **not met** | seed 4 meets every clock (`core_clk` 96.26 MHz, `tx_clk` 137.63 MHz) with hold by 0.094 ns, 36 crossings bounded and 40 receive delays; seed 3 misses `core_clk` at 93.26 MHz on the cell writer's request path of release 1.0; seed 2 SEED2_README; seed 1 does not route (205,693 overused wires after 3,768 s, three attempts) (`runs/oam-closure.md`, run 2 on 408fd39) |
+| `make pnr-seeds` | **not met** | seed 4 meets every clock (`core_clk` 96.26 MHz, `tx_clk` 137.63 MHz) with hold by 0.094 ns, 36 crossings bounded and 40 receive delays; seed 3 misses `core_clk` at 93.26 MHz on the cell writer's request path of release 1.0; seed 2 was still routing with 29,801 overused wires after 5,849 s when the run was stopped; seed 1 does not route (205,693 overused wires after 3,768 s, three attempts) (`runs/oam-closure.md`, run 2 on 408fd39) |
 | Top-level OAM cases | pass | 22 short cases: 20 in a CI trial of 95cec41 (latest OAM frame 20.69 us after its due time), `oam_netlist` and `oam_ccm_port_congested` alone on the RTL of 408fd39; OAM runner self-test 10 of 10, netlist runner self-test 8 of 8 |
 | Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM, CCM departure at most 20.23 us of 47.2 (`runs/oam-full-rate.md`) |
 | Netlist CCM case | pass | `oam_netlist` on the synthesized netlist of b19b886, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
 | Four-state runs with a CCM | **missed** | the CCM runs on the elaborated RTL and the netlist fail on `mep_op_pending` (known issues); the idle, unicast, broadcast, label and meter runs pass on the elaborated RTL of aede5d4 |
 | Line rates with every trap off | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us (release 3.0: 6.27 and 1.78) (`make sim-long sim-meter-long` on 408fd39) |
 | Releases 1.0 to 3.0 with every trap off | pass | 42 of 42 short cases, 14 of 14 metered cases, release 1.0, 2.1 and 3.0 files byte for byte, register map against all three releases (working tree of 02:00 with the RTL of 408fd39) |
-| Coverage | COV_STATE | COV_ROW |
+| Coverage | not run on the final RTL | the run on aede5d4 had not finished when this README was written; a trial on the working tree of 01:00, with the receiver before its rework and the OAM cases written by then, gave 97.96 % of the RTL lines and 97.89 % of the lines added after ab51f2c (`flow/coverage.py`, now with the OAM cases) |
 | Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught (F15 to F17, F20 and F23 by `tb/unit/oam` on 408fd39); F19 equivalent and F14 retired with its line, both listed |
 | Not yet run | open | flash image with a release 4.0 seed-1 bitstream (seed 1 does not route), `make release`, `runs/release4.0.md` |
 

@@ -71,7 +71,7 @@ runs of the tree.
 | Seed | Routing | core_clk | tx_clk | Hold (SDF, 0.30 ns skew) | Outcome |
 |---|---|---|---|---|---|
 | 1 | stopped after 3,768 s with 205,693 overused wires | - | - | - | did not route |
-| 2 | SEED2_ROUTE | SEED2_CORE | SEED2_TX | SEED2_HOLD | SEED2_OUT |
+| 2 | stopped after 5,849 s with 29,801 overused wires | - | - | - | not routed when the run was stopped |
 | 3 | 3,624 s | **93.26 MHz** | 130.91 MHz | not run | fails core_clk by 0.06 ns |
 | 4 | 4,469 s | 96.26 MHz | 137.63 MHz | 0.094 ns | meets every clock |
 

@@ -2,7 +2,7 @@
 
 Each run below used the sign-off command of `make pnr-seeds` (static placer,
 side regions, no allow-fail option) on an export (`git archive`) of the
-commit named, in a folder of its own, with unit runs and case helpers
+commit named, in a folder of its own, with unit and case runs
 sharing the machine (load average 7 to 15).
 
 ## Run 1: commit bc4c101, four seeds

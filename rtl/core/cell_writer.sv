@@ -616,7 +616,7 @@ module cell_writer
   // between them, so the pop decision stays out of the RAM address.
   logic [SLOT_W-1:0] end_rd_plus;
   logic [SLOT_W-1:0] end_front, end_second;
-  logic              end_bypass;
+  logic              bypass_pop, bypass_stay;
   logic [SLOT_W-1:0] head_slot;
 
   always_ff @(posedge clk)
@@ -627,19 +627,25 @@ module cell_writer
 
   assign end_front  = end_queue[end_rd];
   assign end_second = end_queue[end_rd_plus];
-  assign end_bypass = op_q.valid && op_q.finish && (end_pop ? end_wr == end_rd_plus : end_wr == end_rd);
+  assign bypass_pop  = op_q.valid && op_q.finish && end_wr == end_rd_plus;
+  assign bypass_stay = op_q.valid && op_q.finish && end_wr == end_rd;
 
   // A one-hot copy of the head slot turns the test of its request flags into
-  // an AND-OR, which keeps the pop decision short.
+  // an AND-OR, which keeps the pop decision short. Both candidates are
+  // decoded ahead, so the pop only selects between them.
   logic [SLOTS-1:0]  head_hot;
+  logic [SLOTS-1:0]  hot_pop, hot_stay;
+
+  assign hot_pop  = SLOTS'(1) << (bypass_pop ? op_q.slot : end_second);
+  assign hot_stay = SLOTS'(1) << (bypass_stay ? op_q.slot : end_front);
 
   always_ff @(posedge clk)
-    if (end_bypass) begin
-      head_slot <= op_q.slot;
-      head_hot  <= SLOTS'(1) << op_q.slot;
+    if (end_pop) begin
+      head_slot <= bypass_pop ? op_q.slot : end_second;
+      head_hot  <= hot_pop;
     end else begin
-      head_slot <= end_pop ? end_second : end_front;
-      head_hot  <= SLOTS'(1) << (end_pop ? end_second : end_front);
+      head_slot <= bypass_stay ? op_q.slot : end_front;
+      head_hot  <= hot_stay;
     end
 
   // ===========================================================================

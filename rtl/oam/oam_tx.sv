@@ -283,6 +283,11 @@ module oam_tx
       op_base = op_base + 10'd6;
   end
 
+  // The receive half samples mep_we from the first clock edge, before the
+  // reset is known, so the flop starts from its configuration value.
+  initial
+    mep_we = 1'b0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       a_state       <= A_IDLE;

@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds pack model coverage netlist netlist-smoke netlist-cases netlist-meter netlist-oam clean
+.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds congestion pack model coverage netlist netlist-smoke netlist-cases netlist-meter netlist-oam clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -109,6 +109,18 @@ pnr-seeds: synth
 
 pnr-seed-%:
 	-$(MAKE) pnr SEED=$*
+
+# Routing demand of one seed's placement, estimated before routing. The
+# script ends the run after placement, so only its report decides.
+CONGESTION := $(abspath $(BUILD))/congestion/seed$(SEED).txt
+congestion: synth
+	mkdir -p $(dir $(CONGESTION))
+	rm -f $(CONGESTION)
+	-env CONGESTION_OUT=$(CONGESTION) CONGESTION_STOP=1 nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) \
+	  --seed $(SEED) --placer static --pre-place $(FLOORPLAN) --pre-route flow/congestion_map.py \
+	  -l $(dir $(CONGESTION))nextpnr-seed$(SEED).log > /dev/null
+	grep -q '^map ' $(CONGESTION)
+	head -n 13 $(CONGESTION)
 
 # Cell writer and cell manager alone, three seeds, at a third above core_clk
 ooc-cell-core:

@@ -68,9 +68,8 @@ STEPS = [
 # Listed misses: run and reported, expected to fail, not counted
 KNOWN_MISSES = {
     "fourstate-rtl-direct": "Icarus 13 cannot compile the RTL itself",
-    "fourstate-ccm-rtl": "mep_op_pending of the receive half loads unknown inputs before the first reset",
-    "fourstate-ccm-netlist": "mep_op_pending of the receive half loads unknown inputs before the first reset",
-    "fourstate-ccm-selftest": "its CCM run fails for the reason above, so the planted sequence error is not alone",
+    "fourstate-ccm-netlist": "mep_op_pending of the receive half has no reset and the netlist no initial value, "
+                             "so it loads an unknown at the first clock edge",
 }
 STEPS.append(("fourstate-rtl-direct", [["make", "fourstate"]], []))
 STEPS.append(("fourstate-ccm-rtl", [["make", "-C", "tb/fourstate", "rtl-ccm"]], []))

@@ -147,9 +147,11 @@ netlist-run:
 # on irq_n
 # A CCM run: a MEP with its MAID and remote entry, the remote MEP's CCM, the
 # bytes of the MEP's first CCM and the remote entry read back. It lasts until
-# the MEP's visit at 208 us and is kept apart from the runs above, because it
-# fails (mep_op_pending of the receive half is loaded from unknown inputs
-# before the first reset) and is a listed miss of the release run.
+# the MEP's visit at 208 us. On the netlist it fails and is a listed miss of
+# the release run. mep_op_pending of the receive half has no reset and loads
+# mep_we at the first core_clk edge, before the reset synchronizer has set.
+# The RTL starts both flops at 0, but the netlist carries no initial value
+# and the flop model starts unknown.
 netlist-ccm: $(NETLIST) $(CELL_MODELS)
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory WALL=$(CCM_WALL) netlist-run NAME=netlist-ccm NET_FILE=$(NETLIST) NET_EXTRA=+frame=ccm
@@ -246,8 +248,7 @@ $(ZERO): $(ELAB)
 
 # The CCM run on the elaborated RTL, and its self-test, in which a run that
 # expects the next sequence number must fail the byte compare of the CCM and
-# the sequence number of the remote entry. Both are listed misses of the
-# release run for the reason given at netlist-ccm.
+# the sequence number of the remote entry
 rtl-ccm: $(ELAB)
 	@$(MAKE) --no-print-directory rtl-run NAME=rtl-ccm ELAB_FILE=$(ELAB) FRAMES=ccm
 

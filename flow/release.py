@@ -29,8 +29,9 @@ STEPS = [
     ("coverage",       [["make", "coverage"]], []),
     ("netlist",        [["make", "netlist"]], ["synth"]),
     ("netlist-smoke",  [["make", "netlist-cases"]], ["netlist"]),
-    ("fourstate-netlist", [["make", "-C", "tb/fourstate", "netlist"]], ["synth"]),
-    ("fourstate-rtl",  [["make", "-C", "tb/fourstate", "rtl"]], []),
+    ("fourstate-inputs", [["make", "-C", "tb/fourstate", "inputs"]], []),
+    ("fourstate-netlist", [["make", "-C", "tb/fourstate", "netlist"]], ["netlist", "fourstate-inputs"]),
+    ("fourstate-rtl",  [["make", "-C", "tb/fourstate", "rtl"]], ["fourstate-inputs"]),
     ("model",          [["make", "model"]], []),
     ("ooc-cell-core",  [["make", "ooc-cell-core"]], []),
     ("rule-race-faults", [["make", "-C", "tb/unit/rule_race", "selftest"]], []),
@@ -72,9 +73,9 @@ KNOWN_MISSES = {
                              "so it loads an unknown at the first clock edge",
 }
 STEPS.append(("fourstate-rtl-direct", [["make", "fourstate"]], []))
-STEPS.append(("fourstate-ccm-rtl", [["make", "-C", "tb/fourstate", "rtl-ccm"]], []))
-STEPS.append(("fourstate-ccm-netlist", [["make", "-C", "tb/fourstate", "netlist-ccm"]], ["synth"]))
-STEPS.append(("fourstate-ccm-selftest", [["make", "-C", "tb/fourstate", "rtl-selftest-ccm"]], []))
+STEPS.append(("fourstate-ccm-rtl", [["make", "-C", "tb/fourstate", "rtl-ccm"]], ["fourstate-inputs"]))
+STEPS.append(("fourstate-ccm-netlist", [["make", "-C", "tb/fourstate", "netlist-ccm"]], ["netlist", "fourstate-inputs"]))
+STEPS.append(("fourstate-ccm-selftest", [["make", "-C", "tb/fourstate", "rtl-selftest-ccm"]], ["fourstate-inputs"]))
 
 
 def run(name, steps, log_path):

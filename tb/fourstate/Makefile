@@ -19,7 +19,7 @@ HOST        := $(addprefix $(ROOT)/rtl/,common/switch_pkg.sv common/secded_pkg.s
                host/led_driver.sv top/clock_reset.sv) $(wildcard $(ROOT)/rtl/mac/*.sv)
 REG_BUS     := $(ROOT)/rtl/host/reg_bus.sv
 
-.PHONY: test selftest elab-errors netlist netlist-selftest netlist-ccm rtl rtl-run rtl-selftest rtl-ccm rtl-selftest-ccm rtl-zero-tables FORCE
+.PHONY: test selftest elab-errors inputs netlist netlist-selftest netlist-ccm rtl rtl-run rtl-selftest rtl-ccm rtl-selftest-ccm rtl-zero-tables FORCE
 
 # -----------------------------------------------------------------------------
 # Whole top level
@@ -122,6 +122,10 @@ $(LIBRARY)/dp16kd_model.sv: $(ROOT)/tb/top/dp16kd_model.sv dp16kd_ivl.py
 # label and meter runs go beside the idle one, each with its own limit,
 # because each waits more than 100 us for the ports and the tables before its
 # frame.
+# Inputs that the RTL and netlist runs share, built once before a release run
+# starts them side by side
+inputs: $(ELAB) $(CELL_MODELS)
+
 netlist: $(NETLIST) $(CELL_MODELS)
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory WALL=$(LABEL_WALL) netlist-run NAME=netlist-label NET_FILE=$(NETLIST) \

@@ -122,10 +122,6 @@ $(LIBRARY)/dp16kd_model.sv: $(ROOT)/tb/top/dp16kd_model.sv dp16kd_ivl.py
 # label and meter runs go beside the idle one, each with its own limit,
 # because each waits more than 100 us for the ports and the tables before its
 # frame.
-# Inputs that the RTL and netlist runs share, built once before a release run
-# starts them side by side
-inputs: $(ELAB) $(CELL_MODELS)
-
 netlist: $(NETLIST) $(CELL_MODELS)
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory WALL=$(LABEL_WALL) netlist-run NAME=netlist-label NET_FILE=$(NETLIST) \
@@ -225,6 +221,10 @@ $(ELAB): $(RTL_STAMP) $(ROOT)/flow/elab_rtl.tcl
 # writes a meter, a rule and a flow entry, checks the bytes of the yellow copy
 # and reads the meter counters. Each run leaves the values of every signal at
 # the end of its window in snapshot.vcd.
+# Inputs that the RTL and netlist runs share, built once before a release run
+# starts them side by side
+inputs: $(ELAB) $(CELL_MODELS)
+
 rtl: $(ELAB)
 	@$(MAKE) --no-print-directory rtl-run NAME=rtl ELAB_FILE=$(ELAB)
 

@@ -865,13 +865,12 @@ Step  Primary slot after a power loss         Next power-up loads
 
 An upgrade takes the erase of
 every sector that the old or the new primary occupies (34 sectors for
-release 1.0, 35 for the 2,273,107 bytes of release 3.0) and the programming
-of every page of the new primary that is not blank, at most 8,880 for
-release 3.0. With the typical figures of a 128 Mbit part (0.15 s to erase a
+release 1.0, 35 for the 2,273,107 bytes of release 3.0, 36 for the
+2,300,923 bytes of release 4.0) and the programming of every page of the new
+primary that is not blank, at most 8,880 for release 3.0 and 8,987 for
+release 4.0. With the typical figures of a 128 Mbit part (0.15 s to erase a
 64 KB sector, 0.4 ms to program a page) that takes about 9 s, without the
-transfer time of the host's own SPI port (a). The sector and page counts of
-the release 4.0 primary follow from the size of its bitstream, which the
-release run of release 4.0 records.
+transfer time of the host's own SPI port (a).
 
 10 Service OAM
 ==============

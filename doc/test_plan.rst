@@ -508,9 +508,11 @@ with ``oam-short`` for those that CI runs under make sim-oam and
 ``oam-long`` for oam_full_rate. The unit testbenches of the trap stage, the
 local port, the burst commands and the OAM unit run in CI under make unit,
 and every OAM case but oam_full_rate carries ``oam-short`` and runs under
-make sim-oam. The four-state CCM runs fail and are listed misses of the
-release run (tb/fourstate rtl-ccm, netlist-ccm and rtl-selftest-ccm). The
-results will be recorded with the release run of release 4.0.
+make sim-oam. The four-state CCM run on the elaborated RTL and its
+self-test are steps of the release run (tb/fourstate rtl-ccm and
+rtl-selftest-ccm). The CCM run on the netlist (netlist-ccm) fails and is a
+listed miss, because mep_op_pending of the receive half has no reset and the
+netlist carries no initial value for it.
 
 ==================================  ===========================================================================
 Requirement                         Covered by

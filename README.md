@@ -6,24 +6,23 @@ central payload store in which every received frame is kept once as a chain of
 64-byte SECDED cells. Every queued copy gets its own headroom cell holding its
 edited header, and a reader per port splices headroom and payload into its MAC.
 
-Release 3.0 adds ingress bandwidth profiles: 256 two-rate three-color meters
+Release 3.0 added ingress bandwidth profiles: 256 two-rate three-color meters
 of MEF 10.2 (Ethernet Services Attributes Phase 2, section 7.11.1), chosen per
 flow, per ingress port or per traffic class, refilled by a fixed sweep and
 acting at admission (red frames freed, yellow copies held to YELLOW_LIMIT) and
-in the edit engines (`dei_mark`). It keeps the pins, clocks, PLL and register
-addresses of releases 1.0 and 2.1, and the MPLS label push of release 2.x.
-Release 1.0 stays in flash as the golden image, and release 3.0 replaces
-release 2.1 in the primary slot.
+in the edit engines (`dei_mark`), on top of the MPLS label push of release
+2.x.
 
-Release 4.0, service OAM, is in work in this tree. It adds a host frame path
+Release 4.0, the released image, adds service OAM. It has a host frame path
 (a trap stage, a local port with a CCM queue and a host queue, host receive
 and transmit windows, burst SPI commands) and Ethernet continuity check in
 hardware (ITU-T G.8013/Y.1731 ETH-CC with the CCM state machines of IEEE
 802.1Q, clause 20): 64 local MEPs with a CCM generator and insertion point per
 port, 256 remote MEPs, loss of continuity, the clause 20 defects and automatic
 RDI. It keeps the pins, clocks, PLL and register addresses of releases 1.0 to
-3.0 (specification, section 14; interface document, section 10). Release 3.0
-remains the released image until the release 4.0 sign-off below is met.
+3.0 (specification, section 14; interface document, section 10). Release 1.0
+stays in flash as the golden image, and release 4.0 replaces release 3.0 in
+the primary slot.
 
 ## Layout
 
@@ -70,6 +69,7 @@ installs what it needs and calls it. Other targets:
 | `make synth` | Yosys `synth_ecp5` of the whole design |
 | `make pnr SEED=n` | nextpnr-ecp5 sign-off run on one seed with the side regions, every clock required, no allow-fail option, then the crossing, hold and receive-delay checks and the 15 worst `core_clk` endpoints from the SDF (`flow/setup_paths.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with the sign-off summary |
+| `make congestion SEED=n` | routing-demand map (RUDY) of one seed's placement, stopped before routing (`flow/congestion_map.py`) |
 | `make sim-long` | full-length top-level runs |
 | `make sim-meter`, `make sim-meter-long` | the metered cases through `tb/top/run_meter_suite.py`, which takes each frame's update cycle from the meter monitor, checks it against the latency bound and gives it to the model |
 | `make coverage` | line coverage over every top-level case, metered ones included, and over the lines added after releases 1.0 and 2.1 |
@@ -82,7 +82,7 @@ installs what it needs and calls it. Other targets:
 | `make model` | Murphi model checks (needs `rumur`, outside CI) |
 | `make unit-util` | per-unit utilization of the release 3.0 allowance units against `runs/meter-baseline.json` (`make unit-util-label` for the label-push allowance against release 1.0) |
 | `make fallback` | release 1.0 rebuilt from 7726fc4 by its own flow, checked against `flow/fallback.lock` |
-| `make flash-shipping`, `make flash-upgrade` | dual-boot flash images: release 1.0 in both slots, and release 3.0 primary with release 1.0 golden |
+| `make flash-shipping`, `make flash-upgrade` | dual-boot flash images: release 1.0 in both slots, and release 4.0 primary with release 1.0 golden |
 | `make flash-verify`, `make flash-diff` | each bitstream of an image against its own pack, and the sectors that the upgrade rewrites |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack,
@@ -103,37 +103,41 @@ that rebuild.
 
 ## Status of release 4.0
 
-Release 4.0 is integrated at full size but not signed off. The figures below
-name their runs. The RTL is that of commit 408fd39 up to the commit of this
-README, and the tests, flow and documents changed after it as their commits
-say.
+This is the released image. The figures below come from the release run
+recorded in `runs/release4.0.md`, made by `make release` on a clean clone of
+commit c1669cd (34 steps passed, two listed misses), unless a row names another run. The RTL,
+constraints, flow and tests of this README's commit equal those of c1669cd;
+only documents and run records differ.
 
 | Item | State | Figure and record |
 |---|---|---|
 | Specification, interface, unit formats, review table, test plan | written | specification section 14 and rows of sections 4 to 13, interface section 10, unit formats section 11, review S1 to S16 with covering tests, test plan section 7 |
 | Release 3.0 per-unit baseline | recorded before any release 4.0 logic | `runs/oam-baseline.md` (export of ab51f2c) |
 | Model of trap, local queues, host path, CCM transmit and receive | pass | 188 tests in `model/tests/test_oam*.py`, among them a continuous-time reference of the clause 20 state machines: loss of continuity within 3.25 to 3.5 intervals for codes 1 to 7, defect priorities, a looped pair healing from a 20 ms break, no defect after a core reset; a threshold of 13 or 15 quarters and a presentRDI with received RDI each fail it |
-| Cell ownership protocol with the local port | pass | `make model`: 4 models in 3 min 39 s, 4 new bad variants each give their counterexample (`runs/model-check.md`) |
-| Units | built and wired | trap stage, admission redirect and CFM filter, local port, OAM unit (transmit half with central CCM buffers, receive half), insertion points, burst SPI, register block, OAM_FEATURES |
-| CCM receiver rate | met | 45 to 76 cycles a usual CCM against 96 (review S8); `tb/unit/oam` rx_rate 52.8 to 75.9 cycles a CCM sustained with the tick sweeps, 1.23 M to 1.78 M CCMs a second against 200,000 |
-| Unit testbenches | pass | `tb/unit/oam` 17 of 17 groups (about 1,080 CCMs timed to the cycle), `tb/unit/spi_burst` 5, `tb/unit/trap` 24, `tb/unit/local_port` 14; 25 planted mutants caught, 5 of them in `tb/unit/oam` (408fd39) |
-| New and changed units alone at 125 MHz, three seeds | met | oam 138.7, 132.1, 128.3; core_regs 134.3, 142.2, 142.3; local port 147.5, 148.0, 141.9; trap stage 221.4, 223.9, 219.3; admission 156.4, 165.6, 161.2; insertion point 395.3, 386.4, 386.4; SPI slave 271.7, 256.0, 255.0; register bus 387.8, 487.6, 472.4; MAC TX FIFO 190.7, 191.8, 189.3 MHz (`make ooc-r4` on 408fd39) |
-| Growth against the baseline | met | +6,405 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam` on 408fd39); oam 5,447 sites, core_regs -825, insertion points 8 x 64, local port 572, trap stage 577 |
-| Whole design after synthesis | built | 48,324 LUT4, 3,804 CCU2C, 986 DPR16X4, 49,594 FF, 161 DP16KD; 65,167 of 83,640 TRELLIS_COMB (77 %) in nextpnr (408fd39) |
-| `make pnr-seeds` | **not met** | seed 4 meets every clock (`core_clk` 96.26 MHz, `tx_clk` 137.63 MHz) with hold by 0.094 ns, 36 crossings bounded and 40 receive delays; seed 3 misses `core_clk` at 93.26 MHz on the cell writer's request path of release 1.0; seed 2 was still routing with 29,801 overused wires after 5,849 s when the run was stopped; seed 1 does not route (205,693 overused wires after 3,768 s, three attempts) (`runs/oam-closure.md`, run 2 on 408fd39) |
-| Top-level OAM cases | pass | 22 short cases: 20 in a CI trial of 95cec41 (latest OAM frame 20.69 us after its due time), `oam_netlist` and `oam_ccm_port_congested` alone on the RTL of 408fd39; OAM runner self-test 10 of 10, netlist runner self-test 8 of 8 |
-| Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM, CCM departure at most 20.23 us of 47.2 (`runs/oam-full-rate.md`) |
-| Netlist CCM case | pass | `oam_netlist` on the synthesized netlist of b19b886, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
-| Four-state runs with a CCM | **missed** | the CCM runs on the elaborated RTL and the netlist fail on `mep_op_pending` (known issues); the idle, unicast, broadcast, label and meter runs pass on the elaborated RTL of aede5d4 |
-| Line rates with every trap off | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us (release 3.0: 6.27 and 1.78) (`make sim-long sim-meter-long` on 408fd39) |
-| Releases 1.0 to 3.0 with every trap off | pass | 42 of 42 short cases, 14 of 14 metered cases, release 1.0, 2.1 and 3.0 files byte for byte, register map against all three releases (working tree of 02:00 with the RTL of 408fd39) |
-| Coverage | not run on the final RTL | the run on aede5d4 had not finished when this README was written; a trial on the working tree of 01:00, with the receiver before its rework and the OAM cases written by then, gave 97.96 % of the RTL lines and 97.89 % of the lines added after ab51f2c (`flow/coverage.py`, now with the OAM cases) |
-| Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught (F15 to F17, F20 and F23 by `tb/unit/oam` on 408fd39); F19 equivalent and F14 retired with its line, both listed |
-| Not yet run | open | flash image with a release 4.0 seed-1 bitstream (seed 1 does not route), `make release`, `runs/release4.0.md` |
+| Cell ownership protocol with the local port | pass | `make model`: every model passes and every bad variant fails (`runs/model-check.md`, release run) |
+| CCM receiver rate | met | 45 to 76 cycles a usual CCM against 96 (review S8); `tb/unit/oam` rx_rate 52.8 to 75.9 cycles a CCM sustained with the tick sweeps, 1.23 M to 1.78 M CCMs a second against 200,000 (408fd39) |
+| Unit testbenches | pass | `tb/unit/oam` 17 of 17 groups in its long form (about 1,080 CCMs timed to the cycle), `tb/unit/spi_burst` 5, `tb/unit/trap` 24, `tb/unit/local_port` 14; 25 planted mutants caught, 5 of them in `tb/unit/oam` |
+| New and changed units alone at 125 MHz, three seeds | met | oam 128.14, 134.81, 139.39; core_regs 134.28, 142.23, 142.29; local port 147.49, 147.95, 141.94; trap stage 221.43, 223.91, 219.30; admission 156.37, 165.62, 161.16; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 387.75, 487.57, 472.37; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 133.67, 129.99, 133.40 MHz |
+| Growth against the baseline | met | +6,405 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam`); oam 5,447 sites, core_regs -825, insertion points 8 x 64, local port 572, trap stage 577 |
+| Whole design after synthesis | built | 48,358 LUT4, 3,796 CCU2C, 986 DPR16X4, 49,594 FF, 161 DP16KD; 65,179 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
+| Place and route, committed seed 1 | met | `core_clk` 98.79 MHz (93.75 required), `tx_clk` 133.71, `reg_clk` 136.41, slowest `rgmii_rxc` 146.95 MHz |
+| Place and route, seeds 2 to 4 | 3 of 3 met | `core_clk` 100.00, 100.55 and 93.99 MHz; every clock met on each (`runs/oam-closure.md`, run 3) |
+| Hold | met | all four seeds, worst 0.014 ns after an assumed 0.30 ns clock uncertainty |
+| Clock crossings and receive delays | bounded, set | 36 clock pairs on each seed within the shorter period; 40 of 40 receive pins at DEL_VALUE 39 on each seed and in the seed-1 bitstream |
+| Top-level OAM cases | pass | 22 short cases under `make sim-oam` (CI check set on a clean clone of 2e6ba61, 3,408 s); OAM runner self-test and netlist runner self-test pass |
+| Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM (`runs/oam-full-rate.md`, 408fd39), 904 OAM frames with CCM departure at most 20.23 us (release run) |
+| Netlist CCM case | pass | `oam_netlist` on the synthesized netlist, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
+| Four-state runs | pass, one listed miss | idle, unicast, broadcast, label, meter and CCM runs on the elaborated RTL, the CCM self-test, and idle, label and meter runs on the netlist pass; the CCM run on the netlist is a listed miss (known issues) |
+| Line rates | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us |
+| Releases 1.0 to 3.0 | pass | release 1.0, 2.1 and 3.0 files byte for byte, 37 of 37 release cases identical in the model, constraints and PLL identical, register map against all three releases |
+| Coverage | met | 97.80 % of the RTL lines over 88 cases, 97.45 % of the 2,156 lines added after ab51f2c (`make coverage`) |
+| Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught; F19 equivalent and F14 retired with its line, both listed (CI check set on 2e6ba61: 21 passed) |
+| Bitstream | packs | `ecppack` of seed 1, no allow-fail option, SHA-256 27a066d3...; 2,300,923 bytes uncompressed in the upgrade image |
+| Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 4.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 33 of 256 sectors changed, all in the primary slot; the upgrade takes 36 sectors and 8,987 pages (interface section 9) |
 
 ## Status of release 3.0
 
-This is the released image. The figures below come from the release run recorded in
+The figures below come from the release run recorded in
 `runs/release3.0.md`, made by `make release` on a clean clone of commit
 480b9a0 (26 steps passed), whose RTL, constraints, flow and tests equal those
 of 8a4651f. The tree has since gained the release 4.0 units, so these figures
@@ -186,16 +190,18 @@ release 2.1 does.
 
 ## Known issues
 
-Release 4.0, in work:
+Release 4.0:
 
-- `make pnr-seeds` is not met (`runs/oam-closure.md`). Seed 1 does not
-  route: with 77 % of the logic cells placed, router1 keeps about 205,000
-  overused wires after an hour, and router2, a heap placer at 80 % density
-  and 1,427 fewer logic cells did not change that. Seed 3 misses `core_clk`
-  by 0.06 ns (93.26 MHz) on the cell writer's request path of release 1.0.
-  Seed 4 meets every clock and hold. Without a seed-1 bitstream the flash
-  upgrade image of release 4.0 is not built, and `make release` has not been
-  run.
+- Routability at 78 % of the logic cells turns on small changes to the
+  netlist (`runs/oam-closure.md`). On 408fd39 router1 did not resolve seeds
+  1 and 2, and router2 and a heap placer at 80 % density did not help. After
+  the cell writer change of run 3, which added 34 LUT4 and removed 8 CCU2C,
+  all four seeds routed in 27 to 47 minutes and met every clock. The
+  congestion sits in the centre of the die, where the OAM unit, the register
+  block, the meters and the edit engines meet, and any later change can bring
+  an unroutable seed back. `make congestion SEED=n` estimates it before
+  routing. Seed 4 meets `core_clk` by 0.03 ns (trap stage block flag into its
+  FIFO), and seed 3 holds by 0.014 ns.
 - The event counts of the port counters in the register block are as narrow
   as the most events that one counter sweep can bring (TX_FRAMES and TX_BAD 5
   bits on frames of at least 13 TX FIFO words, TX_FIFO_FLUSHED 9 bits on at
@@ -214,11 +220,11 @@ Release 4.0, in work:
   with every trap off, so the device forwards as release 3.0 in bytes, order
   and counters but not cycle for cycle.
 - The insertion points are left out of the side regions, because nextpnr's
-  strict legalisation did not finish with them inside. At 77 % of the logic
-  cells a seed routes in 60 minutes or more and seed 1 does not route at all
-  (`runs/oam-closure.md`), so the CI pack check routes seeds 1 to 4 at once
-  and packs the first to finish, and CI runs about two hours against its
-  aim of 20 minutes.
+  strict legalisation did not finish with them inside. At 78 % of the logic
+  cells a seed routes in 27 to 47 minutes after about 13 minutes of
+  placement (`runs/oam-closure.md`), so the CI pack check routes seeds 1 to
+  4 at once and packs the first to finish, and CI runs over an hour against
+  its aim of 20 minutes.
 - A read of HOST_TX_WINDOW puts a one-cycle gap into a host frame being
   streamed to an insertion point (no port notices it). The host receive buffer
   keeps at most two CCMs matched to no MEP (specification, sections 5.1 and
@@ -227,16 +233,15 @@ Release 4.0, in work:
   holds every CCM to the 59.6 us bound, not to the 47.2 us that applies when
   no host frame of the port went first.
 
-- The four-state CCM runs fail on the elaborated RTL and on the netlist
-  (`make -C tb/fourstate rtl-ccm` and `netlist-ccm`, listed misses of the
-  release run). `mep_op_pending` of the receive half is kept through a core
-  reset, so that a MEP write waiting for its operation is still made, and has
-  no reset. In the four-state runs the clock runs before the reset is known,
-  the flag loads an unknown `mep_we`, and the unknown spreads into the
-  pipeline. The device starts every flop from its configuration value, so
-  the fault is one of the run's start, but no run shows the CCM path free of
-  unknowns. The four-state self-test with a wrong sequence number is a listed
-  miss for the same reason.
+- The four-state CCM run on the netlist fails (`make -C tb/fourstate
+  netlist-ccm`, a listed miss of the release run). `mep_op_pending` of the
+  receive half is kept through a core reset, so that a MEP write waiting for
+  its operation is still made, and has no reset. In the four-state runs the
+  reset synchronizer sets only at the first `core_clk` edge, and the flag
+  loads `mep_we` at that edge. The RTL starts both flops at 0, and the CCM run
+  on the elaborated RTL passes, but the netlist carries no initial value and
+  the flop model starts unknown. That the device starts these flops at 0
+  after configuration is assumed, not taken from a data sheet.
 - The model allows 3 us from a frame's end to its commit, while a 1,522-byte
   frame reaches admission about 4.1 us after its end (up to 8.2 us by
   specification section 13.9). A maximum frame of one port and minimum frames

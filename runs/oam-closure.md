@@ -104,3 +104,72 @@ upgrade image is not built.
 
 Not checked on this run: hold on seeds 1 to 3, the bitstream and the flash
 images.
+
+## Between runs 2 and 3: where the unrouted seeds are congested
+
+`make congestion SEED=n` (`flow/congestion_map.py`) places a seed and
+spreads each net's half-perimeter over the tiles of its bounding box (RUDY)
+before routing. On the netlist of 408fd39 the two seeds that routed have the
+lowest demand in their busiest tiles:
+
+| Seed (408fd39) | Run 2 outcome | Tile demand p99 | p100 | Busiest 8 x 8 window, mean | Units crossing it |
+|---|---|---|---|---|---|
+| 1 | not routed | 103.5 | 151.8 | 95.0 at x 68, y 64 | OAM unit 52 %, edit engines 26 %, register block 11 % |
+| 2 | not routed | 150.0 | 245.7 | 145.8 at x 64, y 44 | OAM unit 32 %, edit engines 23 %, payload store 16 % |
+| 3 | routed, 93.26 MHz | 99.1 | 133.7 | 96.2 at x 68, y 76 | register block 45 %, edit engines 19 %, meters 17 % |
+| 4 | routed, met | 95.4 | 126.9 | 88.8 at x 72, y 68 | OAM unit 38 %, edit engines 28 %, register block |
+
+router2 with its congestion heat map (`--router2-heatmap`, not a sign-off
+option) on the placement of seed 1 shows the overuse as one broad band,
+about y 60 to 87 across x 20 to 110, rather than a single hot spot. It fell
+to 16,524 overused wires at iteration 7 and rose again to 24,582 at
+iteration 21. The nets with the most overused wires were `core_rst` and the
+read-back selects of the register block (`oam_answered`, `meter_answered`)
+beside the start fields of the edit engines. The congestion therefore comes
+from the centre of the die, where the OAM unit, the register block, the
+meters and the edit engines meet, and not from a region boundary of the
+floorplan. Four placements are too few to make the 100 of p99 a rule.
+
+## Run 3: commit c1669cd, four seeds in the release run
+
+The cell writer now decodes both candidates for its head slot ahead of the
+pop, so the pop only selects between two one-hot words. The next-state
+function is unchanged, which a SAT miter of the old and new head-slot logic
+showed, and it takes one LUT level off the request-flag path on which seed 3
+missed in run 2. Synthesis gives 48,358 LUT4 (+34), 3,796 CCU2C (-8), and
+the same FF, DPR16X4 and DP16KD counts. The floorplan and the nextpnr options
+are those of run 2. The seeds ran as the `pnr-seeds` step of `make release`
+on a clean clone (`runs/release4.0.md`), with the other release steps
+sharing the machine (load average 9 to 35).
+
+| Seed | Router1 | `core_clk` | `tx_clk` | `reg_clk` | slowest `rgmii_rxc` | Hold | Outcome |
+|---|---|---|---|---|---|---|---|
+| 1 | 1,977 s | 98.79 MHz | 133.71 | 136.41 | 146.95 | 0.094 ns | met |
+| 2 | 1,619 s | 100.00 MHz | 146.09 | 139.61 | 134.41 | 0.094 ns | met |
+| 3 | 2,660 s | 100.55 MHz | 142.71 | 129.58 | 151.08 | 0.014 ns | met |
+| 4 | 2,824 s | 93.99 MHz | 132.77 | 130.65 | 132.59 | 0.017 ns | met |
+
+    committed seed 1: met; other seeds met: [2, 3, 4]
+
+Every seed passed the crossing check (36 clock pairs), the hold check and
+the receive-delay check (40 pins at DEL_VALUE 39). The cell writer's request
+path is no longer among the worst endpoints. Seed 4 meets `core_clk` by
+0.03 ns on the trap stage's block flag into its FIFO:
+
+```
+seed 1   1  10.122   9    8  g_insert[1].insert.rst -> writer.entry_marker[0]
+seed 2   1  10.000   6    2  core_registers.sweep_k -> core_registers.count_ram.0.0_DOB10
+seed 3   1   9.945   8  238  local_unit.host_valid -> core_registers.tbl_data
+seed 4   1  10.639   5   24  trap.o_block -> trap.fifo (memory)
+seed 4   2  10.459   5  860  trap.o_block -> meters.held_commit
+```
+
+Seeds 1 and 2, which did not route in runs 1 and 2, routed in 33 and 27
+minutes. The netlist differs from that of run 2 only in the cell writer's
+head-slot logic, so the change did not remove the congestion described
+above. It gave router1 placements that it could resolve. Before routing, the
+RUDY map of the new seed 1 showed p99 99.7 and p100 157.4, and of seed 2 94.0
+and 135.5. At 77 % of the logic cells, routability still turns on small
+changes to the netlist, and the README lists this as a known issue.
+
+![placement of seed 1](release4.0-placement.png)

@@ -162,7 +162,7 @@ Address   Name                Type  Reset         Fields
 0x0640    TICK_COUNT          RO    -             [31:0] ticks of 1/1,200 s since the core reset
 0x2000    HOST_RX_WINDOW      RO    -             oldest received frame, word k = bytes 4k to 4k + 3, 0x2000 to 0x25FC
 0x2800    HOST_TX_WINDOW      RW    -             frame to send, word k = bytes 4k to 4k + 3, 0x2800 to 0x2DFC
-0x3000    MEP_STATUS(m)       RO    -             MEP m at 0x3000 + 4m: [4:0] defects, [10:8] highest defect, [16] RDI sent
+0x3000    MEP_STATUS(m)       RO    -             MEP m at 0x3000 + 4m: [4:0] defects, [10:8] highest defect, [16] RDI that the MEP sends or would send (presentRDI with DATA0[29] set, else DATA0[28]), also while disabled
 0x1000    PORT_COUNT(p, k)    RO    -             port counters, k = 0..31 at 0x1000 + 0x80 p + 4k
 ========  ==================  ====  ============  ===========================================
 
@@ -354,7 +354,7 @@ The port counters are given in the following table.
 ===  ===============  ===========================================================
 k    Name             Counts
 ===  ===============  ===========================================================
-0    RX_FRAMES        good frames received into the core
+0    RX_FRAMES        good frames written whole into the core, not those ended by END_NO_CELL or a port reset
 1    RX_OCTETS        their bytes, FCS included
 2    RX_FCS_ERR       frames with a bad FCS
 3    RX_LEN_ERR       frames shorter than 64 or longer than 1,526 bytes with FCS

@@ -101,7 +101,7 @@ The RX MAC takes RXD and RX_CTL through IDDRX1F cells clocked by RXC. The
 PHY's internal RX delay is on, so RXC arrives centered in its data. The
 rising-edge sample gives the low nibble and RX_DV, and the falling-edge sample
 the high nibble and RX_DV XOR RX_ER. The MAC accepts zero to seven preamble
-bytes before the SFD and discards a frame with an eighth. It checks the FCS
+bytes before the SFD and discards a frame with an eighth, and counts it nowhere. It checks the FCS
 and the length and strips the FCS.
 
 A frame is written into the core only when all of the following hold: its FCS
@@ -2221,7 +2221,7 @@ Bit  Defect               Priority  Set while
 ===  ===================  ========  =============================================
 
 MEP_STATUS shows the five bits, the highest priority among them (0 for
-none) and the RDI that the MEP sends. presentRDI is bits 1 to 4 together,
+none) and the RDI that the MEP sends or would send, also while disabled. presentRDI is bits 1 to 4 together,
 never bit 0, so a received RDI never sets a MEP's own RDI and two ends cannot
 hold each other in RDI. Any change of a MEP's five bits sets its MEP_CHANGED
 bit and raises MEP_DEFECT.

@@ -202,6 +202,21 @@ Release 4.0:
   an unroutable seed back. `make congestion SEED=n` estimates it before
   routing. Seed 4 meets `core_clk` by 0.03 ns (trap stage block flag into its
   FIFO), and seed 3 holds by 0.014 ns.
+- A port reader that ends a copy after a failed link word in its frame's
+  chain issues the end marker as a payload read of a stale cell, and the
+  payload store counts that read's check result. PAYLOAD_SBE, PAYLOAD_DBE and
+  CORE_IRQ_STATUS bit 1 can therefore move on a link RAM double error,
+  against specification section 6. No case of the suite shows it. Not yet
+  mended.
+- The event flags of the RX MAC (`events` in `rx_mac.sv`) are cleared
+  asynchronously by the port's `rx_rst` and enable the Gray statistics
+  counters, which only `stats_rst` clears. A port reset (port disable, link
+  loss or core reset) that meets an RX MAC event near an `rx_clk` edge can let
+  the counter flops decide apart and the core count a jump of up to 255 in
+  RX_FCS_ERR, RX_LEN_ERR, RX_OVERFLOW, RX_PAUSE or RX_MAC_CTRL. Two-state
+  simulation cannot show it, and no check of the flow looks for a flop with an
+  asynchronous reset feeding the data or enable of a flop with another reset.
+  Not yet mended.
 - The event counts of the port counters in the register block are as narrow
   as the most events that one counter sweep can bring (TX_FRAMES and TX_BAD 5
   bits on frames of at least 13 TX FIFO words, TX_FIFO_FLUSHED 9 bits on at

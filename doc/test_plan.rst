@@ -95,7 +95,8 @@ R4 lost frame-table decrements      broadcast_release, broadcast_release_burst, 
                                     murphi/ft_pipeline.m
 R5 frame-table width                synthesis utilization report                        129 DP16KD in all, not checked per memory
 R6 down port waits out PAUSE        r6_pause_clock_loss, tb_mac_port pause test         passed
-R7 uncorrectable link word          link_errors, r7_free_list_error, tb_reader link     passed
+R7 uncorrectable link word          link_errors, link_error_stale_cell,                 passed
+                                    r7_free_list_error, tb_reader link
                                     errors, tb_cell_manager link double error
 R8 one domain reset alone           r8_resets, resets_first_access,                     passed
                                     first_cycle_resets, rxclk_loss_mid_frame,

@@ -42,6 +42,8 @@ package switch_pkg;
   localparam int CLASS_W        = 2;
 
   localparam int RD_TAG_W         = 24;
+  localparam int RD_TAG_EMPTY     = 11;       // end marker of a port reader
+  localparam int RD_TAG_LOCAL     = 23;       // read of the local port
   localparam int PAYLOAD_LATENCY  = 7;
   localparam int HEADROOM_LATENCY = 4;
   localparam int PK_HDR_DEPTH     = 8;

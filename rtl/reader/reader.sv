@@ -67,6 +67,10 @@ module reader
     logic [PORT_W-1:0] port;
   } read_tag_t;
 
+  if (PORT_W + 8 != RD_TAG_EMPTY) begin : g_tag_layout
+    $error("reader: the empty bit of the read tag is not at RD_TAG_EMPTY");
+  end
+
   // Reads issued before a port reset can still return after it, so the
   // port stays quiet for longer than either read latency. The port reset is
   // used as data only through its input register.

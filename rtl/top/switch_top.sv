@@ -400,6 +400,7 @@ module switch_top
   logic [RD_TAG_W-1:0]    pr_tag, pr_rsp_tag;
   logic [127:0]           pr_rsp_data;
   logic                   ev_payload_sbe, ev_payload_dbe;
+  logic                   store_sbe, store_dbe, marker_rsp;
   logic                   inj_payload_arm, inj_payload_done;
 
   payload_store payload (
@@ -415,12 +416,18 @@ module switch_top
     .rsp_tag    (pr_rsp_tag),
     .rsp_data   (pr_rsp_data),
     .rsp_err    (pr_rsp_err),
-    .ev_sbe     (ev_payload_sbe),
-    .ev_dbe     (ev_payload_dbe),
+    .ev_sbe     (store_sbe),
+    .ev_dbe     (store_dbe),
     .inj_arm    (inj_payload_arm),
     .inj_double (inj_double),
     .inj_done   (inj_payload_done)
   );
+
+  // A port reader ends a copy after a failed link word with a marker read of
+  // a stale cell, so the check result of that read is not counted.
+  assign marker_rsp     = pr_rsp_tag[RD_TAG_EMPTY] && !pr_rsp_tag[RD_TAG_LOCAL];
+  assign ev_payload_sbe = store_sbe && !marker_rsp;
+  assign ev_payload_dbe = store_dbe && !marker_rsp;
 
   // ---------------------------------------------------------------------------
   // Edit engines and queues, side 0 = ports 0..3, side 1 = ports 4..7

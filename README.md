@@ -105,9 +105,13 @@ that rebuild.
 
 This is the released image. The figures below come from the release run
 recorded in `runs/release4.0.md`, made by `make release` on a clean clone of
-commit c1669cd (34 steps passed, two listed misses), unless a row names another run. The RTL,
-constraints, flow and tests of this README's commit equal those of c1669cd;
-only documents and run records differ.
+commit c1669cd (34 steps passed, two listed misses), unless a row names
+another run. The RTL of this README's commit adds one mend to that of
+c1669cd: the payload store's check results of a port reader's end-marker
+read are no longer counted (specification section 6, case
+`link_error_stale_cell`). The CI checks pass on it, but it has not been
+placed and routed at full size, so every layout figure below is that of
+c1669cd.
 
 | Item | State | Figure and record |
 |---|---|---|
@@ -202,12 +206,16 @@ Release 4.0:
   an unroutable seed back. `make congestion SEED=n` estimates it before
   routing. Seed 4 meets `core_clk` by 0.03 ns (trap stage block flag into its
   FIFO), and seed 3 holds by 0.014 ns.
-- A port reader that ends a copy after a failed link word in its frame's
-  chain issues the end marker as a payload read of a stale cell, and the
-  payload store counts that read's check result. PAYLOAD_SBE, PAYLOAD_DBE and
-  CORE_IRQ_STATUS bit 1 can therefore move on a link RAM double error,
-  against specification section 6. No case of the suite shows it. Not yet
-  mended.
+- The mend of the end-marker reads (a port reader's end read after a failed
+  link word no longer moves PAYLOAD_SBE, PAYLOAD_DBE or CORE_IRQ_STATUS bit 1)
+  is in the RTL but has not been through place and route and the sign-off
+  steps. Its case, `link_error_stale_cell`, reaches the fault only because
+  the walkers' cell registers have no reset, the payload RAM keeps its
+  contents through a core reset and cells are handed out in the same order
+  after each reset. A change to any of these can leave the case passing
+  without reaching a stale cell, and nothing in the case shows that it does.
+  The case does not write CORE_IRQ_ENABLE, because the model takes no write
+  to 0x0100 to 0x02FF in cases without OAM, so `irq_n` is not checked there.
 - The event flags of the RX MAC (`events` in `rx_mac.sv`) are cleared
   asynchronously by the port's `rx_rst` and enable the Gray statistics
   counters, which only `stats_rst` clears. A port reset (port disable, link

@@ -490,6 +490,7 @@ The cases are given in the following table.
 | payload_errors | short | single and double payload-store errors |
 | headroom_errors | short | single and double headroom-store errors |
 | link_errors | short | single and double link errors in a chain, recovery by core reset |
+| link_error_stale_cell | short | double link error in a flood, the readers' end reads of cells holding payload errors move no payload counter |
 | cell_exhaustion | short, congested | store exhaustion with RX_NO_CELL counted |
 | link_loss_mid_chain | short, congested | link loss in mid-stream on an egress port |
 | rxclk_loss_mid_frame | short, congested | receive clock lost in mid-frame |

@@ -16,6 +16,8 @@ SEED1 = os.path.join(BUILD, "pnr", "seed1")
 STEPS = [
     ("synth",          [["make", "synth"]], []),
     ("pins",           [["python3", "flow/check_pins.py"]], []),
+    ("reset-enables",  [["python3", "flow/check_reset_enables.py", os.path.join(BUILD, "synth", "switch_top.json")]],
+                        ["synth"]),
     ("io-budget",      [["python3", "flow/io_budget.py", "check"]], []),
     ("pnr-seeds",      [["make", "pnr-seeds"]], ["synth"]),
     ("pack-seed1",     [["make", "pack", "PNR_DIR=" + SEED1],

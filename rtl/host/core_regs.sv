@@ -346,7 +346,11 @@ module core_regs
   // k is also kept one-hot, which selects the event counts by AND-OR
   logic [PORT_COUNTERS-1:0] visit_k;
 
-  always_ff @(posedge clk or posedge rst)
+  // The sweep, the bus inputs and their decodes load registers kept through
+  // the core reset (gray_taken, TRAP_CFG, OAM_MAC_LO/HI), so they are cleared
+  // on a clock edge. An asynchronous clear could reach those registers inside
+  // their setup window and load part of a word.
+  always_ff @(posedge clk)
     if (rst) begin
       sweep_global <= 1'b0;
       sweep_port   <= '0;
@@ -609,11 +613,8 @@ module core_regs
 
   logic in_reset;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      in_reset <= 1'b1;
-    else
-      in_reset <= 1'b0;
+  always_ff @(posedge clk)
+    in_reset <= rst;
 
   always_ff @(posedge clk or posedge stats_rst)
     if (stats_rst)
@@ -747,7 +748,7 @@ module core_regs
   logic [15:0] bus_addr_q;
   logic [31:0] bus_wdata_q;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       bus_valid_q <= 1'b0;
       bus_write_q <= 1'b0;
@@ -771,7 +772,7 @@ module core_regs
   logic        sel_local_limit;
   logic        cmd_read_q, cmd_write_q;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       port_reg        <= 1'b0;
       profile_reg     <= 1'b0;

@@ -220,6 +220,14 @@ module reg_bus (
   assign mdio_reg   = cmd_reg;
   assign mdio_wdata = cmd_wdata;
 
+  // PHY_RESET drives phy_rst_n, which only the board reset clears, so it is
+  // cleared on a reg_clk edge rather than at any phase of one
+  always_ff @(posedge clk)
+    if (rst)
+      phy_reset <= '0;
+    else if (local_write && req_addr == A_PHY_RESET)
+      phy_reset <= req_wdata[7:0];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       scratch            <= '0;
@@ -227,7 +235,6 @@ module reg_bus (
       irq_enable         <= '0;
       irq_enable_core    <= 1'b0;
       port_enable        <= 8'hFF;
-      phy_reset          <= '0;
       cmd_read           <= 1'b0;
       cmd_bus            <= 1'b0;
       cmd_phy            <= '0;
@@ -248,7 +255,6 @@ module reg_bus (
                            irq_enable_core <= req_wdata[8];
                          end
           A_PORT_ENABLE: port_enable <= req_wdata[7:0];
-          A_PHY_RESET:   phy_reset   <= req_wdata[7:0];
           A_MDIO_CMD:    if (!mdio_busy) begin
                            cmd_read   <= req_wdata[30];
                            cmd_bus    <= req_wdata[29];

@@ -45,12 +45,18 @@ module mac_port_core
 
   localparam int ALIVE_TIMEOUT = 188;
 
+  // The MAC event flops take rx_rst and stats_rst_tx as synchronous clears,
+  // because they drive counters that these resets do not clear.
   logic rx_clk;
+  // verilator lint_off SYNCASYNCNET
   logic rx_rst, tx_rst, tx_core_rst;
+  // verilator lint_on SYNCASYNCNET
   // verilator lint_off UNUSEDSIGNAL
   logic rx_core_rst;                  // used inside the RX FIFO alone
   // verilator lint_on UNUSEDSIGNAL
+  // verilator lint_off SYNCASYNCNET
   logic stats_rst_rx, stats_rst_tx, stats_rst_core;
+  // verilator lint_on SYNCASYNCNET
 
   assign rx_clk     = rgmii_rxc;
   assign rx_clk_out = rgmii_rxc;

@@ -213,20 +213,27 @@ module rx_mac
   // ---------------------------------------------------------------------------
   // Events and PAUSE
   // ---------------------------------------------------------------------------
+  // The events enable counters kept through the port reset, so they are
+  // cleared on an rx_clk edge. Cleared asynchronously, they could fall inside
+  // the setup window of the counter bits and split a count.
+  always_ff @(posedge clk) begin
+    events <= '0;
+    if (!rst && state == S_END) begin
+      if (end_len_bad)       events[1] <= 1'b1;
+      else if (end_fcs_bad)  events[0] <= 1'b1;
+      else if (end_pause)    events[3] <= 1'b1;
+      else if (end_ctrl)     events[4] <= 1'b1;
+      else if (!end_write)   events[2] <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      events       <= '0;
       pause_valid  <= 1'b0;
       pause_quanta <= '0;
     end else begin
-      events      <= '0;
       pause_valid <= 1'b0;
       if (state == S_END) begin
-        if (end_len_bad)       events[1] <= 1'b1;
-        else if (end_fcs_bad)  events[0] <= 1'b1;
-        else if (end_pause)    events[3] <= 1'b1;
-        else if (end_ctrl)     events[4] <= 1'b1;
-        else if (!end_write)   events[2] <= 1'b1;
         pause_valid  <= !end_len_bad && !end_fcs_bad && end_pause;
         pause_quanta <= quanta;
       end

@@ -185,27 +185,33 @@ module tx_mac
   // A port reset can clear tx_en at any point of a cycle. A frame counts as
   // sent when tx_en is still high at the edge at which the output cells take
   // its last FCS byte, and that one sample alone steps the count a cycle
-  // later, so a sample that resolves late can never split the count. Only
-  // the statistics reset clears the count, because the core compares it with
-  // the frames written into the FIFO across port resets.
+  // later, so a sample that resolves late can never split the count. The
+  // sample flops are cleared on a clock edge, since both take the port reset
+  // asynchronously through their inputs. Only the statistics reset clears
+  // the count, because the core compares it with the frames written into the
+  // FIFO across port resets.
   logic       fcs_last, frame_sent;
   logic [5:0] sent_count, sent_next;
 
   assign sent_next = sent_count + 6'd1;
 
-  always_ff @(posedge clk or posedge count_rst) begin
+  always_ff @(posedge clk) begin
     if (count_rst) begin
       fcs_last   <= 1'b0;
       frame_sent <= 1'b0;
-      sent_count <= '0;
-      sent_gray  <= '0;
     end else begin
       fcs_last   <= (state == S_FCS) && (step == 4'd3);
       frame_sent <= fcs_last && tx_en;
-      if (frame_sent) begin
-        sent_count <= sent_next;
-        sent_gray  <= sent_next ^ (sent_next >> 1);
-      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge count_rst) begin
+    if (count_rst) begin
+      sent_count <= '0;
+      sent_gray  <= '0;
+    end else if (frame_sent) begin
+      sent_count <= sent_next;
+      sent_gray  <= sent_next ^ (sent_next >> 1);
     end
   end
 

@@ -12,6 +12,7 @@ module clock_reset (
   // domain resets
   output logic       reg_rst,
   output logic       core_rst,
+  output logic [7:0] core_rst_unit,      // copies of core_rst, one a unit group
   output logic       stats_rst,          // board reset only, released in core_clk
   // core reset control, reg_clk
   input  logic       core_reset_req,
@@ -117,8 +118,33 @@ module clock_reset (
     else if (bridge_idle)
       core_hold <= 1'b0;
 
-  host_reset_sync core_reset_sync (
-    .clk(core_clk), .rst_in(system_rst | core_hold), .rst_out(core_rst));
+  // The core reset clears about 8,000 flops. Its last synchronizer stage is
+  // built once for each group of units, so each copy can be placed near its
+  // own loads; flow/synth.tcl keeps the copies from being merged.
+  logic       core_reset_in;
+  (* async_reg = "true" *) logic [1:0] core_reset_chain;
+
+  assign core_reset_in = system_rst | core_hold;
+
+  always_ff @(posedge core_clk or posedge core_reset_in)
+    if (core_reset_in)
+      core_reset_chain <= '1;
+    else
+      core_reset_chain <= {core_reset_chain[0], 1'b0};
+
+  for (genvar u = 0; u < 8; u++) begin : g_core_reset
+    // verilator lint_off SYNCASYNCNET
+    logic copy;
+    // verilator lint_on SYNCASYNCNET
+    always_ff @(posedge core_clk or posedge core_reset_in)
+      if (core_reset_in)
+        copy <= 1'b1;
+      else
+        copy <= core_reset_chain[1];
+    assign core_rst_unit[u] = copy;
+  end
+
+  assign core_rst = core_rst_unit[0];
 
   // PHY resets
   always_ff @(posedge reg_clk or posedge board_rst)

@@ -35,6 +35,9 @@ module switch_top
   // ---------------------------------------------------------------------------
   logic       tx_clk, core_clk, reg_clk;
   logic       reg_rst, core_rst, stats_rst;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] core_rst_unit;            // copy 0 is core_rst
+  // verilator lint_on UNUSEDSIGNAL
   logic       core_reset_req, bridge_idle, core_hold;
   logic [7:0] phy_reset, port_enable, phy_link;
   logic [7:0] rx_alive, port_down, port_rst;
@@ -47,6 +50,7 @@ module switch_top
     .reg_clk        (reg_clk),
     .reg_rst        (reg_rst),
     .core_rst       (core_rst),
+    .core_rst_unit  (core_rst_unit),
     .stats_rst      (stats_rst),
     .core_reset_req (core_reset_req),
     .bridge_idle    (bridge_idle),
@@ -131,7 +135,7 @@ module switch_top
 
   cell_writer writer (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst_unit[5]),
     .port_rst      (port_rst),
     .rx_word       (rx_word),
     .rx_valid      (rx_valid),
@@ -283,7 +287,7 @@ module switch_top
 
   admission_core admission_unit (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (core_rst_unit[4]),
     .commit_valid     (adm_commit_valid),
     .commit           (adm_commit),
     .commit_color     (adm_commit_color),
@@ -355,7 +359,7 @@ module switch_top
 
   cell_manager cells (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst_unit[4]),
     .init_done       (init_done),
     .alloc_valid     (alloc_valid),
     .alloc_cell      (alloc_cell),
@@ -452,7 +456,7 @@ module switch_top
   for (genvar s = 0; s < 2; s++) begin : g_side
     edit_engine #(.SIDE(s)) edit (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (core_rst_unit[6 + s]),
       .copy_valid   (copy_valid[s]),
       .copy         (copy[s]),
       .copy_ready   (copy_ready[s]),
@@ -482,7 +486,7 @@ module switch_top
 
     egress_queues queues (
       .clk        (core_clk),
-      .rst        (core_rst),
+      .rst        (core_rst_unit[6 + s]),
       .enq_valid  (enq_valid[s]),
       .enq_port   (enq_port[s]),
       .enq_desc   (enq_desc[s]),
@@ -503,7 +507,7 @@ module switch_top
 
   reader read (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst_unit[3]),
     .port_down     (port_down),
     .port_rst      (port_rst),
     .q_nonempty    (q_nonempty),
@@ -576,7 +580,7 @@ module switch_top
 
   local_port local_unit (
     .clk                  (core_clk),
-    .rst                  (core_rst),
+    .rst                  (core_rst_unit[5]),
     .cfg_local_cell_limit (cfg_local_cell_limit),
     .lq_valid             (lq_valid),
     .lq_desc              (lq_desc),
@@ -642,7 +646,7 @@ module switch_top
 
   oam oam_unit (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst_unit[2]),
     .init_done       (oam_init_done),
     .port_down       (port_down),
     .cfg_oam_mac     (cfg_oam_mac),
@@ -793,7 +797,7 @@ module switch_top
 
   core_regs core_registers (
     .clk                   (core_clk),
-    .rst                   (core_rst),
+    .rst                   (core_rst_unit[1]),
     .stats_rst             (stats_rst),
     .bus_valid             (bus_valid),
     .bus_write             (bus_write),

@@ -1052,6 +1052,34 @@ events during the reset are not counted. The sent-frame count of each TX MAC
 is a 6-bit Gray counter in ``tx_clk`` that only ``stats_rst`` clears, and the
 core reads it only while the port is in reset (section 8.2).
 
+A flop that a reset clears asynchronously changes at any phase of its clock,
+so it never drives the data or enable of two or more flops that the reset
+keeps. Where logic in a reset must load kept state, the flops between them
+are cleared synchronously, so they change only on a clock edge. The
+following table gives these flops.
+
+=================================  ===================  =====================================
+Flops cleared on a clock edge      Clear                State kept through the clear
+=================================  ===================  =====================================
+RX MAC events                      ``rx_rst``           MAC statistics counters
+TX MAC last-FCS and sent-frame     ``stats_rst`` in     sent-frame count
+samples                            ``tx_clk``
+bus inputs, address decodes,       ``core_rst``         TRAP_CFG, OAM_MAC_LO, OAM_MAC_HI,
+counter sweep and reset flag of                         their read-back valid bits, and the
+the core registers                                      taken Gray values of the counters
+PHY_RESET                          ``reg_rst``          ``phy_rst_n``
+=================================  ===================  =====================================
+
+``flow/check_reset_enables.py`` holds the synthesized netlist to this rule.
+It follows every path through LUTs, carry cells and LUT-RAM reads from an
+asynchronously cleared flop to the data or enable of a flop with an
+asynchronous reset of its own, and fails when the flops of one reset reach
+two or more such flops of one clock whose reset is not asserted whenever
+theirs is. Which reset implies which is read from the netlist. A single flop
+that a reset reaches alone resolves the change as a synchronizer stage does
+(the LED toggles of section 9, row 23). Flops without an asynchronous reset
+and RAMs are not examined.
+
 7.4 First cycle after each reset
 --------------------------------
 

@@ -60,6 +60,9 @@ board and statistics resets         every case (starts from a board reset),     
                                     statistics reset, four-state runs
 reg_clk reset alone                 none, no such reset exists (specification section   not applicable
                                     7.1)
+no flop cleared asynchronously      flow/check_reset_enables.py on the synthesized      passed (CI and release run); fails on
+loads state kept through its        netlist, with its self-test (specification          942064b with 8,016 paths in 68 groups
+reset                               section 7.3)
 every clock met, hold too, on the   make pnr-seeds, flow/check_hold.py,                 see section 3
 committed seed and at least one     flow/seeds_summary.py
 other

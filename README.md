@@ -104,14 +104,15 @@ that rebuild.
 ## Status of release 4.0
 
 This is the released image. The figures below come from the release run
-recorded in `runs/release4.0.md`, made by `make release` on a clean clone of
-commit c1669cd (34 steps passed, two listed misses), unless a row names
-another run. The RTL of this README's commit adds one mend to that of
-c1669cd: the payload store's check results of a port reader's end-marker
-read are no longer counted (specification section 6, case
-`link_error_stale_cell`). The CI checks pass on it, but it has not been
-placed and routed at full size, so every layout figure below is that of
-c1669cd.
+recorded in `runs/reset-enables.md`, made by `make release` on a clean clone
+of commit 5f7bb2c (35 steps passed, two listed misses, 100 minutes), unless a row names another run. Release 4.0 was
+first built from c1669cd (`runs/release4.0.md`). Since then the RTL has
+gained three changes: the payload store no longer counts the check results
+of a port reader's end-marker read (specification section 6, case
+`link_error_stale_cell`), no flop cleared asynchronously by a reset loads
+state kept through it (specification section 7.3, `flow/check_reset_enables.py`),
+and the core reset is driven by eight copies of its last synchronizer stage
+(pins document, section 3).
 
 | Item | State | Figure and record |
 |---|---|---|
@@ -121,22 +122,23 @@ c1669cd.
 | Cell ownership protocol with the local port | pass | `make model`: every model passes and every bad variant fails (`runs/model-check.md`, release run) |
 | CCM receiver rate | met | 45 to 76 cycles a usual CCM against 96 (review S8); `tb/unit/oam` rx_rate 52.8 to 75.9 cycles a CCM sustained with the tick sweeps, 1.23 M to 1.78 M CCMs a second against 200,000 (408fd39) |
 | Unit testbenches | pass | `tb/unit/oam` 17 of 17 groups in its long form (about 1,080 CCMs timed to the cycle), `tb/unit/spi_burst` 5, `tb/unit/trap` 24, `tb/unit/local_port` 14; 25 planted mutants caught, 5 of them in `tb/unit/oam` |
-| New and changed units alone at 125 MHz, three seeds | met | oam 128.14, 134.81, 139.39; core_regs 134.28, 142.23, 142.29; local port 147.49, 147.95, 141.94; trap stage 221.43, 223.91, 219.30; admission 156.37, 165.62, 161.16; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 387.75, 487.57, 472.37; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 133.67, 129.99, 133.40 MHz |
-| Growth against the baseline | met | +6,405 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam`); oam 5,447 sites, core_regs -825, insertion points 8 x 64, local port 572, trap stage 577 |
-| Whole design after synthesis | built | 48,358 LUT4, 3,796 CCU2C, 986 DPR16X4, 49,594 FF, 161 DP16KD; 65,179 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
-| Place and route, committed seed 1 | met | `core_clk` 98.79 MHz (93.75 required), `tx_clk` 133.71, `reg_clk` 136.41, slowest `rgmii_rxc` 146.95 MHz |
-| Place and route, seeds 2 to 4 | 3 of 3 met | `core_clk` 100.00, 100.55 and 93.99 MHz; every clock met on each (`runs/oam-closure.md`, run 3) |
-| Hold | met | all four seeds, worst 0.014 ns after an assumed 0.30 ns clock uncertainty |
-| Clock crossings and receive delays | bounded, set | 36 clock pairs on each seed within the shorter period; 40 of 40 receive pins at DEL_VALUE 39 on each seed and in the seed-1 bitstream |
+| New and changed units alone at 125 MHz, three seeds | met | oam 128.14, 134.81, 139.39; core_regs 140.06, 135.52, 132.14; local port 147.49, 147.95, 141.94; trap stage 221.43, 223.91, 219.30; admission 156.37, 165.62, 161.16; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 489.72, 411.02, 408.33; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 133.67, 129.99, 133.40 MHz |
+| Growth against the baseline | met | +6,322 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam`); oam 5,447 sites, core_regs -862, insertion points 8 x 64, local port 572, trap stage 577 |
+| Whole design after synthesis | built | 48,400 LUT4, 3,788 CCU2C, 986 DPR16X4, 49,625 FF, 161 DP16KD; 65,195 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
+| Place and route, committed seed 1 | met | `core_clk` 94.37 MHz (93.75 required), `tx_clk` 136.95, `reg_clk` 132.19, slowest `rgmii_rxc` 147.99 MHz; router1 2,959 s |
+| Place and route, seeds 2 to 4 | 1 of 3 met in the release run, 2 of 3 in the trial | seed 4 meets every clock (`core_clk` 98.08 MHz); seed 3 misses `core_clk` (**89.35 MHz**); seed 2 was stopped at the release run's 5,400 s limit, and in a trial run of the same content on the same command it routed in 6,231 s of router1 and met every clock (`core_clk` 95.44 MHz) (`runs/reset-enables.md`) |
+| Hold | met | seeds 1, 2 and 4, worst 0.094 ns after an assumed 0.30 ns clock uncertainty; seed 3 not checked, since it fails setup |
+| Clock crossings and receive delays | bounded, set | 36 clock pairs within the shorter period on seeds 1, 2 and 4 (seed 3 stops at its `core_clk` miss); 40 of 40 receive pins at DEL_VALUE 39 on those seeds and in the seed-1 bitstream |
+| Flops cleared asynchronously into state kept through the clear | none | `flow/check_reset_enables.py` passes on the netlist (49,625 flops, 17,023 cleared asynchronously); it fails on that of 942064b with 8,016 paths in 68 groups, all mended (`runs/reset-enables.md`) |
 | Top-level OAM cases | pass | 22 short cases under `make sim-oam` (CI check set on a clean clone of 2e6ba61, 3,408 s); OAM runner self-test and netlist runner self-test pass |
 | Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM (`runs/oam-full-rate.md`, 408fd39), 904 OAM frames with CCM departure at most 20.23 us (release run) |
 | Netlist CCM case | pass | `oam_netlist` on the synthesized netlist, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
 | Four-state runs | pass, one listed miss | idle, unicast, broadcast, label, meter and CCM runs on the elaborated RTL, the CCM self-test, and idle, label and meter runs on the netlist pass; the CCM run on the netlist is a listed miss (known issues) |
 | Line rates | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us |
 | Releases 1.0 to 3.0 | pass | release 1.0, 2.1 and 3.0 files byte for byte, 37 of 37 release cases identical in the model, constraints and PLL identical, register map against all three releases |
-| Coverage | met | 97.80 % of the RTL lines over 88 cases, 97.45 % of the 2,156 lines added after ab51f2c (`make coverage`) |
+| Coverage | met | 97.80 % of the RTL lines over 89 cases, 97.44 % of the 2,190 lines added after ab51f2c (`make coverage`) |
 | Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught; F19 equivalent and F14 retired with its line, both listed (CI check set on 2e6ba61: 21 passed) |
-| Bitstream | packs | `ecppack` of seed 1, no allow-fail option, SHA-256 27a066d3...; 2,300,923 bytes uncompressed in the upgrade image |
+| Bitstream | packs | `ecppack` of seed 1, no allow-fail option, SHA-256 e870db13...; 2,300,923 bytes uncompressed in the upgrade image |
 | Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 4.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 33 of 256 sectors changed, all in the primary slot; the upgrade takes 36 sectors and 8,987 pages (interface section 9) |
 
 ## Status of release 3.0
@@ -197,34 +199,44 @@ release 2.1 does.
 Release 4.0:
 
 - Routability at 78 % of the logic cells turns on small changes to the
-  netlist (`runs/oam-closure.md`). On 408fd39 router1 did not resolve seeds
-  1 and 2, and router2 and a heap placer at 80 % density did not help. After
-  the cell writer change of run 3, which added 34 LUT4 and removed 8 CCU2C,
-  all four seeds routed in 27 to 47 minutes and met every clock. The
-  congestion sits in the centre of the die, where the OAM unit, the register
-  block, the meters and the edit engines meet, and any later change can bring
-  an unroutable seed back. `make congestion SEED=n` estimates it before
-  routing. Seed 4 meets `core_clk` by 0.03 ns (trap stage block flag into its
-  FIFO), and seed 3 holds by 0.014 ns.
-- The mend of the end-marker reads (a port reader's end read after a failed
-  link word no longer moves PAYLOAD_SBE, PAYLOAD_DBE or CORE_IRQ_STATUS bit 1)
-  is in the RTL but has not been through place and route and the sign-off
-  steps. Its case, `link_error_stale_cell`, reaches the fault only because
+  netlist (`runs/oam-closure.md`, `runs/reset-enables.md`). The reset mend
+  of eabc15b changed 23 LUT4 and 14 FF, and with it no seed routed within
+  the 9,000 s limit but seed 4, which missed `core_clk`. With the core reset
+  built as eight copies (5f7bb2c), seeds 1, 3 and 4 route in 45 to 49
+  minutes of router1, but seed 2 takes 104 minutes, and seed 3 misses
+  `core_clk` (89.35 MHz) on paths lengthened around the congestion. Two
+  placements of one netlist cannot show how much of the gain the copies
+  made. The congestion sits in the centre of the die, where the OAM unit,
+  the register block, the meters and the edit engines meet. Seed 1 meets
+  `core_clk` by 0.06 ns (the cell writer's request path into its head slot).
+- The release run of 5f7bb2c stopped seed 2 at 5,400 s, a limit set below
+  the Makefile's 9,000 s so that the run would end within the session, and
+  the trial run of the same content routed it. The seed-2 figures in the
+  status table come from that trial (`runs/reset-enables.md`).
+- The case of the end-marker reads, `link_error_stale_cell` (a port reader's
+  end read after a failed link word must not move PAYLOAD_SBE, PAYLOAD_DBE or
+  CORE_IRQ_STATUS bit 1), reaches the fault only because
   the walkers' cell registers have no reset, the payload RAM keeps its
   contents through a core reset and cells are handed out in the same order
   after each reset. A change to any of these can leave the case passing
   without reaching a stale cell, and nothing in the case shows that it does.
   The case does not write CORE_IRQ_ENABLE, because the model takes no write
   to 0x0100 to 0x02FF in cases without OAM, so `irq_n` is not checked there.
-- The event flags of the RX MAC (`events` in `rx_mac.sv`) are cleared
-  asynchronously by the port's `rx_rst` and enable the Gray statistics
-  counters, which only `stats_rst` clears. A port reset (port disable, link
-  loss or core reset) that meets an RX MAC event near an `rx_clk` edge can let
-  the counter flops decide apart and the core count a jump of up to 255 in
-  RX_FCS_ERR, RX_LEN_ERR, RX_OVERFLOW, RX_PAUSE or RX_MAC_CTRL. Two-state
-  simulation cannot show it, and no check of the flow looks for a flop with an
-  asynchronous reset feeding the data or enable of a flop with another reset.
-  Not yet mended.
+- `flow/check_reset_enables.py` examines only flops with an asynchronous
+  reset of their own as the state a reset keeps. Flops without one and RAMs
+  are left out, because most hold data that a cleared flag or pointer
+  qualifies. The tables kept through a core reset are RAMs, though (flow
+  table with its meter fields, rule RAMs, MEP, MAID and remote tables), and
+  the meter and the OAM unit write them from logic that the core reset
+  clears asynchronously. A CONTROL.CORE_RESET that meets such a write near a
+  `core_clk` edge could write part of a word or the wrong entry. No test or
+  check covers it. The host's own table writes pass through the core
+  registers' bus inputs, which are now cleared on a clock edge.
+- A reset asserted by a flop of the same clock, such as a port reset taken
+  from the link state, reaches the flops it clears through their
+  asynchronous clear, and nextpnr does not time the path from the clear
+  through Q onwards. The check passes these paths as synchronous, and no
+  report bounds them.
 - The event counts of the port counters in the register block are as narrow
   as the most events that one counter sweep can bring (TX_FRAMES and TX_BAD 5
   bits on frames of at least 13 TX FIFO words, TX_FIFO_FLUSHED 9 bits on at

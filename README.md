@@ -210,7 +210,7 @@ Release 4.0:
   the register block, the meters and the edit engines meet. Seed 1 meets
   `core_clk` by 0.06 ns (the cell writer's request path into its head slot).
 - The release run of 5f7bb2c stopped seed 2 at 5,400 s, a limit set below
-  the Makefile's 9,000 s so that the run would end within the session, and
+  the Makefile's 9,000 s so that the run would end in the time at hand, and
   the trial run of the same content routed it. The seed-2 figures in the
   status table come from that trial (`runs/reset-enables.md`).
 - The case of the end-marker reads, `link_error_stale_cell` (a port reader's

@@ -17,7 +17,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 STAGE      := python3 flow/stage.py
 PNR_DIR    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long fourstate synth pnr pnr-ci pnr-seeds congestion pack model coverage netlist netlist-smoke netlist-cases netlist-meter netlist-oam clean
+.PHONY: ooc-cell-core ooc-meter ooc-oam ooc-local ooc-trap ooc-admission ooc-insert ooc-regs ooc-spi ooc-regbus ooc-mac ooc-r4 unit-util unit-util-oam unit-util-label release test lint unit model-test sim-short sim-long sim-meter sim-meter-long sim-oam sim-oam-long sim-reset-write fourstate synth pnr pnr-ci pnr-seeds congestion pack model coverage netlist netlist-smoke netlist-cases netlist-meter netlist-oam clean
 
 # -----------------------------------------------------------------------------
 # CI entry: every check in parallel, one summary line
@@ -58,6 +58,13 @@ sim-oam:
 
 sim-oam-long:
 	python3 tb/top/run_oam_suite.py --tag oam-long -j 4
+
+# Board reset in each cycle of a MEP and a MAID table write, after the
+# runner's own checks are seen to fail on changed results
+RESET_WORK ?= $(BUILD)/tb/reset_write
+sim-reset-write:
+	python3 tb/top/run_reset_write.py --self-test
+	python3 tb/top/run_reset_write.py -j 8 --work $(RESET_WORK)
 
 fourstate:
 	$(MAKE) -C tb/fourstate test

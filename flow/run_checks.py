@@ -37,6 +37,8 @@ CHECKS = [
                         ["make", "pack", "PNR_DIR=" + BUILD + "/pnr/ci"]]),
     ("release1-files", [["python3", "flow/check_release1_files.py"],
                         ["python3", "flow/check_release1_files.py", "--self-test"]]),
+    ("sim-reset-write", [["python3", "tb/top/run_reset_write.py", "--self-test"],
+                         ["python3", "tb/top/run_reset_write.py", "-j", "8", "--work", BUILD + "/tb/reset_write"]]),
     ("reset-enables-self-test", [["python3", "flow/check_reset_enables.py", "--self-test",
                                   "--work", BUILD + "/reset_enables_selftest"]]),
     ("constraints-self-test", [["python3", "flow/check_constraints.py", "--self-test",

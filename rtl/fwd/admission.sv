@@ -6,7 +6,9 @@
 module admission_core
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic    commit_valid,
   input  commit_t commit,
   input  color_t  commit_color,
@@ -176,7 +178,7 @@ module admission_core
   logic [NUM_PORTS-1:0]      ttl_read, refuse_read;
 
   always_ff @(posedge clk) begin
-    if (rule_we)
+    if (rule_we && !rst)
       rule_bits[rule_index[9:3]][rule_index[2:0]] <= rule_ttl_dec;
     rule_read <= rule_bits[commit.cls.group];
   end
@@ -458,7 +460,9 @@ endmodule
 module admission
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic    commit_valid,
   input  commit_t commit,
   output logic    commit_ready,

@@ -6,7 +6,9 @@
 module classifier_core
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                   req_valid,
   input  logic [PORT_W-1:0]      req_port,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -233,14 +235,16 @@ module classifier_core
 
   assign host_word = {ft_host_wmeter, ft_host_wdata};
 
+  // The table is kept through rst, which clears the host command flops just
+  // after the edge that raises it, so rst holds the write off.
   always_ff @(posedge clk) begin
-    if (ft_host_we && !host_odd)
+    if (ft_host_we && !rst && !host_odd)
       table_even[host_addr] <= host_word;
     look_even <= table_even[read_addr];
   end
 
   always_ff @(posedge clk) begin
-    if (ft_host_we && host_odd)
+    if (ft_host_we && !rst && host_odd)
       table_odd[host_addr] <= host_word;
     look_odd <= table_odd[read_addr];
   end
@@ -528,7 +532,9 @@ endmodule
 module classifier
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                   req_valid,
   input  logic [PORT_W-1:0]      req_port,
   input  logic [HDR_BYTES*8-1:0] req_hdr,

@@ -5,7 +5,9 @@
 module classifier_trap
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic               clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   // from the cell writer
   input  logic               in_valid,
   input  commit_t            in_commit,
@@ -84,11 +86,11 @@ module classifier_trap
     ring[RING-1] <= write_now ? write_key : ring[0];
     ring_head    <= ring_head == RING_W'(RING - 1) ? '0 : ring_head + 1'b1;
 
-    if (mep_key_we)
+    if (mep_key_we && !rst)
       write_valid <= 1'b1;
     else if (write_now)
       write_valid <= 1'b0;
-    if (mep_key_we) begin
+    if (mep_key_we && !rst) begin
       write_index <= mep_key_index;
       write_key   <= '{enable:   mep_key.enable,
                        port_hot: NUM_PORTS'(1) << mep_key.port,

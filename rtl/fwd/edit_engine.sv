@@ -9,7 +9,9 @@ module edit_engine
   parameter int SIDE = 0                        // names the engine in messages
   /* verilator lint_on UNUSEDPARAM */
 ) (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic       copy_valid,
   input  copy_req_t  copy,
   output logic       copy_ready,
@@ -176,7 +178,7 @@ module edit_engine
   assign rule_addr = rule_re ? rule_index : {request_group, next_port};
 
   always_ff @(posedge clk) begin
-    if (rule_we)
+    if (rule_we && !rst)
       rule_ram[rule_index] <= rule_wdata;
     rule_read <= rule_ram[rule_addr];
   end

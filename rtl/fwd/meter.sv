@@ -5,7 +5,9 @@
 module meter
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic          clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
   output logic          init_done,
   // cell writer
   input  logic          in_valid,
@@ -164,7 +166,7 @@ module meter
   // later operation reads it at least one edge after, and the write itself
   // takes its burst sizes from host_cbs and host_ebs.
   always_ff @(posedge clk)
-    if (host_take && host_kind == MOP_CFG_WRITE)
+    if (host_take && host_kind == MOP_CFG_WRITE && !rst)
       cfg_mem[host_index] <= host_cfg;
 
   // ---------------------------------------------------------------------------

@@ -181,7 +181,6 @@ module reg_bus (
       core_bus_valid <= 1'b0;
       in_flight      <= 1'b0;
       ack_toggle     <= 1'b0;
-      ack_rdata      <= '0;
     end else begin
       core_bus_valid <= 1'b0;
       if (!in_flight && req_seen != ack_toggle) begin
@@ -191,9 +190,17 @@ module reg_bus (
       if (in_flight && core_bus_done) begin
         in_flight  <= 1'b0;
         ack_toggle <= ~ack_toggle;
-        ack_rdata  <= held_write ? 32'h0 : core_bus_rdata;
       end
     end
+
+  // The read data crosses under the acknowledge toggle and is not cleared by
+  // core_rst, whose edges are not those of reg_clk.
+  initial
+    ack_rdata = '0;
+
+  always_ff @(posedge core_clk)
+    if (in_flight && core_bus_done)
+      ack_rdata <= held_write ? 32'h0 : core_bus_rdata;
 
   // ---------------------------------------------------------------------------
   // Local registers

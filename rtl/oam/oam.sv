@@ -6,6 +6,8 @@ module oam
   import switch_pkg::*;
 (
   input  logic                 clk, rst,
+  input  logic                 reset_pending,
+  output logic                 write_busy,
   output logic                 init_done,
   input  logic [7:0]           port_down,
   input  logic [7:0][47:0]     cfg_oam_mac,
@@ -65,6 +67,9 @@ module oam
   logic         tx_tbl_ready, rx_tbl_ready, tx_rsp_valid, rx_rsp_valid;
   logic [255:0] tx_rsp_data, rx_rsp_data;
   logic [31:0]  tx_rdata, rx_rdata;
+  logic         tx_busy, rx_busy;
+
+  assign write_busy = tx_busy || rx_busy;
 
   assign rx_table      = tbl_code == 4'd8;
   assign tbl_ready     = rx_table ? rx_tbl_ready : tx_tbl_ready;
@@ -92,6 +97,8 @@ module oam
   oam_tx tx (
     .clk             (clk),
     .rst             (rst),
+    .reset_pending   (reset_pending),
+    .table_busy      (tx_busy),
     .port_down       (port_down),
     .cfg_oam_mac     (cfg_oam_mac),
     .tbl_valid       (tbl_valid && !rx_table),
@@ -135,6 +142,8 @@ module oam
   oam_rx rx (
     .clk             (clk),
     .rst             (rst),
+    .reset_pending   (reset_pending),
+    .cfg_busy        (rx_busy),
     .init_done       (init_done),
     .tbl_valid       (tbl_valid && rx_table),
     .tbl_write       (tbl_write),

@@ -9,6 +9,8 @@ module oam_rx
   /* verilator lint_off SYNCASYNCNET */
   input  logic                rst,             // also disables the assertions
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                reset_pending,
+  output logic                cfg_busy,
   output logic                init_done,
   // remote MEP table, one host operation at a time
   input  logic                tbl_valid,
@@ -238,7 +240,7 @@ module oam_rx
       info_mem[m] = '0;
 
   always_ff @(posedge clk)
-    if (mep_we)
+    if (mep_we && !rst)
       info_mem[mep_index] <= {mep_cfg.enable, mep_cfg.interval, mep_cfg.rdi_auto, mep_cfg.rdi_host};
 
   // ===========================================================================
@@ -260,7 +262,7 @@ module oam_rx
         lane[r] = '0;
 
     always_ff @(posedge clk) begin
-      if (h_we[j])
+      if (h_we[j] && !rst)
         lane[h_wrow] <= h_wdata[j];
       if (lane_clear[j])
         hq[j] <= '0;
@@ -736,7 +738,7 @@ module oam_rx
     end else if (other_ok) begin
       if (sweep_init && sweep_on && !init_b_next[8])
         next_valid = 1'b1;
-      else if (init_done && mep_op_pending) begin
+      else if (init_done && mep_op_pending && !reset_pending) begin
         next_valid  = 1'b1;
         next_kind   = OP_MEP_CFG;
         next_mep    = mep_op_index;
@@ -755,11 +757,11 @@ module oam_rx
   end
 
   always_ff @(posedge clk) begin
-    if (mep_we)
+    if (mep_we && !rst)
       mep_op_pending <= 1'b1;
-    else if (mep_op_take)
+    else if (mep_op_take && !rst)
       mep_op_pending <= 1'b0;
-    if (mep_we) begin
+    if (mep_we && !rst) begin
       mep_op_index <= mep_index;
       mep_op_check <= {mep_cfg.mepid, mep_cfg.interval};
       mep_op_key   <= '{enable: mep_cfg.enable, port: mep_cfg.port, vid: mep_cfg.vid, mel: mep_cfg.mel};
@@ -1060,7 +1062,7 @@ module oam_rx
     end
 
   always_ff @(posedge clk) begin
-    if (state_we)
+    if (state_we && !rst)
       state_mem[state_waddr] <= state_wdata;
     state_q <= state_mem[state_raddr];
   end
@@ -1079,7 +1081,7 @@ module oam_rx
         key[w] = '0;
 
     always_ff @(posedge clk)
-      if (key_write3 && state_mep3[1:0] == 2'(j))
+      if (key_write3 && !rst && state_mep3[1:0] == 2'(j))
         key[state_mep3[5:2]] <= mep_op_key;
 
     assign mep_key_read[j] = key[mep_word];
@@ -1432,7 +1434,7 @@ module oam_rx
         key[w] = '0;
 
     always_ff @(posedge clk)
-      if (key_write && !tbl_index[7] && tbl_index[2:0] == 3'(j))
+      if (key_write && !rst && !tbl_index[7] && tbl_index[2:0] == 3'(j))
         key[tbl_index[6:3]] <= new_key;
 
     assign rkey_read[j] = key[rkey_word];
@@ -2075,6 +2077,23 @@ module oam_rx
       irq_host_rx <= list_push;
     end
 
+  // ===========================================================================
+  // Configuration operation in flight
+  // ===========================================================================
+  // A configuration operation writes the MEP keys in stage 3 and the checked
+  // MEPID and interval in stage 5, and a core reset waits for both.
+  logic [2:0] cfg_left;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      cfg_left <= '0;
+    else if (mep_op_take)
+      cfg_left <= 3'd6;
+    else if (cfg_left != '0)
+      cfg_left <= cfg_left - 1'b1;
+
+  assign cfg_busy = cfg_left != '0;
+
 `ifndef SYNTHESIS
   // ===========================================================================
   // Assertions
@@ -2098,18 +2117,6 @@ module oam_rx
   tick_spacing: assert property (@(posedge clk) disable iff (rst)
     tick |-> boot || !sweep_on && !sweep_go)
     else $error("oam_rx: tick during a sweep");
-
-  // The configuration operation uses mep_op_check in stage 5, so the next
-  // MEP write must wait until it is through.
-  logic [2:0] cfg_left;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      cfg_left <= '0;
-    else if (mep_op_take)
-      cfg_left <= 3'd6;
-    else if (cfg_left != '0)
-      cfg_left <= cfg_left - 1'b1;
 
   mep_write_spacing: assert property (@(posedge clk) disable iff (rst)
     mep_we |-> !mep_op_pending && cfg_left == '0)

@@ -5,7 +5,11 @@
 module oam_tx
   import switch_pkg::*;
 (
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 clk, rst,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                 reset_pending,
+  output logic                 table_busy,
   input  logic [7:0]           port_down,
   input  logic [7:0][47:0]     cfg_oam_mac,
   // tables, codes 6 and 7
@@ -179,12 +183,13 @@ module oam_tx
   logic [9:0]  a_addr;
   logic [31:0] a_wdata, a_read, a_data, b_read;
 
+  // The core reset clears the port-A flops asynchronously, just after the
+  // edge that raises it, so the write is held off with rst from the next edge.
   always_ff @(posedge clk) begin
-    if (a_valid) begin
-      if (a_write)
-        maid_ram[a_addr] <= a_wdata;
+    if (a_valid && a_write && !rst)
+      maid_ram[a_addr] <= a_wdata;
+    if (a_valid)
       a_read <= maid_ram[a_addr];
-    end
     a_data <= a_read;
   end
 
@@ -255,7 +260,10 @@ module oam_tx
   logic [4:0]        ccm_wr_addr;
   logic [31:0]       ccm_wr_data;
 
-  assign tbl_ready  = a_state == A_IDLE && host_open && !visit;
+  // No table operation is taken once a core reset is pending, and the reset
+  // waits for a write that was taken to be written whole.
+  assign tbl_ready  = a_state == A_IDLE && host_open && !visit && !reset_pending;
+  assign table_busy = a_state == A_TABLE && op_write;
   assign table_take = tbl_valid && tbl_ready;
 
   // A due CCM takes a slot of its port at step 8 of the visit, and is dropped

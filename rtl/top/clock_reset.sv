@@ -18,6 +18,9 @@ module clock_reset (
   input  logic       core_reset_req,
   input  logic       bridge_idle,
   output logic       core_hold,
+  // kept-table writes, core_clk
+  input  logic       core_write_busy,    // a taken host write not yet written whole
+  output logic       core_reset_pending, // take no new host write
   // PHY resets
   input  logic [7:0] phy_reset,          // reg_clk
   output logic [7:0] phy_rst_n,
@@ -118,33 +121,64 @@ module clock_reset (
     else if (bridge_idle)
       core_hold <= 1'b0;
 
-  // The core reset clears about 8,000 flops. Its last synchronizer stage is
-  // built once for each group of units, so each copy can be placed near its
-  // own loads; flow/synth.tcl keeps the copies from being merged.
-  logic       core_reset_in;
-  (* async_reg = "true" *) logic [1:0] core_reset_chain;
+  // The core reset is raised and released on a core_clk edge, so a flop that
+  // it clears changes just after an edge, and every write of a kept table,
+  // gated with it, is held off from the next edge on by a timed path. A host
+  // write that a unit has taken and not yet written whole holds the reset off
+  // until it is, and the reset rises at the latest when it has been pending
+  // for RESET_WAIT cycles, which also brings it out of unknown states. The
+  // last stage clears about 8,000 flops, so it is built once for each group
+  // of units, and flow/synth.tcl keeps the copies from being merged. Every
+  // copy loads the same term, so the copies always agree.
+  localparam int RESET_WAIT = 12;
+
+  logic                  core_reset_in, core_reset_next;
+  (* async_reg = "true" *) logic core_reset_sync;
+  logic [RESET_WAIT-1:0] core_reset_age;
 
   assign core_reset_in = system_rst | core_hold;
 
   always_ff @(posedge core_clk or posedge core_reset_in)
     if (core_reset_in)
-      core_reset_chain <= '1;
+      core_reset_sync <= 1'b1;
     else
-      core_reset_chain <= {core_reset_chain[0], 1'b0};
+      core_reset_sync <= 1'b0;
+
+  initial begin
+    core_reset_pending = 1'b1;
+    core_reset_age     = '1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_reset_pending <= core_reset_sync;
+    core_reset_age     <= {core_reset_age[RESET_WAIT-2:0], core_reset_pending};
+  end
+
+  assign core_reset_next = core_reset_age[RESET_WAIT-1]
+                        || core_reset_pending && (core_rst_unit[0] || !core_write_busy);
 
   for (genvar u = 0; u < 8; u++) begin : g_core_reset
     // verilator lint_off SYNCASYNCNET
     logic copy;
     // verilator lint_on SYNCASYNCNET
-    always_ff @(posedge core_clk or posedge core_reset_in)
-      if (core_reset_in)
-        copy <= 1'b1;
-      else
-        copy <= core_reset_chain[1];
+
+    initial
+      copy = 1'b1;
+
+    always_ff @(posedge core_clk)
+      copy <= core_reset_next;
+
     assign core_rst_unit[u] = copy;
   end
 
   assign core_rst = core_rst_unit[0];
+
+`ifndef SYNTHESIS
+  // The age limit must never cut a host write short
+  age_after_write: assert property (@(posedge core_clk)
+    core_reset_age[RESET_WAIT-1] && !core_rst |-> !core_write_busy)
+    else $error("clock_reset: core reset forced by its age during a host write");
+`endif
 
   // PHY resets
   always_ff @(posedge reg_clk or posedge board_rst)

@@ -39,6 +39,7 @@ module switch_top
   logic [7:0] core_rst_unit;            // copy 0 is core_rst
   // verilator lint_on UNUSEDSIGNAL
   logic       core_reset_req, bridge_idle, core_hold;
+  logic       core_write_busy, core_reset_pending;
   logic [7:0] phy_reset, port_enable, phy_link;
   logic [7:0] rx_alive, port_down, port_rst;
 
@@ -55,6 +56,8 @@ module switch_top
     .core_reset_req (core_reset_req),
     .bridge_idle    (bridge_idle),
     .core_hold      (core_hold),
+    .core_write_busy    (core_write_busy),
+    .core_reset_pending (core_reset_pending),
     .phy_reset      (phy_reset),
     .phy_rst_n      (phy_rst_n),
     .port_enable    (port_enable),
@@ -647,6 +650,8 @@ module switch_top
   oam oam_unit (
     .clk             (core_clk),
     .rst             (core_rst_unit[2]),
+    .reset_pending   (core_reset_pending),
+    .write_busy      (core_write_busy),
     .init_done       (oam_init_done),
     .port_down       (port_down),
     .cfg_oam_mac     (cfg_oam_mac),

@@ -51,6 +51,8 @@ module switch_top
     .core_reset_req (core_reset_req),
     .bridge_idle    (bridge_idle),
     .core_hold      (core_hold),
+    .core_write_busy    (1'b0),
+    .core_reset_pending (),
     .phy_reset      (phy_reset),
     .phy_rst_n      (phy_rst_n),
     .port_enable    (port_enable),

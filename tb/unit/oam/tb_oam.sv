@@ -41,6 +41,7 @@ module tb_oam;
   // Unit inputs and outputs
   // ---------------------------------------------------------------------------
   logic              rst = 1'b1;
+  logic              reset_pending = 1'b0, write_busy;
   logic              init_done;
   logic [7:0]        port_down = '0;
   logic [7:0][47:0]  cfg_oam_mac = '0;

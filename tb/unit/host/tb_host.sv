@@ -24,7 +24,6 @@ module tb_host;
     .clk_ref(clk_ref), .rst_n(rst_n), .tx_clk(tx_clk), .core_clk(core_clk), .reg_clk(reg_clk),
     .reg_rst(reg_rst), .core_rst(core_rst), .stats_rst(stats_rst),
     .core_reset_req(core_reset_req), .bridge_idle(bridge_idle), .core_hold(core_hold),
-    .core_write_busy(1'b0), .core_reset_pending(),
     .phy_reset(phy_reset), .phy_rst_n(phy_rst_n), .port_enable(port_enable), .phy_link(phy_link),
     .rx_alive(rx_alive), .port_down(port_down), .port_rst(port_rst));
 

@@ -789,12 +789,11 @@ LOCAL_CELL_LIMIT lowered below the  Held frames stay and are delivered, and new 
 cells held                          refused until the held cells fall below the new limit.
 TBL_CMD during an OAM table         ERROR is set and the command does nothing, as during a
 operation                           meter operation.
-core reset while an OAM table       A remote entry write that the OAM unit has taken is kept.
-operation is in flight              A MEP or MAID write is written over several cycles and can
-                                    be kept whole, in part or not at all. A write not yet
-                                    taken is lost, and a read is lost with its answer. The
-                                    host writes the entry again once STATUS.CORE_READY reads
-                                    1.
+core reset while an OAM table       A write that the OAM unit has taken is kept whole, because
+operation is in flight              the core reset waits for a MEP or MAID write to be written.
+                                    A write not yet taken is lost, and a read is lost with its
+                                    answer. The host cannot tell which happened, so it writes
+                                    the entry again once STATUS.CORE_READY reads 1.
 MEP_CHANGED clear and a new change  The change wins and the bit stays set.
 of that MEP in one cycle
 ==================================  ==========================================================

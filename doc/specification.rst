@@ -900,8 +900,12 @@ core reset clears them.
 7.1 Reset sources
 -----------------
 
-Every reset is asserted asynchronously and released through a synchronizer
-of the domain that it clears. The resets are given in the following table.
+Every reset is released through a synchronizer of the domain that it clears.
+Every reset but ``core_rst`` is also asserted asynchronously. ``core_rst`` is
+asserted on a ``core_clk`` edge, two edges after its source, or later while a
+host table write that a unit has taken is still being written, and at the
+latest 13 edges after its source (section 7.3). The resets are given in the
+following table.
 
 =================  ==============================  ===================================  ====================================
 Reset              Asserted by                     Released                             Clears
@@ -912,7 +916,7 @@ board              ``rst_n`` low                   with ``rst_n`` high, through 
                                                                                         0x00FF, bridge ``reg_clk`` side,
                                                                                         MDIO masters, LEDs, and sets
                                                                                         ``core_hold``
-``core_rst``       ``core_hold`` (``reg_rst`` or   3 ``core_clk`` flops, once           every ``core_clk`` unit, registers
+``core_rst``       ``core_hold`` (``reg_rst`` or   15 ``core_clk`` edges after          every ``core_clk`` unit, registers
                    CONTROL.CORE_RESET, held until  ``core_hold`` is clear               0x0100 and above, every counter,
                    the bridge is idle), board                                           free lists (rebuilt), frame table,
                    reset, PLL not locked                                                queues, meter buckets and counters
@@ -1070,15 +1074,51 @@ the core registers                                      taken Gray values of the
 PHY_RESET                          ``reg_rst``          ``phy_rst_n``
 =================================  ===================  =====================================
 
-``flow/check_reset_enables.py`` holds the synthesized netlist to this rule.
+The tables that a core reset keeps are written only at ``core_clk`` edges at
+which ``core_rst`` is low. ``core_rst`` rises on a ``core_clk`` edge, and the
+flops that it clears change just after that edge, along paths that are not
+timed. Every write enable of a kept table is gated with ``core_rst``, a timed
+path, so the write at the edge that raises ``core_rst`` is made with the
+values of the cycle before, and no later write is made until the release. The
+gated tables are the flow table with its meter fields, the rule RAMs, the
+TTL-edit and refusal bits, the meter configuration, the MAID RAM with the MEP
+configurations, the MEP information and key RAMs, the MEPIDs and intervals
+that the receiver checks, the remote keys, the MEP configuration operation
+waiting in the receive half, and the key ring of the trap stage with its
+waiting write.
+
+A host table write is made whole or not at all. A write of one word (flow
+table entry, rule, meter configuration, remote key) is made in the cycle in
+which its unit takes it. The OAM unit writes a MEP configuration over four
+cycles and a MAID over six, and the MEP's information word, keys, checked
+MEPID and interval follow within eight cycles of the take. Once the source of
+the core reset has been seen at a ``core_clk`` edge, the OAM unit takes no
+new table operation and issues no new MEP configuration operation, and
+``core_rst`` waits until the operations already taken are written, which
+delays it by at most nine cycles. Whatever the units report, ``core_rst``
+rises once its source has been seen for 12 cycles, so that a reset from an
+unknown state always completes. A simulation assertion checks that this
+limit never cuts a write short. A MEP configuration operation not yet
+issued is kept through the reset and issued after it, as is a key write
+waiting in the trap stage. A command that no unit has taken is lost, and
+TBL_CMD.BUSY is cleared.
+
+``flow/check_reset_enables.py`` holds the synthesized netlist to these rules.
 It follows every path through LUTs, carry cells and LUT-RAM reads from an
-asynchronously cleared flop to the data or enable of a flop with an
-asynchronous reset of its own, and fails when the flops of one reset reach
-two or more such flops of one clock whose reset is not asserted whenever
-theirs is. Which reset implies which is read from the netlist. A single flop
-that a reset reaches alone resolves the change as a synchronizer stage does
-(the LED toggles of section 9, row 23). Flops without an asynchronous reset
-and RAMs are not examined.
+asynchronously cleared flop. A path into the data or enable of a flop with an
+asynchronous reset of its own fails when the flops of one reset reach two or
+more such flops of one clock whose reset is not asserted whenever theirs is.
+Which reset implies which is read from the netlist. A single flop that a
+reset reaches alone resolves the change as a synchronizer stage does, and so
+does each bit of a level synchronizer (``host_sync``), whose bits are
+signals of their own. A path into the write port of a kept RAM, or into a
+kept flop without a reset, fails unless every origin of the reset is a flop
+on the edge of that RAM's or flop's clock and, through LUTs alone, either
+blocks the path or holds the write off. Flops without a reset that load the
+same term on the same edge, such as the core reset copies, count as one
+origin. The check classes every RAM with a write port by name as kept or as
+cleared in effect by its writer's reset, with the reason, and fails on a RAM
+in neither class or on a class entry that matches no RAM.
 
 7.4 First cycle after each reset
 --------------------------------

@@ -62,7 +62,11 @@ reg_clk reset alone                 none, no such reset exists (specification se
                                     7.1)
 no flop cleared asynchronously      flow/check_reset_enables.py on the synthesized      passed (CI and release run); fails on
 loads state kept through its        netlist, with its self-test (specification          942064b with 8,016 paths in 68 groups
-reset                               section 7.3)
+reset, no kept-table write port     section 7.3)                                        and on 090bf23 with paths into the
+driven by such a flop                                                                   write ports of every kept table
+host table write met by a reset     sim-reset-write: board reset at cycles 0 to 16 of   passed; fails on 090bf23 at MEP cycles
+made whole or not at all            a MEP and of a MAID write, entry, neighbours,       2 to 8 and MAID cycles 3 to 7
+                                    trap key, receive copy and first CCM checked
 every clock met, hold too, on the   make pnr-seeds, flow/check_hold.py,                 see section 3
 committed seed and at least one     flow/seeds_summary.py
 other

@@ -103,16 +103,25 @@ that rebuild.
 
 ## Status of release 4.0
 
-This is the released image. The figures below come from the release run
-recorded in `runs/reset-enables.md`, made by `make release` on a clean clone
-of commit 5f7bb2c (35 steps passed, two listed misses, 100 minutes), unless a row names another run. Release 4.0 was
-first built from c1669cd (`runs/release4.0.md`). Since then the RTL has
-gained three changes: the payload store no longer counts the check results
-of a port reader's end-marker read (specification section 6, case
-`link_error_stale_cell`), no flop cleared asynchronously by a reset loads
-state kept through it (specification section 7.3, `flow/check_reset_enables.py`),
-and the core reset is driven by eight copies of its last synchronizer stage
-(pins document, section 3).
+The released image is the one of the release run recorded in
+`runs/reset-enables.md` (commit 5f7bb2c, bitstream SHA-256 e870db13...).
+Release 4.0 was first built from c1669cd (`runs/release4.0.md`). Since then
+the RTL has gained four changes: the payload store no longer counts the
+check results of a port reader's end-marker read (specification section 6,
+case `link_error_stale_cell`), no flop cleared asynchronously by a reset
+loads state kept through it (specification section 7.3,
+`flow/check_reset_enables.py`), the core reset is driven by eight copies of
+its last synchronizer stage (pins document, section 3), and the core reset
+is raised on `core_clk` edges, holds off every write of a kept table and
+lets a taken MEP or MAID write finish whole (specification sections 7.1 and
+7.3, `runs/kept-table-writes.md`).
+
+The tree at f9fe259 and after does not meet `core_clk` on any seed
+(known issues). The figures below come from `make release` on a clean clone
+of f9fe259 (31 steps passed, 4 failed for the timing miss, two listed
+misses, 145 minutes, `runs/kept-table-writes.md`), unless a row names
+another run. Rows that need a seed meeting every clock (hold, crossings,
+bitstream, flash images) still give the release run of 5f7bb2c.
 
 | Item | State | Figure and record |
 |---|---|---|
@@ -122,24 +131,25 @@ and the core reset is driven by eight copies of its last synchronizer stage
 | Cell ownership protocol with the local port | pass | `make model`: every model passes and every bad variant fails (`runs/model-check.md`, release run) |
 | CCM receiver rate | met | 45 to 76 cycles a usual CCM against 96 (review S8); `tb/unit/oam` rx_rate 52.8 to 75.9 cycles a CCM sustained with the tick sweeps, 1.23 M to 1.78 M CCMs a second against 200,000 (408fd39) |
 | Unit testbenches | pass | `tb/unit/oam` 17 of 17 groups in its long form (about 1,080 CCMs timed to the cycle), `tb/unit/spi_burst` 5, `tb/unit/trap` 24, `tb/unit/local_port` 14; 25 planted mutants caught, 5 of them in `tb/unit/oam` |
-| New and changed units alone at 125 MHz, three seeds | met | oam 128.14, 134.81, 139.39; core_regs 140.06, 135.52, 132.14; local port 147.49, 147.95, 141.94; trap stage 221.43, 223.91, 219.30; admission 156.37, 165.62, 161.16; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 489.72, 411.02, 408.33; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 133.67, 129.99, 133.40 MHz |
-| Growth against the baseline | met | +6,322 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam`); oam 5,447 sites, core_regs -862, insertion points 8 x 64, local port 572, trap stage 577 |
-| Whole design after synthesis | built | 48,400 LUT4, 3,788 CCU2C, 986 DPR16X4, 49,625 FF, 161 DP16KD; 65,195 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
-| Place and route, committed seed 1 | met | `core_clk` 94.37 MHz (93.75 required), `tx_clk` 136.95, `reg_clk` 132.19, slowest `rgmii_rxc` 147.99 MHz; router1 2,959 s |
-| Place and route, seeds 2 to 4 | 1 of 3 met in the release run, 2 of 3 in the trial | seed 4 meets every clock (`core_clk` 98.08 MHz); seed 3 misses `core_clk` (**89.35 MHz**); seed 2 was stopped at the release run's 5,400 s limit, and in a trial run of the same content on the same command it routed in 6,231 s of router1 and met every clock (`core_clk` 95.44 MHz) (`runs/reset-enables.md`) |
-| Hold | met | seeds 1, 2 and 4, worst 0.094 ns after an assumed 0.30 ns clock uncertainty; seed 3 not checked, since it fails setup |
-| Clock crossings and receive delays | bounded, set | 36 clock pairs within the shorter period on seeds 1, 2 and 4 (seed 3 stops at its `core_clk` miss); 40 of 40 receive pins at DEL_VALUE 39 on those seeds and in the seed-1 bitstream |
-| Flops cleared asynchronously into state kept through the clear | none | `flow/check_reset_enables.py` passes on the netlist (49,625 flops, 17,023 cleared asynchronously); it fails on that of 942064b with 8,016 paths in 68 groups, all mended (`runs/reset-enables.md`) |
-| Top-level OAM cases | pass | 22 short cases under `make sim-oam` (CI check set on a clean clone of 2e6ba61, 3,408 s); OAM runner self-test and netlist runner self-test pass |
-| Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM (`runs/oam-full-rate.md`, 408fd39), 904 OAM frames with CCM departure at most 20.23 us (release run) |
+| New and changed units alone at 125 MHz, three seeds | met | oam 136.72, 142.61, 133.46; core_regs 140.06, 135.52, 132.14; local port 147.49, 147.95, 141.94; trap stage 212.00, 216.45, 218.15; admission 157.85, 163.93, 160.44; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 333.22, 346.26, 313.77; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 133.67, 129.99, 133.40 MHz |
+| Growth against the baseline | met | +6,346 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam`); oam 5,472 sites, core_regs -862, insertion points 8 x 64, local port 572, trap stage 579 |
+| Whole design after synthesis | built | 48,328 LUT4, 3,795 CCU2C, 986 DPR16X4, 49,662 FF, 161 DP16KD; 65,141 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
+| Place and route, committed seed 1 | **not met** | `core_clk` **88.28 MHz** (93.75 required), `tx_clk` 131.84, `reg_clk` 144.57, slowest `rgmii_rxc` 126.97 MHz; router1 2,773 s. 5f7bb2c met it at 94.37 MHz |
+| Place and route, seeds 2 to 4 | **0 of 3 met** | seed 3 `core_clk` **83.03 MHz**, seed 4 **91.47 MHz**, every other clock met on both; seed 2 stopped at the 7,800 s limit with 39,300 arcs left. A trial floorplan that freed reader cells named after packer nets gave 78.30 and 78.54 MHz on seeds 3 and 4 and was not kept (`runs/kept-table-writes.md`) |
+| Hold | not checked at f9fe259 | no seed meets setup; at 5f7bb2c met on seeds 1, 2 and 4, worst 0.094 ns after an assumed 0.30 ns clock uncertainty |
+| Clock crossings and receive delays | not checked at f9fe259 | at 5f7bb2c: 36 clock pairs within the shorter period on seeds 1, 2 and 4 (seed 3 stops at its `core_clk` miss); 40 of 40 receive pins at DEL_VALUE 39 on those seeds and in the seed-1 bitstream |
+| Flops cleared asynchronously into state kept through the clear | none | `flow/check_reset_enables.py` passes on the netlist (49,662 flops, 16,985 cleared asynchronously, 1,771 kept write ports and flops); it fails on that of 942064b with 8,016 paths in 68 groups into flops and on that of 090bf23 with 3,255 paths in 154 groups into the write ports of kept tables, all mended (`runs/reset-enables.md`, `runs/kept-table-writes.md`) |
+| Host table writes met by a reset | whole | `make sim-reset-write`: board reset in each of cycles 0 to 16 of a MEP and of a MAID write, 34 of 34 runs whole (CI check set on a clean clone of 32467cb); 12 of 34 fail on 090bf23 |
+| Top-level OAM cases | pass | 22 short cases under `make sim-oam` (CI check set on a clean clone of 32467cb, 2,702 s); OAM runner self-test and netlist runner self-test pass |
+| Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM (`runs/oam-full-rate.md`, 408fd39), CCM departure at most 20.10 us (release run) |
 | Netlist CCM case | pass | `oam_netlist` on the synthesized netlist, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
 | Four-state runs | pass, one listed miss | idle, unicast, broadcast, label, meter and CCM runs on the elaborated RTL, the CCM self-test, and idle, label and meter runs on the netlist pass; the CCM run on the netlist is a listed miss (known issues) |
 | Line rates | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us |
 | Releases 1.0 to 3.0 | pass | release 1.0, 2.1 and 3.0 files byte for byte, 37 of 37 release cases identical in the model, constraints and PLL identical, register map against all three releases |
-| Coverage | met | 97.80 % of the RTL lines over 89 cases, 97.44 % of the 2,190 lines added after ab51f2c (`make coverage`) |
+| Coverage | met | 97.81 % of the RTL lines over 89 cases, 97.46 % of the 2,206 lines added after ab51f2c (`make coverage`) |
 | Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught; F19 equivalent and F14 retired with its line, both listed (CI check set on 2e6ba61: 21 passed) |
-| Bitstream | packs | `ecppack` of seed 1, no allow-fail option, SHA-256 e870db13...; 2,300,923 bytes uncompressed in the upgrade image |
-| Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 4.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 33 of 256 sectors changed, all in the primary slot; the upgrade takes 36 sectors and 8,987 pages (interface section 9) |
+| Bitstream | not packed at f9fe259 (CI packs with `--timing-allow-fail`) | at 5f7bb2c: `ecppack` of seed 1, no allow-fail option, SHA-256 e870db13...; 2,300,923 bytes uncompressed in the upgrade image |
+| Flash images | not built at f9fe259 | at 5f7bb2c: shipping (release 1.0 in both slots) and upgrade (release 4.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 33 of 256 sectors changed, all in the primary slot; the upgrade takes 36 sectors and 8,987 pages (interface section 9) |
 
 ## Status of release 3.0
 
@@ -198,21 +208,22 @@ release 2.1 does.
 
 Release 4.0:
 
-- Routability at 78 % of the logic cells turns on small changes to the
-  netlist (`runs/oam-closure.md`, `runs/reset-enables.md`). The reset mend
-  of eabc15b changed 23 LUT4 and 14 FF, and with it no seed routed within
-  the 9,000 s limit but seed 4, which missed `core_clk`. With the core reset
-  built as eight copies (5f7bb2c), seeds 1, 3 and 4 route in 45 to 49
-  minutes of router1, but seed 2 takes 104 minutes, and seed 3 misses
-  `core_clk` (89.35 MHz) on paths lengthened around the congestion. Two
-  placements of one netlist cannot show how much of the gain the copies
-  made. The congestion sits in the centre of the die, where the OAM unit,
-  the register block, the meters and the edit engines meet. Seed 1 meets
-  `core_clk` by 0.06 ns (the cell writer's request path into its head slot).
-- The release run of 5f7bb2c stopped seed 2 at 5,400 s, a limit set below
-  the Makefile's 9,000 s so that the run would end in the time at hand, and
-  the trial run of the same content routed it. The seed-2 figures in the
-  status table come from that trial (`runs/reset-enables.md`).
+- `core_clk` is not met at f9fe259 and after: seeds 1, 3 and 4 reach
+  88.28, 83.03 and 91.47 MHz against 93.75, and seed 2 did not route within
+  7,800 s (`runs/kept-table-writes.md`). The netlist differs from that of
+  5f7bb2c, which met on three seeds, by 72 LUT4 fewer and 37 FF more, yet
+  all three failing seeds lose on the reader's payload arbiter, whose end
+  register is named after a packer net and is pinned into the left side
+  region by `flow/floorplan.py`, which assigns regions by cell name. A trial
+  that assigned regions also by RTL source file moved the limit to the cell
+  writer's request path and made seeds 3 and 4 worse (78.30 and 78.54 MHz),
+  so it was not kept. Two attempts have missed the target; the next would
+  be to register the arbiter's pointer or to give it and the cell writer
+  regions of their own. Routability at 78 % of the logic cells turns on
+  small changes to the netlist (`runs/oam-closure.md`,
+  `runs/reset-enables.md`), and the congestion sits in the centre of the
+  die, where the OAM unit, the register block, the meters and the edit
+  engines meet.
 - The case of the end-marker reads, `link_error_stale_cell` (a port reader's
   end read after a failed link word must not move PAYLOAD_SBE, PAYLOAD_DBE or
   CORE_IRQ_STATUS bit 1), reaches the fault only because
@@ -222,21 +233,31 @@ Release 4.0:
   without reaching a stale cell, and nothing in the case shows that it does.
   The case does not write CORE_IRQ_ENABLE, because the model takes no write
   to 0x0100 to 0x02FF in cases without OAM, so `irq_n` is not checked there.
-- `flow/check_reset_enables.py` examines only flops with an asynchronous
-  reset of their own as the state a reset keeps. Flops without one and RAMs
-  are left out, because most hold data that a cleared flag or pointer
-  qualifies. The tables kept through a core reset are RAMs, though (flow
-  table with its meter fields, rule RAMs, MEP, MAID and remote tables), and
-  the meter and the OAM unit write them from logic that the core reset
-  clears asynchronously. A CONTROL.CORE_RESET that meets such a write near a
-  `core_clk` edge could write part of a word or the wrong entry. No test or
-  check covers it. The host's own table writes pass through the core
-  registers' bus inputs, which are now cleared on a clock edge.
 - A reset asserted by a flop of the same clock, such as a port reset taken
-  from the link state, reaches the flops it clears through their
-  asynchronous clear, and nextpnr does not time the path from the clear
-  through Q onwards. The check passes these paths as synchronous, and no
-  report bounds them.
+  from the link state or the core reset, reaches the flops it clears through
+  their asynchronous clear, and nextpnr does not time the path from the
+  clear through Q onwards. `flow/check_reset_enables.py` passes such paths
+  into flops with a reset of their own as synchronous, and no report bounds
+  them. The writes of kept tables do not rely on them, because `core_rst`
+  holds each write enable off through a LUT path that nextpnr times.
+- The core reset is raised on `core_clk` edges. While the PLL is out of
+  lock, `core_clk` can run outside its specification or stop, and the core
+  reset then takes effect only at its edges. No design can keep its tables
+  safe from a clock that it runs on. That the core reset flops, like the
+  other flops without a reset, start at their initial values after
+  configuration (here 1) is assumed, not taken from a data sheet.
+- The first `core_clk` flop that samples the core reset source
+  (`core_reset_pending`) feeds the copies' term and the OAM unit's take
+  logic as well as the next stage, so its settling time eats into the slack
+  of those paths. No mean time between failures is computed for it.
+- `flow/check_reset_enables.py` classes the RAMs by name as kept or as
+  cleared in effect by their writer's reset (FIFOs, queues, buffers and
+  swept state), with a reason each, from the specification and the RTL. The
+  second class is not examined, and a RAM with mixed contents must be put in
+  the first. Flops without a reset are examined only where the check names
+  them as kept state. The level synchronizers (`host_sync`) are not taken as
+  kept state, since each of their bits is a signal of its own that can
+  change at any phase.
 - The event counts of the port counters in the register block are as narrow
   as the most events that one counter sweep can bring (TX_FRAMES and TX_BAD 5
   bits on frames of at least 13 TX FIFO words, TX_FIFO_FLUSHED 9 bits on at

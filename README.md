@@ -55,7 +55,8 @@ It runs in parallel: lint (Verilator and slang), the pin check, every unit
 testbench, the model's unit tests, the short top-level cases against the
 reference model, the short metered cases through the meter runner and the
 short OAM cases through the OAM runner with both runners' self-tests, the
-planted faults, the budget, hold-probe, receive-delay and landing self-checks,
+board reset met with MEP and MAID writes (`make sim-reset-write`), the
+reset-enable check's self-test, the planted faults, the budget, hold-probe, receive-delay and landing self-checks,
 the compatibility checks against releases 1.0, 2.1 and 3.0 (test and case
 files, constraints and PLL, register map, reference model), the
 case-generator and flash-image self-tests, and synthesis, place and route and
@@ -76,6 +77,7 @@ installs what it needs and calls it. Other targets:
 | `make netlist-smoke` | five cases on the synthesized netlist, two with labels and one with meters (`meter_netlist`) |
 | `make ooc-cell-core` | the cell writer and cell manager placed and routed together out of context, three seeds at 125 MHz |
 | `make ooc-meter` | the meter alone out of context, three seeds at 125 MHz |
+| `make sim-reset-write` | the board reset asserted in each of cycles 0 to 16 after the OAM unit takes a MEP or a MAID write, each entry checked whole afterwards (`tb/top/run_reset_write.py`, after its self-test) |
 | `make sim-oam`, `make sim-oam-long` | the OAM cases through `tb/top/run_oam_suite.py`, which replays the OAM model at the monitored cycles |
 | `make ooc-oam`, `ooc-local`, `ooc-trap`, `ooc-admission`, `ooc-insert`, `ooc-regs` (`ooc-r4` all) | the release 4.0 units alone out of context, three seeds at 125 MHz |
 | `make unit-util-oam` | per-unit growth of release 4.0 against `runs/oam-baseline.json` (7,000 LUT4 sites, 12 DP16KD) |
@@ -217,7 +219,8 @@ Release 4.0:
   region by `flow/floorplan.py`, which assigns regions by cell name. A trial
   that assigned regions also by RTL source file moved the limit to the cell
   writer's request path and made seeds 3 and 4 worse (78.30 and 78.54 MHz),
-  so it was not kept. Two attempts have missed the target; the next would
+  so it was not kept. A second trial that freed only the arbiter's own
+  cells was stopped unfinished. Two attempts have missed the target; the next would
   be to register the arbiter's pointer or to give it and the cell writer
   regions of their own. Routability at 78 % of the logic cells turns on
   small changes to the netlist (`runs/oam-closure.md`,

@@ -119,9 +119,15 @@ free (11,057 and 11,117 logic cells in the left and right regions instead of
 |---|---|---|---|
 | 3 | 1,995 s | **78.30 MHz** | cell writer request into `head_hot`, 10.8 ns of routing |
 | 4 | 2,553 s | **78.54 MHz** | the same path |
-| 1 | not finished when this record was written | - | - |
+| 1 | stopped unfinished for the second trial | - | - |
 
-The arbiter path left the top of the report, but the cell writer's
+A second trial left free only the three cells of the arbiter file
+(`rtl/reader/reader_arbiter.sv`) and ran seeds 1 to 4. After about 2,400 s
+of routing, with 27,000 to 47,000 arcs still left on each seed and
+placement estimates of 58.6 to 71.2 MHz, it was stopped unfinished, so it
+decided nothing.
+
+The arbiter path left the top of the report in the first trial, but the cell writer's
 request path, long the other limit of `core_clk`, took its place with worse
 spread (a 4.6 to 5.5 ns hop from row 13 or 17 to row 92). The trial was
 worse on both seeds that finished, so the floorplan was not changed. Neither

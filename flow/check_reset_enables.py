@@ -76,6 +76,10 @@ KNOWN = {"TRELLIS_FF", "LUT4", "CCU2C", "TRELLIS_DPR16X4", "DP16KD", "ODDRX1F", 
 # -----------------------------------------------------------------------------
 # Level synchronizers, by source file of their flops
 # -----------------------------------------------------------------------------
+# Flattening adds the instance lines of the enclosing modules to a cell's
+# source list, in no fixed order, so a flop is taken as a level synchronizer
+# when any file of that list matches. Library files of the installation are
+# left out of the list.
 LEVEL_SYNCHRONIZERS = [r"(^|/)host_sync\.sv"]
 
 # -----------------------------------------------------------------------------
@@ -234,8 +238,9 @@ class Netlist:
         value = 1 if params.get("REGSET") == "SET" else 0
         clock = net_of(conn.get("CLK", [None])[0])
         d = conn.get("DI", [None])[0]
-        source = params and self.cells[name]["attributes"].get("src", "").split("|")[0]
-        self.flops[name] = dict(src=re.sub(r"\.\d+(-\d+\.\d+)?$", "", source), lsr=lsr, active=active,
+        sources = self.cells[name]["attributes"].get("src", "").split("|") if params else []
+        files = [re.sub(r"\.\d+(-\d+\.\d+)?$", "", text) for text in sources if text and not text.startswith("/")]
+        self.flops[name] = dict(src="|".join(dict.fromkeys(files)), lsr=lsr, active=active,
                                 async_=mode == "ASYNC" and lsr is not None, q=q, clock=clock, value=value, d=d,
                                 edge=(clock, inverted(params, "CLK")))
         if q is None:
@@ -527,7 +532,8 @@ def group_name(label):
 
 
 def level_synchronizer(flop, synchronizers):
-    return any(re.search(pattern + "$", flop["src"].split(":")[0]) for pattern in synchronizers)
+    files = [text.split(":")[0] for text in flop["src"].split("|")]
+    return any(re.search(pattern + "$", path) for pattern in synchronizers for path in files)
 
 
 def analyse(netlist_path, top, kept, discarded, synchronizers=LEVEL_SYNCHRONIZERS):

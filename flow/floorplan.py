@@ -15,19 +15,15 @@ REGIONS = {
     "right": (86, 0, 126, 95),
 }
 
+# Synthesis keeps the MACs and packers apart until mapping ends and checks
+# that no other cell carries their instance names (flow/synth.tcl), so these
+# prefixes select exactly their cells.
 PREFIXES = {
-    "left":  ["g_port[0].", "g_port[1].", "g_port[2].", "g_port[3].",
-              "g_packer[0].", "g_packer[1].", "g_packer[2].", "g_packer[3]."],
-    "right": ["g_port[4].", "g_port[5].", "g_port[6].", "g_port[7].",
-              "g_packer[4].", "g_packer[5].", "g_packer[6].", "g_packer[7]."],
+    "left":  [f"g_port[{p}].port."  for p in range(4)] + [f"g_packer[{p}].pack." for p in range(4)],
+    "right": [f"g_port[{p}].port."  for p in range(4, 8)] + [f"g_packer[{p}].pack." for p in range(4, 8)],
 }
 
 PLACED_TYPES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"]
-
-# Synthesis names a cell after a net that it touches, so the statistics
-# counters fed by a packer's event outputs can carry that packer's name. They
-# belong to the core registers and stay free.
-EXCLUDED = [".pack.ev_"]
 
 # Free cells share the regions, so a region filled past half by its own
 # cells is refused.
@@ -35,8 +31,6 @@ FILL_LIMIT = 0.5
 
 
 def region_of(name):
-    if any(part in name for part in EXCLUDED):
-        return None, None
     for region, prefixes in PREFIXES.items():
         for prefix in prefixes:
             if name.startswith(prefix):

@@ -10,7 +10,7 @@ module cell_core_ooc
   input  logic [7:0]             port_rst,
   input  rx_word_t [7:0]         rx_word,
   input  logic [7:0]             rx_valid,
-  output logic [7:0]             rx_ready,
+  output logic [15:0]            rx_ready,
   output logic                   pw_valid,
   output logic [BEAT_ADDR_W-1:0] pw_addr,
   output logic [127:0]           pw_data,
@@ -62,7 +62,7 @@ module cell_core_ooc
   logic [CELL_W-1:0] link_wr_cell, link_wr_next;
   logic [11:0]       free_count_list [2];
 
-  cell_writer writer (
+  cell_writer #(.SPLIT_READY(1'b1)) writer (
     .clk, .rst, .port_rst, .rx_word, .rx_valid, .rx_ready,
     .alloc_valid, .alloc_cell, .alloc_ready,
     .link_wr_valid, .link_wr_cell, .link_wr_next,

@@ -4,13 +4,15 @@
 
 module cell_writer
   import switch_pkg::*;
-(
+#(
+  parameter bit SPLIT_READY = 1'b0
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic [7:0]             port_rst,
   input  rx_word_t [7:0]         rx_word,
   input  logic [7:0]             rx_valid,
-  output logic [7:0]             rx_ready,
+  output logic [(SPLIT_READY ? 16 : 8)-1:0] rx_ready,
   input  logic                   alloc_valid,
   input  logic [CELL_W-1:0]      alloc_cell,
   output logic                   alloc_ready,
@@ -61,6 +63,18 @@ module cell_writer
   logic       abort_wait  [P];
   logic [P-1:0] entry_pop;
 
+  // With SPLIT_READY, rx_ready carries a ready for a word that starts no
+  // frame in bits 7:0 and one for a start mark in bits 15:8, and each port
+  // chooses by the start mark of its own output word. The ready sent back
+  // across the die then does not wait for the word to arrive here.
+  logic [P-1:0] ready, ready_word, ready_start;
+
+  if (SPLIT_READY) begin : g_split_ready
+    assign rx_ready = {ready_start, ready_word};
+  end else begin : g_ready
+    assign rx_ready = ready;
+  end
+
   for (genvar p = 0; p < P; p++) begin : g_asm
     logic     take;
     rx_word_t word;
@@ -68,10 +82,11 @@ module cell_writer
 
     // A start mark inside a frame needs an empty pair: one entry for the
     // marker that ends the old frame and one for the new frame.
-    assign rx_ready[p] = !rst && !port_rst[p] && !abort_wait[p] && entry_count[p] != 2'd2
-                         && !(rx_word[p].sof && in_frame[p] && entry_count[p] != 2'd0);
-    assign take        = rx_valid[p] && rx_ready[p];
-    assign word        = rx_word[p];
+    assign ready_word[p]  = !rst && !port_rst[p] && !abort_wait[p] && entry_count[p] != 2'd2;
+    assign ready_start[p] = ready_word[p] && !(in_frame[p] && entry_count[p] != 2'd0);
+    assign ready[p]       = rx_word[p].sof ? ready_start[p] : ready_word[p];
+    assign take           = rx_valid[p] && ready[p];
+    assign word           = rx_word[p];
 
     logic [1:0] lane;
     logic       complete;

@@ -24,7 +24,8 @@ module mac_port_core
   // RX FIFO read side
   output rx_word_t    rx_word,
   output logic        rx_valid,
-  input  logic        rx_ready,
+  input  logic        rx_ready_word,      // for a word that starts no frame
+  input  logic        rx_ready_start,     // for a start mark
 
   // TX FIFO write side
   input  tx_word_t    tx_word,
@@ -108,6 +109,9 @@ module mac_port_core
     .cnt_mac_ctrl     (count_gray[4])
   );
 
+  logic rx_fifo_ready;
+  assign rx_fifo_ready = rx_word.sof ? rx_ready_start : rx_ready_word;
+
   /* verilator lint_off PINCONNECTEMPTY */
   frame_fifo u_rx_fifo (
     .rst            (port_rst),
@@ -124,7 +128,7 @@ module mac_port_core
     .rd_rst         (rx_core_rst),
     .rd_valid       (rx_valid),
     .rd_data        (rx_word),
-    .rd_ready       (rx_ready)
+    .rd_ready       (rx_fifo_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -310,7 +314,9 @@ module mac_port
 
   /* verilator lint_off PINCONNECTEMPTY */
   mac_port_core core (
-    .tx_free (),
+    .tx_free        (),
+    .rx_ready_word  (rx_ready),
+    .rx_ready_start (rx_ready),
     .*
   );
   /* verilator lint_on PINCONNECTEMPTY */

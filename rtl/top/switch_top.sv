@@ -71,7 +71,7 @@ module switch_top
   // Ports
   // ---------------------------------------------------------------------------
   rx_word_t [7:0]  rx_word;
-  logic [7:0]      rx_valid, rx_ready;
+  logic [7:0]      rx_valid, rx_ready_word, rx_ready_start;
   tx_word_t [7:0]  tx_word;
   logic [7:0]      tx_valid, tx_ready;
   logic [7:0][7:0] cnt_fcs_err, cnt_len_err, cnt_overflow, cnt_pause, cnt_mac_ctrl;
@@ -84,32 +84,33 @@ module switch_top
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_port
     /* verilator lint_off PINCONNECTEMPTY */
     mac_port_core port (
-      .rgmii_rxc    (rgmii_rxc[i]),
-      .rgmii_rx_ctl (rgmii_rx_ctl[i]),
-      .rgmii_rxd    (rgmii_rxd[4*i +: 4]),
-      .rgmii_txc    (rgmii_txc[i]),
-      .rgmii_tx_ctl (rgmii_tx_ctl[i]),
-      .rgmii_txd    (rgmii_txd[4*i +: 4]),
-      .tx_clk       (tx_clk),
-      .core_clk     (core_clk),
-      .port_rst     (port_rst[i]),
-      .stats_rst    (stats_rst),
-      .rx_clk_out   (),
-      .rx_word      (rx_word[i]),
-      .rx_valid     (rx_valid[i]),
-      .rx_ready     (rx_ready[i]),
-      .tx_word      (tx_word[i]),
-      .tx_valid     (tx_valid[i]),
-      .tx_ready     (tx_ready[i]),
-      .rx_alive     (rx_alive[i]),
-      .cnt_fcs_err  (cnt_fcs_err[i]),
-      .cnt_len_err  (cnt_len_err[i]),
-      .cnt_overflow (cnt_overflow[i]),
-      .cnt_pause    (cnt_pause[i]),
-      .cnt_mac_ctrl (cnt_mac_ctrl[i]),
-      .cnt_tx_sent  (cnt_tx_sent[i]),
-      .tx_active    (tx_active[i]),
-      .tx_free      (tx_free[i])
+      .rgmii_rxc      (rgmii_rxc[i]),
+      .rgmii_rx_ctl   (rgmii_rx_ctl[i]),
+      .rgmii_rxd      (rgmii_rxd[4*i +: 4]),
+      .rgmii_txc      (rgmii_txc[i]),
+      .rgmii_tx_ctl   (rgmii_tx_ctl[i]),
+      .rgmii_txd      (rgmii_txd[4*i +: 4]),
+      .tx_clk         (tx_clk),
+      .core_clk       (core_clk),
+      .port_rst       (port_rst[i]),
+      .stats_rst      (stats_rst),
+      .rx_clk_out     (),
+      .rx_word        (rx_word[i]),
+      .rx_valid       (rx_valid[i]),
+      .rx_ready_word  (rx_ready_word[i]),
+      .rx_ready_start (rx_ready_start[i]),
+      .tx_word        (tx_word[i]),
+      .tx_valid       (tx_valid[i]),
+      .tx_ready       (tx_ready[i]),
+      .rx_alive       (rx_alive[i]),
+      .cnt_fcs_err    (cnt_fcs_err[i]),
+      .cnt_len_err    (cnt_len_err[i]),
+      .cnt_overflow   (cnt_overflow[i]),
+      .cnt_pause      (cnt_pause[i]),
+      .cnt_mac_ctrl   (cnt_mac_ctrl[i]),
+      .cnt_tx_sent    (cnt_tx_sent[i]),
+      .tx_active      (tx_active[i]),
+      .tx_free        (tx_free[i])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
@@ -136,13 +137,13 @@ module switch_top
   logic [PORT_W-1:0]      ev_rx_port;
   logic [LEN_W-1:0]       ev_rx_length;
 
-  cell_writer writer (
+  cell_writer #(.SPLIT_READY(1'b1)) writer (
     .clk           (core_clk),
     .rst           (core_rst_unit[5]),
     .port_rst      (port_rst),
     .rx_word       (rx_word),
     .rx_valid      (rx_valid),
-    .rx_ready      (rx_ready),
+    .rx_ready      ({rx_ready_start, rx_ready_word}),
     .alloc_valid   (alloc_valid),
     .alloc_cell    (alloc_cell),
     .alloc_ready   (alloc_ready),

@@ -228,6 +228,12 @@ registered beside ``op_q``, and the request flags of the head slot are tested
 through a one-hot copy of it (``head_hot``, assertion ``head_hot_current``),
 so that neither slot decode lies on an enable path.
 
+With ``SPLIT_READY`` set, as in ``switch_top``, ``rx_ready`` is 16 bits wide
+and carries the two terms that ``mac_port_core`` takes, the ready for a word
+that starts no frame in bits 7 to 0 and the ready for a start mark in bits
+15 to 8. A start mark inside a frame needs both entries of the port's pair.
+The default keeps the combined ready of release 1.0.
+
 5.2 classifier
 --------------
 
@@ -2160,7 +2166,11 @@ transmission, ``pk_ready``, ``tx_valid`` and ``tx_word`` are ``tx_ready``,
 ``pk_valid`` and ``pk_word`` in every cycle, as in release 3.0.
 
 ``mac_port_core`` is ``mac_port`` with the output ``tx_free`` of the TX
-FIFO's write side. ``tx_free`` is registered and is one less than the free
+FIFO's write side, and with ``rx_ready`` in two terms, ``rx_ready_word`` for
+a word that starts no frame and ``rx_ready_start`` for a start mark. The
+port reads its RX FIFO with the term that its own output word selects, so
+the ready that crosses the die from the cell writer does not depend on that
+word. ``tx_free`` is registered and is one less than the free
 words seen through the synchronized read pointer in the previous cycle, and
 0 while the FIFO is full or in reset. It is therefore never more than the
 true number of free words, also in the cycle after a write, and reads 511 for

@@ -226,7 +226,12 @@ of the end-queue pop, and a commit is offered at most every second cycle. The
 request flag of each frame slot is set from a one-hot copy of the slot
 registered beside ``op_q``, and the request flags of the head slot are tested
 through a one-hot copy of it (``head_hot``, assertion ``head_hot_current``),
-so that neither slot decode lies on an enable path.
+so that neither slot decode lies on an enable path. The head slot is read
+from the end queue every cycle, or taken from ``op_q`` when a frame ends into
+an empty queue, and the pop does not select it: after a pop the head register
+holds the old front for one cycle, in which ``chosen`` is high and no frame
+can be chosen, and the new front is in place from the cycle after (assertion
+``head_front``).
 
 With ``SPLIT_READY`` set, as in ``switch_top``, ``rx_ready`` is 16 bits wide
 and carries the two terms that ``mac_port_core`` takes, the ready for a word

@@ -606,62 +606,48 @@ module cell_writer
   // kept in registers: as a memory, synthesis folds head_slot into its read
   logic [SLOTS-1:0][SLOT_W-1:0] end_queue;
   logic [SLOT_W-1:0] end_wr, end_rd;
-  logic [SLOT_W:0]   end_count;
+  logic [SLOT_W:0]   end_count, end_count_next;
+  logic              end_none;      // end_count == 0, kept as a flag
   logic              end_pop;
+  logic              end_push;
+
+  assign end_push       = op_q.valid && op_q.finish;
+  assign end_count_next = end_count + (SLOT_W+1)'(end_push) - (SLOT_W+1)'(end_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       end_wr    <= '0;
       end_rd    <= '0;
       end_count <= '0;
+      end_none  <= 1'b1;
     end else begin
-      end_count <= end_count + (SLOT_W+1)'(op_q.valid && op_q.finish) - (SLOT_W+1)'(end_pop);
-      if (op_q.valid && op_q.finish)
+      end_count <= end_count_next;
+      end_none  <= end_count_next == '0;
+      if (end_push)
         end_wr <= end_wr + 1'b1;
       if (end_pop)
         end_rd <= end_rd + 1'b1;
     end
-    if (op_q.valid && op_q.finish)
+    if (end_push)
       end_queue[end_wr] <= op_q.slot;
   end
 
-  // The front slot is read a cycle ahead into a register, with the entry
-  // being written passed around the queue RAM. The front and the entry after
-  // it are both read from registered addresses, and the pop only selects
-  // between them, so the pop decision stays out of the RAM address.
-  logic [SLOT_W-1:0] end_rd_plus;
-  logic [SLOT_W-1:0] end_front, end_second;
-  logic              bypass_pop, bypass_stay;
-  logic [SLOT_W-1:0] head_slot;
-
-  always_ff @(posedge clk)
-    if (rst)
-      end_rd_plus <= SLOT_W'(1);
-    else if (end_pop)
-      end_rd_plus <= end_rd_plus + 1'b1;
-
-  assign end_front  = end_queue[end_rd];
-  assign end_second = end_queue[end_rd_plus];
-  assign bypass_pop  = op_q.valid && op_q.finish && end_wr == end_rd_plus;
-  assign bypass_stay = op_q.valid && op_q.finish && end_wr == end_rd;
-
-  // A one-hot copy of the head slot turns the test of its request flags into
-  // an AND-OR, which keeps the pop decision short. Both candidates are
-  // decoded ahead, so the pop only selects between them.
+  // The head slot is read from the queue every cycle, and a frame that ends
+  // into an empty queue is taken from op_q. Neither path passes through the
+  // pop: after a pop the head register holds the old front for one cycle,
+  // and that cycle can never pop again, since the choice waits for its
+  // record to load (chosen). The new front is in place the cycle after
+  // (assertion head_front). A one-hot copy of the head slot turns the test
+  // of its request flags into an AND-OR, which keeps the pop decision short.
+  logic [SLOT_W-1:0] head_slot, head_next;
   logic [SLOTS-1:0]  head_hot;
-  logic [SLOTS-1:0]  hot_pop, hot_stay;
 
-  assign hot_pop  = SLOTS'(1) << (bypass_pop ? op_q.slot : end_second);
-  assign hot_stay = SLOTS'(1) << (bypass_stay ? op_q.slot : end_front);
+  assign head_next = (end_none && end_push) ? op_q.slot : end_queue[end_rd];
 
-  always_ff @(posedge clk)
-    if (end_pop) begin
-      head_slot <= bypass_pop ? op_q.slot : end_second;
-      head_hot  <= hot_pop;
-    end else begin
-      head_slot <= bypass_stay ? op_q.slot : end_front;
-      head_hot  <= hot_stay;
-    end
+  always_ff @(posedge clk) begin
+    head_slot <= head_next;
+    head_hot  <= SLOTS'(1) << head_next;
+  end
 
   // ===========================================================================
   // Classifier requests and responses
@@ -815,7 +801,7 @@ module cell_writer
   // keeps the meter's handshake out of the pop loop. Frames leave at most
   // every second cycle, well above admission's rate.
   assign commit_load = chosen && (!commit_valid || commit_ready);
-  assign choose      = end_count != '0 && (head_hot & ~req_pending & ~req_out) != '0 && !chosen;
+  assign choose      = !end_none && (head_hot & ~req_pending & ~req_out) != '0 && !chosen;
   assign end_pop     = choose;
   assign rec         = frame_mem[commit_slot];
 
@@ -852,6 +838,14 @@ module cell_writer
   head_hot_current: assert property (@(posedge clk) disable iff (rst)
     end_count == '0 || head_hot == SLOTS'(1) << head_slot)
     else $error("cell_writer: one-hot head slot out of step");
+
+  head_front: assert property (@(posedge clk) disable iff (rst)
+    choose |-> head_slot == end_queue[end_rd])
+    else $error("cell_writer: a frame is chosen from a head slot that is not the queue's front");
+
+  end_none_flag: assert property (@(posedge clk) disable iff (rst)
+    end_none == (end_count == '0))
+    else $error("cell_writer: empty flag of the end queue out of step with its count");
 
   result_written: assert property (@(posedge clk) disable iff (rst)
     !(commit_load && mem_write && mem_slot == commit_slot))

@@ -266,7 +266,7 @@ U14   A cell named after another unit's net. Yosys named  medium    Synthesis ke
       2,561 cells of the statistics counters after                  modules of their own until mapping ends and   region printed, runs/label-pnr-
       packer 5's event output, the floorplan's name                 stops if any other cell or net carries their  first.md, runs/floorplan-by-
       match put them in the right region, which then                instance names, so the regions select         instance.md), the name assertion
-      held 51.1 % of its LUT sites, and every seed                  exactly their cells (41.7 % in each region).  of flow/synth.tcl
+      held 51.1 % of its LUT sites, and every seed                  exactly their cells (41.9 % in each region).  of flow/synth.tcl
       stopped before placement.
 U15   The cell writer's grant feeds the holding pair in   medium    The grant decision of each port is worked     make pnr-seeds (runs/core-clk-
       the same cycle. Whether a picked port needs a                 out and registered a cycle ahead, since a     closure.md, every seed met),

@@ -302,7 +302,7 @@ U11 flow without its stack          none, a rule for the host                   
 U12 egress above the receive limit  label_full_mixed, label_jumbo_growth                passed
 U13 classifier-result write path    make pnr-seeds, result_written assertion            every seed met, the assertion fails with a
                                                                                         two-cycle delay
-U14 cell named after another unit   make pnr-seeds (region fill), name assertion of     regions at 41.7 % each; the assertion stops
+U14 cell named after another unit   make pnr-seeds (region fill), name assertion of     regions at 41.9 % each; the assertion stops
                                    flow/synth.tcl                                      synthesis when a cell of the cell writer is
                                                                                        renamed into packer 0
 U15 grant path through the holding  make pnr-seeds, make ooc-cell-core, the grant and   every seed met, see section 5

@@ -106,7 +106,7 @@ that rebuild.
 ## Status of release 4.0
 
 The released image is the one of the release run recorded in
-`runs/reset-enables.md` (commit 5f7bb2c, bitstream SHA-256 e870db13...).
+`runs/head-slot.md` (commit c0adc21, bitstream SHA-256 7abab0b9...).
 Release 4.0 was first built from c1669cd (`runs/release4.0.md`). Since then
 the RTL has gained four changes: the payload store no longer counts the
 check results of a port reader's end-marker read (specification section 6,
@@ -119,13 +119,13 @@ lets a taken MEP or MAID write finish whole (specification sections 7.1 and
 7.3, `runs/kept-table-writes.md`). The side regions select the MACs and
 packers by instance, and each port chooses its receive ready between two
 terms of the cell writer by its own output word (pins document, section 7,
-`runs/floorplan-by-instance.md`).
+`runs/floorplan-by-instance.md`). The cell writer loads its head slot from
+the end queue every cycle, with neither the pop nor the queue's bypass
+compare in its path (unit formats section 5.1, `runs/head-slot.md`).
 
-The tree does not meet `core_clk` on the committed seed (known issues). The
-figures below come from `make release` on a clean clone of 807c15f
-(`runs/floorplan-by-instance.md`), unless a row names another run. Rows
-that need the committed seed to meet every clock (bitstream, flash images)
-still give the release run of 5f7bb2c.
+The figures below come from `make release` on a clean clone of c0adc21
+(`runs/head-slot.md`), unless a row names another run; the commits after it
+change documents and run records only.
 
 | Item | State | Figure and record |
 |---|---|---|
@@ -135,26 +135,26 @@ still give the release run of 5f7bb2c.
 | Cell ownership protocol with the local port | pass | `make model`: every model passes and every bad variant fails (`runs/model-check.md`, release run) |
 | CCM receiver rate | met | 45 to 76 cycles a usual CCM against 96 (review S8); `tb/unit/oam` rx_rate 52.8 to 75.9 cycles a CCM sustained with the tick sweeps, 1.23 M to 1.78 M CCMs a second against 200,000 (408fd39) |
 | Unit testbenches | pass | `tb/unit/oam` 17 of 17 groups in its long form (about 1,080 CCMs timed to the cycle), `tb/unit/spi_burst` 5, `tb/unit/trap` 24, `tb/unit/local_port` 14; 25 planted mutants caught, 5 of them in `tb/unit/oam` |
-| New and changed units alone at 125 MHz, three seeds | met | oam 136.72, 142.61, 133.46; core_regs 140.06, 135.52, 132.14; local port 147.49, 147.95, 141.94; trap stage 212.00, 216.45, 218.15; admission 157.85, 163.93, 160.44; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 333.22, 346.26, 313.77; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 128.50, 131.34, 135.26 MHz |
+| New and changed units alone at 125 MHz, three seeds | met | oam 136.72, 142.61, 133.46; core_regs 140.06, 135.52, 132.14; local port 147.49, 147.95, 141.94; trap stage 212.00, 216.45, 218.15; admission 157.85, 163.93, 160.44; insertion point 395.26, 386.40, 386.40; SPI slave 271.74, 255.95, 254.97; register bus 333.22, 346.26, 313.77; MAC TX FIFO 190.66, 191.75, 189.32; cell writer and cell manager 128.57, 130.14, 127.21 MHz |
 | Growth against the baseline | met | +6,378 LUT4 sites of 7,000 and +12 DP16KD of 12 (`make unit-util-oam`); oam 5,472 sites, core_regs -862, insertion points 8 x 64, local port 572, trap stage 579 |
-| Whole design after synthesis | built | 48,819 LUT4, 3,777 CCU2C, 986 DPR16X4, 49,678 FF, 161 DP16KD; 65,574 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
-| Side regions | by instance | 11,067 and 11,052 logic cells and 5,540 flops each in the left and right regions; synthesis stops when a cell of other RTL carries a port or packer instance name |
-| Place and route, committed seed 1 | **not met** | `core_clk` **83.18 MHz** (93.75 required), `tx_clk` 175.22, `reg_clk` 151.77, slowest `rgmii_rxc` 155.71 MHz; router1 3,372 s. cd147ad reached 88.42 MHz, 5f7bb2c met it at 94.37 MHz |
-| Place and route, seeds 2 to 4 | **0 of 3 met** | seed 3 `core_clk` **92.06 MHz**, seed 4 **88.19 MHz**, every other clock met on both; seed 2 stopped at the 9,000 s limit. At cd147ad, before the receive ready was split, seeds 2 and 4 met every clock (`core_clk` 98.14 and 101.58 MHz) and seed 3 stopped at 9,000 s (`runs/floorplan-by-instance.md`) |
-| Hold | not checked at 807c15f | no seed meets setup; at cd147ad met on seeds 2 and 4, worst 0.014 ns after an assumed 0.30 ns clock uncertainty |
-| Clock crossings and receive delays | not checked at 807c15f | at cd147ad: 36 clock pairs within the shorter period and 40 of 40 receive pins at DEL_VALUE 39 on seeds 2 and 4; at 5f7bb2c the same in the seed-1 bitstream |
-| Flops cleared asynchronously into state kept through the clear | none | `flow/check_reset_enables.py` passes on the netlist (49,678 flops, 17,013 cleared asynchronously, 1,771 kept write ports and flops); it fails on that of 942064b with 8,016 paths in 68 groups into flops and on that of 090bf23 with 3,255 paths in 154 groups into the write ports of kept tables, all mended (`runs/reset-enables.md`, `runs/kept-table-writes.md`) |
-| Host table writes met by a reset | whole | `make sim-reset-write`: board reset in each of cycles 0 to 16 of a MEP and of a MAID write, 34 of 34 runs whole (CI check set on a clean clone of 32467cb); 12 of 34 fail on 090bf23 |
-| Top-level OAM cases | pass | 22 short cases under `make sim-oam` (CI check set on a clean clone of 32467cb, 2,702 s); OAM runner self-test and netlist runner self-test pass |
+| Whole design after synthesis | built | 48,739 LUT4, 3,793 CCU2C, 986 DPR16X4, 49,675 FF, 161 DP16KD; 65,538 of 83,640 TRELLIS_COMB (78 %) in nextpnr |
+| Side regions | by instance | 11,122 and 11,116 logic cells (41.9 %) and 5,540 flops each in the left and right regions; synthesis stops when a cell of other RTL carries a port or packer instance name |
+| Place and route, committed seed 1 | met | `core_clk` 97.55 MHz (93.75 required), `tx_clk` 156.69, `reg_clk` 151.19, slowest `rgmii_rxc` 141.48 MHz; router1 3,640 s |
+| Place and route, seeds 2 to 4 | 3 of 3 met | `core_clk` 100.95, 98.25 and 97.20 MHz, every clock met on each; router1 2,989, 7,588 and 6,302 s |
+| Hold | met | all four seeds, worst 0.094, 0.014, 0.017 and 0.094 ns on seeds 1 to 4 after an assumed 0.30 ns clock uncertainty (`flow/check_hold.py`) |
+| Clock crossings and receive delays | bounded, set | 36 clock pairs within the shorter period on each seed; 40 of 40 receive pins at DEL_VALUE 39 in each routed configuration and in the seed-1 bitstream |
+| Flops cleared asynchronously into state kept through the clear | none | `flow/check_reset_enables.py` passes on the netlist (49,675 flops, 17,013 cleared asynchronously, 1,771 kept write ports and flops); it fails on that of 942064b with 8,016 paths in 68 groups into flops and on that of 090bf23 with 3,255 paths in 154 groups into the write ports of kept tables, all mended (`runs/reset-enables.md`, `runs/kept-table-writes.md`) |
+| Host table writes met by a reset | whole | `make sim-reset-write`: board reset in each of cycles 0 to 16 of a MEP and of a MAID write, 34 of 34 runs whole (`.ci/run` on a clean clone of c0adc21); 12 of 34 fail on 090bf23 |
+| Top-level OAM cases | pass | 22 short cases under `make sim-oam` (`.ci/run` on a clean clone of c0adc21, 1,931 s); OAM runner self-test and netlist runner self-test pass |
 | Long OAM case | pass | `oam_full_rate`: eight ports at line rate, 64 local and 256 remote MEPs, 16 remote MEPs falling silent, loss of continuity 3.254 to 3.489 intervals after the last CCM (`runs/oam-full-rate.md`, 408fd39), CCM departure at most 20.10 us (release run) |
 | Netlist CCM case | pass | `oam_netlist` on the synthesized netlist, 6 CCMs and 54 OAM reads (`make netlist-oam`) |
 | Four-state runs | pass, one listed miss | idle, unicast, broadcast, label, meter and CCM runs on the elaborated RTL, the CCM self-test, and idle, label and meter runs on the netlist pass; the CCM run on the netlist is a listed miss (known issues) |
 | Line rates | met | worst port of full_64 / full_1526 / full_mixed / label_full_mixed 99.971 / 99.976 / 99.588 / 99.659 %, as in release 3.0; `meter_full_rate` 71,200 updates, worst 6.29 us from the frame end, least margin 1.76 us |
 | Releases 1.0 to 3.0 | pass | release 1.0, 2.1 and 3.0 files byte for byte, 37 of 37 release cases identical in the model, constraints and PLL identical, register map against all three releases |
-| Coverage | met | 97.81 % of the RTL lines over 89 cases, 97.46 % of the 2,208 lines added after ab51f2c (`make coverage`) |
-| Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught; F19 equivalent and F14 retired with its line, both listed (CI check set on 2e6ba61: 21 passed) |
-| Bitstream | not packed at 807c15f (CI packs with `--timing-allow-fail`) | at 5f7bb2c: `ecppack` of seed 1, no allow-fail option, SHA-256 e870db13...; 2,300,923 bytes uncompressed in the upgrade image |
-| Flash images | not built at 807c15f | at 5f7bb2c: shipping (release 1.0 in both slots) and upgrade (release 4.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 33 of 256 sectors changed, all in the primary slot; the upgrade takes 36 sectors and 8,987 pages (interface section 9) |
+| Coverage | met | 97.81 % of the RTL lines over 89 cases, 97.47 % of the 2,212 lines added after ab51f2c (`make coverage`) |
+| Planted faults over the new lines | caught | F15 to F18 and F20 to F23 caught; F19 equivalent and F14 retired with its line, both listed (`.ci/run` on a clean clone of c0adc21: 21 passed) |
+| Bitstream | packs | `ecppack --compress` of seed 1, no allow-fail option, 1,737,774 bytes, SHA-256 7abab0b9...; 2,300,923 bytes uncompressed in the upgrade image |
+| Flash images | packed, checked | shipping (release 1.0 in both slots) and upgrade (release 4.0 primary, release 1.0 golden); `flash-verify` passes both, `flash-diff` finds 33 of 256 sectors changed, all in the primary slot; the upgrade takes 36 sectors and 8,987 pages (interface section 9) |
 
 ## Status of release 3.0
 
@@ -213,27 +213,18 @@ release 2.1 does.
 
 Release 4.0:
 
-- `core_clk` is not met on the committed seed: 83.18 MHz on seed 1 of
-  807c15f against 93.75 (`runs/floorplan-by-instance.md`). Seeds 1 and 3
-  (92.06 MHz) lose on the cell writer's head-slot loop, from the frame-end
-  operation register through the end queue's bypass and the one-hot head
-  slot into `head_hot`, nine LUT levels with 8.9 to 10.0 ns of routing where
-  the writer is spread over 40 rows. Three attempts have missed the target:
-  freeing the cells of other RTL that carried port or packer names
-  (78.30 and 78.54 MHz on seeds 3 and 4, `runs/kept-table-writes.md`), side
-  regions selected by instance (cd147ad, the best figure on seed 1 at
-  88.42 MHz, met on seeds 2 and 4), and the receive ready split in two
-  (807c15f: 83.18, 92.06 and 88.19 MHz on seeds 1, 3 and 4, seed 2
-  unrouted). The split is kept because it removes a round trip across the
-  die that the ports' handshake had, although the placements it led to were
-  worse. Seed 4 loses on an outlier, the edit engine of side 1 handing a
-  descriptor to its egress queue placed at the far corner. The next step is
-  the head-slot loop itself, by taking the bypass compare out of the path
-  into `head_hot`.
-  Routability at 78 % of the logic cells turns on small changes to the
-  netlist: seed 3 of cd147ad did not route within 9,000 s, and the
-  congestion sits in the centre of the die, where the OAM unit, the register
-  block, the meters and the edit engines meet.
+- `core_clk` is met on every seed by 3.45 to 7.20 MHz (97.20 to
+  100.95 MHz against 93.75, `runs/head-slot.md`). The worst paths cross
+  the die between units: the trap stage's decision through the meter into
+  the cell manager's release stage (seeds 1 and 2, 8.42 of 10.25 ns routing
+  on seed 1), a port's RX FIFO word into the cell writer's entry flags
+  (seed 3) and the register block's table word into its OAM register decode
+  (seed 4). Routing is slow at 78 % of the logic cells: Router1 took 3,000
+  to 7,600 s, seed 3 ended about 250 s inside the 9,000 s limit of
+  `make pnr`, and in earlier release runs one seed of each did not route
+  within it, so a release run can fail `pnr-seeds` for time alone. The
+  congestion sits in the centre of the die, where the OAM unit, the
+  register block, the meters and the edit engines meet.
 - The case of the end-marker reads, `link_error_stale_cell` (a port reader's
   end read after a failed link word must not move PAYLOAD_SBE, PAYLOAD_DBE or
   CORE_IRQ_STATUS bit 1), reaches the fault only because
@@ -474,5 +465,5 @@ Release 3.0:
 - The register-map probe sees the decode of `reg_bus`, `core_regs` and
   `clock_reset` only, with stand-in table RAMs and a stand-in meter; a new
   read-only register that reads 0 and that no input drives would not be seen.
-- Lines 406 and 407 of `cell_writer.sv` (an abort marker before a frame's
+- Lines 421 and 422 of `cell_writer.sv` (an abort marker before a frame's
   first beat) are reached by no case.

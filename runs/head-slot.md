@@ -89,6 +89,11 @@ port rates of 99.971 % (`full_64`), 99.976 % (`full_1526`), 99.588 %
 margin 1.76 us) and `oam_full_rate` (latest CCM 20.10 us after due); the
 netlist, meter, OAM and four-state netlist runs; and the model checks.
 
+`.ci/run` on a clean clone of c0adc21 with an empty HOME passed 38 of 38
+checks in 86 minutes (5,178 s), its first 71 minutes beside the release
+run's seeds 3 and 4 and its coverage step; the pack check (`synth-pnr-pack`,
+four seeds racing with `--timing-allow-fail`) came last at 5,175 s.
+
 Two more seeds (5 and 6) were started beside the release run and stopped
 during routing to make room for `.ci/run`; they decided nothing.
 

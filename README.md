@@ -278,10 +278,10 @@ Release 4.0:
   and counters but not cycle for cycle.
 - The insertion points are left out of the side regions, because nextpnr's
   strict legalisation did not finish with them inside. At 78 % of the logic
-  cells a seed routes in 27 to 47 minutes after about 13 minutes of
-  placement (`runs/oam-closure.md`), so the CI pack check routes seeds 1 to
-  4 at once and packs the first to finish, and CI runs over an hour against
-  its aim of 20 minutes.
+  cells a seed routes in 50 to 126 minutes after placement
+  (`runs/head-slot.md`), so the CI pack check routes seeds 1 to 4 at once
+  and packs the first to finish, and `.ci/run` took 86 minutes on a clean
+  clone of c0adc21 against its aim of 20 minutes.
 - A read of HOST_TX_WINDOW puts a one-cycle gap into a host frame being
   streamed to an insertion point (no port notices it). The host receive buffer
   keeps at most two CCMs matched to no MEP (specification, sections 5.1 and

@@ -31,7 +31,7 @@ whose head skipped the `op_q` path, `tb_cell_writer` stopped on
 `head_front` at 775 ns, with and without `--assert`.
 
 The netlist has 48,739 LUT4, 3,793 CCU2C, 986 DPR16X4, 49,675 FF and
-161 DP16KD; the writer is 74 LUT4 smaller (`make unit-util-oam`). The cell
+161 DP16KD, 80 LUT4 fewer than that of 807c15f. The cell
 writer and cell manager alone at 125 MHz reach 128.57, 130.14 and
 127.21 MHz on seeds 1 to 3 (`make ooc-cell-core`). The reset-enable check
 passes on the new netlist (49,675 flops, 17,013 cleared asynchronously,
